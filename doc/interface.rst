@@ -1,0 +1,501 @@
+Bestla-CQE interface
+====================
+
+Bestla-CQE parks the context of a blocked task, merges lookup responses into
+it and streams it back to a free core once every expected response has been
+merged. This note gives what is seen at the ports of ``cqe_top`` and of the
+hardened slice ``cqe_slice``, the packet formats, the configuration state and
+the outcome wherever two requests meet on one address or resource. It is the
+reference for the testbench and the reference model.
+
+All engine-side ports are sampled on the rising edge of ``clk``. A valid/ready
+transfer happens in a cycle in which both are high. A sender keeps valid high
+and its data stable until the transfer. ``core_park_tag_valid``,
+``core_park_refused`` and ``core_credit`` are single-cycle pulses with no ready.
+
+``CONTEXT_REGS`` (package ``cqe_pkg``) is the number of context registers a
+park carries. It is 16 in this revision. Every size below that depends on it is
+given for 16.
+
+Top-level ports
+---------------
+
+Per-core vectors are packed with core 0 in the least significant position
+(``core_park_data[128*i +: 128]`` belongs to core i).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - engine clock, 1.0 GHz
+   * - ``pb_clk``
+     - in
+     - 1
+     -
+     - packet-buffer clock, 1.2 GHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low
+   * - ``pb_rst_n``
+     - in
+     - 1
+     - async
+     - pass-through reset, active low
+   * - ``core_park_valid``
+     - in
+     - 8
+     - clk
+     - park beat valid, one bit a core
+   * - ``core_park_ready``
+     - out
+     - 8
+     - clk
+     - park beat ready
+   * - ``core_park_data``
+     - in
+     - 8 x 128
+     - clk
+     - park beat
+   * - ``core_park_tag_valid``
+     - out
+     - 8
+     - clk
+     - pulse: a park has been written, its tag is on ``core_park_tag``
+   * - ``core_park_tag``
+     - out
+     - 8 x 10
+     - clk
+     - returned tag
+   * - ``core_park_refused``
+     - out
+     - 8
+     - clk
+     - pulse: a park was discarded because no enabled slice had a free record
+   * - ``core_disp_valid``
+     - out
+     - 8
+     - clk
+     - dispatch beat valid
+   * - ``core_disp_ready``
+     - in
+     - 8
+     - clk
+     - dispatch beat ready
+   * - ``core_disp_data``
+     - out
+     - 8 x 128
+     - clk
+     - dispatch beat
+   * - ``core_disp_last``
+     - out
+     - 8
+     - clk
+     - last beat of a dispatch
+   * - ``core_credit``
+     - in
+     - 8
+     - clk
+     - pulse: one more task slot on that core
+   * - ``resp_valid``
+     - in
+     - 2
+     - clk
+     - response valid, one bit a port
+   * - ``resp_ready``
+     - out
+     - 2
+     - clk
+     - response ready
+   * - ``resp_tag``
+     - in
+     - 2 x 10
+     - clk
+     - tag of the parked task
+   * - ``resp_reg``
+     - in
+     - 2 x 4
+     - clk
+     - context register number
+   * - ``resp_data``
+     - in
+     - 2 x 32
+     - clk
+     - register value
+   * - ``resp_err``
+     - out
+     - 1
+     - clk
+     - sticky: a response has been dropped
+   * - ``pb_in``
+     - in
+     - 288
+     - pb_clk
+     - packet-buffer bus from the north
+   * - ``pb_out``
+     - out
+     - 288
+     - pb_clk
+     - packet-buffer bus to the south
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 42
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 42
+     -
+     - scan chain outputs
+
+Scan chains on ``scan_in``/``scan_out``: bits 8s to 8s+7 are the eight chains
+of slice s, bits 32 to 39 the top's ``clk`` chains and bits 40 and 41 its
+``pb_clk`` chains. In the RTL the top's own scan outputs are tied low and the
+chains are stitched after placement.
+
+Tags
+----
+
+A tag is 10 bits. Bits 9:8 give the slice and bits 7:0 the record within it.
+
+Park packet
+-----------
+
+A park is one header beat followed by ``CONTEXT_REGS/4`` register beats (four
+for 16 registers). A CONFIG packet is a single header beat.
+
+.. list-table:: Header beat (``core_park_data``)
+   :header-rows: 1
+
+   * - Bits
+     - PARK (bit 0 = 0)
+     - CONFIG (bit 0 = 1)
+   * - 0
+     - kind, 0
+     - kind, 1
+   * - 15:8
+     - ignored
+     - dispatch enable mask, bit 8+i for core i
+   * - 19:16
+     - ignored
+     - slice enable mask, bit 16+s for slice s
+   * - 24
+     - ignored
+     - 1 clears ``resp_err``
+   * - 68:64
+     - pending count, the number of responses expected (0 to 31)
+     - ignored
+   * - 95:80
+     - live mask, bit 80+r for register r
+     - ignored
+   * - 127:96
+     - resume PC
+     - ignored
+
+Every other bit is ignored. Register beat b carries registers 4b to 4b+3,
+register 4b+i in bits 32i+31:32i, whatever the live mask. The values of dead
+registers are dropped. Mask bits at or above ``CONTEXT_REGS`` are taken as
+zero.
+
+The pending count is independent of the mask. Two responses for one register
+count twice, and a count above the number of live registers is legal.
+
+Dispatch packet
+---------------
+
+A dispatch is one header beat followed by ceil(L/4) register beats, where L is
+the number of live registers. The last beat has ``core_disp_last`` high. With
+L = 0 the header beat is the last one.
+
+.. list-table:: Dispatch header beat (``core_disp_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 73:64
+     - tag
+   * - 95:80
+     - live mask
+   * - 127:96
+     - resume PC
+   * - others
+     - zero
+
+Register beat k carries the packed slots 4k to 4k+3, slot 4k+i in bits
+32i+31:32i. Slot s holds the s-th live register in register order, with every
+merged response applied. Lanes past slot L-1 in the last beat are zero.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Reset value
+     - Written by
+   * - dispatch enable mask, 8 bits
+     - all ones
+     - CONFIG bits 15:8
+   * - slice enable mask, 4 bits
+     - all ones
+     - CONFIG bits 19:16
+   * - ``resp_err``
+     - 0
+     - set by a dropped response, cleared by CONFIG bit 24
+
+A CONFIG header is taken from the core's pin register in the cycle after it
+arrives, whatever the state of the slices, the allocator or the tag pool, and
+writes both masks. The new masks apply to every allocation and dispatch
+decision from the second cycle after the CONFIG beat is accepted at the pin.
+When several cores send CONFIG in one cycle, they are applied in core order, so
+the highest-numbered core's values stand. When a dropped response and an error
+clear meet in one cycle, the error flag stays set.
+
+Records already parked in a disabled slice still complete and dispatch. A core
+whose dispatch enable bit is clear keeps collecting credits but gets no new
+dispatch; one in progress completes.
+
+Parking
+-------
+
+A core's PARK header waits at the pin register until an enabled slice that has
+no park in progress has a free record. Slices are chosen round-robin. The core
+stays connected to that slice for the whole packet, and the slice moves one
+beat a cycle except in cycles in which it sends a dispatch beat.
+
+Once the slice reports the record fully written, its tag is returned on
+``core_park_tag_valid``/``core_park_tag``. No response can therefore reach a
+record that is still being written.
+
+When a PARK header is at the pin register and no enabled slice has a free
+record (counting slices with a park in progress), the park is refused: its
+header and register beats are taken and discarded, and ``core_park_refused``
+pulses once after its last beat. The core may then send CONFIG or retry. This
+keeps a CONFIG packet from waiting behind a held park when every slice is
+disabled or every tag is in use.
+
+Each PARK packet yields exactly one tag return or one refusal, and a core's
+returns come in the order of its packets. A core's next packet, CONFIG
+included, is taken only after the previous park's return.
+
+A park with a pending count of zero is ready at once: its tag is returned and
+the record then joins the ready queue as if its last response had been merged.
+
+Responses
+---------
+
+Each response port takes one response a cycle. The engine applies the
+response to the register ``resp_reg`` of the record ``resp_tag`` and
+decrements its pending count. When the count reaches zero, the record joins the
+ready queue. A slice merges one response every two cycles, and each slice has
+a queue that takes one response from each port in one cycle.
+
+A response is dropped, and ``resp_err`` set, when its record is not waiting
+for responses (free, being parked, ready or being dispatched), or when its
+register is not in the live mask. Dropped responses change no record. A
+dropped response still takes its merge slot.
+
+Allocation and stray responses
+------------------------------
+
+Each slice allocates records in the order in which they were freed. After
+reset, records are allocated in index order 0 to 255 before any freed record.
+A freed record is therefore reallocated only after every record that was free
+when it was freed has been allocated. A stray response for a freed record is
+caught as an error for this whole window, which is at least 256 minus the
+number of records in use in that slice when the record was freed, counted in
+allocations of that slice.
+
+Ready queue and dispatch
+------------------------
+
+The ready queue is a FIFO of 1,024 tags. Tags that become ready in one cycle in
+several slices enter in slice order. A tag enters the queue at most 8 cycles
+after its last response is accepted at a response port, or after its tag is
+returned for a count of zero.
+
+A core is eligible when its dispatch enable bit is set, it holds at least one
+credit and it has no dispatch in progress. The dispatcher pops the head when
+an eligible core exists and the head's slice can take another request, chooses
+a core round-robin among the eligible ones and sends the record to it. Each
+dispatch uses one credit. The record is freed once its payload has been read.
+
+Credits are counted per core up to 255. A credit pulse beyond 255 is lost. A
+core sends its first credit after reset only once it has seen its
+``core_park_ready`` high, which the engine raises only when its credit
+counters are out of reset.
+
+Dispatch latency: from the cycle in which a tag is at the head of the ready
+queue and an eligible core exists, the first beat of its dispatch is valid at
+that core's port within 12 cycles, while the cores hold ``core_disp_ready``
+high. A slice sends one beat a cycle, so the dispatcher keeps a tag at the
+head, and does not request it, until the slice has started streaming the
+previous record it was given. A tag behind two full records of one slice then
+still meets the bound.
+
+The head is not visible at the ports. Because the queue is in order and a tag
+is popped before its first beat leaves, the bound implies that the first beat
+of tag T is valid no later than 12 cycles after the later of (a) 8 cycles
+after its last response was accepted and (b) the first beat of the tag
+dispatched before it, with an eligible core present throughout. The testbench
+checks every dispatch against this form.
+
+Same resource, same cycle
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two responses for one tag and register
+     - Both are applied in merge order, so the later one's data stands. Port 0
+       goes first in one cycle, arrival order otherwise.
+   * - Response for a record that is not waiting, for a register outside the
+       live mask, or after the count reached zero
+     - Dropped, ``resp_err`` set until a CONFIG clears it.
+   * - Dispatch read and merge on one payload bank
+     - The winner alternates between the two at each such collision in the
+       slice. A dispatch read is granted all of its banks or none. The loser
+       holds its request and retries the next cycle.
+   * - Park write and merge on one payload bank
+     - The merge wins.
+   * - Park write and dispatch read on one payload bank
+     - The dispatch read wins.
+   * - Park or dispatch and merge on the header SRAM
+     - The merge wins; merges use the header SRAM at most every second cycle.
+   * - Two dispatches for one core
+     - The second waits for the first's last beat.
+   * - CONFIG and allocation or dispatch in one cycle
+     - The decision uses the old masks; the new ones apply from the second
+       cycle after the CONFIG beat.
+   * - CONFIG from several cores in one cycle
+     - Applied in core order; the highest-numbered core's values stand.
+   * - Error set and error clear in one cycle
+     - The flag stays set.
+   * - PARK with every slice disabled or every tag in use
+     - Refused, ``core_park_refused``; a CONFIG behind it is then taken.
+   * - Several tags ready in one cycle
+     - They enter the ready queue in slice order.
+
+Resets
+------
+
+Each clock domain has its own reset. ``rst_n`` resets the whole engine (the
+``clk`` domain) and is shared with the cores and the response fabric, which
+restart at a packet boundary with no credits. ``pb_rst_n`` resets the
+pass-through alone. A reset of one domain leaves the other running.
+
+Both resets are asynchronous at the pins and are synchronised with two stages
+inside. Every register uses the synchronised reset as a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Outputs while in reset
+     - After release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every ``core_park_ready``, ``resp_ready``, ``core_disp_valid``,
+       ``core_park_tag_valid`` and ``core_park_refused`` low from at most 4
+       ``clk`` edges after ``rst_n`` falls; ``resp_err`` low
+     - all tags free, ready queue empty, credits zero, masks all ones;
+       ``core_park_ready`` and ``resp_ready`` rise within 8 cycles after
+       ``rst_n`` rises and never while any logic behind them is in reset
+   * - ``pb_rst_n``
+     - 4 ``pb_clk`` cycles
+     - ``pb_out`` zero from the third ``pb_clk`` edge after ``pb_rst_n``
+       falls
+     - ``pb_out`` follows ``pb_in`` again after two edges
+
+Pass-through
+------------
+
+``pb_out`` gives the value of ``pb_in`` sampled two ``pb_clk`` edges earlier.
+Both stages load zero while the synchronised ``pb_rst_n`` is asserted. No
+signal crosses between ``clk`` and ``pb_clk``.
+
+Slice ports
+-----------
+
+``cqe_slice`` is hardened and placed four times. All its ports are on ``clk``
+and are registered inside the slice; the top registers its side too. Every
+valid/ready pair follows the rule above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronised engine reset, synchronous, active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+   * - ``slice_index``
+     - in
+     - 2
+     - tag bits 9:8 of this slice, tied at the top
+   * - ``park_valid``, ``park_ready``, ``park_data``
+     - in, out, in
+     - 1, 1, 128
+     - park beats, header first, as at the core port
+   * - ``park_has_free``
+     - out
+     - 1
+     - the slice has a free record not yet allocated
+   * - ``park_done_valid``, ``park_done_record``
+     - out, out
+     - 1, 8
+     - pulse: a record is fully written
+   * - ``resp_valid``, ``resp_ready``
+     - in, out
+     - 1, 1
+     - one response
+   * - ``resp_record``, ``resp_reg``, ``resp_data``
+     - in
+     - 8, 4, 32
+     - response fields
+   * - ``resp_drop``
+     - out
+     - 1
+     - pulse: a response was dropped
+   * - ``ready_valid``, ``ready_ready``, ``ready_record``
+     - out, in, out
+     - 1, 1, 8
+     - a record whose count reached zero, in completion order
+   * - ``disp_req_valid``, ``disp_req_ready``, ``disp_req_record``
+     - in, out, in
+     - 1, 1, 8
+     - dispatch request from the dispatcher
+   * - ``disp_valid``, ``disp_ready``, ``disp_data``, ``disp_last``
+     - out, in, out, out
+     - 1, 1, 128, 1
+     - dispatch beats, header first, tag from ``slice_index``
+
+``park_has_free`` falls within two cycles of the header beat that takes the
+last free record. ``disp_req_ready`` is high while the slice can take a
+request, which is at the latest once the header beat of its previous request
+has been sent.
