@@ -260,7 +260,8 @@ Configuration
 
 A CONFIG header is taken from the core's pin register in the cycle after it
 arrives, whatever the state of the slices, the allocator or the tag pool, and
-writes both masks. The new masks apply to every allocation and dispatch
+writes both masks. (A core whose previous park still awaits its tag return or
+refusal has its next packet held until then, as described under Parking.) The new masks apply to every allocation and dispatch
 decision from the second cycle after the CONFIG beat is accepted at the pin.
 When several cores send CONFIG in one cycle, they are applied in core order, so
 the highest-numbered core's values stand. When a dropped response and an error
@@ -414,16 +415,17 @@ inside. Every register uses the synchronised reset as a synchronous reset.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - every ``core_park_ready``, ``resp_ready``, ``core_disp_valid``,
-       ``core_park_tag_valid`` and ``core_park_refused`` low from at most 4
+       ``core_park_tag_valid`` and ``core_park_refused`` low from at most 5
        ``clk`` edges after ``rst_n`` falls; ``resp_err`` low
      - all tags free, ready queue empty, credits zero, masks all ones;
        ``core_park_ready`` and ``resp_ready`` rise within 8 cycles after
        ``rst_n`` rises and never while any logic behind them is in reset
    * - ``pb_rst_n``
      - 4 ``pb_clk`` cycles
-     - ``pb_out`` zero from the third ``pb_clk`` edge after ``pb_rst_n``
-       falls
-     - ``pb_out`` follows ``pb_in`` again after two edges
+     - ``pb_out`` zero from at most the fourth ``pb_clk`` edge after
+       ``pb_rst_n`` falls
+     - ``pb_out`` follows ``pb_in`` again from at most the sixth edge after
+       ``pb_rst_n`` rises
 
 Pass-through
 ------------

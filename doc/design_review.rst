@@ -1,0 +1,164 @@
+Bestla-CQE design review
+========================
+
+The plan was reviewed before any design work, by working concrete cases
+through it, and the changes that followed were reviewed again in the same
+way. Rows DR-1 to DR-10 come from the first review and rows R2-1 to R2-6
+from the second. Each row gives the failing case, its severity, the fix now
+in the specification and the test or run that covers it. Bench runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Merge A writes its payload bank in the cycle in which merge B, issued
+       two cycles later, reads it. The single-port bank stalls or corrupts
+       the word, and a stall limits one bank to 1,333 merges per 1,000
+       cycles.
+     - high
+     - Lane merge and bank write happen in the cycle the read data arrives,
+       so reads fall on even cycles and writes on odd ones. The count read
+       at issue takes the new count of a merge ahead to the same record
+       (same-tag bypass).
+     - merge pipeline model (``make model``), ``+test=banks`` with
+       back-to-back merges to one bank, one record and one register
+   * - DR-2
+     - A core holding two credits is picked for a tag of slice 0 and then
+       for a tag of slice 1, and both slices drive its port at once.
+     - high
+     - The dispatcher binds a core's port to one packet until its last
+       beat.
+     - ``+test=dispatch``, one core holding several credits and the others
+       none
+   * - DR-3
+     - Merges that always win a bank keep a dispatch read out of bank 0 when
+       all responses target registers 0 to 3, so each tag behind it
+       misses the 12-cycle bound. The old budget of 7 + 5 cycles had no
+       slack.
+     - high
+     - The dispatch reader reads all live banks in one cycle into one of two
+       record buffers. The idle path is 6 cycles plus at most one of header
+       wait. Collisions with merges now alternate (R2-3) and the third
+       record needs no exemption (R2-4).
+     - latency check on each dispatch in all runs, ``+test=banks`` with
+       all responses on registers 0 to 3
+   * - DR-4
+     - Both ports offered a response every cycle with random slice targets
+       load each slice at exactly its merge rate. Head-of-line blocking
+       then gives about 1,750 to 1,890 merges per 1,000 cycles.
+     - medium
+     - The workload visits the slices in a fixed rotation with the ports two
+       slices apart, and each slice queue takes one response from each port
+       in a cycle. The random-target figure is printed for information.
+     - ``+test=workload`` against the goal, ``+test=random_targets``
+   * - DR-5
+     - With every slice disabled, or every tag in use and dispatch
+       disabled, the CONFIG packet that would recover waits behind the
+       allocator forever.
+     - high
+     - A CONFIG packet is taken from the core's pin register whatever the
+       state of the slices. A park that cannot be placed is refused (R2-1).
+     - ``+test=exhaustion``, both cases
+   * - DR-6
+     - In the base a merge never lost a bank, so synthesis would remove its
+       hold path. The ECO would then need about 140 multiplexers for the
+       merged word and address, which with its counters exceeds its limit
+       of 150 cells.
+     - high
+     - The merge pipeline holds its address and merged word when refused,
+       and dispatch reads make it hold in the base.
+     - ``+test=banks`` with dispatch reads meeting merges, branch coverage
+       of the hold
+   * - DR-7
+     - An engine reset in mid-packet turns a register beat in flight into a
+       header, which can write configuration or a record, and credits
+       granted before the reset are lost.
+     - medium
+     - ``rst_n`` is the cluster's engine reset, shared with the cores and
+       the response fabric, so channels restart at packet boundaries and
+       credits at zero.
+     - ``+test=reset_engine``, ``+test=reset_both``, with core and fabric
+       models that reset with the engine
+   * - DR-8
+     - Lowest-free allocation reuses a freed record within about 25 cycles,
+       so a late extra response merges into the new task, which is then
+       dispatched one response early.
+     - medium
+     - Records are reallocated in release order (R2-2), and the interface
+       states how long a stray response is still caught.
+     - ``+test=errors``, stray responses after dispatch within the window
+   * - DR-9
+     - The cell budget had no tree or hold cells. Each of a slice's 626 SRAM
+       inputs is 20 to 30 ps short of hold at the fast corner, and two to
+       five buffers each would take the engine well past its size.
+     - medium
+     - The SRAM clock pins get an early branch of the register tree, about
+       40 ps ahead, and the budget has a line for placed additions.
+     - placed cell count of each level, hold at the fast corner in the
+       sign-off timing check
+   * - DR-10
+     - An east column of 25 um beside 8.36 um SRAMs leaves rows of 12.6 um,
+       which the stock tap command skips, so cells there break the 30 um
+       tap rule.
+     - medium
+     - The column is about 28 um wide, and our tap script covers every row
+       shorter than 14 um, the channels between slices included.
+     - tap rule of the sign-off placement check at both levels, and of the
+       early check in CI
+   * - R2-1
+     - A CONFIG packet waits behind a held PARK header while every slice is
+       disabled or every tag is in use, so the engine cannot be
+       reconfigured.
+     - high
+     - Such a park is taken and discarded, ``core_park_refused`` pulses,
+       and the core can then send CONFIG.
+     - ``+test=exhaustion``
+   * - R2-2
+     - A search for the next free record after the last one allocated still
+       takes a record freed just ahead of it at once, so a stray response
+       reaches the new task.
+     - medium
+     - Each slice allocates through a 256-entry FIFO of record numbers in
+       flip-flops, in release order, and in index order after reset.
+     - ``+test=errors`` (stray responses after dispatch and just before
+       reuse), ``+test=exhaustion`` (allocation order)
+   * - R2-3
+     - The ECO must let a park write beat a dispatch read, but the base
+       never refused a dispatch read, so the dispatch reader had no hold
+       and the ECO would have to add one.
+     - high
+     - Dispatch reads and merges alternate as winners of their collisions,
+       a dispatch read is granted all its banks or none, and the dispatch
+       reader holds when refused. All of it runs in the base.
+     - ``+test=banks``, branch coverage of the dispatch-reader hold
+   * - R2-4
+     - The plan exempted the third record in a row from one slice from the
+       12-cycle bound, which the specification does not allow.
+     - medium
+     - The dispatcher keeps a tag at the head until its slice has started
+       streaming the previous record. The worst case then takes exactly 12
+       cycles.
+     - ``+test=dispatch`` with runs of records from one slice, latency
+       check on every dispatch
+   * - R2-5
+     - A credit that a core sends while the engine leaves reset is lost,
+       and the core keeps one task slot fewer until the next reset.
+     - medium
+     - A core sends its first credit after it sees ``core_park_ready``
+       high, which rises only once the credit counters are out of reset.
+     - ``+test=reset_engine``, credits in the first cycles after reset
+   * - R2-6
+     - A park with a pending count of zero never became ready, so its
+       record and its task were lost.
+     - high
+     - Its tag is returned and the record joins the ready queue at once. A
+       dispatch header with no live registers is the last beat.
+     - ``+test=exhaustion`` (parks with a count of zero, with and without
+       live registers), ``+test=random +seed=N``
