@@ -327,8 +327,15 @@ Ready queue and dispatch
 
 The ready queue is a FIFO of 1,024 tags. Tags that become ready in one cycle in
 several slices enter in slice order. A tag enters the queue at most 8 cycles
-after its last response is accepted at a response port, or after its tag is
-returned for a count of zero.
+after its last response is merged, or after its tag is returned for a count of
+zero.
+
+A slice merges the responses sent to it in acceptance order (port 0 first in
+one cycle). Counting both ports, the k-th response accepted for slice s is
+merged no later than m(k) = max(a(k) + 3, m(k-1) + 4), where a(k) is the
+cycle in which it was accepted at its port. The 4 is the merge interval of two
+cycles plus one cycle for each of the merge's two bank accesses that can lose
+a collision to a dispatch read.
 
 A core is eligible when its dispatch enable bit is set, it holds at least one
 credit and it has no dispatch in progress. The dispatcher pops the head when
@@ -352,9 +359,9 @@ still meets the bound.
 The head is not visible at the ports. Because the queue is in order and a tag
 is popped before its first beat leaves, the bound implies that the first beat
 of tag T is valid no later than 12 cycles after the later of (a) 8 cycles
-after its last response was accepted and (b) the first beat of the tag
-dispatched before it, with an eligible core present throughout. The testbench
-checks every dispatch against this form.
+after m(k) of its last response (or after its tag return for a count of zero)
+and (b) the first beat of the tag dispatched before it, with an eligible core
+present throughout. The testbench checks every dispatch against this form.
 
 Same resource, same cycle
 -------------------------
