@@ -332,7 +332,7 @@ zero.
 
 A slice merges the responses sent to it in acceptance order (port 0 first in
 one cycle). Counting both ports, the k-th response accepted for slice s is
-merged no later than m(k) = max(a(k) + 3, m(k-1) + 4), where a(k) is the
+merged no later than m(k) = max(a(k) + 5, m(k-1) + 4), where a(k) is the
 cycle in which it was accepted at its port. The 4 is the merge interval of two
 cycles plus one cycle for each of the merge's two bank accesses that can lose
 a collision to a dispatch read.
