@@ -1,0 +1,378 @@
+// Top level of the continuation queue engine: four slices, their crossbars, response steering, ready queue and dispatcher.
+module cqe_top
+  import cqe_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          pb_clk,
+  input  logic                          rst_n,
+  input  logic                          pb_rst_n,
+  // park ports
+  input  logic [CORES-1:0]              core_park_valid,
+  output logic [CORES-1:0]              core_park_ready,
+  input  logic [CORES*BEAT_BITS-1:0]    core_park_data,
+  output logic [CORES-1:0]              core_park_tag_valid,
+  output logic [CORES*TAG_BITS-1:0]     core_park_tag,
+  output logic [CORES-1:0]              core_park_refused,
+  // dispatch ports
+  output logic [CORES-1:0]              core_disp_valid,
+  input  logic [CORES-1:0]              core_disp_ready,
+  output logic [CORES*BEAT_BITS-1:0]    core_disp_data,
+  output logic [CORES-1:0]              core_disp_last,
+  input  logic [CORES-1:0]              core_credit,
+  // response ports
+  input  logic [RESP_PORTS-1:0]         resp_valid,
+  output logic [RESP_PORTS-1:0]         resp_ready,
+  input  logic [RESP_PORTS*TAG_BITS-1:0] resp_tag,
+  input  logic [RESP_PORTS*4-1:0]       resp_reg,
+  input  logic [RESP_PORTS*32-1:0]      resp_data,
+  output logic                          resp_err,
+  // pass-through
+  input  logic [PB_BITS-1:0]            pb_in,
+  output logic [PB_BITS-1:0]            pb_out,
+  // scan
+  input  logic                          scan_en,
+  // The top's own chain inputs are unused until the chains are stitched
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SCAN_CHAINS-1:0]        scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [SCAN_CHAINS-1:0]        scan_out
+);
+
+  localparam int SLICE_BITS = TAG_BITS - RECORD_BITS;
+
+  logic                                 engine_reset_n;
+  logic                                 ports_open;
+  logic                                 pb_reset_n;
+
+  // park ports to park crossbar
+  logic [CORES-1:0]                     beat_valid;
+  logic [CORES-1:0][BEAT_BITS-1:0]      beat_data;
+  logic [CORES-1:0]                     park_waiting;
+  logic [CORES-1:0]                     connected;
+  logic                                 refuse;
+  logic [CORES-1:0]                     beat_take;
+  logic [CORES-1:0]                     tag_return_valid;
+  logic [CORES-1:0][TAG_BITS-1:0]       tag_return;
+
+  // configuration
+  logic [CORES-1:0]                     config_valid;
+  logic [CORES-1:0][CORES-1:0]          config_dispatch_mask;
+  logic [CORES-1:0][SLICES-1:0]         config_slice_mask;
+  logic [CORES-1:0]                     config_error_clear;
+  logic [CORES-1:0]                     dispatch_enable;
+  logic [SLICES-1:0]                    slice_enable;
+
+  // ready queue and dispatch
+  logic                                 head_valid;
+  logic [TAG_BITS-1:0]                  head_tag;
+  logic                                 pop;
+  logic [SLICES-1:0]                    header_sent;
+  logic [SLICES-1:0]                    binding_queued;
+  logic [CORES-1:0]                     dispatch_done;
+  logic [SLICES-1:0]                    bind_slice;
+  logic [CORES-1:0]                     bind_core;
+
+  // slice ports
+  logic [SLICES-1:0]                    slice_park_valid;
+  logic [SLICES-1:0]                    slice_park_ready;
+  logic [SLICES-1:0][BEAT_BITS-1:0]     slice_park_data;
+  logic [SLICES-1:0]                    slice_park_has_free;
+  logic [SLICES-1:0]                    slice_park_done_valid;
+  logic [SLICES-1:0][RECORD_BITS-1:0]   slice_park_done_record;
+  logic [SLICES-1:0]                    slice_resp_valid;
+  logic [SLICES-1:0]                    slice_resp_ready;
+  logic [SLICES-1:0][RECORD_BITS-1:0]   slice_resp_record;
+  logic [SLICES-1:0][3:0]               slice_resp_reg;
+  logic [SLICES-1:0][31:0]              slice_resp_data;
+  logic [SLICES-1:0]                    slice_resp_drop;
+  logic [SLICES-1:0]                    slice_ready_valid;
+  logic [SLICES-1:0]                    slice_ready_ready;
+  logic [SLICES-1:0][RECORD_BITS-1:0]   slice_ready_record;
+  logic [SLICES-1:0]                    slice_disp_req_valid;
+  logic [SLICES-1:0]                    slice_disp_req_ready;
+  logic [SLICES-1:0][RECORD_BITS-1:0]   slice_disp_req_record;
+  logic [SLICES-1:0]                    slice_disp_valid;
+  logic [SLICES-1:0]                    slice_disp_ready;
+  logic [SLICES-1:0][BEAT_BITS-1:0]     slice_disp_data;
+  logic [SLICES-1:0]                    slice_disp_last;
+
+  // RESETS
+  cqe_reset_control u_reset_control (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pb_clk         (pb_clk),
+    .pb_rst_n       (pb_rst_n),
+    .engine_reset_n (engine_reset_n),
+    .ports_open     (ports_open),
+    .pb_reset_n     (pb_reset_n)
+  );
+
+  // PARK PORTS
+  for (genvar c = 0; c < CORES; c++) begin : g_core
+    cqe_park_port u_park_port (
+      .clk                  (clk),
+      .reset_n              (engine_reset_n),
+      .ports_open           (ports_open),
+      .scan_en              (scan_en),
+      .core_park_valid      (core_park_valid[c]),
+      .core_park_ready      (core_park_ready[c]),
+      .core_park_data       (core_park_data[c*BEAT_BITS +: BEAT_BITS]),
+      .core_park_tag_valid  (core_park_tag_valid[c]),
+      .core_park_tag        (core_park_tag[c*TAG_BITS +: TAG_BITS]),
+      .core_park_refused    (core_park_refused[c]),
+      .beat_valid           (beat_valid[c]),
+      .beat_data            (beat_data[c]),
+      .park_waiting         (park_waiting[c]),
+      .connected            (connected[c]),
+      .refuse               (refuse),
+      .beat_take            (beat_take[c]),
+      .tag_return_valid     (tag_return_valid[c]),
+      .tag_return           (tag_return[c]),
+      .config_valid         (config_valid[c]),
+      .config_dispatch_mask (config_dispatch_mask[c]),
+      .config_slice_mask    (config_slice_mask[c]),
+      .config_error_clear   (config_error_clear[c])
+    );
+  end
+
+  // PARK ALLOCATION
+  cqe_park_crossbar u_park_crossbar (
+    .clk              (clk),
+    .reset_n          (engine_reset_n),
+    .scan_en          (scan_en),
+    .slice_enable     (slice_enable),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .park_waiting     (park_waiting),
+    .connected        (connected),
+    .refuse           (refuse),
+    .beat_take        (beat_take),
+    .tag_return_valid (tag_return_valid),
+    .tag_return       (tag_return),
+    .park_valid       (slice_park_valid),
+    .park_ready       (slice_park_ready),
+    .park_data        (slice_park_data),
+    .park_has_free    (slice_park_has_free),
+    .park_done_valid  (slice_park_done_valid),
+    .park_done_record (slice_park_done_record)
+  );
+
+  // CONFIGURATION
+  cqe_config_decoder u_config_decoder (
+    .clk                  (clk),
+    .reset_n              (engine_reset_n),
+    .config_valid         (config_valid),
+    .config_dispatch_mask (config_dispatch_mask),
+    .config_slice_mask    (config_slice_mask),
+    .config_error_clear   (config_error_clear),
+    .resp_drop            (slice_resp_drop),
+    .dispatch_enable      (dispatch_enable),
+    .slice_enable         (slice_enable),
+    .resp_err             (resp_err)
+  );
+
+  // RESPONSES
+  cqe_response_steering u_response_steering (
+    .clk               (clk),
+    .reset_n           (engine_reset_n),
+    .ports_open        (ports_open),
+    .scan_en           (scan_en),
+    .resp_valid        (resp_valid),
+    .resp_ready        (resp_ready),
+    .resp_tag          (resp_tag),
+    .resp_reg          (resp_reg),
+    .resp_data         (resp_data),
+    .slice_resp_valid  (slice_resp_valid),
+    .slice_resp_ready  (slice_resp_ready),
+    .slice_resp_record (slice_resp_record),
+    .slice_resp_reg    (slice_resp_reg),
+    .slice_resp_data   (slice_resp_data)
+  );
+
+  // READY QUEUE
+  cqe_ready_queue u_ready_queue (
+    .clk          (clk),
+    .reset_n      (engine_reset_n),
+    .ready_valid  (slice_ready_valid),
+    .ready_ready  (slice_ready_ready),
+    .ready_record (slice_ready_record),
+    .head_valid   (head_valid),
+    .head_tag     (head_tag),
+    .pop          (pop)
+  );
+
+  // DISPATCH
+  cqe_dispatcher u_dispatcher (
+    .clk             (clk),
+    .reset_n         (engine_reset_n),
+    .core_credit     (core_credit),
+    .dispatch_enable (dispatch_enable),
+    .head_valid      (head_valid),
+    .head_tag        (head_tag),
+    .pop             (pop),
+    .header_sent     (header_sent),
+    .binding_queued  (binding_queued),
+    .dispatch_done   (dispatch_done),
+    .bind_slice      (bind_slice),
+    .bind_core       (bind_core),
+    .disp_req_valid  (slice_disp_req_valid),
+    .disp_req_ready  (slice_disp_req_ready),
+    .disp_req_record (slice_disp_req_record)
+  );
+
+  cqe_dispatch_crossbar u_dispatch_crossbar (
+    .clk             (clk),
+    .reset_n         (engine_reset_n),
+    .scan_en         (scan_en),
+    .disp_valid      (slice_disp_valid),
+    .disp_ready      (slice_disp_ready),
+    .disp_data       (slice_disp_data),
+    .disp_last       (slice_disp_last),
+    .bind_slice      (bind_slice),
+    .bind_core       (bind_core),
+    .header_sent     (header_sent),
+    .binding_queued  (binding_queued),
+    .dispatch_done   (dispatch_done),
+    .core_disp_valid (core_disp_valid),
+    .core_disp_ready (core_disp_ready),
+    .core_disp_data  (core_disp_data),
+    .core_disp_last  (core_disp_last)
+  );
+
+  // SLICES
+  cqe_slice u_slice0 (
+    .clk              (clk),
+    .rst_n            (engine_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .slice_index      (SLICE_BITS'(0)),
+    .park_valid       (slice_park_valid[0]),
+    .park_ready       (slice_park_ready[0]),
+    .park_data        (slice_park_data[0]),
+    .park_has_free    (slice_park_has_free[0]),
+    .park_done_valid  (slice_park_done_valid[0]),
+    .park_done_record (slice_park_done_record[0]),
+    .resp_valid       (slice_resp_valid[0]),
+    .resp_ready       (slice_resp_ready[0]),
+    .resp_record      (slice_resp_record[0]),
+    .resp_reg         (slice_resp_reg[0]),
+    .resp_data        (slice_resp_data[0]),
+    .resp_drop        (slice_resp_drop[0]),
+    .ready_valid      (slice_ready_valid[0]),
+    .ready_ready      (slice_ready_ready[0]),
+    .ready_record     (slice_ready_record[0]),
+    .disp_req_valid   (slice_disp_req_valid[0]),
+    .disp_req_ready   (slice_disp_req_ready[0]),
+    .disp_req_record  (slice_disp_req_record[0]),
+    .disp_valid       (slice_disp_valid[0]),
+    .disp_ready       (slice_disp_ready[0]),
+    .disp_data        (slice_disp_data[0]),
+    .disp_last        (slice_disp_last[0])
+  );
+
+  cqe_slice u_slice1 (
+    .clk              (clk),
+    .rst_n            (engine_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .slice_index      (SLICE_BITS'(1)),
+    .park_valid       (slice_park_valid[1]),
+    .park_ready       (slice_park_ready[1]),
+    .park_data        (slice_park_data[1]),
+    .park_has_free    (slice_park_has_free[1]),
+    .park_done_valid  (slice_park_done_valid[1]),
+    .park_done_record (slice_park_done_record[1]),
+    .resp_valid       (slice_resp_valid[1]),
+    .resp_ready       (slice_resp_ready[1]),
+    .resp_record      (slice_resp_record[1]),
+    .resp_reg         (slice_resp_reg[1]),
+    .resp_data        (slice_resp_data[1]),
+    .resp_drop        (slice_resp_drop[1]),
+    .ready_valid      (slice_ready_valid[1]),
+    .ready_ready      (slice_ready_ready[1]),
+    .ready_record     (slice_ready_record[1]),
+    .disp_req_valid   (slice_disp_req_valid[1]),
+    .disp_req_ready   (slice_disp_req_ready[1]),
+    .disp_req_record  (slice_disp_req_record[1]),
+    .disp_valid       (slice_disp_valid[1]),
+    .disp_ready       (slice_disp_ready[1]),
+    .disp_data        (slice_disp_data[1]),
+    .disp_last        (slice_disp_last[1])
+  );
+
+  cqe_slice u_slice2 (
+    .clk              (clk),
+    .rst_n            (engine_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .slice_index      (SLICE_BITS'(2)),
+    .park_valid       (slice_park_valid[2]),
+    .park_ready       (slice_park_ready[2]),
+    .park_data        (slice_park_data[2]),
+    .park_has_free    (slice_park_has_free[2]),
+    .park_done_valid  (slice_park_done_valid[2]),
+    .park_done_record (slice_park_done_record[2]),
+    .resp_valid       (slice_resp_valid[2]),
+    .resp_ready       (slice_resp_ready[2]),
+    .resp_record      (slice_resp_record[2]),
+    .resp_reg         (slice_resp_reg[2]),
+    .resp_data        (slice_resp_data[2]),
+    .resp_drop        (slice_resp_drop[2]),
+    .ready_valid      (slice_ready_valid[2]),
+    .ready_ready      (slice_ready_ready[2]),
+    .ready_record     (slice_ready_record[2]),
+    .disp_req_valid   (slice_disp_req_valid[2]),
+    .disp_req_ready   (slice_disp_req_ready[2]),
+    .disp_req_record  (slice_disp_req_record[2]),
+    .disp_valid       (slice_disp_valid[2]),
+    .disp_ready       (slice_disp_ready[2]),
+    .disp_data        (slice_disp_data[2]),
+    .disp_last        (slice_disp_last[2])
+  );
+
+  cqe_slice u_slice3 (
+    .clk              (clk),
+    .rst_n            (engine_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out         (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .slice_index      (SLICE_BITS'(3)),
+    .park_valid       (slice_park_valid[3]),
+    .park_ready       (slice_park_ready[3]),
+    .park_data        (slice_park_data[3]),
+    .park_has_free    (slice_park_has_free[3]),
+    .park_done_valid  (slice_park_done_valid[3]),
+    .park_done_record (slice_park_done_record[3]),
+    .resp_valid       (slice_resp_valid[3]),
+    .resp_ready       (slice_resp_ready[3]),
+    .resp_record      (slice_resp_record[3]),
+    .resp_reg         (slice_resp_reg[3]),
+    .resp_data        (slice_resp_data[3]),
+    .resp_drop        (slice_resp_drop[3]),
+    .ready_valid      (slice_ready_valid[3]),
+    .ready_ready      (slice_ready_ready[3]),
+    .ready_record     (slice_ready_record[3]),
+    .disp_req_valid   (slice_disp_req_valid[3]),
+    .disp_req_ready   (slice_disp_req_ready[3]),
+    .disp_req_record  (slice_disp_req_record[3]),
+    .disp_valid       (slice_disp_valid[3]),
+    .disp_ready       (slice_disp_ready[3]),
+    .disp_data        (slice_disp_data[3]),
+    .disp_last        (slice_disp_last[3])
+  );
+
+  // The top's own chains are stitched after placement
+  assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
+
+  // PASS-THROUGH
+  cqe_pass_through u_pass_through (
+    .pb_clk     (pb_clk),
+    .pb_reset_n (pb_reset_n),
+    .pb_in      (pb_in),
+    .pb_out     (pb_out)
+  );
+
+endmodule
