@@ -1,0 +1,182 @@
+Verification
+============
+
+The engine is verified by one self-checking testbench, ``cqe_tb``, that drives
+``cqe_top`` at its ports and compares everything it sees with a
+transaction-level reference model. Both are written from the interface
+specification alone. The bench uses delays and event controls, so it needs a
+simulator with timing support. It runs once for each plusargs entry below,
+from the project root, with ``+period_ns=1`` appended.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/cqe_tb.sv``
+     - clocks, resets, the eight core models, the two-port response fabric,
+       the scoreboard, the protocol and timing checks, and the test sequences
+   * - ``tb/cqe_ref_model.sv``
+     - package ``cqe_ref_model``: record table, allocation order, expected
+       dispatch packets, packet builder and the bench's own random generator
+   * - ``tb/cqe_pb_agent.sv``
+     - ``pb_clk`` source of ``pb_in`` and checker of ``pb_out``
+   * - ``tb/sram/*.sv``
+     - simulation models of the SRAM macros
+
+The core and fabric models change their outputs on the falling edge of
+``clk`` and sample the engine on the rising edge. Every random choice comes
+from a generator seeded by ``+seed=N``, so a run repeats exactly in any
+simulator. ``+verbose`` prints each header, tag return and first dispatch
+beat with its cycle.
+
+The reference model applies each response when it is accepted at its port,
+port 0 before port 1 in one cycle. A response is applied when its record is
+waiting, its register is live and its count is above zero. Otherwise the
+model expects it to be dropped. When the count reaches zero the record is
+ready. At its first dispatch beat the model builds the exact packet: header
+with tag, mask and resume PC and zero elsewhere, then the live registers packed
+in slot order with zero lanes after the last one.
+
+Checks
+------
+
+These checks run in every cycle of every run.
+
+- Each dispatch packet equals the model's, beat by beat, including
+  ``core_disp_last``, and starts only for a ready record. Beats of one core
+  never interleave, since each beat is compared with the packet in progress.
+- A dispatch goes only to a core that holds an unused credit and whose
+  dispatch enable bit was set within the last 24 cycles. A valid beat stays
+  valid and stable until ``core_disp_ready`` takes it.
+- Each returned tag is the record that the allocation order predicts: index
+  order after reset, then release order. This also checks that the tag is
+  not in use. The tag's slice must have been enabled at some cycle between the
+  header and the return, taking the stated two-cycle switch-over into account.
+- Tag returns and refusals pulse only once per completed park. A refusal is
+  accepted only while every enabled slice can be full. No packet is taken
+  from a core before its previous park's return or refusal. Every park must
+  resolve within 4,000 cycles.
+- Dispatch latency on every dispatch: the first beat of tag T must come no
+  later than 12 cycles after the later of the latest merge of its last
+  response plus 8 (or its tag return, for a count of zero) and the previous
+  first beat. The latest merge of each accepted response follows the bound
+  m(k) of *Bestla-CQE interface*, section "Ready queue and dispatch". The
+  check is made only where, throughout that window, every core held
+  ``core_disp_ready`` high and some core was surely eligible (enable bit
+  stable, a credit sent at least three cycles earlier and unused, no packet in
+  progress for two cycles).
+- ``resp_err`` may rise only within 32 cycles of a response that the model
+  drops, and may fall only within 4 cycles of a CONFIG with bit 24. It must be
+  high 32 cycles after a drop made well after the last clear, and low 4 cycles
+  after a clear with no drop near it.
+- Engine reset: from the fifth ``clk`` edge after ``rst_n`` falls until two
+  edges after it rises, every ``core_park_ready``, ``resp_ready``,
+  ``core_disp_valid``, ``core_park_tag_valid``, ``core_park_refused`` and
+  ``resp_err`` is low. Every ready output must have been high within 8 cycles
+  of the release.
+- Pass-through: ``pb_out`` equals ``pb_in`` sampled two ``pb_clk`` edges
+  earlier. Around ``pb_rst_n`` it is zero from the third edge after the fall
+  and follows ``pb_in`` again from the fourth edge after the release, which is
+  the first value that the released stages sample. Only the edges next to
+  these limits may show either outcome.
+- At the end of every run the bench restores both masks, answers every open
+  record and waits until every parked task has been dispatched, so the
+  scoreboard must be empty.
+
+The latency allowances of 32 cycles for a drop and 4 for a clear are the
+bench's own, because the specification gives neither.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``+test=workload``
+     - Parks of 16 live registers with 16 responses each. Both ports are
+       offered a response every cycle for a 2,000-cycle window, port 0
+       visiting slices 0, 1, 2, 3 and port 1 starting at slice 2, while parks
+       and dispatches go on. Prints ``FIGURE merges_per_kcycle`` and
+       ``FIGURE cycles``. This run gives the activity for power.
+     - DR-4, throughput goal
+   * - ``+test=random_targets``
+     - The same with a random slice for each response. Prints
+       ``FIGURE merges_per_kcycle_random`` for information.
+     - DR-4
+   * - ``+test=reset_engine +seed=11``
+     - Random traffic with three ``rst_n`` pulses of exactly 4 cycles at
+       random cycles and phases. Every core has a PARK header waiting when
+       ``core_park_ready`` first rises, and one response port sends a response
+       (which must be dropped) at the same time or, in the second round, 48
+       cycles later so that the cleared flag is seen first. Credits restart
+       only once ``core_park_ready`` has been seen.
+     - DR-7, resets
+   * - ``+test=reset_pb +seed=12``
+     - The same traffic with three ``pb_rst_n`` pulses of 4 ``pb_clk``
+       cycles. The engine keeps running and is checked throughout.
+     - resets
+   * - ``+test=reset_both +seed=13``
+     - Both resets fall together, each for its own minimum length.
+     - DR-7, resets
+   * - ``+test=errors +seed=4``
+     - Responses to a record being parked and to free records, to a register
+       outside the mask, after the count reached zero (also on port 1 in the
+       cycle in which port 0 takes the last count), to a ready record held by
+       a zero dispatch mask, to a record being dispatched to a stalled core,
+       and a stray response after dispatch. The stray response is repeated
+       when the freed record is at most eight allocations from reuse, then the
+       record is reused. ``resp_err`` stays set through a CONFIG without bit 24 and
+       is cleared by one with it.
+     - DR-8, error cases
+   * - ``+test=exhaustion +seed=5``
+     - All 1,024 tags in use with the dispatch mask at zero and the ready
+       queue full, then parks from two cores are refused and a CONFIG from a
+       refused core restores dispatch. Then every slice disabled, refusals,
+       and recovery by a CONFIG from a refused core. Then each slice alone,
+       count-zero parks with and without live registers, and random mask
+       changes in mid-traffic.
+     - DR-5, exhaustion, configuration
+   * - ``+test=dispatch +seed=6``
+     - Only core 5 gets credits from reset on (several at a time) while 40
+       tasks are parked. Then three full records of one slice made ready back
+       to back with every core eligible, dispatch enable masks that exclude
+       cores, dispatch backpressure, and 20 credit pulses to one core beyond
+       its 255 credits, which must be lost.
+     - DR-2, DR-3 latency
+   * - ``+test=banks +seed=7``
+     - 31 back-to-back responses to one record, 16 of them to one register and
+       all to one bank. Two records of one slice on one bank interleaved.
+       Pairs for one tag and register on both ports in one cycle, where port
+       1's data must stand. Then 900 cycles with every response on registers 0
+       to 3 while dispatches go on, and full records dispatched against
+       random merges.
+     - DR-1, DR-3, DR-6
+   * - ``+test=random +seed=1``, ``2``, ``3``
+     - Random masks, counts from 0 to 31, duplicate responses, 0 to 8 percent
+       error responses, beat gaps, packets offered before the previous return,
+       stalled packets, random credits and ``core_disp_ready``, and random
+       CONFIG packets that sometimes disable every slice or every core.
+     - coverage, mutants
+
+Not covered
+-----------
+
+- Scan shift, and ``scan_out`` (which is stitched after placement), are not
+  checked by this bench.
+- Two CONFIG packets from different cores in one cycle, and an error set
+  meeting an error clear in one cycle, are only reached by chance in the
+  random runs, and the checks accept either order at that boundary.
+- Round-robin fairness of slice and core choice is not checked, because the
+  specification leaves the order free.
+- The exact cycle of the mask switch-over is checked only to within the
+  window between the header and the tag return.
+- Internal signals are not observed, so the bank arbitration outcomes (DR-1,
+  DR-3, DR-6) are judged only through the packets, the latency and the
+  throughput.
