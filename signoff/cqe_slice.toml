@@ -1,0 +1,65 @@
+include = "signoff/cqe_slice.limits.toml"
+design = "designs/cqe_slice.json"
+
+[files]
+synth = "build/cqe_slice/synth/cqe_slice.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cqe_slice.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cqe_slice.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# SRAMS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.sv"]
+
+# PORT BUDGETS
+# Derived from the top floorplan in constraints/cqe_slice.sdc: every slice port
+# is registered on both sides, so the budget is the top register and the wire
+# between it and the slice's south edge.
+[[timing.port]]
+name = ["park_valid", "park_data", "disp_ready", "park_ready", "disp_valid", "disp_data", "disp_last"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["rst_n", "slice_index", "resp_*", "ready_*", "disp_req_*", "park_has_free", "park_done_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the eight chains are stitched after placement; the RTL ties scan_out low and reads no scan_in"
