@@ -18,6 +18,8 @@ module cqe_config_decoder
   logic [CORES-1:0]  dispatch_enable_next;
   logic [SLICES-1:0] slice_enable_next;
   logic              error_clear;
+  logic              error_flag;       // copy of resp_err that holds the flag
+  logic              error_flag_next;
 
   // Packets of one cycle apply in core order, so the highest core's masks stand
   always_comb begin
@@ -45,17 +47,17 @@ module cqe_config_decoder
   end
 
   // ERROR FLAG
+  assign error_flag_next = (|drop) || (error_flag && !error_clear);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       drop <= '0;
+      error_flag <= 1'b0;
       resp_err <= 1'b0;
     end else begin
       drop <= resp_drop;
-      if (|drop) begin
-        resp_err <= 1'b1;
-      end else if (error_clear) begin
-        resp_err <= 1'b0;
-      end
+      error_flag <= error_flag_next;
+      resp_err <= error_flag_next;
     end
   end
 

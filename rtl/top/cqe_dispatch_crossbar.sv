@@ -39,11 +39,18 @@ module cqe_dispatch_crossbar
   logic [SLICES-1:0][CORES-1:0]       current;      // core receiving the slice's beats
   logic [SLICES-1:0][CORES-1:0]       queued;       // core of the slice's next record
 
-  logic [CORES-1:0]                   core_can_take;
+  logic [CORES-1:0]                   core_room;    // the pin skid can take a beat
   logic [CORES-1:0]                   core_load;
   logic [CORES-1:0][BEAT_BITS-1:0]    core_selected;
   logic [CORES-1:0]                   core_selected_last;
-  logic [CORES-1:0]                   core_clk;
+  logic [CORES-1:0]                   output_valid; // twin of core_disp_valid for internal use
+  logic [CORES-1:0]                   output_load;
+  logic [CORES-1:0]                   spare_valid;
+  logic [CORES-1:0]                   spare_valid_next;
+  logic [CORES-1:0]                   output_enable;
+  logic [CORES-1:0]                   spare_enable;
+  logic [CORES-1:0]                   output_clk;
+  logic [CORES-1:0]                   spare_clk;
 
   // SLICE SIDE REGISTERS
   assign slice_fire = disp_valid & disp_ready;
@@ -51,7 +58,7 @@ module cqe_dispatch_crossbar
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      main_pop[s] = main_valid[s] && |(current[s] & core_can_take);
+      main_pop[s] = main_valid[s] && |(current[s] & core_room);
     end
   end
 
@@ -144,8 +151,10 @@ module cqe_dispatch_crossbar
     end
   end
 
-  // CORE PIN REGISTERS
-  assign core_can_take = ~core_disp_valid | core_disp_ready;
+  // CORE PIN SKIDS
+  // A beat leaves a slice only while the core's spare entry is empty, so
+  // core_disp_ready reaches nothing but the pin registers and their gates.
+  assign core_room = ~spare_valid;
 
   always_comb begin
     core_load = '0;
@@ -155,7 +164,7 @@ module cqe_dispatch_crossbar
     for (int c = 0; c < CORES; c++) begin
       for (int s = 0; s < SLICES; s++) begin
         if (current[s][c]) begin
-          core_load[c] = core_load[c] | (core_can_take[c] && main_valid[s]);
+          core_load[c] = core_load[c] | (core_room[c] && main_valid[s]);
           core_selected[c] = core_selected[c] | main_data[s];
           core_selected_last[c] = core_selected_last[c] | main_last[s];
           dispatch_done[c] = dispatch_done[c] | last_moved[s];
@@ -164,35 +173,69 @@ module cqe_dispatch_crossbar
     end
   end
 
+  assign output_load = ~output_valid | core_disp_ready;
+  assign spare_valid_next = ~output_load & (spare_valid | core_load);
+  assign output_enable = output_load & (spare_valid | core_load);
+  assign spare_enable = ~output_load & core_load;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      output_valid <= '0;
       core_disp_valid <= '0;
-      core_disp_last <= '0;
+      spare_valid <= '0;
     end else begin
-      core_disp_valid <= core_load | (core_disp_valid & ~core_disp_ready);
-      for (int c = 0; c < CORES; c++) begin
-        if (core_load[c]) begin
-          core_disp_last[c] <= core_selected_last[c];
-        end
-      end
+      output_valid <= ~output_load | spare_valid | core_load;
+      core_disp_valid <= ~output_load | spare_valid | core_load;
+      spare_valid <= spare_valid_next;
     end
   end
 
   for (genvar c = 0; c < CORES; c++) begin : g_core
-    cqe_clock_gate u_core_gate (
+    // The gate also opens in reset, to clear core_disp_last
+    cqe_clock_gate u_output_gate (
       .clk         (clk),
-      .enable      (core_load[c]),
+      .enable      (output_enable[c] || !reset_n),
       .test_enable (scan_en),
-      .gated_clk   (core_clk[c])
+      .gated_clk   (output_clk[c])
     );
 
-    logic [BEAT_BITS-1:0] data_register;
+    logic [BEAT_BITS-1:0] output_data_register;
+    logic                 output_last_register;
+    logic [BEAT_BITS-1:0] spare_data_register;
+    logic                 spare_last_register;
 
-    always_ff @(posedge core_clk[c]) begin
-      data_register <= core_selected[c];
+    always_ff @(posedge output_clk[c]) begin
+      if (spare_valid[c]) begin
+        output_data_register <= spare_data_register;
+      end else begin
+        output_data_register <= core_selected[c];
+      end
     end
 
-    assign core_disp_data[c] = data_register;
+    always_ff @(posedge output_clk[c]) begin
+      if (!reset_n) begin
+        output_last_register <= 1'b0;
+      end else if (spare_valid[c]) begin
+        output_last_register <= spare_last_register;
+      end else begin
+        output_last_register <= core_selected_last[c];
+      end
+    end
+
+    assign core_disp_data[c] = output_data_register;
+    assign core_disp_last[c] = output_last_register;
+
+    cqe_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk[c])
+    );
+
+    always_ff @(posedge spare_clk[c]) begin
+      spare_data_register <= core_selected[c];
+      spare_last_register <= core_selected_last[c];
+    end
   end
 
 endmodule

@@ -29,6 +29,8 @@ module cqe_dispatcher
 
   logic [CORES-1:0]                    credit_pulse;
   logic [CORES-1:0][CREDIT_BITS-1:0]   credit;
+  logic [CORES-1:0]                    has_credit;  // credit is not zero
+  logic [CORES-1:0]                    spend;
   logic [CORES-1:0]                    busy;        // a dispatch to the core has not moved its last beat
   logic [CORES-1:0]                    eligible;
   logic [CORES-1:0]                    core_grant;
@@ -48,7 +50,7 @@ module cqe_dispatcher
   // ELIGIBILITY
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      eligible[c] = dispatch_enable[c] && (credit[c] != '0) && !busy[c];
+      eligible[c] = dispatch_enable[c] && has_credit[c] && !busy[c];
     end
   end
 
@@ -74,15 +76,24 @@ module cqe_dispatcher
   assign bind_core = core_grant;
 
   // CREDITS
+  // The zero test is kept in a register of its own, so the grant does not
+  // wait for a comparison of the count.
+  assign spend = pop ? core_grant : '0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit <= '0;
+      has_credit <= '0;
     end else begin
       for (int c = 0; c < CORES; c++) begin
-        if (pop && core_grant[c] && !credit_pulse[c]) begin
+        if (spend[c] && !credit_pulse[c]) begin
           credit[c] <= credit[c] - 1'b1;
-        end else if (credit_pulse[c] && !(pop && core_grant[c]) && credit[c] != '1) begin
-          credit[c] <= credit[c] + 1'b1;
+          has_credit[c] <= (credit[c][CREDIT_BITS-1:1] != '0);
+        end else if (credit_pulse[c] && !spend[c]) begin
+          if (credit[c] != '1) begin
+            credit[c] <= credit[c] + 1'b1;
+          end
+          has_credit[c] <= 1'b1;
         end
       end
     end
@@ -95,7 +106,7 @@ module cqe_dispatcher
       outstanding <= '0;
       disp_req_valid <= '0;
     end else begin
-      busy <= (busy & ~dispatch_done) | (pop ? core_grant : '0);
+      busy <= (busy & ~dispatch_done) | spend;
       outstanding <= (outstanding & ~header_sent) | bind_slice;
       disp_req_valid <= (disp_req_valid & ~disp_req_ready) | bind_slice;
     end

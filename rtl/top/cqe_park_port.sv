@@ -31,6 +31,8 @@ module cqe_park_port
 
   localparam int COUNT_BITS = $clog2(PARK_BEATS + 1);
 
+  logic                  accepting;        // twin of core_park_ready for internal use
+  logic                  accepting_next;
   logic                  input_fire;
   logic                  input_header;
   logic                  input_last;
@@ -55,6 +57,7 @@ module cqe_park_port
   logic                  skid_valid_next;
   logic                  main_clk;
   logic                  skid_clk;
+  logic                  tag_clk;
 
   logic                  config_take;
   logic                  discarding;
@@ -63,7 +66,7 @@ module cqe_park_port
   logic                  discard_end;
 
   // INPUT FRAMING
-  assign input_fire = core_park_valid && core_park_ready;
+  assign input_fire = core_park_valid && accepting;
   assign input_header = (beats_left == '0);
   assign input_last = (beats_left == COUNT_BITS'(1));
 
@@ -91,18 +94,21 @@ module cqe_park_port
   assign pin_to_skid = !main_load && input_fire;
   assign main_valid_next = !main_load || skid_valid || input_fire;
   assign skid_valid_next = !main_load && (skid_valid || input_fire);
+  assign accepting_next = ports_open && !skid_valid_next && !waiting_return_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       waiting_return <= 1'b0;
+      accepting <= 1'b0;
       core_park_ready <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       waiting_return <= waiting_return_next;
-      core_park_ready <= ports_open && !skid_valid_next && !waiting_return_next;
+      accepting <= accepting_next;
+      core_park_ready <= accepting_next;
     end
   end
 
@@ -176,10 +182,15 @@ module cqe_park_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_return_valid) begin
-      core_park_tag <= tag_return;
-    end
+  cqe_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_return_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    core_park_tag <= tag_return;
   end
 
 endmodule

@@ -22,6 +22,8 @@ module cqe_response_port
   input  logic                main_pop
 );
 
+  logic                accepting;       // twin of resp_ready for internal use
+  logic                accepting_next;
   logic                arrival;
   logic                main_load;
   logic                skid_to_main;
@@ -34,22 +36,25 @@ module cqe_response_port
   logic                skid_clk;
 
   // SKID BUFFER
-  assign arrival = resp_valid && resp_ready;
+  assign arrival = resp_valid && accepting;
   assign main_load = !main_valid || main_pop;
   assign skid_to_main = main_load && skid_valid;
   assign pin_to_main = main_load && !skid_valid && arrival;
   assign pin_to_skid = !main_load && arrival;
   assign skid_valid_next = !main_load && (skid_valid || arrival);
+  assign accepting_next = ports_open && !skid_valid_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      accepting <= 1'b0;
       resp_ready <= 1'b0;
     end else begin
       main_valid <= !main_load || skid_valid || arrival;
       skid_valid <= skid_valid_next;
-      resp_ready <= ports_open && !skid_valid_next;
+      accepting <= accepting_next;
+      resp_ready <= accepting_next;
     end
   end
 
