@@ -22,7 +22,7 @@ module cqe_dispatch_reader (
   output logic [3:0]        bank_request,
   output logic [7:0]        bank_address,
   input  logic              bank_grant,
-  output logic [3:0]        bank_claim,         // banks this cycle's read may take
+  output logic [3:0]        bank_claim,         // banks this cycle's read takes if granted
   input  logic [3:0][127:0] bank_read_data,
 
   // free list
@@ -103,8 +103,11 @@ module cqe_dispatch_reader (
   end
 
   // FRONT END
-  logic bank_done;
-  logic front_finish;
+  // The bank read is requested from a register one cycle after the header read data,
+  // so that the memory output never reaches the bank arbiter and the merge hold.
+  logic [3:0] read_banks;
+  logic       bank_done;
+  logic       front_finish;
 
   assign request_take = front_phase == FRONT_IDLE && request_valid && !used[front];
 
@@ -121,19 +124,17 @@ module cqe_dispatch_reader (
       FRONT_HEADER: begin
         header_request = 1'b1;
       end
-      FRONT_HEADER_DATA: begin
-        bank_request = header_banks;
-        bank_claim   = 4'b1111;
+      FRONT_BANKS: begin
+        bank_request = read_banks;
+        bank_claim   = read_banks;
       end
       default: begin
-        bank_request = buffer_banks[front];
-        bank_claim   = buffer_banks[front];
       end
     endcase
   end
 
   assign bank_address = buffer_record[front];
-  assign bank_done    = bank_request != 4'd0 && bank_grant;
+  assign bank_done    = front_phase == FRONT_BANKS && bank_grant;
   assign front_finish = bank_done || (front_phase == FRONT_HEADER_DATA && header_banks == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -170,6 +171,9 @@ module cqe_dispatch_reader (
     if (request_take) begin
       buffer_record[front] <= request_record;
     end
+    if (front_phase == FRONT_HEADER_DATA) begin
+      read_banks <= header_banks;
+    end
   end
 
   // The record is released once its banks have been read.
@@ -189,10 +193,9 @@ module cqe_dispatch_reader (
   end
 
   // STREAMING
-  // A header still on the memory output may go straight to the beat register when
-  // its record is the next to stream, and so may the first word of the bank read,
-  // so that a record streams without a gap.
-  logic         header_direct;
+  // The header beat leaves from its record buffer, and the first word of the bank
+  // read may go straight from the memory output to the beat register, so that a
+  // record streams without a gap.
   logic         word_direct;
   logic [31:0]  out_pc;
   logic [15:0]  out_mask;
@@ -200,11 +203,10 @@ module cqe_dispatch_reader (
   logic [2:0]   out_beats;
   logic [127:0] header_beat;
 
-  assign header_direct = front_phase == FRONT_HEADER_DATA && front == out;
   assign word_direct   = capture_valid && capture_buffer == out && out_beat == 3'd1;
-  assign out_pc        = header_direct ? header_pc : buffer_pc[out];
-  assign out_mask      = header_direct ? header_mask : buffer_mask[out];
-  assign out_banks     = header_direct ? header_banks : buffer_banks[out];
+  assign out_pc        = buffer_pc[out];
+  assign out_mask      = buffer_mask[out];
+  assign out_banks     = buffer_banks[out];
   assign out_beats     = 3'(out_banks[0]) + 3'(out_banks[1]) + 3'(out_banks[2]) + 3'(out_banks[3]);
 
   always_comb begin
@@ -216,7 +218,7 @@ module cqe_dispatch_reader (
 
   always_comb begin
     if (out_beat == 3'd0) begin
-      beat_valid = used[out] && (header_ready[out] || header_direct);
+      beat_valid = used[out] && header_ready[out];
       beat_data  = header_beat;
     end else if (word_direct) begin
       beat_valid = used[out];

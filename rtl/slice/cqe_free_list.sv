@@ -105,7 +105,10 @@ module cqe_free_list (
   // OUTPUTS
   assign head_valid  = !initial_done || (released_count != 9'd0 && read_current);
   assign head_record = initial_done ? read_record : initial_record[7:0];
+  // A pop always finds a released record, so the count stays nonzero unless its
+  // last record leaves with no push beside it; this avoids the count's adder.
   assign free_next   = !(initial_done || (pop_initial && initial_record == 9'd255))
-                       || released_count_next != 9'd0;
+                       || push || released_count[8:1] != 8'd0
+                       || (released_count[0] && !pop_released);
 
 endmodule

@@ -21,6 +21,7 @@ module cqe_merge_pipeline (
   // tag table
   output logic [7:0]          count_record,
   input  logic [4:0]          count_value,
+  output logic                count_claim,       // the write port is the merge's this cycle
   output logic                count_write,
   output logic [7:0]          count_write_record,
   output logic [4:0]          count_write_value,
@@ -70,7 +71,7 @@ module cqe_merge_pipeline (
   logic check_clk;
   logic read_clk;
   logic write_clk;
-  logic mask_clk;
+  logic result_clk;
   logic merged_clk;
 
   // STAGE REGISTERS
@@ -79,8 +80,9 @@ module cqe_merge_pipeline (
   logic [3:0]   check_register;
   logic [31:0]  check_data;
   logic [4:0]   check_count;
-  logic         mask_saved_use;
-  logic [15:0]  mask_saved;
+  logic         result_saved_use;
+  logic [3:0]   slot_saved;
+  logic         live_saved;
   logic         read_valid;
   logic         read_accept;
   logic         read_last;
@@ -106,7 +108,6 @@ module cqe_merge_pipeline (
   assign response_take  = header_request && header_grant;
 
   // CHECK STAGE
-  logic [15:0] check_mask;
   logic [15:0] below_register;
   logic [3:0]  check_slot;
   logic        check_live;
@@ -135,38 +136,41 @@ module cqe_merge_pipeline (
   end
 
   // The header read data is only on the memory output in the first check cycle; a
-  // hold keeps a copy.
+  // hold keeps the slot and live bit found from it. Saving the results rather than
+  // the mask keeps the selection behind the slot count, off the memory output.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mask_saved_use <= 1'b0;
+      result_saved_use <= 1'b0;
     end else begin
-      mask_saved_use <= hold && check_valid;
+      result_saved_use <= hold && check_valid;
     end
   end
 
-  cqe_clock_gate u_mask_gate (
+  cqe_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (check_valid && hold),
     .test_enable (scan_en),
-    .gated_clk   (mask_clk)
+    .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge mask_clk) begin
-    mask_saved <= check_mask;
+  always_ff @(posedge result_clk) begin
+    slot_saved <= check_slot;
+    live_saved <= check_live;
   end
 
-  assign check_mask     = mask_saved_use ? mask_saved : header_mask;
   assign below_register = (16'd1 << check_register) - 16'd1;
-  assign check_slot     = 4'(count_ones(check_mask & below_register));
-  assign check_live     = check_mask[check_register];
+  assign check_slot     = result_saved_use ? slot_saved : 4'(count_ones(header_mask & below_register));
+  assign check_live     = result_saved_use ? live_saved : header_mask[check_register];
   assign check_accept   = check_live && check_count != 5'd0;
 
   // The count write and the drop pulse come once, in the first check cycle; the
-  // saved-mask flag marks the cycles after it.
-  assign count_write        = check_valid && check_accept && !mask_saved_use;
+  // saved-result flag marks the cycles after it. The tag table write port is claimed
+  // from registers alone, so that a park count write does not wait on the mask.
+  assign count_claim        = check_valid && !result_saved_use;
+  assign count_write        = count_claim && check_accept;
   assign count_write_record = check_record;
   assign count_write_value  = check_count - 5'd1;
-  assign drop               = check_valid && !check_accept && !mask_saved_use;
+  assign drop               = check_valid && !check_accept && !result_saved_use;
 
   // READ STAGE
 
@@ -223,7 +227,13 @@ module cqe_merge_pipeline (
   // lane replace
   always_comb begin
     merged_word = bank_read_data[write_bank];
-    merged_word[32*write_lane +: 32] = write_data;
+    // Constant lane indexes: a variable part-select on the left is flattened
+    // into a negative indexed select that the simulator misplaces.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (write_lane == 2'(lane)) begin
+        merged_word[32*lane +: 32] = write_data;
+      end
+    end
     if (merged_saved_use) begin
       merged_word = merged_saved;
     end

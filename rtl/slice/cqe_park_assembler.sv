@@ -109,6 +109,7 @@ module cqe_park_assembler (
   logic [15:0] live_mask;
   logic [31:0] resume_pc;
   logic [4:0]  live_count;
+  logic        header_loaded;        // fields taken, live count formed next
   logic        header_pending;
   logic [15:0] beat_mask;
 
@@ -120,23 +121,34 @@ module cqe_park_assembler (
       pending_count <= beat_data[cqe_pkg::COUNT_LSB +: 5];
       live_mask     <= beat_mask;
       resume_pc     <= beat_data[cqe_pkg::PC_LSB +: 32];
-      live_count    <= count_ones(beat_mask);
     end
   end
 
   // header write
+  // The write waits one cycle for the live count, which is counted from the mask
+  // register rather than from the input buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      header_loaded  <= 1'b0;
       header_pending <= 1'b0;
-    end else if (header_take) begin
-      header_pending <= 1'b1;
-    end else if (header_grant) begin
-      header_pending <= 1'b0;
+    end else begin
+      header_loaded <= header_take;
+      if (header_loaded) begin
+        header_pending <= 1'b1;
+      end else if (header_grant) begin
+        header_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_loaded) begin
+      live_count <= count_ones(live_mask);
     end
   end
 
   // The live banks are stored beside the live count, so that a dispatch read can be
-  // requested straight from the header read data.
+  // requested from the header read data alone.
   logic [3:0] live_banks;
 
   assign live_banks[0] = live_count != 5'd0;
@@ -149,10 +161,15 @@ module cqe_park_assembler (
   assign header_data    = {resume_pc, live_mask, 3'd0, live_count, 4'd0, live_banks};
 
   // REGISTER BEATS
+  // The live bits of the beat at the head and their count are kept in registers,
+  // loaded with the header and stepped with each register beat, so that the slot
+  // gate enables start from registers.
   logic [1:0]  beat_index;
-  logic [3:0]  beat_live;
+  logic [2:0]  beat_live;          // lane 3 is never chosen by count alone
   logic [2:0]  beat_live_count;
+  logic [3:0]  next_live;
   logic [2:0]  fill;                // next accumulator slot, counted modulo 8
+  logic [1:0]  rotation;            // copy of fill for the 128 lane multiplexers
   logic [2:0]  fill_sum;
   logic        word_full;
   logic [1:0]  word_index;          // next payload bank to write
@@ -160,8 +177,15 @@ module cqe_park_assembler (
   logic [31:0] compact [4];
   logic [31:0] rotated [4];
 
-  assign beat_live       = live_mask[4*beat_index +: 4];
-  assign beat_live_count = 3'(beat_live[0]) + 3'(beat_live[1]) + 3'(beat_live[2]) + 3'(beat_live[3]);
+  assign next_live = header_take ? beat_mask[3:0] : live_mask[4*(beat_index + 2'd1) +: 4];
+
+  always_ff @(posedge clk) begin
+    if (header_take || register_take) begin
+      beat_live       <= next_live[2:0];
+      beat_live_count <= 3'(next_live[0]) + 3'(next_live[1]) + 3'(next_live[2]) + 3'(next_live[3]);
+    end
+  end
+
   assign fill_sum        = {1'b0, fill[1:0]} + beat_live_count;
   assign word_full       = fill_sum[2];
   assign last_beat       = beat_index == LAST_BEAT;
@@ -202,7 +226,7 @@ module cqe_park_assembler (
   // rotation to the fill position
   always_comb begin
     for (int position = 0; position < 4; position++) begin
-      rotated[position] = compact[2'(position) - fill[1:0]];
+      rotated[position] = compact[2'(position) - rotation];
     end
   end
 
@@ -247,11 +271,13 @@ module cqe_park_assembler (
     if (header_take) begin
       beat_index <= '0;
       fill       <= '0;
+      rotation   <= '0;
       word_index <= '0;
     end else begin
       if (register_take) begin
         beat_index <= beat_index + 2'd1;
         fill       <= fill + beat_live_count;
+        rotation   <= fill_sum[1:0];
       end
       if ((register_take && word_full) || partial_issue) begin
         word_index <= word_index + 2'd1;
@@ -321,7 +347,7 @@ module cqe_park_assembler (
           end
         end
         PARK_FLUSH: begin
-          if (!partial_pending && !write_valid && !header_pending) begin
+          if (!partial_pending && !write_valid && !header_loaded && !header_pending) begin
             phase <= PARK_COUNT;
           end
         end

@@ -59,6 +59,8 @@ module cqe_slice (
 
   // PARK INPUT
   // The port registers valid and data, and a skid register keeps ready registered.
+  // Each ready pin has a register of its own, and a twin drives the logic inside.
+  logic         park_open;             // twin of park_ready
   logic         park_transfer;
   logic [2:0]   park_position;         // beat of the packet at the port, 0 for the header
   logic         park_capture_valid;
@@ -75,7 +77,7 @@ module cqe_slice (
   logic         park_header_waiting;
   logic         disp_valid_next;
 
-  assign park_transfer       = park_valid && park_ready;
+  assign park_transfer       = park_valid && park_open;
   assign park_head_valid     = park_skid_valid || park_capture_valid;
   assign park_head_header    = park_skid_valid ? park_skid_header : park_capture_header;
   assign park_head_data      = park_skid_valid ? park_skid_data : park_capture_data;
@@ -88,6 +90,7 @@ module cqe_slice (
       park_position      <= '0;
       park_capture_valid <= 1'b0;
       park_skid_valid    <= 1'b0;
+      park_open          <= 1'b0;
       park_ready         <= 1'b0;
     end else begin
       if (park_transfer) begin
@@ -96,61 +99,102 @@ module cqe_slice (
       park_capture_valid <= park_transfer || (park_skid_valid && park_capture_valid);
       park_skid_valid    <= park_skid_next;
       // a slice moves one park or dispatch beat a cycle, dispatch first
+      park_open          <= !park_skid_next && !disp_valid_next;
       park_ready         <= !park_skid_next && !disp_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    // Loading whenever ready is high keeps the data pins off the enable logic; a
-    // beat left in the capture register moves to the skid register at that edge.
-    if (park_ready) begin
-      park_capture_header <= park_position == 3'd0;
-      park_capture_data   <= park_data;
-    end
-    if (!park_skid_valid) begin
-      park_skid_header <= park_capture_header;
-      park_skid_data   <= park_capture_data;
-    end
+  // Loading whenever ready is high keeps the data pins off the enable logic; a beat
+  // left in the capture register moves to the skid register at that edge. Both
+  // registers are gated, so that no enable fans out to 129 bits.
+  logic park_capture_clk;
+  logic park_skid_clk;
+
+  cqe_clock_gate u_park_capture_gate (
+    .clk         (clk),
+    .enable      (park_open),
+    .test_enable (scan_en),
+    .gated_clk   (park_capture_clk)
+  );
+
+  cqe_clock_gate u_park_skid_gate (
+    .clk         (clk),
+    .enable      (!park_skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (park_skid_clk)
+  );
+
+  always_ff @(posedge park_capture_clk) begin
+    park_capture_header <= park_position == 3'd0;
+    park_capture_data   <= park_data;
+  end
+
+  always_ff @(posedge park_skid_clk) begin
+    park_skid_header <= park_capture_header;
+    park_skid_data   <= park_capture_data;
   end
 
   // RESPONSE INPUT
+  // The head register addresses the header memory and the tag table directly, so
+  // the merge issue starts from a register. A response that arrives while the head
+  // is held waits in the skid register.
+  logic        resp_open;              // twin of resp_ready
   logic        resp_transfer;
-  logic        resp_capture_valid;
-  logic [43:0] resp_capture;
-  logic        resp_skid_valid;
-  logic [43:0] resp_skid;
   logic        resp_head_valid;
   logic [43:0] resp_head;
+  logic        resp_skid_valid;
+  logic [43:0] resp_skid;
   logic        resp_take;
+  logic        resp_advance;
   logic        resp_skid_next;
 
-  assign resp_transfer   = resp_valid && resp_ready;
-  assign resp_head_valid = resp_skid_valid || resp_capture_valid;
-  assign resp_head       = resp_skid_valid ? resp_skid : resp_capture;
-  assign resp_skid_next  = resp_head_valid && !resp_take;
+  assign resp_transfer  = resp_valid && resp_open;
+  assign resp_advance   = !resp_head_valid || resp_take;
+  assign resp_skid_next = !resp_advance && (resp_skid_valid || resp_transfer);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      resp_capture_valid <= 1'b0;
-      resp_skid_valid    <= 1'b0;
-      resp_ready         <= 1'b0;
+      resp_head_valid <= 1'b0;
+      resp_skid_valid <= 1'b0;
+      resp_open       <= 1'b0;
+      resp_ready      <= 1'b0;
     end else begin
-      resp_capture_valid <= resp_transfer || (resp_skid_valid && resp_capture_valid);
-      resp_skid_valid    <= resp_skid_next;
-      resp_ready         <= !resp_skid_next;
+      if (resp_advance) begin
+        resp_head_valid <= resp_skid_valid || resp_transfer;
+      end
+      resp_skid_valid <= resp_skid_next;
+      resp_open       <= !resp_skid_next;
+      resp_ready      <= !resp_skid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resp_ready) begin
-      resp_capture <= {resp_record, resp_reg, resp_data};
-    end
-    if (!resp_skid_valid) begin
-      resp_skid <= resp_capture;
-    end
+  logic resp_head_clk;
+  logic resp_skid_clk;
+
+  cqe_clock_gate u_resp_head_gate (
+    .clk         (clk),
+    .enable      (resp_advance),
+    .test_enable (scan_en),
+    .gated_clk   (resp_head_clk)
+  );
+
+  cqe_clock_gate u_resp_skid_gate (
+    .clk         (clk),
+    .enable      (!resp_skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (resp_skid_clk)
+  );
+
+  always_ff @(posedge resp_head_clk) begin
+    resp_head <= resp_skid_valid ? resp_skid : {resp_record, resp_reg, resp_data};
+  end
+
+  always_ff @(posedge resp_skid_clk) begin
+    resp_skid <= {resp_record, resp_reg, resp_data};
   end
 
   // DISPATCH REQUEST INPUT
+  logic       request_open;            // twin of disp_req_ready
   logic       request_transfer;
   logic       request_capture_valid;
   logic [7:0] request_capture;
@@ -161,7 +205,7 @@ module cqe_slice (
   logic       request_take;
   logic       request_skid_next;
 
-  assign request_transfer   = disp_req_valid && disp_req_ready;
+  assign request_transfer   = disp_req_valid && request_open;
   assign request_head_valid = request_skid_valid || request_capture_valid;
   assign request_head       = request_skid_valid ? request_skid : request_capture;
   assign request_skid_next  = request_head_valid && !request_take;
@@ -170,16 +214,18 @@ module cqe_slice (
     if (!reset_n) begin
       request_capture_valid <= 1'b0;
       request_skid_valid    <= 1'b0;
+      request_open          <= 1'b0;
       disp_req_ready        <= 1'b0;
     end else begin
       request_capture_valid <= request_transfer || (request_skid_valid && request_capture_valid);
       request_skid_valid    <= request_skid_next;
+      request_open          <= !request_skid_next;
       disp_req_ready        <= !request_skid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (disp_req_ready) begin
+    if (request_open) begin
       request_capture <= disp_req_record;
     end
     if (!request_skid_valid) begin
@@ -277,6 +323,7 @@ module cqe_slice (
   logic               merge_header_grant;
   logic [7:0]         merge_count_record;
   logic [4:0]         merge_count_value;
+  logic               merge_count_claim;
   logic               merge_count_write;
   logic [7:0]         merge_count_write_record;
   logic [4:0]         merge_count_write_value;
@@ -358,6 +405,7 @@ module cqe_slice (
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
+    .merge_claim  (merge_count_claim),
     .merge_write  (merge_count_write),
     .merge_record (merge_count_write_record),
     .merge_count  (merge_count_write_value),
@@ -385,6 +433,7 @@ module cqe_slice (
     .header_mask        (header_read_data[31:16]),
     .count_record       (merge_count_record),
     .count_value        (merge_count_value),
+    .count_claim        (merge_count_claim),
     .count_write        (merge_count_write),
     .count_write_record (merge_count_write_record),
     .count_write_value  (merge_count_write_value),

@@ -5,6 +5,7 @@ module cqe_tag_table (
   input  logic       scan_en,
 
   // merge write, first priority
+  input  logic       merge_claim,        // the merge may write this cycle
   input  logic       merge_write,
   input  logic [7:0] merge_record,
   input  logic [4:0] merge_count,
@@ -25,18 +26,20 @@ module cqe_tag_table (
   logic [7:0] write_record;
   logic [4:0] write_count;
 
-  assign park_accept = park_write && !merge_write;
+  // A park yields to every merge claim, also to one that turns out to drop its
+  // response, so that the choice does not depend on the header read data.
+  assign park_accept = park_write && !merge_claim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= merge_write || park_write;
+      write_valid <= merge_write || park_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_write) begin
+    if (merge_claim) begin
       write_record <= merge_record;
       write_count  <= merge_count;
     end else if (park_write) begin
