@@ -317,10 +317,23 @@ Allocation and stray responses
 Each slice allocates records in the order in which they were freed. After
 reset, records are allocated in index order 0 to 255 before any freed record.
 A freed record is therefore reallocated only after every record that was free
-when it was freed has been allocated. A stray response for a freed record is
-caught as an error for this whole window, which is at least 256 minus the
+when it was freed has been allocated. This window is at least 256 minus the
 number of records in use in that slice when the record was freed, counted in
 allocations of that slice.
+
+A response is judged by the state of its record when its slice merges it, not
+when it is accepted. A stray response for a freed record is therefore caught
+as an error when it is merged before the record's next tag return, and is
+applied to the new task when it is merged after it. With the merge bound
+m(k) of the section "Ready queue and dispatch", a stray accepted while its
+record is free is caught whenever the record's next tag return comes later
+than m(k). Near a slice with every other record in use and a full response
+queue, a stray can reach the next task, so the fabric must not send more
+responses than a task's pending count.
+
+A response for a register that is not live is dropped and does not count.
+The pending count must therefore equal the number of responses to live
+registers that the fabric will send, or the record waits until reset.
 
 Ready queue and dispatch
 ------------------------
