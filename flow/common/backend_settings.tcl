@@ -1,0 +1,29 @@
+# TIMING REPAIR
+# Flat timing across the levels reads hold inside the slice a few ps worse
+# than the slice alone, so every level keeps 8 ps of hold in hand.
+set hold_margin 8
+set setup_margin 10
+
+# TOOL OPTIONS
+# Options that only the make include knows, for the tree builder and hold
+# repair, come in by the environment.
+proc tool_options {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+# GLOBAL ROUTE
+# The lower layers lose more of their capacity to pin access and rails.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+
+# FILL
+# Each threshold voltage needs fill of its own implant beside its cells.
+# Decap cells take the wide gaps, so the rows hold far fewer instances.
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${size}_ASAP7_75t_$vt
+  }
+}

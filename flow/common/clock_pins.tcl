@@ -1,0 +1,226 @@
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own and clocks them far off
+# the registers. So the clock pins of SRAMs and hardened blocks are taken off
+# the clock before the tree is built, and each is then driven by a buffer of
+# its own from the ungated register tree, on the branch whose arrival puts the
+# pin a given time ahead of the registers' mean: the SRAMs' hold margin, or a
+# block's own tree latency.
+
+# Removes the buffers that drove only the pins just taken off, up to the
+# first net that still has loads.
+proc prune_buffers {net} {
+  while {[$net getBTerms] eq ""} {
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      } elseif {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+proc detach_clock_pins {masters pin} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+      lappend macros $inst
+    }
+  }
+  set detached {}
+  foreach inst $macros {
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      error "CLOCK [$inst getName] has no clock on $pin"
+    }
+    $term disconnect
+    prune_buffers $net
+    lappend detached [list $inst $pin]
+  }
+  puts "CLOCK took [llength $detached] macro clock pins off the clock"
+  return $detached
+}
+
+# The latest arrival at a clock pin is that of the falling edge, half a
+# period after the rising one at every register, so arrivals compare alike.
+proc pin_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max]
+}
+
+# Nets of the tree from a clock net down through buffers only, without
+# inverted or gated branches, each with its driver's output pin.
+proc tree_branches {root_net} {
+  set branches {}
+  set frontier [list $root_net]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      set next [$out getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lappend branches [list $next "[$inst getName]/Y" $inst]
+      lappend frontier $next
+    }
+  }
+  return $branches
+}
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max]
+    if {$arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc connect_buffer_input {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  estimate_parasitics -placement
+}
+
+proc inst_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Hangs each detached pin on the tree of the clock whose port has its name, aiming its arrival at the mean of the
+# registers less early_by. The buffer stands beside the pin on the side of the
+# logic; its branch is chosen by arrival and distance, then once more from the
+# measured error.
+proc hang_clock_pins {detached clock early_by buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+  set target [expr {$mean - $early_by}]
+  puts [format "CLOCK %s registers' mean arrival %.1f ps, macro clock pins aimed at %.1f ps" $clock $mean $target]
+
+  foreach entry $detached {
+    lassign $entry inst pin
+    set term [$inst findITerm $pin]
+    set pin_box [$term getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [inst_location $inst] center_x center_y
+    set outward [expr {$pin_x >= $center_x ? 1 : -1}]
+    set buffer_x [expr {$pin_x + $outward * int(3.0 * $dbu)}]
+
+    set name "[$inst getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $term connect $net
+
+    # A buffer and its wire come to about 25 ps at SS at first; later rounds
+    # take the delay measured behind the branch, and the best round stays.
+    set delay 25.0
+    set branches [tree_branches [[$block findBTerm $clock] getNet]]
+    set tried {}
+    set kept ""
+    set kept_error 1e30
+    for {set round 0} {$round < 4} {incr round} {
+      set best ""
+      set best_cost 1e30
+      foreach branch $branches {
+        lassign $branch branch_net driver driver_inst
+        if {[lsearch -exact $tried [$branch_net getName]] >= 0} {
+          continue
+        }
+        set arrival [pin_arrival $driver]
+        lassign [inst_location $driver_inst] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        # 1 ps off the aim weighs as 4 um of wire
+        set cost [expr {4.0 * abs($arrival + $delay - $target) + $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $branch
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best branch_net driver
+      lappend tried [$branch_net getName]
+      connect_buffer_input $buffer $branch_net
+      set reached [pin_arrival "[$inst getName]/$pin"]
+      set error [expr {$reached - $target}]
+      set delay [expr {$reached - [pin_arrival $driver]}]
+      puts [format "CLOCK %s/%s on %s: %.1f ps, %.1f ps off its aim" \
+        [$inst getName] $pin [$branch_net getName] $reached $error]
+      if {abs($error) < abs($kept_error)} {
+        set kept $branch_net
+        set kept_error $error
+      }
+      if {abs($error) < 6.0} {
+        break
+      }
+    }
+    connect_buffer_input $buffer $kept
+    puts [format "CLOCK %s/%s kept on %s, %.1f ps off its aim" [$inst getName] $pin [$kept getName] $kept_error]
+  }
+}
+
+# Latency from a block's clock pin to its latest register on a rising edge at
+# the sharpest input slew, as its timing view's max_clock_tree_path gives it.
+proc view_clock_latency {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set pattern {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)}
+  if {![regexp $pattern $text -> latency] || $latency <= 0.0} {
+    error "CLOCK $lib_file gives no clock tree latency: its view was written before the block's tree"
+  }
+  return $latency
+}
+
+# How far the latest register of each block lies from the mean of the
+# registers around it, at SS.
+proc report_block_alignment {master clock latency} {
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set arrival [pin_arrival "[$inst getName]/$clock"]
+    puts [format "CLOCK %s/%s at %.1f ps, its latest register %.1f ps off the registers' mean" \
+      [$inst getName] $clock $arrival [expr {$arrival + $latency - $mean}]]
+  }
+}

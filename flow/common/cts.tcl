@@ -1,0 +1,41 @@
+set flow_dir [file dirname [file dirname [info script]]]
+source [file join $flow_dir common platform.tcl]
+source [file join $flow_dir $::env(BLOCK) setup.tcl]
+source [file join $flow_dir common corners.tcl]
+source [file join $flow_dir common clock_pins.tcl]
+source [file join $flow_dir common summary.tcl]
+source [file join $flow_dir common backend_settings.tcl]
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# PORT BUFFERS
+# Every switching port meets a buffer before any logic; clock inputs are left out.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# CLOCK TREES
+source [file join $flow_dir $::env(BLOCK) clock.tcl]
+
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets count from the registers' mean clock arrival once the tree
+# stands, so the constraints are read again.
+set ::clock_tree_built 1
+time_wires estimate_parasitics -placement
+stage_summary 3_cts_tree
+
+# TIMING REPAIR
+# Setup at SS and hold at FF and SS, with the shift paths of the chains, since
+# the layout constraints leave scan_en free.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+time_wires estimate_parasitics -placement
+stage_reports 3_cts $reports
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,56 @@
+set flow_dir [file dirname [file dirname [info script]]]
+source [file join $flow_dir common platform.tcl]
+source [file join $flow_dir $::env(BLOCK) setup.tcl]
+source [file join $flow_dir common load.tcl]
+source [file join $flow_dir common scan.tcl]
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow $place_keep_resize
+
+# SCAN CHAINS AND SCAN ENABLE TREE
+source [file join $flow_dir common scan_stitch.tcl]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# TIMING AT SS
+# The layout SDC leaves scan_en free, so its paths are timed at the functional
+# period too; the paths from every other start are reported beside them.
+estimate_parasitics -placement
+set functional_starts [concat [all_registers -clock_pins] \
+  [delete_from_list [all_inputs] [get_ports {scan_en scan_in*}]]]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > [file join $reports 2_place_setup.rpt]
+report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports 2_place_hold.rpt]
+report_checks -path_delay max -from $functional_starts -group_path_count 20 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > [file join $reports 2_place_setup_functional.rpt]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set path [lindex [find_timing_paths -path_group $name -path_delay max -group_path_count 1] 0]
+  set functional [lindex [find_timing_paths -from $functional_starts -path_group $name -path_delay max -group_path_count 1] 0]
+  if {$path ne "" && $functional ne ""} {
+    puts [format "TIMING %s worst setup slack %.1f ps, %.1f ps without scan inputs" \
+      $name [get_property $path slack] [get_property $functional slack]]
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 2_place_electrical.rpt]
+report_design_area
+
+# QUICK GLOBAL ROUTE
+source [file join $flow_dir common congestion.tcl]
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,198 @@
+# ORDER BY LOCATION
+# Rows of the given height, west to east and east to west in turn.
+proc snake_order {items band} {
+  set keyed {}
+  foreach item $items {
+    lassign $item object x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $object]
+  }
+  # lsort is a merge sort, so the second sort keeps the order within a row
+  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+  set objects {}
+  foreach entry $sorted {
+    lappend objects [lindex $entry 2]
+  }
+  return $objects
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# First stage of a synchroniser: its D comes straight from an asynchronous port.
+proc is_synchroniser_input {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[lsearch -exact $::async_inputs [$bterm getName]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SCAN FLOPS BY CLOCK
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set root [clock_root [$inst findITerm CLK]]
+    dict lappend domains $root [concat [list $inst] [inst_center $inst]]
+  }
+}
+foreach root [dict keys $domains] {
+  if {![dict exists $scan_chains $root]} {
+    error "SCAN [llength [dict get $domains $root]] scan flops on clock '$root', which has no chains"
+  }
+}
+
+# STITCH
+set enable_net [[$block findBTerm scan_en] getNet]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {10 * $dbu}]
+foreach {root count} $scan_chains {
+  set flops [snake_order [dict get $domains $root] $band]
+  set first_port [lindex [dict get $scan_ports $root] 0]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set start [expr {$chain * $total / $count}]
+    set stop [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $flops $start $stop]
+    set port [expr {$first_port + $chain}]
+
+    # Each chain runs towards its scan_out pin.
+    set out_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+    lassign [inst_center [lindex $members 0]] first_x first_y
+    lassign [inst_center [lindex $members end]] last_x last_y
+    set first_distance [expr {abs($first_x - [$out_box xMin]) + abs($first_y - [$out_box yMin])}]
+    set last_distance [expr {abs($last_x - [$out_box xMin]) + abs($last_y - [$out_box yMin])}]
+    if {$first_distance < $last_distance} {
+      set members [lreverse $members]
+    }
+    if {[is_synchroniser_input [lindex $members end]]} {
+      set members [concat [list [lindex $members end]] [lrange $members 0 end-1]]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+      $scan_in connect $previous
+    }
+    foreach inst $members {
+      [$inst findITerm SE] connect $enable_net
+      set untouchable [$previous isDoNotTouch]
+      $previous setDoNotTouch 0
+      [$inst findITerm SI] connect $previous
+      $previous setDoNotTouch $untouchable
+      set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
+    }
+
+    # The port's tie-off from synthesis gives way to the chain's last flop.
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      foreach term [$tie_net getITerms] {
+        set tie [$term getInst]
+        $term disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $tie_net
+    }
+    set untouchable [$previous isDoNotTouch]
+    $previous setDoNotTouch 0
+    $scan_out connect $previous
+    $previous setDoNotTouch $untouchable
+    puts "SCAN chain $port on $root: [llength $members] flops"
+  }
+}
+
+# SCAN ENABLE TREE
+# Every scan enable pin (scan flops, clock gates, slices) goes back onto the
+# port's net, the buffers and inverter pairs that placement repair had put
+# there are removed, and
+# the sinks are then grouped by location, each group behind one buffer, level
+# by level.
+set tree_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set tree_fanout 24
+set old_buffers {}
+set frontier [list [list $enable_net 0]]
+while {[llength $frontier] > 0} {
+  lassign [lindex $frontier 0] net inverted
+  set frontier [lrange $frontier 1 end]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend old_buffers $inst
+      lappend frontier [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+    } elseif {$inverted} {
+      error "SCAN [$inst getName] takes scan_en inverted"
+    } elseif {$net ne $enable_net} {
+      $term disconnect
+      $term connect $enable_net
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+set level 0
+while {1} {
+  set sinks {}
+  foreach term [$enable_net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks [concat [list $term] [inst_center [$term getInst]]]
+    }
+  }
+  if {[llength $sinks] <= $tree_fanout} {
+    break
+  }
+  set ordered [snake_order $sinks [expr {($level + 1) * 8 * $dbu}]]
+  set groups [expr {([llength $ordered] + $tree_fanout - 1) / $tree_fanout}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $tree_fanout}] [expr {($group + 1) * $tree_fanout - 1}]]
+    set name scan_enable_l${level}_$group
+    set buffer [odb::dbInst_create $block $tree_master $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach term $members {
+      lassign [inst_center [$term getInst]] term_x term_y
+      incr x $term_x
+      incr y $term_y
+      $term disconnect
+      $term connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+  }
+  incr level
+}
+puts "SCAN scan_en tree of $level levels"

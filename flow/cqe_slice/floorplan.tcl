@@ -1,0 +1,121 @@
+set block [ord::get_db_block]
+
+# MACROS BY ROLE
+set banks {}
+set headers {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend banks [$inst getName] }
+    fakeram_256x64 { lappend headers [$inst getName] }
+  }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 4 || [llength $headers] != 1} {
+  error "slice needs four payload banks and one header SRAM, found [llength $banks] and [llength $headers]"
+}
+set header [lindex $headers 0]
+
+# CORE SIZE
+# Height from the west column (header and two banks with a gap of four rows),
+# width from the scan netlist's cells and the macros at the target utilization.
+set bank_master [[ord::get_db] findMaster fakeram_256x128]
+set header_master [[ord::get_db] findMaster fakeram_256x64]
+set dbu [$block getDbUnitsPerMicron]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set header_height [expr {[$header_master getHeight] / double($dbu)}]
+set macro_gap [expr {4 * $row_height}]
+set column_height [expr {$header_height + 2 * $bank_height + 2 * $macro_gap}]
+set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set scan_name [scan_master_name [$master getName]]
+  if {$scan_name ne ""} {
+    set master [[ord::get_db] findMaster $scan_name]
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed_area [expr {$cell_area * (1.0 + $placed_growth) + $macro_area}]
+set core_width [expr {$placed_area / $target_utilization / $core_height}]
+set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
+puts [format "FLOORPLAN cells %.0f um2 (scan), macros %.0f um2, core %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# The die keeps a margin around the core for the supply ring, which also
+# joins the straps over the west column to the rest of the grid.
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# MACRO PLACEMENT
+# SRAM pins are on the west edge of the unflipped macro, so the west column is
+# mirrored and both columns face the central channel.
+set west_x $margin_x
+set east_x [expr {$margin_x + $core_width - $bank_width}]
+set lower_y [expr {$margin_y + $header_height + $macro_gap}]
+set upper_y [expr {$lower_y + $bank_height + $macro_gap}]
+place_macro -macro_name $header -location [list $west_x $margin_y] -orientation MY
+place_macro -macro_name [lindex $banks 0] -location [list $west_x $lower_y] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list $west_x $upper_y] -orientation MY
+place_macro -macro_name [lindex $banks 2] -location [list $east_x $lower_y] -orientation R0
+place_macro -macro_name [lindex $banks 3] -location [list $east_x $upper_y] -orientation R0
+foreach name [concat $banks $header] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+source [file join $flow_dir common taps.tcl]
+
+# SUPPLY GRID
+# M1 and M2 rails, M5 straps over the whole slice as its supply pins, SRAM M4
+# pins joined from M5, and an M4/M5 ring in the die margin.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_ring -grid core -layers {M4 M5} -widths 0.12 -spacings 0.072 -core_offset 0.084
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M4 M5}
+
+# No halo on the SRAM grid: with one, the straps over the west column lose their vias to the ring.
+define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeram_256x64} -grid_over_boundary -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# PINS
+# South edge only, grouped by interface along the channel: park beats west,
+# dispatch east, responses, ready, clock, reset and scan between them.
+set channel_west [expr {$margin_x + $bank_width + $macro_halo}]
+set channel_east [expr {$margin_x + $core_width - $macro_halo}]
+set span [expr {$channel_east - $channel_west}]
+set park_east [expr {$channel_west + 0.42 * $span}]
+set middle_east [expr {$park_east + 0.16 * $span}]
+
+set_io_pin_constraint -region bottom:$channel_west-$park_east -pin_names [get_ports park_*]
+set_io_pin_constraint -region bottom:$park_east-$middle_east \
+  -pin_names [get_ports {clk rst_n scan_* slice_index* resp_* ready_*}]
+set_io_pin_constraint -region bottom:$middle_east-$channel_east -pin_names [get_ports disp_*]
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

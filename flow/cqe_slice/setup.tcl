@@ -1,0 +1,28 @@
+set design cqe_slice
+
+# MACROS
+set macro_lefs [list \
+  [file join $lef_dir fakeram_256x128.lef] \
+  [file join $lef_dir fakeram_256x64.lef]]
+set macro_libs [list \
+  [file join $lib_dir fakeram_256x128.lib] \
+  [file join $lib_dir fakeram_256x64.lib]]
+
+# FLOORPLAN TARGETS
+set target_utilization 0.53
+# Clock tree, hold and repair buffers still to come, as a share of the scan netlist's cell area.
+set placed_growth 0.12
+set macro_halo 2.0
+set min_layer M2
+set max_layer M5
+
+# SCAN
+set scan_chains {clk 8}
+set async_inputs {}
+set scan_ports {clk {0 7}}
+
+# PLACEMENT
+# At 0.60 the channel's cells gathered in two heaps joined by a neck that
+# overflowed in the quick global route; 0.45 fills the channel evenly.
+set place_density 0.45
+set place_keep_resize 1

@@ -1,0 +1,24 @@
+# SLICE TREE LATENCY
+set slice_latency [view_clock_latency [lindex $macro_libs [lsearch -glob $macro_libs *cqe_slice_ss.lib]]]
+puts "CLOCK slice tree latency $slice_latency ps at SS"
+
+# SRAMS OFF THE CLOCK
+set queue_banks [detach_clock_pins {fakeram7_256x32} clk]
+
+# CLOCK TREES
+# clk reaches the strips, the east column and the four slices, pb_clk only the
+# pass-through stages in the north and south strips. Skew is bounded for the
+# port registers of both clocks, by the make include's options.
+clock_tree_synthesis {*}[tool_options CTS_OPTIONS]
+
+# SLICES ON THE REGISTER TREE
+# The tree builder clocks the slices ahead of the top's registers by a
+# latency of its own reading. Each slice's clock pin is hung again so that it
+# leads them by the slice's own tree latency from its timing view, and the
+# registers of both levels see the clock together.
+set slices [detach_clock_pins {cqe_slice} clk]
+hang_clock_pins $slices clk $slice_latency BUFx8_ASAP7_75t_R
+report_block_alignment cqe_slice clk $slice_latency
+
+# READY-QUEUE SRAMS ON AN EARLY BRANCH
+hang_clock_pins $queue_banks clk 40.0 BUFx4_ASAP7_75t_R

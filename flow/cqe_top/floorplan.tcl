@@ -1,0 +1,218 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS BY ROLE
+set slices {}
+set queue_banks {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    cqe_slice { lappend slices [$inst getName] }
+    fakeram7_256x32 { lappend queue_banks [$inst getName] }
+  }
+}
+set slices [lsort -dictionary $slices]
+set queue_banks [lsort -dictionary $queue_banks]
+if {[llength $slices] != 4 || [llength $queue_banks] != 4} {
+  error "top needs four slices and four ready-queue SRAMs, found [llength $slices] and [llength $queue_banks]"
+}
+set slice_master [[ord::get_db] findMaster cqe_slice]
+set queue_master [[ord::get_db] findMaster fakeram7_256x32]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
+set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
+
+# CORE SIZE
+# West to east: four slices with channels between them, then the east column.
+# South to north: the crossbar strip, the slices, the first pass-through stage.
+proc on_grid {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+set core_width [on_grid [expr {4 * $slice_width + 3 * $slice_channel + $east_column}] [expr {2 * $site_width}]]
+set south_height [on_grid $south_strip $row_height]
+set slice_rows [on_grid $slice_height $row_height]
+set core_height [expr {$south_height + $slice_rows + $north_rows * $row_height}]
+set margin_x [expr {10 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "FLOORPLAN core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# SLICES
+# One orientation for all four, so their pins face the crossbar strip alike.
+set slice_y [expr {$margin_y + $south_height}]
+set index 0
+foreach name $slices {
+  set x [expr {floor(($margin_x + $index * ($slice_width + $slice_channel)) / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $slice_y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+  incr index
+}
+
+# READY QUEUE
+# Stacked at the north end of the east column, flush with the core's east edge,
+# pins facing west into the column's logic; the south end stays free for the
+# response registers and steering next to the response pins.
+set queue_x [expr {$margin_x + $core_width - $queue_width}]
+set queue_gap [expr {4 * $row_height}]
+set queue_top [expr {$margin_y + $core_height}]
+set index 0
+foreach name $queue_banks {
+  set y [on_grid [expr {$queue_top - ($index + 1) * $queue_height - $index * $queue_gap}] $row_height]
+  set y [expr {$y - $row_height}]
+  place_macro -macro_name $name -location [list $queue_x $y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+  incr index
+}
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+source [file join $flow_dir common taps.tcl]
+
+# SUPPLY GRID
+# M1 and M2 rails, M6 and M7 straps over the whole die. The M6 straps cross
+# every slice and land on its M5 straps. The rails reach M6 through short M5
+# straps in the strips, channels and east column, and the ready-queue SRAMs
+# get M5 straps of their own.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The deck wants 45 nm between V6 cuts, wider than the default array.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -macro -name slices -cells cqe_slice -grid_over_boundary -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+define_pdn_grid -macro -name queue -cells fakeram7_256x32 -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
+pdngen
+
+# PINS
+# Core groups run west to east in core order along the south edge, each with its
+# park and dispatch pins and an eighth of pb_out; responses on the east edge near
+# the south-east corner; clk on the south edge east of the core groups. pb_in
+# runs along the north edge in bit order, spread over the width (1.43 um a bit
+# on a 413 um core), with the second clock, resets and scan beside it.
+set cores 8
+set south_west $margin_x
+set south_east [expr {$margin_x + 4 * $slice_width + 3 * $slice_channel}]
+set group_width [expr {($south_east - $south_west) / $cores}]
+set pb_bits 288
+set pb_share [expr {$pb_bits / $cores}]
+for {set core 0} {$core < $cores} {incr core} {
+  set pins {}
+  foreach {bus width} {
+    core_park_valid 1 core_park_ready 1 core_park_data 128 core_park_tag_valid 1
+    core_park_tag 10 core_park_refused 1 core_disp_valid 1 core_disp_ready 1
+    core_disp_data 128 core_disp_last 1 core_credit 1
+  } {
+    for {set bit [expr {$core * $width}]} {$bit < ($core + 1) * $width} {incr bit} {
+      lappend pins [get_ports "$bus\[$bit\]"]
+    }
+  }
+  for {set bit [expr {$core * $pb_share}]} {$bit < ($core + 1) * $pb_share} {incr bit} {
+    lappend pins [get_ports "pb_out\[$bit\]"]
+  }
+  set west [expr {$south_west + $core * $group_width}]
+  set east [expr {$west + $group_width}]
+  set_io_pin_constraint -region bottom:$west-$east -pin_names $pins
+}
+set clock_x [expr {$south_east + 2.0}]
+set_io_pin_constraint -region bottom:$clock_x-[expr {$clock_x + 4.0}] -pin_names [get_ports clk]
+set_io_pin_constraint -region right:$margin_y-[expr {$margin_y + $south_strip + 30.0}] -pin_names [get_ports resp_*]
+
+set pb_pitch [expr {floor($core_width / $pb_bits / 0.048) * 0.048}]
+set pb_west [expr {$margin_x + ($core_width - ($pb_bits - 1) * $pb_pitch) / 2}]
+for {set bit 0} {$bit < $pb_bits} {incr bit} {
+  place_pin -pin_name "pb_in\[$bit\]" -layer M5 -location [list [expr {$pb_west + $bit * $pb_pitch}] $die_height] \
+    -force_to_die_boundary
+}
+set_io_pin_constraint -region top:* -pin_names [get_ports {pb_clk rst_n pb_rst_n scan_*}]
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# PASS-THROUGH STAGES
+# Fences keep the first stage in the north strip beside pb_in and the second
+# in the top rows of the south strip, so the bus crosses the slices once, from
+# strip to strip. In the bottom rows the second stage crowded the core pins.
+# Each flop takes along the gate in front of its D (the reset gating). The rest
+# of the south strip stays free for the crossbars.
+proc stage_fence {name lower upper pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$die xMin] [expr {round($lower * $dbu)}] [$die xMax] [expr {round($upper * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    $region addInst $inst
+    incr members
+    set data [[$inst findITerm D] getNet]
+    foreach term [$data getITerms] {
+      set gate [$term getInst]
+      if {[$term isOutputSignal] && [llength [$gate getITerms]] <= 5 && [$gate getRegion] eq "NULL"} {
+        $region addInst $gate
+        incr members
+      }
+    }
+  }
+  puts "FENCE $name holds $members cells"
+}
+set north_lower [expr {$slice_y + $slice_rows}]
+
+# The wires from stage to stage stay unbuffered and the first stage drives them
+# at full strength. Over the slices only M6 and M7 are free, where 300 um cost
+# about 60 ps, and buffers could stand only in the channels, which made the
+# wires detour.
+set strong_flop [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[string match {*pass_through.north_stage*} [$inst getName]]} {
+    $inst swapMaster $strong_flop
+    [[$inst findITerm QN] getNet] setDoNotTouch 1
+  }
+}
+stage_fence pass_north $north_lower [expr {$margin_y + $core_height}] {*pass_through.north_stage*}
+set south_upper [expr {floor(($slice_y - $macro_halo) / $row_height) * $row_height}]
+stage_fence pass_south [expr {$south_upper - 4 * $row_height}] $south_upper {*pass_through.south_stage*}
+
+# EAST COLUMN
+# The ready queue and the dispatcher pop and refill the queue head in one
+# cycle, so they are kept together beside the ready-queue SRAMs, with the
+# configuration decoder. The response steering stays free, since its queues
+# take each slice's ready signal in the cycle it arrives.
+set east_region [odb::dbRegion_create $block east_column]
+$east_region setRegionType EXCLUSIVE
+odb::dbBox_create $east_region [expr {round(($margin_x + 4 * $slice_width + 3 * $slice_channel) * $dbu)}] \
+  [expr {round($slice_y * $dbu)}] [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(ready_queue|dispatcher|config_decoder)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $east_region addInst $inst
+    incr members
+  }
+}
+puts "FENCE east_column holds $members cells"
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
