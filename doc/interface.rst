@@ -353,8 +353,10 @@ a collision to a dispatch read.
 A core is eligible when its dispatch enable bit is set, it holds at least one
 credit and it has no dispatch in progress. The dispatcher pops the head when
 an eligible core exists and the head's slice can take another request, chooses
-a core round-robin among the eligible ones and sends the record to it. Each
-dispatch uses one credit. The record is freed once its payload has been read.
+a core round-robin among the eligible ones and sends the record to it. The
+search starts after the core chosen last, so a core that stays eligible is
+passed over at most seven times. Each dispatch uses one credit. The record is
+freed once its payload has been read.
 
 Credits are counted per core up to 255. A credit pulse beyond 255 is lost. A
 core sends its first credit after reset only once it has seen its

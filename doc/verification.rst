@@ -52,6 +52,10 @@ These checks run in every cycle of every run.
 - A dispatch goes only to a core that holds an unused credit and whose
   dispatch enable bit was set within the last 24 cycles. A valid beat stays
   valid and stable until ``core_disp_ready`` takes it.
+- Round-robin core choice: a core that stays surely eligible (as for the
+  latency check below) may see at most 16 first beats to other cores before
+  its own, twice the seven that a rotating priority allows, so that
+  dispatches already decided when it became eligible are covered.
 - Each returned tag is the record that the allocation order predicts: index
   order after reset, then release order. This also checks that the tag is
   not in use. The tag's slice must have been enabled at some cycle between the
@@ -148,7 +152,10 @@ Runs
        tasks are parked. Then three full records of one slice made ready back
        to back with every core eligible, dispatch enable masks that exclude
        cores, dispatch backpressure, and 20 credit pulses to one core beyond
-       its 255 credits, which must be lost.
+       its 255 credits, which must be lost. Last, each core in turn is the
+       only enabled one and holds at least three credits with none coming:
+       exactly that many of its count-zero parks are dispatched and two wait
+       until new credits arrive.
      - DR-2, DR-3 latency
    * - ``+test=banks +seed=7``
      - 31 back-to-back responses to one record, 16 of them to one register and
@@ -173,8 +180,17 @@ Not covered
 - Two CONFIG packets from different cores in one cycle, and an error set
   meeting an error clear in one cycle, are only reached by chance in the
   random runs, and the checks accept either order at that boundary.
-- Round-robin fairness of slice and core choice is not checked, because the
-  specification leaves the order free.
+- The exact round-robin order of slice and core choice is not checked,
+  because the specification leaves it free; core choice is checked only for
+  the bounded pass-over above, slice choice not at all.
+- Some slice logic is not reachable from the top's ports, because the top
+  connects a core to a slice until the park is written and requests a record
+  from a slice only after the previous header beat has left it: a second
+  dispatch request waiting in the slice's request skid, a header waiting in
+  the slice with its record already allocated, the slice's completion queue
+  holding entries (the top's ready queue takes a tag every cycle), and a park
+  header meeting a record released into an empty free list in the cycle
+  before. Checking these needs a bench that drives the slice's own ports.
 - The exact cycle of the mask switch-over is checked only to within the
   window between the header and the tag return.
 - Internal signals are not observed, so the bank arbitration outcomes (DR-1,

@@ -27,6 +27,9 @@ module cqe_tb;
   localparam int RUN_LIMIT      = 30000;
   localparam int FAILURE_LIMIT  = 40;
   localparam int SAFE_FREE_DEPTH = 24;   // stray targets stay this deep in the allocation order
+  // Round-robin passes an eligible core over at most CORES-1 times; twice
+  // that covers the dispatches already decided when it became eligible.
+  localparam int PASS_OVER_LIMIT = 2 * CORES;
 
   typedef enum int {
     PROFILE_FULL,
@@ -248,6 +251,11 @@ module cqe_tb;
   int           latency_checked;
   int           latency_worst;
 
+  // round-robin fairness
+  bit           surely_eligible [CORES];
+  int           passed_over [CORES];
+  int           passed_over_worst;
+
   // statistics and throughput window
   longint       window_start;
   longint       window_end;
@@ -340,6 +348,8 @@ module cqe_tb;
       disp_broken[i] = 0;
       disp_end_cycle[i] = sample;
       enable_seen[i] = sample;
+      surely_eligible[i] = 0;
+      passed_over[i] = 0;
     end
     for (int p = 0; p < RESP_PORTS; p++) begin
       resp_queue[p].delete();
@@ -771,7 +781,27 @@ module cqe_tb;
       disp_generation[core] = model.generation[tag];
     end
     previous_first_beat = sample;
+    check_fairness(core, tag);
     check_last(core, last);
+  endfunction
+
+  // ROUND-ROBIN FAIRNESS
+  // A core that stays surely eligible must not be passed over by more than
+  // PASS_OVER_LIMIT first beats to other cores.
+  function automatic void check_fairness(int core, int tag);
+    passed_over[core] = 0;
+    for (int i = 0; i < CORES; i++) begin
+      if (i != core && surely_eligible[i]) begin
+        passed_over[i]++;
+        if (passed_over[i] > passed_over_worst) begin
+          passed_over_worst = passed_over[i];
+        end
+        if (passed_over[i] == PASS_OVER_LIMIT + 1) begin
+          fail($sformatf("core %0d eligible throughout %0d dispatches to other cores (the last tag %03h to core %0d)",
+                         i, passed_over[i], tag, core));
+        end
+      end
+    end
   endfunction
 
   // DISPATCH LATENCY PRECONDITION
@@ -788,6 +818,10 @@ module cqe_tb;
       settled = credits_given[i] - $countones(credit_recent[i]);
       if (enabled[i] && settled > dispatch_count[i] && !disp_active[i] && sample >= disp_end_cycle[i] + 2) begin
         eligible = 1'b1;
+        surely_eligible[i] = 1'b1;
+      end else begin
+        surely_eligible[i] = 1'b0;
+        passed_over[i] = 0;
       end
     end
     if (!eligible || core_disp_ready !== '1) begin
@@ -1199,6 +1233,7 @@ module cqe_tb;
              sample, parks_returned, parks_refused, configs_taken, responses_accepted, drops_expected, dispatches_done);
     $display("bench: %0d dispatch latencies checked, worst %0d of %0d; %0d pass-through edges checked",
              latency_checked, latency_worst, DISPATCH_BOUND, pb_checked);
+    $display("bench: an eligible core passed over by at most %0d dispatches, limit %0d", passed_over_worst, PASS_OVER_LIMIT);
     $display("FIGURE cycles %0d", sample);
     if (pb_checked == 0) begin
       fail("pass-through never checked");
@@ -1720,6 +1755,53 @@ module cqe_tb;
     end
     send_config(0, 8'hFF, 4'hF, 1'b0);
     wait_dispatched(200);
+
+    // several credits on each core alone, used up one by one
+    for (int i = 0; i < CORES; i++) begin
+      credit_target[i] = 0;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      credit_exhaustion(core);
+    end
+  endtask
+
+  // The core alone is enabled and holds a known number of credits: exactly
+  // that many of the ready tasks go to it, the rest wait for new credits.
+  task automatic credit_exhaustion(int core);
+    int held;
+    int baseline;
+    int waiting;
+    int waited;
+    send_config(core, 8'h01 << core, 4'hF, 1'b0);
+    held = credits_given[core] - dispatch_count[core];
+    if (held < 3) begin
+      held = 3;
+    end
+    credit_target[core] = held;
+    waited = 0;
+    while (credits_given[core] - dispatch_count[core] < held && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    credit_target[core] = 0;
+    cycles(CREDIT_SETTLE + 2);
+    baseline = dispatch_count[core];
+    waiting = model.unfinished + 2;
+    park_tasks((core + 3) % CORES, held + 2, PROFILE_EMPTY);
+    wait_cores_idle(PARK_TIMEOUT);
+    waited = 0;
+    while (dispatch_count[core] - baseline < held && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(40);
+    if (dispatch_count[core] - baseline != held || model.unfinished != waiting) begin
+      fail($sformatf("core %0d: %0d dispatches on %0d credits, %0d tasks left, expected %0d",
+                     core, dispatch_count[core] - baseline, held, model.unfinished, waiting));
+    end
+    credit_target[core] = 2;
+    wait_dispatched(500);
+    credit_target[core] = 0;
   endtask
 
   // BANK CONFLICTS
@@ -1836,6 +1918,7 @@ module cqe_tb;
     window_idle_offers = 0;
     latency_checked = 0;
     latency_worst = 0;
+    passed_over_worst = 0;
     for (int i = 0; i < SLICES; i++) begin
       merge_bound[i] = 0;
     end
