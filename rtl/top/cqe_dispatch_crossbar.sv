@@ -35,6 +35,7 @@ module cqe_dispatch_crossbar
   logic [SLICES-1:0]                  main_clk;
   logic [SLICES-1:0]                  skid_clk;
   logic [SLICES-1:0]                  last_moved;
+  logic [CORES-1:0]                   core_done;
 
   logic [SLICES-1:0][CORES-1:0]       current;      // core receiving the slice's beats
   logic [SLICES-1:0][CORES-1:0]       queued;       // core of the slice's next record
@@ -54,7 +55,6 @@ module cqe_dispatch_crossbar
 
   // SLICE SIDE REGISTERS
   assign slice_fire = disp_valid & disp_ready;
-  assign header_sent = slice_fire & first_beat;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -66,13 +66,19 @@ module cqe_dispatch_crossbar
   assign skid_valid_next = ~main_load & (skid_valid | slice_fire);
   assign last_moved = main_pop & main_last;
 
+  // The dispatcher stands in the east column, so the header and last-beat
+  // events reach it from registers.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       first_beat <= '1;
+      header_sent <= '0;
+      dispatch_done <= '0;
       main_valid <= '0;
       skid_valid <= '0;
       disp_ready <= '0;
     end else begin
+      header_sent <= slice_fire & first_beat;
+      dispatch_done <= core_done;
       for (int s = 0; s < SLICES; s++) begin
         if (slice_fire[s]) begin
           first_beat[s] <= disp_last[s];
@@ -125,6 +131,7 @@ module cqe_dispatch_crossbar
 
   // BINDINGS
   // The dispatcher binds a slice only while its queued binding is empty.
+  // Its binding registers arrive a cycle after the pop.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       current <= '0;
@@ -160,14 +167,14 @@ module cqe_dispatch_crossbar
     core_load = '0;
     core_selected = '0;
     core_selected_last = '0;
-    dispatch_done = '0;
+    core_done = '0;
     for (int c = 0; c < CORES; c++) begin
       for (int s = 0; s < SLICES; s++) begin
         if (current[s][c]) begin
           core_load[c] = core_load[c] | (core_room[c] && main_valid[s]);
           core_selected[c] = core_selected[c] | main_data[s];
           core_selected_last[c] = core_selected_last[c] | main_last[s];
-          dispatch_done[c] = dispatch_done[c] | last_moved[s];
+          core_done[c] = core_done[c] | last_moved[s];
         end
       end
     end

@@ -36,7 +36,9 @@ module cqe_dispatcher
   logic [CORES-1:0]                    core_grant;
   logic [SLICES-1:0]                   outstanding; // a request whose header beat has not left the slice
   logic [SLICES-1:0]                   head_slice;
+  logic [SLICES-1:0]                   queued_seen; // the crossbar holds a queued binding
   logic                                slice_open;
+  logic [SLICES-1:0]                   bind_now;
 
   // CREDIT PIN REGISTER
   always_ff @(posedge clk) begin
@@ -59,9 +61,20 @@ module cqe_dispatcher
     head_slice[head_tag[TAG_BITS-1 -: SLICE_BITS]] = 1'b1;
   end
 
+  // The crossbar's queued bindings are registered here, since they come
+  // from the south strip. A binding reaches the crossbar two cycles after
+  // its pop, and the outstanding request covers it until then.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queued_seen <= '0;
+    end else begin
+      queued_seen <= binding_queued;
+    end
+  end
+
   // The head waits until its slice has sent the header of the record it was
   // given before, so one slice never holds more than two records in flight.
-  assign slice_open = !(|(head_slice & (outstanding | binding_queued)));
+  assign slice_open = !(|(head_slice & (outstanding | queued_seen)));
   assign pop = head_valid && (|eligible) && slice_open;
 
   cqe_core_arbiter u_core_arbiter (
@@ -72,8 +85,24 @@ module cqe_dispatcher
     .grant   (core_grant)
   );
 
-  assign bind_slice = pop ? head_slice : '0;
-  assign bind_core = core_grant;
+  assign bind_now = pop ? head_slice : '0;
+
+  // BINDING REGISTERS
+  // They drive the dispatch crossbar in the south strip a cycle after the
+  // pop, still ahead of the header beat.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bind_slice <= '0;
+    end else begin
+      bind_slice <= bind_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      bind_core <= core_grant;
+    end
+  end
 
   // CREDITS
   // The zero test is kept in a register of its own, so the grant does not
@@ -107,15 +136,15 @@ module cqe_dispatcher
       disp_req_valid <= '0;
     end else begin
       busy <= (busy & ~dispatch_done) | spend;
-      outstanding <= (outstanding & ~header_sent) | bind_slice;
-      disp_req_valid <= (disp_req_valid & ~disp_req_ready) | bind_slice;
+      outstanding <= (outstanding & ~header_sent) | bind_now;
+      disp_req_valid <= (disp_req_valid & ~disp_req_ready) | bind_now;
     end
   end
 
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (bind_slice[s]) begin
+      if (bind_now[s]) begin
         disp_req_record[s] <= head_tag[RECORD_BITS-1:0];
       end
     end

@@ -42,7 +42,12 @@ module cqe_park_crossbar
   logic [SLICES-1:0]                    beat_can_enter;
   logic [SLICES-1:0]                    beat_load;
   logic [SLICES-1:0][BEAT_BITS-1:0]     beat_selected;
-  logic [SLICES-1:0]                    beat_clk;
+  logic [SLICES-1:0]                    output_valid;  // twin of park_valid for internal use
+  logic [SLICES-1:0]                    output_load;
+  logic [SLICES-1:0]                    spare_valid;
+  logic [SLICES-1:0]                    spare_valid_next;
+  logic [SLICES-1:0]                    output_clk;
+  logic [SLICES-1:0]                    spare_clk;
 
   // SLICE STATUS REGISTERS
   always_ff @(posedge clk) begin
@@ -115,10 +120,12 @@ module cqe_park_crossbar
   end
 
   // BEAT CROSSBAR
+  // A beat enters while the slice port's spare entry is empty, so the
+  // slice's ready reaches nothing but the port registers and their gates.
   always_comb begin
     beat_take = '0;
     for (int s = 0; s < SLICES; s++) begin
-      beat_can_enter[s] = !park_valid[s] || park_ready[s];
+      beat_can_enter[s] = !spare_valid[s];
       beat_load[s] = beat_can_enter[s] && |(link[s] & beat_valid);
       beat_selected[s] = '0;
       for (int c = 0; c < CORES; c++) begin
@@ -130,29 +137,55 @@ module cqe_park_crossbar
     end
   end
 
+  // SLICE PORT REGISTERS
+  assign output_load = ~output_valid | park_ready;
+  assign spare_valid_next = ~output_load & (spare_valid | beat_load);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_valid <= '0;
+      park_valid <= '0;
+      spare_valid <= '0;
+    end else begin
+      output_valid <= ~output_load | spare_valid | beat_load;
+      park_valid <= ~output_load | spare_valid | beat_load;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        park_valid[s] <= 1'b0;
+    cqe_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load[s] && (spare_valid[s] || beat_load[s])),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk[s])
+    );
+
+    logic [BEAT_BITS-1:0] output_data_register;
+    logic [BEAT_BITS-1:0] spare_data_register;
+
+    always_ff @(posedge output_clk[s]) begin
+      if (spare_valid[s]) begin
+        output_data_register <= spare_data_register;
       end else begin
-        park_valid[s] <= beat_load[s] || (park_valid[s] && !park_ready[s]);
+        output_data_register <= beat_selected[s];
       end
     end
 
-    cqe_clock_gate u_beat_gate (
+    assign park_data[s] = output_data_register;
+
+    // The spare takes every beat that meets a full output register, and is
+    // marked valid only when that register did not move
+    cqe_clock_gate u_spare_gate (
       .clk         (clk),
-      .enable      (beat_load[s]),
+      .enable      (beat_load[s] && output_valid[s]),
       .test_enable (scan_en),
-      .gated_clk   (beat_clk[s])
+      .gated_clk   (spare_clk[s])
     );
 
-    logic [BEAT_BITS-1:0] data_register;
-
-    always_ff @(posedge beat_clk[s]) begin
-      data_register <= beat_selected[s];
+    always_ff @(posedge spare_clk[s]) begin
+      spare_data_register <= beat_selected[s];
     end
-
-    assign park_data[s] = data_register;
   end
 
   // TAG RETURN

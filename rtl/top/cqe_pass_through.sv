@@ -3,7 +3,8 @@ module cqe_pass_through
   import cqe_pkg::*;
 (
   input  logic                pb_clk,
-  input  logic                pb_reset_n,
+  input  logic                pb_north_reset_n,
+  input  logic                pb_south_reset_n,
   input  logic [PB_BITS-1:0]  pb_in,
   output logic [PB_BITS-1:0]  pb_out
 );
@@ -12,11 +13,17 @@ module cqe_pass_through
   logic [PB_BITS-1:0] south_stage;
 
   always_ff @(posedge pb_clk) begin
-    if (!pb_reset_n) begin
+    if (!pb_north_reset_n) begin
       north_stage <= '0;
-      south_stage <= '0;
     end else begin
       north_stage <= pb_in;
+    end
+  end
+
+  always_ff @(posedge pb_clk) begin
+    if (!pb_south_reset_n) begin
+      south_stage <= '0;
+    end else begin
       south_stage <= north_stage;
     end
   end

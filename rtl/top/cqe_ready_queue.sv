@@ -52,6 +52,7 @@ module cqe_ready_queue
   logic [PREFETCH-1:0]                   arrival_slot;
   logic [PREFETCH-1:0][TAG_BITS-1:0]     arrival_tag;
   logic [PREFETCH-1:0][TAG_BITS-1:0]     prefetch;
+  logic                                  pop_pending;  // the entry at the head was popped last cycle
   logic                                  head_pop;
 
   // STAGING
@@ -73,7 +74,7 @@ module cqe_ready_queue
   // BYPASS
   // When the queue is empty, up to three staged tags go straight to the
   // prefetch registers and the rest to the banks.
-  assign queue_empty = (read_pointer == write_pointer) && !in_flight && !occupied[0];
+  assign queue_empty = (read_pointer == write_pointer) && !in_flight && !kept[0];
 
   always_comb begin
     bypass_count = '0;
@@ -112,7 +113,7 @@ module cqe_ready_queue
   // READ AHEAD
   // A write takes the bank, and the read waits a cycle.
   assign read_bank = read_pointer[BANK_BITS-1:0];
-  assign read_room = in_flight ? !occupied[PREFETCH-2] : !occupied[PREFETCH-1];
+  assign read_room = in_flight ? !kept[PREFETCH-2] : !kept[PREFETCH-1];
   assign read_go = (read_pointer != write_pointer) && read_room && !bank_write[read_bank];
 
   always_ff @(posedge clk) begin
@@ -150,9 +151,19 @@ module cqe_ready_queue
   assign arriving_tag = bank_read_data[in_flight_bank][TAG_BITS-1:0];
 
   // PREFETCHED HEAD
-  // A cycle brings either one tag from the banks or bypassed tags into an
-  // empty prefetch, never both.
-  assign head_pop = pop && occupied[0];
+  // A pop takes effect in the next cycle, so the dispatcher's decision never
+  // reaches back into the prefetch registers. Meanwhile the entry behind the
+  // popped one is shown as the head. A cycle brings either one tag from the
+  // banks or bypassed tags into an empty prefetch, never both.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pop_pending <= 1'b0;
+    end else begin
+      pop_pending <= pop;
+    end
+  end
+
+  assign head_pop = pop_pending;
   assign kept = head_pop ? (occupied >> 1) : occupied;
 
   always_comb begin
@@ -189,7 +200,7 @@ module cqe_ready_queue
     end
   end
 
-  assign head_valid = occupied[0];
-  assign head_tag = prefetch[0];
+  assign head_valid = pop_pending ? occupied[1] : occupied[0];
+  assign head_tag = pop_pending ? prefetch[1] : prefetch[0];
 
 endmodule

@@ -6,7 +6,8 @@ module cqe_reset_control (
   input  logic pb_rst_n,
   output logic engine_reset_n,
   output logic ports_open,
-  output logic pb_reset_n
+  output logic pb_north_reset_n,
+  output logic pb_south_reset_n
 );
 
   logic engine_sync_n;
@@ -37,10 +38,21 @@ module cqe_reset_control (
   assign ports_open = warmup[1];
 
   // PASS-THROUGH DOMAIN
-  cqe_sync u_pb_sync (
+  // Each stage strip has its own synchroniser, because one reset net
+  // spanning both strips, about 250 um apart, did not close at pb_clk. A
+  // copy behind one synchroniser would add an edge to the reset's latency.
+  // The two may resolve an edge apart, which only moves pb_out between
+  // zero and its sampled value at the edges next to the reset's limits.
+  cqe_sync u_pb_north_sync (
     .clk      (pb_clk),
     .async_in (pb_rst_n),
-    .sync_out (pb_reset_n)
+    .sync_out (pb_north_reset_n)
+  );
+
+  cqe_sync u_pb_south_sync (
+    .clk      (pb_clk),
+    .async_in (pb_rst_n),
+    .sync_out (pb_south_reset_n)
   );
 
 endmodule

@@ -48,6 +48,7 @@ module cqe_response_steering
   logic [SLICES-1:0]                    room_two;
   logic [SLICES-1:0]                    hit0;
   logic [SLICES-1:0]                    hit1;
+  logic [SLICES-1:0]                    want1;
   logic [SLICES-1:0]                    swap;
 
   // PIN REGISTERS
@@ -126,7 +127,10 @@ module cqe_response_steering
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
     assign hit0[s] = main_pop[0] && (target[0] == SLICE_BITS'(s));
     assign hit1[s] = main_pop[1] && (target[1] == SLICE_BITS'(s));
-    assign swap[s] = hit1[s] && (!hit0[s] || port1_first);
+    // Taken from the targets rather than the pops: whenever the queue takes
+    // a response, both give the same order
+    assign want1[s] = main_valid[1] && (target[1] == SLICE_BITS'(s));
+    assign swap[s] = want1[s] && (!same_slice || port1_first);
 
     cqe_response_queue u_queue (
       .clk              (clk),

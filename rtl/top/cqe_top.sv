@@ -42,7 +42,8 @@ module cqe_top
 
   logic                                 engine_reset_n;
   logic                                 ports_open;
-  logic                                 pb_reset_n;
+  logic                                 pb_north_reset_n;
+  logic                                 pb_south_reset_n;
 
   // park ports to park crossbar
   logic [CORES-1:0]                     beat_valid;
@@ -98,13 +99,14 @@ module cqe_top
 
   // RESETS
   cqe_reset_control u_reset_control (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pb_clk         (pb_clk),
-    .pb_rst_n       (pb_rst_n),
-    .engine_reset_n (engine_reset_n),
-    .ports_open     (ports_open),
-    .pb_reset_n     (pb_reset_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pb_clk           (pb_clk),
+    .pb_rst_n         (pb_rst_n),
+    .engine_reset_n   (engine_reset_n),
+    .ports_open       (ports_open),
+    .pb_north_reset_n (pb_north_reset_n),
+    .pb_south_reset_n (pb_south_reset_n)
   );
 
   // PARK PORTS
@@ -369,10 +371,11 @@ module cqe_top
 
   // PASS-THROUGH
   cqe_pass_through u_pass_through (
-    .pb_clk     (pb_clk),
-    .pb_reset_n (pb_reset_n),
-    .pb_in      (pb_in),
-    .pb_out     (pb_out)
+    .pb_clk           (pb_clk),
+    .pb_north_reset_n (pb_north_reset_n),
+    .pb_south_reset_n (pb_south_reset_n),
+    .pb_in            (pb_in),
+    .pb_out           (pb_out)
   );
 
 endmodule
