@@ -62,8 +62,9 @@ set_load 5 [all_outputs]
 #   far:  responses, ready records, dispatch requests, park status, reset and
 #         slice index, whose top registers may stand as far as the east column,
 #         about 400 um from slice 0: 80 + 200 + 60 = 340, so 400 ps
-# Scan ports are static in functional mode and get 300 ps there, as at the
-# top. In shift every port has 3 ns.
+# Scan ports carry nothing that is sampled in functional mode, where scan_en
+# is held low. They get a nominal 10 ps there, as a port budget must be above
+# zero. In shift every port has 3 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -71,7 +72,7 @@ set near_inputs  [get_ports -filter "direction == input" {park_valid park_data* 
 set near_outputs [get_ports -filter "direction == output" {park_ready disp_valid disp_data* disp_last}]
 set far_inputs   [get_ports -filter "direction == input" {rst_n slice_index* resp_* ready_* disp_req_*}]
 set far_outputs  [get_ports -filter "direction == output" {park_has_free park_done_* resp_* ready_* disp_req_*}]
-set scan_inputs  [get_ports -filter "direction == input" {scan_en scan_in*}]
+set scan_inputs  [get_ports -filter "direction == input" {scan_in*}]
 set scan_outputs [get_ports -filter "direction == output" {scan_out*}]
 
 if {$sdc_mode eq "shift"} {
@@ -82,10 +83,25 @@ if {$sdc_mode eq "shift"} {
 } else {
   set_input_delay {*}$outside -max 250 $near_inputs
   set_input_delay {*}$outside -max 400 $far_inputs
-  set_input_delay {*}$outside -max 300 $scan_inputs
+  set_input_delay {*}$outside -max 10 $scan_inputs
   set_input_delay {*}$outside -min 0 $data_inputs
   set_output_delay {*}$outside -max 250 $near_outputs
   set_output_delay {*}$outside -max 400 $far_outputs
-  set_output_delay {*}$outside -max 300 $scan_outputs
+  set_output_delay {*}$outside -max 10 $scan_outputs
   set_output_delay {*}$outside -min 0 [all_outputs]
+}
+
+# SCAN ENABLE
+# Held low in functional mode, with the nominal delay of the scan ports. The
+# layout flow leaves it free and gives it the shift budget, 3 ns of a 10 ns
+# cycle.
+if {$sdc_mode eq "layout"} {
+  set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+  # scan_en changes only between shift and capture, at the 10 ns shift
+  # clock, so its setup is checked ten clk cycles on
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  # and its hold check stays on the launching edge
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+} elseif {$sdc_mode eq "func"} {
+  set_input_delay {*}$outside -max 10 [get_ports scan_en]
 }

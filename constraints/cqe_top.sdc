@@ -65,7 +65,7 @@ set clk_outside [at_mean_arrival clk]
 set pb_clk_outside [at_mean_arrival pb_clk]
 
 # Scan chains 40 and 41 run on pb_clk, all others on clk.
-set clk_scan_inputs [get_ports scan_en]
+set clk_scan_inputs {}
 set clk_scan_outputs {}
 set pb_clk_scan_inputs {}
 set pb_clk_scan_outputs {}
@@ -121,15 +121,50 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$pb_clk_outside -min 0 $pb_outputs
 
   # SCAN PORTS
-  # Static in functional mode, where they get 300 ps on their chain's clock.
-  set_input_delay {*}$clk_outside -max 300 $clk_scan_inputs
+  # Nothing is sampled from them in functional mode, where scan_en is held
+  # low. They get a nominal 10 ps on their chain's clock, as a port budget
+  # must be above zero.
+  set_input_delay {*}$clk_outside -max 10 $clk_scan_inputs
   set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
-  set_output_delay {*}$clk_outside -max 300 $clk_scan_outputs
+  set_output_delay {*}$clk_outside -max 10 $clk_scan_outputs
   set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-  set_input_delay {*}$pb_clk_outside -max 300 $pb_clk_scan_inputs
+  set_input_delay {*}$pb_clk_outside -max 10 $pb_clk_scan_inputs
   set_input_delay {*}$pb_clk_outside -min 0 $pb_clk_scan_inputs
-  set_output_delay {*}$pb_clk_outside -max 300 $pb_clk_scan_outputs
+  set_output_delay {*}$pb_clk_outside -max 10 $pb_clk_scan_outputs
   set_output_delay {*}$pb_clk_outside -min 0 $pb_clk_scan_outputs
+}
+
+# SCAN ENABLE
+# scan_en reaches the registers of both clocks. It is held high in shift
+# mode and low in functional mode, where it takes the scan ports' nominal
+# delay.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$clk_outside -max 3000 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "func"} {
+  set_input_delay {*}$clk_outside -max 10 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+} else {
+  # The layout flow leaves scan_en free and times it on each clock against
+  # that clock's own registers, with the shift budget of 3 ns in 10 ns.
+  set_input_delay {*}$clk_outside -max 3000 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$pb_clk_outside -add_delay -max 3000 [get_ports scan_en]
+  set_input_delay {*}$pb_clk_outside -add_delay -min 0 [get_ports scan_en]
+  # scan_en as launched on clk is never sampled by pb_clk registers, which
+  # take it on their own clock
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pb_clk]
+  # and as launched on pb_clk never by clk registers or the slices
+  set_false_path -from [get_clocks pb_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  # scan_en changes only between shift and capture, at the 10 ns shift
+  # clock: ten clk cycles for setup
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+  # with the hold check on the launching edge
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+  # and twelve pb_clk cycles, 10 ns as well
+  set_multicycle_path -setup 12 -from [get_ports scan_en] -to [get_clocks pb_clk]
+  # with the hold check on the launching edge
+  set_multicycle_path -hold 11 -from [get_ports scan_en] -to [get_clocks pb_clk]
 }
 
 # RESETS

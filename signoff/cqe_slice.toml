@@ -3,6 +3,8 @@ design = "designs/cqe_slice.json"
 
 [files]
 synth = "build/cqe_slice/synth/cqe_slice.v"
+def = "build/cqe_slice/5_finish.def"
+gds = "build/cqe_slice/5_finish.gds"
 
 # MODES
 [[mode]]
@@ -40,11 +42,14 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# Scan ports carry nothing that is sampled in functional mode, where scan_en
+# is held low. They get a nominal 10 ps there, as a port budget must be above
+# zero. Shift mode gives them the 3 ns of every port.
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 [[timing.port]]
 name = ["*"]

@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/cqe_top/synth/cqe_top.v"
+def = "build/cqe_top/5_finish.def"
+gds = "build/cqe_top/5_finish.gds"
 
 # MODES
 [[mode]]
@@ -35,12 +37,14 @@ gds = "build/cqe_slice/views/cqe_slice.gds"
 lib = { slow = "build/cqe_slice/views/cqe_slice_ss.lib", typical = "build/cqe_slice/views/cqe_slice_tt.lib", fast = "build/cqe_slice/views/cqe_slice_ff.lib" }
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# Static there; the constraints give them 300 ps on their chain's clock.
+# They carry nothing that is sampled there, since scan_en is held low. They
+# get a nominal 10 ps on their chain's clock, as a port budget must be above
+# zero. Shift mode gives them the 3 ns of every port.
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 # RESETS
 [[crossing]]
@@ -51,7 +55,7 @@ reason = "asynchronous engine reset at the pin, taken by the two-stage synchroni
 [[crossing]]
 scheme = "synchroniser"
 from = ["pb_rst_n"]
-reason = "asynchronous pass-through reset at the pin, taken by the two-stage synchroniser u_reset_control.u_pb_sync"
+reason = "asynchronous pass-through reset at the pin, taken by a two-stage synchroniser in each pass-through strip, u_reset_control.u_pb_north_sync and u_reset_control.u_pb_south_sync"
 
 # SCAN
 [[inserted]]
