@@ -7,25 +7,41 @@ PICTURE_TOOL ?= openroad
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
-PNR_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/scan.tcl
+# LAYPNR'S OWN SETTINGS, BY STAGE
+# The repairs buffer nets into and over hardened blocks against switching
+# neighbours, which no sign-off limit asks for. Up to the clock tree these
+# cures keep the top's pass-through wires over the slices fast; on global
+# routes they took 15,633 buffers in 14,101 nets, so they are off from the
+# routing stage on. The setting is kept in the database, so every stage sets it.
+pnr_commands = $(if $(filter 4_route 5_finish,$(1)),set_signoff_parts -noise_cures 0,set_signoff_parts -reset)
+
+PNR_COMMON := tools/pnr.mk flow/common/platform.tcl flow/common/settings.tcl flow/common/load.tcl flow/common/scan.tcl \
+  flow/common/summary.tcl
 
 NETLIST_cqe_slice ?= build/cqe_slice/synth/cqe_slice.v
 NETLIST_cqe_top   ?= build/cqe_top/synth/cqe_top.v
 SDC_cqe_slice     ?= constraints/cqe_slice.sdc
 SDC_cqe_top       ?= constraints/cqe_top.sdc
 VIEWS_cqe_slice   :=
-VIEWS_cqe_top     := build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib
+VIEWS_cqe_top     := build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib \
+  build/cqe_slice/views/cqe_slice_ff.lib
 
 pnr_run = mkdir -p build/$(1)/logs build/$(1)/reports && \
-  BLOCK=$(1) SDC=$(SDC_$(1)) REPORTS=build/$(1)/reports $(2) \
+  BLOCK=$(1) SDC=$(SDC_$(1)) REPORTS=build/$(1)/reports PNR_COMMANDS="$(call pnr_commands,$(3))" $(2) \
   $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log build/$(1)/logs/$(3).log flow/common/$(4).tcl
+
+PICTURE_LAYERS_cqe_slice := M2 M4
+PICTURE_LAYERS_cqe_top   := M2 M4 M6
+picture_run = mkdir -p build/$(1)/pictures && \
+  BLOCK=$(1) DEF=build/$(1)/$(2).def PICTURES=build/$(1)/pictures QT_QPA_PLATFORM=offscreen $(3) \
+  $(PICTURE_TOOL) -gui -threads $(PNR_THREADS) -no_splash flow/common/picture.tcl > build/$(1)/logs/pictures_$(2).log 2>&1
 
 define pnr_block
 .PHONY: floorplan-$(1) place-$(1) pictures-$(1) check-floorplan-$(1)
 
 floorplan-$(1): build/$(1)/1_floorplan.odb
 place-$(1): build/$(1)/2_place.odb
-pictures-$(1): build/$(1)/pictures/2_place.png
+pictures-$(1): build/$(1)/pictures/2_place.png build/$(1)/pictures/5_finish.png
 
 build/$(1)/1_floorplan.odb build/$(1)/1_floorplan.def &: $(NETLIST_$(1)) $(SDC_$(1)) $(VIEWS_$(1)) $(PNR_COMMON) \
     flow/common/floorplan.tcl flow/common/taps.tcl flow/common/scan_swap.tcl \
@@ -36,11 +52,13 @@ build/$(1)/2_place.odb build/$(1)/2_place.def &: build/$(1)/1_floorplan.odb $(SD
     flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/congestion.tcl flow/$(1)/setup.tcl
 	$$(call pnr_run,$(1),PREVIOUS_DB=build/$(1)/1_floorplan.odb OUTPUT=build/$(1)/2_place,2_place,place)
 
+# Placed layout with its congestion, all layers and the horizontal ones apart;
+# routed layout alone. The pictures are drawn by OpenROAD, which reads DEF.
 build/$(1)/pictures/2_place.png: build/$(1)/2_place.def flow/common/picture.tcl $(PNR_COMMON) flow/$(1)/setup.tcl
-	mkdir -p build/$(1)/pictures
-	BLOCK=$(1) SDC=$(SDC_$(1)) DEF=build/$(1)/2_place.def PICTURES=build/$(1)/pictures QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -gui -threads $(PNR_THREADS) -no_splash flow/common/picture.tcl \
-	  > build/$(1)/logs/pictures.log 2>&1
+	$$(call picture_run,$(1),2_place,CONGESTION_LAYERS="$(PICTURE_LAYERS_$(1))")
+
+build/$(1)/pictures/5_finish.png: build/$(1)/5_finish.def flow/common/picture.tcl $(PNR_COMMON) flow/$(1)/setup.tcl
+	$$(call picture_run,$(1),5_finish,)
 
 check-floorplan-$(1): build/$(1)/2_place.def $(VIEWS_$(1))
 	python3 scripts/check_floorplan.py --block $(1) --def build/$(1)/2_place.def $(addprefix --lef ,$(filter %.lef,$(VIEWS_$(1))))
@@ -49,7 +67,23 @@ endef
 $(foreach block,cqe_slice cqe_top,$(eval $(call pnr_block,$(block))))
 
 # SLICE VIEWS FOR THE TOP
-build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib &: build/cqe_slice/2_place.odb \
-    $(SDC_cqe_slice) $(PNR_COMMON) flow/common/views.tcl flow/cqe_slice/setup.tcl
-	mkdir -p build/cqe_slice/views
-	$(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/2_place.odb VIEWS=build/cqe_slice/views,views,views)
+# From the finished slice on its extracted wires, one corner a session; the
+# abstract comes with the SS view.
+.PHONY: views-cqe_slice
+views-cqe_slice: build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib \
+  build/cqe_slice/views/cqe_slice_tt.lib build/cqe_slice/views/cqe_slice_ff.lib build/cqe_slice/views/cqe_slice.gds
+
+SLICE_VIEW_INPUTS := build/cqe_slice/5_finish.odb build/cqe_slice/5_finish.spef $(SDC_cqe_slice) $(PNR_COMMON) \
+  flow/common/views.tcl flow/cqe_slice/setup.tcl
+slice_views = mkdir -p build/cqe_slice/views && \
+  $(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/5_finish.odb SPEF=build/cqe_slice/5_finish.spef \
+  CORNER=$(1) VIEWS=build/cqe_slice/views,views_$(1),views)
+
+build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib &: $(SLICE_VIEW_INPUTS)
+	$(call slice_views,ss)
+
+build/cqe_slice/views/cqe_slice_tt.lib: $(SLICE_VIEW_INPUTS)
+	$(call slice_views,tt)
+
+build/cqe_slice/views/cqe_slice_ff.lib: $(SLICE_VIEW_INPUTS)
+	$(call slice_views,ff)

@@ -5,8 +5,8 @@
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ASAP7_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
-PNR_BACK_COMMON := flow/common/platform.tcl flow/common/corners.tcl flow/common/summary.tcl \
-  flow/common/backend_settings.tcl
+PNR_BACK_COMMON := tools/pnr.mk tools/pnr_back.mk flow/common/platform.tcl flow/common/settings.tcl flow/common/load.tcl \
+  flow/common/summary.tcl
 
 # LAYPNR'S OWN OPTIONS
 # The tree builder spends skew on data paths unless -max_skew bounds it, and

@@ -94,3 +94,21 @@ endef
 
 $(eval $(call eqcheck_slice,eqcheck-cqe_slice,build/cqe_slice/synth/cqe_slice.v,slice_synth,cp -r build/cqe_slice/synth/hints build/cqe_slice/slice_synth/in/hints))
 $(eval $(call eqcheck_slice,eqcheck-cqe_slice-layout,$(EQ_NETLIST),slice_layout,))
+
+# EQUIVALENCE OF THE PLACED SLICE WITH ITS SYNTHESIZED NETLIST
+# Register by register: layout swaps flops for scan flops, stitches the
+# chains and adds buffers and taps, and keeps every register's name. With
+# eqcheck-cqe_slice, which proves the synthesized netlist equal to the RTL,
+# this proves the placed slice equal to the RTL. The chains give registers
+# readers that the synthesized netlist lacks, so the control rule is off;
+# the slice has a single clock. The boxes are those of eqcheck-cqe_slice.
+.PHONY: eqcheck-cqe_slice-placed
+eqcheck-cqe_slice-placed: eqcheck-cqe_slice $(EQ_NETLIST) tools/eqcheck/slice_placed.yaml tools/eqcheck/remove_port.tcl
+	rm -rf build/cqe_slice/slice_placed
+	mkdir -p build/cqe_slice/slice_placed/in
+	cp build/cqe_slice/slice_synth/in/ref.v.boxes build/cqe_slice/slice_placed/in/
+	tclsh tools/eqcheck/remove_port.tcl scan_out build/cqe_slice/synth/cqe_slice.v build/cqe_slice/slice_placed/in/golden.v
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(EQ_NETLIST) build/cqe_slice/slice_placed/in/net.v
+	sed -e "s|@LIBS@|$(eq_libs)|" tools/eqcheck/slice_placed.yaml > build/cqe_slice/slice_placed/job.yaml
+	cd build/cqe_slice/slice_placed && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status

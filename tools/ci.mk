@@ -1,0 +1,27 @@
+# CONTINUOUS INTEGRATION
+# The README's test command is `make ci`. It runs the function checks of both
+# levels, the slice's flow through placement with the flow's own checks, the
+# equivalence of the placed slice with its RTL, the floorplan check and the
+# early sign-off run of each level.
+
+CI_OUT := build/signoff
+
+build/cqe_slice/layout/cqe_slice.v: build/cqe_slice/2_place.odb flow/common/netlist.tcl
+	mkdir -p build/cqe_slice/layout
+	$(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/2_place.odb NETLIST_OUT=$@,netlist,netlist)
+
+.PHONY: ci ci-function ci-layout ci-early
+
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_function_cqe_slice
+	$(SIGNOFF) run signoff/cqe_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_function_cqe_top
+
+ci-layout: build/cqe_slice/2_place.odb build/cqe_slice/layout/cqe_slice.v
+	$(MAKE) check-floorplan-cqe_slice
+	$(MAKE) eqcheck-cqe_slice-placed EQ_NETLIST=build/cqe_slice/layout/cqe_slice.v
+
+ci-early: build/cqe_slice/2_place.def build/cqe_top/synth/cqe_top.v build/cqe_slice/views/cqe_slice.lef
+	$(SIGNOFF) run signoff/cqe_slice.toml --early build/cqe_slice/2_place.def --out $(CI_OUT)/ci_early_cqe_slice
+	$(SIGNOFF) run signoff/cqe_top.toml --early build/cqe_top/synth/cqe_top.v --out $(CI_OUT)/ci_early_cqe_top
