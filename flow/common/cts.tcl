@@ -1,17 +1,13 @@
 set flow_dir [file dirname [file dirname [info script]]]
 source [file join $flow_dir common platform.tcl]
 source [file join $flow_dir $::env(BLOCK) setup.tcl]
-source [file join $flow_dir common corners.tcl]
+source [file join $flow_dir common settings.tcl]
+set corners {ss ff}
+source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common clock_pins.tcl]
 source [file join $flow_dir common summary.tcl]
-source [file join $flow_dir common backend_settings.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
-
-# PORT BUFFERS
-# Every switching port meets a buffer before any logic; clock inputs are left out.
-buffer_ports -inputs -outputs
-detailed_placement
 
 # CLOCK TREES
 source [file join $flow_dir $::env(BLOCK) clock.tcl]
@@ -28,6 +24,7 @@ stage_summary 3_cts_tree
 # the layout constraints leave scan_en free.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_masters]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement
 optimize_mirroring

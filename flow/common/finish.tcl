@@ -1,10 +1,11 @@
 set flow_dir [file dirname [file dirname [info script]]]
 source [file join $flow_dir common platform.tcl]
 source [file join $flow_dir $::env(BLOCK) setup.tcl]
+source [file join $flow_dir common settings.tcl]
 set ::clock_tree_built 1
-source [file join $flow_dir common corners.tcl]
+set corners {ss ff}
+source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common summary.tcl]
-source [file join $flow_dir common backend_settings.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 

@@ -1,13 +1,21 @@
 set flow_dir [file dirname [file dirname [info script]]]
 source [file join $flow_dir common platform.tcl]
 source [file join $flow_dir $::env(BLOCK) setup.tcl]
+source [file join $flow_dir common settings.tcl]
 source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common scan.tcl]
+source [file join $flow_dir common summary.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
+# PORT BUFFERS
+# Every switching port meets a buffer before any logic, placed with the rest;
+# clock inputs and tied ports are left out, and the scan ports get theirs when
+# the chains are stitched.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 \
+global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding \
   -keep_resize_below_overflow $place_keep_resize
 
 # SCAN CHAINS AND SCAN ENABLE TREE
@@ -17,7 +25,13 @@ source [file join $flow_dir common scan_stitch.tcl]
 estimate_parasitics -placement
 repair_design
 
-# DETAILED PLACEMENT
+# DETAILED PLACEMENT AND SETUP REPAIR
+# Timing-driven placement leaves strings of small buffers on long nets of high
+# fanout; at the top the engine reset to the ready-queue pointers missed by
+# 66 ps so. One repair on the legal placement mends them before the tree.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -48,9 +62,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 2_place_electrical.rpt]
 report_design_area
+stage_summary 2_place
 
 # QUICK GLOBAL ROUTE
 source [file join $flow_dir common congestion.tcl]
+source [file join $flow_dir common checks.tcl]
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

@@ -1,10 +1,11 @@
 set flow_dir [file dirname [file dirname [info script]]]
 source [file join $flow_dir common platform.tcl]
 source [file join $flow_dir $::env(BLOCK) setup.tcl]
+source [file join $flow_dir common settings.tcl]
 set ::clock_tree_built 1
-source [file join $flow_dir common corners.tcl]
+set corners {ss ff}
+source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common summary.tcl]
-source [file join $flow_dir common backend_settings.tcl]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 
@@ -28,7 +29,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations $route_iterations -verbose \
   -congestion_report_file [file join $reports 4_route_congestion.rpt]
 
 # REPAIR ON GLOBAL ROUTES
@@ -36,6 +37,7 @@ time_wires estimate_parasitics -global_routing
 stage_summary 4_route_global
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_masters]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement
 check_placement -verbose

@@ -46,6 +46,81 @@ proc is_synchroniser_input {inst} {
   return 0
 }
 
+# PORT BUFFERS OF THE SCAN PORTS
+# Ports that synthesis left open or tied got no buffer at placement, so the
+# chains' ports get theirs here, beside the pin; one that has a buffer is
+# joined behind it.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+proc add_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set outside [$bterm getNet]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_port_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+  set inside [odb::dbNet_create $block "${name}_net"]
+  foreach term [$outside getITerms] {
+    $term disconnect
+    $term connect $inside
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm Y] connect $inside
+  } else {
+    [$buffer findITerm Y] connect $outside
+    [$buffer findITerm A] connect $inside
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A net left with no load and no port is removed with its tie cells.
+proc remove_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      return
+    }
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    $term disconnect
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+# The net on the logic side of a port's buffer, which is added if missing.
+proc inner_port_net {bterm} {
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+  }
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} {
+    set buffer [add_port_buffer $bterm]
+  }
+  set pin [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+  return [[$buffer findITerm $pin] getNet]
+}
+
 # SCAN FLOPS BY CLOCK
 set domains {}
 foreach inst [$block getInsts] {
@@ -61,7 +136,8 @@ foreach root [dict keys $domains] {
 }
 
 # STITCH
-set enable_net [[$block findBTerm scan_en] getNet]
+set scan_port_buffer BUFx4_ASAP7_75t_R
+set enable_net [inner_port_net [$block findBTerm scan_en]]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {10 * $dbu}]
 foreach {root count} $scan_chains {
@@ -87,12 +163,7 @@ foreach {root count} $scan_chains {
       set members [concat [list [lindex $members end]] [lrange $members 0 end-1]]
     }
 
-    set scan_in [$block findBTerm "scan_in\[$port\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$port\]"]
-      $scan_in connect $previous
-    }
+    set previous [inner_port_net [$block findBTerm "scan_in\[$port\]"]]
     foreach inst $members {
       [$inst findITerm SE] connect $enable_net
       set untouchable [$previous isDoNotTouch]
@@ -104,21 +175,21 @@ foreach {root count} $scan_chains {
 
     # The port's tie-off from synthesis gives way to the chain's last flop.
     set scan_out [$block findBTerm "scan_out\[$port\]"]
-    set tie_net [$scan_out getNet]
-    $scan_out disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-      foreach term [$tie_net getITerms] {
-        set tie [$term getInst]
-        $term disconnect
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      odb::dbNet_destroy $tie_net
+    set buffer [port_buffer $scan_out]
+    if {$buffer eq ""} {
+      set tie_net [$scan_out getNet]
+      $scan_out disconnect
+      remove_tie $tie_net
+      $scan_out connect [odb::dbNet_create $block "scan_out_${port}_port"]
+      set buffer [add_port_buffer $scan_out]
     }
+    set buffer_input [$buffer findITerm A]
+    set tie_net [$buffer_input getNet]
+    $buffer_input disconnect
+    remove_tie $tie_net
     set untouchable [$previous isDoNotTouch]
     $previous setDoNotTouch 0
-    $scan_out connect $previous
+    $buffer_input connect $previous
     $previous setDoNotTouch $untouchable
     puts "SCAN chain $port on $root: [llength $members] flops"
   }
@@ -126,10 +197,9 @@ foreach {root count} $scan_chains {
 
 # SCAN ENABLE TREE
 # Every scan enable pin (scan flops, clock gates, slices) goes back onto the
-# port's net, the buffers and inverter pairs that placement repair had put
-# there are removed, and
-# the sinks are then grouped by location, each group behind one buffer, level
-# by level.
+# net behind the port's buffer, the buffers and inverter pairs that placement
+# repair had put there are removed, and the sinks are then grouped by
+# location, each group behind one buffer, level by level.
 set tree_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set tree_fanout 24
 set old_buffers {}

@@ -14,7 +14,7 @@ proc stage_summary {stage} {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   set line [format "SUMMARY %s cells %d cell_area %.0f" $stage $cells $area]
-  foreach corner {ss ff} {
+  foreach corner $::corners {
     append line [format " %s_wns %.1f %s_tns %.1f %s_hold %.1f %s_hold_tns %.1f" \
       $corner [worst_slack -max -corner $corner] $corner [total_negative_slack -max -corner $corner] \
       $corner [worst_slack -min -corner $corner] $corner [total_negative_slack -min -corner $corner]]

@@ -1,15 +1,29 @@
 set flow_dir [file dirname [file dirname [info script]]]
-# The SDC leaves out its driving cells for views, which would count into every arc.
-set ::env(SDC_FOR_VIEWS) 1
 source [file join $flow_dir common platform.tcl]
 source [file join $flow_dir $::env(BLOCK) setup.tcl]
+source [file join $flow_dir common settings.tcl]
+source [file join $flow_dir common summary.tcl]
+
+# ONE CORNER A SESSION
+# The constraints leave out their driving cells for views, since the driver
+# would count into every arc of the model.
+set ::env(SDC_FOR_VIEWS) 1
+set ::clock_tree_built 1
+set corners [list $::env(CORNER)]
 source [file join $flow_dir common load.tcl]
 set views $::env(VIEWS)
 
 # ABSTRACT
-# Every layer up to M5 is blocked over the slice except its pins, so the top routes over it on M6 and M7.
-write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+# Every layer up to M5 is blocked over the slice except its pins, so the top
+# routes over it on M6 and M7. It does not depend on the corner and is written
+# with the SS view.
+if {$::env(CORNER) eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+}
 
-# TIMING MODEL AT SS
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_ss -cell_name $design [file join $views ${design}_ss.lib]
+# TIMING MODEL ON EXTRACTED WIRES
+time_wires read_spef $::env(SPEF)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) -cell_name $design \
+  [file join $views ${design}_$::env(CORNER).lib]

@@ -152,18 +152,26 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance
 # Fences keep the first stage in the north strip beside pb_in and the second
 # in the top rows of the south strip, so the bus crosses the slices once, from
 # strip to strip. In the bottom rows the second stage crowded the core pins.
-# Each flop takes along the gate in front of its D (the reset gating). The rest
-# of the south strip stays free for the crossbars.
-proc stage_fence {name lower upper pattern} {
+# Each strip's reset synchroniser joins its stage, and each flop takes along
+# the gate in front of its D (the reset gating). The rest of the south strip
+# stays free for the crossbars. The regions here are inclusive: their members
+# stay inside, and tree and repair buffers may stand among them.
+proc stage_fence {name lower upper patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region [$die xMin] [expr {round($lower * $dbu)}] [$die xMax] [expr {round($upper * $dbu)}]
   set members 0
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
+    set member 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set member 1
+      }
+    }
+    if {!$member} {
       continue
     }
     $region addInst $inst
@@ -192,17 +200,18 @@ foreach inst [$block getInsts] {
     [[$inst findITerm QN] getNet] setDoNotTouch 1
   }
 }
-stage_fence pass_north $north_lower [expr {$margin_y + $core_height}] {*pass_through.north_stage*}
+stage_fence pass_north $north_lower [expr {$margin_y + $core_height}] {*pass_through.north_stage* *u_pb_north_sync*}
 set south_upper [expr {floor(($slice_y - $macro_halo) / $row_height) * $row_height}]
-stage_fence pass_south [expr {$south_upper - 4 * $row_height}] $south_upper {*pass_through.south_stage*}
+stage_fence pass_south [expr {$south_upper - 4 * $row_height}] $south_upper {*pass_through.south_stage* *u_pb_south_sync*}
 
 # EAST COLUMN
-# The ready queue and the dispatcher pop and refill the queue head in one
-# cycle, so they are kept together beside the ready-queue SRAMs, with the
-# configuration decoder. The response steering stays free, since its queues
-# take each slice's ready signal in the cycle it arrives.
+# The ready queue, the dispatcher and the configuration decoder are kept
+# together beside the ready-queue SRAMs. The response steering stays free,
+# since its queues take each slice's ready signal in the cycle it arrives.
+# As an exclusive fence the column kept out the reset tree's buffers, and the
+# ready-queue pointers missed setup by 130 ps at placement; inclusive, 66 ps.
 set east_region [odb::dbRegion_create $block east_column]
-$east_region setRegionType EXCLUSIVE
+$east_region setRegionType INCLUSIVE
 odb::dbBox_create $east_region [expr {round(($margin_x + 4 * $slice_width + 3 * $slice_channel) * $dbu)}] \
   [expr {round($slice_y * $dbu)}] [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
 set members 0

@@ -22,15 +22,19 @@ set scan_ports {clk {32 39} pb_clk {40 41}}
 # At 0.60 the crossbars gathered in the middle of the south strip and left its
 # ends empty; 0.45 spreads them under all four slices.
 set place_density 0.45
-# Share of the buffers from timing-driven placement that stay. Keeping them
-# takes the top from 26,000 to 35,800 cells, near its limit of 36,000; without
-# them the pb_clk reset fan-out and the response queues miss by 370 to 580 ps.
-set place_keep_resize 1
+# Share of the buffers from timing-driven placement that stay. With the slice
+# ports registered on the top side and a reset synchroniser per pass-through
+# strip, none are needed: keeping them all added 5,700 cells for the same slack
+# after routing.
+set place_keep_resize 0
 
 # FLOORPLAN SIZES
 set slice_channel 12.0
 set east_column 28.0
-# Sized by the quick global route at placement: 20, 30, 40 and 48 um left
-# 229,000, 42,000, 5,000 and 1,600 tracks of overflow.
+# Sized by global routes: about 1,500 crossbar nets cross the middle of the
+# strip. At 48 um the quick route at placement leaves a few hundred tracks
+# over its derated capacity and the top routes clean; 44, 40 and 36 um left
+# 4,300 to 16,500 tracks over and missed setup by 90 to 460 ps, and at 28 um
+# global routing failed.
 set south_strip 48.0
 set north_rows 12

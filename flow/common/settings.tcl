@@ -1,10 +1,24 @@
-# TIMING REPAIR
+# PLACEMENT
+# One site of padding on either side of each cell leaves pin access for the
+# router in the dense parts of the channels.
+set place_padding 1
+
+# QUICK GLOBAL ROUTE AFTER PLACEMENT
+# A flat derating on every layer, to compare floorplans by their overflow.
+set quick_route_adjustment 0.25
+set quick_route_iterations 30
+
+# TIMING REPAIR, FROM THE TREE ON
 # Flat timing across the levels reads hold inside the slice a few ps worse
 # than the slice alone, so every level keeps 8 ps of hold in hand.
-set hold_margin 8
 set setup_margin 10
+set hold_margin 8
 
-# TOOL OPTIONS
+# Hold repair may use the kit's delay cells, which the platform's dont-use
+# list bars along with every *xp* cell. One gives the delay of several
+# buffers: the top's hold cells at the tree fell from 8,084 to 4,019.
+set hold_masters {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+
 # Options that only the make include knows, for the tree builder and hold
 # repair, come in by the environment.
 proc tool_options {name} {
@@ -17,6 +31,7 @@ proc tool_options {name} {
 # GLOBAL ROUTE
 # The lower layers lose more of their capacity to pin access and rails.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+set route_iterations 50
 
 # FILL
 # Each threshold voltage needs fill of its own implant beside its cells.
