@@ -4,7 +4,8 @@ Bestla-CQE design review
 The plan was reviewed before any design work, by working concrete cases
 through it, and the changes that followed were reviewed again in the same
 way. Rows DR-1 to DR-10 come from the first review and rows R2-1 to R2-6
-from the second. Each row gives the failing case, its severity, the fix now
+from the second. Rows L-1 and L-2 are faults that the protocol models and
+the first placement found later in the plan. Each row gives the failing case, its severity, the fix now
 in the specification and the test or run that covers it. Bench runs are
 named by their plusargs.
 
@@ -162,3 +163,26 @@ named by their plusargs.
        dispatch header with no live registers is the last beat.
      - ``+test=exhaustion`` (parks with a count of zero, with and without
        live registers), ``+test=random +seed=N``
+   * - L-1
+     - The lifecycle model: a stray response waits in the response queue
+       while its record is freed and reallocated at once (every other record
+       of the slice in use), and is merged into the new task, which is then
+       dispatched one response early.
+     - medium
+     - Responses are judged at the merge, and *Bestla-CQE interface* states
+       when a stray is caught (its merge before the record's next tag
+       return) and that the fabric must not send more responses than a
+       task's count. No design change.
+     - lifecycle model (``make model``), ``+test=errors`` (strays kept deep
+       in the allocation order)
+   * - L-2
+     - First placement of the top: with a 20 um south strip the two
+       crossbars and the second pass-through stage did not fit. The quick
+       global route overflowed by 229,000 tracks and ``clk`` missed by
+       707 ps.
+     - high
+     - The south strip is 48 um, found from global routes at 20, 30, 40 and
+       48 um (overflow 229,000, 42,000, 5,000 and 1,600 tracks). The outline
+       becomes 1.56:1 against the specification's "about 2:1", which stays
+       open in ``signoff/pending``.
+     - top placement and global route (``runs/``)
