@@ -1,0 +1,146 @@
+Runs
+====
+
+One row per layout run that decided something. Setup (WNS, TNS) is at SS
+with 5% OCV and the SDC's uncertainty, from the flow's own timer; hold is
+the worst hold slack at FF where the run had a tree, otherwise at SS with
+ideal clocks. Overflow is the quick global route's total over the derated
+capacity, in tracks. DRC is the router's violation count. Area is the
+standard-cell area without macros. Sign-off figures are in the records that
+name them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - S1
+     - slice
+     - placement
+     - -13.0
+     - -281
+     - +3.3 (SS, ideal)
+     - 1
+     -
+     -
+     -
+     - ``003_slice_floorplan.rst``
+   * - S2
+     - slice
+     - placement
+     - +102.1
+     - 0
+     - +3.3 (SS, ideal)
+     - 0
+     -
+     -
+     -
+     - ``003_slice_floorplan.rst``
+   * - S4
+     - slice
+     - placement
+     - +105.7
+     - 0
+     - -3.4 (SS, ideal)
+     - 0
+     -
+     - 14,336
+     -
+     - ``003_slice_floorplan.rst``
+   * - T1
+     - top
+     - placement
+     - -525
+     -
+     -
+     - 165,296
+     -
+     -
+     -
+     - ``004_top_south_strip.rst``
+   * - T2-T6
+     - top
+     - placement
+     - -707 to -95
+     -
+     -
+     - 229,000 to 1,600
+     -
+     -
+     -
+     - ``004_top_south_strip.rst``
+   * - T7-T12
+     - top
+     - placement
+     - -223 to -79
+     -
+     -
+     - 845 to 278
+     -
+     -
+     -
+     - ``004_top_south_strip.rst``
+   * - T13
+     - top
+     - placement
+     - -368
+     -
+     -
+     - 335
+     -
+     - 29,490
+     -
+     - ``004_top_south_strip.rst``
+   * - B1
+     - slice
+     - GDS
+     - +108.5
+     - 0
+     - +5.4
+     - 18 edges
+     - 0
+     - 15,981
+     - 3,273
+     - ``005_first_gds.rst``
+   * - B2
+     - top
+     - global route (failed)
+     - -1,905.8 (tree)
+     -
+     - +1.0
+     - 225,566
+     -
+     - 56,797
+     - 7,140
+     - ``005_first_gds.rst``
+   * - F1
+     - slice
+     - GDS
+     - +174.1
+     - 0
+     - +3.1
+     - 8
+     - 0
+     - 15,914
+     - 3,264
+     - ``006_both_levels_routed.rst``
+   * - F2
+     - top
+     - GDS
+     - +35.8 (clk), +99.2 (pb_clk)
+     - 0
+     - +4.5
+     - 1,429 at placement
+     - 0
+     - 42,286
+     - 6,271
+     - ``006_both_levels_routed.rst``
