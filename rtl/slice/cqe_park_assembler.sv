@@ -177,7 +177,9 @@ module cqe_park_assembler (
   logic [31:0] compact [4];
   logic [31:0] rotated [4];
 
-  assign next_live = header_take ? beat_mask[3:0] : live_mask[4*(beat_index + 2'd1) +: 4];
+  // The beat index wraps, so the last beat never reads past the mask; that
+  // value is only used after a new header reloads the registers.
+  assign next_live = header_take ? beat_mask[3:0] : live_mask[4*2'(beat_index + 2'd1) +: 4];
 
   always_ff @(posedge clk) begin
     if (header_take || register_take) begin
