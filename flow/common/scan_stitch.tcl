@@ -246,8 +246,10 @@ while {1} {
   set groups [expr {([llength $ordered] + $tree_fanout - 1) / $tree_fanout}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $ordered [expr {$group * $tree_fanout}] [expr {($group + 1) * $tree_fanout - 1}]]
+    # Buffer and net need distinct names, or the netlist written from the
+    # database declares one name twice.
     set name scan_enable_l${level}_$group
-    set buffer [odb::dbInst_create $block $tree_master $name]
+    set buffer [odb::dbInst_create $block $tree_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set x 0
     set y 0
