@@ -69,6 +69,9 @@ $(eval $(call synth_level,cqe_top,$(TOP_RTL)))
 # are taken off both sides, and scan_en is held low. eqcheck refuses inputs in
 # its working folder and paths through links, so each job runs in the real
 # build folder with its inputs one folder below.
+# An x of the RTL, such as a read past the end of a vector, has no one value
+# in hardware, so any value of the netlist passes there (golden_x: dont_care);
+# the reference's warnings, shown before each run, name these places.
 # eqcheck-cqe_slice proves the synthesized netlist with synthesis's hints;
 # eqcheck-cqe_slice-layout proves EQ_NETLIST, such as the placed netlist with
 # its chains stitched, without them.
@@ -85,6 +88,7 @@ $(1): $(2) tools/eqcheck/$(3).yaml tools/eqcheck/remove_port.tcl
 	  $$(addprefix --lib ,$$(call synth_libs,cqe_slice)) \
 	  --findings build/cqe_slice/$(3)/in/ref.findings \
 	  -o build/cqe_slice/$(3)/in/ref.v $$(SYNTH_SOURCES_cqe_slice) > build/cqe_slice/$(3)/ref.log 2>&1
+	grep -E '^(Warning|Error)' build/cqe_slice/$(3)/ref.log || true
 	tclsh tools/eqcheck/remove_port.tcl scan_out $(2) build/cqe_slice/$(3)/in/net.v
 	$(4)
 	sed -e "s|@LIBS@|$$(eq_libs)|" tools/eqcheck/$(3).yaml > build/cqe_slice/$(3)/job.yaml
