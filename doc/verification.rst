@@ -196,3 +196,130 @@ Not covered
 - Internal signals are not observed, so the bank arbitration outcomes (DR-1,
   DR-3, DR-6) are judged only through the packets, the latency and the
   throughput.
+
+Scan shift and reset checks
+---------------------------
+
+Two short gate-level simulations run on the routed netlists of both levels
+(``build/LEVEL/5_finish.v``; the top with the four copies of the routed slice
+netlist). Both run in four states from an unknown start, with the kit's cell
+models and without timing. The kit has models for the RVT cells only, so each
+LVT cell in use is given a wrapper around its RVT twin. The make rules are in
+``tools/sim.mk``; the scripts and benches are in ``scripts/scan_shift/`` and
+``scripts/xcheck/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Output folder
+     - Passes when
+   * - ``make scan-shift-cqe_slice``, ``make scan-shift-cqe_top``
+     - ``build/LEVEL/scan_shift/``
+     - every chain traces from ``scan_in[i]`` to ``scan_out[i]`` on one clock,
+       and the simulation prints ``SCAN SHIFT PASS``
+   * - ``make xcheck-cqe_slice``, ``make xcheck-cqe_top``
+     - ``build/LEVEL/xcheck/``
+     - the simulation prints ``RESET CHECK PASS``
+   * - ``make scan-shift-cases``, ``make xcheck-cases``
+     - ``build/cqe_slice/cases/``
+     - every bad input under ``tests/cases/`` fails its check as its
+       ``expected`` file says
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist, not taken from a list. From each
+``scan_in`` bit the script follows buffers, delay cells and inverters to the
+next scan input (``SI``) and on from that flop's ``QN``. At the top a chain
+that enters a slice continues with the slice's own traced chain. A chain
+fails when it forks, stops without reaching a scan output, reaches another
+index than its own, or holds flops of more than one clock (each ``CLK`` is
+traced back through buffers, inverters and clock gates to a port). Every
+scan flop must be on a chain, and no flop without a scan input may remain.
+The length is the number of flops, and the inversion is the parity of flops
+and inverters, since ``SDFH`` has only ``QN``. The result is written to
+``chains.txt``.
+
+The bench holds ``scan_en`` high, resets inactive and every other input low,
+and runs ``clk`` and ``pb_clk`` in phase at the 10 ns shift period. Each
+chain first gets a 0011 sequence longer than the longest chain, with a phase
+of its own, and then a single 1 in a cycle of its own. From the cycle equal to
+its length, ``scan_out`` must equal the bit shifted in that many cycles
+earlier, inverted where the chain inverts. An unknown value is a mismatch.
+
+The last run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Lengths
+     - Scan flops
+     - Bits compared
+     - Mismatches
+   * - ``cqe_slice``
+     - 8 on ``clk``
+     - 720 (chains 0, 2, 5) and 721, chains of odd length invert
+     - 5,765
+     - 5,971
+     - 0
+   * - ``cqe_top``
+     - 32 through the slices, 8 top chains on ``clk`` (1,016 or 1,017),
+       2 on ``pb_clk`` (290 each)
+     - as the slices' for chains 0 to 31
+     - 31,774
+     - 56,132
+     - 0
+
+Reset check
+~~~~~~~~~~~
+
+The bench holds ``rst_n`` and ``pb_rst_n`` low for four cycles of their own
+clocks (1000 ps and 834 ps), with ``scan_en`` and every other input low, and
+then releases them. From the fifth ``clk`` edge after ``rst_n`` falls, which
+is the latest edge at which the interface lets outputs settle, it samples the
+control outputs in each of 64 cycles. A single unknown value fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs
+   * - ``cqe_slice``
+     - ``park_ready``, ``park_has_free``, ``park_done_valid``, ``resp_ready``,
+       ``resp_drop``, ``ready_valid``, ``disp_req_ready``, ``disp_valid``
+   * - ``cqe_top``
+     - ``core_park_ready``, ``core_park_tag_valid``, ``core_park_refused``,
+       ``core_disp_valid``, ``core_disp_last``, ``resp_ready``, ``resp_err``
+       (43 bits)
+
+Both levels passed on the routed netlists. The bench also counts the other
+output bits still unknown at the end, for information: 151 of 153 at the
+slice and 108 of 1,434 at the top. The slice's ``disp_last`` is among them,
+since its register holds data only and is read with ``disp_valid``. At the top
+``core_disp_last`` is cleared in reset and is known.
+
+Bad inputs
+~~~~~~~~~~
+
+Each case copies the routed slice netlist with one pin rewired
+(``scripts/scan_shift/rewire.py`` with the case's ``rewire.args``) and
+expects its check to fail with the line given in its ``expected`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Failure seen
+   * - ``scan_broken_chain``
+     - ``SI`` of ``disp_data[0]`` tied low
+     - chain 2 stops after 492 flops without reaching a scan output
+   * - ``scan_stuck_enable``
+     - ``SE`` of ``disp_valid`` tied low
+     - the chain traces, but the simulation shows mismatches on chain 2
+   * - ``xcheck_unreset_ready``
+     - ``D`` of ``park_ready`` fed from its own ``QN``
+     - ``park_ready`` unknown after the fifth edge
