@@ -1,0 +1,136 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own, with the slice standing
+in the top as its abstract and timing views. Two scripts of ours cover what
+it leaves out: timing across both levels at once, and the specification's
+targets that no limit of the command holds. Both read the finished layouts
+under ``build/`` as they stand and exit non-zero on a miss. Both rules live
+in ``tools/checks.mk``, and build their inputs only when these are missing,
+never because a source is newer, so a check never starts a rebuild.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the whole engine in one session, with the
+slice's netlist in place of its abstract. ``make flat-timing`` runs it four
+times, once for each mode and corner, in the place-and-route tool on four
+threads:
+
+==============  =====  ======  ===============================
+Rule            Mode   Corner  Check
+==============  =====  ======  ===============================
+flat-func_ss    func   SS      setup
+flat-func_ff    func   FF      hold
+flat-shift_ss   shift  SS      setup
+flat-shift_ff   shift  FF      hold
+==============  =====  ======  ===============================
+
+It reads:
+
+- ``build/cqe_top/5_finish.v`` and ``build/cqe_slice/5_finish.v``, linked
+  with their hierarchy kept;
+- ``build/cqe_top/5_finish.spef``, and ``build/cqe_slice/5_finish.spef``
+  once under each slice instance (``read_spef -path u_sliceN``);
+- the kit's cell views for the corner, and the SRAMs' typical views;
+- ``constraints/cqe_top.sdc`` with ``SDC_MODE`` set, after
+  ``clock_tree_built``, so clocks are propagated through both levels' trees.
+
+The top's constraints don't name the slice's SRAMs, which lie inside the
+abstract at the top, so the script gives them the same 10% derate as the
+slice's own constraints do. The parasitics are read again after the
+constraints, since a load that is set later is timed wrongly until then.
+
+Port budgets count from the mean clock arrival of every register, the
+slices' registers included, while the top's sign-off run takes the top's
+registers alone. The reference register differs, so a path from or to a top
+port can read a few ps apart in the two runs (in func at FF, the hold of
+``resp_valid[0]`` read +1.4 ps flat and -0.8 ps in the top's run). Port
+budgets are judged by the top's run, and the flat run is meant for the paths
+between the levels.
+
+Each endpoint's worst path is sorted by where it starts and ends: inside a
+slice, from a slice to the top, from the top into a slice, or within the top.
+Because every slice port is registered on both sides, the two crossing
+classes hold exactly the paths between a slice's port registers and the
+top's. Each session writes ``build/flat/MODE_CORNER/``:
+
+- ``summary.txt``: worst and total negative slack, then endpoints, failing
+  endpoints and worst slack by class, and the three worst paths of each;
+- ``worst.rpt``: the ten worst paths in full, clock paths expanded;
+- ``crossing.rpt``: the three worst paths of each crossing class in full;
+- ``flat.log``: the session's log, whose ``FLAT`` lines ``make`` prints.
+
+A session fails on a negative slack, and also when a driver with loads has
+no parasitics, which means that a SPEF does not fit its netlist. Drivers
+with no load (unused SRAM outputs, spare tie cells) are allowed to lack them.
+``FLAT_SDC``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_SPEF`` and ``FLAT_OUT``
+replace the inputs and the output folder.
+
+Targets
+-------
+
+``scripts/targets.py`` (``make targets``) prints one table of target,
+limit, measured figure, where the figure came from and verdict. It reads:
+
+- ``build/cqe_slice/5_finish.def`` and ``build/cqe_top/5_finish.def``;
+- the kit's cell and SRAM LEFs, and ``build/cqe_slice/views/cqe_slice.lef``
+  for the slice's outline at the top;
+- ``signoff/cqe_slice.limits.toml`` and ``signoff/cqe_top.limits.toml``;
+- each level's sign-off report, ``build/signoff/full_cqe_slice/report.json``
+  and ``build/signoff/full_cqe_top/report.json`` (``SIGNOFF_RUN_cqe_slice``
+  and ``SIGNOFF_RUN_cqe_top`` name other runs).
+
+A report counts only if it lists the DEF that is read, with the same
+checksum. A missing or older report fails its own row, and a figure that
+nobody measured is reported as not measured, which also fails. Each sign-off
+run keeps a copy of the DEF that it read, so a run can be checked after
+``build/`` has moved on:
+
+.. code-block:: sh
+
+   make targets TARGETS_SLICE_DEF=build/signoff/full_cqe_slice/layout/final.def \
+     TARGETS_TOP_DEF=build/signoff/full_cqe_top/layout/final.def
+
+===============================  ===================  =========================================
+Target                           Limit                Measured from
+===============================  ===================  =========================================
+slice utilization                53%, within 2        the sign-off placement figure
+                                 points               (cells, taps and macros over the core), or
+                                                      the DEF with the same rule when no report
+                                                      of this layout exists
+top outline width:height         2:1, within 10%      the top's die area
+channels between slices          12 um                gaps between neighbouring ``cqe_slice``
+                                                      instances along their row
+SLVT share, each level           28% of cells         DEF cells whose master is SLVT, over all
+                                                      cells but fill, decap, taps and macros
+SLVT share, whole engine         28% of cells         the top's cells plus each slice copy's
+port clocks, each level          the sign-off clocks  ``port_skew_ns`` and ``clock_latency_ns``,
+                                 check                with the check's own verdict
+IR drop, each level              the limits files     ``ir_drop_pct`` with the sign-off ir
+                                 (1.0% and 2.0%)      check's verdict
+IR drop, both levels             3%                   the two levels' ``ir_drop_pct`` added
+===============================  ===================  =========================================
+
+Each level's ``ir_drop_pct`` is its worst rail, so their sum bounds the drop
+of any one rail through both levels. The table also shows that the two
+limits files share out no more than the 3% budget.
+
+Tests
+-----
+
+Each script has been seen to fail on the bad inputs in ``tests/cases/``;
+each case's ``README`` gives its command.
+
+=================================  ==========================================
+Case                               Expected failure
+=================================  ==========================================
+``flat_clock_uncertainty``         setup at SS and hold at FF, from 330 ps of
+                                   setup and 48 ps of hold uncertainty on clk
+``flat_single_net_parasitics``     loaded drivers inside the slices without
+                                   parasitics
+``targets_wide_channels``          20 um channels between slices
+``targets_slvt_share``             a slice with 33% SLVT cells
+``targets_ir_split``               a top drop of 2.95%, over its 2.0% and,
+                                   with the slice's, over 3%
+=================================  ==========================================
