@@ -578,7 +578,15 @@ module cqe_slice (
 
   always_ff @(posedge disp_clk) begin
     disp_data <= beat_data;
-    disp_last <= beat_last;
+  end
+
+  // The last flag is a control output, so it is reset like disp_valid.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      disp_last <= 1'b0;
+    end else if (beat_take) begin
+      disp_last <= beat_last;
+    end
   end
 
 endmodule
