@@ -3,8 +3,8 @@ Bestla-CQE integration notes
 
 Bestla-CQE is handed to chip integration as the top level ``cqe_top``, one
 per cluster, with the hardened slice ``cqe_slice`` inside it at four places.
-Both levels come in two revisions, the base and the ECO revision, which
-differ only inside the slice's bank arbiter. The ports, packet formats,
+A second revision with the ECO inside the slice's bank arbiter is planned
+and not yet built. The ports, packet formats,
 collision outcomes and resets are specified in *Bestla-CQE interface*, and
 the floorplan, clocks and budgets in *Bestla-CQE plan*. These notes give
 what the chip team needs on top of those.
@@ -12,69 +12,66 @@ what the chip team needs on top of those.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels and both revisions to
-``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or ``eco`` and
-LEVEL is ``cqe_slice`` or ``cqe_top``. Each view is built from the routed
-database of that revision, and none is committed.
+No hand-off target is written yet. Each layout stage is a make target per
+level (``synth-LEVEL``, ``floorplan-LEVEL``, ``place-LEVEL``, ``cts-LEVEL``,
+``route-LEVEL``, ``finish-LEVEL``, ``gds-LEVEL``, LEVEL being ``cqe_slice``
+or ``cqe_top``), and ``views-cqe_slice`` writes the slice's views. All of
+them land under ``build/``, and none is committed.
 
-======================  ==============================================
-File                    Content
-======================  ==============================================
-``LEVEL.gds``           layout, with the cells and SRAMs merged (the
-                        top's includes the four slices)
-``LEVEL.lef``           abstract with pins, supply straps and
-                        obstructions up to the level's top layer
-``LEVEL_ss.lib``        timing model at the slow corner (SS, 0.63 V,
-                        100 C)
-``LEVEL_ff.lib``        timing model at the fast corner
-``LEVEL_tt.lib``        timing model at the typical corner
-``LEVEL.v``             final netlist (the top's instantiates
-                        ``cqe_slice`` by name)
-``LEVEL.spef``          extracted parasitics (the kit has one RC set)
-``LEVEL_func.sdc``      constraints of the functional mode
-``LEVEL_shift.sdc``     constraints of the scan shift mode
-``LEVEL_pins.csv``      pin order, one pin a line with edge, layer and
-                        position, read from the routed layout
-``LEVEL_scan.csv``      scan chains with their ports, length and
-                        polarity
-======================  ==============================================
+==========================================  ==================================
+File                                        Content
+==========================================  ==================================
+``build/LEVEL/5_finish.gds``                layout, with the cells and SRAMs
+                                            merged (the top's includes the
+                                            four slices)
+``build/LEVEL/5_finish.v``                  final netlist (the top's
+                                            instantiates ``cqe_slice`` by
+                                            name)
+``build/LEVEL/5_finish.spef``               extracted parasitics (the kit has
+                                            one RC set)
+``build/LEVEL/5_finish.def``                final layout database as DEF
+``build/cqe_slice/views/cqe_slice.lef``     slice abstract with pins, supply
+                                            straps and obstructions to M5
+``build/cqe_slice/views/cqe_slice_ss.lib``  slice timing models at the slow,
+and ``_tt.lib``, ``_ff.lib``                typical and fast corners
+==========================================  ==================================
 
-The timing models are written from constraints without the slow library's
-driving cell on the clock ports, one corner per session, so each corner's
-model keeps its own clock-to-output. The slice's views are what the top was
-built with. A chip that places ``cqe_top`` needs only the top's views, and
-the slice's views serve timing or checks of the slice on its own.
+The slice's timing models are written from the routed slice with its tree
+built and extracted parasitics, one corner per session, so each corner's
+model keeps its own clock-to-output. They are what the top was built with.
+The constraints of both modes are in ``constraints/LEVEL.sdc``, selected
+by the mode. An abstract and timing models of ``cqe_top``, a pin list and
+a scan-chain list are not written yet.
 
 Pins
 ----
 
 Each level keeps its pins on fixed edges:
 
-- ``cqe_top`` has the core ports on the south edge, the response ports on
-  the east edge, ``pb_in`` on the north edge and ``pb_out`` on the south
-  edge. ``clk`` and ``rst_n`` sit at the middle of the south edge, and
-  ``pb_clk``, ``pb_rst_n`` and the scan ports on the north edge. The west
-  edge has no pins.
-- Core groups run west to east in core order. Within a group the park pins
-  come first, then the dispatch pins and the credit, each bus in ascending
-  bit order from west to east.
-- ``pb_in`` and ``pb_out`` are on M7, bit i of both at the same x, in
-  ascending order from west to east. Core pins and the north edge's other
-  pins are on M5, and response pins on M4.
+- ``cqe_top`` has the core ports and ``pb_out`` on the south edge on M3 and
+  M5, in eight core groups that run west to east in core order under the
+  slices, each group with its eighth of ``pb_out``. ``clk`` sits on the
+  south edge just east of the groups.
+- The response ports are on the east edge, on M4 and M6, in its south
+  78 um.
+- ``pb_in`` is on the north edge on M5, in ascending bit order from west
+  to east at a pitch of 1.392 um. ``pb_clk``, ``rst_n``, ``pb_rst_n`` and
+  the scan ports are on the same edge. The west edge has no pins.
 - ``cqe_slice`` has all its pins on the south edge on M3, park pins to the
   west, dispatch pins to the east and the others between them.
 
-Pin counts per edge and their pitches are derived in the plan, Top
-floorplan. The exact positions are in ``LEVEL_pins.csv``.
+Within each group the pin placer sets the order. Pin counts per edge are
+given in the plan, Top floorplan, and the exact positions are in the final
+DEF of each level.
 
 Clocks and resets
 -----------------
 
 The engine needs two clocks with no phase relation:
 
-- ``clk`` at 1.0 GHz, at the middle of the south edge. It clocks all core
+- ``clk`` at 1.0 GHz, on the south edge. It clocks all core
   and response ports.
-- ``pb_clk`` at 1.2 GHz, at the middle of the north edge. It clocks only
+- ``pb_clk`` at 1.2 GHz, near the middle of the north edge. It clocks only
   ``pb_in`` and ``pb_out``, and no signal crosses between the two clocks.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high.
   ``scan_en`` must be low in functional mode.
@@ -99,11 +96,12 @@ All flops are on scan chains, and the engine has 42 chains on
 ``scan_in[41:0]`` and ``scan_out[41:0]``. The interface gives which bits
 belong to each slice and to the top. The chains are stitched after
 placement, so their lengths are known only from the routed layout and are
-listed in ``LEVEL_scan.csv``.
+not yet written to a list for the chip team.
 
 - The scan flops have only an inverted output, so a chain inverts once per
   flop. A chain with an odd length delivers its pattern inverted, and
-  ``LEVEL_scan.csv`` gives each chain's polarity.
+  the scan shift simulation (``make scan-shift``) follows each chain's
+  polarity.
 - No chain mixes ``clk`` and ``pb_clk``. Bits 40 and 41 are the ``pb_clk``
   chains.
 - Clock gates are enabled by ``scan_en``, so all registers shift.
@@ -115,9 +113,10 @@ Supplies and power
 The engine has one supply pair, VDD and VSS. The slice's supply pins are
 its M5 straps. The top's supply pins are its M7 straps, and the top must be
 fed at the points where the cluster's M8 rails cross them, on the eight
-feed rows derived in the plan, Power and IR drop. By that estimate, feeding
-fewer points, or feeding straps only at their ends, exceeds the top's share
-of the drop budget.
+feed rows derived in the plan, Power and IR drop (nine rows, 29.5 um
+apart). By that derivation, feeding fewer points, or feeding straps only at
+their ends, exceeds the top's share of the drop budget. The top's feed
+points are still being set, and its drop is open.
 
 The static IR-drop budget of 3% is shared as 1.0% inside the slice and 2.0%
 in the top, counted from those feed points down. The chip's grid above the
@@ -134,9 +133,10 @@ fakeram_256x64   2.5 mW  header SRAMs   4
 fakeram7_256x32  1.5 mW  ready queue    4
 ===============  ======  =============  =========
 
-The plan estimates about 200 mW for the whole engine, SRAM placeholders
-included. That figure is an estimate until the workload run gives the power
-of the routed design.
+The workload run of ``full_cqe_top`` gives 177.4 mW for the whole engine at
+the typical corner, each slice at 37.0 mW (``full_cqe_slice``). It rests on
+the SRAMs' placeholder views and leaves out glitch power, so it is an
+estimate.
 
 Obligations of the cores and the fabric
 ---------------------------------------
@@ -163,27 +163,26 @@ fabric must keep to the following:
   other response is dropped and sets ``resp_err``, which stays set until a
   CONFIG packet clears it.
 
-What is not yet measured
-------------------------
+What is measured
+----------------
 
-No recorded run has measured the design yet, so each figure in these notes
-and in the plan is an estimate. The runs that will replace them are:
+The figures of these notes and of the plan come from the whole sign-off
+runs ``full_cqe_slice`` (SIGNOFF PASS) and ``full_cqe_top`` (SIGNOFF FAIL)
+and from the records in the run table. The top is not signed off. Its open
+items are:
 
-================================  =====================================
-Figure                            Run that measures it
-================================  =====================================
-outlines and utilization          placement of each level
-cell counts and SLVT share        synthesis and the routed netlist of
-                                  each level
-setup, hold and port timing       sign-off timing of each level, and
-                                  flat timing of the placed hierarchy
-power and static IR drop          sign-off power and drop checks with
-                                  the workload's activity
-``merges_per_kcycle``             ``+test=workload``
-dispatch latency                  latency check in each bench run
-scan chain lengths and polarity   scan stitching and the shift
-                                  simulation through every chain
-================================  =====================================
+=========================  ==================================================
+Item                       Figure in ``full_cqe_top``
+=========================  ==================================================
+static IR drop             42.4% on VDD, 39.8% on VSS (2.0% allowed), at the
+                           ready-queue SRAMs
+hold                       -1.3 ps at TT on one port path, ``resp_valid[0]``
+port-register skew         68.7 ps at SS (50 ps allowed)
+clock-pin slew at TT       62.0 ps on 14 pass-through flops (60 ps allowed)
+port buffers               28 ``pb_in`` ports meet logic with no buffer
+outline                    1.56:1 against about 2:1
+=========================  ==================================================
 
 The SRAM timing views are typical-only, so the timing of SRAM paths stays
 an estimate even after sign-off, which derates those views by 10%.
+

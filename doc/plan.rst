@@ -18,40 +18,61 @@ crossbars, the allocator, the configuration decoder, response steering, the
 collision outcomes and resets are specified in *Bestla-CQE interface*. This
 note gives the floorplan, the clocks and the budgets that follow from them.
 
-Every size, power and timing figure here is an estimate made before
-synthesis, and no recorded run has replaced one yet. Each estimate is
-replaced by the run that measures it, and that run is then named here.
+The sizes were first estimated before synthesis. Where a run has since
+measured a figure, the measured figure is given with the run that made it,
+and the derivation is kept. Runs are named by their label in the run table
+(S1 to S4, T1 to T13, B1, B2, F1, F2) or, for the whole sign-off runs, as
+``full_cqe_slice`` (SIGNOFF PASS) and ``full_cqe_top`` (SIGNOFF FAIL on IR
+drop, hold, clocks and port buffers). Power and SRAM timing rest on the
+SRAMs' placeholder views and stay estimates.
 
 Slice floorplan
 ---------------
 
 We size the slice from its cell area and the specification's 53%
-utilization, counted as cells, taps and macros over the core. The
-floorplan script takes the cell area of the scan netlist, adds 12% for the
-clock tree, hold and port buffers and repair, and divides cells and macros
-by 0.53. Until synthesis gives the cell area, we use this estimate:
+utilization, counted as cells, taps and macros over the core box. The
+floorplan script takes the cell area of the synthesized scan netlist, adds
+12% for the clock tree, hold and port buffers and repair, and divides cells
+and macros by 0.53.
 
-=====================================================  ======  ==========
-Item                                                   Count   Area (um2)
-=====================================================  ======  ==========
-scan flops (SDFHx1, 0.3645 um2)                        6,870   2,500
-clock gates (ICGx1, 0.262 um2)                         520     140
-other synthesized cells (0.08 um2 on average)          17,900  1,430
-scan netlist                                           25,290  4,070
-growth in placement and repair (12%)                           490
-payload SRAMs, 4 x (16.72 x 84 um)                     4       5,618
-header SRAM, 16.72 x 42 um                             1       702
-total                                                          10,880
-=====================================================  ======  ==========
+=====================================================  ==========
+Item                                                   Area (um2)
+=====================================================  ==========
+scan netlist after the scan swap (run S4's netlist)    2,993
+growth in placement and repair (12%)                   359
+payload SRAMs, 4 x (16.72 x 84 um)                     5,618
+header SRAM, 16.72 x 42 um                             702
+total                                                  9,672
+=====================================================  ==========
 
-At 53% the core is 10,880 / 0.53 = 20,530 um2 (taps add under 1%). The west
-column of macros (header SRAM and two payload banks with two 1.08 um gaps)
-is 42 + 84 + 84 + 2.16 = 212.16 um tall, so the core is 786 rows high
-(212.22 um) and 20,530 / 212.22 = 96.74 um wide, which rounds up to 1,792
-sites (96.768 um).
+At 53% the core is 9,672 / 0.53 = 18,250 um2. The west column of macros
+(header SRAM and two payload banks with two gaps of 1.08 um) is
+42 + 84 + 84 + 2.16 = 212.16 um tall, so the core is 786 rows high
+(212.22 um) and 18,250 / 212.22 = 86.0 um wide, which rounds up to 1,594
+sites (86.08 um). The estimate before synthesis had 4,070 um2 of scan
+netlist and a core 96.77 um wide.
 
-- The slice die is 97.848 x 213.30 um. Its margin of 0.54 um around the
-  core holds an M4 and M5 supply ring.
+==========================================  ================  ==============
+Figure                                      Measured          Run
+==========================================  ================  ==============
+core                                        86.08 x 212.22    S4 onward
+die                                         87.156 x 213.30   full_cqe_slice
+cells, taps and macros over the core box    52.1%             see below
+placed cell area                            3,267 um2         full_cqe_slice
+sign-off's ``utilisation_pct``              67.5%             full_cqe_slice
+==========================================  ================  ==============
+
+Sizes are in um. The 52.1% is measured after placement by ``make
+check-floorplan-cqe_slice``.
+
+The placed cell area is 9.2% above the scan netlist's, inside the 12%
+allowed. Sign-off's 67.5% takes the core as the rows' extent
+(67.338 x 212.22 um), which leaves out the west macro column, so it does
+not measure the 53% as we define it. The two readings stand open in the
+list of pending sign-off items.
+
+- The die's margin of 0.54 um around the core holds an M4 and M5 supply
+  ring.
 - The header SRAM sits at the south end of the west column, next to the
   ports, because the dispatch header beat is read from it. Banks 0 and 1
   stand above it, and banks 2 and 3 in the east column. Bank 0 is the lowest
@@ -66,13 +87,12 @@ sites (96.768 um).
   of the banks they drive. The record buffers are split by bank, each word
   beside its bank's read pins, so only one 128-bit beat bus runs south.
 - Routing uses M2 to M5. The supply grid has M1 and M2 rails and M5 straps
-  (0.12 um, VDD and VSS every 2.16 um, over the macros too), and the M5
-  straps are the slice's supply pins.
+  over the macros too, and the M5 straps are the slice's supply pins.
 
-The central channel is 96.768 - 2 x 16.72 = 63.33 um wide, with 59.33 um of
-rows inside the 2 um macro halos. Its cells fill about a third of its rows
-(about 4,600 um2 in 13,200 um2), so its width is set by wires, not cells.
-Each slice has 1,207 SRAM signal pins:
+The central channel is 86.08 - 2 x 16.72 = 52.64 um wide, with 48.64 um of
+rows inside the 2 um macro halos (about 10,300 um2). The placed cells fill
+about a third of these rows, so the channel's width is set by wires, not
+cells. Each slice has 1,207 SRAM signal pins:
 
 ====================  =======  ========  =======  ===========  =====
 Macro                 Data in  Data out  Address  we, ce, clk  Pins
@@ -85,22 +105,21 @@ total                 576      576       40       15           1,207
 The 1,152 data pins escape on M4 at 0.288 um, one pin in six tracks. Across
 the cut between the lower and upper bank pairs we count about 560 vertical
 signals: the park write bus (128), the merge read and write words (256), the
-dispatch beat bus (128) and about 50 address, enable and grant signals. The
-channel offers about 1,010 M5 tracks after the straps and about 820 M3
-tracks left over from local wiring, so the count uses under a third of the
-vertical capacity. A count of this kind predicts congestion poorly, so the
-channel is judged by a quick global route of the first placement instead,
-as "Is Probabilistic Congestion Estimation Worthwhile?" concludes
-(Discussion and Conclusion). If that route overflows in the channel, we move
-logic into the south-east pocket before changing the outline, which follows
-from the 53% target.
+dispatch beat bus (128) and about 50 address, enable and grant signals.
+Scaled to the 52.64 um channel, it offers about 840 M5 tracks after the
+straps and about 680 M3 tracks left over from local wiring, so the count
+uses under two fifths of the vertical capacity. A count of this kind
+predicts congestion poorly, so the channel was judged by a quick global
+route of the placement instead, as "Is Probabilistic Congestion Estimation
+Worthwhile?" concludes (Discussion and Conclusion). Run S4 had no overflow
+with its busiest spot at 97%, after a placement density of 0.45 spread the
+cells that had clumped in S3, and F1 routed with no violations.
 
-The slice has 359 signal pins, all on the south edge on M3, in the 76 um
-between the west column's halo and the core's east edge, one pin every
-0.21 um (about six tracks). Park pins take the west part of that span,
-dispatch pins (requests included) the east part, and clock, reset, scan,
-response and ready pins the part between them. The top brings each slice's
-scan wires from its north pins on M6 and M7 over the slices.
+The slice has 359 signal pins, all on the south edge on M3, in the 65.36 um
+between the west column's halo and the east halo, one pin every 0.18 um
+(about five tracks). Park pins take the west 42% of that span, dispatch
+pins (requests included) the east 42%, and clock, reset, scan, response and
+ready pins the part between them.
 
 Top floorplan
 -------------
@@ -108,65 +127,71 @@ Top floorplan
 The four slices stand in a row in the same orientation (R0). The top is
 made of these regions:
 
-- Slices at x = 0, 109.836, 219.672 and 329.508 um, with channels of
+- Slices at x = 0.54, 99.684, 198.828 and 297.972 um, with channels of
   11.988 um (222 sites), inside the specification's limit of 12 um.
-- A south strip of 20.25 um (75 rows) under the slices, holding the core pin
-  registers, both crossbars and the second ``pb_clk`` stage.
-- An east column of 27.972 um, 2.052 um east of slice 3, holding the
-  response pin registers, steering and per-slice response queues, the
-  dispatcher, the configuration decoder and the ready-queue SRAMs. The SRAMs
-  (8.36 x 42 um) stack at the column's north end with their pins facing
-  west, which leaves rows of 17.6 um beside them. The logic fills the
-  column's south 41 um, next to the response pins.
-- A north strip of 4.32 um (16 rows) holding the first ``pb_clk`` stage
+- A south strip of 48.06 um (178 rows) under the slices, holding the core
+  pin registers and both crossbars, with the second ``pb_clk`` stage fenced
+  into its top rows.
+- An east column of 28 um holding the response pin registers, steering and
+  per-slice response queues, the dispatcher, the configuration decoder and
+  the ready-queue SRAMs. The SRAMs (8.36 x 42 um) stack at the column's north
+  end, flush with the core's east edge and with their pins facing west. The
+  logic fills the column's south end, next to the response pins.
+- A north strip of 3.24 um (12 rows) holding the first ``pb_clk`` stage
   beside the ``pb_in`` pins.
 
-The top is 457.38 x 237.87 um, a ratio of 1.92 along the core row. Routing
-uses M1 to M7. The 288-bit packet-buffer bus runs on M7 from the north strip
-to the south strip over the slices, one bit every 1.5 um. Rows shorter than
-14 um (the 8 um rows between the slices' halos) get taps from our own tap
-script, because the stock command skips them.
+The core is 412.668 x 264.6 um and the die 413.748 x 265.68 um
+(``full_cqe_top``), a ratio of 1.56:1 against the specification's
+about 2:1. Routing uses M2 to M7. Rows shorter than 14 um (the 8 um rows
+between the slices' halos) get taps from our own tap script, because the
+stock command skips them.
 
-Both crossbars meet in the south strip. Built as buses along the strip's
-full width (one 129-bit park bus into each slice, one 130-bit dispatch bus
-out of each slice), they bring about 1,400 horizontal wires with the
-response, request and control signals. The strip's own M4 and M6 give about
-470 usable tracks and M6 over the southern half of the slices about 1,330
-more, so the long wires use M6 over the slices and are repeated only in the
-strip. The strip's width comes from these wires and the pin registers, not
-from cell area (about 2,000 um2 of cells in 9,260 um2).
+The plan had a 20.25 um south strip, sized from about 1,400 crossbar wires
+along it. Placements T1 to T6 showed that the crossbars need more, because
+about 1,500 crossbar nets cross the middle of the strip. Each core's park
+beat must reach every slice and each slice's dispatch beat every core, so
+the nets of the west cores cross to the east slices and back, and the pin
+access of the crossbar cells needs M2 and M4 inside the strip even where the
+long wires use M6 over the slices (*Top south strip*).
 
-=====  =====  =====  =========================================================
-Edge   Pins   Layer  Ports
-=====  =====  =====  =========================================================
-south  2,194  M5     8 core groups of 274 (park 142, dispatch 131, credit 1),
-                     ``clk``, ``rst_n``
-south  288    M7     ``pb_out``
-east   97     M4     ``resp_*`` (2 ports of 48, ``resp_err``)
-north  288    M7     ``pb_in``
-north  87     M5     ``pb_clk``, ``pb_rst_n``, ``scan_en``, ``scan_in``,
-                     ``scan_out``
+=========  ==================================  ======================
+Strip      Quick global route, tracks over     Setup at placement
+=========  ==================================  ======================
+20 um      229,000                             -707 ps
+30 um      42,000                              not judged
+40 um      5,000                               not judged
+48 um      1,600                               -95 ps
+=========  ==================================  ======================
+
+With 48 um, F2 routed with no violations. The outline stays open: a
+narrower strip needs fewer crossbar wires across its middle, for example
+park and dispatch buses shared along the strip, which is an architecture
+change that has not been tried.
+
+=====  =====  =======  =======================================================
+Edge   Pins   Layers   Ports
+=====  =====  =======  =======================================================
+south  2,481  M3, M5   8 core groups of 274 (park 142, dispatch 131, credit 1)
+                       with 36 ``pb_out`` bits each, ``clk``
+east   97     M4, M6   ``resp_*`` (2 ports of 48, ``resp_err``)
+north  376    M3, M5   ``pb_in`` (M5), ``pb_clk``, ``rst_n``, ``pb_rst_n``,
+                       ``scan_en``, ``scan_in``, ``scan_out``
 total  2,954
-=====  =====  =====  =========================================================
+=====  =====  =======  =======================================================
 
-- Core groups run west to east in core order, 57.2 um each, park pins then
-  dispatch pins, bits in ascending order. The south edge carries one M5 pin
-  every 0.21 um (about four tracks).
-- ``pb_in`` and ``pb_out`` bit i stand at the same x on both edges, 1.5 um
-  apart, so the bus runs straight. On the south edge they interleave with
-  the core groups on their own layer.
-- ``clk`` and ``rst_n`` sit at the middle of the south edge, at the root of
-  the clock spine. ``pb_clk`` and ``pb_rst_n`` sit at the middle of the
-  north edge.
-- The scan bits of slice s stand above that slice and bits 32 to 41 above
-  the east column, ascending from west to east.
-- Response pins sit in the south 50 um of the east edge, port 0 south of
-  port 1.
+- Core groups run west to east in core order under the slices, 48.07 um
+  each, with the pin placer ordering pins inside a group.
+- ``clk`` sits on the south edge just east of the core groups, under the
+  east column.
+- ``pb_in`` bit i stands on the north edge at a fixed pitch of 1.392 um, in
+  ascending order from west to east. Each core group carries its eighth of
+  ``pb_out``, so the bus crosses the slices once, from strip to strip.
+- Response pins sit in the south 78 um of the east edge.
 
 Clocks
 ------
 
-``clk`` (1000 ps) enters at the middle of the south edge. A spine along the
+``clk`` (1000 ps) enters on the south edge east of the core groups. A spine along the
 south strip feeds the core pin registers and crossbar registers, and
 branches feed the east column and each slice's ``clk`` pin. The top's tree
 treats a slice's ``clk`` pin as a sink with the slice's own insertion delay,
@@ -181,7 +206,8 @@ uncertainty. A scan flop's clock-to-QN at the fast corner is 33 to 45 ps at
 small loads (32 to 43 ps with the 5% early derate), so each of the slice's
 626 SRAM inputs would be 20 to 31 ps short, at two to five buffers each. The
 early branch arrives about 40 ps before the mean register arrival at the
-fast corner, which clears the worst input by about 9 ps. At the slow corner
+fast corner, which clears the worst input by about 9 ps. Run B1 measured
+the branch 40 ps ahead of the flops, within 15 ps. At the slow corner
 it is roughly 70 ps early, which the SRAM input paths (a register and the
 arbiter's multiplexer) absorb easily and which adds to the slack of the read
 paths. The ready-queue SRAMs at the top get the same kind of branch.
@@ -289,10 +315,11 @@ dispatch read of a full record collides with it. The winner alternates, so
 each dispatch read holds the merge pipeline for one cycle at most, half a
 merge. With records of 16 live registers that expect 16 responses each, the
 workload completes 2,000 / 16 = 125 records per 1,000 cycles and loses at
-most about 63 merges, so we estimate at least 1,937. Park writes and header
+most about 63 merges, so we estimated at least 1,937. The workload run
+measured 1,957 in both ``full_cqe_slice`` and ``full_cqe_top``. Park writes and header
 reads lose to merges and cost nothing. A run with random slice targets
 prints the same figure for information, since head-of-line blocking at full
-load lowers it.
+load lowers it. It measured 1,669 in both runs.
 
 Dispatch latency
 ----------------
@@ -337,7 +364,9 @@ reaching the head:
 
 The third record in a row therefore meets 12 cycles with no exemption, with
 no cycle to spare in its worst case. The bench checks each dispatch in the
-form given in the interface.
+form given in the interface. Over the bench runs of ``full_cqe_top`` the
+worst was 8 cycles from the head (1,250 dispatches checked in the workload
+run), so the worst case above was not reached.
 
 Power and IR drop
 -----------------
@@ -345,92 +374,112 @@ Power and IR drop
 The specification gives each SRAM's power as 4 mW (256x128), 2.5 mW
 (256x64) and 1.5 mW (256x32). Sign-off adds these to the placeholder power
 of the SRAMs' Liberty views, 1.345 pJ on each clock edge (2.69 mW at 1 GHz)
-and 129 uW of leakage for each size. For logic we assume 0.4 uW per placed
-cell at 1 GHz until the workload run gives a power figure.
+and 129 uW of leakage for each size. Before the workload run we assumed
+0.4 uW per placed cell at 1 GHz for logic. The measured figures come from
+the workload's activity at the typical corner, without glitch power.
 
-==========================================  ====  =====  =========
-Item (mW)                                   Each  Slice  Top's own
-==========================================  ====  =====  =========
-256x128 payload SRAM, 4 + 2.69 + 0.13       6.82  27.3
-256x64 header SRAM, 2.5 + 2.69 + 0.13       5.32  5.3
-256x32 ready-queue SRAM, 1.5 + 2.69 + 0.13  4.32         17.3
-logic, 28,300 and 18,000 cells                    11.3   7.2
-total                                             43.9   24.5
-==========================================  ====  =====  =========
+=====================================  ========  ========  ==================
+Item (mW)                              Estimate  Measured  Run
+=====================================  ========  ========  ==================
+slice SRAMs, 4 x 6.82 + 5.32           32.6      32.8      ``full_cqe_slice``
+slice logic                            11.3      4.2       ``full_cqe_slice``
+slice                                  43.9      37.0      ``full_cqe_slice``
+ready-queue SRAMs, 4 x 4.32            17.3      17.3      ``full_cqe_top``
+top's own logic                        7.2       12.1      ``full_cqe_top``
+engine, four slices and the top        200       177.4     ``full_cqe_top``
+=====================================  ========  ========  ==================
 
-The engine then draws about 4 x 43.9 + 24.5 = 200 mW, or 286 mA at the
-0.7 V of the typical corner that the power and drop checks use.
+The engine draws 177.4 mW, or 253 mA at the 0.7 V of the typical corner
+that the power and drop checks use.
 
 The specification's 3% static IR drop is split as 1.0% inside the slice and
 2.0% at the top, 7 mV and 14 mV at 0.7 V. The slice is judged fed over its
 M5 straps, so its share covers the vias and rails below them. Its largest
 load is a payload bank's 9.7 mA, which enters through about 760 V4 via
-points (seven M5 straps of each net cross its 109 M4 supply stripes). At the
-platform's 11.8 ohm a cut that drops 0.15 mV, far inside the slice's share.
+points. At the platform's 11.8 ohm a cut, we estimated 0.15 mV there. The
+drop check of ``full_cqe_slice``, fed at the 42 M5 pin shapes of each net,
+measured 0.119% (0.83 mV) on VDD at the header SRAM's clock buffer and
+0.117% on VSS, far inside the slice's share.
 
-The top's grid has M7 straps (0.544 um, one VDD and one VSS every 10.88 um)
-and M6 straps that land on the slices' M5 straps. The top is fed where the
-cluster's M8 rails would cross its M7 straps, and we derive the rails'
-pitch as follows:
+The top is to be fed where the cluster's M8 rails cross its M7 straps, and
+we derive the rails' pitch as follows:
 
 - Current density is highest over a payload bank,
-  6.82 mW / 0.7 V / (16.72 x 84 um2) = 6.9 uA/um2 (the slice average is
-  3.0 uA/um2).
+  6.82 mW / 0.7 V / (16.72 x 84 um2) = 6.9 uA/um2.
 - M7 has 0.40 ohm per square (12.5 ohm/um at 0.032 um), so a 0.544 um strap
   has 0.74 ohm/um.
-- A VDD strap collects a band 10.88 um wide, i = 6.9 uA/um2 x 10.88 um =
-  75 uA per um of strap.
+- With one VDD strap every 10.88 um, a strap collects a band 10.88 um wide,
+  i = 6.9 uA/um2 x 10.88 um = 75 uA per um of strap.
 - Between two feed rows p apart the strap drops i x r x p^2 / 8. Giving it
   half of the top's 14 mV, p <= sqrt(8 x 7 mV / (75 uA/um x 0.74 ohm/um)) =
   31.8 um.
-- We use eight feed rows over the 237.87 um height, 29.7 um apart, the outer
-  rows 14.9 um from the edges. A strap end fed from one side drops
-  i x r x L^2 / 2, which equals the midpoint drop at L = p / 2.
-- About 42 VDD straps cross the eight rows, so each net has about 336 feed
-  points at about 0.85 mA each.
+- Over the measured height of 265.68 um this takes nine feed rows, 29.5 um
+  apart, the outer rows 14.8 um from the edges. A strap end fed from one
+  side drops i x r x L^2 / 2, which equals the midpoint drop at L = p / 2.
+- About 38 VDD straps cross the nine rows, so each net has about 340 feed
+  points at about 0.75 mA each.
 
 The other half of the top's share covers M6, the V6 and V5 arrays down to
-the slices' M5 straps and the rails of the top's own cells. The first drop
-analysis of the routed top replaces these figures.
+the slices' M5 straps and the rails of the top's own cells. The top's feed
+points are still being set, so its drop is open. The drop check of
+``full_cqe_top`` fed each net at its 38 M7 pin shapes, not at feed rows,
+and measured 42.4% on VDD and 39.8% on VSS at the ready-queue SRAMs, whose
+supply pins were poorly joined to the top's grid.
 
 Cell budget
 -----------
 
-Synthesized cells are listed by unit, and the cells added after synthesis
-(clock tree, hold, port buffers, repeaters and repair) on a line of their
-own.
+The estimate before synthesis put a slice at about 25,300 cells after
+synthesis and 28,300 placed, and the top at about 18,000 placed, 131,000
+cells for the engine. The first synthesis (*First synthesis of both
+levels*) found the slice's control logic far smaller, because every bank
+has one writer at a time and the lane rotation is shared, and the top
+larger, because each QN-only flop brings an inverter and each 2:1
+multiplexer maps to two or three cells.
 
-=====  =============================================================  =====
-Level  Unit                                                           Cells
-=====  =============================================================  =====
-slice  park assembly and compaction (two-word accumulator)            4,500
-slice  merge pipeline with hold and same-tag bypass                   4,000
-slice  tag table (state and pending count per record, gated entries)  4,200
-slice  free-record FIFO (256 x 8 flops, read multiplexer, pointers)   3,600
-slice  bank arbiter and SRAM multiplexers                             4,500
-slice  dispatch reader with two record buffers                        4,500
-slice  placed additions                                               3,000
-top    park crossbar, allocator, refusal, configuration decoder       4,600
-top    dispatch crossbar, dispatcher, credit counters                 4,800
-top    response steering, per-slice queues, ready queue               2,300
-top    pass-through and reset synchronisers                           600
-top    placed additions (about 2,950 port buffers among them)         5,700
-=====  =============================================================  =====
+=====  ==========================================  ======  ==========
+Level  Unit                                        Plan    First
+                                                           synthesis
+=====  ==========================================  ======  ==========
+slice  park assembly and compaction                4,500   1,339
+slice  merge pipeline                              4,000   1,099
+slice  tag table, free-record FIFO, completion     7,800   6,701
+       queue
+slice  bank arbiter and SRAM multiplexers          4,500   603
+slice  dispatch reader with two record buffers     4,500   2,238
+slice  port registers                                      1,493
+top    park ports, park crossbar, allocator,       4,600   9,662
+       configuration decoder
+top    dispatch crossbar, dispatcher               4,800   7,956
+top    response steering, ready queue              2,300   3,651
+top    pass-through and reset                      600     1,455
+=====  ==========================================  ======  ==========
 
-By this estimate a slice is about 25,300 cells after synthesis and 28,300
-placed, and the top about 18,000 placed, so the placed engine would be about
-131,000 cells, 11% above the specification's figure of about 118,000. The
-estimate counts the free-record FIFO in flip-flops, which release-order
-allocation needs, and the port buffers and scan hold cells. Synthesis of
-each unit replaces these rows, and the placed count of each level is then
-checked against the specification's figure.
+The RTL changes that followed (*RTL changes from the first synthesis*)
+moved the totals to the figures of the sign-off runs:
+
+=======  ===========  =============  ==========  ========================
+Level    Synthesized  Placed         Added       Run
+=======  ===========  =============  ==========  ========================
+slice    13,131       16,037         2,906       ``full_cqe_slice``,
+                                                 ``make targets``
+top      28,107       42,076         13,969      ``full_cqe_top``
+engine   80,631       106,224                    four slices and the top
+=======  ===========  =============  ==========  ========================
+
+The placed engine is 106,224 cells, 10% below the specification's figure of
+about 118,000. No logic is added to reach a size, and ``CONTEXT_REGS``
+already has the largest value that the specification accepts. About 4,000
+of the top's added cells are hold buffers at the tree, for port registers
+behind clock gates that are clocked about 100 ps after the registers' mean
+arrival (run F2).
 
 SLVT cells stay at or below 28% of each level's cells, the specification's
 limit for the cluster's leakage budget. Flops and clock buffers are RVT.
 Synthesis starts with RVT and LVT, repair may pick SLVT, and after routing
 we swap SLVT cells with positive slack back to LVT, which needs no new
-routing. Our own script counts the share on the final netlist of each level
-and each revision.
+routing. Our own script (``make targets``) counts the share on the final
+layout of each level, and found no SLVT cell at either level.
 
 Scan
 ----
