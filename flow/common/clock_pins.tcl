@@ -155,7 +155,7 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
     set tried {}
     set kept ""
     set kept_error 1e30
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
       set best ""
       set best_cost 1e30
       foreach branch $branches {
@@ -223,4 +223,177 @@ proc report_block_alignment {master clock latency} {
     puts [format "CLOCK %s/%s at %.1f ps, its latest register %.1f ps off the registers' mean" \
       [$inst getName] $clock $arrival [expr {$arrival + $latency - $mean}]]
   }
+}
+
+proc drives_macro {net} {
+  foreach term [$net getITerms] {
+    if {[[$term getInst] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The net above a clock net's buffers: the clock's own, or a clock gate's output.
+proc tree_source {net} {
+  while {1} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Port budgets count from the registers' mean arrival, so a port register that
+# the tree clocks far from it is moved to a leaf net within 40 um, under the
+# same clock gate, whose registers are clocked closest to the mean. Nets into
+# macros are left alone, as are the ports of scan and reset.
+proc balance_port_registers {clock limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set mean [mean_register_arrival $clock]
+  set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en scan_in* rst_n pb_rst_n}]]
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+
+  # Leaf nets of the clock with one register's arrival each
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set term [$block findITerm [get_full_name $pin]]
+    set net [$term getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]] || [drives_macro $net]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max]
+    if {$arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    dict set leaves [$net getName] [list $net $arrival [$term getInst] [tree_source $net]]
+  }
+
+  set moved 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $name] || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max]
+    if {$arrival eq "INF" || $arrival eq "-INF" || abs($arrival - $mean) <= $limit} {
+      continue
+    }
+    set term [$block findITerm [get_full_name $pin]]
+    set inst [$term getInst]
+    set old [$term getNet]
+    set source [tree_source $old]
+    lassign [inst_location $inst] x y
+    # 1 ps off the mean weighs as 2 um of wire
+    set choices {}
+    dict for {leaf entry} $leaves {
+      lassign $entry net leaf_arrival sample leaf_source
+      if {$leaf_source ne $source} {
+        continue
+      }
+      lassign [inst_location $sample] leaf_x leaf_y
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$distance > 40.0} {
+        continue
+      }
+      lappend choices [list [expr {2.0 * abs($leaf_arrival - $mean) + $distance}] $net]
+    }
+    set best_net $old
+    set best_error [expr {$arrival - $mean}]
+    foreach choice [lrange [lsort -real -index 0 $choices] 0 2] {
+      set net [lindex $choice 1]
+      $term disconnect
+      $term connect $net
+      estimate_parasitics -placement
+      set error [expr {[get_property $pin arrival_max] - $mean}]
+      if {abs($error) < abs($best_error)} {
+        set best_net $net
+        set best_error $error
+      }
+    }
+    $term disconnect
+    $term connect $best_net
+    puts [format "CLOCK %s/%s %.1f ps off the %s registers' mean, %.1f ps on %s" \
+      $name [[$term getMTerm] getName] [expr {$arrival - $mean}] $clock $best_error [$best_net getName]]
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "CLOCK moved $moved port registers of $clock"
+}
+
+# A leaf net whose registers see a slow edge is split: the half of its
+# registers farthest from the driver moves to a copy of the driver placed
+# among them. Nets into macros keep their own buffers.
+proc split_slow_leaves {clock limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set slow {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro] || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [[$block findITerm [get_full_name $pin]] getNet]
+    dict set slow [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $slow {
+    set driver ""
+    set sinks {}
+    set macro 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[[$term getInst] isBlock]} {
+        set macro 1
+      } else {
+        lappend sinks $term
+      }
+    }
+    if {$macro || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [inst_location $driver] driver_x driver_y
+    set keyed {}
+    foreach term $sinks {
+      lassign [inst_location [$term getInst]] x y
+      lappend keyed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $term $x $y]
+    }
+    set far [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      incr sum_x [lindex $entry 2]
+      incr sum_y [lindex $entry 3]
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split_buffer"]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "${name}_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $far {
+      set term [lindex $entry 1]
+      $term disconnect
+      $term connect $copy_net
+    }
+    incr split
+  }
+  estimate_parasitics -placement
+  puts "CLOCK split $split leaf nets of $clock over [format %.0f $limit] ps"
 }

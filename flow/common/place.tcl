@@ -21,6 +21,41 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 # SCAN CHAINS AND SCAN ENABLE TREE
 source [file join $flow_dir common scan_stitch.tcl]
 
+# HELD PORT BUFFERS
+# Setup repair removes buffers that it finds needless, port buffers among
+# them, and repairs put inverters and delay cells between port and buffer.
+# So each port net that ends on buffers alone, and its buffers, are held
+# from here on, the buffers moved to their pins for legalization to settle.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set buffers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != [llength [$net getITerms]]} {
+    continue
+  }
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  foreach inst $buffers {
+    $inst setLocation $x $y
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+  $net setDoNotTouch 1
+}
+puts "PORTS $port_buffers port buffers held"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

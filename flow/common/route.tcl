@@ -65,6 +65,28 @@ check_antennas
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
 
+# HOLD ON EXTRACTED WIRES
+# Global routes priced a few hold paths at the top met that missed by 1 to
+# 2 ps on the extracted wires. One round on the routed database pads them;
+# the fill makes way, and only the changed nets are routed again.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $reports 4_route_detailed.spef]
+time_wires read_spef [file join $reports 4_route_detailed.spef]
+stage_summary 4_route_detailed
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+filler_placement $fill_masters
+check_placement -verbose
+detailed_route -output_drc [file join $reports 4_route_drc.rpt] -verbose 1
+puts "ROUTE router violations after the hold round: [count_violations [file join $reports 4_route_drc.rpt]]"
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $::env(OUTPUT).spef

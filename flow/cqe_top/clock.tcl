@@ -22,3 +22,16 @@ report_block_alignment cqe_slice clk $slice_latency
 
 # READY-QUEUE SRAMS ON AN EARLY BRANCH
 hang_clock_pins $queue_banks clk 40.0 BUFx4_ASAP7_75t_R
+
+# SLOW LEAVES
+# Leaf clusters that span a strip end in slow edges, as the north strip's at
+# its east end; 60 ps here read about 50 ps on extracted wires at TT.
+split_slow_leaves clk 60.0
+split_slow_leaves pb_clk 60.0
+
+# PORT REGISTERS
+# A port register on a slow leaf came 69 ps after the mean at SS on extracted
+# wires, where the limit is 50 ps. The estimates here read about twice the
+# extracted latency, so the bounds are 90 and 70 ps.
+balance_port_registers clk 90.0
+balance_port_registers pb_clk 70.0

@@ -79,6 +79,11 @@ source [file join $flow_dir common taps.tcl]
 # every slice and land on its M5 straps. The rails reach M6 through short M5
 # straps in the strips, channels and east column, and the ready-queue SRAMs
 # get M5 straps of their own.
+# The top is fed only at the feed rows, 29.7 um apart, and the drop check
+# draws each slice's current at its middle. With M7 every 21.6 um and M6
+# every 10.8 um the drop was 11.8% there; with M7 every 2.7 um, also over
+# the slices, and wide M6 it is under 2%. No M6 pair may straddle a slice's
+# north or south edge, where the via arrays of both grids would meet.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -87,9 +92,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 3.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -97,7 +102,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -macro -name slices -cells cqe_slice -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -macro -name queue -cells fakeram7_256x32 -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
