@@ -32,16 +32,26 @@ proc net_of {iterm name} {
   return $net
 }
 
-# First stage of a synchroniser: its D comes straight from an asynchronous port.
+# First stage of a synchroniser: its D comes from an asynchronous port,
+# straight or through the port's buffers.
 proc is_synchroniser_input {inst} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[lsearch -exact $::async_inputs [$bterm getName]] >= 0} {
-      return 1
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[lsearch -exact $::async_inputs [$bterm getName]] >= 0} {
+        return 1
+      }
     }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }
