@@ -144,3 +144,14 @@ name them.
      - 42,286
      - 6,271
      - ``006_both_levels_routed.rst``
+   * - F3
+     - top
+     - GDS, partial sign-off
+     - -7.1 (sign-off, SS)
+     -
+     - +7.4 (sign-off, FF)
+     -
+     - 0
+     - 46,673
+     -
+     - ``007_top_signoff.rst``
