@@ -57,6 +57,7 @@ something.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then the scan shift, reset, flat timing and target checks |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi models of the record lifecycle and the slice pipeline (needs the Debian package `rumur`) |
 | `make synth-cqe_slice`, `make synth-cqe_top` | synthesis |
