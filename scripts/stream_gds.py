@@ -36,6 +36,17 @@ def main():
     layout.read(os.path.abspath(arguments.def_file), options)
     top = layout.top_cell()
 
+    # VIAS UNDER THE DESIGN'S OWN NAME
+    # The DEF reader names a via cell after the DEF's via, and the grid
+    # generator gives equal names to vias of different enclosures at different
+    # levels (VIA_VIA45_1_2_58_58 at the slice and at the top). Merged into a
+    # top, a block's via would then take the top's shapes. Each level's vias
+    # therefore carry its name.
+    for index in list(top.called_cells()):
+        cell = layout.cell(index)
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{top.name}_{cell.name}"
+
     # HARDENED BLOCKS
     # A block's GDS holds the kit's cells and vias too. Read as macro layouts
     # they would come in twice under new names, so the block is read on its
@@ -70,7 +81,7 @@ def main():
         library.read(os.path.abspath(path))
         given.update(cell.name for cell in library.each_cell())
     placed = {layout.cell(index).name for index in top.called_cells()}
-    masters = {name for name in placed if not name.startswith("VIA_")}
+    masters = {name for name in placed if not name.startswith(f"{top.name}_VIA_")}
     missing = sorted(masters - given - set(arguments.allow_empty))
     renamed = sorted(name for name in placed if "$" in name)
     for problem, names in (("without a layout", missing), ("renamed on a clash", renamed)):
