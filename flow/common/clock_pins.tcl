@@ -102,24 +102,96 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-proc connect_buffer_input {buffer net} {
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $net
-  estimate_parasitics -placement
-}
-
 proc inst_location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Hangs each detached pin on the tree of the clock whose port has its name, aiming its arrival at the mean of the
-# registers less early_by. The buffer stands beside the pin on the side of the
-# logic; its branch is chosen by arrival and distance, then once more from the
-# measured error.
+# FEEDS
+# A macro's clock buffer is fed from its branch by a chain of repeaters, one
+# every feed_segment um along an L from the branch's driver, so that a far
+# branch brings no slow edge: without them, slice 0's buffer on the top's root
+# net took 365 ps of slew on extracted wires from a driver 330 um away.
+set ::feed_segment 60.0
+set ::feed_master BUFx12f_ASAP7_75t_R
+set ::feeds [dict create]
+
+proc clear_feed {buffer} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set name [$buffer getName]
+  if {![dict exists $::feeds $name]} {
+    return
+  }
+  foreach repeater [lreverse [dict get $::feeds $name]] {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  dict unset ::feeds $name
+}
+
+proc net_driver_location {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [inst_location [$term getInst]]
+    }
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Feeds the buffer from net; returns the feed's length in um.
+proc feed_from {buffer net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  clear_feed $buffer
+  lassign [net_driver_location $net] x0 y0
+  lassign [inst_location $buffer] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {(abs($dx) + abs($dy)) / double($dbu)}]
+  set count [expr {max(0, int(ceil($length / $::feed_segment)) - 1)}]
+  set master [[ord::get_db] findMaster $::feed_master]
+  set repeaters {}
+  set previous $net
+  for {set index 1} {$index <= $count} {incr index} {
+    # along the L: east or west first, then north or south
+    set run [expr {$index * ($length * $dbu) / ($count + 1)}]
+    if {$run <= abs($dx)} {
+      set x [expr {round($x0 + ($dx < 0 ? -$run : $run))}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($dy < 0 ? -1 : 1) * ($run - abs($dx)))}]
+    }
+    set repeater [odb::dbInst_create $block $master "[$buffer getName]_feed_$index"]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "[$buffer getName]_feed_${index}_clk"]
+    $previous setSigType CLOCK
+    [$repeater findITerm Y] connect $previous
+    lappend repeaters $repeater
+  }
+  [$buffer findITerm A] connect $previous
+  dict set ::feeds [$buffer getName] $repeaters
+  estimate_parasitics -placement
+  return $length
+}
+
+# Hangs each detached pin on the tree of the clock whose port has its name,
+# aiming its arrival at the mean of the registers less early_by. The buffer
+# stands beside the pin on the side of the logic and is fed from a branch of
+# the register tree, chosen by arrival, then once more from the measured
+# error. Other macros' buffers and feeds are no branches.
+# Largest slew at a macro clock buffer's input, in ps at SS on the estimate.
+set ::clock_pin_max_slew 60.0
+
 proc hang_clock_pins {detached clock early_by buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -128,6 +200,12 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
   set mean [mean_register_arrival $clock]
   set target [expr {$mean - $early_by}]
   puts [format "CLOCK %s registers' mean arrival %.1f ps, macro clock pins aimed at %.1f ps" $clock $mean $target]
+  set branches {}
+  foreach branch [tree_branches [[$block findBTerm $clock] getNet]] {
+    if {![string match {*_clock_buffer*} [[lindex $branch 2] getName]]} {
+      lappend branches $branch
+    }
+  }
 
   foreach entry $detached {
     lassign $entry inst pin
@@ -148,14 +226,15 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
     [$buffer findITerm Y] connect $net
     $term connect $net
 
-    # A buffer and its wire come to about 25 ps at SS at first; later rounds
-    # take the delay measured behind the branch, and the best round stays.
-    set delay 25.0
-    set branches [tree_branches [[$block findBTerm $clock] getNet]]
+    # The buffer and its feed come to 25 ps and 0.3 ps an um at SS at
+    # first; later rounds take the fixed part from the delay measured
+    # behind the branch, and the best round stays.
+    set fixed 25.0
+    set per_um 0.3
     set tried {}
     set kept ""
     set kept_error 1e30
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 16} {incr round} {
       set best ""
       set best_cost 1e30
       foreach branch $branches {
@@ -165,9 +244,9 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
         }
         set arrival [pin_arrival $driver]
         lassign [inst_location $driver_inst] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        # 1 ps off the aim weighs as 4 um of wire
-        set cost [expr {4.0 * abs($arrival + $delay - $target) + $distance}]
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $pin_y)) / double($dbu)}]
+        # 1 ps off the aim weighs as 4 um of feed
+        set cost [expr {4.0 * abs($arrival + $fixed + $per_um * $distance - $target) + $distance}]
         if {$cost < $best_cost} {
           set best_cost $cost
           set best $branch
@@ -178,12 +257,16 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
       }
       lassign $best branch_net driver
       lappend tried [$branch_net getName]
-      connect_buffer_input $buffer $branch_net
+      set length [feed_from $buffer $branch_net]
       set reached [pin_arrival "[$inst getName]/$pin"]
       set error [expr {$reached - $target}]
-      set delay [expr {$reached - [pin_arrival $driver]}]
-      puts [format "CLOCK %s/%s on %s: %.1f ps, %.1f ps off its aim" \
-        [$inst getName] $pin [$branch_net getName] $reached $error]
+      set fixed [expr {$reached - [pin_arrival $driver] - $per_um * $length}]
+      set slew [get_property [get_pins "$name/A"] slew_max]
+      puts [format "CLOCK %s/%s on %s: %.1f ps, %.1f ps off its aim, %.0f um of feed, %.1f ps slew at its buffer" \
+        [$inst getName] $pin [$branch_net getName] $reached $error $length $slew]
+      if {$slew > $::clock_pin_max_slew} {
+        continue
+      }
       if {abs($error) < abs($kept_error)} {
         set kept $branch_net
         set kept_error $error
@@ -192,8 +275,12 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
         break
       }
     }
-    connect_buffer_input $buffer $kept
-    puts [format "CLOCK %s/%s kept on %s, %.1f ps off its aim" [$inst getName] $pin [$kept getName] $kept_error]
+    if {$kept eq ""} {
+      error "CLOCK [$inst getName]/$pin: no branch reaches it within [format %.0f $::clock_pin_max_slew] ps of slew"
+    }
+    set length [feed_from $buffer $kept]
+    puts [format "CLOCK %s/%s kept on %s, %.1f ps off its aim, %.0f um of feed with %d repeaters" \
+      [$inst getName] $pin [$kept getName] $kept_error $length [llength [dict get $::feeds $name]]]
   }
 }
 

@@ -21,6 +21,24 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 # SCAN CHAINS AND SCAN ENABLE TREE
 source [file join $flow_dir common scan_stitch.tcl]
 
+# FENCES END WITH GLOBAL PLACEMENT
+# The detailed placer keeps every cell that is not a fence's member out of the
+# fence, inclusive or not: at the top, the routed layout had no such cell in
+# any fence, and the tree's leaf buffers of the east column stood 100 um
+# west of their registers, in the channel beside slice 3, so that those
+# registers were clocked 60 to 79 ps after the mean. Once the members stand
+# where global placement put them, the fences are taken away, and the
+# buffers of repair and of the tree stand beside their loads.
+set fences 0
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+  incr fences
+}
+puts "PLACE $fences fences removed after global placement"
+
 # HELD PORT BUFFERS
 # Setup repair removes buffers that it finds needless, port buffers among
 # them, and repairs put inverters and delay cells between port and buffer.

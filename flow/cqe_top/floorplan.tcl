@@ -115,13 +115,19 @@ pdngen
 # PINS
 # Core groups run west to east in core order along the south edge, each with its
 # park and dispatch pins and an eighth of pb_out; responses on the east edge near
-# the south-east corner; clk on the south edge east of the core groups. pb_in
-# runs along the north edge in bit order, spread over the width (1.43 um a bit
-# on a 413 um core), with the second clock, resets and scan beside it.
+# the south-east corner. clk stands in the middle of the south edge, between
+# cores 3 and 4, under the channel between slices 1 and 2, so that the tree
+# starts at the middle of the die: from the south-east corner, its farthest
+# registers lay 650 um away and its mean latency was 724 ps at SS on
+# extracted wires. pb_in runs along the north edge in bit order, spread over
+# the width (1.43 um a bit on a 413 um core), with the second clock, resets
+# and scan beside it.
 set cores 8
 set south_west $margin_x
 set south_east [expr {$margin_x + 4 * $slice_width + 3 * $slice_channel}]
-set group_width [expr {($south_east - $south_west) / $cores}]
+set clock_gap 6.0
+set south_middle [expr {$margin_x + 2 * $slice_width + 1.5 * $slice_channel}]
+set group_width [expr {($south_east - $south_west - $clock_gap) / $cores}]
 set pb_bits 288
 set pb_share [expr {$pb_bits / $cores}]
 for {set core 0} {$core < $cores} {incr core} {
@@ -138,12 +144,12 @@ for {set core 0} {$core < $cores} {incr core} {
   for {set bit [expr {$core * $pb_share}]} {$bit < ($core + 1) * $pb_share} {incr bit} {
     lappend pins [get_ports "pb_out\[$bit\]"]
   }
-  set west [expr {$south_west + $core * $group_width}]
+  set west [expr {$south_west + $core * $group_width + ($core >= $cores / 2 ? $clock_gap : 0.0)}]
   set east [expr {$west + $group_width}]
   set_io_pin_constraint -region bottom:$west-$east -pin_names $pins
 }
-set clock_x [expr {$south_east + 2.0}]
-set_io_pin_constraint -region bottom:$clock_x-[expr {$clock_x + 4.0}] -pin_names [get_ports clk]
+set clock_x [expr {$south_middle - 1.0}]
+set_io_pin_constraint -region bottom:$clock_x-[expr {$clock_x + 2.0}] -pin_names [get_ports clk]
 set_io_pin_constraint -region right:$margin_y-[expr {$margin_y + $south_strip + 30.0}] -pin_names [get_ports resp_*]
 
 set pb_pitch [expr {floor($core_width / $pb_bits / 0.048) * 0.048}]
@@ -183,8 +189,11 @@ proc stage_fence {name lower upper patterns} {
     }
     $region addInst $inst
     incr members
-    set data [[$inst findITerm D] getNet]
-    foreach term [$data getITerms] {
+    set data_pin [$inst findITerm D]
+    if {$data_pin eq "NULL"} {
+      continue
+    }
+    foreach term [[$data_pin getNet] getITerms] {
       set gate [$term getInst]
       if {[$term isOutputSignal] && [llength [$gate getITerms]] <= 5 && [$gate getRegion] eq "NULL"} {
         $region addInst $gate
@@ -196,18 +205,37 @@ proc stage_fence {name lower upper patterns} {
 }
 set north_lower [expr {$slice_y + $slice_rows}]
 
-# The wires from stage to stage stay unbuffered and the first stage drives them
-# at full strength. Over the slices only M6 and M7 are free, where 300 um cost
-# about 60 ps, and buffers could stand only in the channels, which made the
-# wires detour.
-set strong_flop [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_R]
+# The wires from stage to stage stay unbuffered over the slices, where only
+# M6 and M7 are free (300 um cost about 60 ps) and buffers could stand only in
+# the channels, which made the wires detour. Each first-stage flop drives its
+# wire through a strong buffer of its own beside it: driven by the flop's QN
+# (SDFHx3), the longest wires, 260 to 300 um, reached 300 to 322 ps of slew
+# at SS against 320 ps. The flop's own net, to the buffer and the next flop
+# of its scan chain, stays short, so the flop is the smallest.
+set stage_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set stage_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set drivers 0
 foreach inst [$block getInsts] {
-  if {[string match {*pass_through.north_stage*} [$inst getName]]} {
-    $inst swapMaster $strong_flop
-    [[$inst findITerm QN] getNet] setDoNotTouch 1
+  if {![regexp {pass_through\.north_stage\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    continue
   }
+  $inst swapMaster $stage_flop
+  set output [$inst findITerm QN]
+  set wire [$output getNet]
+  $wire setDoNotTouch 0
+  $output disconnect
+  set local [odb::dbNet_create $block "u_pass_through.north_stage_q_$bit"]
+  $output connect $local
+  set driver [odb::dbInst_create $block $stage_driver "u_pass_through.north_drive_$bit"]
+  [$driver findITerm A] connect $local
+  [$driver findITerm Y] connect $wire
+  $driver setDoNotTouch 1
+  $wire setDoNotTouch 1
+  incr drivers
 }
-stage_fence pass_north $north_lower [expr {$margin_y + $core_height}] {*pass_through.north_stage* *u_pb_north_sync*}
+puts "FLOORPLAN $drivers pass-through wires driven by $stage_driver"
+stage_fence pass_north $north_lower [expr {$margin_y + $core_height}] \
+  {*pass_through.north_stage* *pass_through.north_drive* *u_pb_north_sync*}
 set south_upper [expr {floor(($slice_y - $macro_halo) / $row_height) * $row_height}]
 stage_fence pass_south [expr {$south_upper - 4 * $row_height}] $south_upper {*pass_through.south_stage* *u_pb_south_sync*}
 

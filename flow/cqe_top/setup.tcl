@@ -37,4 +37,8 @@ set east_column 28.0
 # 4,300 to 16,500 tracks over and missed setup by 90 to 460 ps, and at 28 um
 # global routing failed.
 set south_strip 48.0
-set north_rows 12
+# Rows of the north strip, of which the macro halo takes the lowest eight
+# beside the slices. With the pass-through drivers, 12 rows left the first
+# stage at 47% of its free area, over the placement density of 0.45, and
+# global placement did not converge (overflow 0.40).
+set north_rows 16
