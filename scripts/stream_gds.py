@@ -89,7 +89,10 @@ def main():
             print(f"stream_gds: cells {problem}: {' '.join(names[:20])}", file=sys.stderr)
             return 1
 
-    layout.write(os.path.abspath(arguments.out))
+    # No time stamps, so that one layout always streams to the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(os.path.abspath(arguments.out), save_options)
     print(f"stream_gds: {top.name} with {len(placed)} cells written to {arguments.out}")
     return 0
 
