@@ -74,6 +74,74 @@ foreach port [$block getBTerms] {
 }
 puts "PORTS $port_buffers port buffers held"
 
+# REPEATERS ON LONG WIRES
+# A level may give repeat_span: a two-pin net whose ends lie farther apart
+# north to south gets a repeater half way, which legalization moves beside the
+# macro that it would stand on. At the top, the slices' scan outputs ran
+# 220 um on neighbouring M7 tracks from the south strip to their ports on the
+# north edge; sign-off's extraction put 47 of each one's 55 fF of coupling at
+# the far end of the run and read 371 and 392 ps of slew at SS (limit 320),
+# where the flow's own read 240. Held nets are left as they are, and the
+# port buffers stand at their pins by now.
+if {[info exists repeat_span]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater_master [[ord::get_db] findMaster $repeat_master]
+  set repeated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] != 2} {
+      continue
+    }
+    set driver ""
+    set load ""
+    foreach term $terms {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        set load $term
+      }
+    }
+    if {$driver eq "" || $load eq ""} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$load getBBox]
+    set from_y [expr {([$from yMin] + [$from yMax]) / 2}]
+    set to_y [expr {([$to yMin] + [$to yMax]) / 2}]
+    if {abs($to_y - $from_y) < $repeat_span * $dbu} {
+      continue
+    }
+    # The held port buffer keeps its net; the other end moves to the new one.
+    set name "[string map {[ _ ] _ . _ \\ {}} [$net getName]]_repeater"
+    if {![[$load getInst] isDoNotTouch]} {
+      set repeater [odb::dbInst_create $block $repeater_master $name]
+      set far [odb::dbNet_create $block "${name}_out"]
+      $load disconnect
+      $load connect $far
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $far
+    } elseif {![[$driver getInst] isDoNotTouch]} {
+      set repeater [odb::dbInst_create $block $repeater_master $name]
+      set near [odb::dbNet_create $block "${name}_in"]
+      $driver disconnect
+      $driver connect $near
+      [$repeater findITerm A] connect $near
+      [$repeater findITerm Y] connect $net
+    } else {
+      continue
+    }
+    set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
+    $repeater setLocation $x [expr {($from_y + $to_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    $repeater setDoNotTouch 1
+    incr repeated
+  }
+  puts "PLACE $repeated long wires repeated half way"
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -19,6 +19,10 @@ set async_inputs {rst_n pb_rst_n}
 set scan_ports {clk {32 39} pb_clk {40 41}}
 
 # PLACEMENT
+# Two-pin nets whose ends lie this far apart north to south cross a slice,
+# and get a repeater half way (flow/common/place.tcl).
+set repeat_span 150.0
+set repeat_master BUFx8_ASAP7_75t_R
 # At 0.60 the crossbars gathered in the middle of the south strip and left its
 # ends empty; 0.45 spreads them under all four slices.
 set place_density 0.45
