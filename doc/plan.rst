@@ -413,18 +413,30 @@ we derive the rails' pitch as follows:
 - Between two feed rows p apart the strap drops i x r x p^2 / 8. Giving it
   half of the top's 14 mV, p <= sqrt(8 x 7 mV / (75 uA/um x 0.74 ohm/um)) =
   31.8 um.
-- Over the measured height of 265.68 um this takes nine feed rows, 29.5 um
-  apart, the outer rows 14.8 um from the edges. A strap end fed from one
+- Over the height of 266.76 um this takes at least nine feed rows. The
+  first stands 14.04 um from the south edge, where a strap end fed from one
   side drops i x r x L^2 / 2, which equals the midpoint drop at L = p / 2.
-- About 38 VDD straps cross the nine rows, so each net has about 340 feed
-  points at about 0.75 mA each.
+- The top row stands over the north strip: there, the top's own M7 straps
+  are stubs 3.6 um long between the north edge and the slices' macro grid,
+  whose M7 straps end 4.9 um short of them, so the strip reaches the slices'
+  straps only through its one M6 pair and the M7 of the channels. Fed from
+  a row 15 um south of it, the strip dropped 25 mV (3.57%) at its west end,
+  87 um from the first channel, and 8 to 9 mV elsewhere (run
+  ``full2_top``). Ten rows from 14.04 um to 265.14 um are 27.9 um apart,
+  inside the 31.8 um above.
+- Every M7 strap of either net that crosses a row is fed there: 1,513
+  points on each net. ``make feed-points`` writes them from the routed
+  grid into ``signoff/cqe_top.toml`` (``scripts/feed_points.py``), and
+  ``make feed-points-check`` fails if the configuration no longer matches
+  the grid.
 
 The other half of the top's share covers M6, the V6 and V5 arrays down to
-the slices' M5 straps and the rails of the top's own cells. The top's feed
-points are still being set, so its drop is open. The drop check of
-``full_cqe_top`` fed each net at its 38 M7 pin shapes, not at feed rows,
-and measured 42.4% on VDD and 39.8% on VSS at the ready-queue SRAMs, whose
-supply pins were poorly joined to the top's grid.
+the slices' M5 straps and the rails of the top's own cells. The first
+whole run (``full_cqe_top``) fed each net at its 38 M7 pin shapes, not at
+feed rows, and measured 42.4% on VDD and 39.8% on VSS at the ready-queue
+SRAMs, whose supply pins were poorly joined to the top's grid. Nine rows
+29.7 um apart then gave 2.05% (``topclose_check``), and 3.57% once the
+north strip held the pass-through drivers (``full2_top``).
 
 Cell budget
 -----------
