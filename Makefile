@@ -6,7 +6,7 @@ export THREADS
 SIGNOFF ?= signoff
 LEVELS  := cqe_slice cqe_top
 
-.PHONY: all bench signoff clean
+.PHONY: all bench signoff handoff feed-points feed-points-check clean
 
 all: gds-cqe_top
 
@@ -20,15 +20,44 @@ bench:
 
 # SIGN-OFF OF EVERY LEVEL
 # Rebuilds both levels to GDS, runs the sign-off command on each level and
-# then the project's own checks; every step runs, and the target fails at the
-# end if any of them failed.
+# then the project's own checks and writes the hand-off views; every step
+# runs, and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top
 	status=0; \
-	$(SIGNOFF) run signoff/cqe_slice.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) scan-shift xcheck flat-timing targets || status=1; \
+	$(MAKE) feed-points-check || status=1; \
+	$(SIGNOFF) run signoff/cqe_slice.toml -j $(THREADS) --out build/signoff/full_cqe_slice || status=1; \
+	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) --out build/signoff/full_cqe_top || status=1; \
+	$(MAKE) scan-shift xcheck flat-timing targets handoff || status=1; \
 	exit $$status
+
+# FEED POINTS OF THE TOP
+# Where the cluster's M8 rails cross the top's M7 straps (doc/plan.rst, Power
+# and IR drop): ten rows 27.9 um apart from 14.04 um, the last over the north
+# strip. feed-points writes them into the top's sign-off configuration from
+# the routed layout; feed-points-check fails if the configuration is stale.
+FEED_ROWS := --first 14.04 --pitch 27.9 --rows 10
+feed-points: build/cqe_top/5_finish.def
+	python3 scripts/feed_points.py --def $< --config signoff/cqe_top.toml $(FEED_ROWS)
+feed-points-check: build/cqe_top/5_finish.def
+	python3 scripts/feed_points.py --def $< --config signoff/cqe_top.toml $(FEED_ROWS) --check
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, timing views at SS, TT and FF, routed netlist,
+# extracted parasitics and constraints under build/handoff/LEVEL, with their
+# checksums. The constraints take SDC_MODE (func or shift) and, once a tree
+# stands, ::clock_tree_built.
+handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top
+	for level in $(LEVELS); do \
+	  out=build/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp build/$$level/5_finish.gds $$out/$$level.gds; \
+	  cp build/$$level/views/$$level.lef $$out/$$level.lef; \
+	  for corner in ss tt ff; do cp build/$$level/views/$${level}_$$corner.lib $$out/; done; \
+	  cp build/$$level/5_finish.v $$out/$$level.v; \
+	  cp build/$$level/5_finish.spef $$out/$$level.spef; \
+	  cp constraints/$$level.sdc $$out/$$level.sdc; \
+	  (cd $$out && sha256sum $$level* > SHA256SUMS); \
+	done
 
 clean:
 	rm -rf build/*
