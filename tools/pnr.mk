@@ -2,7 +2,9 @@
 # Each stage reads the previous stage's database and writes build/BLOCK/N_STAGE.odb and .def.
 
 PNR          ?= laypnr
-PNR_THREADS  ?= $(or $(THREADS),4)
+# Fixed, since placement and routing repeat exactly only at one thread count;
+# every recorded layout was made with 8.
+PNR_THREADS  ?= 8
 PICTURE_TOOL ?= openroad
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
@@ -87,3 +89,25 @@ build/cqe_slice/views/cqe_slice_tt.lib: $(SLICE_VIEW_INPUTS)
 
 build/cqe_slice/views/cqe_slice_ff.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_views,ff)
+
+# TOP VIEWS FOR HAND-OFF
+# The same views of the finished top, one corner a session, over the slice's
+# views of the same corner.
+.PHONY: views-cqe_top
+views-cqe_top: build/cqe_top/views/cqe_top.lef build/cqe_top/views/cqe_top_ss.lib \
+  build/cqe_top/views/cqe_top_tt.lib build/cqe_top/views/cqe_top_ff.lib
+
+TOP_VIEW_INPUTS := build/cqe_top/5_finish.odb build/cqe_top/5_finish.spef $(SDC_cqe_top) $(PNR_COMMON) \
+  flow/common/views.tcl flow/cqe_top/setup.tcl $(VIEWS_cqe_top) build/cqe_slice/views/cqe_slice_tt.lib
+top_views = mkdir -p build/cqe_top/views && \
+  $(call pnr_run,cqe_top,PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=build/cqe_top/5_finish.spef \
+  CORNER=$(1) VIEWS=build/cqe_top/views,views_$(1),views)
+
+build/cqe_top/views/cqe_top.lef build/cqe_top/views/cqe_top_ss.lib &: $(TOP_VIEW_INPUTS)
+	$(call top_views,ss)
+
+build/cqe_top/views/cqe_top_tt.lib: $(TOP_VIEW_INPUTS)
+	$(call top_views,tt)
+
+build/cqe_top/views/cqe_top_ff.lib: $(TOP_VIEW_INPUTS)
+	$(call top_views,ff)
