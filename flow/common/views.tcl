@@ -14,9 +14,9 @@ source [file join $flow_dir common load.tcl]
 set views $::env(VIEWS)
 
 # ABSTRACT
-# Every layer up to M5 is blocked over the slice except its pins, so the top
-# routes over it on M6 and M7. It does not depend on the corner and is written
-# with the SS view.
+# Every layer that the level routes is blocked over it except its pins: up to
+# M5 for the slice, so that the top routes over it on M6 and M7. It does not
+# depend on the corner and is written with the SS view.
 if {$::env(CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
 }
