@@ -195,12 +195,14 @@ def main():
             not note)
 
     # SLICE UTILIZATION
+    # As the specification counts it (cells and macros over the core); the
+    # sign-off report's utilisation_pct counts cells over the rows alone,
+    # which leave out the macros, and is shown beside it.
     measured = utilization_pct(slice_layout, macros, row_height)
     reported = figure(slice_report, "utilisation_pct")
-    source = "DEF"
+    source = "DEF: cells, taps and macros over the rows' extent"
     if reported is not None and not slice_note:
-        source = "sign-off placement (DEF %.1f%%)" % measured
-        measured = reported
+        source += "; sign-off's cells over rows %.1f%%" % reported
     add("cqe_slice utilization", "%.0f%% within %.0f points" % (UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT),
         "%.1f%%" % measured, source, abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
 
