@@ -95,10 +95,10 @@ run keeps a copy of the DEF that it read, so a run can be checked after
 ===============================  ===================  =========================================
 Target                           Limit                Measured from
 ===============================  ===================  =========================================
-slice utilization                53%, within 2        the sign-off placement figure
-                                 points               (cells, taps and macros over the core), or
-                                                      the DEF with the same rule when no report
-                                                      of this layout exists
+slice utilization                53%, within 2        the DEF: cells, taps and macros over the
+                                 points               rows' extent, as the architecture counts
+                                                      it; sign-off's ``utilisation_pct``, cells
+                                                      over the rows alone, is shown beside it
 top outline width:height         2:1, within 10%      the top's die area
 channels between slices          12 um                gaps between neighbouring ``cqe_slice``
                                                       instances along their row
@@ -115,6 +115,18 @@ IR drop, both levels             3%                   the two levels' ``ir_drop_
 Each level's ``ir_drop_pct`` is its worst rail, so their sum bounds the drop
 of any one rail through both levels. The table also shows that the two
 limits files share out no more than the 3% budget.
+
+Feed points
+-----------
+
+``scripts/feed_points.py`` writes the top's feed points into
+``signoff/cqe_top.toml``: one point on every M7 stripe of VDD and VSS that
+crosses a feed row, read from ``build/cqe_top/5_finish.def`` (``make
+feed-points``). With ``--check`` (``make feed-points-check``, the first step
+of ``make signoff``) it writes nothing and fails when the configuration's
+generated block differs from the grid, so that the drop check never runs on
+points that no longer lie on a strap. A row that crosses no stripe of a net
+is an error.
 
 Tests
 -----
@@ -133,4 +145,7 @@ Case                               Expected failure
 ``targets_slvt_share``             a slice with 33% SLVT cells
 ``targets_ir_split``               a top drop of 2.95%, over its 2.0% and,
                                    with the slice's, over 3%
+``targets_slice_utilization``      a slice at 1.8% utilization
+``feed_points_stale``              a feed point 0.5 um off the only VSS
+                                   stripe of its row
 =================================  ==========================================

@@ -131,17 +131,27 @@ made of these regions:
   11.988 um (222 sites), inside the specification's limit of 12 um.
 - A south strip of 48.06 um (178 rows) under the slices, holding the core
   pin registers and both crossbars, with the second ``pb_clk`` stage fenced
-  into its top rows.
+  into its top rows during global placement.
 - An east column of 28 um holding the response pin registers, steering and
   per-slice response queues, the dispatcher, the configuration decoder and
   the ready-queue SRAMs. The SRAMs (8.36 x 42 um) stack at the column's north
   end, flush with the core's east edge and with their pins facing west. The
   logic fills the column's south end, next to the response pins.
-- A north strip of 3.24 um (12 rows) holding the first ``pb_clk`` stage
-  beside the ``pb_in`` pins.
+- A north strip of 4.32 um (16 rows, of which the slices' 2 um halo takes
+  the lowest) holding the first ``pb_clk`` stage and its wire drivers beside
+  the ``pb_in`` pins. With 12 rows, the drivers left the stage at 47% of its
+  free area, over the placement density of 0.45, and global placement did
+  not converge.
 
-The core is 412.668 x 264.6 um and the die 413.748 x 265.68 um
-(``full_cqe_top``), a ratio of 1.56:1 against the specification's
+The fences of the two stages and of the east column hold their members
+during global placement only. The detailed placer keeps every cell that is
+not a fence's member out of a fence, inclusive or not, so with the fences
+kept, the tree's leaf buffers and the repair buffers of the east column and
+the north strip stood up to 100 um away in the channel beside ``u_slice3``
+(run ``top_check3``, read on its extracted wires).
+
+The core is 412.668 x 265.68 um and the die 413.748 x 266.76 um
+(``full_cqe_top``), a ratio of 1.55:1 against the specification's
 about 2:1. Routing uses M2 to M7. Rows shorter than 14 um (the 8 um rows
 between the slices' halos) get taps from our own tap script, because the
 stock command skips them.
@@ -179,10 +189,13 @@ north  376    M3, M5   ``pb_in`` (M5), ``pb_clk``, ``rst_n``, ``pb_rst_n``,
 total  2,954
 =====  =====  =======  =======================================================
 
-- Core groups run west to east in core order under the slices, 48.07 um
-  each, with the pin placer ordering pins inside a group.
-- ``clk`` sits on the south edge just east of the core groups, under the
-  east column.
+- Core groups run west to east in core order under the slices, 47.32 um
+  each, with the pin placer ordering pins inside a group. A gap of 6 um
+  between cores 3 and 4 holds ``clk``.
+- ``clk`` sits in the middle of the south edge, under the channel between
+  ``u_slice1`` and ``u_slice2``. From the south-east corner, where it stood
+  until run ``top_check3``, the farthest registers lay 650 um away and the
+  tree's mean latency was 724 ps at SS on extracted wires.
 - ``pb_in`` bit i stands on the north edge at a fixed pitch of 1.392 um, in
   ascending order from west to east. Each core group carries its eighth of
   ``pb_out``, so the bus crosses the slices once, from strip to strip.
@@ -191,12 +204,19 @@ total  2,954
 Clocks
 ------
 
-``clk`` (1000 ps) enters on the south edge east of the core groups. A spine along the
-south strip feeds the core pin registers and crossbar registers, and
-branches feed the east column and each slice's ``clk`` pin. The top's tree
-treats a slice's ``clk`` pin as a sink with the slice's own insertion delay,
-so the top's boundary registers and the slice's port registers see the same
-mean arrival.
+``clk`` (1000 ps) enters in the middle of the south edge. The tree builder
+balances the top's registers; the slices' and ready-queue SRAMs' clock pins
+are taken off before it runs. Each is then driven by a buffer of its own
+beside the pin, fed from the branch of the register tree whose arrival puts
+the pin its own latency ahead of the registers' mean: a slice by its tree
+latency from its timing view, so that the top's boundary registers and the
+slice's port registers see the same mean arrival, and an SRAM by 40 ps
+(below). The feed from the branch runs through BUFx12f repeaters every
+60 um, and a branch that leaves more than 60 ps of slew at the buffer is
+refused: hung straight on the root net, ``u_slice0``'s buffer took 365 ps
+of slew from a driver 330 um away (run ``top_check3``). Port registers far
+from the mean move to a nearby leaf under the same gate, and leaf nets with
+slow edges are split.
 
 Inside the slice the register tree serves about 6,900 flops and 520 clock
 gates. The five SRAM clock pins get their own early branch of that tree,
@@ -278,7 +298,15 @@ registers, whose minimum input delay is 0 ps. We expect hold cells at many
 of the 1,430 data input registers and budget them with the top's placed
 additions.
 
-The ``pb_clk`` stage-to-stage path has no repeater over the slices. At the
+The ``pb_clk`` stage-to-stage path has no repeater over the slices. Each
+first-stage flop drives its wire through a BUFx12f beside it in the north
+strip; driven by the flop's QN, the longest wires (260 to 430 um with their
+scan links) reached 322 to 440 ps of slew at SS against 320 ps. Other
+two-pin nets whose ends lie 150 um or more apart north to south, the
+slices' scan chains to and from the north edge among them, get a repeater
+half way, which legalization moves into a channel: on neighbouring M7
+tracks, sign-off's extraction put most of such a wire's coupling at the far
+end of its run and read up to 392 ps of slew at SS (run ``full2_top``). At the
 platform's M7 figures (12.5 ohm and 0.147 fF per um at 0.032 um width),
 213 um of wire is 2.67 kohm and 31 fF, about 32 ps of wire delay. With a
 strong driver and clock-to-output the path needs about 200 ps of its 808 ps
