@@ -96,9 +96,10 @@ run keeps a copy of the DEF that it read, so a run can be checked after
 Target                           Limit                Measured from
 ===============================  ===================  =========================================
 slice utilization                53%, within 2        the DEF: cells, taps and macros over the
-                                 points               rows' extent, as the architecture counts
-                                                      it; sign-off's ``utilisation_pct``, cells
-                                                      over the rows alone, is shown beside it
+                                 points               box of the rows and macros, as the
+                                                      architecture counts it; sign-off's
+                                                      ``utilisation_pct``, cells over the rows
+                                                      alone, is shown beside it
 top outline width:height         2:1, within 10%      the top's die area
 channels between slices          12 um                gaps between neighbouring ``cqe_slice``
                                                       instances along their row

@@ -90,15 +90,23 @@ def classify(master, macros):
 
 
 def utilization_pct(layout, macros, row_height):
-    """Cells, taps and macros over the core, the core being the rows' extent."""
+    """Cells, taps and macros over the core, the core being the box of the
+    rows and the macros: the slice's west column of SRAMs has no rows."""
     left = min(x for x, _, _ in layout["rows"])
     right = max(x + width for x, _, width in layout["rows"])
     bottom = min(y for _, y, _ in layout["rows"])
     top = max(y for _, y, _ in layout["rows"]) + row_height
     used = 0.0
-    for _, master, _, _, _ in layout["components"]:
-        if classify(master, macros) in ("cell", "tap", "macro"):
+    for _, master, x, y, orient in layout["components"]:
+        kind = classify(master, macros)
+        if kind in ("cell", "tap", "macro"):
             used += macros[master][1] * macros[master][2]
+        if kind == "macro":
+            width, height = macros[master][1:]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            left, right = min(left, x), max(right, x + width)
+            bottom, top = min(bottom, y), max(top, y + height)
     return 100.0 * used / ((right - left) * (top - bottom))
 
 
@@ -200,7 +208,7 @@ def main():
     # which leave out the macros, and is shown beside it.
     measured = utilization_pct(slice_layout, macros, row_height)
     reported = figure(slice_report, "utilisation_pct")
-    source = "DEF: cells, taps and macros over the rows' extent"
+    source = "DEF: cells, taps and macros over the box of rows and macros"
     if reported is not None and not slice_note:
         source += "; sign-off's cells over rows %.1f%%" % reported
     add("cqe_slice utilization", "%.0f%% within %.0f points" % (UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT),
