@@ -155,3 +155,36 @@ name them.
      - 46,673
      -
      - ``007_top_signoff.rst``
+   * - G1
+     - slice
+     - GDS, whole sign-off: PASS (``full_cqe_slice``)
+     - +174.8 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     -
+     - 0
+     - 15,760
+     - 3,251
+     - ``008_top_closure.rst``
+   * - G2
+     - top
+     - GDS, whole sign-off: FAIL on ir, electrical (``full2_top``)
+     - +43.9 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     -
+     - 0
+     - 43,226
+     - 6,454
+     - ``008_top_closure.rst``
+   * - G3
+     - top
+     - GDS, whole sign-off: PASS (``full_cqe_top``)
+     - +49.5 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     -
+     - 0
+     - 43,439
+     - 6,443
+     - ``008_top_closure.rst``

@@ -9,55 +9,81 @@ merged, the tag joins a shared ready queue and the record is streamed back to
 a free core. The engine is four hardened slices (`cqe_slice`) under a top
 level (`cqe_top`) on ASAP7, with the engine clock at 1.0 GHz and 24 SRAMs.
 
-![Placed top level](doc/images/cqe_top_routed.png)
+![Routed top level](doc/images/cqe_top_routed.png)
 
-*Routed top level (run F2 in `runs/`): four slices in a row over the 48 um
-crossbar strip, the ready-queue SRAMs in the east column.*
+*Routed top level of run `full_cqe_top` (G3 in `runs/`): four slices in a
+row over the 48 um crossbar strip, the ready-queue SRAMs and the response
+logic in the east column, the first pass-through stage in the north strip;
+the M7 supply straps cover the picture.*
+
+## Status
+
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for
+`cqe_slice` (run `full_cqe_slice`, 27 checks) and for `cqe_top` (run
+`full_cqe_top`, 29 checks, the slice's views and GDS from that slice run),
+whole, in both modes at every corner, on the layouts of commit 8498b4d; the
+figures are recorded in `runs/signoff.csv`. The project's own checks pass
+on the same layouts (`make scan-shift xcheck flat-timing`), and `make
+targets` passes every target but the top's outline, which stands open in
+`signoff/pending`. `runs/008_top_closure.rst` records how the top was
+closed. SRAM timing and power rest on the kit's typical-only SRAM views and
+are estimates.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of the slice (run `full_cqe_slice`,
-SIGNOFF PASS, commit 0b442f7), from the first whole run of the top (run
-`full_cqe_top`, SIGNOFF FAIL, layouts of commit 5c3e2b1) and from a partial
-run of the top after its grid, hold and tree changes (run `top_check3`,
-commit 2fdaa26), and from the project's own scripts on the first layouts (`make flat-timing`, `make targets`, `make scan-shift`,
-`make xcheck`). SRAM timing and power rest on the kit's typical-only SRAM
-views and are estimates.
-
 | Target | Specification | Slice | Top | Verdict |
 |---|---|---|---|---|
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +111 ps | met (run top_check3) | met |
-| Packet-buffer clock | 1.2 GHz | n/a | met (in +83.5 ps worst) | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +4.0 ps | met (run top_check3) | met |
-| Flat timing across the hierarchy | >= 0 | setup +87.5 ps, hold +1.4 ps (both modes) | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +174.8 ps | +49.5 ps | met |
+| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +49.5 ps worst) | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +5.7 ps | +6.9 ps | met |
+| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | setup +38.8 ps at SS, hold +4.3 ps at FF, both modes | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
-| Port-register skew | 5% of period | 11.7 ps | 73.5 ps (run top_check3) | open |
-| Clock-pin slew at TT | 60 ps | 34.0 ps | 71.3 ps (run top_check3) | open |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | within 2.0% (run top_check3; 42.4% before the top was fed at the plan's points) | met |
+| Port-register skew, insertion delay | 5% of period | 13.5 ps, 330.5 ps | 20.1 ps, 537.9 ps | met |
+| Clock-pin slew at TT | 60 ps | 30.1 ps | 28.5 ps | met |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 0.74% | met (0.85% together) |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
-| Slice utilization | 53% | 52.1% of the core box, 67.5% by sign-off's figure | | open |
-| Outline | about 2:1 | 87.2 x 213.3 um | 413.7 x 265.7 um (1.56:1) | open |
+| Slice utilization (cells and macros over the core) | 53% | 52.7% (sign-off's cells over rows: 67.4%) | | met |
+| Outline | about 2:1 | 87.2 x 213.3 um | 413.7 x 266.8 um (1.55:1) | open |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
 | Ready-queue head to first dispatch beat | <= 12 cycles | | worst 8 (bench) | met |
 | Merges per 1,000 cycles (locked goal) | >= 1,900 | 1,957 | 1,957 | met |
-| Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0 in the first run; LVS open (run top_check3) | open |
-| Coverage (lines, branches) | 90% | 97.5%, 95.2% | 98.7%, 97.2% | met |
+| Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
+| Coverage (lines, branches) | 90% | 97.5%, 95.3% | 98.7%, 97.2% | met |
 | Mutants caught (all, control) | 85%, 70% | 90%, 80% | 93%, 80% | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
-| Placed cells | about 118,000 in all | 16,037 each | 42,076 | 106,224 in all |
+| Power at TT (sign-off's estimate) | | 36.9 mW | 178.8 mW with the slices | |
+| Placed cells | about 118,000 in all | 15,760 each | 43,439 | 106,479 in all |
 
-The design is **not signed off**: the slice gives SIGNOFF PASS, the top does
-not yet. Every open item stands in
-`signoff/pending` with its figure; `runs/` records each run that decided
-something.
+Figures are from runs `full_cqe_slice` and `full_cqe_top` and, for flat
+timing, scan shift, the reset check and the targets, from the project's
+scripts on the same layouts. Every open item stands in `signoff/pending`
+with its figure; `runs/` records each run that decided something.
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit ce03b33 ("Reset the slice's
+disp_last like disp_valid"); both levels were laid out and signed off from
+it. A later RTL change needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit.
+
+The outlines that the specification's 53% slice utilization yields, with
+their derivation in [doc/plan.rst](doc/plan.rst) (Slice floorplan, Top
+floorplan):
+
+| Level | Core | Die | Measured in |
+|---|---|---|---|
+| `cqe_slice` | 86.08 x 212.22 um | 87.156 x 213.30 um | `full_cqe_slice` (52.7% utilization) |
+| `cqe_top` | 412.668 x 265.68 um | 413.748 x 266.76 um | `full_cqe_top` |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of both levels, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
-| `make signoff` | both levels to GDS, the sign-off command at each level, then the scan shift, reset, flat timing and target checks |
+| `make signoff` | both levels to GDS, the feed-point check, the sign-off command at each level, then the scan shift, reset, flat timing and target checks and the hand-off views |
+| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SPEF and SDC under `build/handoff/LEVEL` |
+| `make feed-points` | the top's feed points, written from its routed grid into `signoff/cqe_top.toml` |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi models of the record lifecycle and the slice pipeline (needs the Debian package `rumur`) |
 | `make synth-cqe_slice`, `make synth-cqe_top` | synthesis |
