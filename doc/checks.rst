@@ -100,6 +100,7 @@ slice utilization                53%, within 2        the DEF: cells, taps and m
                                                       architecture counts it; sign-off's
                                                       ``utilisation_pct``, cells over the rows
                                                       alone, is shown beside it
+top utilization                  none; reported       the same rule as the slice's
 top outline width:height         2:1, within 10%      the top's die area
 channels between slices          12 um                gaps between neighbouring ``cqe_slice``
                                                       instances along their row
@@ -147,6 +148,8 @@ Case                               Expected failure
 ``targets_ir_split``               a top drop of 2.95%, over its 2.0% and,
                                    with the slice's, over 3%
 ``targets_slice_utilization``      a slice at 1.8% utilization
+``targets_port_skew``              a top report with 73.5 ps of port-register
+                                   skew and a failing clocks check
 ``feed_points_stale``              a feed point 0.5 um off the only VSS
                                    stripe of its row
 =================================  ==========================================

@@ -214,6 +214,15 @@ def main():
     add("cqe_slice utilization", "%.0f%% within %.0f points" % (UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT),
         "%.1f%%" % measured, source, abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
 
+    # The specification sets no utilization for the top; it is reported by
+    # the same rule, and fails only if it cannot be measured.
+    top_measured = utilization_pct(top_layout, macros, row_height)
+    top_reported = figure(top_report, "utilisation_pct")
+    top_source = "DEF: cells, taps and macros over the box of rows and macros"
+    if top_reported is not None and not top_note:
+        top_source += "; sign-off's cells over rows %.1f%%" % top_reported
+    add("cqe_top utilization", "no target, reported", "%.1f%%" % top_measured, top_source, top_measured > 0.0)
+
     # TOP OUTLINE AND CHANNELS
     left, bottom, right, top = top_layout["die"]
     ratio = (right - left) / (top - bottom)
