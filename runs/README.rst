@@ -8,6 +8,7 @@ ideal clocks. Overflow is the quick global route's total over the derated
 capacity, in tracks. DRC is the router's violation count. Area is the
 standard-cell area without macros. Sign-off figures are in the records that
 name them.
+
 ``excerpts/`` holds, for each whole sign-off run that the README cites, the
 status and items of every check, written from the run's ``report.json`` by
 ``scripts/signoff_excerpt.py``.
