@@ -12,36 +12,34 @@ what the chip team needs on top of those.
 Hand-off views
 --------------
 
-No hand-off target is written yet. Each layout stage is a make target per
-level (``synth-LEVEL``, ``floorplan-LEVEL``, ``place-LEVEL``, ``cts-LEVEL``,
-``route-LEVEL``, ``finish-LEVEL``, ``gds-LEVEL``, LEVEL being ``cqe_slice``
-or ``cqe_top``), and ``views-cqe_slice`` writes the slice's views. All of
-them land under ``build/``, and none is committed.
+``make handoff`` writes each level's views under ``build/handoff/LEVEL``,
+with a ``SHA256SUMS`` file beside them; nothing under ``build/`` is
+committed. The views of ``full_cqe_slice`` and ``full_cqe_top`` (SIGNOFF
+PASS at both levels) are made from the same layouts.
 
-==========================================  ==================================
-File                                        Content
-==========================================  ==================================
-``build/LEVEL/5_finish.gds``                layout, with the cells and SRAMs
-                                            merged (the top's includes the
-                                            four slices)
-``build/LEVEL/5_finish.v``                  final netlist (the top's
-                                            instantiates ``cqe_slice`` by
-                                            name)
-``build/LEVEL/5_finish.spef``               extracted parasitics (the kit has
-                                            one RC set)
-``build/LEVEL/5_finish.def``                final layout database as DEF
-``build/cqe_slice/views/cqe_slice.lef``     slice abstract with pins, supply
-                                            straps and obstructions to M5
-``build/cqe_slice/views/cqe_slice_ss.lib``  slice timing models at the slow,
-and ``_tt.lib``, ``_ff.lib``                typical and fast corners
-==========================================  ==================================
+=========================  ==============================================
+File                       Content
+=========================  ==============================================
+``LEVEL.gds``              layout, with the cells and SRAMs merged (the
+                           top's includes the four slices)
+``LEVEL.lef``              abstract with pins, supply straps and
+                           obstructions: to M5 for the slice, to M7 for
+                           the top
+``LEVEL_ss.lib``,          timing models at the slow, typical and fast
+``_tt.lib``, ``_ff.lib``   corners
+``LEVEL.v``                final netlist (the top's instantiates
+                           ``cqe_slice`` by name)
+``LEVEL.spef``             extracted parasitics (the kit has one RC set)
+``LEVEL.sdc``              constraints of both modes, chosen by
+                           ``SDC_MODE`` (``func`` or ``shift``)
+=========================  ==============================================
 
-The slice's timing models are written from the routed slice with its tree
-built and extracted parasitics, one corner per session, so each corner's
-model keeps its own clock-to-output. They are what the top was built with.
-The constraints of both modes are in ``constraints/LEVEL.sdc``, selected
-by the mode. An abstract and timing models of ``cqe_top``, a pin list and
-a scan-chain list are not written yet.
+The timing models are written from the routed level with its tree built and
+extracted parasitics, one corner per session, so each corner's model keeps
+its own clock-to-output, and from constraints without a driving cell on
+the clock. The slice's models are what the top was built with. A pin list
+and a scan-chain list are not written; the final DEF of each level holds
+the pin positions.
 
 Pins
 ----
@@ -50,8 +48,9 @@ Each level keeps its pins on fixed edges:
 
 - ``cqe_top`` has the core ports and ``pb_out`` on the south edge on M3 and
   M5, in eight core groups that run west to east in core order under the
-  slices, each group with its eighth of ``pb_out``. ``clk`` sits on the
-  south edge just east of the groups.
+  slices, each group with its eighth of ``pb_out``. ``clk`` sits in the
+  middle of the south edge, in a 6 um gap between the groups of cores 3
+  and 4.
 - The response ports are on the east edge, on M4 and M6, in its south
   78 um.
 - ``pb_in`` is on the north edge on M5, in ascending bit order from west
