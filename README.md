@@ -36,7 +36,7 @@ are estimates.
 | Engine clock, setup at SS with 5% OCV | 1.0 GHz | +174.8 ps | +49.5 ps | met |
 | Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +49.5 ps worst) | met |
 | Hold at FF, 8 ps uncertainty | >= 0 | +5.7 ps | +6.9 ps | met |
-| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | setup +38.8 ps at SS, hold +4.3 ps at FF, both modes | | met |
+| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | func: setup +38.8 ps at SS, hold +4.3 ps at FF; shift: setup +540.2 ps, hold +4.3 ps | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
 | Port-register skew, insertion delay | 5% of period | 13.5 ps, 330.5 ps | 20.1 ps, 537.9 ps | met |
 | Clock-pin slew at TT | 60 ps | 30.1 ps | 28.5 ps | met |
