@@ -2,19 +2,23 @@ Project checks
 ==============
 
 The sign-off command judges each level on its own, with the slice standing
-in the top as its abstract and timing views. Two scripts of ours cover what
-it leaves out: timing across both levels at once, and the specification's
-targets that no limit of the command holds. Both read the finished layouts
-under ``build/`` as they stand and exit non-zero on a miss. Both rules live
-in ``tools/checks.mk``, and build their inputs only when these are missing,
-never because a source is newer, so a check never starts a rebuild.
+in the top as its abstract and timing views. Scripts of ours cover what it
+leaves out. Flat timing times both levels at once, the target check holds
+the specification's targets that no limit of the command holds, and the
+feed-point check keeps the drop check's supply points on the top's grid.
+The scan shift simulation and the four-state reset check are described in
+*Verification* (Scan shift and reset checks). The flat timing and target
+rules live in ``tools/checks.mk``. They read the finished layouts under
+``build/`` as they stand, exit non-zero on a miss, and build their inputs
+only when these are missing, never because a source is newer, so a check
+never starts a rebuild.
 
 Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` times the whole engine in one session, with the
 slice's netlist in place of its abstract. ``make flat-timing`` runs it four
-times, once for each mode and corner, in the place-and-route tool on four
+times, once for each mode and corner, in the place-and-route tool on eight
 threads:
 
 ==============  =====  ======  ===============================
@@ -44,10 +48,10 @@ constraints, since a load that is set later is timed wrongly until then.
 Port budgets count from the mean clock arrival of every register, the
 slices' registers included, while the top's sign-off run takes the top's
 registers alone. The reference register differs, so a path from or to a top
-port can read a few ps apart in the two runs (in func at FF, the hold of
-``resp_valid[0]`` read +1.4 ps flat and -0.8 ps in the top's run). Port
-budgets are judged by the top's run, and the flat run is meant for the paths
-between the levels.
+port can read a few ps apart in the two runs. In func at FF, the worst hold
+at the top read +4.3 ps flat and +6.9 ps in ``full_cqe_top``. Port budgets
+are judged by the top's run, and the flat run is meant for the paths between
+the levels.
 
 Each endpoint's worst path is sorted by where it starts and ends: inside a
 slice, from a slice to the top, from the top into a slice, or within the top.
@@ -124,7 +128,7 @@ Feed points
 ``scripts/feed_points.py`` writes the top's feed points into
 ``signoff/cqe_top.toml``: one point on every M7 stripe of VDD and VSS that
 crosses a feed row, read from ``build/cqe_top/5_finish.def`` (``make
-feed-points``). With ``--check`` (``make feed-points-check``, the first step
+feed-points``). With ``--check`` (``make feed-points-check``, the first check
 of ``make signoff``) it writes nothing and fails when the configuration's
 generated block differs from the grid, so that the drop check never runs on
 points that no longer lie on a strap. A row that crosses no stripe of a net

@@ -13,20 +13,20 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each level's views under ``build/handoff/LEVEL``,
-with a ``SHA256SUMS`` file beside them; nothing under ``build/`` is
-committed. The views of ``full_cqe_slice`` and ``full_cqe_top`` (SIGNOFF
-PASS at both levels) are made from the same layouts.
+with a ``SHA256SUMS`` file beside them, and ``make signoff`` ends with it.
+Nothing under ``build/`` is committed.
 
 =========================  ==============================================
 File                       Content
 =========================  ==============================================
-``LEVEL.gds``              layout, with the cells and SRAMs merged (the
-                           top's includes the four slices)
+``LEVEL.gds``              layout with the cells merged (the top's
+                           includes the four slices), the SRAMs as
+                           abstracts without layout
 ``LEVEL.lef``              abstract with pins, supply straps and
-                           obstructions: to M5 for the slice, to M7 for
-                           the top
-``LEVEL_ss.lib``,          timing models at the slow, typical and fast
-``_tt.lib``, ``_ff.lib``   corners
+                           obstructions up to M5 for the slice and up to
+                           M7 for the top
+``LEVEL_{ss,tt,ff}.lib``   timing models at the slow, typical and fast
+                           corners
 ``LEVEL.v``                final netlist (the top's instantiates
                            ``cqe_slice`` by name)
 ``LEVEL.spef``             extracted parasitics (the kit has one RC set)
@@ -37,9 +37,9 @@ File                       Content
 The timing models are written from the routed level with its tree built and
 extracted parasitics, one corner per session, so each corner's model keeps
 its own clock-to-output, and from constraints without a driving cell on
-the clock. The slice's models are what the top was built with. A pin list
-and a scan-chain list are not written; the final DEF of each level holds
-the pin positions.
+the clock. The slice's models are what the top was built with. The LEF of
+each level holds its pin positions. A pin list and a scan-chain list are
+not written.
 
 Pins
 ----
@@ -111,11 +111,12 @@ Supplies and power
 
 The engine has one supply pair, VDD and VSS. The slice's supply pins are
 its M5 straps. The top's supply pins are its M7 straps, and the top must be
-fed at the points where the cluster's M8 rails cross them, on the eight
-feed rows derived in the plan, Power and IR drop (nine rows, 29.5 um
-apart). By that derivation, feeding fewer points, or feeding straps only at
-their ends, exceeds the top's share of the drop budget. The top's feed
-points are still being set, and its drop is open.
+fed at the points where the cluster's M8 rails cross them, on the ten feed
+rows derived in the plan, Power and IR drop (27.9 um apart from 14.04 um,
+the last over the north strip). By that derivation, feeding fewer points,
+or feeding straps only at their ends, exceeds the top's share of the drop
+budget. Fed there, the top dropped 0.55% on VDD and 0.74% on VSS in
+``full_cqe_top``.
 
 The static IR-drop budget of 3% is shared as 1.0% inside the slice and 2.0%
 in the top, counted from those feed points down. The chip's grid above the
@@ -132,8 +133,8 @@ fakeram_256x64   2.5 mW  header SRAMs   4
 fakeram7_256x32  1.5 mW  ready queue    4
 ===============  ======  =============  =========
 
-The workload run of ``full_cqe_top`` gives 177.4 mW for the whole engine at
-the typical corner, each slice at 37.0 mW (``full_cqe_slice``). It rests on
+The workload run of ``full_cqe_top`` gives 178.8 mW for the whole engine at
+the typical corner, each slice at 36.9 mW (``full_cqe_slice``). It rests on
 the SRAMs' placeholder views and leaves out glitch power, so it is an
 estimate.
 
@@ -166,21 +167,9 @@ What is measured
 ----------------
 
 The figures of these notes and of the plan come from the whole sign-off
-runs ``full_cqe_slice`` (SIGNOFF PASS) and ``full_cqe_top`` (SIGNOFF FAIL)
-and from the records in the run table. The top is not signed off. Its open
-items are:
-
-=========================  ==================================================
-Item                       Figure in ``full_cqe_top``
-=========================  ==================================================
-static IR drop             42.4% on VDD, 39.8% on VSS (2.0% allowed), at the
-                           ready-queue SRAMs
-hold                       -1.3 ps at TT on one port path, ``resp_valid[0]``
-port-register skew         68.7 ps at SS (50 ps allowed)
-clock-pin slew at TT       62.0 ps on 14 pass-through flops (60 ps allowed)
-port buffers               28 ``pb_in`` ports meet logic with no buffer
-outline                    1.56:1 against about 2:1
-=========================  ==================================================
+runs ``full_cqe_slice`` and ``full_cqe_top``, both SIGNOFF PASS, and from
+the records in the run table. The one open item is the top's outline,
+1.55:1 against about 2:1, which the project's target check misses.
 
 The SRAM timing views are typical-only, so the timing of SRAM paths stays
 an estimate even after sign-off, which derates those views by 10%.

@@ -21,10 +21,11 @@ note gives the floorplan, the clocks and the budgets that follow from them.
 The sizes were first estimated before synthesis. Where a run has since
 measured a figure, the measured figure is given with the run that made it,
 and the derivation is kept. Runs are named by their label in the run table
-(S1 to S4, T1 to T13, B1, B2, F1, F2) or, for the whole sign-off runs, as
-``full_cqe_slice`` (SIGNOFF PASS) and ``full_cqe_top`` (SIGNOFF FAIL on IR
-drop, hold, clocks and port buffers). Power and SRAM timing rest on the
-SRAMs' placeholder views and stay estimates.
+(S1 to S4, T1 to T13, B1, B2, F1 to F3, G1 to G3) or, for the whole
+sign-off runs, by their folders. ``full_cqe_slice`` and ``full_cqe_top`` are
+the runs G1 and G3, both SIGNOFF PASS. The first whole run of the top, which
+failed, is described in *First sign-off of the top*. Power and SRAM timing
+rest on the SRAMs' placeholder views and stay estimates.
 
 Slice floorplan
 ---------------
@@ -57,19 +58,19 @@ Figure                                      Measured          Run
 ==========================================  ================  ==============
 core                                        86.08 x 212.22    S4 onward
 die                                         87.156 x 213.30   full_cqe_slice
-cells, taps and macros over the core box    52.1%             see below
-placed cell area                            3,267 um2         full_cqe_slice
-sign-off's ``utilisation_pct``              67.5%             full_cqe_slice
+cells, taps and macros over the core box    52.7%             make targets
+placed cell area                            3,251 um2         full_cqe_slice
+sign-off's ``utilisation_pct``              67.4%             full_cqe_slice
 ==========================================  ================  ==============
 
-Sizes are in um. The 52.1% is measured after placement by ``make
-check-floorplan-cqe_slice``.
+Sizes are in um. The 52.7% is measured by ``make targets`` on the layout of
+``full_cqe_slice``, and ``make check-floorplan-cqe_slice`` measures the
+same rule after placement.
 
-The placed cell area is 9.2% above the scan netlist's, inside the 12%
-allowed. Sign-off's 67.5% takes the core as the rows' extent
+The placed cell area is 8.6% above the scan netlist's, inside the 12%
+allowed. Sign-off's 67.4% takes the core as the rows' extent
 (67.338 x 212.22 um), which leaves out the west macro column, so it does
-not measure the 53% as we define it. The two readings stand open in the
-list of pending sign-off items.
+not measure the 53% as we define it.
 
 - The die's margin of 0.54 um around the core holds an M4 and M5 supply
   ring.
@@ -173,7 +174,7 @@ Strip      Quick global route, tracks over     Setup at placement
 48 um      1,600                               -95 ps
 =========  ==================================  ======================
 
-With 48 um, F2 routed with no violations. The outline stays open: a
+With 48 um, F2 routed with no violations. The outline stays open. A
 narrower strip needs fewer crossbar wires across its middle, for example
 park and dispatch buses shared along the strip, which is an architecture
 change that has not been tried.
@@ -193,9 +194,10 @@ total  2,954
   each, with the pin placer ordering pins inside a group. A gap of 6 um
   between cores 3 and 4 holds ``clk``.
 - ``clk`` sits in the middle of the south edge, under the channel between
-  ``u_slice1`` and ``u_slice2``. From the south-east corner, where it stood
-  until run ``top_check3``, the farthest registers lay 650 um away and the
-  tree's mean latency was 724 ps at SS on extracted wires.
+  ``u_slice1`` and ``u_slice2``. At the south-east corner, where it stood
+  until run ``top_check3``, the farthest registers lay 650 um away, and the
+  port registers' mean clock latency at SS was 681 ps in that run against
+  538 ps in ``full_cqe_top``.
 - ``pb_in`` bit i stands on the north edge at a fixed pitch of 1.392 um, in
   ascending order from west to east. Each core group carries its eighth of
   ``pb_out``, so the bus crosses the slices once, from strip to strip.
@@ -205,21 +207,21 @@ Clocks
 ------
 
 ``clk`` (1000 ps) enters in the middle of the south edge. The tree builder
-balances the top's registers; the slices' and ready-queue SRAMs' clock pins
-are taken off before it runs. Each is then driven by a buffer of its own
-beside the pin, fed from the branch of the register tree whose arrival puts
-the pin its own latency ahead of the registers' mean: a slice by its tree
-latency from its timing view, so that the top's boundary registers and the
-slice's port registers see the same mean arrival, and an SRAM by 40 ps
-(below). The feed from the branch runs through BUFx12f repeaters every
+balances the top's registers, and the clock pins of the slices and of the
+ready-queue SRAMs are taken off before it runs. Each is then driven by a
+buffer of its own beside the pin, fed from the branch of the register tree
+whose arrival puts the pin ahead of the registers' mean by the slice's tree
+latency from its timing view, or by 40 ps for an SRAM (below). The top's
+boundary registers and the slice's port registers then see the same mean
+arrival. The feed from the branch runs through BUFx12f repeaters every
 60 um, and a branch that leaves more than 60 ps of slew at the buffer is
-refused: hung straight on the root net, ``u_slice0``'s buffer took 365 ps
+refused. Hung straight on the root net, ``u_slice0``'s buffer took 365 ps
 of slew from a driver 330 um away (run ``top_check3``). Port registers far
 from the mean move to a nearby leaf under the same gate, and leaf nets with
 slow edges are split.
 
-Inside the slice the register tree serves about 6,900 flops and 520 clock
-gates. The five SRAM clock pins get their own early branch of that tree,
+Inside the slice the register tree serves 5,765 flops (``full_cqe_slice``)
+and 540 clock gates. The five SRAM clock pins get their own early branch of that tree,
 because of hold into the SRAMs. The SRAM's hold constraint is 50 ps, 55 ps
 with the 10% derate on typical-only instances and 63 ps with the 8 ps hold
 uncertainty. A scan flop's clock-to-QN at the fast corner is 33 to 45 ps at
@@ -298,20 +300,24 @@ registers, whose minimum input delay is 0 ps. We expect hold cells at many
 of the 1,430 data input registers and budget them with the top's placed
 additions.
 
-The ``pb_clk`` stage-to-stage path has no repeater over the slices. Each
-first-stage flop drives its wire through a BUFx12f beside it in the north
-strip; driven by the flop's QN, the longest wires (260 to 430 um with their
-scan links) reached 322 to 440 ps of slew at SS against 320 ps. Other
-two-pin nets whose ends lie 150 um or more apart north to south, the
-slices' scan chains to and from the north edge among them, get a repeater
-half way, which legalization moves into a channel: on neighbouring M7
-tracks, sign-off's extraction put most of such a wire's coupling at the far
-end of its run and read up to 392 ps of slew at SS (run ``full2_top``). At the
+The ``pb_clk`` stage-to-stage path has no repeater over the slices. At the
 platform's M7 figures (12.5 ohm and 0.147 fF per um at 0.032 um width),
 213 um of wire is 2.67 kohm and 31 fF, about 32 ps of wire delay. With a
 strong driver and clock-to-output the path needs about 200 ps of its 808 ps
 at the slow corner, and its hold is safe because its delay is several times
 the port window.
+
+Each first-stage flop drives its wire through a BUFx12f beside it in the
+north strip. Driven by the flop's QN, the longest wires (260 to 430 um with
+their scan links) reached 322 to 440 ps of slew at SS against 320 ps (run
+``top_check3``).
+
+Other two-pin nets whose ends lie 150 um or more apart north to south get a
+repeater half way, which legalization moves into a channel. Among them are
+the slices' scan chains to and from the north edge, which run on
+neighbouring M7 tracks. Sign-off's extraction puts most of such a wire's
+coupling at the far end of its run, and read up to 392 ps of slew at SS
+before the repeaters (run ``full2_top``).
 
 Slice ports are registered on both sides of the boundary, and we split the
 970 ps of a boundary path as 650 ps outside the slice and 320 ps inside. The
@@ -410,14 +416,14 @@ the workload's activity at the typical corner, without glitch power.
 Item (mW)                              Estimate  Measured  Run
 =====================================  ========  ========  ==================
 slice SRAMs, 4 x 6.82 + 5.32           32.6      32.8      ``full_cqe_slice``
-slice logic                            11.3      4.2       ``full_cqe_slice``
-slice                                  43.9      37.0      ``full_cqe_slice``
+slice logic                            11.3      4.1       ``full_cqe_slice``
+slice                                  43.9      36.9      ``full_cqe_slice``
 ready-queue SRAMs, 4 x 4.32            17.3      17.3      ``full_cqe_top``
-top's own logic                        7.2       12.1      ``full_cqe_top``
-engine, four slices and the top        200       177.4     ``full_cqe_top``
+top's own logic                        7.2       14.2      ``full_cqe_top``
+engine, four slices and the top        200       178.8     ``full_cqe_top``
 =====================================  ========  ========  ==================
 
-The engine draws 177.4 mW, or 253 mA at the 0.7 V of the typical corner
+The engine draws 178.8 mW, or 255 mA at the 0.7 V of the typical corner
 that the power and drop checks use.
 
 The specification's 3% static IR drop is split as 1.0% inside the slice and
@@ -426,8 +432,8 @@ M5 straps, so its share covers the vias and rails below them. Its largest
 load is a payload bank's 9.7 mA, which enters through about 760 V4 via
 points. At the platform's 11.8 ohm a cut, we estimated 0.15 mV there. The
 drop check of ``full_cqe_slice``, fed at the 42 M5 pin shapes of each net,
-measured 0.119% (0.83 mV) on VDD at the header SRAM's clock buffer and
-0.117% on VSS, far inside the slice's share.
+measured 0.119% (0.83 mV) on VDD at the clock buffer of payload bank 0
+and 0.101% on VSS, far inside the slice's share.
 
 The top is to be fed where the cluster's M8 rails cross its M7 straps, and
 we derive the rails' pitch as follows:
@@ -444,7 +450,7 @@ we derive the rails' pitch as follows:
 - Over the height of 266.76 um this takes at least nine feed rows. The
   first stands 14.04 um from the south edge, where a strap end fed from one
   side drops i x r x L^2 / 2, which equals the midpoint drop at L = p / 2.
-- The top row stands over the north strip: there, the top's own M7 straps
+- The top row stands over the north strip. There the top's own M7 straps
   are stubs 3.6 um long between the north edge and the slices' macro grid,
   whose M7 straps end 4.9 um short of them, so the strip reaches the slices'
   straps only through its one M6 pair and the M7 of the channels. Fed from
@@ -460,11 +466,13 @@ we derive the rails' pitch as follows:
 
 The other half of the top's share covers M6, the V6 and V5 arrays down to
 the slices' M5 straps and the rails of the top's own cells. The first
-whole run (``full_cqe_top``) fed each net at its 38 M7 pin shapes, not at
-feed rows, and measured 42.4% on VDD and 39.8% on VSS at the ready-queue
-SRAMs, whose supply pins were poorly joined to the top's grid. Nine rows
-29.7 um apart then gave 2.05% (``topclose_check``), and 3.57% once the
-north strip held the pass-through drivers (``full2_top``).
+whole run of the top fed each net at its 38 M7 pin shapes, not at feed
+rows, and measured 42.4% on VDD and 39.8% on VSS at the ready-queue SRAMs,
+whose supply pins were poorly joined to the top's grid. Nine rows 29.7 um
+apart then gave 2.05% (``topclose_check``), and 3.57% once the north strip
+held the pass-through drivers (``full2_top``). With the ten rows,
+``full_cqe_top`` measured 0.55% on VDD and 0.74% on VSS, both at
+``u_slice0``.
 
 Cell budget
 -----------
@@ -501,13 +509,13 @@ moved the totals to the figures of the sign-off runs:
 =======  ===========  =============  ==========  ========================
 Level    Synthesized  Placed         Added       Run
 =======  ===========  =============  ==========  ========================
-slice    13,131       16,037         2,906       ``full_cqe_slice``,
+slice    13,131       15,760         2,629       ``full_cqe_slice``,
                                                  ``make targets``
-top      28,107       42,076         13,969      ``full_cqe_top``
-engine   80,631       106,224                    four slices and the top
+top      28,107       43,439         15,332      ``full_cqe_top``
+engine   80,631       106,479                    four slices and the top
 =======  ===========  =============  ==========  ========================
 
-The placed engine is 106,224 cells, 10% below the specification's figure of
+The placed engine is 106,479 cells, 10% below the specification's figure of
 about 118,000. No logic is added to reach a size, and ``CONTEXT_REGS``
 already has the largest value that the specification accepts. About 4,000
 of the top's added cells are hold buffers at the tree, for port registers

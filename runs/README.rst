@@ -7,7 +7,7 @@ the worst hold slack at FF where the run had a tree, otherwise at SS with
 ideal clocks. Overflow is the quick global route's total over the derated
 capacity, in tracks. DRC is the router's violation count. Area is the
 standard-cell area without macros. Sign-off figures are in the records that
-name them.
+name them, and a figure marked (sign-off) in the table is sign-off's.
 
 ``excerpts/`` holds, for each whole sign-off run that the README cites, the
 status and items of every check, written from the run's ``report.json`` by
@@ -172,7 +172,7 @@ status and items of every check, written from the run's ``report.json`` by
      - ``008_top_closure.rst``
    * - G2
      - top
-     - GDS, whole sign-off: FAIL on ir, electrical (``full2_top``)
+     - GDS, whole sign-off: FAIL on ir, lvs, clocks, levels, open electrical (``full2_top``)
      - +43.9 (sign-off, SS)
      - 0
      - +5.8 (sign-off, FF)
@@ -180,6 +180,17 @@ status and items of every check, written from the run's ``report.json`` by
      - 0
      - 43,226
      - 6,454
+     - ``008_top_closure.rst``
+   * - C5
+     - top
+     - partial sign-off: electrical, ir, clocks (``check5_top``)
+     -
+     -
+     -
+     -
+     - 0
+     - 43,439
+     - 6,443
      - ``008_top_closure.rst``
    * - G3
      - top

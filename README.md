@@ -11,23 +11,24 @@ level (`cqe_top`) on ASAP7, with the engine clock at 1.0 GHz and 24 SRAMs.
 
 ![Routed top level](doc/images/cqe_top_routed.png)
 
-*Routed top level of run `full_cqe_top` (G3 in `runs/`): four slices in a
-row over the 48 um crossbar strip, the ready-queue SRAMs and the response
-logic in the east column, the first pass-through stage in the north strip;
-the M7 supply straps cover the picture.*
+*Routed top level of run `full_cqe_top` (G3 in `runs/`). Four slices stand
+in a row over the 48 um crossbar strip, with the ready-queue SRAMs and the
+response logic in the east column and the first pass-through stage in the
+north strip. The M7 supply straps cover most of the picture.*
 
 ## Status
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for
-`cqe_slice` (run `full_cqe_slice`, 27 checks) and for `cqe_top` (run
-`full_cqe_top`, 29 checks, the slice's views and GDS from that slice run),
-whole, in both modes at every corner, on the layouts of commit 8498b4d; the
-figures are recorded in `runs/signoff.csv`. The project's own checks pass
-on the same layouts (`make scan-shift xcheck flat-timing`), and `make
-targets` passes every target but the top's outline, which stands open in
-`signoff/pending`. `runs/008_top_closure.rst` records how the top was
-closed. SRAM timing and power rest on the kit's typical-only SRAM views and
-are estimates.
+`signoff run` gives **SIGNOFF PASS** for `cqe_slice` (run `full_cqe_slice`,
+27 checks) and for `cqe_top` (run `full_cqe_top`, 29 checks, with the
+slice's views and GDS from that slice run). Both runs were whole, in both
+modes at every corner, on the layouts of commit 8498b4d, and their figures
+are recorded in `runs/signoff.csv`. The project's own checks pass on the
+same layouts (`make scan-shift xcheck flat-timing`). `make targets` passes
+every target but the top's outline (1.55:1 against about 2:1), which stands
+open in `signoff/pending`, so the design is not signed off in full. The ECO
+revision of the slice is not built yet. `runs/008_top_closure.rst` records
+how the top was closed. SRAM timing and power rest on the kit's
+typical-only SRAM views and are estimates.
 
 ## Targets and results
 
@@ -36,18 +37,18 @@ are estimates.
 | Engine clock, setup at SS with 5% OCV | 1.0 GHz | +174.8 ps | +49.5 ps | met |
 | Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +49.5 ps worst) | met |
 | Hold at FF, 8 ps uncertainty | >= 0 | +5.7 ps | +6.9 ps | met |
-| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | func: setup +38.8 ps at SS, hold +4.3 ps at FF; shift: setup +540.2 ps, hold +4.3 ps | | met |
+| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | func setup +38.8 ps at SS and hold +4.3 ps at FF, shift setup +540.2 ps and hold +4.3 ps | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
 | Port-register skew, insertion delay | 5% of period | 13.5 ps, 330.5 ps | 20.1 ps, 537.9 ps | met |
 | Clock-pin slew at TT | 60 ps | 30.1 ps | 28.5 ps | met |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 0.74% | met (0.85% together) |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 0.74% (0.85% with the slice's) | met |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
-| Slice utilization (cells and macros over the core) | 53% | 52.7% (sign-off's cells over rows: 67.4%) | | met |
+| Slice utilization (cells and macros over the core, `make targets`) | 53% | 52.7% (67.4% by sign-off's cells over rows) | | met |
 | Outline | about 2:1 | 87.2 x 213.3 um | 413.7 x 266.8 um (1.55:1) | open |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
 | Ready-queue head to first dispatch beat | <= 12 cycles | | worst 8 (bench) | met |
-| Merges per 1,000 cycles (locked goal) | >= 1,900 | 1,957 | 1,957 | met |
+| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 1,957 | 1,957 | met |
 | Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
 | Coverage (lines, branches) | 90% | 97.5%, 95.3% | 98.7%, 97.2% | met |
 | Mutants caught (all, control) | 85%, 70% | 90%, 80% | 93%, 80% | met |
@@ -58,13 +59,12 @@ are estimates.
 Figures are from runs `full_cqe_slice` and `full_cqe_top` and, for flat
 timing, scan shift, the reset check and the targets, from the project's
 scripts on the same layouts. Every open item stands in `signoff/pending`
-with its figure; `runs/` records each run that decided something.
+with its figure, and `runs/` records each run that decided something.
 
 ## RTL freeze
 
 The RTL under `rtl/` is frozen at commit ce03b33 ("Reset the slice's
-disp_last like disp_valid"); both levels were laid out and signed off from
-it. A later RTL change needs a reason from a sign-off report, a review
+disp_last like disp_valid"), and both levels were laid out from it. A later RTL change needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit.
 
 The outlines that the specification's 53% slice utilization yields, with
@@ -73,7 +73,7 @@ floorplan):
 
 | Level | Core | Die | Measured in |
 |---|---|---|---|
-| `cqe_slice` | 86.08 x 212.22 um | 87.156 x 213.30 um | `full_cqe_slice` (52.7% utilization) |
+| `cqe_slice` | 86.08 x 212.22 um | 87.156 x 213.30 um | `full_cqe_slice`, 52.7% utilization by `make targets` |
 | `cqe_top` | 412.668 x 265.68 um | 413.748 x 266.76 um | `full_cqe_top` |
 
 ## Using the repository
@@ -89,7 +89,7 @@ floorplan):
 | `make synth-cqe_slice`, `make synth-cqe_top` | synthesis |
 | `make place-cqe_slice`, `make gds-cqe_slice` and so on | layout stages, each saving a database under `build/` |
 
-`build/` may be a link to a folder elsewhere; every stage rebuilds from the
+`build/` may be a link to a folder elsewhere, and every stage rebuilds from the
 committed files. The tools, their versions and the step each one runs are
 listed in [tools/README.rst](tools/README.rst). The project needs the
 installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the
