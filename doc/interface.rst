@@ -416,6 +416,65 @@ Same resource, same cycle
    * - Several tags ready in one cycle
      - They enter the ready queue in slice order.
 
+ECO revision: park write priority
+---------------------------------
+
+The ECO revision of the slice changes one rule of payload bank arbitration.
+Everything else in this note holds for both revisions unless this section
+says otherwise.
+
+In the base revision a park write loses every payload bank it shares with a
+merge or a dispatch read, so merge traffic on one bank can hold a park
+indefinitely. In the ECO revision each payload bank keeps a loss count:
+
+- The count is zero after reset.
+- In a cycle in which the park write requests the bank and is not granted,
+  the count goes up by one. In every other cycle it returns to zero.
+- A park write whose bank has a count of 4 is urgent and is granted that
+  bank in that cycle. A merge access to the bank is refused and held. A
+  dispatch read that needs the bank is refused all its banks and retries.
+
+A park write is therefore granted at the latest in the fifth cycle of its
+request. Two further rules keep a dispatched record to one gap:
+
+- A dispatch read refused by an urgent park write wins its next collision
+  with a merge.
+- In a cycle in which the park write has a count of 3 on one of the dispatch
+  read's banks, the read wins its collision with the merge. The park write
+  turns urgent in the next cycle, after the read has gone.
+
+A cycle in which an urgent park write refuses the merge or the dispatch read
+is not a collision between them, and the winner of their next collision
+follows from the turn they had before, except as the first rule above says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, ECO revision
+     - Outcome
+   * - Park write and merge on one payload bank
+     - The merge wins unless the park write is urgent.
+   * - Park write and dispatch read on one payload bank
+     - The dispatch read wins unless the park write is urgent.
+   * - Dispatch read and merge on one payload bank
+     - As in the base, and the two rules above.
+
+A merge access can be refused for at most four cycles in a row: two
+collisions lost to dispatch reads, one of them forced by a park write about
+to turn urgent, one urgent park write, and one more collision after a
+dispatch read that the park write refused. The merge bound of the ready
+queue section becomes m(k) = max(a(k) + 11, m(k-1) + 10) in the ECO
+revision, the base figures plus three cycles for each of the two accesses.
+Dispatch latency keeps its bound of 12 cycles, since a record still streams
+with at most one gap.
+
+With no dispatch from its slice, merges delay each payload word of a park
+by at most five cycles, the four lost requests and the cycle in which the
+next beat waits for the urgent write, so a park of 16 registers returns its
+tag at most 20 cycles later than in a slice with idle banks. In the base
+revision merges that keep one bank busy every cycle hold a park that needs
+the bank until they stop.
+
 Resets
 ------
 

@@ -1,0 +1,1 @@
+# Bench runs that only the ECO revision has, one line of plusargs each

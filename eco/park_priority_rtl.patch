@@ -1,0 +1,94 @@
+--- a/rtl/slice/cqe_bank_arbiter.sv
++++ b/rtl/slice/cqe_bank_arbiter.sv
+@@ -45,6 +45,48 @@
+   output logic [63:0]       header_write_data
+ );
+ 
++  // PARK LOSS COUNTS
++  // A park write refused four cycles running on a bank wins that bank in the
++  // fifth, against the merge and the dispatch read alike. The count never
++  // passes 4, because an urgent park write is always granted.
++  logic [3:0][2:0] park_loss_count;
++  logic [3:0]      park_urgent;
++  logic            merge_yields;        // an urgent park write takes the merge's bank
++  logic            dispatch_yields;     // an urgent park write takes one of the read's banks
++  logic            merge_live;
++  logic [3:0]      dispatch_live;
++
++  for (genvar index = 0; index < 4; index++) begin : g_loss
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        park_loss_count[index] <= 3'd0;
++      end else if (park_request[index] && !park_grant[index]) begin
++        park_loss_count[index] <= park_loss_count[index] + 3'd1;
++      end else begin
++        park_loss_count[index] <= 3'd0;
++      end
++    end
++
++    assign park_urgent[index] = park_loss_count[index][2];
++  end
++
++  assign merge_yields    = park_urgent[merge_bank];
++  assign dispatch_yields = (dispatch_request & park_urgent) != 4'd0;
++  assign merge_live      = merge_request && !merge_yields;
++  assign dispatch_live   = dispatch_yields ? 4'd0 : dispatch_request;
++
++  // A park write that turns urgent next cycle on one of the dispatch read's
++  // banks would refuse the read a second time after a lost collision, and a
++  // record stream then has two gaps. The read wins that collision instead.
++  logic [3:0] park_last_loss;          // refused three times, requesting again
++  logic       dispatch_first;
++
++  for (genvar index = 0; index < 4; index++) begin : g_last
++    assign park_last_loss[index] = park_request[index] && park_loss_count[index] == 3'd3;
++  end
++
++  assign dispatch_first = (dispatch_request & park_last_loss) != 4'd0;
++
+   // PAYLOAD REQUESTS PER BANK
+   logic [3:0] merge_bank_request;
+   logic [3:0] merge_bank_grant;
+@@ -53,27 +95,34 @@
+   logic       merge_turn;          // the merge wins the next dispatch collision
+   logic       merge_refused;
+ 
+-  assign merge_bank_request = merge_request ? 4'(1) << merge_bank : 4'd0;
+-  assign any_collision      = merge_request && dispatch_request[merge_bank];
++  assign merge_bank_request = merge_live ? 4'(1) << merge_bank : 4'd0;
++  assign any_collision      = merge_live && dispatch_live[merge_bank];
+ 
+   // dispatch read against merge, alternating winners
++  // A dispatch read refused by an urgent park write wins its next collision.
++  logic merge_wins;
++
++  assign merge_wins = merge_turn && !dispatch_first;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       merge_turn <= 1'b0;
++    end else if (dispatch_yields) begin
++      merge_turn <= 1'b0;
+     end else if (any_collision) begin
+-      merge_turn <= !merge_turn;
++      merge_turn <= !merge_wins;
+     end
+   end
+ 
+   // A dispatch read gets all of its banks or none. The merge uses one bank, so a
+   // collision is a test of that bank alone, which keeps the merge hold shallow.
+-  assign merge_refused       = any_collision && !merge_turn;
+-  assign merge_grant         = merge_request && !merge_refused;
++  assign merge_refused       = any_collision && !merge_wins;
++  assign merge_grant         = merge_live && !merge_refused;
+   assign merge_bank_grant    = merge_grant ? merge_bank_request : 4'd0;
+-  assign dispatch_grant      = dispatch_request != 4'd0 && !(any_collision && merge_turn);
+-  assign dispatch_bank_grant = dispatch_grant ? dispatch_request : 4'd0;
++  assign dispatch_grant      = dispatch_live != 4'd0 && !(any_collision && merge_wins);
++  assign dispatch_bank_grant = dispatch_grant ? dispatch_live : 4'd0;
+ 
+-  // park writes lose to both
++  // park writes lose to both unless urgent, when both have yielded
+   assign park_grant = park_request & ~merge_bank_request & ~dispatch_bank_grant;
+ 
+   // PAYLOAD PINS
