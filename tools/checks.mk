@@ -12,12 +12,13 @@ FLAT_OUT          ?= build/flat
 FLAT_SDC          ?= constraints/cqe_top.sdc
 FLAT_TOP_SPEF     ?= build/cqe_top/5_finish.spef
 FLAT_SLICE_SPEF   ?= build/cqe_slice/5_finish.spef
-FLAT_INPUTS := build/cqe_top/5_finish.v build/cqe_slice/5_finish.v $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+FLAT_SLICE_NETLIST ?= build/cqe_slice/5_finish.v
+FLAT_INPUTS := build/cqe_top/5_finish.v $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 FLAT_RUNS   := func_ss func_ff shift_ss shift_ff
 
 flat_run = mkdir -p $(FLAT_OUT)/$(1)_$(2) && \
   SDC_MODE=$(1) CORNER=$(2) REPORTS=$(FLAT_OUT)/$(1)_$(2) SDC=$(FLAT_SDC) TOP_SPEF=$(FLAT_TOP_SPEF) \
-  SLICE_SPEF=$(FLAT_SLICE_SPEF) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(FLAT_OUT)/$(1)_$(2)/flat.log \
+  SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(FLAT_OUT)/$(1)_$(2)/flat.log \
   scripts/flat_timing.tcl > /dev/null 2>&1; status=$$?; grep '^FLAT' $(FLAT_OUT)/$(1)_$(2)/flat.log || tail -3 $(FLAT_OUT)/$(1)_$(2)/flat.log; \
   exit $$status
 
