@@ -5,9 +5,11 @@ The plan was reviewed before any design work, by working concrete cases
 through it, and the changes that followed were reviewed again in the same
 way. Rows DR-1 to DR-10 come from the first review and rows R2-1 to R2-6
 from the second. Rows L-1 and L-2 are faults that the protocol models and
-the first placement found later in the plan. Each row gives the failing case, its severity, the fix now
-in the specification and the test or run that covers it. Bench runs are
-named by their plusargs.
+the first placement found later in the plan. Rows E-1 to E-11 come from the
+review of the park write priority ECO (*Bestla-CQE interface*, "ECO
+revision: park write priority"). Each row gives the failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,85 @@ named by their plusargs.
        becomes 1.56:1 against the specification's "about 2:1", which stays
        open in ``signoff/pending``.
      - top placement and global route (``runs/``)
+   * - E-1
+     - An urgent park write falls between the read and the write of a merge
+       that drops a stray response for the record being parked, and the
+       merge writes the old task's word back over the new park data.
+     - high, if a dropped merge writes its bank
+     - None needed in the design: a dropped response makes no payload
+       access, since the merge pipeline requests a bank only for an
+       accepted response. The interface now states it.
+     - ``+test=errors`` on the ECO revision
+   * - E-2
+     - No bench check told the ECO from the base: parks only had to finish
+       within 4,000 cycles, which a park held by merges on one bank also
+       meets.
+     - medium
+     - The ECO bench parks 16-register records into a slice whose merges
+       keep one bank busy, and fails a park that returns its tag more than
+       21 cycles after its idle-bank latency. On the base RTL the check
+       fails, with parks held for up to 521 cycles.
+     - ``+test=banks`` and ``+test=dispatch`` of the ECO bench
+   * - E-3
+     - Under sustained load the merge bound m(k) runs ahead of the real
+       merges by 8 cycles a merge in the ECO revision (2 in the base), so
+       the dispatch latency form checks little there.
+     - medium
+     - Not fixed, and listed as a weakness of the bench. Parks with a count
+       of zero, whose ready time is exact, keep the 12-cycle check tight in
+       the ECO's dispatch run.
+     - ``+test=dispatch`` of the ECO bench (count-zero parks)
+   * - E-4
+     - With responses in register order nearly every park turns urgent once
+       and takes half a merge, which could bring the throughput figure near
+       1,900.
+     - medium
+     - Measured: the workload run gives 1,948 merges per 1,000 cycles on
+       the ECO RTL against 1,957 on the base.
+     - ``+test=workload`` of the ECO bench
+   * - E-5
+     - New flops on a gated leaf, stopped while the park write waits, would
+       never count.
+     - medium
+     - The flops join the leaf of the arbiter's turn register, and the ECO
+       script fails unless that leaf leads to the clock port through
+       buffers alone.
+     - ``make eco-cqe_slice``
+   * - E-6
+     - The plan still gave a second stream gap and 13 cycles, where the
+       interface's two tie rules keep one gap and 12 cycles.
+     - medium
+     - The plan's ECO section follows the interface.
+     - ``+test=dispatch`` of the ECO bench (stream gaps and latency)
+   * - E-7
+     - Four counts of 0 to 4 take 12 flops, against about ten.
+     - low
+     - Kept: one count per bank, as the specification asks. The ECO stays
+       under its limit of 150 added cells.
+     - goals of ``signoff/cqe_slice_eco.toml``
+   * - E-8
+     - The turn after a read's forced win, and how long the first tie rule
+       lasts, were not stated.
+     - low
+     - Stated in the interface: an urgent refusal passes the turn to the
+       dispatch reads, and a collision decided by the second rule passes it
+       to the merge.
+     - equivalence of the ECO layout with the patched RTL
+   * - E-9
+     - Whether a park write may use a bank that a refused dispatch read
+       asked for was not stated.
+     - low
+     - Stated: it may.
+     - equivalence of the ECO layout with the patched RTL
+   * - E-10
+     - The 20-cycle park claim left out the park's header write, which
+       merges can hold for one cycle.
+     - low
+     - The claim is 21 cycles.
+     - ``+test=banks`` of the ECO bench
+   * - E-11
+     - Twelve flops added to one chain invert its output against the base.
+     - low
+     - The shift test reads each chain's length and polarity from the
+       netlist that it runs.
+     - ``make eco-checks`` (scan shift of both ECO levels)

@@ -437,15 +437,21 @@ indefinitely. In the ECO revision each payload bank keeps a loss count:
 A park write is therefore granted at the latest in the fifth cycle of its
 request. Two further rules keep a dispatched record to one gap:
 
-- A dispatch read refused by an urgent park write wins its next collision
-  with a merge.
+- When an urgent park write refuses a dispatch read, the next collision
+  between a dispatch read and a merge goes to the read, whichever read it
+  is.
 - In a cycle in which the park write has a count of 3 on one of the dispatch
   read's banks, the read wins its collision with the merge. The park write
   turns urgent in the next cycle, after the read has gone.
 
 A cycle in which an urgent park write refuses the merge or the dispatch read
-is not a collision between them, and the winner of their next collision
-follows from the turn they had before, except as the first rule above says.
+is not a collision between them. After a collision that the second rule
+decided, the next one goes to the merge, as after any collision that a read
+won.
+
+A park write may take a bank that a refused dispatch read asked for. A
+response that is dropped makes no payload access, so an urgent park write
+never falls between the read and the write of a dropped response.
 
 .. list-table::
    :header-rows: 1
@@ -462,18 +468,22 @@ follows from the turn they had before, except as the first rule above says.
 A merge access can be refused for at most four cycles in a row: two
 collisions lost to dispatch reads, one of them forced by a park write about
 to turn urgent, one urgent park write, and one more collision after a
-dispatch read that the park write refused. The merge bound of the ready
-queue section becomes m(k) = max(a(k) + 11, m(k-1) + 10) in the ECO
-revision, the base figures plus three cycles for each of the two accesses.
+dispatch read that the park write refused. This holds while the slice's
+dispatch reads are at least two cycles apart, which the dispatcher ensures,
+since it requests a slice's next record only once the slice streams the
+previous one. The merge bound of the ready queue section becomes
+m(k) = max(a(k) + 11, m(k-1) + 10) in the ECO revision, the base figures
+plus three cycles for each of the two accesses.
 Dispatch latency keeps its bound of 12 cycles, since a record still streams
 with at most one gap.
 
 With no dispatch from its slice, merges delay each payload word of a park
 by at most five cycles, the four lost requests and the cycle in which the
-next beat waits for the urgent write, so a park of 16 registers returns its
-tag at most 20 cycles later than in a slice with idle banks. In the base
-revision merges that keep one bank busy every cycle hold a park that needs
-the bank until they stop.
+next beat waits for the urgent write, and its header write by at most one,
+since merges use the header SRAM every second cycle. A park of 16 registers
+therefore returns its tag at most 21 cycles later than in an idle slice.
+In the base revision merges that keep one bank busy every cycle hold a park
+that needs the bank until they stop.
 
 Resets
 ------

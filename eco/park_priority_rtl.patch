@@ -1,6 +1,6 @@
 --- a/rtl/slice/cqe_bank_arbiter.sv
 +++ b/rtl/slice/cqe_bank_arbiter.sv
-@@ -45,6 +45,48 @@
+@@ -45,6 +45,49 @@
    output logic [63:0]       header_write_data
  );
  
@@ -37,11 +37,12 @@
 +  // A park write that turns urgent next cycle on one of the dispatch read's
 +  // banks would refuse the read a second time after a lost collision, and a
 +  // record stream then has two gaps. The read wins that collision instead.
-+  logic [3:0] park_last_loss;          // refused three times, requesting again
++  // A refused park write holds its request, so a count of 3 means it asks again.
++  logic [3:0] park_last_loss;
 +  logic       dispatch_first;
 +
 +  for (genvar index = 0; index < 4; index++) begin : g_last
-+    assign park_last_loss[index] = park_request[index] && park_loss_count[index] == 3'd3;
++    assign park_last_loss[index] = park_loss_count[index] == 3'd3;
 +  end
 +
 +  assign dispatch_first = (dispatch_request & park_last_loss) != 4'd0;
@@ -49,7 +50,7 @@
    // PAYLOAD REQUESTS PER BANK
    logic [3:0] merge_bank_request;
    logic [3:0] merge_bank_grant;
-@@ -53,27 +95,34 @@
+@@ -53,27 +96,34 @@
    logic       merge_turn;          // the merge wins the next dispatch collision
    logic       merge_refused;
  
