@@ -22,13 +22,21 @@ bench:
 # Rebuilds both levels to GDS, runs the sign-off command on each level and
 # then the project's own checks and writes the hand-off views; every step
 # runs, and the target fails at the end if any of them failed.
+# The ECO revision follows the base: its slice is the routed base slice with
+# the ECO's edit, under the base top.
 signoff:
 	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top
 	status=0; \
 	$(MAKE) feed-points-check || status=1; \
 	$(SIGNOFF) run signoff/cqe_slice.toml -j $(THREADS) --out build/signoff/full_cqe_slice || status=1; \
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) --out build/signoff/full_cqe_top || status=1; \
-	$(MAKE) scan-shift xcheck flat-timing targets handoff || status=1; \
+	$(MAKE) scan-shift xcheck flat-timing targets || status=1; \
+	$(MAKE) eco-sources || status=1; \
+	$(MAKE) gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco || status=1; \
+	$(SIGNOFF) run signoff/cqe_slice_eco.toml -j $(THREADS) --out build/signoff/full_cqe_slice_eco || status=1; \
+	$(SIGNOFF) run signoff/cqe_top_eco.toml -j $(THREADS) --out build/signoff/full_cqe_top_eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # FEED POINTS OF THE TOP
@@ -37,17 +45,23 @@ signoff:
 # strip. feed-points writes them into the top's sign-off configuration from
 # the routed layout; feed-points-check fails if the configuration is stale.
 FEED_ROWS := --first 14.04 --pitch 27.9 --rows 10
+# Both revisions of the top share the layout, and so the points.
+FEED_CONFIGS := signoff/cqe_top.toml signoff/cqe_top_eco.toml
 feed-points: build/cqe_top/5_finish.def
-	python3 scripts/feed_points.py --def $< --config signoff/cqe_top.toml $(FEED_ROWS)
+	for config in $(FEED_CONFIGS); do \
+	  python3 scripts/feed_points.py --def $< --config $$config $(FEED_ROWS) || exit 1; done
 feed-points-check: build/cqe_top/5_finish.def
-	python3 scripts/feed_points.py --def $< --config signoff/cqe_top.toml $(FEED_ROWS) --check
+	status=0; for config in $(FEED_CONFIGS); do \
+	  python3 scripts/feed_points.py --def $< --config $$config $(FEED_ROWS) --check || status=1; done; exit $$status
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views at SS, TT and FF, routed netlist,
 # extracted parasitics and constraints under build/handoff/LEVEL, with their
 # checksums. The constraints take SDC_MODE (func or shift) and, once a tree
 # stands, ::clock_tree_built.
-handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top
+# The ECO revision's slice comes with its own views; its top differs from the
+# base top only in the GDS, which holds the ECO slice.
+handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco
 	for level in $(LEVELS); do \
 	  out=build/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
 	  cp build/$$level/5_finish.gds $$out/$$level.gds; \
@@ -58,6 +72,21 @@ handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top
 	  cp constraints/$$level.sdc $$out/$$level.sdc; \
 	  (cd $$out && sha256sum $$level* > SHA256SUMS); \
 	done
+	out=build/handoff/cqe_slice_eco; rm -rf $$out; mkdir -p $$out; \
+	  cp build/cqe_slice_eco/5_finish.gds $$out/cqe_slice.gds; \
+	  cp build/cqe_slice_eco/views/cqe_slice.lef $$out/cqe_slice.lef; \
+	  for corner in ss tt ff; do cp build/cqe_slice_eco/views/cqe_slice_$$corner.lib $$out/; done; \
+	  cp build/cqe_slice_eco/5_finish.v $$out/cqe_slice.v; \
+	  cp build/cqe_slice_eco/5_finish.spef $$out/cqe_slice.spef; \
+	  cp constraints/cqe_slice.sdc $$out/cqe_slice.sdc; \
+	  (cd $$out && sha256sum cqe_slice* > SHA256SUMS)
+	out=build/handoff/cqe_top_eco; rm -rf $$out; mkdir -p $$out; \
+	  cp build/cqe_top_eco/5_finish.gds $$out/cqe_top.gds; \
+	  cp build/cqe_top/views/cqe_top.lef $$out/cqe_top.lef; \
+	  cp build/cqe_top/5_finish.v $$out/cqe_top.v; \
+	  cp build/cqe_top/5_finish.spef $$out/cqe_top.spef; \
+	  cp constraints/cqe_top.sdc $$out/cqe_top.sdc; \
+	  (cd $$out && sha256sum cqe_top* > SHA256SUMS)
 
 clean:
 	rm -rf build/*

@@ -546,14 +546,15 @@ placement, in clock-leaf order to keep shift hold cells few.
 
 A load takes about 860 shift cycles, 8.6 us at 100 MHz.
 
-ECO readiness
--------------
+ECO: park write priority
+------------------------
 
 The slice takes one functional ECO after the base closes. A park write that
 has lost its payload bank four cycles running wins the next one, through a
-loss counter per bank in the arbiter, about 80 gates and ten flops. The ECO
-may add at most 150 cells and move at most 400, and the clock tree and the
-macros stay frozen. The base prepares for it as follows:
+loss count per bank in the arbiter (*Bestla-CQE interface*, "ECO revision:
+park write priority"). The ECO may add at most 150 cells and move at most
+400, and the clock tree and the macros stay frozen. The base prepared for it
+as follows:
 
 - Each requester of a bank holds its request until granted. Merges and
   dispatch reads take turns winning their collisions, so the merge hold and
@@ -561,16 +562,41 @@ macros stay frozen. The base prepares for it as follows:
   the grant terms.
 - A dispatch read is granted all its banks or none, so a forced park win
   refuses it cleanly.
-- The bank arbiter is a module of its own, and synthesis keeps its register
-  names, so the changed registers' input cones can be copied into the
-  routed database by name.
-- The arbiter and the SRAM address multiplexers stand in the middle of the
-  channel, whose rows are about a third full, so the new cells find sites
-  without moving many neighbours.
-- The clock-tree leaves beside the arbiter keep room for about ten more
-  sinks. The ECO's flops join the nearest leaf and the nearest scan chain.
+- The bank arbiter is a module of its own and synthesis keeps its register
+  names, so its ports and registers can be found in the routed database.
+- The arbiter stands in the middle of the channel, whose rows are about a
+  third full, so the new cells find sites beside it.
 
-One point of the ECO is open. Its forced park win can refuse a dispatch read
-that has just lost to a merge, which adds a second gap to a record's stream
-and brings the worst back-to-back dispatch above to 13 cycles. The ECO's run
-of ``+test=dispatch`` on the patched RTL measures it.
+A forced park win could refuse a dispatch read that has just lost to a
+merge, which would give a record two gaps and the worst back-to-back
+dispatch 13 cycles. Two tie rules prevent it: a read refused by an urgent
+park write wins the next collision, and a read wins its collision in the
+cycle before a park write on one of its banks turns urgent. A record then
+streams with at most one gap, and the 12-cycle bound holds as derived above.
+
+The RTL change is ``eco/park_priority_rtl.patch``. Synthesized, the arbiter
+grows from 603 to 672 cells. In the routed base slice the edit of
+``flow/cqe_slice/eco.tcl`` makes it with 80 cells:
+
+- twelve scan flops for the four counts, with their next-state logic; a
+  bank's refusal is formed from the masked requests and the turn, so the old
+  grant logic stays out of the counters' paths;
+- masks on the merge request and on each bank's dispatch request, which
+  clear them while an urgent park write holds their bank, so that the old
+  grant logic grants the park write;
+- new next-state logic for the turn register, whose old logic is removed,
+  and the turn that the grant logic reads passes through the second tie
+  rule.
+
+The ports are found by name in a hierarchical netlist of the base synthesis,
+run again with the same inputs, and checked against the routed database:
+each port's driver and readers must be those that synthesis connected, up to
+added buffers and swapped inputs. The new flops join the leaf of the turn
+register and its scan chain, just ahead of it. The nearest leaves belong
+partly to the SRAMs' early branch, which is clocked about 90 ps before the
+arbiter's leaf, and counters there missed hold by 52 ps in the shift chain.
+Fill makes way around the new cells, every other cell is locked while they
+are legalized, and only the changed nets are routed again. One round of
+repair on the extracted wires then gives 30 ps of setup margin, which took
+two cells to LVT. ``runs/010_eco.rst`` has the runs and figures.
+

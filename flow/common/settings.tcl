@@ -14,6 +14,11 @@ set quick_route_iterations 30
 set setup_margin 10
 set hold_margin 8
 
+# The ECO sizes its new gates on extracted wires for 30 ps of setup, so that
+# sign-off's extraction, which read the base slice within 12 ps of the flow's,
+# leaves them slack.
+set eco_setup_margin 30
+
 # Hold repair may use the kit's delay cells, which the platform's dont-use
 # list bars along with every *xp* cell. One gives the delay of several
 # buffers: the top's hold cells at the tree fell from 8,084 to 4,019.
