@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
 # The README's test command is `make ci`. It runs the function checks of both
-# levels, the slice's flow through placement with the flow's own checks, the
-# equivalence of the placed slice with its RTL, the floorplan check and the
-# early sign-off run of each level.
+# levels, the ECO revision's bench and coverage, the slice's flow through
+# placement with the flow's own checks, the equivalence of the placed slice
+# with its RTL, the floorplan check and the early sign-off run of each level.
 
 CI_OUT := build/signoff
 
@@ -10,13 +10,17 @@ build/cqe_slice/layout/cqe_slice.v: build/cqe_slice/2_place.odb flow/common/netl
 	mkdir -p build/cqe_slice/layout
 	$(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/2_place.odb NETLIST_OUT=$@,netlist,netlist)
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-eco ci-layout ci-early
 
-ci: ci-function ci-layout ci-early
+ci: ci-function ci-eco ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cqe_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_function_cqe_slice
 	$(SIGNOFF) run signoff/cqe_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_function_cqe_top
+
+ci-eco:
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/cqe_slice_eco.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/ci_eco_cqe_slice
 
 ci-layout: build/cqe_slice/2_place.odb build/cqe_slice/layout/cqe_slice.v
 	$(MAKE) check-floorplan-cqe_slice
