@@ -13,6 +13,14 @@ rules live in ``tools/checks.mk``. They read the finished layouts under
 only when these are missing, never because a source is newer, so a check
 never starts a rebuild.
 
+``make eco-checks`` runs the same checks on the ECO revision: the ECO slice
+alone and in the top, flat timing with the ECO slice's netlist and
+parasitics, and the targets from the ECO revision's sign-off runs. The
+ECO's own limits are goals of ``signoff/cqe_slice_eco.toml`` (at most 150
+cells added and 400 moved), the frozen clock tree takes the new flops only
+as sinks of existing leaves, and the scan shift fails on any scan flop that
+is on no chain.
+
 Flat timing
 -----------
 

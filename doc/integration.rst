@@ -41,6 +41,15 @@ the clock. The slice's models are what the top was built with. The LEF of
 each level holds its pin positions. A pin list and a scan-chain list are
 not written.
 
+The ECO revision comes under ``build/handoff/cqe_slice_eco`` with the same
+files as the base slice, and under ``build/handoff/cqe_top_eco``, whose
+GDS holds the ECO slice. The ECO revision's top is the base top's layout,
+so its LEF, netlist, parasitics and constraints are the base top's, and
+its timing was judged with the ECO slice's models. The slice's pins, pin
+order, outline and clock tree are those of the base, so either revision
+of the slice fits the same top. One scan chain of each ECO slice is 12
+flops longer than in the base, ahead of the arbiter's turn register.
+
 Pins
 ----
 

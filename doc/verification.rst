@@ -197,6 +197,43 @@ Not covered
   DR-3, DR-6) are judged only through the packets, the latency and the
   throughput.
 
+ECO revision
+------------
+
+The ECO revision's bench is the base bench with ``eco/park_priority_tb.patch``
+applied, on the patched RTL (``make eco-sources``). It keeps the twelve runs,
+the most that the sign-off command takes, and ends the ``banks`` and
+``dispatch`` runs with the park write priority tests, which also run alone
+as ``+test=park_starve`` and ``+test=park_dispatch``:
+
+- Slice 0 alone is enabled. Eight parks of 16 registers into the idle slice
+  measure its park latency, from the header beat at the pin to the tag
+  return. Then both response ports keep merges on registers 0 to 3 (bank 0)
+  for 1,000 cycles, and then on each bank in turn, two merges a bank, for
+  1,000 more, while core 1 parks 16-register records.
+- In ``banks`` nothing is dispatched, and every park must return its tag
+  within its idle latency plus 21 cycles, checked while the park is open. In
+  ``dispatch`` credits are on, parks alternate with parks of count zero, and
+  the bench adds the dispatch beats seen during a park and two cycles to
+  that bound, which the specification leaves open with dispatch.
+- In every run, a dispatch received while the core holds
+  ``core_disp_ready`` high has at most one idle cycle inside it.
+- The merge bound is the ECO's, m(k) = max(a(k) + 11, m(k-1) + 10).
+
+On the ECO RTL all twelve runs pass: the worst park under load was 13
+cycles over its idle latency of 14, the worst dispatch latency 8 of 12 and
+the worst stream gap one cycle, and the workload gives 1,948 merges per
+1,000 cycles (run ``full_cqe_slice_eco``). On the base RTL the ``banks`` and
+``dispatch`` runs fail, with parks held for up to 521 cycles until the
+merges ran dry.
+
+Under sustained load the merge bound runs ahead of the real merges, by 2
+cycles a merge in the base and by 8 in the ECO revision, so the
+dispatch latency form checks little in the workload (design review E-3).
+The count-zero parks of the ECO's dispatch run, whose ready time is exact,
+keep that check tight there. Whether an urgent park write ever refused a
+dispatch read is not seen at the ports.
+
 Scan shift and reset checks
 ---------------------------
 

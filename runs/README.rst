@@ -203,3 +203,80 @@ status and items of every check, written from the run's ``report.json`` by
      - 43,439
      - 6,443
      - ``008_top_closure.rst``
+   * - R1
+     - both
+     - GDS, whole sign-off of both levels: PASS, release run of f585aa5
+     - +174.8 / +49.5 (sign-off, SS)
+     - 0
+     - +5.7 / +6.9 (sign-off, FF)
+     -
+     - 0
+     - 15,760 / 43,439
+     - 3,251 / 6,443
+     - ``009_release_run.rst``
+   * - E1
+     - slice ECO
+     - routed ECO
+     - -93.1
+     - -944.7
+     - +6.8 (FF)
+     -
+     -
+     - 15,832
+     - 3,262
+     - ``010_eco.rst``
+   * - E2
+     - slice ECO
+     - routed ECO
+     - -121.3
+     - -9,381
+     - +8.1 (FF)
+     -
+     -
+     - 15,837
+     - 3,262
+     - ``010_eco.rst``
+   * - E3
+     - slice ECO
+     - routed ECO
+     - -53.3
+     - -163.7
+     - -34.5 (FF)
+     -
+     -
+     - 15,837
+     - 3,262
+     - ``010_eco.rst``
+   * - E4
+     - slice ECO
+     - routed ECO
+     - -22.1
+     - -41.2
+     - -52.1 (FF)
+     -
+     -
+     - 15,837
+     - 3,262
+     - ``010_eco.rst``
+   * - E5
+     - slice ECO
+     - routed ECO
+     - +5.3
+     - 0
+     - +8.1 (FF)
+     -
+     -
+     - 15,839
+     - 3,263
+     - ``010_eco.rst``
+   * - E6
+     - slice ECO
+     - GDS, whole sign-off: PASS (``full_cqe_slice_eco``)
+     - +31.5 (flow), +45.7 (sign-off, SS)
+     - 0
+     - +8.1 (flow), +5.8 (sign-off, FF)
+     -
+     - 0
+     - 15,839
+     - 3,263
+     - ``010_eco.rst``

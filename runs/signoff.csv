@@ -14,6 +14,21 @@ cqe_slice,setup_slack_ns,0.174813
 cqe_slice,synth_cells,13131
 cqe_slice,timed_endpoints,25700
 cqe_slice,wire_length_um,224163
+cqe_slice_eco,bench_cycles,2968
+cqe_slice_eco,bench_merges_per_kcycle,1948
+cqe_slice_eco,bench_merges_per_kcycle_random,1658
+cqe_slice_eco,cell_area_um2,3262.81
+cqe_slice_eco,core_area_um2,14290.5
+cqe_slice_eco,die_area_um2,18590.4
+cqe_slice_eco,excepted_endpoints,0
+cqe_slice_eco,exceptions,2
+cqe_slice_eco,hold_slack_ns,0.005764
+cqe_slice_eco,period_ns,1
+cqe_slice_eco,power_mw,36.9311
+cqe_slice_eco,setup_slack_ns,0.045665
+cqe_slice_eco,synth_cells,13322
+cqe_slice_eco,timed_endpoints,25748
+cqe_slice_eco,wire_length_um,225221
 cqe_top,bench_cycles,2978
 cqe_top,bench_merges_per_kcycle,1957
 cqe_top,bench_merges_per_kcycle_random,1669
