@@ -2,14 +2,14 @@ Protocol models
 ===============
 
 The record lifecycle and the slice's merge pipeline are model-checked in
-Murphi with Rumur. ``make model`` builds and runs both (``mk/model.mk``),
-compiling the generated verifiers with ``-O2 -mcx16``, and fails when a
-verifier reports an error, leaves a cover property unhit or runs past five
-minutes. Both models are at the smallest size at which requests collide, and
-fields that hold nothing are undefined, so idle values do not multiply the
-states.
+Murphi with Rumur, the pipeline with the bank arbiter of each revision.
+``make model`` builds and runs every model (``mk/model.mk``), compiling the
+generated verifiers with ``-O2 -mcx16``, and fails when a verifier reports an
+error, leaves a cover property unhit or runs past five minutes. The models
+are at the smallest size at which requests collide, and fields that hold
+nothing are undefined, so idle values do not multiply the states.
 
-.. list-table:: Runs (4 threads)
+.. list-table:: Runs of ``make model`` on 2026-12-23 (4 threads, on a machine shared with other runs)
    :header-rows: 1
 
    * - Model
@@ -20,15 +20,21 @@ states.
      - Result
    * - Record lifecycle
      - ``model/lifecycle.m``
-     - 1,574,102
-     - 7,291,728
-     - 57 s
+     - 3,100,772
+     - 14,717,964
+     - 174 s
      - no error, every cover hit, both liveness properties proved
    * - Merge pipeline
      - ``model/pipeline.m``
      - 5,451,268
      - 20,586,392
-     - 97 s
+     - 184 s
+     - no error, every cover hit
+   * - Merge pipeline, ECO arbitration
+     - ``model/pipeline_eco.m``
+     - 1,516,174
+     - 4,407,678
+     - 16 s
      - no error, every cover hit
 
 Record lifecycle
@@ -130,9 +136,109 @@ lifecycle model), strays to free records, count 0 parks, the park's two-word
 accumulator (a park beat waits for its word's write), the four-lane words,
 and a dispatch port that holds ready low. A liveness property (every record
 can be freed again) was tried and dropped: its proof pass had not ended after
-five minutes. The bounded waits above take its place. Park writes can wait
-behind merges and dispatch reads without bound in this revision, so no bound
-is checked for them.
+five minutes. The bounded waits above take its place. In the base revision
+park writes can wait behind merges and dispatch reads without bound, so this
+model checks no bound for them. The ECO arbitration model checks the ECO
+revision's bound.
+
+ECO arbitration
+---------------
+
+``model/pipeline_eco.m`` is the merge pipeline model with the bank arbiter
+of the ECO revision (*Bestla-CQE interface*, "ECO revision: park write
+priority"). The rest of the pipeline and the data checks are those of the
+merge pipeline model. Beyond it, the model holds:
+
+- a loss count per payload bank, which goes up in a cycle in which the park
+  write requests the bank and is refused and returns to zero in every other
+  cycle;
+- the urgent park write at a count of 4, which is granted its bank, holds a
+  merge access to that bank and refuses every bank of a dispatch read that
+  needs it;
+- the turn: a read refused by an urgent write sets the turn to the reads, a
+  read wins its collision with a merge while the park write has a count of 3
+  on one of the read's banks, and after any collision the turn goes to the
+  loser. A cycle in which the urgent write refused either side is no
+  collision;
+- a park write taking a bank of a refused dispatch read.
+
+A park write must lose four cycles in a row before it refuses anything. With
+two records only the record being read can make it lose, and that record's
+merges end at least two cycles before its read, so an urgent write would
+never meet a read. The model therefore has three records, and to stay within
+five minutes it is cut elsewhere: two registers, one lane per bank
+(register r in bank r), every park with both registers live and a count of
+2, and responses only to waiting records, including responses past the
+count.
+
+Checked, beyond the merge pipeline model's checks:
+
+- a park write is refused at most four cycles in a row, so it is granted in
+  the fifth;
+- a dispatch read is refused at most one cycle in a row, so a record streams
+  with at most one gap;
+- a merge access is refused at most two cycles in a row, within the
+  interface's four;
+- the reader's dispatch reads are granted at least two cycles apart, the
+  condition of the interface's merge bound.
+
+Cover properties confirm that an urgent park write refuses a merge and a
+dispatch read, that a read wins its collision before a park write turns
+urgent, that a merge access is refused twice in a row, and that an urgent
+park write is granted in a cycle in which a dispatch beat holds the beat
+port.
+
+Each new check was shown to fail on a wrong rule, which was then restored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrong rule
+     - Check that fails
+     - States
+   * - urgent at a count of 5
+     - park write refused too long
+     - 15,655
+   * - no turn to the read after an urgent refusal
+     - dispatch read refused too long
+     - 294,773
+   * - no forced read win at a count of 3
+     - dispatch read refused too long
+     - 204,067
+   * - urgent at a count of 1
+     - merge refused too long (three cycles)
+     - 8,747
+   * - the reader reads the header and the banks in one cycle
+     - dispatch reads in consecutive cycles
+     - 57,666
+
+The longest merge refusal that the model reaches is two cycles: a read wins
+by the second tie rule and the park write, now urgent, takes the bank in the
+next cycle. The interface's case of four cycles needs dispatch reads granted
+in consecutive cycles, which its own condition excludes. The model's reader
+requests a record's banks at the earliest in the second cycle after its last
+grant. A reader that requests in the cycle after a grant could reach three
+cycles, since the read that the urgent write refuses wins the cycle after
+(worked by hand, not modelled). The interface's bound of four holds but is
+not reached.
+
+An urgent park write whose beat cannot move, because a dispatch beat holds
+the beat port, is granted its bank but writes nothing, and its count returns
+to zero as the interface's rule says. The merge or read that it refused lost
+the cycle for nothing, and the park write counts four losses again. Every
+bound above still holds, but the park's bound of five cycles a word needs a
+slice without dispatches, as the interface states. Whether the park writer
+requests its bank in such a cycle is not stated; the model requests, as the
+base model does. In the RTL the request comes from the park's write
+register, which holds a full word apart from the beat port, so a granted
+park write always writes.
+
+Left out, beyond the merge pipeline model: the lane merge of a word shared
+by two registers (a stale read-modify-write of a neighbouring lane does not
+show with one lane), dead registers and parks with a count of 1 (both in the
+merge pipeline model, and the ECO changes neither), responses to records
+that are not waiting (checked by both other models), and a fourth record,
+without which no two dispatch reads can both beat one merge access.
 
 Decisions
 ---------
