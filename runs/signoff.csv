@@ -45,3 +45,19 @@ cqe_top,setup_slack_ns,0.049526
 cqe_top,synth_cells,28107
 cqe_top,timed_endpoints,39690
 cqe_top,wire_length_um,766137
+cqe_top_eco,bench_cycles,2968
+cqe_top_eco,bench_merges_per_kcycle,1948
+cqe_top_eco,bench_merges_per_kcycle_random,1658
+cqe_top_eco,cell_area_um2,6443.41
+cqe_top_eco,core_area_um2,109638
+cqe_top_eco,die_area_um2,110371
+cqe_top_eco,excepted_endpoints,12
+cqe_top_eco,exceptions,6
+cqe_top_eco,hold_slack_ns,0.006942
+cqe_top_eco,max_delays_ns,1.833
+cqe_top_eco,period_ns,1
+cqe_top_eco,power_mw,179.05
+cqe_top_eco,setup_slack_ns,0.049526
+cqe_top_eco,synth_cells,28107
+cqe_top_eco,timed_endpoints,39690
+cqe_top_eco,wire_length_um,766137

@@ -18,17 +18,27 @@ north strip. The M7 supply straps cover most of the picture.*
 
 ## Status
 
+Both revisions are built from this repository: the base, and the ECO
+revision, in which a park write that has lost its payload bank four cycles
+running wins the next one (*Bestla-CQE interface*, "ECO revision: park
+write priority"). The ECO is a scripted stage on the routed base slice
+(`flow/cqe_slice/eco.tcl`), with its RTL and bench changes as patches in
+`eco/`.
+
 `signoff run` gives **SIGNOFF PASS** for `cqe_slice` (run `full_cqe_slice`,
-27 checks) and for `cqe_top` (run `full_cqe_top`, 29 checks, with the
-slice's views and GDS from that slice run). Both runs were whole, in both
-modes at every corner, on the layouts of commit 8498b4d, and their figures
-are recorded in `runs/signoff.csv`. The project's own checks pass on the
-same layouts (`make scan-shift xcheck flat-timing`). `make targets` passes
-every target but the top's outline (1.55:1 against about 2:1), which stands
-open in `signoff/pending`, so the design is not signed off in full. The ECO
-revision of the slice is not built yet. `runs/008_top_closure.rst` records
-how the top was closed. SRAM timing and power rest on the kit's
-typical-only SRAM views and are estimates.
+27 checks) and `cqe_top` (run `full_cqe_top`, 29 checks), whole, in both
+modes at every corner, on the layouts of commit 8498b4d, and the release run
+of `make signoff` on a clean clone of commit f585aa5 gave the same verdicts
+(`runs/009_release_run.rst`). For the ECO revision, on the layouts of commit
+f6fc23c, it gives **SIGNOFF PASS** for `cqe_slice_eco` (run
+`full_cqe_slice_eco`, 29 checks, 80 cells added, none moved) and
+`cqe_top_eco` (run `full_cqe_top_eco`, 29 checks, the base top with the ECO
+slice's views, GDS and RTL). Their figures are recorded in
+`runs/signoff.csv`. The project's own checks pass on both revisions
+(`make scan-shift xcheck flat-timing`, `make eco-checks`). `make targets` passes every target but the
+top's outline (1.55:1 against about 2:1), which stands open in
+`signoff/pending`, so the design is not signed off in full. SRAM timing and
+power rest on the kit's typical-only SRAM views and are estimates.
 
 ## Targets and results
 
@@ -61,6 +71,28 @@ timing, scan shift, the reset check and the targets, from the project's
 scripts on the same layouts. Every open item stands in `signoff/pending`
 with its figure, and `runs/` records each run that decided something.
 
+## ECO revision
+
+| Target | Specification | ECO slice | ECO top | Verdict |
+|---|---|---|---|---|
+| Cells added, cells moved (sign-off's `frozen`) | <= 150, <= 400 | 80, 0 (1 removed) | top unchanged | met |
+| New flops on existing clock leaves and scan chains | as stated | 12 flops on the turn register's leaf, frozen tree passes; every scan flop on a chain | | met |
+| Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +45.7 ps | +49.5 ps | met |
+| Hold at FF | >= 0 | +5.8 ps | +6.9 ps | met |
+| Flat timing (`make eco-checks`) | >= 0 | func setup +31.5 ps at SS and hold +4.2 ps at FF, shift setup +540.2 ps and hold +4.2 ps | | met |
+| Port-register skew | 5% of period | 13.3 ps | 20.1 ps | met |
+| Equivalence with the patched RTL | pass | pass | pass | met |
+| Park write refused four cycles running wins the next (bench) | <= 21 cycles over idle per 16-register park | worst +13 cycles | | met |
+| Ready-queue head to first dispatch beat | <= 12 cycles | worst 8 (bench) | | met |
+| Merges per 1,000 cycles | >= 1,900 | 1,948 | 1,948 | met |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 97.6%, 95.4%; 86.7%, 80% | | met |
+| Scan shift, reset X check | pass | pass | pass | met |
+
+Figures are from runs `full_cqe_slice_eco` and `full_cqe_top_eco` and from
+`make eco-checks` on the same layouts. `runs/010_eco.rst` records how the
+ECO was made and closed.
+
 ## RTL freeze
 
 The RTL under `rtl/` is frozen at commit ce03b33 ("Reset the slice's
@@ -80,9 +112,11 @@ floorplan):
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
-| `make signoff` | both levels to GDS, the feed-point check, the sign-off command at each level, then the scan shift, reset, flat timing and target checks and the hand-off views |
-| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SPEF and SDC under `build/handoff/LEVEL` |
+| `make ci` | the test command: function checks of both levels, the ECO revision's bench and coverage, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
+| `make signoff` | both levels to GDS, the feed-point check, the sign-off command at each level and the scan shift, reset, flat timing and target checks; then the same for the ECO revision, and the hand-off views |
+| `make eco-cqe_slice`, `make gds-cqe_top_eco` | the ECO revision: the patched RTL synthesized, the ECO stage on the routed base slice, the top's GDS with the ECO slice |
+| `make eco-checks` | the project's checks on the ECO revision |
+| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SPEF and SDC under `build/handoff/LEVEL`, for both revisions |
 | `make feed-points` | the top's feed points, written from its routed grid into `signoff/cqe_top.toml` |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi models of the record lifecycle and the slice pipeline (needs the Debian package `rumur`) |
