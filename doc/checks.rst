@@ -164,4 +164,14 @@ Case                               Expected failure
                                    skew and a failing clocks check
 ``feed_points_stale``              a feed point 0.5 um off the only VSS
                                    stripe of its row
+``eco_ports_shared_net``           an arbiter port whose net also carries
+                                   another of its ports
+``eco_readers_moved``              an ECO port file that names a reader of
+                                   another net (needs the routed slice)
 =================================  ==========================================
+
+The ECO stage's own guards also stop it when the new flops' leaf is not on
+the ungated tree, and the ECO's make rule when the rerun of the base
+synthesis differs from the base netlist. These two were not run on a bad
+input. A reader found on its swapped input, which the readers' guard
+reports and accepts, was seen in the ECO's runs.

@@ -94,7 +94,6 @@ def main():
         if len(nets) != msb - lsb + 1:
             sys.exit(f"eco_ports: port {port} has {len(nets)} nets for [{msb}:{lsb}]")
         for offset, net in enumerate(nets):
-            name = port if msb == lsb == 0 and port not in () else port
             bit = f"{port}[{msb - offset}]" if (msb, lsb) != (0, 0) else port
             bit_net[bit] = net
             net_bits.setdefault(net, []).append(bit)

@@ -88,6 +88,7 @@ with its figure, and `runs/` records each run that decided something.
 | Merges per 1,000 cycles | >= 1,900 | 1,948 | 1,948 | met |
 | Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 97.6%, 95.4%; 86.7%, 80% | | met |
 | Scan shift, reset X check | pass | pass | pass | met |
+| Placed cells | | 15,839 each | 43,439 | 106,795 in all |
 
 Figures are from runs `full_cqe_slice_eco` and `full_cqe_top_eco` and from
 `make eco-checks` on the same layouts. `runs/010_eco.rst` records how the
