@@ -32,7 +32,7 @@ signoff:
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) --out build/signoff/full_cqe_top || status=1; \
 	$(MAKE) scan-shift xcheck flat-timing targets || status=1; \
 	$(MAKE) eco-sources || status=1; \
-	$(MAKE) gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco || status=1; \
+	$(MAKE) eco-cqe_slice gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_slice_eco.toml -j $(THREADS) --out build/signoff/full_cqe_slice_eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_top_eco.toml -j $(THREADS) --out build/signoff/full_cqe_top_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \

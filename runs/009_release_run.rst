@@ -28,3 +28,26 @@ The run ended with the target check's one miss, the top's outline, which
 stands in ``signoff/pending``. In that commit the ``signoff`` target stopped
 there and did not write the hand-off views; the target now runs every step
 and fails at the end.
+
+Release run of both revisions
+-----------------------------
+
+``make THREADS=8 signoff`` ran again on a clean clone of commit 57dd8b7,
+the first whose target also builds and signs off the ECO revision.
+
+.. code-block:: text
+
+   SIGNOFF PASS cqe_slice: 28 passed
+   SIGNOFF PASS cqe_top: 30 passed
+   SIGNOFF FAIL cqe_slice_eco: 25 passed; failed: mutants, gatesim, size, equiv, record
+           error run: files.synth: there is no file build/cqe_slice_eco/synth/cqe_slice.v
+   SIGNOFF FAIL cqe_top_eco: 29 passed; failed: levels
+   TARGETS FAIL: 1 of 15 (cqe_top outline width:height), at both revisions
+
+The target built the ECO slice's layout but not its synthesized netlist,
+the reference of ``equiv`` and ``gatesim``; without it the mutant run also
+lost the mutant that it proves equivalent (83.3% against 85%), the recorded
+``synth_cells`` went unmeasured, and the top's ``levels`` failed on the
+slice's verdict. The target now builds ``eco-cqe_slice``, which includes
+that netlist. The hand runs ``full_cqe_slice_eco`` and ``full_cqe_top_eco``,
+with the netlist built, passed. A release run with the fix was not made.

@@ -35,7 +35,9 @@ f6fc23c, it gives **SIGNOFF PASS** for `cqe_slice_eco` (run
 `cqe_top_eco` (run `full_cqe_top_eco`, 29 checks, the base top with the ECO
 slice's views, GDS and RTL). Their figures are recorded in
 `runs/signoff.csv`. The project's own checks pass on both revisions
-(`make scan-shift xcheck flat-timing`, `make eco-checks`). `make targets` passes every target but the
+(`make scan-shift xcheck flat-timing`, `make eco-checks`). The release run
+of both revisions (commit 57dd8b7) missed the ECO slice's synthesized
+netlist, so its ECO runs failed; the target is fixed and not yet rerun. `make targets` passes every target but the
 top's outline (1.55:1 against about 2:1), which stands open in
 `signoff/pending`, so the design is not signed off in full. SRAM timing and
 power rest on the kit's typical-only SRAM views and are estimates.
