@@ -62,3 +62,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_merges_per_kcycle"
 min = 1900
+
+[[goal]]
+figure = "die_area_um2"
+max = 116000
