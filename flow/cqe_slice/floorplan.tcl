@@ -16,17 +16,20 @@ if {[llength $banks] != 4 || [llength $headers] != 1} {
 set header [lindex $headers 0]
 
 # CORE SIZE
-# Height from the west column (header and two banks with a gap of four rows),
-# width from the scan netlist's cells and the macros at the target utilization.
+# Height from the bank columns (two banks with a gap of four rows) over a
+# pocket of rows along the south edge for the port registers; width from the
+# scan netlist's cells and the macros at the target utilization.
 set bank_master [[ord::get_db] findMaster fakeram_256x128]
 set header_master [[ord::get_db] findMaster fakeram_256x64]
 set dbu [$block getDbUnitsPerMicron]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set header_width [expr {[$header_master getWidth] / double($dbu)}]
 set header_height [expr {[$header_master getHeight] / double($dbu)}]
 set macro_gap [expr {4 * $row_height}]
-set column_height [expr {$header_height + 2 * $bank_height + 2 * $macro_gap}]
-set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+set pocket_height [expr {$south_pocket_rows * $row_height}]
+set column_height [expr {$pocket_height + 2 * $bank_height + $macro_gap}]
+set core_height [expr {ceil($column_height / $row_height - 1e-6) * $row_height}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -62,16 +65,22 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 
 # MACRO PLACEMENT
 # SRAM pins are on the west edge of the unflipped macro, so the west column is
-# mirrored and both columns face the central channel.
+# mirrored and both columns face the central channel. The header SRAM stands
+# at the north end of the channel, mid-way between the columns and mirrored,
+# so that its pins face the dispatch side. In the middle of the channel it
+# split the vertical buses between the bank pairs, and at its south end it
+# took the rows of the compaction and write multiplexers (runs/011).
 set west_x $margin_x
 set east_x [expr {$margin_x + $core_width - $bank_width}]
-set lower_y [expr {$margin_y + $header_height + $macro_gap}]
+set lower_y [expr {$margin_y + $pocket_height}]
 set upper_y [expr {$lower_y + $bank_height + $macro_gap}]
-place_macro -macro_name $header -location [list $west_x $margin_y] -orientation MY
+set header_x [expr {round(($margin_x + ($core_width - $header_width) / 2) / $site_width) * $site_width}]
+set header_y [expr {$margin_y + floor(($core_height - $header_height) / $row_height) * $row_height}]
 place_macro -macro_name [lindex $banks 0] -location [list $west_x $lower_y] -orientation MY
 place_macro -macro_name [lindex $banks 1] -location [list $west_x $upper_y] -orientation MY
 place_macro -macro_name [lindex $banks 2] -location [list $east_x $lower_y] -orientation R0
 place_macro -macro_name [lindex $banks 3] -location [list $east_x $upper_y] -orientation R0
+place_macro -macro_name $header -location [list $header_x $header_y] -orientation MY
 foreach name [concat $banks $header] {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -103,18 +112,18 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # PINS
-# South edge only, grouped by interface along the channel: park beats west,
+# South edge only, over the pocket, grouped by interface: park beats west,
 # dispatch east, responses, ready, clock, reset and scan between them.
-set channel_west [expr {$margin_x + $bank_width + $macro_halo}]
-set channel_east [expr {$margin_x + $core_width - $macro_halo}]
-set span [expr {$channel_east - $channel_west}]
-set park_east [expr {$channel_west + 0.42 * $span}]
+set edge_west [expr {$margin_x + $macro_halo}]
+set edge_east [expr {$margin_x + $core_width - $macro_halo}]
+set span [expr {$edge_east - $edge_west}]
+set park_east [expr {$edge_west + 0.42 * $span}]
 set middle_east [expr {$park_east + 0.16 * $span}]
 
-set_io_pin_constraint -region bottom:$channel_west-$park_east -pin_names [get_ports park_*]
+set_io_pin_constraint -region bottom:$edge_west-$park_east -pin_names [get_ports park_*]
 set_io_pin_constraint -region bottom:$park_east-$middle_east \
   -pin_names [get_ports {clk rst_n scan_* slice_index* resp_* ready_*}]
-set_io_pin_constraint -region bottom:$middle_east-$channel_east -pin_names [get_ports disp_*]
+set_io_pin_constraint -region bottom:$middle_east-$edge_east -pin_names [get_ports disp_*]
 place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
 
 # ROUTING LAYERS

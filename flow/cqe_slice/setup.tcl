@@ -13,6 +13,8 @@ set target_utilization 0.53
 # Clock tree, hold and repair buffers still to come, as a share of the scan netlist's cell area.
 set placed_growth 0.12
 set macro_halo 2.0
+# Rows under both bank columns for the port registers.
+set south_pocket_rows 48
 set min_layer M2
 set max_layer M5
 
