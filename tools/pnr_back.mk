@@ -12,9 +12,14 @@ PNR_BACK_COMMON := tools/pnr.mk tools/pnr_back.mk flow/common/platform.tcl flow/
 # The tree builder spends skew on data paths unless -max_skew bounds it, and
 # hold repair pads every end near its margin unless told to pad only those
 # that miss it, which cost the slice about 700 more buffers for a few ps.
-CTS_OPTIONS          ?= -max_skew 20
-HOLD_REPAIR_OPTIONS  ?= -hold_missed_only
-export CTS_OPTIONS HOLD_REPAIR_OPTIONS
+# Setup repair may also rebuild cones of logic across the units' boundaries
+# (cells named remap*), which leaves the ECO stage no cell of synthesis at a
+# port to find: in the slice of 101 x 183 um it rebuilt the merge request's
+# gate and gave the copy the bank arbiter's readers. It only sizes and buffers.
+CTS_OPTIONS           ?= -max_skew 20
+HOLD_REPAIR_OPTIONS   ?= -hold_missed_only
+SETUP_REPAIR_OPTIONS  ?= -skip_remap
+export CTS_OPTIONS HOLD_REPAIR_OPTIONS SETUP_REPAIR_OPTIONS
 
 # GDS INPUTS
 # The kit's cells in every threshold voltage; the SRAMs have no layout and stay black boxes.
