@@ -23,7 +23,7 @@ stage_summary 3_cts_tree
 # Setup at SS and hold at FF and SS, with the shift paths of the chains, since
 # the layout constraints leave scan_en free.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options SETUP_REPAIR_OPTIONS]
 unset_dont_use [get_lib_cells $hold_masters]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement

@@ -84,9 +84,49 @@ proc port_net {bit} {
   return $net
 }
 
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Timing repair may rebuild a port's gate as a copy that reads the same nets
+# and give the unit's readers to the copy. Such a copy's net is searched too.
+proc port_copies {bit} {
+  lassign [dict get $::eco_ports $bit driver] inst_name pin
+  set driver [[eco_iterm $inst_name $pin] getInst]
+  set inputs [input_nets $driver]
+  set copies {}
+  foreach reader [dict get $::eco_ports $bit sinks] {
+    set inst [[ord::get_db_block] findInst [lindex $reader 0]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [lsearch -exact $copies $net] >= 0} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set copy [$other getInst]
+        if {[$other isOutputSignal] && $copy ne $driver && ![[$copy getMaster] isSequential]
+            && [input_nets $copy] eq $inputs} {
+          puts "ECO [$copy getName] repeats the gate of $bit for [$inst getName]"
+          lappend copies $net
+        }
+      }
+    }
+  }
+  return $copies
+}
+
 proc port_readers {bit prefix} {
   set readers {}
-  set pending [list [port_net $bit]]
+  set pending [concat [list [port_net $bit]] [port_copies $bit]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -394,7 +434,7 @@ time_wires read_spef [file join $reports eco_routed.spef]
 stage_summary eco_routed
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options SETUP_REPAIR_OPTIONS]
 unset_dont_use [get_lib_cells $hold_masters]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement

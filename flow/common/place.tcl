@@ -152,7 +152,7 @@ repair_design
 # 66 ps so. One repair on the legal placement mends them before the tree.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}[tool_options SETUP_REPAIR_OPTIONS]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -36,7 +36,7 @@ global_route -congestion_iterations $route_iterations -verbose \
 time_wires estimate_parasitics -global_routing
 stage_summary 4_route_global
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options SETUP_REPAIR_OPTIONS]
 unset_dont_use [get_lib_cells $hold_masters]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement
