@@ -153,17 +153,22 @@ def check_slice(design, sizes, settings, target, checker):
 
     # MACRO COLUMNS AND ORIENTATION
     # fakeram pins lie on the west edge of the unflipped macro, so the west column is flipped.
+    # The header SRAM stands between the columns at the north end, flipped to face the dispatch side.
     middle = (die[0] + die[2]) / 2
-    wrong = []
-    for name, (master, x, y, orient) in macros.items():
-        west = box(name)[2] < middle
-        if orient != ("FN" if west else "N"):
-            wrong.append(f"{name} {orient}")
-    checker.check(not wrong, f"SRAM pins face the channel ({', '.join(wrong) or 'all'})")
+    banks = [name for name, entry in macros.items() if entry[0] == "fakeram_256x128"]
     header = [name for name, entry in macros.items() if entry[0] == "fakeram_256x64"]
-    checker.check(len(header) == 1 and box(header[0])[2] < middle and
-                  box(header[0])[1] <= min(box(name)[1] for name in macros) + 1e-3,
-                  "header SRAM at the south end of the west column")
+    wrong = []
+    for name in banks:
+        west = box(name)[2] < middle
+        if macros[name][3] != ("FN" if west else "N"):
+            wrong.append(f"{name} {macros[name][3]}")
+    checker.check(len(banks) == 4 and not wrong, f"payload bank pins face the channel ({', '.join(wrong) or 'all'})")
+    west_edge = max((box(name)[2] for name in banks if box(name)[2] < middle), default=middle)
+    east_edge = min((box(name)[0] for name in banks if box(name)[0] > middle), default=middle)
+    checker.check(len(header) == 1 and macros[header[0]][3] == "FN" and
+                  box(header[0])[0] > west_edge and box(header[0])[2] < east_edge and
+                  box(header[0])[3] >= max(box(name)[3] for name in banks) - 1e-3,
+                  "header SRAM between the columns at the north end, facing east")
 
     # PIN SIDES
     sides = {edge_of(die, x, y) for _, x, y in design["pins"].values()}
