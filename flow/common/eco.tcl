@@ -81,7 +81,60 @@ proc port_net {bit} {
   if {$net eq "NULL"} {
     error "ECO driver $inst_name/$pin of $bit drives no net"
   }
+  if {![reaches_sink $net $bit]} {
+    error "ECO $bit's net [$net getName] no longer reaches a reader that synthesis connected"
+  }
   return $net
+}
+
+# Repair may move a port's readers to a net of the same function behind an
+# inverter pair, and give the driver's own net the other polarity. In the
+# slice of 101 x 183 um the arbiter's reset pin so read the dispatch reader's
+# inverted reset. A port net must still reach one of its readers of synthesis
+# through buffers.
+proc reaches_sink {net bit} {
+  set sinks [dict get $::eco_ports $bit sinks]
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lsearch -exact -index 0 $sinks [$inst getName]] >= 0} {
+        return 1
+      }
+      if {[is_buffer $inst]} {
+        set next [[$inst findITerm Y] getNet]
+        if {[lsearch -exact $seen $next] < 0} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The net on the pin of a port's reader of synthesis, for a port whose only
+# readers the edit replaces. Every such pin must lie on one net.
+proc sink_net {bit} {
+  set nets {}
+  foreach reader [dict get $::eco_ports $bit sinks] {
+    lassign $reader inst_name pin
+    set net [[eco_iterm $inst_name $pin] getNet]
+    if {$net eq "NULL"} {
+      error "ECO reader $inst_name/$pin of $bit is on no net"
+    }
+    lappend nets [$net getName]
+  }
+  if {[llength [lsort -unique $nets]] != 1} {
+    error "ECO readers of $bit lie on several nets: [lsort -unique $nets]"
+  }
+  return [[ord::get_db_block] findNet [lindex $nets 0]]
 }
 
 proc input_nets {inst} {

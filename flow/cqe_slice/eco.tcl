@@ -17,7 +17,7 @@ set inv INVx1_ASAP7_75t_R
 set merge_request [port_net merge_request]
 set merge_bank_0  [port_net {merge_bank[0]}]
 set merge_bank_1  [port_net {merge_bank[1]}]
-set reset         [port_net rst_n]
+set reset         [sink_net rst_n]
 for {set bank 0} {$bank < 4} {incr bank} {
   set park_request($bank)     [port_net "park_request\[$bank\]"]
   set park_grant($bank)       [port_net "park_grant\[$bank\]"]
