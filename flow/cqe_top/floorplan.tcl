@@ -212,6 +212,10 @@ set north_lower [expr {$slice_y + $slice_rows}]
 # (SDFHx3), the longest wires, 260 to 300 um, reached 300 to 322 ps of slew
 # at SS against 320 ps. The flop's own net, to the buffer and the next flop
 # of its scan chain, stays short, so the flop is the smallest.
+# In the top of 470 um the longest wires, 231 um on M6 and M7 among their
+# neighbours, read 357 ps of slew at SS in sign-off's extraction against 320 ps.
+# On those layers they take twice the width and spacing.
+create_ndr -name pass_through_wire -width {M6:M7 *2} -spacing {M6:M7 *2}
 set stage_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
 set stage_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set drivers 0
@@ -231,6 +235,7 @@ foreach inst [$block getInsts] {
   [$driver findITerm Y] connect $wire
   $driver setDoNotTouch 1
   $wire setDoNotTouch 1
+  assign_ndr -ndr pass_through_wire -net [$wire getName]
   incr drivers
 }
 puts "FLOORPLAN $drivers pass-through wires driven by $stage_driver"
