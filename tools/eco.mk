@@ -44,6 +44,19 @@ $(ECO_SLICE)/5_finish.odb $(ECO_SLICE)/5_finish.def $(ECO_SLICE)/5_finish.v $(EC
 	  PREVIOUS_DB=build/cqe_slice/5_finish.odb ECO_PORTS=$(ECO_SLICE)/arbiter_ports.tcl OUTPUT=$(ECO_SLICE)/5_finish \
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_SLICE)/logs/eco.log flow/common/eco.tcl
 
+# THE EDIT ON ANOTHER PORT FILE
+# For the bad cases in tests/cases: the same edit on the routed base slice,
+# with the port file ECO_CASE_PORTS, written under ECO_CASE_OUT.
+ECO_CASE_OUT ?= build/eco_cases/run
+.PHONY: eco-case
+eco-case:
+	test -f build/cqe_slice/5_finish.odb
+	test -f "$(ECO_CASE_PORTS)"
+	mkdir -p $(ECO_CASE_OUT)/logs $(ECO_CASE_OUT)/reports
+	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_CASE_OUT)/reports PNR_COMMANDS="$(call pnr_commands,5_finish)" \
+	  PREVIOUS_DB=build/cqe_slice/5_finish.odb ECO_PORTS=$(ECO_CASE_PORTS) OUTPUT=$(ECO_CASE_OUT)/5_finish \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_CASE_OUT)/logs/eco.log flow/common/eco.tcl
+
 gds-cqe_slice_eco: $(ECO_SLICE)/5_finish.gds
 $(ECO_SLICE)/5_finish.gds: $(ECO_SLICE)/5_finish.def scripts/stream_gds.py $(GDS_LEFS_cqe_slice)
 	$(GDS_PYTHON) scripts/stream_gds.py --def $(ECO_SLICE)/5_finish.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
