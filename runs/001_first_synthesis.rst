@@ -65,7 +65,7 @@ Context window
 ``CONTEXT_REGS`` decides the record size, the park length and the record
 buffers. It is 16, the largest value that the specification accepts. At 16
 the engine is about 4 x 13,500 + 22,700 = 76,700 synthesized cells, below the
-mission's placed figure of about 118,000 even before the placement additions
-(scan is in place from synthesis, so the tree, hold, port and repair buffers
-come on top). A smaller window would only take the engine further from that
+specification's placed figure of about 118,000 even before the placement
+additions (scan is in place from synthesis, so the tree, hold, port and
+repair buffers come on top). A smaller window would only take the engine further from that
 figure, so ``CONTEXT_REGS`` stays at 16. No logic is added to reach a size.

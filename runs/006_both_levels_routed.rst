@@ -41,4 +41,4 @@ Open after these runs:
 - The slice's hold margin at FF is thin (+1.0 ps in the FF view's session).
   Flat timing across the levels has not been run.
 - The engine has 4 x 15,914 + 42,286 = 105,942 placed cells against the
-  mission's figure of about 118,000.
+  specification's figure of about 118,000.
