@@ -6,9 +6,10 @@ source [file join $flow_dir common summary.tcl]
 
 # ONE CORNER A SESSION
 # The constraints leave out their driving cells for views, since the driver
-# would count into every arc of the model.
+# would count into every arc of the model. A level read at placement has no
+# tree yet and is timed with ideal clocks.
 set ::env(SDC_FOR_VIEWS) 1
-set ::clock_tree_built 1
+set ::clock_tree_built [info exists ::env(SPEF)]
 set corners [list $::env(CORNER)]
 source [file join $flow_dir common load.tcl]
 set views $::env(VIEWS)
@@ -21,8 +22,13 @@ if {$::env(CORNER) eq "ss"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
 }
 
-# TIMING MODEL ON EXTRACTED WIRES
-time_wires read_spef $::env(SPEF)
+# TIMING MODEL
+# On extracted wires once the level is routed, on estimated ones at placement.
+if {[info exists ::env(SPEF)]} {
+  time_wires read_spef $::env(SPEF)
+} else {
+  time_wires estimate_parasitics -placement
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) -cell_name $design \
