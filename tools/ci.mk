@@ -26,6 +26,9 @@ ci-layout: build/cqe_slice/2_place.odb build/cqe_slice/layout/cqe_slice.v
 	$(MAKE) check-floorplan-cqe_slice
 	$(MAKE) eqcheck-cqe_slice-placed EQ_NETLIST=build/cqe_slice/layout/cqe_slice.v
 
-ci-early: build/cqe_slice/2_place.def build/cqe_top/synth/cqe_top.v views-cqe_slice
+# The top's early run takes the placed slice's views, which carry the same
+# pins and arcs as the routed slice's, so CI stops the slice at placement.
+ci-early: build/cqe_slice/2_place.def build/cqe_top/synth/cqe_top.v placed-views-cqe_slice
 	$(SIGNOFF) run signoff/cqe_slice.toml --early build/cqe_slice/2_place.def --out $(CI_OUT)/ci_early_cqe_slice
-	$(SIGNOFF) run signoff/cqe_top.toml --early build/cqe_top/synth/cqe_top.v --out $(CI_OUT)/ci_early_cqe_top
+	$(SIGNOFF) run signoff/cqe_top.toml --early build/cqe_top/synth/cqe_top.v -D slice_views=$(PLACED_VIEWS) \
+	  --out $(CI_OUT)/ci_early_cqe_top

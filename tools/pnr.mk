@@ -90,6 +90,29 @@ build/cqe_slice/views/cqe_slice_tt.lib: $(SLICE_VIEW_INPUTS)
 build/cqe_slice/views/cqe_slice_ff.lib: $(SLICE_VIEW_INPUTS)
 	$(call slice_views,ff)
 
+# SLICE VIEWS AT PLACEMENT
+# For the top's early sign-off run in CI, which judges constraints and not
+# slack: the placed slice with ideal clocks and estimated wires, with the same
+# pins and arcs as the routed slice's views, so that CI need not route it.
+PLACED_VIEWS := build/cqe_slice/placed_views
+.PHONY: placed-views-cqe_slice
+placed-views-cqe_slice: $(PLACED_VIEWS)/cqe_slice.lef $(PLACED_VIEWS)/cqe_slice_ss.lib \
+  $(PLACED_VIEWS)/cqe_slice_tt.lib $(PLACED_VIEWS)/cqe_slice_ff.lib
+
+PLACED_VIEW_INPUTS := build/cqe_slice/2_place.odb $(SDC_cqe_slice) $(PNR_COMMON) flow/common/views.tcl \
+  flow/cqe_slice/setup.tcl
+placed_views = mkdir -p $(PLACED_VIEWS) && \
+  $(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/2_place.odb CORNER=$(1) VIEWS=$(PLACED_VIEWS),placed_views_$(1),views)
+
+$(PLACED_VIEWS)/cqe_slice.lef $(PLACED_VIEWS)/cqe_slice_ss.lib &: $(PLACED_VIEW_INPUTS)
+	$(call placed_views,ss)
+
+$(PLACED_VIEWS)/cqe_slice_tt.lib: $(PLACED_VIEW_INPUTS)
+	$(call placed_views,tt)
+
+$(PLACED_VIEWS)/cqe_slice_ff.lib: $(PLACED_VIEW_INPUTS)
+	$(call placed_views,ff)
+
 # TOP VIEWS FOR HAND-OFF
 # The same views of the finished top, one corner a session, over the slice's
 # views of the same corner.
