@@ -142,6 +142,17 @@ generated block differs from the grid, so that the drop check never runs on
 points that no longer lie on a strap. A row that crosses no stripe of a net
 is an error.
 
+Hand-off manifest
+-----------------
+
+``scripts/manifest.py``, the last step of ``make handoff``, writes a
+``MANIFEST`` into each revision's folder under ``build/handoff``: the
+commit that the views were built from, whether the checkout differed from
+it (an untracked file counts, since make picks up every source in a
+folder), and every file with its sha256 and size. It first checks every
+folder against ``scripts/handoff.list`` and fails, writing no manifest,
+when a listed file is missing.
+
 Tests
 -----
 
@@ -168,6 +179,8 @@ Case                               Expected failure
                                    another of its ports
 ``eco_readers_moved``              an ECO port file that names a reader of
                                    another net (needs the routed slice)
+``manifest_missing_file``          a hand-off folder without the slice's FF
+                                   timing view that the list names
 =================================  ==========================================
 
 The ECO stage's own guards also stop it when the new flops' leaf is not on

@@ -1,0 +1,1 @@
+stand-in for cqe_slice.lef
