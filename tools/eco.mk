@@ -87,6 +87,15 @@ $(ECO_SLICE)/views/cqe_slice_tt.lib: $(ECO_VIEW_INPUTS)
 $(ECO_SLICE)/views/cqe_slice_ff.lib: $(ECO_VIEW_INPUTS)
 	$(call eco_views,ff)
 
+# Each mode's constraints, written out as the base slice's are.
+.PHONY: mode-sdc-cqe_slice_eco
+mode-sdc-cqe_slice_eco: $(ECO_SLICE)/sdc/cqe_slice_func.sdc $(ECO_SLICE)/sdc/cqe_slice_shift.sdc
+$(ECO_SLICE)/sdc/cqe_slice_%.sdc: $(ECO_VIEW_INPUTS) flow/common/mode_sdc.tcl
+	mkdir -p $(ECO_SLICE)/sdc $(ECO_SLICE)/logs
+	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_SLICE)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
+	  PREVIOUS_DB=$(ECO_SLICE)/5_finish.odb SPEF=$(ECO_SLICE)/5_finish.spef SDC_MODE=$* SDC_OUT=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_SLICE)/logs/sdc_$*.log flow/common/mode_sdc.tcl
+
 $(ECO_SLICE)/views/cqe_slice.gds: $(ECO_SLICE)/5_finish.gds
 	mkdir -p $(ECO_SLICE)/views
 	cp $< $@

@@ -134,3 +134,18 @@ build/cqe_top/views/cqe_top_tt.lib: $(TOP_VIEW_INPUTS)
 
 build/cqe_top/views/cqe_top_ff.lib: $(TOP_VIEW_INPUTS)
 	$(call top_views,ff)
+
+# CONSTRAINTS OF EACH MODE FOR HAND-OFF
+# Written out from the finished level on its extracted wires, one mode a
+# session, with every value resolved.
+.PHONY: mode-sdc-cqe_slice mode-sdc-cqe_top
+define mode_sdc_block
+mode-sdc-$(1): build/$(1)/sdc/$(1)_func.sdc build/$(1)/sdc/$(1)_shift.sdc
+
+build/$(1)/sdc/$(1)_%.sdc: build/$(1)/5_finish.odb build/$(1)/5_finish.spef $(SDC_$(1)) $(VIEWS_$(1)) $(PNR_COMMON) \
+    flow/common/mode_sdc.tcl flow/$(1)/setup.tcl
+	mkdir -p build/$(1)/sdc
+	$$(call pnr_run,$(1),PREVIOUS_DB=build/$(1)/5_finish.odb SPEF=build/$(1)/5_finish.spef SDC_MODE=$$* SDC_OUT=$$@,sdc_$$*,mode_sdc)
+endef
+
+$(foreach block,cqe_slice cqe_top,$(eval $(call mode_sdc_block,$(block))))
