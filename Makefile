@@ -56,12 +56,17 @@ feed-points-check: build/cqe_top/5_finish.def
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views at SS, TT and FF, routed netlist,
-# extracted parasitics and constraints under build/handoff/LEVEL, with their
-# checksums. The constraints take SDC_MODE (func or shift) and, once a tree
-# stands, ::clock_tree_built.
+# extracted parasitics and the constraints of each mode under
+# build/handoff/LEVEL. The constraints are written out per mode from the
+# finished level, so they need neither SDC_MODE nor the sign-off command's
+# helper. Each folder gets a MANIFEST with every file's checksum and size
+# and the commit it was built from; the manifest fails on a file that
+# scripts/handoff.list names and the folder lacks.
 # The ECO revision's slice comes with its own views; its top differs from the
 # base top only in the GDS, which holds the ECO slice.
-handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco
+MODES := func shift
+handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_slice mode-sdc-cqe_top \
+    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco mode-sdc-cqe_slice_eco
 	for level in $(LEVELS); do \
 	  out=build/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
 	  cp build/$$level/5_finish.gds $$out/$$level.gds; \
@@ -69,8 +74,7 @@ handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top gds-cqe_slice_e
 	  for corner in ss tt ff; do cp build/$$level/views/$${level}_$$corner.lib $$out/; done; \
 	  cp build/$$level/5_finish.v $$out/$$level.v; \
 	  cp build/$$level/5_finish.spef $$out/$$level.spef; \
-	  cp constraints/$$level.sdc $$out/$$level.sdc; \
-	  (cd $$out && sha256sum $$level* > SHA256SUMS); \
+	  for mode in $(MODES); do cp build/$$level/sdc/$${level}_$$mode.sdc $$out/; done; \
 	done
 	out=build/handoff/cqe_slice_eco; rm -rf $$out; mkdir -p $$out; \
 	  cp build/cqe_slice_eco/5_finish.gds $$out/cqe_slice.gds; \
@@ -78,15 +82,14 @@ handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top gds-cqe_slice_e
 	  for corner in ss tt ff; do cp build/cqe_slice_eco/views/cqe_slice_$$corner.lib $$out/; done; \
 	  cp build/cqe_slice_eco/5_finish.v $$out/cqe_slice.v; \
 	  cp build/cqe_slice_eco/5_finish.spef $$out/cqe_slice.spef; \
-	  cp constraints/cqe_slice.sdc $$out/cqe_slice.sdc; \
-	  (cd $$out && sha256sum cqe_slice* > SHA256SUMS)
+	  for mode in $(MODES); do cp build/cqe_slice_eco/sdc/cqe_slice_$$mode.sdc $$out/; done
 	out=build/handoff/cqe_top_eco; rm -rf $$out; mkdir -p $$out; \
 	  cp build/cqe_top_eco/5_finish.gds $$out/cqe_top.gds; \
 	  cp build/cqe_top/views/cqe_top.lef $$out/cqe_top.lef; \
 	  cp build/cqe_top/5_finish.v $$out/cqe_top.v; \
 	  cp build/cqe_top/5_finish.spef $$out/cqe_top.spef; \
-	  cp constraints/cqe_top.sdc $$out/cqe_top.sdc; \
-	  (cd $$out && sha256sum cqe_top* > SHA256SUMS)
+	  for mode in $(MODES); do cp build/cqe_top/sdc/cqe_top_$$mode.sdc $$out/; done
+	python3 scripts/manifest.py --handoff build/handoff --list scripts/handoff.list
 
 clean:
 	rm -rf build/*

@@ -119,7 +119,7 @@ floorplan):
 | `make signoff` | both levels to GDS, the feed-point check, the sign-off command at each level and the scan shift, reset, flat timing and target checks; then the same for the ECO revision, and the hand-off views |
 | `make eco-cqe_slice`, `make gds-cqe_top_eco` | the ECO revision: the patched RTL synthesized, the ECO stage on the routed base slice, the top's GDS with the ECO slice |
 | `make eco-checks` | the project's checks on the ECO revision |
-| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SPEF and SDC under `build/handoff/LEVEL`, for both revisions |
+| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SPEF and each mode's SDC under `build/handoff/LEVEL`, for both revisions, with a `MANIFEST` of checksums, sizes and the source commit |
 | `make feed-points` | the top's feed points, written from its routed grid into `signoff/cqe_top.toml` |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi models of the record lifecycle and the slice pipeline (needs the Debian package `rumur`) |
