@@ -2,184 +2,420 @@ Bestla-CQE integration notes
 ============================
 
 Bestla-CQE is handed to chip integration as the top level ``cqe_top``, one
-per cluster, with the hardened slice ``cqe_slice`` inside it at four places.
-A second revision with the ECO inside the slice's bank arbiter is planned
-and not yet built. The ports, packet formats,
-collision outcomes and resets are specified in *Bestla-CQE interface*, and
-the floorplan, clocks and budgets in *Bestla-CQE plan*. These notes give
-what the chip team needs on top of those.
+per cluster, with the hardened slice ``cqe_slice`` placed inside it four
+times (``u_slice0`` to ``u_slice3``). It comes in two revisions, the base
+and the ECO revision "park write priority", and each level of each revision
+gives SIGNOFF PASS in its whole sign-off run (``full_cqe_slice``,
+``full_cqe_top``, ``full_cqe_slice_eco``, ``full_cqe_top_eco``). The ports
+and their protocols are specified in *Bestla-CQE interface* and the
+floorplan and budgets are derived in *Bestla-CQE plan*. These notes give
+what the chip needs to place, connect, clock, feed, time and test the
+engine.
 
-Hand-off views
---------------
+Outlines
+--------
 
-``make handoff`` writes each level's views under ``build/handoff/LEVEL``,
-with a ``SHA256SUMS`` file beside them, and ``make signoff`` ends with it.
-Nothing under ``build/`` is committed.
+Every outline and pin coordinate stands in this table, and the rest of
+these notes refer to its rows. Sizes and coordinates are in um, from the
+lower left corner of the level's die. The outlines are those of
+``full_cqe_slice`` and ``full_cqe_top``, and the pin positions were read
+from the floorplans of both levels rebuilt at this commit, whose slice
+repeats the 15,760 placed cells of ``full_cqe_slice``. Each pin group has a
+region, which the floorplan script gives the pin placer, and the span that
+the placer used inside it. The top's outline misses the specification's
+ratio (see Limits), so this table is the part of the notes most likely to
+change with a new floorplan.
 
-=========================  ==============================================
-File                       Content
-=========================  ==============================================
-``LEVEL.gds``              layout with the cells merged (the top's
-                           includes the four slices), the SRAMs as
-                           abstracts without layout
-``LEVEL.lef``              abstract with pins, supply straps and
-                           obstructions up to M5 for the slice and up to
-                           M7 for the top
-``LEVEL_{ss,tt,ff}.lib``   timing models at the slow, typical and fast
-                           corners
-``LEVEL.v``                final netlist (the top's instantiates
-                           ``cqe_slice`` by name)
-``LEVEL.spef``             extracted parasitics (the kit has one RC set)
-``LEVEL.sdc``              constraints of both modes, chosen by
-                           ``SDC_MODE`` (``func`` or ``shift``)
-=========================  ==============================================
+.. list-table::
+   :header-rows: 1
 
-The timing models are written from the routed level with its tree built and
-extracted parasitics, one corner per session, so each corner's model keeps
-its own clock-to-output, and from constraints without a driving cell on
-the clock. The slice's models are what the top was built with. The LEF of
-each level holds its pin positions. A pin list and a scan-chain list are
-not written.
-
-The ECO revision comes under ``build/handoff/cqe_slice_eco`` with the same
-files as the base slice, and under ``build/handoff/cqe_top_eco``, whose
-GDS holds the ECO slice. The ECO revision's top is the base top's layout,
-so its LEF, netlist, parasitics and constraints are the base top's, and
-its timing was judged with the ECO slice's models. The slice's pins, pin
-order, outline and clock tree are those of the base, so either revision
-of the slice fits the same top. One scan chain of each ECO slice is 12
-flops longer than in the base, ahead of the arbiter's turn register.
+   * - Row
+     - ``cqe_slice``
+     - ``cqe_top``
+   * - die
+     - 87.156 x 213.30
+     - 413.748 x 266.76
+   * - core, at (0.54, 0.54)
+     - 86.08 x 212.22
+     - 412.668 x 265.68
+   * - slice instances, lower left corners, all R0
+     -
+     - (0.54, 48.60), (99.684, 48.60), (198.828, 48.60), (297.972, 48.60)
+   * - south pin regions
+     - park x = 19.26 to 46.71, middle 46.71 to 57.17, dispatch 57.17 to
+       84.62
+     - core group c from x = 0.54 + 47.328 c, plus 6 for c >= 4, each
+       47.328 wide; ``clk`` 191.85 to 193.85
+   * - south pins placed
+     - park x = 26.25 to 45.69, middle 46.77 to 52.97, dispatch 57.21 to
+       67.29
+     - core group 0 x = 15.32 to 47.85, ..., core group 7 337.87 to 385.12;
+       ``clk`` at 193.80
+   * - east pins
+     -
+     - region y = 0.54 to 78.54, placed 29.72 to 45.18
+   * - north pins
+     -
+     - ``pb_in[i]`` at x = 7.116 + 1.392 i; ``rst_n`` at 191.48,
+       ``pb_rst_n`` at 191.42, ``pb_clk`` at 205.40, ``scan_en`` at
+       232.96, ``scan_in`` and ``scan_out`` spread over 0.55 to 413.18
+   * - feed rows
+     -
+     - y = 14.04 + 27.9 k, k = 0 to 9
 
 Pins
 ----
 
-Each level keeps its pins on fixed edges:
+The top has 2,954 signal pins on three edges. Core port groups run west to
+east in core order under the slices, so that each core's park and dispatch
+pins face the core that abuts them, and each group carries its eighth of
+``pb_out``.
 
-- ``cqe_top`` has the core ports and ``pb_out`` on the south edge on M3 and
-  M5, in eight core groups that run west to east in core order under the
-  slices, each group with its eighth of ``pb_out``. ``clk`` sits in the
-  middle of the south edge, in a 6 um gap between the groups of cores 3
-  and 4.
-- The response ports are on the east edge, on M4 and M6, in its south
-  78 um.
-- ``pb_in`` is on the north edge on M5, in ascending bit order from west
-  to east at a pitch of 1.392 um. ``pb_clk``, ``rst_n``, ``pb_rst_n`` and
-  the scan ports are on the same edge. The west edge has no pins.
-- ``cqe_slice`` has all its pins on the south edge on M3, park pins to the
-  west, dispatch pins to the east and the others between them.
+.. list-table::
+   :header-rows: 1
 
-Within each group the pin placer sets the order. Pin counts per edge are
-given in the plan, Top floorplan, and the exact positions are in the final
-DEF of each level.
+   * - Edge
+     - Layers
+     - Pins
+     - Order
+   * - south
+     - M3, M5
+     - 2,481: eight core groups of 274 (park 142, dispatch 131,
+       ``core_credit``) with 36 bits of ``pb_out`` each, and ``clk``
+     - group c holds core c's share of every ``core_*`` vector and
+       ``pb_out[36c+35:36c]``
+   * - east
+     - M4, M6
+     - 97: ``resp_*`` of both ports and ``resp_err``
+     - near the south end of the edge, next to the response registers
+   * - north
+     - M3, M5
+     - 376: ``pb_in`` (M5), ``pb_clk``, ``rst_n``, ``pb_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - ``pb_in`` in ascending bit order from west to east at a fixed
+       pitch; the others where the pin placer puts them along the edge
+   * - west
+     -
+     - none
+     -
+
+The pin placer sets the order inside a group, so the exact position of each
+pin is taken from the hand-off LEF, not from a list. Core groups stay
+fixed in the order above, and so do the edges and the ``pb_in`` pitch.
+
+The slice has 359 signal pins, all on its south edge on M3, in three groups
+from west to east: park (``park_*``, 140 pins), then clock, reset, scan,
+``slice_index``, responses and ready records (78), then dispatch requests
+and beats (``disp_*``, 141). No pin stands under the west column of SRAMs.
+
+Layers and blockages
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply grid
+     - Abstract
+   * - ``cqe_slice``
+     - M2 to M5 (clock M4 and M5)
+     - M1 and M2 rails, M5 straps 0.12 um wide at a 2.16 um pitch, M4 and
+       M5 ring in the die margin
+     - M1 to M5 blocked over the whole outline except the pins; the M5
+       straps are the supply pins
+   * - ``cqe_top``
+     - M2 to M7 (clock M4 to M7)
+     - M1 and M2 rails, M5 in the strips and channels, M6 straps 0.544 um
+       wide at a 5.4 um pitch and M7 straps 0.544 um wide at a 2.7 um
+       pitch over the whole die
+     - M1 to M7 blocked over the whole outline except the pins; the M7
+       straps are the supply pins
+
+The chip may route over the engine from M8 up. The top uses M6 and M7 over
+the slices for its supply, the long crossbar and steering wires and the
+288-bit pass-through bus, which crosses from the north strip to the south
+strip once. The SRAMs' 2 um halos and the top's fences are inside the
+outline and need nothing from the chip.
 
 Clocks and resets
 -----------------
 
-The engine needs two clocks with no phase relation:
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` at 1.0 GHz, on the south edge. It clocks all core
-  and response ports.
-- ``pb_clk`` at 1.2 GHz, near the middle of the north edge. It clocks only
-  ``pb_in`` and ``pb_out``, and no signal crosses between the two clocks.
-- In scan shift both clocks run at 100 MHz with ``scan_en`` high.
-  ``scan_en`` must be low in functional mode.
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Port registers' mean clock latency, SS / TT / FF
+     - Skew of port registers, SS
+   * - ``clk``
+     - 1000 ps, uncertainty 30 ps setup, 8 ps hold
+     - 10 ns, 300 ps setup
+     - 538 / 384 / 296 ps
+     - 20.1 ps (50 ps allowed)
+   * - ``pb_clk``
+     - 833.3 ps, 25 ps setup, 8 ps hold
+     - 10 ns, 300 ps setup
+     - 314 / 236 / 189 ps
+     - 16.4 ps (41.7 ps allowed)
 
-The timing views assume a setup uncertainty of 3% of the period and a hold
-uncertainty of 8 ps, each input driven by a BUFx2_ASAP7_75t_R and each
-output loaded with 5 fF. The delays outside the engine that the chip must
-meet at each port are the outside shares in the plan, Timing budgets.
+The latencies and skews are those of ``full_cqe_top``. The two clocks have
+no phase relation and no signal crosses between them. The timing models
+carry the engine's own insertion delay in their arcs, and the port budgets
+count from the mean clock arrival at the port registers, not from the
+clock pin.
 
-``rst_n`` and ``pb_rst_n`` are asynchronous, active low and synchronised
-inside. ``rst_n`` must be the cluster's engine reset, asserted for the cores
-and the response fabric at the same time, so that each channel restarts at
-a packet boundary and each core restarts with no credits. ``pb_rst_n``
-resets the pass-through alone. Each reset must stay low for at least the
-minimum given in *Bestla-CQE interface*, Resets, and either may be asserted
-while the other clock domain runs.
+``rst_n`` and ``pb_rst_n`` are asynchronous and active low, and each is
+synchronised by two stages beside its pin. The chip must meet these rules,
+which *Bestla-CQE interface* (Resets, and Ready queue and dispatch) gives
+in full:
+
+- ``rst_n`` is the cluster's engine reset, asserted for the cores and the
+  response fabric at the same time, so that every channel restarts at a
+  packet boundary and every core restarts with no credits.
+- ``rst_n`` stays low for at least 4 ``clk`` cycles and ``pb_rst_n`` for
+  at least 4 ``pb_clk`` cycles. Either may be asserted while the other
+  clock runs.
+- While ``rst_n`` is low, every ``core_park_ready``, ``resp_ready``,
+  ``core_disp_valid``, ``core_park_tag_valid`` and ``core_park_refused``
+  is low from at most the fifth ``clk`` edge after it falls. The readies
+  rise within 8 cycles after it rises.
+- While ``pb_rst_n`` is low, ``pb_out`` is zero from at most the fourth
+  ``pb_clk`` edge. It follows ``pb_in`` again from at most the sixth edge
+  after release.
+- A core sends its first ``core_credit`` after a reset only once it has
+  seen its ``core_park_ready`` high. The engine counts up to 255 credits a
+  core.
+
+Port budgets
+------------
+
+The budgets are the delays outside the engine, counted from the mean clock
+arrival at the port registers. Every minimum delay is 0 ps, every input is
+driven by a BUFx2_ASAP7_75t_R and every output is loaded with 5 fF. Both
+modes apply 5% OCV on cells and wires, and 10% on the typical-only SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``cqe_top``
+     - Clock
+     - ``func``, in and out
+     - ``shift``, in and out
+   * - ``core_*``
+     - ``clk``
+     - 400 ps
+     - 3 ns
+   * - ``resp_*``
+     - ``clk``
+     - 550 ps
+     - 3 ns
+   * - ``pb_in``, ``pb_out``
+     - ``pb_clk``
+     - 350 ps
+     - 3 ns
+   * - ``scan_in``, ``scan_out`` bits 0 to 39, ``scan_en``
+     - ``clk``
+     - 10 ps, nominal, since ``scan_en`` is held low
+     - 3 ns, ``scan_en`` held high
+   * - ``scan_in``, ``scan_out`` bits 40 and 41
+     - ``pb_clk``
+     - 10 ps, nominal
+     - 3 ns
+   * - ``rst_n``, ``pb_rst_n``
+     - none
+     - at most one period (1000 ps, 833 ps) from the pin to the first
+       synchroniser stage, no hold check
+     - as in ``func``
+
+The slice's budgets hold inside the top and matter only where the slice is
+placed again: 250 ps for the park and dispatch beats, whose top registers
+stand in the strip under the slice, 400 ps for every other port, 10 ps for
+scan ports in ``func`` and 3 ns for every port in ``shift``.
+
+Supply and IR drop
+------------------
+
+The engine has one supply pair, VDD and VSS. The top is fed where the
+cluster's M8 rails cross its M7 straps, on the ten feed rows of the outline
+table, at every strap that crosses a row (1,513 points on each net in
+``full_cqe_top``). Fewer rows, or feeding the straps at their ends only,
+exceed the top's share of the drop (*Bestla-CQE plan*, Power and IR drop,
+which derives a row pitch of at most 31.8 um).
+
+The specification's 3% static drop is shared between the levels and
+counted from the feed points down. The chip's grid above them is outside
+it.
+
+=============  ======  ================================  =====================
+Level          Share   Worst drop, VDD and VSS           Run
+=============  ======  ================================  =====================
+``cqe_slice``  1.0%    0.119% and 0.101%                 ``full_cqe_slice``
+``cqe_top``    2.0%    0.55% and 0.74%, at ``u_slice0``  ``full_cqe_top``
+=============  ======  ================================  =====================
+
+The engine draws 178.8 mW at TT in the workload run of ``full_cqe_top``
+(36.9 mW a slice in ``full_cqe_slice``), about 255 mA at 0.7 V. The
+power, and so the drop, are estimates: each SRAM's power is its Liberty
+placeholder plus the specification's figure (4 mW per 256x128, 2.5 mW per
+256x64, 1.5 mW per 256x32), and glitch power is left out.
 
 Scan
 ----
 
-All flops are on scan chains, and the engine has 42 chains on
-``scan_in[41:0]`` and ``scan_out[41:0]``. The interface gives which bits
-belong to each slice and to the top. The chains are stitched after
-placement, so their lengths are known only from the routed layout and are
-not yet written to a list for the chip team.
+Every flop is a scan flop, and the engine has 42 chains on
+``scan_in[41:0]`` and ``scan_out[41:0]``, shifted with ``scan_en`` high
+at 100 MHz on both clocks. No chain mixes ``clk`` and ``pb_clk``, and no
+chain crosses a level boundary: each slice chain passes through the top
+between its own pair of top ports.
 
-- The scan flops have only an inverted output, so a chain inverts once per
-  flop. A chain with an odd length delivers its pattern inverted, and
-  the scan shift simulation (``make scan-shift``) follows each chain's
-  polarity.
-- No chain mixes ``clk`` and ``pb_clk``. Bits 40 and 41 are the ``pb_clk``
-  chains.
-- Clock gates are enabled by ``scan_en``, so all registers shift.
-- Scan ports have 3 ns of the 10 ns shift period outside the engine.
+.. list-table::
+   :header-rows: 1
 
-Supplies and power
-------------------
+   * - Bits
+     - Chains
+     - Clock
+     - Flops
+   * - 8s to 8s+7
+     - slice s (s = 0 to 3)
+     - ``clk``
+     - 720 (slice chains 0, 2 and 5) or 721
+   * - 32 to 39
+     - top
+     - ``clk``
+     - 1,016 or 1,017
+   * - 40, 41
+     - top, one in each pass-through strip
+     - ``pb_clk``
+     - 290
 
-The engine has one supply pair, VDD and VSS. The slice's supply pins are
-its M5 straps. The top's supply pins are its M7 straps, and the top must be
-fed at the points where the cluster's M8 rails cross them, on the ten feed
-rows derived in the plan, Power and IR drop (27.9 um apart from 14.04 um,
-the last over the north strip). By that derivation, feeding fewer points,
-or feeding straps only at their ends, exceeds the top's share of the drop
-budget. Fed there, the top dropped 0.55% on VDD and 0.74% on VSS in
-``full_cqe_top``.
+The lengths are those of the last scan shift run (*Verification*, Scan
+shift). ``make scan-shift`` traces every chain in the routed netlists and
+writes its length and inversion to ``build/LEVEL/scan_shift/chains.txt``.
+The scan flops have only an inverted output, so a chain with an odd number
+of flops and inverters delivers its pattern inverted. Clock gates are open
+while ``scan_en`` is high. A load takes 1,017 shift cycles, about 10.2 us.
 
-The static IR-drop budget of 3% is shared as 1.0% inside the slice and 2.0%
-in the top, counted from those feed points down. The chip's grid above the
-feed points is not part of it.
+Views
+-----
 
-SRAM power, as the specification gives it, which sign-off adds to each
-SRAM's Liberty power:
+``make handoff`` writes one folder a revision under ``build/handoff``, each
+with a ``MANIFEST`` (``scripts/manifest.py``) that lists every file with
+its sha256 and size and the commit that it was built from, flagged when
+the checkout differed from that commit. The target fails when a file of
+``scripts/handoff.list`` is missing.
 
-===============  ======  =============  =========
-SRAM             Power   Use            Instances
-===============  ======  =============  =========
-fakeram_256x128  4 mW    payload banks  16
-fakeram_256x64   2.5 mW  header SRAMs   4
-fakeram7_256x32  1.5 mW  ready queue    4
-===============  ======  =============  =========
+.. list-table::
+   :header-rows: 1
 
-The workload run of ``full_cqe_top`` gives 178.8 mW for the whole engine at
-the typical corner, each slice at 36.9 mW (``full_cqe_slice``). It rests on
-the SRAMs' placeholder views and leaves out glitch power, so it is an
-estimate.
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - layout with the kit's cells merged; the top's holds the four
+       slices; the SRAMs are abstracts without layout
+   * - ``LEVEL.lef``
+     - abstract, as under Layers and blockages
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing models at the kit's SS, TT and FF corners, written from the
+       routed level with its tree built and its extracted wires, one corner
+       a session, from constraints without the input driver
+   * - ``LEVEL.v``
+     - final netlist without fill and taps; the top's instantiates
+       ``cqe_slice`` by name
+   * - ``LEVEL.spef``
+     - extracted parasitics; the kit has one set of wire values for all
+       corners
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints, written out from the finished level with
+       every value resolved, so they need neither ``SDC_MODE`` nor the
+       sign-off command's helper; the reasons for the exceptions stand in
+       ``constraints/``
 
-Obligations of the cores and the fabric
----------------------------------------
+The SRAMs have typical-only timing views, which every corner takes with a
+10% derate. Every slack through an SRAM at SS or FF is therefore an
+estimate, as are the power and drop figures above. The ports of both
+levels are registered next to their pins, so no arc of the timing models
+passes through an SRAM. At sign-off the worst setup slack at SS was
++174.8 ps in the slice and +49.5 ps in the top, and the worst hold slack
+at FF +5.7 ps and +6.9 ps (``full_cqe_slice``, ``full_cqe_top``).
 
-The interface is the reference for each of these. The cores and the response
-fabric must keep to the following:
+Base and ECO revisions
+----------------------
 
-- A core sends its first ``core_credit`` after a reset only once it has seen
-  its ``core_park_ready`` high. Each credit pulse offers one task slot, and
-  the engine counts at most 255 per core.
-- A park is one header beat followed by one register beat per four context
-  registers, and a CONFIG packet is a single header beat. Valid stays high
-  and the data stable until each beat is taken.
-- A core keeps a parked context until it receives either a tag on
-  ``core_park_tag`` or a pulse on ``core_park_refused``. Each PARK packet
-  gets exactly one of the two, in the order of that core's packets.
-- After a refusal the core may send CONFIG, retry the park later or run the
-  task elsewhere. The engine keeps nothing of a refused park.
-- A core accepts one dispatch at a time, ending with ``core_disp_last``. The
-  dispatch-latency bound holds only while the core holds
-  ``core_disp_ready`` high.
-- The response fabric sends responses only for tags that the engine has
-  returned, and at most the pending count that the park announced. Any
-  other response is dropped and sets ``resp_err``, which stays set until a
-  CONFIG packet clears it.
+The ECO revision changes the slice alone. Its top is the base top's
+layout, whose GDS takes the ECO slice. The ECO revision's hand-off folders
+are ``cqe_slice_eco``, with the same files as the base slice, and
+``cqe_top_eco``, whose LEF, netlist, parasitics and constraints are the
+base top's. Every top port is registered in the top's own logic, which the
+ECO leaves unchanged, so ``cqe_top_eco`` has no timing models of its own
+and the base top's serve it.
 
-What is measured
-----------------
+.. list-table::
+   :header-rows: 1
 
-The figures of these notes and of the plan come from the whole sign-off
-runs ``full_cqe_slice`` and ``full_cqe_top``, both SIGNOFF PASS, and from
-the records in the run table. The one open item is the top's outline,
-1.55:1 against about 2:1, which the project's target check misses.
+   * - Item
+     - Base
+     - ECO revision
+   * - slice outline, pins, pin order, clock tree, macros
+     - as in the outline table
+     - unchanged (``frozen`` in ``full_cqe_slice_eco``)
+   * - slice cells, placed
+     - 15,760
+     - 15,839 (80 added, none moved)
+   * - slice scan chains
+     - as under Scan
+     - the chain that holds the bank arbiter's turn register has 12 more
+       flops
+   * - worst setup at SS, slice
+     - +174.8 ps
+     - +45.7 ps
+   * - worst hold at FF, slice
+     - +5.7 ps
+     - +5.8 ps
+   * - engine power at TT, estimate
+     - 178.8 mW
+     - 179.1 mW
+   * - park write against merges on one payload bank
+     - the merge wins, so merges that keep a bank busy can hold a park
+       until they stop
+     - a park write refused four cycles running wins the next, and a
+       16-register park returns its tag at most 21 cycles later than in
+       an idle slice
+   * - latest merge m(k) of the k-th response accepted for a slice in
+       cycle a(k)
+     - max(a(k) + 5, m(k-1) + 4)
+     - max(a(k) + 11, m(k-1) + 10)
 
-The SRAM timing views are typical-only, so the timing of SRAM paths stays
-an estimate even after sign-off, which derates those views by 10%.
+The figures are those of ``full_cqe_slice``, ``full_cqe_top``,
+``full_cqe_slice_eco`` and ``full_cqe_top_eco``, and the rules are given
+in *Bestla-CQE interface* (Ready queue and dispatch, and ECO revision: park
+write priority). Dispatch latency keeps its bound of 12 cycles in both
+revisions, and either slice fits the same top.
 
+Limits
+------
+
+These stand in both revisions:
+
+- A response beyond a task's pending count is caught as an error only when
+  its slice merges it before the record's next tag return. Near a slice
+  with every other record in use and a full response queue, such a stray
+  can reach the next task parked in that record. The response fabric must
+  therefore never send more responses than the pending count that the park
+  announced, and the pending count must equal the responses that the
+  fabric will send to live registers, or the record waits until reset
+  (*Bestla-CQE interface*, Allocation and stray responses).
+- The SRAMs are the kit's macros with typical-only timing views and
+  placeholder power, and without layout. SRAM timing, power and IR drop
+  are estimates, and the GDS holds the SRAMs as empty cells.
+- The top's outline is 1.55:1 against the specification's about 2:1, and
+  stands open in ``signoff/pending``.
+- The hand-off folders as described here, with the manifest and the
+  constraints of each mode, have not been written yet, since ``make
+  handoff`` needs both levels routed. Of its steps, the slice's two
+  constraint files were written from a rebuilt routed slice and read back
+  (worst setup +163.2 ps at SS in the flow's timer, as in that layout's own
+  summary), and the manifest was run on stand-in files only. The last release run of both
+  revisions missed the ECO slice's synthesized netlist, and its fix has
+  not been rerun (``runs/009_release_run.rst``).
