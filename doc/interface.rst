@@ -592,3 +592,62 @@ valid/ready pair follows the rule above.
 last free record. ``disp_req_ready`` is high while the slice can take a
 request, which is at the latest once the header beat of its previous request
 has been sent.
+
+The top uses these ports narrowly. It sends a header only to a slice that
+reports a free record and has no park in progress, requests a record only
+once the slice streams the one before, and takes every ready record at once.
+The slice does not depend on this. It keeps the rules below for any traffic
+that keeps the rules of its inputs, and its own testbench checks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Rule
+   * - ``park_*``
+     - Only PARK packets are sent. A packet may follow the last beat of the
+       one before at once, also before that park's ``park_done_valid``. Each
+       header takes the next record of the allocation order in "Allocation
+       and stray responses" when it enters the slice. A header that finds
+       no free record waits in the slice, and holds the beats behind it,
+       until a dispatch read frees one. While a dispatch beat waits for
+       ``disp_ready``, ``park_ready`` is low.
+   * - ``park_done_valid``, ``park_done_record``
+     - One pulse for every park, in packet order, once the header, payload
+       and count of its record are written. The record waits for responses
+       from that cycle on, or is ready for a count of zero.
+   * - ``park_has_free``
+     - High while a record is free and no header has taken it, at most two
+       cycles late. When a record is freed for a header that waits, the
+       flag may be high for up to two cycles.
+   * - ``resp_*``
+     - Responses are judged and merged in acceptance order. While
+       ``ready_ready`` stays high, the merge bound m(k) of "Ready queue and
+       dispatch" holds, with a(k) the cycle of acceptance at this port.
+       ``resp_drop`` pulses once for every dropped response, in acceptance
+       order, no earlier than the second cycle after its acceptance and no
+       later than two cycles after its merge bound.
+   * - ``ready_*``
+     - Records are offered in the order in which their counts reached zero.
+       A record parked with a count of zero is offered after its
+       ``park_done_valid`` pulse. While ``ready_ready`` stays high, a record
+       is offered at most 8 cycles after its last merge or its pulse. While
+       it is low, merges and a park with a count of zero may wait.
+   * - ``disp_req_*``
+     - A request names a record that ``ready_record`` has given and that has
+       not been requested since. It may be sent in any cycle in which
+       ``disp_req_ready`` is high. The slice reads the records in request
+       order and frees each one once its payload has been read, which can
+       be before its header beat leaves.
+   * - ``disp_*``
+     - One packet for each request, in request order, as at the core port,
+       with tag bits 9:8 from ``slice_index``. ``disp_ready`` may be low in
+       any cycle.
+   * - ``rst_n``
+     - Sampled at every edge and held low for at least 4 cycles. From the
+       third edge at which it is low to the first edge at which it is high
+       again, ``park_ready``, ``resp_ready``, ``disp_req_ready``,
+       ``park_done_valid``, ``resp_drop``, ``ready_valid`` and
+       ``disp_valid`` are low. The three ready outputs rise within 8 cycles
+       of the release. After the release every record is free and
+       allocation starts again at record 0.
