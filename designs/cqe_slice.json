@@ -29,47 +29,28 @@
     "sync": true
   },
   "bench": {
-    "top": "cqe_tb",
+    "top": "cqe_slice_tb",
     "files": [
-      "rtl/common/cqe_sram_256x32.sv",
-      "rtl/top/cqe_config_decoder.sv",
-      "rtl/top/cqe_core_arbiter.sv",
-      "rtl/top/cqe_dispatch_crossbar.sv",
-      "rtl/top/cqe_dispatcher.sv",
-      "rtl/top/cqe_park_crossbar.sv",
-      "rtl/top/cqe_park_port.sv",
-      "rtl/top/cqe_pass_through.sv",
-      "rtl/top/cqe_ready_queue.sv",
-      "rtl/top/cqe_reset_control.sv",
-      "rtl/top/cqe_response_port.sv",
-      "rtl/top/cqe_response_queue.sv",
-      "rtl/top/cqe_response_steering.sv",
-      "rtl/top/cqe_top.sv",
       "tb/sram/fakeram_256x128.sv",
       "tb/sram/fakeram_256x64.sv",
-      "tb/sram/fakeram7_256x32.sv",
       "tb/cqe_ref_model.sv",
-      "tb/cqe_pb_agent.sv",
-      "tb/cqe_tb.sv"
+      "tb/cqe_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=random_targets",
-      "+test=reset_engine +seed=11",
-      "+test=reset_pb +seed=12",
-      "+test=reset_both +seed=13",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset +seed=11",
       "+test=errors +seed=4",
       "+test=exhaustion +seed=5",
       "+test=dispatch +seed=6",
       "+test=banks +seed=7",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=parks +seed=8"
     ],
-    "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -401,3 +401,190 @@
      passed_over_worst = 0;
      for (int i = 0; i < SLICES; i++) begin
        merge_bound[i] = 0;
+--- a/tb/cqe_slice_tb.sv
++++ b/tb/cqe_slice_tb.sv
+@@ -6,8 +6,10 @@
+   import cqe_ref_model::*;
+ 
+   // LIMITS OF THE SPECIFICATION
+-  localparam int MERGE_START    = 5;     // acceptance to latest merge
+-  localparam int MERGE_INTERVAL = 4;     // latest spacing of merges
++  localparam int MERGE_START    = 11;    // acceptance to latest merge, ECO revision
++  localparam int MERGE_INTERVAL = 10;    // latest spacing of merges, ECO revision
++  localparam int PARK_DELAY     = 21;    // 16-register park under merges, over its idle-bank latency
++  localparam int STREAM_GAPS    = 1;     // gaps in a dispatch while disp_ready stays high
+   localparam int READY_DELAY    = 8;     // last merge, or park done for a count of zero, to ready_valid
+   localparam int FREE_FALL      = 2;     // park_has_free after the header that takes the last record
+   localparam int RESET_LOW      = 4;     // shortest rst_n pulse
+@@ -26,6 +28,10 @@
+   localparam int FAILURE_LIMIT  = 40;
+   localparam int SAFE_FREE_DEPTH = 24;   // stray targets stay this deep in the allocation order
+   localparam int LOAD_CYCLES    = 600;   // merges kept on bank 0
++  // The specification bounds a park under merges only without dispatch. With
++  // dispatch the bench adds the dispatch beats sent during the park and two
++  // cycles.
++  localparam int BEAT_SLACK     = 2;
+ 
+   typedef enum int {
+     PROFILE_FULL,
+@@ -53,6 +59,8 @@
+     int          generation;
+     beat_queue_t beats;
+     int          index;
++    longint      first_cycle;
++    bit          ready_held;
+   endclass
+ 
+   // a park whose header has entered the slice
+@@ -226,6 +234,9 @@
+   int            readies_seen;
+   int            beats_seen;
+   int            deadlines_checked;
++  int            stream_checked;
++  int            stream_gapped;
++  int            stream_gap_worst;
+   int            eager_headers;
+   int            waiting_headers;
+   int            held_requests;
+@@ -677,6 +688,9 @@
+         fail("dispatch beat changed while disp_ready was low");
+       end
+     end
++    if (dispatch_expected.size() > 0 && disp_ready !== 1'b1) begin
++      dispatch_expected[0].ready_held = 0;
++    end
+     if (disp_valid === 1'b1 && disp_ready === 1'b1) begin
+       dispatch_record entry;
+       bit             expected_last;
+@@ -685,6 +699,10 @@
+         fail($sformatf("dispatch beat %h with no request", disp_data));
+       end else begin
+         entry = dispatch_expected[0];
++        if (entry.index == 0) begin
++          entry.first_cycle = sample;
++          entry.ready_held = 1;
++        end
+         if (disp_data !== entry.beats[entry.index]) begin
+           fail($sformatf("tag %03h beat %0d is %h, expected %h", entry.tag, entry.index, disp_data, entry.beats[entry.index]));
+         end
+@@ -693,6 +711,21 @@
+         if (disp_last !== expected_last) begin
+           fail($sformatf("tag %03h beat %0d has last %b, expected %b", entry.tag, entry.index - 1, disp_last, expected_last));
+         end
++        if (expected_last && entry.ready_held) begin
++          int gaps;
++          gaps = int'(sample - entry.first_cycle) + 1 - entry.index;
++          stream_checked++;
++          if (gaps > 0) begin
++            stream_gapped++;
++          end
++          if (gaps > stream_gap_worst) begin
++            stream_gap_worst = gaps;
++          end
++          if (gaps > STREAM_GAPS) begin
++            fail($sformatf("tag %03h streamed %0d beats in %0d cycles with disp_ready high, %0d gaps allowed",
++                           entry.tag, entry.index, sample - entry.first_cycle + 1, STREAM_GAPS));
++          end
++        end
+         if (expected_last || disp_last === 1'b1) begin
+           model.dispatch_finished(entry.tag, entry.generation);
+           void'(dispatch_expected.pop_front());
+@@ -1063,6 +1096,8 @@
+              slice, sample, parks_done, eager_headers, waiting_headers, responses_accepted, drops_expected, drops_seen);
+     $display("bench: %0d ready records, %0d requests (%0d behind a request not yet streaming), %0d dispatches, %0d beats, %0d deadlines judged",
+              readies_seen, requests_taken, held_requests, dispatches_done, beats_seen, deadlines_checked);
++    $display("bench: %0d dispatches streamed with disp_ready high, %0d with a gap, worst %0d gaps of %0d",
++             stream_checked, stream_gapped, stream_gap_worst, STREAM_GAPS);
+     $display("FIGURE cycles %0d", sample);
+     if (failures == 0) begin
+       $display("BENCH PASS");
+@@ -1303,10 +1338,20 @@
+   endtask
+ 
+   // Merges that keep bank 0 busy, from records that take 31 responses on
+-  // registers 0 to 3, and a park of 16 registers offered meanwhile. With
+-  // dispatch, the records that complete are read against the merges.
++  // registers 0 to 3, and parks of 16 registers offered one after another
++  // meanwhile. Each must be done within PARK_DELAY of the idle latency. With
++  // dispatch, the parks have a count of zero and are read against the merges
++  // and the next park, as are the records that complete.
+   task automatic bank_zero_load(bit with_dispatch, int idle_latency);
++    cqe_task task_value;
+     longint load_end;
++    longint timed_header;
++    longint late_header;
++    int     beats_at_header;
++    int     allowance;
++    int     loaded_parks;
++    int     loaded_worst;
++    int     done_before;
+     for (int i = 0; i < 14; i++) begin
+       park(PROFILE_DEEP);
+     end
+@@ -1315,20 +1360,44 @@
+     fabric_on = 1;
+     request_percent = with_dispatch ? 100 : 0;
+     cycles(40);
+-    park(PROFILE_FULL);
+-    cycles(LOAD_CYCLES);
+-    load_end = sample;
+-    // The base revision gives every payload bank to merges and dispatch
+-    // reads first, so merges that keep bank 0 busy hold the park until they stop.
+-    if (open_parks.size() != 1) begin
+-      fail($sformatf("a park completed while merges kept bank 0 busy (idle latency %0d)", idle_latency));
++    load_end = sample + LOAD_CYCLES;
++    timed_header = -1;
++    late_header = -1;
++    beats_at_header = 0;
++    loaded_parks = 0;
++    loaded_worst = 0;
++    done_before = parks_done;
++    while (sample < load_end || parks_on_way() > 0) begin
++      if (parks_done != done_before && parks_on_way() == 0) begin
++        loaded_parks++;
++        if (park_latency_last > loaded_worst) begin
++          loaded_worst = park_latency_last;
++        end
++      end
++      if (sample < load_end && parks_on_way() == 0) begin
++        task_value = new(rng.next(), 16'hFFFF, with_dispatch ? 0 : 1, rng);
++        park_task(task_value);
++      end
++      done_before = parks_done;
++      if (open_parks.size() > 0 && open_parks[0].header_cycle != timed_header) begin
++        timed_header = open_parks[0].header_cycle;
++        beats_at_header = beats_seen;
++      end
++      allowance = idle_latency + PARK_DELAY;
++      if (with_dispatch) begin
++        allowance += beats_seen - beats_at_header + BEAT_SLACK;
++      end
++      if (open_parks.size() > 0 && sample - timed_header > allowance && late_header != timed_header) begin
++        fail($sformatf("park taken at %0d not done after %0d cycles, bound %0d", timed_header, sample - timed_header, allowance));
++        late_header = timed_header;
++      end
++      cycles(1);
+     end
+     fabric_on = 0;
+-    wait_parks_done(200);
+-    if (with_dispatch) begin
+-      $display("bench: park under load on bank 0 with dispatch done %0d cycles after the load", sample - load_end);
+-    end else begin
+-      $display("bench: park under load on bank 0 done %0d cycles after the load", sample - load_end);
++    $display("bench: %0d parks under load on bank 0, worst %0d cycles, idle %0d + %0d, dispatch %0d",
++             loaded_parks, loaded_worst, idle_latency, PARK_DELAY, with_dispatch);
++    if (loaded_parks < LOAD_CYCLES / (idle_latency + PARK_DELAY)) begin
++      fail($sformatf("only %0d parks done under load", loaded_parks));
+     end
+     low_registers = 0;
+     request_percent = 100;
+@@ -1464,6 +1533,9 @@
+     readies_seen = 0;
+     beats_seen = 0;
+     deadlines_checked = 0;
++    stream_checked = 0;
++    stream_gapped = 0;
++    stream_gap_worst = 0;
+     eager_headers = 0;
+     waiting_headers = 0;
+     held_requests = 0;

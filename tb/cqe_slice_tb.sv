@@ -1325,8 +1325,11 @@ module cqe_slice_tb;
     end
     fabric_on = 0;
     wait_parks_done(200);
-    $display("bench: park under load on bank 0 done %0d cycles after the load, dispatch %s", sample - load_end,
-             with_dispatch ? "on" : "off");
+    if (with_dispatch) begin
+      $display("bench: park under load on bank 0 with dispatch done %0d cycles after the load", sample - load_end);
+    end else begin
+      $display("bench: park under load on bank 0 done %0d cycles after the load", sample - load_end);
+    end
     low_registers = 0;
     request_percent = 100;
   endtask
