@@ -89,3 +89,41 @@ $(foreach case,$(XCHECK_CASES),$(eval $(call gls_case,$(case),xcheck)))
 .PHONY: scan-shift-cases xcheck-cases
 scan-shift-cases: $(addprefix case-,$(SCAN_CASES))
 xcheck-cases: $(addprefix case-,$(XCHECK_CASES))
+
+# SLICE BENCH ON MUTATED RTL
+# Each case under tests/cases/slice_bench_* is a mutant of the slice that only
+# the slice's own bench can see. Its patch goes onto a copy of rtl/ and tb/,
+# and the bench run named in its run file must fail with a line that matches
+# its expected file. The same run on an unpatched copy must pass.
+SLICE_BENCH_CASES := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/slice_bench_*/mutant.patch))))
+SLICE_BENCH_FILES  = $(shell $(SIM_PYTHON) -c 'import json; d = json.load(open("designs/cqe_slice.json")); \
+                       print(" ".join(d["files"] + d["bench"]["files"]))')
+SLICE_BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(1): case, $(2): copy (clean or mutant), written to $(2).log beside it
+define slice_bench_run
+(cd $(GLS_CASE_OUT)/$(1)/$(2) && $(POPPY) sim -nospecify --threads 1 --timescale 1ns/1ps $(SLICE_BENCH_CELLS) \
+  $(SLICE_BENCH_FILES) --top cqe_slice_tb $$$$(cat $(CURDIR)/tests/cases/$(1)/run) +period_ns=1 > ../$(2).log 2>&1)
+endef
+
+define slice_bench_case
+.PHONY: case-$(1)
+case-$(1):
+	rm -rf $(GLS_CASE_OUT)/$(1)
+	mkdir -p $(GLS_CASE_OUT)/$(1)/clean $(GLS_CASE_OUT)/$(1)/mutant
+	cp -r rtl tb $(GLS_CASE_OUT)/$(1)/clean/
+	cp -r rtl tb $(GLS_CASE_OUT)/$(1)/mutant/
+	patch --quiet --no-backup-if-mismatch -d $(GLS_CASE_OUT)/$(1)/mutant -p1 < tests/cases/$(1)/mutant.patch
+	@$(call slice_bench_run,$(1),clean) && grep -q "^BENCH PASS$$$$" $(GLS_CASE_OUT)/$(1)/clean.log \
+	  || { echo "$(1): the bench fails on the unpatched RTL"; tail -20 $(GLS_CASE_OUT)/$(1)/clean.log; exit 1; }
+	@if $(call slice_bench_run,$(1),mutant) && grep -q "^BENCH PASS$$$$" $(GLS_CASE_OUT)/$(1)/mutant.log; then \
+	  echo "$(1): the bench passed the mutant"; exit 1; fi
+	@grep -m3 -f tests/cases/$(1)/expected $(GLS_CASE_OUT)/$(1)/mutant.log \
+	  || { echo "$(1): the bench failed, but not as expected"; tail -20 $(GLS_CASE_OUT)/$(1)/mutant.log; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+$(foreach case,$(SLICE_BENCH_CASES),$(eval $(call slice_bench_case,$(case))))
+
+.PHONY: slice-bench-cases
+slice-bench-cases: $(addprefix case-,$(SLICE_BENCH_CASES))
