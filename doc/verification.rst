@@ -1,12 +1,15 @@
 Verification
 ============
 
-The engine is verified by one self-checking testbench, ``cqe_tb``, that drives
-``cqe_top`` at its ports and compares everything it sees with a
-transaction-level reference model. Both are written from the interface
-specification alone. The bench uses delays and event controls, so it needs a
-simulator with timing support. It runs once for each plusargs entry below,
-from the project root, with ``+period_ns=1`` appended.
+The engine is verified by two self-checking testbenches, both written from
+the interface specification alone and both checking against the same
+transaction-level reference model. ``cqe_tb`` drives ``cqe_top`` at its ports,
+tests every slice where it stands and is the top's sign-off bench.
+``cqe_slice_tb`` drives one slice at the slice's own ports and is the slice's
+sign-off bench (section "Slice testbench"). The benches use delays and event
+controls, so they need a simulator with timing support. Each runs once for
+each of its plusargs entries, from the project root, with ``+period_ns=1``
+appended.
 
 Structure
 ---------
@@ -19,6 +22,9 @@ Structure
    * - ``tb/cqe_tb.sv``
      - clocks, resets, the eight core models, the two-port response fabric,
        the scoreboard, the protocol and timing checks, and the test sequences
+   * - ``tb/cqe_slice_tb.sv``
+     - drivers, scoreboard, checks and test sequences of one slice at its
+       own ports
    * - ``tb/cqe_ref_model.sv``
      - package ``cqe_ref_model``: record table, allocation order, expected
        dispatch packets, packet builder and the bench's own random generator
@@ -190,21 +196,308 @@ Not covered
   the slice with its record already allocated, the slice's completion queue
   holding entries (the top's ready queue takes a tag every cycle), and a park
   header meeting a record released into an empty free list in the cycle
-  before. Checking these needs a bench that drives the slice's own ports.
+  before. The slice testbench covers these.
 - The exact cycle of the mask switch-over is checked only to within the
   window between the header and the tag return.
 - Internal signals are not observed, so the bank arbitration outcomes (DR-1,
   DR-3, DR-6) are judged only through the packets, the latency and the
   throughput.
 
+Slice testbench
+---------------
+
+``cqe_slice_tb`` (``tb/cqe_slice_tb.sv``) drives one slice at its own ports,
+as the top would and beyond the top's narrow use of them, within the rules of
+*Bestla-CQE interface*, section "Slice ports". It uses the reference model
+package with the tags of one slice. Each run draws the slice index from its
+seed, and the workload run uses slice 0. The drivers change their outputs on
+the falling edge of ``clk`` and the checks sample on the rising edge. Every
+field whose valid is low carries random bits, so a slice that reads a field
+without its valid is seen.
+
+Why it signs off the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We made it the bench of ``designs/cqe_slice.json``, in place of the top's
+bench, for these reasons:
+
+- The slice is a hardened block with views of its own. Signing it off at its
+  ports checks its port rules for any traffic, not only for the top's.
+- With the top's bench, the slice's mutant run left eight survivors (run
+  ``h2_mut``), all in logic that the top never drives. A bench listed beside
+  the design's under ``[[extra_bench]]`` counts for coverage and mutants but
+  not at a release, and a bench has at most twelve runs, which the top's
+  bench had used up. Only the design's own bench kills them in every sign-off
+  run.
+- The top's bench still runs in the top's sign-off with all four slices in
+  place, and the top's coverage and mutants include the slice RTL, so
+  integration, throughput, dispatch latency, the resets at the pins and
+  configuration stay checked there.
+- The slice's gate-level runs simulate one slice instead of a top that holds
+  four copies of its netlist.
+
+The slice's power now comes from the slice bench's workload run, a slice at
+its merge rate with parks and dispatches as in the top's workload, and its
+bench figures change (``bench_cycles`` 2,912 for 2,978, and
+``bench_slice_merges_per_kcycle`` for the top's ``bench_merges_per_kcycle``).
+The recorded power of both slice revisions was measured with the top's
+workload, and is renewed at the next whole run of each.
+
+Drivers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driven as
+   * - ``park_*``
+     - as the top (a header only while ``park_has_free`` is high and no park
+       is open), eager (the next packet right after the last beat, while
+       the previous park is written) or blind (a header while
+       ``park_has_free`` is low); random beat gaps and a held last beat
+   * - ``resp_*``
+     - valid responses to open records at a given rate, on all registers or
+       on registers 0 to 3 (bank 0), and a share of responses that must be
+       dropped
+   * - ``ready_ready``, ``disp_ready``
+     - high in a given share of cycles, drawn each cycle
+   * - ``disp_req_*``
+     - records in ready order, as the top (after the header beat of the
+       request before) or eager (whenever ``disp_req_ready`` is high)
+   * - ``rst_n``
+     - pulses of the shortest length, 4 cycles
+
+Checks
+~~~~~~
+
+- Allocation: every ``park_done_record`` is the record that the allocation
+  order predicts, with one pulse a park in packet order, each after the last
+  beat of its packet.
+- Dispatch: every packet equals the model's packet at its request, beat by
+  beat with ``disp_last``, in request order.
+- Ready records: records whose count reached zero by a merge come in the
+  acceptance order of their last responses, and count-zero records after
+  their pulse. Each comes once and only while the model holds it ready.
+- Drops: every ``resp_drop`` pulse belongs to the oldest response that the
+  model drops, no earlier than the second cycle after its acceptance, and
+  their numbers agree at the end.
+- Deadlines: with the merge bound counted from acceptance at the slice's
+  port, a drop pulse must come by its bound plus 2 and a ready record by its
+  bound plus 8, or 8 cycles after its pulse for a count of zero. They are
+  judged only where ``ready_ready`` was high from 128 cycles before the
+  response or the pulse, because merges may wait while it is low. The 128
+  cycles are the bench's own.
+- ``park_has_free`` must be low once every record is taken for three
+  samples, while no dispatch is in flight and none ended in the last two
+  cycles. It must be high after a record has surely been free (its last
+  dispatch beat taken) for four samples. The specification gives no rise
+  time, so the four samples are the bench's own.
+- The hold rule on ``ready_valid``/``ready_record`` and on the dispatch beat.
+- Reset: from the third edge with ``rst_n`` low to the first edge with it
+  high, the seven outputs of the specification are low, and the three ready
+  outputs are high again within 8 cycles. Control outputs are never
+  unknown out of reset.
+- At the end every run answers every open record and requests every ready
+  one. Every parked record must have been dispatched, no expectation may be
+  left, and ``park_has_free`` must be high.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Parks of 16 live registers with 16 responses each, a response offered
+       every cycle, dispatch as the top. Prints ``FIGURE
+       slice_merges_per_kcycle`` over a 2,000-cycle window (485 of the ideal
+       500). This run gives the slice's activity for power.
+   * - ``+test=random +seed=1``, ``2``, ``3``
+     - Six phases of 350 to 550 cycles, each with random profiles, pool
+       size, beat gaps, eager and blind headers, offer rate, up to 8 percent
+       dropped responses, bank 0 responses, ``ready_ready``, eager requests
+       and ``disp_ready``.
+   * - ``+test=reset +seed=11``
+     - Three ``rst_n`` pulses of 4 cycles in random traffic. A header and a
+       response (to a record that the reset freed, so dropped) wait at the
+       ports when the readies rise.
+   * - ``+test=errors +seed=4``
+     - Registers outside the mask, responses after the count reached zero
+       (one right behind the last, through the same-record bypass), to a
+       ready record held back, to a record being dispatched to a stalled
+       port, to a record being parked with its last beat held, to free
+       records, and a stray response after dispatch. Then random traffic
+       with 25 percent dropped responses.
+   * - ``+test=exhaustion +seed=5``
+     - All 256 records in use and ``park_has_free`` low. Headers wait with no
+       record free while one record, or two with back-to-back requests, is
+       answered and dispatched into the empty free list. Then count-zero
+       parks, some sent blind, as records are freed.
+   * - ``+test=dispatch +seed=6``
+     - Eager requests with ``disp_ready`` at 30 to 90 percent and
+       ``ready_ready`` at 100 to 40 percent, six full records requested back
+       to back against a stalled port, and bursts of single-response records
+       with ``ready_ready`` at 40 percent.
+   * - ``+test=banks +seed=7``
+     - 31 responses to one record (16 to one register) on bank 0 and 20 to a
+       second record on bank 1, every response on registers 0 to 3 while
+       dispatches go on, then 600 cycles of merges that keep bank 0 busy
+       while a 16-register park waits, without and then with dispatch reads.
+       In the base revision the park must still be open when the merges
+       stop.
+   * - ``+test=parks +seed=8``
+     - 48 masks back to back with eager headers (each register alone, each
+       register missing, and patterns), then 30 percent beat gaps, then
+       blind count-zero parks.
+
+The ten runs took 0.9 s together in the sign-off command's simulator (run
+``h2_full``), against 16.8 s for the top's twelve (run ``h2_mut``). With
+the ECO revision's slice bench (0.9 s, run ``h2_eco``) and top bench (14.0 s,
+run ``h2_eco_mut``), all bench runs of the project take 32.6 s. A copy
+of the bench also runs in the project's simulator, from four states, in the
+bad inputs below.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top's bench (runs ``h2_before``, ``h2_mut``)
+     - Slice bench (run ``h2_full``)
+   * - Mutants caught, all
+     - 27 of 30 (90%)
+     - 30 of 30 (100%)
+   * - Mutants caught, control
+     - 15 of 20 (75%)
+     - 20 of 20 (100%), with 105 proved equivalent
+   * - Lines covered
+     - 97.5% (473 of 485)
+     - 100% (482 of 482)
+   * - Branches covered
+     - 95.3% (222 of 233)
+     - 99.6% (232 of 233)
+
+The branch left is the dispatch reader's header request refused a second
+time (``cqe_dispatch_reader.sv``, the ``else`` of ``FRONT_HEADER``). Only a
+merge refuses it, and merges use the header memory at most every second
+cycle, so the repeated request is always granted.
+
+The survivors of the mutant runs with the top's bench (``h2_mut`` for the
+base, ``h2_eco_mut`` for the ECO revision, numbered as each run gives them)
+and what answers each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (base, ECO)
+     - Place and change
+     - Caught by, or proof
+   * - 1, 0
+     - ``cqe_completion_queue.sv:68``, ``unload`` held at 0 in the count
+       update, so a push and a pop together raise the count
+     - ``dispatch`` and ``exhaustion``: a record appears on
+       ``ready_record`` out of order once completions queue behind
+       ``ready_ready`` low
+   * - 15, 15
+     - ``cqe_slice.sv:223``, ``disp_req_ready`` held high
+     - eager requests in ``random``, ``reset``, ``parks`` and ``dispatch``:
+       a request arriving while the skid is full is lost, and the next
+       header beat is another record's
+   * - 25, 25
+     - ``cqe_dispatch_reader.sv:120``, the idle case taken for the header
+       address while a refused header read is repeated
+     - every run: a refused header read is repeated at the random record
+       field between requests, and the header beat is wrong
+   * - 94, 95
+     - ``cqe_slice.sv:564``, ``ready_record`` loaded every cycle
+     - the hold rule, in every run with ``ready_ready`` low while records
+       queue
+   * - 95, 96
+     - ``cqe_slice.sv:211``, the request skid never fills
+     - eager requests: a request is lost while the slice reads the one
+       before; case ``slice_bench_request_skid``
+   * - 96, 97
+     - ``cqe_park_assembler.sv:102``, the allocated record loaded in every
+       cycle but its pop
+     - eager packets in ``parks`` and ``random``: a header that enters while
+       the previous park is written takes the wrong record; case
+       ``slice_bench_allocated_record``
+   * - 109, 110
+     - ``cqe_free_list.sv:69``, the head register not marked stale after a
+       push into an empty list
+     - ``exhaustion``: a waiting header takes a stale record when a record is
+       freed into the empty list; case ``slice_bench_free_list_stale_head``
+   * - 105, 106
+     - ``cqe_tag_table.sv:45``, the write register loaded from the park in
+       every cycle without a merge claim
+     - equivalent, proved (below)
+   * - set aside, 29
+     - ``cqe_dispatch_reader.sv:112``, a request taken whatever the front
+       phase
+     - equivalent, proved (below)
+
+The two equivalent mutants are proved by ``make mutant-proofs``
+(``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
+``tests/cases/mutant_proof_*`` patches a copy of the RTL, sets the original
+and the mutated module side by side in a miter that asserts equal outputs in
+every cycle, and runs the model checker (property-directed reachability,
+multiclock, with the clock gate wrapper as a latch and an AND) from all
+registers at zero. Each miter assumes the one rule that the slice keeps on
+the module's inputs: the tag table sees a count write only with a merge
+claim (``count_write = count_claim && check_accept``), and the dispatch
+reader's beats are taken only while valid (``beat_take = beat_valid &&
+disp_load``). Without that rule neither mutant is equivalent at the module's
+ports. The sign-off command gives its own proof about a minute: it left
+105 undecided in runs ``h2_mut`` and ``h2_try1`` and proved it in
+``h2_full``, and left 29 undecided in the ECO runs, where it then counts as a
+survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict
+     - Time
+   * - ``mutant_proof_tag_table_write_register``
+     - PASS
+     - 9 min 12 s
+   * - ``mutant_proof_dispatch_request_take``
+     - PASS
+     - 26 min 56 s
+   * - ``mutant_proof_tag_table_park_accept`` (a mutant that is not
+       equivalent, the bad input)
+     - FAIL, with a trace
+     - 9 s
+
+``make slice-bench-cases`` applies each mutant under
+``tests/cases/slice_bench_*`` to a copy of the RTL and runs its named run of
+the slice bench in the project's simulator: the clean copy passes and each
+mutated copy fails with its expected line (allocation order or header beat).
+
+What the slice bench leaves out:
+
+- Scan, and ``scan_out``, which is tied low.
+- Dispatch latency at the slice's ports, which the specification does not
+  bound there, and the exact order of a count-zero record among the records
+  that complete by a merge around it, which it leaves free.
+- ``park_has_free`` while a dispatch is in flight, because the cycle in which
+  a record is freed is not seen at the ports.
+- Deadlines while ``ready_ready`` has been low in the last 128 cycles.
+
 ECO revision
 ------------
 
-The ECO revision's bench is the base bench with ``eco/park_priority_tb.patch``
-applied, on the patched RTL (``make eco-sources``). It keeps the twelve runs,
-the most that the sign-off command takes, and ends the ``banks`` and
-``dispatch`` runs with the park write priority tests, which also run alone
-as ``+test=park_starve`` and ``+test=park_dispatch``:
+The ECO revision's benches are the base benches with
+``eco/park_priority_tb.patch`` applied, on the patched RTL (``make
+eco-sources``). The top's bench keeps its twelve runs, the most that the
+sign-off command takes, and ends the ``banks`` and ``dispatch`` runs with the
+park write priority tests, which also run alone as ``+test=park_starve`` and
+``+test=park_dispatch``:
 
 - Slice 0 alone is enabled. Eight parks of 16 registers into the idle slice
   measure its park latency, from the header beat at the pin to the tag
@@ -226,6 +519,23 @@ the worst stream gap one cycle, and the workload gives 1,948 merges per
 1,000 cycles (run ``full_cqe_slice_eco``). On the base RTL the ``banks`` and
 ``dispatch`` runs fail, with parks held for up to 521 cycles until the
 merges ran dry.
+
+The slice bench of the ECO revision keeps its ten runs. The patch sets its
+merge bound to the ECO's, adds the stream gap check at ``disp_ready`` (at
+most one idle cycle inside a dispatch while ``disp_ready`` stays high), and
+in the ``banks`` run replaces the base expectation that the park waits for
+the merges. Parks of 16 registers are offered one after another during the
+600 cycles of merges on bank 0, and each must be done within its idle
+latency plus 21 cycles, with dispatch plus the dispatch beats sent during
+the park and two cycles. On the ECO RTL all ten runs pass (run ``h2_eco``):
+35 parks under that load took at most 15 cycles against 9 + 21, 33 with
+dispatch at most 16, and no dispatch had more than one gap. Coverage is 100%
+of lines and 99.6% of branches, with the same branch left as in the base.
+The mutant run catches 29 of 30 and 19 of 20 control mutants (run
+``h2_eco_mut2``), against 26 and 16 with the top's bench (run
+``h2_eco_mut``), and its two survivors are the two proved equivalent above.
+On the base RTL the ECO slice bench's ``banks`` run fails, with the first
+park under load still open after 31 cycles against its bound of 30.
 
 Under sustained load the merge bound runs ahead of the real merges, by 2
 cycles a merge in the base and by 8 in the ECO revision, so the
