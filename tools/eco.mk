@@ -26,7 +26,7 @@ $(ECO_SLICE)/arbiter_ports.tcl: $(ECO_SLICE)/base/hier.v scripts/eco_ports.py
 	  $(addprefix --port ,$(ECO_PORT_NAMES)) --out $@
 
 # THE PATCHED RTL, SYNTHESIZED
-$(ECO_SLICE)/synth/cqe_slice.v: $(ECO_STAMP) $(SYNTH_SDC_cqe_slice) tools/synth.tcl tools/eco.mk
+$(ECO_SLICE)/synth/cqe_slice.v: build/eco/sources.sha256 $(SYNTH_SDC_cqe_slice) tools/synth.tcl tools/eco.mk
 	mkdir -p $(ECO_SLICE)/synth
 	$(call synth_env,$(ECO_SLICE_RTL),$(ECO_SLICE)/synth) \
 	  $(GATESYN) tools/synth.tcl > $(ECO_SLICE)/synth/synth.log 2>&1 || (tail -30 $(ECO_SLICE)/synth/synth.log; exit 1)
