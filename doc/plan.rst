@@ -46,54 +46,50 @@ header SRAM, 16.72 x 42 um                             702
 total                                                  9,672
 =====================================================  ==========
 
-At 53% the core is 9,672 / 0.53 = 18,250 um2. The west column of macros
-(header SRAM and two payload banks with two gaps of 1.08 um) is
-42 + 84 + 84 + 2.16 = 212.16 um tall, so the core is 786 rows high
-(212.22 um) and 18,250 / 212.22 = 86.0 um wide, which rounds up to 1,594
-sites (86.08 um). The estimate before synthesis had 4,070 um2 of scan
-netlist and a core 96.77 um wide.
+At 53% the core is 9,672 / 0.53 = 18,250 um2. Its height is set by the
+top's outline: a 2:1 top needs a slice of about 102 x 183 um
+(runs/011_wide_slice.rst). Each column holds two payload banks with a gap
+of 1.08 um over a pocket of 48 rows (12.96 um) along the south edge, so the
+core is 675 rows high (182.25 um) and 18,250 / 182.25 = 100.1 um wide,
+which rounds up to 1,856 sites (100.224 um).
 
 ==========================================  ================  ==============
 Figure                                      Measured          Run
 ==========================================  ================  ==============
-core                                        86.08 x 212.22    S4 onward
-die                                         87.156 x 213.30   full_cqe_slice
-cells, taps and macros over the core box    52.7%             make targets
-placed cell area                            3,251 um2         full_cqe_slice
-sign-off's ``utilisation_pct``              67.4%             full_cqe_slice
+core                                        100.224 x 182.25  W4 onward
+die                                         101.304 x 183.33  full_cqe_slice
+cells, taps and macros over the core box    52.1%             make check-floorplan
 ==========================================  ================  ==============
 
-Sizes are in um. The 52.7% is measured by ``make targets`` on the layout of
-``full_cqe_slice``, and ``make check-floorplan-cqe_slice`` measures the
-same rule after placement.
-
-The placed cell area is 8.6% above the scan netlist's, inside the 12%
-allowed. Sign-off's 67.4% takes the core as the rows' extent
-(67.338 x 212.22 um), which leaves out the west macro column, so it does
-not measure the 53% as we define it.
+Sizes are in um. Sign-off's ``utilisation_pct`` takes the core as the
+rows' extent, which leaves out the macros, so it does not measure the 53%
+as we define it.
 
 - The die's margin of 0.54 um around the core holds an M4 and M5 supply
   ring.
-- The header SRAM sits at the south end of the west column, next to the
-  ports, because the dispatch header beat is read from it. Banks 0 and 1
-  stand above it, and banks 2 and 3 in the east column. Bank 0 is the lowest
-  bank, nearest the ports, because its word goes straight from the read data
-  to the dispatch beat register.
+- Banks 0 and 1 stand in the west column and banks 2 and 3 in the east
+  column, the lower pair on the south pocket. Bank 0 is the lower west
+  bank, near the park pins.
+- The header SRAM stands at the north end of the central channel, half way
+  between the columns. In the middle of the channel it split the vertical
+  buses between the bank pairs, and at the south end it took the rows of
+  the compaction and write multiplexers (runs/011_wide_slice.rst).
 - Each SRAM has all its pins on its own west edge on M4. The west-column
-  macros are mirrored (MY), so all pins face the central channel.
-- The east column leaves a pocket of 16.72 x 43 um at the south-east corner
-  for port registers and the dispatch beat register.
+  banks and the header are mirrored (MY), so the banks face the central
+  channel and the header faces the dispatch side.
+- The south pocket runs under both columns and holds the port registers
+  and the dispatch beat register.
 - Compaction and the bank write multiplexers sit at the channel's south end.
   The merge pipeline and the bank arbiter sit in the middle, beside the pins
-  of the banks they drive. The record buffers are split by bank, each word
-  beside its bank's read pins, so only one 128-bit beat bus runs south.
+  of the banks they drive.
 - Routing uses M2 to M5. The supply grid has M1 and M2 rails and M5 straps
   over the macros too, and the M5 straps are the slice's supply pins.
 
-The central channel is 86.08 - 2 x 16.72 = 52.64 um wide, with 48.64 um of
-rows inside the 2 um macro halos (about 10,300 um2). The placed cells fill
-about a third of these rows, so the channel's width is set by wires, not
-cells. Each slice has 1,207 SRAM signal pins:
+The central channel is 100.224 - 2 x 16.72 = 66.78 um wide, with 62.78 um
+of rows inside the 2 um macro halos, narrowed to two lanes of about 21 um
+beside the header SRAM in its north 42 um. The placed cells fill about a
+quarter of the channel's rows, so its width is set by wires, not cells.
+Each slice has 1,207 SRAM signal pins:
 
 ====================  =======  ========  =======  ===========  =====
 Macro                 Data in  Data out  Address  we, ce, clk  Pins
@@ -106,21 +102,20 @@ total                 576      576       40       15           1,207
 The 1,152 data pins escape on M4 at 0.288 um, one pin in six tracks. Across
 the cut between the lower and upper bank pairs we count about 560 vertical
 signals: the park write bus (128), the merge read and write words (256), the
-dispatch beat bus (128) and about 50 address, enable and grant signals.
-Scaled to the 52.64 um channel, it offers about 840 M5 tracks after the
-straps and about 680 M3 tracks left over from local wiring, so the count
-uses under two fifths of the vertical capacity. A count of this kind
-predicts congestion poorly, so the channel was judged by a quick global
-route of the placement instead, as "Is Probabilistic Congestion Estimation
-Worthwhile?" concludes (Discussion and Conclusion). Run S4 had no overflow
-with its busiest spot at 97%, after a placement density of 0.45 spread the
-cells that had clumped in S3, and F1 routed with no violations.
+dispatch beat bus (128) and about 50 address, enable and grant signals, and
+above the upper banks' south end also the header's 139. The 66.78 um
+channel offers about 1,060 M5 tracks after the straps and about 860 M3
+tracks, so the count uses about a third of the vertical capacity. A count
+of this kind predicts congestion poorly, so the channel was judged by a
+quick global route of the placement instead, as "Is Probabilistic
+Congestion Estimation Worthwhile?" concludes (Discussion and Conclusion).
+Run W4 had no overflow, with its busiest spot at 98%.
 
-The slice has 359 signal pins, all on the south edge on M3, in the 65.36 um
-between the west column's halo and the east halo, one pin every 0.18 um
-(about five tracks). Park pins take the west 42% of that span, dispatch
-pins (requests included) the east 42%, and clock, reset, scan, response and
-ready pins the part between them.
+The slice has 359 signal pins, all on the south edge on M3, over the pocket
+between the core's ends less the 2 um halo, 96.22 um or one pin every
+0.27 um. Park pins take the west 42% of that span, dispatch pins (requests
+included) the east 42%, and clock, reset, scan, response and ready pins the
+part between them.
 
 Top floorplan
 -------------
@@ -128,7 +123,7 @@ Top floorplan
 The four slices stand in a row in the same orientation (R0). The top is
 made of these regions:
 
-- Slices at x = 0.54, 99.684, 198.828 and 297.972 um, with channels of
+- Slices at x = 0.54, 113.832, 227.124 and 340.416 um, with channels of
   11.988 um (222 sites), inside the specification's limit of 12 um.
 - A south strip of 48.06 um (178 rows) under the slices, holding the core
   pin registers and both crossbars, with the second ``pb_clk`` stage fenced
@@ -137,7 +132,8 @@ made of these regions:
   per-slice response queues, the dispatcher, the configuration decoder and
   the ready-queue SRAMs. The SRAMs (8.36 x 42 um) stack at the column's north
   end, flush with the core's east edge and with their pins facing west. The
-  logic fills the column's south end, next to the response pins.
+  logic fills the 64 um below them and the column's part of the south
+  strip, next to the response pins.
 - A north strip of 4.32 um (16 rows, of which the slices' 2 um halo takes
   the lowest) holding the first ``pb_clk`` stage and its wire drivers beside
   the ``pb_in`` pins. With 12 rows, the drivers left the stage at 47% of its
@@ -151,9 +147,10 @@ kept, the tree's leaf buffers and the repair buffers of the east column and
 the north strip stood up to 100 um away in the channel beside ``u_slice3``
 (run ``top_check3``, read on its extracted wires).
 
-The core is 412.668 x 265.68 um and the die 413.748 x 266.76 um
-(``full_cqe_top``), a ratio of 1.55:1 against the specification's
-about 2:1. Routing uses M2 to M7. Rows shorter than 14 um (the 8 um rows
+The core is 469.26 x 235.71 um and the die 470.34 x 236.79 um
+(``full_cqe_top``), a ratio of 1.99:1 for the specification's about 2:1.
+With the first slice of 87.156 x 213.30 um the die was 413.748 x 266.76 um,
+1.55:1 (runs/004_top_south_strip.rst and runs/011_wide_slice.rst). Routing uses M2 to M7. Rows shorter than 14 um (the 8 um rows
 between the slices' halos) get taps from our own tap script, because the
 stock command skips them.
 
@@ -174,10 +171,8 @@ Strip      Quick global route, tracks over     Setup at placement
 48 um      1,600                               -95 ps
 =========  ==================================  ======================
 
-With 48 um, F2 routed with no violations. The outline stays open. A
-narrower strip needs fewer crossbar wires across its middle, for example
-park and dispatch buses shared along the strip, which is an architecture
-change that has not been tried.
+With 48 um, F2 routed with no violations. The strip keeps 48 um, and the
+2:1 outline comes from a wider, shorter slice instead.
 
 =====  =====  =======  =======================================================
 Edge   Pins   Layers   Ports
@@ -190,7 +185,7 @@ north  376    M3, M5   ``pb_in`` (M5), ``pb_clk``, ``rst_n``, ``pb_rst_n``,
 total  2,954
 =====  =====  =======  =======================================================
 
-- Core groups run west to east in core order under the slices, 47.32 um
+- Core groups run west to east in core order under the slices, 54.4 um
   each, with the pin placer ordering pins inside a group. A gap of 6 um
   between cores 3 and 4 holds ``clk``.
 - ``clk`` sits in the middle of the south edge, under the channel between
@@ -198,7 +193,7 @@ total  2,954
   until run ``top_check3``, the farthest registers lay 650 um away, and the
   port registers' mean clock latency at SS was 681 ps in that run against
   538 ps in ``full_cqe_top``.
-- ``pb_in`` bit i stands on the north edge at a fixed pitch of 1.392 um, in
+- ``pb_in`` bit i stands on the north edge at a fixed pitch of 1.584 um, in
   ascending order from west to east. Each core group carries its eighth of
   ``pb_out``, so the bus crosses the slices once, from strip to strip.
 - Response pins sit in the south 78 um of the east edge.
@@ -447,7 +442,7 @@ we derive the rails' pitch as follows:
 - Between two feed rows p apart the strap drops i x r x p^2 / 8. Giving it
   half of the top's 14 mV, p <= sqrt(8 x 7 mV / (75 uA/um x 0.74 ohm/um)) =
   31.8 um.
-- Over the height of 266.76 um this takes at least nine feed rows. The
+- Over the height of 236.79 um this takes at least eight feed rows. The
   first stands 14.04 um from the south edge, where a strap end fed from one
   side drops i x r x L^2 / 2, which equals the midpoint drop at L = p / 2.
 - The top row stands over the north strip. There the top's own M7 straps
@@ -456,10 +451,11 @@ we derive the rails' pitch as follows:
   straps only through its one M6 pair and the M7 of the channels. Fed from
   a row 15 um south of it, the strip dropped 25 mV (3.57%) at its west end,
   87 um from the first channel, and 8 to 9 mV elsewhere (run
-  ``full2_top``). Ten rows from 14.04 um to 265.14 um are 27.9 um apart,
-  inside the 31.8 um above.
-- Every M7 strap of either net that crosses a row is fed there: 1,513
-  points on each net. ``make feed-points`` writes them from the routed
+  ``full2_top``, first floorplan). Nine rows from 14.04 um to 234.04 um
+  are 27.5 um apart, inside the 31.8 um above, the last over the north
+  strip.
+- Every M7 strap of either net that crosses a row is fed there: 2,975
+  points in all. ``make feed-points`` writes them from the routed
   grid into ``signoff/cqe_top.toml`` (``scripts/feed_points.py``), and
   ``make feed-points-check`` fails if the configuration no longer matches
   the grid.

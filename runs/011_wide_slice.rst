@@ -1,0 +1,123 @@
+Wide slice for a 2:1 top
+========================
+
+The top of runs 005 to 010 is 413.7 x 266.8 um, 1.55:1 against the
+specification's outline of about 2:1. The strip heights of runs/004 do not
+change the ratio much, because the slice's height sets the top's. At the
+specification's 53% the slice keeps its area (about 18,600 um2), so a 2:1
+top needs a slice about 102 um wide and 183 um tall:
+
+- Width of the top: 4 w + 3 x 12 (channels) + 28 (east column) + 1.08.
+- Height of the top: h + 48.06 (south strip) + 4.32 (north strip) + 1.08.
+- 4 w + 65.1 = 2 (h + 53.5) and w x h = 18,600 give w = 101.8 and
+  h = 182.7 um.
+
+The two-bank columns are 169.08 um tall, so we stand both columns on a
+pocket of 48 rows (12.96 um) along the south edge and move the header SRAM
+into the central channel. The core is 100.224 x 182.25 um and the die
+101.304 x 183.33 um (18,572 um2, inside the limits' 17,850 to 19,350).
+The pocket holds the port registers under both columns, so the pins spread
+over the whole south edge.
+
+Header SRAM in the channel
+--------------------------
+
+We placed the header SRAM at three heights in the middle of the channel,
+mirrored so that its pins face the dispatch side, and judged each at
+placement with the quick global route (flat 0.25 derating). Runs W1 to W3
+had the stock setup repair, which may rebuild logic cones.
+
+==========================  ==========  ========  ==============  ==========
+Run                         Overflow    Placed    Routed (flow)   Cells
+==========================  ==========  ========  ==============  ==========
+present slice (87 x 213)    1           +77.1     +163.2          15,760
+W1 header mid-height        32          +189.2    +169.1          16,108
+W2 header at south end      13          +91.8     (not routed)
+W3 header at north end      0           +105.0    +186.8          15,805
+W4 north, no cone rebuild   0           +126.8    +136.5          16,175
+==========================  ==========  ========  ==============  ==========
+
+Setup slack in ps at SS with OCV and the SDC's uncertainty. The present
+slice was rebuilt from the same commit on the same machine for this table.
+
+In the middle of the channel the SRAM splits the vertical buses between
+the bank pairs: W1 placed best but its overflow sat on both sides of the
+macro at the bank cut, and it lost 20 ps to W3 after routing. At the south
+end it takes the rows of the compaction and bank write multiplexers (W2).
+At the north end the channel carries only the upper banks' own wires, and
+the header's 139 signals run south in the middle of the channel. W3 routed
+with no violations and passed every sign-off check (sign-off setup
++196.2 ps, hold +7.0 ps) but ``record``, whose figures were those of the
+old slice.
+
+Cone rebuilding and the ECO
+---------------------------
+
+The ECO stage stopped on W3's layout:
+
+.. code-block:: text
+
+   Error: eco.tcl, 232 ECO u_arbiter._0043_/B no longer reads merge_request
+
+Setup repair had rebuilt the merge request's gate as ``remap1543`` (an
+AO22 of the same four nets as ``u_merge._0914_``) and given it the bank
+arbiter's readers, and rebuilt ``u_arbiter._0057_`` as ``remap1545``,
+which reads the copy. The stage finds the arbiter's readers by the cell
+names of synthesis, and 439 cells of W3 had none. The present slice has no
+rebuilt cone, so the ECO had never met one. Setup repair now only sizes and
+buffers (W4). This costs 50 ps after routing and adds 370 cells, and the
+ECO stage then ran as before: 80 cells added, 1 removed, and the routed
+ECO slice at +58.6 ps in the flow. The stage also finds the net of a gate
+that repair copied with the same input nets, which W4 does not need.
+
+The reset of the loss counts
+----------------------------
+
+W4's first ECO layout failed sign-off's ``equiv``, and its ``gatesim``
+held park writes past the bench's bound:
+
+.. code-block:: text
+
+   fail registers: 13 of 5777 registers' next states differ from the
+        synthesised netlist: u_arbiter.merge_turn, u_arbiter.park_loss_count[0], ...
+   BENCH FAIL cycle 2503: core 1: park taken at cycle 2468 has no tag after
+        35 cycles, bound 35 (idle 14 + 21)
+
+The stage found the arbiter's reset by the gate that drives it in
+synthesis (``_3168_``, an inverter after the reset register). Repair had
+fed that inverter from a net of the other polarity and moved the arbiter's
+one reset reader, ``u_arbiter._0636_/C``, behind a new inverter, so
+``_3168_``'s net carried the reset's complement, and the new loss counts
+and turn logic read it. The base was equivalent all along, since only the
+name had moved. The same stage on the older slice, where ``_3168_`` still
+drives ``_0636_``, passed ``equiv``. The stage now takes the reset from
+its reader's pin before the old turn logic is swept, and stops when a port
+net found by its driver no longer reaches any reader of synthesis
+(``tests/cases/eco_port_polarity`` is the stage as it was, which now stops
+on ``rst_n``). The ECO layout then passed ``equiv`` (run ``eco_equiv2``),
+with 80 cells added and +62.8 ps in the flow.
+
+Top
+---
+
+With W4's views the top's core is 469.26 x 235.71 um and the die
+470.34 x 236.79 um, 1.986:1 (111,372 um2, at most 116,000). The slices
+stand 12 um apart, the south strip stays 48.06 um and the east column
+28 um. The four ready-queue SRAMs still stack at the column's north end,
+now with 64 um below them for the column's logic.
+
+=========================  ===========  ========  ==============  ==========
+Run                        Overflow     Placed    Routed (flow)   Cells
+=========================  ===========  ========  ==============  ==========
+present top (413.7 wide)   1,538        +64.5     +49.1           43,439
+T-W3 (W3's views)          2,126        +86.7     +61.5           43,453
+T-W4 (W4's views)          1,772        +57.2     +34.3           44,458
+=========================  ===========  ========  ==============  ==========
+
+Both routed with no violations. The feed rows of the top's drop check keep
+the plan's rule of at most 31.8 um between rows: nine rows 27.5 um apart
+from 14.04 um, the last at 234.04 um over the north strip.
+
+Not judged here: the congestion maps of the slice channel and the south
+strip were not drawn for W1 to W3, only the router's tightest spots read
+from the logs.
