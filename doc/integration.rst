@@ -19,12 +19,9 @@ Every outline and pin coordinate stands in this table, and the rest of
 these notes refer to its rows. Sizes and coordinates are in um, from the
 lower left corner of the level's die. The outlines are those of
 ``full_cqe_slice`` and ``full_cqe_top``, and the pin positions were read
-from the floorplans of both levels rebuilt at this commit, whose slice
-repeats the 15,760 placed cells of ``full_cqe_slice``. Each pin group has a
-region, which the floorplan script gives the pin placer, and the span that
-the placer used inside it. The top's outline misses the specification's
-ratio (see Limits), so this table is the part of the notes most likely to
-change with a new floorplan.
+from the routed layouts of those runs. Each pin group has a region, which
+the floorplan script gives the pin placer, and the span that the placer
+used inside it.
 
 .. list-table::
    :header-rows: 1
@@ -33,35 +30,34 @@ change with a new floorplan.
      - ``cqe_slice``
      - ``cqe_top``
    * - die
-     - 87.156 x 213.30
-     - 413.748 x 266.76
+     - 101.304 x 183.33
+     - 470.34 x 236.79
    * - core, at (0.54, 0.54)
-     - 86.08 x 212.22
-     - 412.668 x 265.68
+     - 100.224 x 182.25
+     - 469.26 x 235.71
    * - slice instances, lower left corners, all R0
      -
-     - (0.54, 48.60), (99.684, 48.60), (198.828, 48.60), (297.972, 48.60)
+     - (0.54, 48.60), (113.832, 48.60), (227.124, 48.60), (340.416, 48.60)
    * - south pin regions
-     - park x = 19.26 to 46.71, middle 46.71 to 57.17, dispatch 57.17 to
-       84.62
-     - core group c from x = 0.54 + 47.328 c, plus 6 for c >= 4, each
-       47.328 wide; ``clk`` 191.85 to 193.85
+     - park x = 2.54 to 42.95, middle 42.95 to 58.35, dispatch 58.35 to
+       98.76
+     - core group c from x = 0.54 + 54.402 c, plus 6 for c >= 4, each
+       54.402 wide; ``clk`` 221.13 to 223.13
    * - south pins placed
-     - park x = 26.25 to 45.69, middle 46.77 to 52.97, dispatch 57.21 to
-       67.29
-     - core group 0 x = 15.32 to 47.85, ..., core group 7 337.87 to 385.12;
-       ``clk`` at 193.80
+     - park x = 32.88 to 42.89, dispatch 58.37 to 68.45, the other pins
+       42.96 to 58.3 and the scan ports up to 99.01
+     - ``clk`` at 222.11
    * - east pins
      -
-     - region y = 0.54 to 78.54, placed 29.72 to 45.18
+     - region y = 0.54 to 78.6, placed 27.98 to 44.60
    * - north pins
      -
-     - ``pb_in[i]`` at x = 7.116 + 1.392 i; ``rst_n`` at 191.48,
-       ``pb_rst_n`` at 191.42, ``pb_clk`` at 205.40, ``scan_en`` at
-       232.96, ``scan_in`` and ``scan_out`` spread over 0.55 to 413.18
+     - ``pb_in[i]`` at x = 7.884 + 1.584 i; ``rst_n`` at 218.57,
+       ``pb_rst_n`` at 221.16, ``pb_clk`` at 234.05, ``scan_en`` at
+       262.20, ``scan_in`` and ``scan_out`` spread over 0.55 to 469.77
    * - feed rows
      -
-     - y = 14.04 + 27.9 k, k = 0 to 9
+     - y = 14.04 + 27.5 k, k = 0 to 8
 
 Pins
 ----

@@ -112,9 +112,23 @@ Run                        Overflow     Placed    Routed (flow)   Cells
 present top (413.7 wide)   1,538        +64.5     +49.1           43,439
 T-W3 (W3's views)          2,126        +86.7     +61.5           43,453
 T-W4 (W4's views)          1,772        +57.2     +34.3           44,458
+T-W5 (wide pass wires)     2,115        +75.2     +26.3           42,869
 =========================  ===========  ========  ==============  ==========
 
-Both routed with no violations. The feed rows of the top's drop check keep
+All routed with no violations. The whole sign-off run of T-W4 failed
+``electrical`` on one pin, at every corner and in both modes:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst u_pass_through._1532_/A 0.357 ns (at most 0.32)
+
+The pin ends the pass-through wire of ``pb_in[86]``, 231 um from its
+BUFx12f driver in the north strip, routed 182 um on M7 over ``u_slice1``
+and the rest on M6 among the other pass-through wires. The flow's own
+extraction read it under the limit. In T-W5 the 288 pass-through wires
+take a non-default rule of twice the width and spacing on M6 and M7, which
+halves their resistance there and keeps their neighbours a track further
+away; the top routes clean with 1,000 fewer cells after repair. The feed rows of the top's drop check keep
 the plan's rule of at most 31.8 um between rows: nine rows 27.5 um apart
 from 14.04 um, the last at 234.04 um over the north strip.
 

@@ -280,3 +280,91 @@ status and items of every check, written from the run's ``report.json`` by
      - 15,839
      - 3,263
      - ``010_eco.rst``
+   * - W1
+     - slice
+     - routed (header mid-height)
+     - +169.1
+     - 0
+     - +8.1 (FF)
+     - 32
+     - 0
+     - 16,108
+     - 3,301
+     - ``011_wide_slice.rst``
+   * - W2
+     - slice
+     - placement (header at south end)
+     - +91.8
+     - 0
+     - +22.0 (SS, ideal)
+     - 13
+     - -
+     - -
+     - -
+     - ``011_wide_slice.rst``
+   * - W3
+     - slice
+     - GDS, sign-off all but record (header at north end)
+     - +186.8 (flow), +196.2 (sign-off)
+     - 0
+     - +8.1 (flow), +7.0 (sign-off, FF)
+     - 0
+     - 0
+     - 15,805
+     - 3,276
+     - ``011_wide_slice.rst``
+   * - W4
+     - slice
+     - GDS, sign-off PASS (``full_cqe_slice``), no cone rebuilding
+     - +136.5 (flow), +144.8 (sign-off)
+     - 0
+     - +8.2 (flow), +6.4 (sign-off, FF)
+     - 0
+     - 0
+     - 16,175
+     - 3,304
+     - ``011_wide_slice.rst``
+   * - T-W3
+     - top
+     - routed, W3's views
+     - +61.5
+     - 0
+     - +8.1 (FF)
+     - 2,126
+     - 0
+     - 43,453
+     - 6,476
+     - ``011_wide_slice.rst``
+   * - T-W4
+     - top
+     - routed, W4's views; sign-off slew miss on one pass-through wire
+     - +34.3
+     - 0
+     - +8.1 (FF)
+     - 1,772
+     - 0
+     - 44,458
+     - 6,585
+     - ``011_wide_slice.rst``
+   * - T-W5
+     - top
+     - GDS, pass-through wires at double width and spacing
+     - +26.3
+     - 0
+     - +8.1 (FF)
+     - 2,115
+     - 0
+     - 42,869
+     - 6,367
+     - ``011_wide_slice.rst``
+   * - E7
+     - slice ECO
+     - GDS on W4, reset taken from its reader
+     - +62.8
+     - 0
+     - +8.2 (FF)
+     - -
+     - 0
+     - 16,254
+     - 3,315
+     - ``011_wide_slice.rst``
