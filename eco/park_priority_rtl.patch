@@ -93,3 +93,63 @@
    assign park_grant = park_request & ~merge_bank_request & ~dispatch_bank_grant;
  
    // PAYLOAD PINS
+@@ -116,4 +166,59 @@
+     end
+   end
+ 
++`ifndef SYNTHESIS
++  // PARK WRITE PRIORITY CHECKS
++  // Simulation only, and read by no synthesis. The rule is judged at the
++  // arbiter's ports, apart from the loss counts that carry it out. The
++  // covers are printed once a bank as well, since not every simulator
++  // reports covers.
++  logic [3:0]      park_refused;
++  logic [3:0][2:0] park_refusals;       // cycles refused running
++  logic [3:0]      park_due;            // refused four cycles running and asking again
++  logic [3:0]      urgent_refuses_read;
++  logic [3:0]      urgent_refuses_merge;
++  logic [3:0]      read_refusal_seen;
++  logic [3:0]      merge_refusal_seen;
++
++  assign park_refused = park_request & ~park_grant;
++
++  for (genvar index = 0; index < 4; index++) begin : g_park_check
++    always_ff @(posedge clk) begin
++      if (!rst_n || !park_refused[index]) begin
++        park_refusals[index] <= 3'd0;
++      end else begin
++        park_refusals[index] <= park_refusals[index] + 3'd1;
++      end
++    end
++
++    assign park_due[index] = park_request[index] && park_refusals[index] == 3'd4;
++    assign urgent_refuses_read[index]  = park_due[index] && dispatch_request[index] && !dispatch_grant;
++    assign urgent_refuses_merge[index] = park_due[index] && merge_request && merge_bank == 2'(index) && !merge_grant;
++
++    a_park_fifth: assert property (@(posedge clk) disable iff (!rst_n) park_due[index] |-> park_grant[index])
++      else $error("cqe_bank_arbiter: park write refused bank %0d a fifth cycle running", index);
++
++    c_urgent_read: cover property (@(posedge clk) disable iff (!rst_n) urgent_refuses_read[index]);
++    c_urgent_merge: cover property (@(posedge clk) disable iff (!rst_n) urgent_refuses_merge[index]);
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      read_refusal_seen <= '0;
++      merge_refusal_seen <= '0;
++    end else begin
++      for (int index = 0; index < 4; index++) begin
++        if (urgent_refuses_read[index] && !read_refusal_seen[index]) begin
++          read_refusal_seen[index] <= 1'b1;
++          $display("cqe_bank_arbiter: cover, urgent park write refuses a dispatch read on bank %0d (%m, %0t)", index, $time);
++        end
++        if (urgent_refuses_merge[index] && !merge_refusal_seen[index]) begin
++          merge_refusal_seen[index] <= 1'b1;
++          $display("cqe_bank_arbiter: cover, urgent park write refuses a merge on bank %0d (%m, %0t)", index, $time);
++        end
++      end
++    end
++  end
++`endif
++
+ endmodule
