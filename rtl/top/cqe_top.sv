@@ -378,4 +378,140 @@ module cqe_top
     .pb_out           (pb_out)
   );
 
+`ifndef SYNTHESIS
+  // HEAD TO FIRST BEAT
+  // Simulation only, and read by no synthesis. A tag's time starts in the
+  // first cycle in which it is at the ready-queue head and a core is
+  // eligible, and starts again if no core is eligible before its pop. It
+  // follows the tag to the core that the pop binds, until the tag's header
+  // beat is valid there. A window in which any core holds core_disp_ready
+  // low is not judged.
+  localparam int HEAD_BOUND = 12;
+  localparam int WAIT_BITS  = 5;           // counts stop at 31
+
+  logic                                head_timed;
+  logic                                head_started;    // timed since an earlier cycle
+  logic [WAIT_BITS-1:0]                head_wait;
+  logic                                head_void;
+  logic [WAIT_BITS-1:0]                head_elapsed;
+  logic                                head_voided;
+  logic                                all_ready;
+  logic [TAG_BITS-1:0]                 popped_tag;
+  logic [WAIT_BITS-1:0]                popped_wait;
+  logic                                popped_void;
+  logic [CORES-1:0]                    beat_pending;
+  logic [CORES-1:0][TAG_BITS-1:0]      beat_tag;
+  logic [CORES-1:0][WAIT_BITS-1:0]     beat_wait;
+  logic [CORES-1:0]                    beat_void;
+  logic [CORES-1:0]                    expect_header;   // the core's next beat is a header
+  logic [CORES-1:0]                    core_pending;
+  logic [CORES-1:0][TAG_BITS-1:0]      core_tag;
+  logic [CORES-1:0][WAIT_BITS-1:0]     core_elapsed;
+  logic [CORES-1:0]                    core_voided;
+  logic [CORES-1:0]                    header_valid;    // a header beat is valid at the core's pins
+  logic [CORES-1:0]                    measured;
+  logic [WAIT_BITS-1:0]                head_worst;
+
+  assign all_ready    = &core_disp_ready;
+  assign head_timed   = head_valid && (|u_dispatcher.eligible);
+  assign head_elapsed = head_started ? head_wait : '0;
+  assign head_voided  = (head_started && head_void) || !all_ready;
+
+  always_ff @(posedge clk) begin
+    if (!engine_reset_n) begin
+      head_started <= 1'b0;
+      head_wait <= '0;
+      head_void <= 1'b0;
+    end else begin
+      head_started <= head_timed && !pop;
+      head_wait <= head_elapsed + WAIT_BITS'(!(&head_elapsed));
+      head_void <= head_voided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      popped_tag <= head_tag;
+      popped_wait <= head_elapsed + WAIT_BITS'(!(&head_elapsed));
+      popped_void <= head_voided;
+    end
+  end
+
+  // The binding registers carry the pop's core a cycle later
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      if ((|bind_slice) && bind_core[c]) begin
+        core_pending[c] = 1'b1;
+        core_tag[c] = popped_tag;
+        core_elapsed[c] = popped_wait;
+        core_voided[c] = popped_void || !all_ready;
+      end else begin
+        core_pending[c] = beat_pending[c];
+        core_tag[c] = beat_tag[c];
+        core_elapsed[c] = beat_wait[c];
+        core_voided[c] = beat_void[c] || !all_ready;
+      end
+      header_valid[c] = core_disp_valid[c] && expect_header[c];
+      measured[c] = header_valid[c] && core_pending[c] && !core_voided[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!engine_reset_n) begin
+      beat_pending <= '0;
+      expect_header <= '1;
+    end else begin
+      beat_pending <= core_pending & ~header_valid;
+      for (int c = 0; c < CORES; c++) begin
+        if (core_disp_valid[c] && core_disp_ready[c]) begin
+          expect_header[c] <= core_disp_last[c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CORES; c++) begin
+      beat_tag[c] <= core_tag[c];
+      beat_wait[c] <= core_elapsed[c] + WAIT_BITS'(!(&core_elapsed[c]));
+      beat_void[c] <= core_voided[c];
+    end
+  end
+
+  // Worst latency of the run, printed whenever it grows
+  always_ff @(posedge clk) begin
+    if (!engine_reset_n) begin
+      head_worst <= '0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        if (measured[c] && core_elapsed[c] > head_worst) begin
+          head_worst <= core_elapsed[c];
+          $display("cqe_top: head to first beat %0d cycles (tag %03h, core %0d, %0t), the worst so far",
+                   core_elapsed[c], core_tag[c], c, $time);
+        end
+      end
+    end
+  end
+
+  a_head_waits: assert property (@(posedge clk) disable iff (!engine_reset_n)
+      head_timed && !head_voided |-> head_elapsed <= WAIT_BITS'(HEAD_BOUND))
+    else $error("cqe_top: tag %03h at the ready-queue head for %0d cycles without a pop",
+                $sampled(head_tag), $sampled(head_elapsed));
+
+  for (genvar c = 0; c < CORES; c++) begin : g_head_to_beat
+    a_head_to_beat: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        core_pending[c] && !core_voided[c] |-> core_elapsed[c] <= WAIT_BITS'(HEAD_BOUND))
+      else $error("cqe_top: tag %03h has no first beat at core %0d %0d cycles after the head",
+                  $sampled(core_tag[c]), c, $sampled(core_elapsed[c]));
+
+    a_beat_tag: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        header_valid[c] |-> core_disp_data[c*BEAT_BITS + TAG_LSB +: TAG_BITS] == core_tag[c])
+      else $error("cqe_top: header beat at core %0d is not of the tag popped for it", c);
+
+    a_beat_popped: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        header_valid[c] && !core_pending[c] |-> $past(header_valid[c] && !core_disp_ready[c]))
+      else $error("cqe_top: header beat at core %0d without a pop for the core", c);
+  end
+`endif
+
 endmodule
