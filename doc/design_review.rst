@@ -7,7 +7,8 @@ way. Rows DR-1 to DR-10 come from the first review and rows R2-1 to R2-6
 from the second. Rows L-1 and L-2 are faults that the protocol models and
 the first placement found later in the plan. Rows E-1 to E-11 come from the
 review of the park write priority ECO (*Bestla-CQE interface*, "ECO
-revision: park write priority"). Each row gives the failing case, its
+revision: park write priority"). Row A-1 is a fault that the RTL's
+assertions found in the RTL against the plan. Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Bench runs are named by their plusargs.
 
@@ -212,10 +213,13 @@ it. Bench runs are named by their plusargs.
        merges by 8 cycles a merge in the ECO revision (2 in the base), so
        the dispatch latency form checks little there.
      - medium
-     - Not fixed, and listed as a weakness of the bench. Parks with a count
-       of zero, whose ready time is exact, keep the 12-cycle check tight in
-       the ECO's dispatch run.
-     - ``+test=dispatch`` of the ECO bench (count-zero parks)
+     - The bench's port form stays as it is. Concurrent assertions in
+       ``cqe_top`` now time every tag from the ready-queue head to its
+       first beat at the core (*Bestla-CQE verification*, "Assertions in
+       the RTL"), and an assertion in the ECO's arbiter checks the park
+       write rule. They found A-1.
+     - head-to-first-beat assertions in every bench run of both revisions,
+       ``make case-assert_head_to_beat``, ``make case-assert_park_urgent``
    * - E-4
      - With responses in register order nearly every park turns urgent once
        and takes half a merge, which could bring the throughput figure near
@@ -270,3 +274,19 @@ it. Bench runs are named by their plusargs.
      - The shift test reads each chain's length and polarity from the
        netlist that it runs.
      - ``make eco-checks`` (scan shift of both ECO levels)
+   * - A-1
+     - A tag whose predecessor at the head is of the same slice waits until
+       that record's header has left the slice and the feedback has
+       crossed two registers (6 or 7 cycles), and then needs the whole
+       idle path, which is 7 cycles from head to first beat in the RTL
+       (the plan budgets 6) and 8 with a cycle of header wait. The late
+       tags that we traced got their first beat 13 to 15 cycles after they
+       reached the head, with every core ready and a core eligible
+       throughout.
+     - high
+     - Open. The frozen RTL misses the specification's 12 cycles in 10 of
+       the 12 bench runs of the base and in 11 of the ECO revision (worst 13 in
+       ``+test=workload`` and 15 in ``+test=dispatch +seed=6`` on the
+       base). The assertion stops each such run at its first late tag, so
+       the bench fails until the dispatcher or the limit changes.
+     - ``a_head_to_beat`` in every bench run, ``make head-latency``

@@ -193,9 +193,206 @@ Not covered
   before. Checking these needs a bench that drives the slice's own ports.
 - The exact cycle of the mask switch-over is checked only to within the
   window between the header and the tag return.
-- Internal signals are not observed, so the bank arbitration outcomes (DR-1,
-  DR-3, DR-6) are judged only through the packets, the latency and the
-  throughput.
+- The bench itself observes no internal signal, so the bank arbitration
+  outcomes (DR-1, DR-3, DR-6) are judged only through the packets, the
+  latency and the throughput. The RTL's assertions below see the ready-queue
+  head and, in the ECO revision, the arbiter's park write ports, and nothing
+  else inside.
+
+Assertions in the RTL
+---------------------
+
+Two rules that the bench can check only loosely from the ports are checked
+inside the RTL by concurrent assertions. They stand in blocks under
+``ifndef SYNTHESIS``, together with the few registers that they need, so
+synthesis never reads them: our synthesis tool defines ``SYNTHESIS`` from
+the start, and so do both front ends of Yosys. Verilator and the four-state
+simulator of the gate-level checks (``tools/README.rst``) read the blocks,
+and every bench run of both revisions runs them. A failed assertion stops a
+Verilator run at once, while the four-state simulator reports each failure
+and runs on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Place
+     - Fails when
+   * - ``a_head_waits``
+     - ``cqe_top``
+     - a tag stays at the ready-queue head for more than 12 cycles without
+       a pop
+   * - ``g_head_to_beat[c].a_head_to_beat``
+     - ``cqe_top``
+     - the first beat of a popped tag is not valid at its core 12 cycles
+       after the tag reached the head
+   * - ``g_head_to_beat[c].a_beat_tag``, ``a_beat_popped``
+     - ``cqe_top``
+     - a header beat at a core carries another tag than the one popped for
+       that core, or comes without a pop
+   * - ``g_park_check[b].a_park_fifth``
+     - ``cqe_bank_arbiter``, ECO revision
+     - a park write refused bank b four cycles running and asking again is
+       not granted it in that cycle
+
+A tag is timed from the first cycle in which it is at the head
+(``head_valid``) and the dispatcher has an eligible core, as in
+*Bestla-CQE interface*, "Ready queue and dispatch". The time starts again
+if no core is eligible before the pop. At the pop the tag and its time pass
+to the core that the binding registers name, and the count stops at the
+first cycle in which the tag's header beat is valid there. A window in
+which any core holds ``core_disp_ready`` low is not judged, since the
+specification states the limit only while every core is ready. The two tag
+assertions check the tracking itself. Whenever a run's worst judged latency
+grows, the block prints a line such as ``cqe_top: head to first beat 13
+cycles (tag 106, core 1, 1004000), the worst so far``, so the last such
+line of a run is its worst. The bench reads no signal inside the design.
+
+The park write rule is judged at the arbiter's ports with a refusal count of
+its own, apart from the loss counts that carry the rule out. Two covers per
+bank, ``c_urgent_read`` and ``c_urgent_merge``, mark an urgent park write
+that refuses the dispatch read or the merge. Verilator reports covers only
+in a coverage build, so the block also prints each of them once a bank and
+instance, and again after a reset.
+
+Results
+~~~~~~~
+
+The RTL misses the head-to-first-beat limit (design review A-1). With the
+bound at the specification's 12 cycles the bench fails at the first late
+tag in 10 of the 12 runs of the base, ``+test=random +seed=1`` and ``+seed=3``
+passing, and in 11 of the 12 runs of the ECO revision, ``+test=reset_engine
++seed=11`` passing (runs ``h1_top``, ``h1_slice`` and ``h1_slice_eco`` of
+``signoff run --only lock,design,bench``). The first failure of the
+workload run is ``tag 106 has no first beat at core 1 13 cycles after the
+head`` at 1,004 ns. The tag reached the head at cycle 991, waited until
+cycle 997 for the header of the record of its slice popped before it, and
+had its first beat 7 cycles after its pop.
+
+``make head-latency`` runs the bench on a copy whose bound is raised to the
+counter's ceiling of 31, so that every run goes to its end, and lists each
+run's worst judged latency. The figures below are from its runs
+``head_latency_base`` and ``head_latency_eco`` under ``build/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst, base (cycles)
+     - Worst, ECO revision (cycles)
+   * - ``+test=workload``
+     - 13
+     - 14
+   * - ``+test=random_targets``
+     - 13
+     - 14
+   * - ``+test=reset_engine +seed=11``
+     - 13
+     - 8
+   * - ``+test=reset_pb +seed=12``
+     - 13
+     - 14
+   * - ``+test=reset_both +seed=13``
+     - 13
+     - 13
+   * - ``+test=errors +seed=4``
+     - 13
+     - 13
+   * - ``+test=exhaustion +seed=5``
+     - 14
+     - 14
+   * - ``+test=dispatch +seed=6``
+     - 15
+     - 14
+   * - ``+test=banks +seed=7``
+     - 13
+     - 15
+   * - ``+test=random +seed=1``
+     - none judged
+     - 13
+   * - ``+test=random +seed=2``
+     - 14
+     - 14
+   * - ``+test=random +seed=3``
+     - 7
+     - 13
+
+In the base workload run 309 first beats were judged: 60 took 7 cycles, 197
+took 8, 18 took 9, 2 took 10, 16 took 11, 4 took 12 and 12 took 13. The
+bench's own port form reported a worst of 0 of 12 in that run, which is
+how little it checks under load (E-3).
+
+The park write rule held in every run of the ECO revision. Its covers were
+hit in the same runs: an urgent park write refused a dispatch read in 7 of
+the 12 runs (``banks``, ``dispatch``, ``exhaustion``, ``random_targets``,
+``reset_pb`` and ``random`` with seeds 2 and 3) and a merge in 11, all but
+``errors``.
+
+The assertions cost little time. The bench's simulation time
+(``rtl_simulation_s``) was 15.8 s over the twelve base runs before the
+assertions (a copy of the previous commit, run ``build/cases/before``) and
+15.2 s with them and the raised bound, against the budget of 40 s; the ECO
+revision took 12.8 s. With the bound at 12 the runs stop early and take
+about 2 s. Coverage on the copies with the raised bound is 98.8% of lines
+and 97.3% of branches at the top and 97.7% and 95.5% for the ECO slice,
+with no line or branch of the assertion blocks left uncovered.
+
+Synthesis
+~~~~~~~~~
+
+The synthesized netlists of both levels and of the ECO slice were built in
+one build folder before and after the assertions (``make synth-cqe_slice``,
+``make synth-cqe_top`` and ``build/cqe_slice_eco/synth/cqe_slice.v`` after
+``make eco-sources``). Each is byte for byte the same as before, the
+register record ``registers.tsv`` too, so equivalence and layout are not
+touched. The netlists carry no date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - SHA-256, before and after
+   * - ``cqe_slice``
+     - ``e02f6cd239093880a41b01a9042656a6338ce11bcf070bc8dc554a73ae4dbbac``
+   * - ``cqe_top``
+     - ``8a1e622b080612520d8cca0e434cdf88f82dadd8e18a68ece606afa1296296c8``
+   * - ``cqe_slice`` of the ECO revision
+     - ``a54b942c7da4edcb5a842bd49cc771da39c51da5e1def70f76f259b9b3ed0ffa``
+
+Note that the ECO slice's netlist does not depend on the ECO stamp in make,
+so a changed patch leaves an old netlist in place. We removed it before the
+second build.
+
+Bad copies
+~~~~~~~~~~
+
+Each assertion was seen to fail on a changed copy of the RTL under
+``build/cases/``. ``make assert-cases`` runs both cases, and each fails
+unless the bench fails with the line in its ``expected`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Failure seen
+   * - ``assert_head_to_beat``
+     - the dispatcher pops only while two cores are eligible
+     - ``a_head_waits``, tag 200 at the head for 13 cycles without a pop,
+       in ``+test=dispatch +seed=6``
+   * - ``assert_park_urgent``
+     - after the ECO's patches, a park write turns urgent at a loss count
+       of 5
+     - ``a_park_fifth`` on bank 3 of slice 3 at 265 ns in
+       ``+test=workload``, and in every other run
+
+Both simulators accept the blocks. The four-state simulator ran
+``+test=workload`` on the base and reported the same first failure at
+1,003.5 ns and 12 late tags in all. It ran ``+test=dispatch +seed=6`` of
+the ECO copy with the raised bound to ``BENCH PASS``, with the same latency
+lines as Verilator, and stopped the ``assert_park_urgent`` copy with the
+same assertion. These runs were made by hand, with a plain model of the
+clock gate cell, and are not part of a make target.
 
 ECO revision
 ------------
@@ -220,8 +417,9 @@ as ``+test=park_starve`` and ``+test=park_dispatch``:
   ``core_disp_ready`` high has at most one idle cycle inside it.
 - The merge bound is the ECO's, m(k) = max(a(k) + 11, m(k-1) + 10).
 
-On the ECO RTL all twelve runs pass: the worst park under load was 13
-cycles over its idle latency of 14, the worst dispatch latency 8 of 12 and
+Before the head-to-first-beat assertions, all twelve runs passed on the ECO
+RTL: the worst park under load was 13 cycles over its idle latency of 14,
+the worst dispatch latency by the port form 8 of 12 and
 the worst stream gap one cycle, and the workload gives 1,948 merges per
 1,000 cycles (run ``full_cqe_slice_eco``). On the base RTL the ``banks`` and
 ``dispatch`` runs fail, with parks held for up to 521 cycles until the
@@ -230,9 +428,9 @@ merges ran dry.
 Under sustained load the merge bound runs ahead of the real merges, by 2
 cycles a merge in the base and by 8 in the ECO revision, so the
 dispatch latency form checks little in the workload (design review E-3).
-The count-zero parks of the ECO's dispatch run, whose ready time is exact,
-keep that check tight there. Whether an urgent park write ever refused a
-dispatch read is not seen at the ports.
+The head-to-first-beat assertions now judge every dispatch, and the covers
+of the arbiter show urgent park writes refusing dispatch reads (see
+"Assertions in the RTL").
 
 Scan shift and reset checks
 ---------------------------
