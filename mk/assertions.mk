@@ -1,5 +1,7 @@
 # ASSERTIONS ON CHANGED COPIES
-# The RTL's assertions run in every bench run. The targets below run the
+# The RTL's assertions run in every bench run. Those of the head-to-beat
+# bound only warn unless a run has +head_bound_fatal, because the RTL
+# misses the bound (design review A-1). The targets below run the
 # bench through the sign-off command on a copy of the sources under
 # build/cases/NAME/src, never on rtl/ itself. A copy of the base revision
 # takes rtl/ and tb/, one of the ECO revision the patched sources of
@@ -20,17 +22,26 @@ define case_copy
 	cp -r $(CASE_SOURCES_$(2)) $(CASE_OUT)/$(1)/src/
 endef
 
-# case_bench: $(1) name, $(2) revision; the sign-off command's summary goes to check.log
+# case_runs: $(1) name, $(2) runs that replace the design's, split at |, or empty; $(3) plusargs added to every run
+case_runs = python3 -c 'import json, sys; path, runs, extra = sys.argv[1:]; \
+	  design = json.load(open(path)); \
+	  design["bench"]["plusargs"] = [" ".join((run + " " + extra).split()) for run in (runs.split("|") if runs else design["bench"]["plusargs"])]; \
+	  open(path, "w").write(json.dumps(design, indent=2) + "\n")' $(CASE_OUT)/$(1)/design.json "$(2)" "$(3)"
+
+# case_bench: $(1) name, $(2) revision, $(3) and $(4) as $(2) and $(3) of case_runs;
+# the sign-off command's summary goes to check.log
 case_bench = python3 scripts/eco_design.py --design $(CASE_DESIGN_$(2)) --source $(CASE_OUT)/$(1)/src \
 	  --runs /dev/null --out $(CASE_OUT)/$(1)/design.json && \
+	$(call case_runs,$(1),$(3),$(4)) && \
 	sed -e 's|^design = .*|design = "$(CASE_OUT)/$(1)/design.json"|' $(CASE_CONFIG_$(2)) > $(CASE_OUT)/$(1)/$(1).toml && \
 	$(SIGNOFF) run $(CASE_OUT)/$(1)/$(1).toml --only design,bench -j $(THREADS) --out $(CASE_OUT)/$(1)/signoff \
 	  > $(CASE_OUT)/$(1)/check.log 2>&1
 
 # BAD COPIES
 # Each case under tests/cases/assert_* changes its copy with mutation.patch,
-# after the ECO's patches where its revision file says eco. The bench must
-# fail, with a line that matches the case's expected file.
+# after the ECO's patches where its revision file says eco, and adds the
+# plusargs of its optional plusargs file to every run. The bench must fail,
+# with a line that matches the case's expected file.
 ASSERT_CASES := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/assert_*/mutation.patch))))
 
 define assert_case
@@ -38,32 +49,37 @@ define assert_case
 case-$(1): $(if $(filter eco,$(2)),eco-sources)
 	$$(call case_copy,$(1),$(2))
 	patch --quiet --no-backup-if-mismatch -d $(CASE_OUT)/$(1)/src -p1 < tests/cases/$(1)/mutation.patch
-	@if $$(call case_bench,$(1),$(2)); then echo "$(1): the bench passed a bad copy"; exit 1; fi
+	@if $$(call case_bench,$(1),$(2),,$(3)); then echo "$(1): the bench passed a bad copy"; exit 1; fi
 	@grep -E -m3 -f tests/cases/$(1)/expected $(CASE_OUT)/$(1)/check.log \
 	  || { echo "$(1): the bench failed, but not as expected"; tail -20 $(CASE_OUT)/$(1)/check.log; exit 1; }
 	@echo "$(1): failed as expected"
 endef
 
-$(foreach case,$(ASSERT_CASES),$(eval $(call assert_case,$(case),$(shell cat tests/cases/$(case)/revision))))
+$(foreach case,$(ASSERT_CASES),$(eval $(call assert_case,$(case),$(shell cat tests/cases/$(case)/revision),$(shell cat tests/cases/$(case)/plusargs 2>/dev/null))))
 
 .PHONY: assert-cases
 assert-cases: $(addprefix case-,$(ASSERT_CASES))
 
 # HEAD TO FIRST BEAT, MEASURED
-# The assertion stops a run at the first dispatch over the bound. To see
-# every latency, the copy's bound is raised to the counter's ceiling of 31,
-# and each run's worst is the last line that the assertion block printed.
-# REVISION=eco measures the ECO revision.
+# The workload runs twice on an unchanged copy. The first run warns at each
+# miss and gives the worst latency and the count of tags over the bound. The
+# second has +head_bound_fatal and fails at the first miss, and the target
+# fails with it. REVISION=eco measures the ECO revision.
 REVISION ?= base
+HEAD_RUNS := +test=workload|+test=workload +head_bound_fatal
+HEAD_CASE  = $(CASE_OUT)/head_latency_$(REVISION)
 
 .PHONY: head-latency
 head-latency: $(if $(filter eco,$(REVISION)),eco-sources)
 	$(call case_copy,head_latency_$(REVISION),$(REVISION))
-	sed -i -e 's/localparam int HEAD_BOUND = 12;/localparam int HEAD_BOUND = 31;/' \
-	  $(CASE_OUT)/head_latency_$(REVISION)/src/rtl/top/cqe_top.sv
-	grep -q 'HEAD_BOUND = 31;' $(CASE_OUT)/head_latency_$(REVISION)/src/rtl/top/cqe_top.sv
-	$(call case_bench,head_latency_$(REVISION),$(REVISION)) || { tail -20 $(CASE_OUT)/head_latency_$(REVISION)/check.log; exit 1; }
-	@for log in $(CASE_OUT)/head_latency_$(REVISION)/signoff/bench/run.*.log; do \
-	  run=$${log##*/run.}; \
-	  worst=$$(grep -o 'head to first beat [0-9]* cycles' $$log | tail -1 | grep -o '[0-9][0-9]*'); \
-	  printf '%-28s worst %s\n' "$${run%.log}" "$${worst:-none}"; done
+	@status=0; $(call case_bench,head_latency_$(REVISION),$(REVISION),$(HEAD_RUNS)) || status=1; \
+	measured=$(HEAD_CASE)/signoff/bench/run.test=workload.log; \
+	fatal=$(HEAD_CASE)/signoff/bench/run.test=workload,head_bound_fatal.log; \
+	test -s $$measured && test -s $$fatal || { echo "head-latency: no run log"; tail -20 $(HEAD_CASE)/check.log; exit 1; }; \
+	worst=$$(grep -o 'head to first beat [0-9]* cycles' $$measured | tail -1 | grep -o '[0-9][0-9]*'); \
+	misses=$$(grep -o 'over [0-9]* cycles [0-9]* times' $$measured | tail -1 | grep -o '[0-9][0-9]* times'); \
+	echo "head-latency $(REVISION): workload worst $${worst:-none} cycles, bound 12, over the bound $${misses:-0 times}"; \
+	if grep -E 'Assertion failed in .*a_(head_waits|head_to_beat)' $$fatal; then \
+	  echo "head-latency $(REVISION): bound missed"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "head-latency $(REVISION): the bench failed"; tail -20 $(HEAD_CASE)/check.log; exit 1; fi; \
+	echo "head-latency $(REVISION): bound met"
