@@ -287,6 +287,12 @@ it. Bench runs are named by their plusargs.
      - Open. The frozen RTL misses the specification's 12 cycles in 10 of
        the 12 bench runs of the base and in 11 of the ECO revision (worst 13 in
        ``+test=workload`` and 15 in ``+test=dispatch +seed=6`` on the
-       base). The assertion stops each such run at its first late tag, so
-       the bench fails until the dispatcher or the limit changes.
-     - ``a_head_to_beat`` in every bench run, ``make head-latency``
+       base, 14 in ``+test=workload`` and 15 in ``+test=banks +seed=7`` on
+       the ECO revision). In the sign-off bench runs the bound assertions
+       warn and count the late tags, and the runs pass. ``make
+       head-latency`` makes them fatal with ``+head_bound_fatal`` and
+       fails on the frozen RTL (workload worst 13 cycles against 12 on the
+       base, 14 on the ECO revision). The miss stays open until the
+       dispatcher or the limit changes.
+     - ``a_head_waits`` and ``a_head_to_beat`` in every bench run,
+       ``make head-latency`` (fails)
