@@ -8,7 +8,10 @@ from the second. Rows L-1 and L-2 are faults that the protocol models and
 the first placement found later in the plan. Rows E-1 to E-11 come from the
 review of the park write priority ECO (*Bestla-CQE interface*, "ECO
 revision: park write priority"). Row A-1 is a fault that the RTL's
-assertions found in the RTL against the plan. Each row gives the failing case, its
+assertions found in the RTL against the plan. Rows F-1 to F-7 come from the
+review of the second floorplan, the slice of 101.304 x 183.33 um and the
+top of 470.34 x 236.79 um (*Bestla-CQE plan*, Slice floorplan and Top
+floorplan). Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Bench runs are named by their plusargs.
 
@@ -296,3 +299,38 @@ it. Bench runs are named by their plusargs.
        dispatcher or the limit changes.
      - ``a_head_waits`` and ``a_head_to_beat`` in every bench run,
        ``make head-latency`` (fails)
+   * - F-1
+     - The ninth feed row at 234.04 um crosses the north strip's VDD stubs (233.86 to 236.79 um) but not its VSS stubs (235.47 to 236.79 um), so the strip's VSS is fed only through its one M6 strap, 104 um from the nearest VSS feed at its west end. The first floorplan's strip dropped 25 mV at 87 um.
+     - high
+     - The rows are 27.7 um apart, so the ninth stands at 235.64 um over both nets' stubs.
+     - ``ir`` of the top's whole sign-off run
+   * - F-2
+     - The plan quoted the first top's sign-off figures (IR drop, clock latency, power, cells) beside the new outline.
+     - high
+     - The plan's top figures are those of the whole sign-off run of the new top.
+     - whole sign-off of ``cqe_top`` on the 470 um layout
+   * - F-3
+     - The slice's pins are not spread over the south edge: the pin placer packs park and dispatch pins into about 10 um each (0.072 um apart, two M3 tracks), so the crossbar wires gather in twelve 10 um windows at the top.
+     - medium
+     - None in this floorplan: both levels route with no violations. A pin order file with a fixed pitch is the cure, planned with the pin orders of the hand-off.
+     - quick global route and routing of the top (runs/011_wide_slice.rst)
+   * - F-4
+     - The slice's IR and power figures in the plan came from the first slice (feed at 42 M5 pin shapes, worst at the bank 0 clock buffer at y = 127 um).
+     - medium
+     - Quoted again from the new slice's whole sign-off run.
+     - ``ir`` and ``power`` of ``full_cqe_slice``
+   * - F-5
+     - The plan counted 64 um of rows below the ready-queue SRAMs, which includes the 48 um south strip; above the strip only 16 um remain, about 3,100 um2 of rows with the lane beside the SRAMs.
+     - low
+     - Text corrected. The column's logic (about 760 um2 from synthesis) fits at the placement density of 0.45.
+     - placement of the top, east column fence
+   * - F-6
+     - The feed-row rule assumes a VDD strap every 10.88 um; the grid has one every 2.7 um, so each strap collects 18.7 uA per um and the rule allows 63.8 um between rows.
+     - low
+     - Kept at 31.8 um as a conservative bound; text states the grid's pitch.
+     - none needed
+   * - F-7
+     - The SRAM clock branch's lead of 40 ps is aimed at SS, so its lead at FF, which the hold argument needs, is smaller than the plan says.
+     - low
+     - Text corrected; the hold at the SRAM inputs is judged by sign-off at FF.
+     - ``slack`` (hold at FF) of ``full_cqe_slice``: +6.4 ps

@@ -132,8 +132,9 @@ made of these regions:
   per-slice response queues, the dispatcher, the configuration decoder and
   the ready-queue SRAMs. The SRAMs (8.36 x 42 um) stack at the column's north
   end, flush with the core's east edge and with their pins facing west. The
-  logic fills the 64 um below them and the column's part of the south
-  strip, next to the response pins.
+  logic fills the 16 um of rows between the south strip and the lowest
+  SRAM, the lane beside the SRAMs and the column's part of the south strip,
+  next to the response pins.
 - A north strip of 4.32 um (16 rows, of which the slices' 2 um halo takes
   the lowest) holding the first ``pb_clk`` stage and its wire drivers beside
   the ``pb_in`` pins. With 12 rows, the drivers left the stage at 47% of its
@@ -222,12 +223,11 @@ with the 10% derate on typical-only instances and 63 ps with the 8 ps hold
 uncertainty. A scan flop's clock-to-QN at the fast corner is 33 to 45 ps at
 small loads (32 to 43 ps with the 5% early derate), so each of the slice's
 626 SRAM inputs would be 20 to 31 ps short, at two to five buffers each. The
-early branch arrives about 40 ps before the mean register arrival at the
-fast corner, which clears the worst input by about 9 ps. Run B1 measured
-the branch 40 ps ahead of the flops, within 15 ps. At the slow corner
-it is roughly 70 ps early, which the SRAM input paths (a register and the
-arbiter's multiplexer) absorb easily and which adds to the slack of the read
-paths. The ready-queue SRAMs at the top get the same kind of branch.
+tree builder aims the early branch 40 ps before the mean register arrival
+at the slow corner, so at the fast corner it leads by less, and the hold
+at the SRAM inputs is judged by sign-off at FF (+6.4 ps worst in the slice,
+``full_cqe_slice``). In the slice of 101 x 183 um the five branches landed
+within 15 ps of their aim. The lead adds to the slack of the read paths. The ready-queue SRAMs at the top get the same kind of branch.
 
 Clock gates are ``cqe_clock_gate`` (ICGx1_ASAP7_75t_R) with the test enable
 tied to ``scan_en``, so gated branches run in shift mode. The slice
@@ -437,8 +437,9 @@ we derive the rails' pitch as follows:
   6.82 mW / 0.7 V / (16.72 x 84 um2) = 6.9 uA/um2.
 - M7 has 0.40 ohm per square (12.5 ohm/um at 0.032 um), so a 0.544 um strap
   has 0.74 ohm/um.
-- With one VDD strap every 10.88 um, a strap collects a band 10.88 um wide,
-  i = 6.9 uA/um2 x 10.88 um = 75 uA per um of strap.
+- We take one VDD strap every 10.88 um, a band 10.88 um wide,
+  i = 6.9 uA/um2 x 10.88 um = 75 uA per um of strap. The grid has one
+  every 2.7 um, so this bound is conservative by about a factor of two.
 - Between two feed rows p apart the strap drops i x r x p^2 / 8. Giving it
   half of the top's 14 mV, p <= sqrt(8 x 7 mV / (75 uA/um x 0.74 ohm/um)) =
   31.8 um.
