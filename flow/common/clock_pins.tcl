@@ -57,20 +57,28 @@ proc pin_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max]
 }
 
-# Nets of the tree from a clock net down through buffers only, without
-# inverted or gated branches, each with its driver's output pin.
+# Nets of the tree from a clock net down through buffers and inverters,
+# without gated branches, each with its driver's output pin. The tree builder
+# may put an inverter pair high in the tree (the top's has one under its root
+# buffer), so the walk goes on below an inverter, and only nets under an even
+# number of them are branches.
 proc tree_branches {root_net} {
   set branches {}
-  set frontier [list $root_net]
+  set frontier [list [list $root_net 0]]
   while {[llength $frontier] > 0} {
-    set net [lindex $frontier 0]
+    lassign [lindex $frontier 0] net inverted
     set frontier [lrange $frontier 1 end]
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} {
         continue
       }
       set inst [$term getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next_inverted $inverted
+      } elseif {[string match INV* $master] || [string match CKINV* $master]} {
+        set next_inverted [expr {!$inverted}]
+      } else {
         continue
       }
       set out [$inst findITerm Y]
@@ -78,8 +86,10 @@ proc tree_branches {root_net} {
       if {$next eq "NULL"} {
         continue
       }
-      lappend branches [list $next "[$inst getName]/Y" $inst]
-      lappend frontier $next
+      if {!$next_inverted} {
+        lappend branches [list $next "[$inst getName]/Y" $inst]
+      }
+      lappend frontier [list $next $next_inverted]
     }
   }
   return $branches
@@ -191,6 +201,11 @@ proc feed_from {buffer net} {
 # error. Other macros' buffers and feeds are no branches.
 # Largest slew at a macro clock buffer's input, in ps at SS on the estimate.
 set ::clock_pin_max_slew 60.0
+# Farthest a kept pin may stay off its aim, in ps at SS on the estimate. A
+# pin left far early moves every path through its macro against the top's
+# registers, as when the top's macros all hung on its root net, 35 to 250 ps
+# early, and its slices' outputs took 778 hold cells.
+set ::clock_pin_max_error 30.0
 
 proc hang_clock_pins {detached clock early_by buffer_master} {
   set block [ord::get_db_block]
@@ -277,6 +292,9 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
     }
     if {$kept eq ""} {
       error "CLOCK [$inst getName]/$pin: no branch reaches it within [format %.0f $::clock_pin_max_slew] ps of slew"
+    }
+    if {abs($kept_error) > $::clock_pin_max_error} {
+      error [format "CLOCK %s/%s: the nearest branch leaves it %.1f ps off its aim" [$inst getName] $pin $kept_error]
     }
     set length [feed_from $buffer $kept]
     puts [format "CLOCK %s/%s kept on %s, %.1f ps off its aim, %.0f um of feed with %d repeaters" \
