@@ -20,8 +20,36 @@ set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / doub
 set resolution [expr {max([lindex $area 2], [lindex $area 3]) / 800.0}]
 set placed_resolution [expr {min($resolution, 0.2)}]
 
+# DOCUMENT PICTURE
+# Supply wires, the macros' supply pins and blockages and the fill are left
+# out, so the units show as coloured cells beside the macros, under the
+# signal layers that the level's own picture settings name. The highlight
+# groups are the viewer's: 0 green, 1 yellow, 2 cyan, 3 magenta, 4 red,
+# 5 dark green, 6 dark magenta, 7 blue.
+proc document_picture {area path} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Pins" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    gui::set_display_controls "Layers/$layer" visible [expr {$layer in $::picture_layers}]
+  }
+  foreach {group patterns} $::picture_units {
+    foreach pattern $patterns {
+      select -type Inst -name $pattern -highlight $group
+    }
+  }
+  save_image -area $area -resolution $::picture_resolution $path
+}
+
 # LAYOUT WITHOUT SUPPLY NETS
 gui::fit
+if {[info exists ::env(DOC_PICTURE)]} {
+  source [file join $flow_dir $::env(BLOCK) picture.tcl]
+  document_picture $area $::env(DOC_PICTURE)
+  exit
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 set layout_resolution [expr {[info exists ::env(CONGESTION_LAYERS)] ? $placed_resolution : $resolution}]

@@ -9,12 +9,17 @@ merged, the tag joins a shared ready queue and the record is streamed back to
 a free core. The engine is four hardened slices (`cqe_slice`) under a top
 level (`cqe_top`) on ASAP7, with the engine clock at 1.0 GHz and 24 SRAMs.
 
-![Routed top level](doc/images/cqe_top_routed.png)
+![Routed top level](doc/images/cqe_top.png)
 
-*Routed top level of run `full_cqe_top` (G3 in `runs/`). Four slices stand
-in a row over the 48 um crossbar strip, with the ready-queue SRAMs and the
-response logic in the east column and the first pass-through stage in the
-north strip. The M7 supply straps cover most of the picture.*
+*Routed top level of the 470.34 x 236.79 um floorplan, drawn by
+`make doc-pictures`. The four slices (outlines) stand in a row over the
+south strip, where the park ports and park crossbar (yellow), the dispatch
+crossbar (green) and the response steering (dark magenta) show as coloured
+cells. The east column holds the ready queue and dispatcher (cyan) beside
+the four ready-queue SRAMs, and the first pass-through stage (red) runs
+along the north edge. Only the M6 signal wires are drawn: the supply nets
+and the M7 pass-through bus over the slices are left out.
+`doc/images/cqe_slice.png` shows the slice in the same way.*
 
 ## Status
 
