@@ -68,6 +68,25 @@ endef
 
 $(foreach block,cqe_slice cqe_top,$(eval $(call pnr_block,$(block))))
 
+# DOCUMENT PICTURES
+# doc/images/LEVEL.png, drawn by OpenROAD from a finished layout with the
+# level's own picture settings (flow/LEVEL/picture.tcl). DOC_PICTURE_DEF_LEVEL
+# may name the DEF of another build; the top's also needs the slice's abstract.
+DOC_PICTURE_DEF_cqe_slice ?= build/cqe_slice/5_finish.def
+DOC_PICTURE_DEF_cqe_top   ?= build/cqe_top/5_finish.def
+
+.PHONY: doc-pictures
+doc-pictures: doc/images/cqe_slice.png doc/images/cqe_top.png
+
+define doc_picture
+doc/images/$(1).png: $(DOC_PICTURE_DEF_$(1)) flow/common/picture.tcl flow/$(1)/picture.tcl flow/$(1)/setup.tcl
+	mkdir -p build/$(1)/logs build/$(1)/pictures
+	BLOCK=$(1) DEF=$(DOC_PICTURE_DEF_$(1)) PICTURES=build/$(1)/pictures DOC_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -gui -threads $(PNR_THREADS) -no_splash flow/common/picture.tcl > build/$(1)/logs/doc_picture.log 2>&1
+endef
+
+$(foreach block,cqe_slice cqe_top,$(eval $(call doc_picture,$(block))))
+
 # SLICE VIEWS FOR THE TOP
 # From the finished slice on its extracted wires, one corner a session; the
 # abstract comes with the SS view.
