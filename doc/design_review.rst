@@ -7,7 +7,9 @@ way. Rows DR-1 to DR-10 come from the first review and rows R2-1 to R2-6
 from the second. Rows L-1 and L-2 are faults that the protocol models and
 the first placement found later in the plan. Rows E-1 to E-11 come from the
 review of the park write priority ECO (*Bestla-CQE interface*, "ECO
-revision: park write priority"). Each row gives the failing case, its
+revision: park write priority"). Rows A-1 to A-6 come from the analysis of
+the layouts of the 101.304 x 183.33 um slice floorplan
+(``runs/013_layout_analysis.rst``). Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Bench runs are named by their plusargs.
 
@@ -270,3 +272,66 @@ it. Bench runs are named by their plusargs.
      - The shift test reads each chain's length and polarity from the
        netlist that it runs.
      - ``make eco-checks`` (scan shift of both ECO levels)
+   * - A-1
+     - The top's tree put an inverter under its root buffer, and the search
+       for clock branches followed buffers only, so the slices and the
+       ready-queue SRAMs hung on the root net, 35 to 124 ps and 177 to
+       248 ps ahead of their aims at SS. The slices' outputs took 778 hold
+       cells and the SRAM inputs gave -165.8 ps of setup at the tree.
+     - medium
+     - The search walks through inverters and offers the nets under an even
+       number of them; a pin kept more than 30 ps off its aim stops the
+       tree stage. The routed top then has 6,938 hold cells instead of
+       7,628.
+     - trial K2 of the top's tree and route stages, ``make hold-paths``
+   * - A-2
+     - The top's north feed row at 234.04 um misses the VSS stubs of the
+       north strip (235.47 to 236.79 um), so VSS there is fed only through
+       22 straps in the channels, and the strip's west end drops 28.2 mV
+       (4.02%) against the top's 2%.
+     - high
+     - Not applied yet: a top row at about 236.1 um, for example rows
+       14.04 um plus multiples of 27.7575 um, feeds 173 stubs of each net.
+       The feed-point generator should also fail on a row that feeds one
+       net at far fewer points than the other.
+     - drop check of the top's whole sign-off run
+   * - A-3
+     - The drop check puts each slice's 37.2 mW on one row at the slice's
+       mid-height. That row now lies 11 and 16.5 um from the feed rows, and
+       the slices read 9.6 mV (VDD) and 10.6 mV (VSS), against 3.9 and
+       5.2 mV in the older floorplan, where a row lay 2 um away.
+     - low
+     - None needed: within the top's share. The figure moves with the feed
+       rows and says little of the slice's own grid, which its own run
+       judges (0.12%).
+     - drop check of the top's whole sign-off run
+   * - A-4
+     - A partial run of the older top read 0.35% and the whole run 0.74%
+       on the same feed points. The partial run carried none of the slices'
+       current, whose row was the whole run's worst node.
+     - low
+     - The top's drop is compared only between runs in which the slice's
+       own whole run stands.
+     - the whole runs' drop checks
+   * - A-5
+     - Sign-off's extraction reads long M6 and M7 wires 7 to 13% slower
+       (wire Elmore delay) than the flow's, which has 7% more capacitance in
+       all. The flow's estimates before routing read the top's setup 38 ps
+       worse than sign-off, in the clock latencies.
+     - low
+     - None: the flow's extracted figures lie within 1.6 ps (top) and
+       8.3 ps (slice) of sign-off's setup and within 1.8 ps on hold, and
+       layer values fitted to sign-off's extraction made the top's estimate
+       worse.
+     - ``scripts/spef_compare.py``, ``make rc-timing``
+   * - A-6
+     - Every input's minimum delay is 0 against the registers' mean
+       arrival (locked limits), and its reference pin earns no credit for
+       the clock path that it shares with the port register. At FF the 5%
+       derates on the top's 307 ps of insertion delay alone cost about
+       30 ps, so each core data bit takes two hold cells: 4,163 cells at
+       the inputs, 3,392 of them on ``core_park_data``.
+     - low
+     - None in the constraints, which the limits fix. A shorter tree or a
+       smaller hold margin at the top would cut them.
+     - ``make hold-paths``

@@ -280,3 +280,25 @@ status and items of every check, written from the run's ``report.json`` by
      - 15,839
      - 3,263
      - ``010_eco.rst``
+   * - K1
+     - top
+     - route, repeated from the placement of commit 6f0c093 (four threads)
+     - +34.3
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 44,458
+     - 6,585
+     - ``013_layout_analysis.rst``
+   * - K2
+     - top
+     - route, K1 with macro clock pins hung below the tree's inverters
+     - +33.0
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 43,692
+     - 6,455
+     - ``013_layout_analysis.rst``
