@@ -48,3 +48,37 @@ TARGETS_TOP_REPORT   ?= build/signoff/$(SIGNOFF_RUN_cqe_top)/report.json
 targets: | $(TARGETS_SLICE_DEF) $(TARGETS_TOP_DEF) build/cqe_slice/views/cqe_slice.lef
 	python3 scripts/targets.py --slice-def $(TARGETS_SLICE_DEF) --top-def $(TARGETS_TOP_DEF) \
 	  --slice-report $(TARGETS_SLICE_REPORT) --top-report $(TARGETS_TOP_REPORT)
+
+# LAYOUT ANALYSIS
+# Reads a finished layout without changing it, and never builds one, since
+# make remakes even an order-only prerequisite whose own inputs are missing
+# or newer. hold-paths writes the worst hold path into each endpoint at FF
+# and groups the hold cells by the endpoints that they serve. rc-timing gives setup and hold on the extracted
+# parasitics that ANALYSIS_SPEF names (the flow's or sign-off's), or with
+# ANALYSIS_SPEF empty on the estimate from a fresh global route, with the
+# layer values of ANALYSIS_LAYER_RC if it names a file.
+ANALYSIS_BLOCK    ?= cqe_top
+ANALYSIS_DB       ?= build/$(ANALYSIS_BLOCK)/5_finish.odb
+ANALYSIS_SPEF     ?= build/$(ANALYSIS_BLOCK)/5_finish.spef
+ANALYSIS_LAYER_RC ?=
+ANALYSIS_OUT      ?= build/$(ANALYSIS_BLOCK)/analysis
+
+analysis_env = BLOCK=$(ANALYSIS_BLOCK) SDC=$(SDC_$(ANALYSIS_BLOCK)) PREVIOUS_DB=$(ANALYSIS_DB) \
+  $(if $(ANALYSIS_SPEF),SPEF=$(ANALYSIS_SPEF),ESTIMATE=global_routing) \
+  $(if $(ANALYSIS_LAYER_RC),LAYER_RC=$(ANALYSIS_LAYER_RC))
+
+.PHONY: hold-paths rc-timing
+
+hold-paths:
+	test -f $(ANALYSIS_DB)
+	mkdir -p $(ANALYSIS_OUT)
+	$(analysis_env) OUT=$(ANALYSIS_OUT)/hold_paths.tsv $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
+	  -log $(ANALYSIS_OUT)/hold_paths.log scripts/hold_paths.tcl > /dev/null 2>&1
+	python3 scripts/hold_classes.py $(ANALYSIS_OUT)/hold_paths.tsv
+
+rc-timing:
+	test -f $(ANALYSIS_DB)
+	mkdir -p $(ANALYSIS_OUT)
+	$(analysis_env) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ANALYSIS_OUT)/rc_timing.log \
+	  scripts/rc_timing.tcl > /dev/null 2>&1; status=$$?; grep '^RC_TIMING' $(ANALYSIS_OUT)/rc_timing.log || \
+	  tail -3 $(ANALYSIS_OUT)/rc_timing.log; exit $$status
