@@ -288,7 +288,8 @@ it. Bench runs are named by their plusargs.
      - The top's north feed row at 234.04 um misses the VSS stubs of the
        north strip (235.47 to 236.79 um), so VSS there is fed only through
        22 straps in the channels, and the strip's west end drops 28.2 mV
-       (4.02%) against the top's 2%.
+       (4.02%) against the top's 2%, and 26.9 mV (3.85%) with the wider
+       pass-through wires.
      - high
      - Not applied yet: a top row at about 236.1 um, for example rows
        14.04 um plus multiples of 27.7575 um, feeds 173 stubs of each net.

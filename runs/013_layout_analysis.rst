@@ -211,7 +211,10 @@ and those of VDD 233.86 to 236.79 um, so the top row at 234.04 um fed VDD
 at 173 points and VSS at 22, all on full-height straps in the channels and
 the east column. The west end of the strip lay 104 um from the nearest VSS
 feed, and on VDD, fed along the whole strip, the strip's worst was 1.3 mV.
-A top row at about 236.1 um crosses 173 stubs of each net, and so do rows
+The next whole run of the top, on the layout with the pass-through wires
+at twice the width (commit 3e5d5a5) and the same grid, read 3.85% (26.9 mV)
+on VSS at ``u_pass_through.north_drive_22`` (5.778, 234.36) and the same
+1.37% on VDD. A top row at about 236.1 um crosses 173 stubs of each net, and so do rows
 14.04 um plus multiples of 27.7575 um (still within the 31.8 um that the plan
 derives). Neither the rows nor the generator were changed here, and the
 feed-point generator only fails on a row that crosses no stripe, so it took
