@@ -11,7 +11,8 @@ revision: park write priority"). Row A-1 is a fault that the RTL's
 assertions found in the RTL against the plan. Rows F-1 to F-7 come from the
 review of the second floorplan, the slice of 101.304 x 183.33 um and the
 top of 470.34 x 236.79 um (*Bestla-CQE plan*, Slice floorplan and Top
-floorplan). Each row gives the failing case, its
+floorplan). Rows P-1 to P-6 come from the analysis of the layouts of that
+floorplan (``runs/013_layout_analysis.rst``). Each row gives the failing case, its
 severity, the fix now in the specification and the test or run that covers
 it. Bench runs are named by their plusargs.
 
@@ -334,3 +335,67 @@ it. Bench runs are named by their plusargs.
      - low
      - Text corrected; the hold at the SRAM inputs is judged by sign-off at FF.
      - ``slack`` (hold at FF) of ``full_cqe_slice``: +6.4 ps
+   * - P-1
+     - The top's tree put an inverter under its root buffer, and the search
+       for clock branches followed buffers only, so the slices and the
+       ready-queue SRAMs hung on the root net, 35 to 124 ps and 177 to
+       248 ps ahead of their aims at SS. The slices' outputs took 778 hold
+       cells and the SRAM inputs gave -165.8 ps of setup at the tree.
+     - medium
+     - The search walks through inverters and offers the nets under an even
+       number of them; a pin kept more than 30 ps off its aim stops the
+       tree stage. The routed top then has 6,938 hold cells instead of
+       7,628.
+     - trial K2 of the top's tree and route stages, ``make hold-paths``
+   * - P-2
+     - The top's north feed row at 234.04 um misses the VSS stubs of the
+       north strip (235.47 to 236.79 um), so VSS there is fed only through
+       22 straps in the channels, and the strip's west end drops 28.2 mV
+       (4.02%) against the top's 2%, and 26.9 mV (3.85%) with the wider
+       pass-through wires.
+     - high
+     - Not applied yet: a top row at about 236.1 um, for example rows
+       14.04 um plus multiples of 27.7575 um, feeds 173 stubs of each net.
+       The feed-point generator should also fail on a row that feeds one
+       net at far fewer points than the other.
+     - drop check of the top's whole sign-off run
+   * - P-3
+     - The drop check puts each slice's 37.2 mW on one row at the slice's
+       mid-height. That row now lies 11 and 16.5 um from the feed rows, and
+       the slices read 9.6 mV (VDD) and 10.6 mV (VSS), against 3.9 and
+       5.2 mV in the older floorplan, where a row lay 2 um away.
+     - low
+     - None needed: within the top's share. The figure moves with the feed
+       rows and says little of the slice's own grid, which its own run
+       judges (0.12%).
+     - drop check of the top's whole sign-off run
+   * - P-4
+     - A partial run of the older top read 0.35% and the whole run 0.74%
+       on the same feed points. The partial run carried none of the slices'
+       current, whose row was the whole run's worst node.
+     - low
+     - The top's drop is compared only between runs in which the slice's
+       own whole run stands.
+     - the whole runs' drop checks
+   * - P-5
+     - Sign-off's extraction reads long M6 and M7 wires 7 to 13% slower
+       (wire Elmore delay) than the flow's, which has 7% more capacitance in
+       all. The flow's estimates before routing read the top's setup 38 ps
+       worse than sign-off, in the clock latencies.
+     - low
+     - None: the flow's extracted figures lie within 1.6 ps (top) and
+       8.3 ps (slice) of sign-off's setup and within 1.8 ps on hold, and
+       layer values fitted to sign-off's extraction made the top's estimate
+       worse.
+     - ``scripts/spef_compare.py``, ``make rc-timing``
+   * - P-6
+     - Every input's minimum delay is 0 against the registers' mean
+       arrival (locked limits), and its reference pin earns no credit for
+       the clock path that it shares with the port register. At FF the 5%
+       derates on the top's 307 ps of insertion delay alone cost about
+       30 ps, so each core data bit takes two hold cells: 4,163 cells at
+       the inputs, 3,392 of them on ``core_park_data``.
+     - low
+     - None in the constraints, which the limits fix. A shorter tree or a
+       smaller hold margin at the top would cut them.
+     - ``make hold-paths``
