@@ -41,10 +41,10 @@ signoff:
 
 # FEED POINTS OF THE TOP
 # Where the cluster's M8 rails cross the top's M7 straps (doc/plan.rst, Power
-# and IR drop): nine rows 27.5 um apart from 14.04 um, the last over the north
-# strip. feed-points writes them into the top's sign-off configuration from
+# and IR drop): nine rows 27.7 um apart from 14.04 um, the last over the north
+# strip's VDD and VSS straps. feed-points writes them into the top's sign-off configuration from
 # the routed layout; feed-points-check fails if the configuration is stale.
-FEED_ROWS := --first 14.04 --pitch 27.5 --rows 9
+FEED_ROWS := --first 14.04 --pitch 27.7 --rows 9
 # Both revisions of the top share the layout, and so the points.
 FEED_CONFIGS := signoff/cqe_top.toml signoff/cqe_top_eco.toml
 feed-points: build/cqe_top/5_finish.def

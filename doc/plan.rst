@@ -193,7 +193,8 @@ total  2,954
   ``u_slice1`` and ``u_slice2``. At the south-east corner, where it stood
   until run ``top_check3``, the farthest registers lay 650 um away, and the
   port registers' mean clock latency at SS was 681 ps in that run against
-  538 ps in ``full_cqe_top``.
+  538 ps in the first top's ``full_cqe_top``. On the 470 um top it is
+  607 ps.
 - ``pb_in`` bit i stands on the north edge at a fixed pitch of 1.584 um, in
   ascending order from west to east. Each core group carries its eighth of
   ``pb_out``, so the bus crosses the slices once, from strip to strip.
@@ -411,14 +412,15 @@ the workload's activity at the typical corner, without glitch power.
 Item (mW)                              Estimate  Measured  Run
 =====================================  ========  ========  ==================
 slice SRAMs, 4 x 6.82 + 5.32           32.6      32.8      ``full_cqe_slice``
-slice logic                            11.3      4.1       ``full_cqe_slice``
-slice                                  43.9      36.9      ``full_cqe_slice``
+slice logic                            11.3      5.2       ``full_cqe_slice``
+slice                                  43.9      38.0      ``full_cqe_slice``
 ready-queue SRAMs, 4 x 4.32            17.3      17.3      ``full_cqe_top``
-top's own logic                        7.2       14.2      ``full_cqe_top``
-engine, four slices and the top        200       178.8     ``full_cqe_top``
+top's own logic                        7.2       10.0      ``full_cqe_top``
+engine, four slices and the top        200       179.4     ``full_cqe_top``
 =====================================  ========  ========  ==================
 
-The engine draws 178.8 mW, or 255 mA at the 0.7 V of the typical corner
+The slice's figures come from the slice's own bench and the top's from the
+top's workload. The engine draws 179.4 mW, or 256 mA at the 0.7 V of the typical corner
 that the power and drop checks use.
 
 The specification's 3% static IR drop is split as 1.0% inside the slice and
@@ -426,8 +428,8 @@ The specification's 3% static IR drop is split as 1.0% inside the slice and
 M5 straps, so its share covers the vias and rails below them. Its largest
 load is a payload bank's 9.7 mA, which enters through about 760 V4 via
 points. At the platform's 11.8 ohm a cut, we estimated 0.15 mV there. The
-drop check of ``full_cqe_slice``, fed at the 42 M5 pin shapes of each net,
-measured 0.119% (0.83 mV) on VDD at the clock buffer of payload bank 0
+drop check of ``full_cqe_slice``, fed at the 49 M5 pin shapes of each net,
+measured 0.118% (0.83 mV) on VDD at the clock buffer of payload bank 0
 and 0.101% on VSS, far inside the slice's share.
 
 The top is to be fed where the cluster's M8 rails cross its M7 straps, and
@@ -452,10 +454,13 @@ we derive the rails' pitch as follows:
   straps only through its one M6 pair and the M7 of the channels. Fed from
   a row 15 um south of it, the strip dropped 25 mV (3.57%) at its west end,
   87 um from the first channel, and 8 to 9 mV elsewhere (run
-  ``full2_top``, first floorplan). Nine rows from 14.04 um to 234.04 um
-  are 27.5 um apart, inside the 31.8 um above, the last over the north
-  strip.
-- Every M7 strap of either net that crosses a row is fed there: 2,975
+  ``full2_top``, first floorplan). Nine rows from 14.04 um to 235.64 um
+  are 27.7 um apart, inside the 31.8 um above. The last must cross both
+  nets' M7 stubs over the north strip, VDD from 233.86 um and VSS only
+  from 235.47 um. At 234.04 um it crossed the VDD stubs alone, and the
+  strip's VSS, fed 104 um away through its one M6 strap, dropped 26.9 mV
+  (3.85%) at its west end (runs/011_wide_slice.rst).
+- Every M7 strap of either net that crosses a row is fed there: 3,126
   points in all. ``make feed-points`` writes them from the routed
   grid into ``signoff/cqe_top.toml`` (``scripts/feed_points.py``), and
   ``make feed-points-check`` fails if the configuration no longer matches
@@ -467,9 +472,13 @@ whole run of the top fed each net at its 38 M7 pin shapes, not at feed
 rows, and measured 42.4% on VDD and 39.8% on VSS at the ready-queue SRAMs,
 whose supply pins were poorly joined to the top's grid. Nine rows 29.7 um
 apart then gave 2.05% (``topclose_check``), and 3.57% once the north strip
-held the pass-through drivers (``full2_top``). With the ten rows,
-``full_cqe_top`` measured 0.55% on VDD and 0.74% on VSS, both at
-``u_slice0``.
+held the pass-through drivers (``full2_top``). With ten rows, the first
+top's ``full_cqe_top`` measured 0.55% on VDD and 0.74% on VSS, both at
+``u_slice0``. On the 470 um top the nine rows 27.7 um apart give 1.43% on
+VDD and 1.57% on VSS, both at ``u_slice0`` (run ``top_ir_try``): each
+slice's current is drawn on one row at its mid-height, which now lies 11 to
+16.5 um from the nearest feed row against 2 um before
+(runs/013_layout_analysis.rst).
 
 Cell budget
 -----------

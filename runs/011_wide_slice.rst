@@ -128,7 +128,27 @@ and the rest on M6 among the other pass-through wires. The flow's own
 extraction read it under the limit. In T-W5 the 288 pass-through wires
 take a non-default rule of twice the width and spacing on M6 and M7, which
 halves their resistance there and keeps their neighbours a track further
-away; the top routes clean with 1,000 fewer cells after repair. The feed rows of the top's drop check keep
+away; the top routes clean with 1,000 fewer cells after repair.
+
+Feed rows
+---------
+
+The feed rows keep the plan's rule of at most 31.8 um between rows. With
+nine rows 27.5 um apart from 14.04 um, the whole sign-off run of T-W5
+passed every check but ``ir``:
+
+.. code-block:: text
+
+   fail drop/VSS: 3.8496 % (at most 2), 26.9 mV at u_pass_through.north_drive_3 (3.618, 234.36)
+
+The north strip's M6 pair stands at 234.13 um (VDD) and 235.74 um (VSS),
+so its M7 stubs start at 233.86 um for VDD and 235.47 um for VSS. The last
+row, at 234.04 um, crossed 173 VDD stubs and only the 22 VSS straps of the
+channels and the east column, and the strip's VSS at its west end was fed
+104 um away through its one M6 strap. Rows 27.7 um apart put the last at
+235.64 um, over both nets' stubs (3,126 points in all), and the drop check
+alone on the same layout read 1.57% (10.96 mV, run ``top_ir_try``),
+inside the top's 2.0% share. The feed rows of the top's drop check keep
 the plan's rule of at most 31.8 um between rows: nine rows 27.5 um apart
 from 14.04 um, the last at 234.04 um over the north strip.
 

@@ -30,48 +30,54 @@ write priority"). The ECO is a scripted stage on the routed base slice
 (`flow/cqe_slice/eco.tcl`), with its RTL and bench changes as patches in
 `eco/`.
 
-`signoff run` gives **SIGNOFF PASS** for `cqe_slice` (run `full_cqe_slice`,
-27 checks) and `cqe_top` (run `full_cqe_top`, 29 checks), whole, in both
-modes at every corner, on the layouts of commit 8498b4d, and the release run
-of `make signoff` on a clean clone of commit f585aa5 gave the same verdicts
-(`runs/009_release_run.rst`). For the ECO revision, on the layouts of commit
-f6fc23c, it gives **SIGNOFF PASS** for `cqe_slice_eco` (run
-`full_cqe_slice_eco`, 29 checks, 80 cells added, none moved) and
-`cqe_top_eco` (run `full_cqe_top_eco`, 29 checks, the base top with the ECO
-slice's views, GDS and RTL). Their figures are recorded in
-`runs/signoff.csv`. The project's own checks pass on both revisions
-(`make scan-shift xcheck flat-timing`, `make eco-checks`). The release run
-of both revisions (commit 57dd8b7) missed the ECO slice's synthesized
-netlist, so its ECO runs failed; the target is fixed and not yet rerun. `make targets` passes every target but the
-top's outline (1.55:1 against about 2:1), which stands open in
-`signoff/pending`, so the design is not signed off in full. SRAM timing and
-power rest on the kit's typical-only SRAM views and are estimates.
+The floorplan is the second one: a slice of 101.304 x 183.33 um with two
+payload banks in each column and the header SRAM at the north end of the
+channel, and a top of 470.34 x 236.79 um, 1.99:1 (`runs/011_wide_slice.rst`).
+On its layouts, whole `signoff run`s give:
+
+| Level | Run | Verdict |
+|---|---|---|
+| `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 28 checks |
+| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 29 checks, 80 cells added, 1 removed, none moved |
+| `cqe_top` | `full_cqe_top` | FAIL in `ir` alone (VSS 3.85% of the north strip, fed by no row), 28 checks passed; with the feed rows now committed, `ir` alone on the same layout passes at 1.57% (`top_ir_try`) |
+| `cqe_top_eco` | not run whole on this floorplan | |
+
+The slice runs are of the layouts that this commit builds. The top run was
+of the same routed top (its DEF is identical) under the earlier feed rows.
+A release run of `make signoff` on a clean clone, which signs off all four
+levels in one go, has not been made on this floorplan, so the design is not
+signed off in full. One target is missed by the RTL: the ready-queue head
+to first dispatch beat takes up to 13 cycles in the workload and 15 in any
+bench run, against 12 (`signoff/pending`, design review A-1). The bound's
+assertions in the RTL warn in every bench run, and `make head-latency`
+fails. SRAM timing and power rest on the kit's typical-only SRAM views and
+are estimates.
 
 ## Targets and results
 
 | Target | Specification | Slice | Top | Verdict |
 |---|---|---|---|---|
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +174.8 ps | +49.5 ps | met |
-| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +49.5 ps worst) | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +5.7 ps | +6.9 ps | met |
-| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | func setup +38.8 ps at SS and hold +4.3 ps at FF, shift setup +540.2 ps and hold +4.3 ps | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +144.8 ps | +26.9 ps | met |
+| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +26.9 ps worst) | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +6.4 ps | +6.5 ps | met |
+| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | func setup +38.0 ps at SS and hold +0.9 ps at FF, shift setup +618.4 ps and hold +0.9 ps | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
-| Port-register skew, insertion delay | 5% of period | 13.5 ps, 330.5 ps | 20.1 ps, 537.9 ps | met |
-| Clock-pin slew at TT | 60 ps | 30.1 ps | 28.5 ps | met |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 0.74% (0.85% with the slice's) | met |
+| Port-register skew, insertion delay | 5% of period | 32.5 ps, 335.9 ps | 15.3 ps, 606.6 ps | met |
+| Clock-pin slew at TT | 60 ps | 31.1 ps | 34.7 ps | met |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 1.57% (`top_ir_try`) | met |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
-| Slice utilization (cells and macros over the core, `make targets`) | 53% | 52.7% (67.4% by sign-off's cells over rows) | | met |
-| Outline | about 2:1 | 87.2 x 213.3 um | 413.7 x 266.8 um (1.55:1) | open |
+| Slice utilization (cells and macros over the core) | 53% | 52.1% (`make check-floorplan-cqe_slice`), 53.0% by sign-off | | met |
+| Outline | about 2:1 | 101.3 x 183.3 um | 470.3 x 236.8 um (1.99:1) | met |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
-| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 8 (bench) | met |
-| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 1,957 | 1,957 | met |
+| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 13 in the workload, 15 in any run (`make head-latency`) | missed |
+| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 485 a slice in the slice's own bench | 1,957 | met |
 | Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
-| Coverage (lines, branches) | 90% | 97.5%, 95.3% | 98.7%, 97.2% | met |
-| Mutants caught (all, control) | 85%, 70% | 90%, 80% | 93%, 80% | met |
+| Coverage (lines, branches) | 90% | 100%, 99.6% | 98.7%, 97.2% | met |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 93%, 80% | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
-| Power at TT (sign-off's estimate) | | 36.9 mW | 178.8 mW with the slices | |
-| Placed cells | about 118,000 in all | 15,760 each | 43,439 | 106,479 in all |
+| Power at TT (sign-off's estimate) | | 38.0 mW | 179.4 mW with the slices | |
+| Placed cells | about 118,000 in all | 16,175 each | 42,869 | 107,569 in all |
 
 Figures are from runs `full_cqe_slice` and `full_cqe_top` and, for flat
 timing, scan shift, the reset check and the targets, from the project's
@@ -85,36 +91,36 @@ with its figure, and `runs/` records each run that decided something.
 | Cells added, cells moved (sign-off's `frozen`) | <= 150, <= 400 | 80, 0 (1 removed) | top unchanged | met |
 | New flops on existing clock leaves and scan chains | as stated | 12 flops on the turn register's leaf, frozen tree passes; every scan flop on a chain | | met |
 | Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +45.7 ps | +49.5 ps | met |
-| Hold at FF | >= 0 | +5.8 ps | +6.9 ps | met |
-| Flat timing (`make eco-checks`) | >= 0 | func setup +31.5 ps at SS and hold +4.2 ps at FF, shift setup +540.2 ps and hold +4.2 ps | | met |
-| Port-register skew | 5% of period | 13.3 ps | 20.1 ps | met |
-| Equivalence with the patched RTL | pass | pass | pass | met |
-| Park write refused four cycles running wins the next (bench) | <= 21 cycles over idle per 16-register park | worst +13 cycles | | met |
-| Ready-queue head to first dispatch beat | <= 12 cycles | worst 8 (bench) | | met |
-| Merges per 1,000 cycles | >= 1,900 | 1,948 | 1,948 | met |
-| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 97.6%, 95.4%; 86.7%, 80% | | met |
-| Scan shift, reset X check | pass | pass | pass | met |
-| Placed cells | | 15,839 each | 43,439 | 106,795 in all |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +79.3 ps | not run | |
+| Hold at FF | >= 0 | +6.5 ps | not run | |
+| Flat timing (`make eco-checks`) | >= 0 | FLATECO | | FLATECOV |
+| Equivalence with the patched RTL | pass | pass | not run | |
+| Park write refused four cycles running wins the next | <= 21 cycles over idle per 16-register park | assertion `a_park_fifth` holds in every bench run | | met |
+| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 14 in the workload (`make head-latency REVISION=eco`) | missed |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 96.7%, 100% | | met |
+| Placed cells | | 16,254 each | 42,869 | 107,885 in all |
 
-Figures are from runs `full_cqe_slice_eco` and `full_cqe_top_eco` and from
-`make eco-checks` on the same layouts. `runs/010_eco.rst` records how the
-ECO was made and closed.
+Figures are from run `full_cqe_slice_eco` and from `make eco-checks` on the
+same layouts. `runs/010_eco.rst` records how the ECO was made and
+`runs/011_wide_slice.rst` how it was taken onto the second floorplan.
 
 ## RTL freeze
 
 The RTL under `rtl/` is frozen at commit ce03b33 ("Reset the slice's
-disp_last like disp_valid"), and both levels were laid out from it. A later RTL change needs a reason from a sign-off report, a review
-finding or a failing test, named in its commit.
+disp_last like disp_valid"), and both levels were laid out from it. The
+assertions added since stand in blocks that synthesis does not read, and
+the synthesized netlists are byte for byte the same. A later RTL change
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit.
 
-The outlines that the specification's 53% slice utilization yields, with
-their derivation in [doc/plan.rst](doc/plan.rst) (Slice floorplan, Top
-floorplan):
+The outlines that the specification's 53% slice utilization and the 2:1 top
+yield, with their derivation in [doc/plan.rst](doc/plan.rst) (Slice
+floorplan, Top floorplan):
 
 | Level | Core | Die | Measured in |
 |---|---|---|---|
-| `cqe_slice` | 86.08 x 212.22 um | 87.156 x 213.30 um | `full_cqe_slice`, 52.7% utilization by `make targets` |
-| `cqe_top` | 412.668 x 265.68 um | 413.748 x 266.76 um | `full_cqe_top` |
+| `cqe_slice` | 100.224 x 182.25 um | 101.304 x 183.33 um | `full_cqe_slice` |
+| `cqe_top` | 469.26 x 235.71 um | 470.34 x 236.79 um | `full_cqe_top` |
 
 ## Using the repository
 
