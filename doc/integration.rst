@@ -234,9 +234,10 @@ Supply and IR drop
 ------------------
 
 The engine has one supply pair, VDD and VSS. The top is fed where the
-cluster's M8 rails cross its M7 straps, on the ten feed rows of the outline
-table, at every strap that crosses a row (1,513 points on each net in
-``full_cqe_top``). Fewer rows, or feeding the straps at their ends only,
+cluster's M8 rails cross its M7 straps, on the nine feed rows of the outline
+table, at every strap that crosses a row (3,126 points in all). The last
+row must cross the north strip's VSS stubs, which start 1.6 um below the
+die's north edge. Fewer rows, or feeding the straps at their ends only,
 exceed the top's share of the drop (*Bestla-CQE plan*, Power and IR drop,
 which derives a row pitch of at most 31.8 um).
 
@@ -247,12 +248,13 @@ it.
 =============  ======  ================================  =====================
 Level          Share   Worst drop, VDD and VSS           Run
 =============  ======  ================================  =====================
-``cqe_slice``  1.0%    0.119% and 0.101%                 ``full_cqe_slice``
-``cqe_top``    2.0%    0.55% and 0.74%, at ``u_slice0``  ``full_cqe_top``
+``cqe_slice``  1.0%    0.118% and 0.101%                 ``full_cqe_slice``
+``cqe_top``    2.0%    1.43% and 1.57%, at ``u_slice0``  ``top_ir_try``
 =============  ======  ================================  =====================
 
-The engine draws 178.8 mW at TT in the workload run of ``full_cqe_top``
-(36.9 mW a slice in ``full_cqe_slice``), about 255 mA at 0.7 V. The
+The engine draws 179.4 mW at TT in the workload run of ``full_cqe_top``
+(38.0 mW a slice in the slice bench's workload, ``full_cqe_slice``), about
+256 mA at 0.7 V. The
 power, and so the drop, are estimates: each SRAM's power is its Liberty
 placeholder plus the specification's figure (4 mW per 256x128, 2.5 mW per
 256x64, 1.5 mW per 256x32), and glitch power is left out.
@@ -333,8 +335,10 @@ The SRAMs have typical-only timing views, which every corner takes with a
 estimate, as are the power and drop figures above. The ports of both
 levels are registered next to their pins, so no arc of the timing models
 passes through an SRAM. At sign-off the worst setup slack at SS was
-+174.8 ps in the slice and +49.5 ps in the top, and the worst hold slack
-at FF +5.7 ps and +6.9 ps (``full_cqe_slice``, ``full_cqe_top``).
++144.8 ps in the slice and +26.9 ps in the top, and the worst hold slack
+at FF +6.4 ps and +6.5 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
+timing across the levels reads +0.9 ps of hold at FF at its worst, between
+registers of the top.
 
 Base and ECO revisions
 ----------------------
@@ -357,21 +361,21 @@ and the base top's serve it.
      - as in the outline table
      - unchanged (``frozen`` in ``full_cqe_slice_eco``)
    * - slice cells, placed
-     - 15,760
-     - 15,839 (80 added, none moved)
+     - 16,175
+     - 16,254 (80 added, 1 removed, none moved)
    * - slice scan chains
      - as under Scan
      - the chain that holds the bank arbiter's turn register has 12 more
        flops
    * - worst setup at SS, slice
-     - +174.8 ps
-     - +45.7 ps
+     - +144.8 ps
+     - +79.3 ps
    * - worst hold at FF, slice
-     - +5.7 ps
-     - +5.8 ps
+     - +6.4 ps
+     - +6.5 ps
    * - engine power at TT, estimate
-     - 178.8 mW
-     - 179.1 mW
+     - 179.4 mW
+     - 179.6 mW
    * - park write against merges on one payload bank
      - the merge wins, so merges that keep a bank busy can hold a park
        until they stop
@@ -386,8 +390,9 @@ and the base top's serve it.
 The figures are those of ``full_cqe_slice``, ``full_cqe_top``,
 ``full_cqe_slice_eco`` and ``full_cqe_top_eco``, and the rules are given
 in *Bestla-CQE interface* (Ready queue and dispatch, and ECO revision: park
-write priority). Dispatch latency keeps its bound of 12 cycles in both
-revisions, and either slice fits the same top.
+write priority). Either slice fits the same top. Neither revision keeps
+the specification's 12 cycles from ready-queue head to first dispatch
+beat (see Limits).
 
 Limits
 ------
@@ -405,8 +410,9 @@ These stand in both revisions:
 - The SRAMs are the kit's macros with typical-only timing views and
   placeholder power, and without layout. SRAM timing, power and IR drop
   are estimates, and the GDS holds the SRAMs as empty cells.
-- The top's outline is 1.55:1 against the specification's about 2:1, and
-  stands open in ``signoff/pending``.
+- Ready-queue head to first dispatch beat takes up to 13 cycles in the
+  workload and 15 in any bench run (14 and 15 in the ECO revision), against
+  the specification's 12. It stands open in ``signoff/pending``.
 - The hand-off folders as described here, with the manifest and the
   constraints of each mode, have not been written yet, since ``make
   handoff`` needs both levels routed. Of its steps, the slice's two

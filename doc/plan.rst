@@ -515,18 +515,20 @@ moved the totals to the figures of the sign-off runs:
 =======  ===========  =============  ==========  ========================
 Level    Synthesized  Placed         Added       Run
 =======  ===========  =============  ==========  ========================
-slice    13,131       15,760         2,629       ``full_cqe_slice``,
+slice    13,131       16,175         3,044       ``full_cqe_slice``,
                                                  ``make targets``
-top      28,107       43,439         15,332      ``full_cqe_top``
-engine   80,631       106,479                    four slices and the top
+top      28,107       42,869         14,762      ``full_cqe_top``
+engine   80,631       107,569                    four slices and the top
 =======  ===========  =============  ==========  ========================
 
-The placed engine is 106,479 cells, 10% below the specification's figure of
+The placed engine is 107,569 cells, 9% below the specification's figure of
 about 118,000. No logic is added to reach a size, and ``CONTEXT_REGS``
 already has the largest value that the specification accepts. About 4,000
-of the top's added cells are hold buffers at the tree, for port registers
-behind clock gates that are clocked about 100 ps after the registers' mean
-arrival (run F2).
+of the top's added cells are hold buffers on the core input ports, where
+the zero minimum input delay counts from the mean clock arrival and the 5%
+derates on about 300 ps of insertion cost about 30 ps a bit, and about
+2,300 more are on scan links between clock-gate branches
+(runs/013_layout_analysis.rst).
 
 SLVT cells stay at or below 28% of each level's cells, the specification's
 limit for the cluster's leakage budget. Flops and clock buffers are RVT.

@@ -155,3 +155,31 @@ from 14.04 um, the last at 234.04 um over the north strip.
 Not judged here: the congestion maps of the slice channel and the south
 strip were not drawn for W1 to W3, only the router's tightest spots read
 from the logs.
+
+Sign-off of both revisions
+--------------------------
+
+Whole sign-off runs on the layouts that commit 14ff769 builds (the slice's
+and the ECO slice's DEFs equal those of the runs' commit 7366070, and the
+top's those of 7840e99, byte for byte):
+
+.. code-block:: text
+
+   SIGNOFF PASS cqe_slice: 28 passed (full_cqe_slice, 7366070, the slice's own bench)
+   SIGNOFF PASS cqe_slice_eco: 29 passed (full_cqe_slice_eco, 7366070)
+   SIGNOFF FAIL cqe_top (not signed off): 28 passed; failed: ir (7840e99, feed rows 27.5 um apart)
+
+The project's own checks on the same layouts (commit 14ff769):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS (cqe_slice, cqe_top, cqe_slice_eco, cqe_top_eco)
+   RESET CHECK PASS (cqe_slice, cqe_top, cqe_slice_eco, cqe_top_eco)
+   FLAT func ss setup worst 38.0 ps, FLAT func ff hold worst 0.9 ps
+   FLAT shift ss setup worst 618.4 ps, FLAT shift ff hold worst 0.9 ps
+   FLAT (ECO) func ss setup worst 37.1 ps, func ff hold worst 0.9 ps
+   TARGETS FAIL: 2 of 15 (cqe_top IR drop, IR drop, slice and top together)
+
+The targets' two misses read the top run with the old feed rows. Flat hold
+across the levels is +0.9 ps at its worst, top to top, against +6.5 ps in
+the top alone: the 8 ps hold margin of every level is nearly used up there.
