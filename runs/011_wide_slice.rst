@@ -168,6 +168,18 @@ top's those of 7840e99, byte for byte):
    SIGNOFF PASS cqe_slice: 28 passed (full_cqe_slice, 7366070, the slice's own bench)
    SIGNOFF PASS cqe_slice_eco: 29 passed (full_cqe_slice_eco, 7366070)
    SIGNOFF FAIL cqe_top (not signed off): 28 passed; failed: ir (7840e99, feed rows 27.5 um apart)
+   SIGNOFF PASS cqe_top: 29 passed (full_cqe_top, 14ff769, feed rows 27.7 um apart)
+   SIGNOFF FAIL cqe_top_eco (not signed off): 28 passed; failed: levels (14ff769)
+           fail cqe_slice: build/signoff/full_cqe_slice_eco/report.json says PASS,
+                but changed since: build/eco/src/rtl/slice/cqe_bank_arbiter.sv
+
+The ECO top's one miss is the age of the ECO slice's verdict: that run was
+made before the ECO patch gained the arbiter's park write assertion, which
+synthesis does not read. A whole run of the ECO slice and then of the ECO
+top on the same files is the next step; it was not made in this session.
+``cqe_top_eco``'s rows in ``runs/signoff.csv`` were first derived from
+``cqe_top``'s layout figures and the ECO bench's, and its run then
+recorded them within 2% (power 182.9 mW against 179.6 mW derived).
 
 The project's own checks on the same layouts (commit 14ff769):
 
@@ -178,8 +190,8 @@ The project's own checks on the same layouts (commit 14ff769):
    FLAT func ss setup worst 38.0 ps, FLAT func ff hold worst 0.9 ps
    FLAT shift ss setup worst 618.4 ps, FLAT shift ff hold worst 0.9 ps
    FLAT (ECO) func ss setup worst 37.1 ps, func ff hold worst 0.9 ps
-   TARGETS FAIL: 2 of 15 (cqe_top IR drop, IR drop, slice and top together)
+   TARGETS PASS: 15 of 15 (base, on full_cqe_slice and the top run of 14ff769)
 
-The targets' two misses read the top run with the old feed rows. Flat hold
+The targets of the ECO revision were not run on a whole ECO top pass. Flat hold
 across the levels is +0.9 ps at its worst, top to top, against +6.5 ps in
 the top alone: the 8 ps hold margin of every level is nearly used up there.

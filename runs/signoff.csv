@@ -38,7 +38,7 @@ cqe_top,exceptions,6
 cqe_top,hold_slack_ns,0.006514
 cqe_top,max_delays_ns,1.833
 cqe_top,period_ns,1
-cqe_top,power_mw,179.442
+cqe_top,power_mw,182.825
 cqe_top,setup_slack_ns,0.026904
 cqe_top,synth_cells,28107
 cqe_top,timed_endpoints,39690
@@ -54,7 +54,7 @@ cqe_top_eco,exceptions,6
 cqe_top_eco,hold_slack_ns,0.006514
 cqe_top_eco,max_delays_ns,1.833
 cqe_top_eco,period_ns,1
-cqe_top_eco,power_mw,179.644
+cqe_top_eco,power_mw,182.853
 cqe_top_eco,setup_slack_ns,0.026904
 cqe_top_eco,synth_cells,28107
 cqe_top_eco,timed_endpoints,39690

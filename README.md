@@ -39,19 +39,21 @@ On its layouts, whole `signoff run`s give:
 |---|---|---|
 | `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 28 checks |
 | `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 29 checks, 80 cells added, 1 removed, none moved |
-| `cqe_top` | `full_cqe_top` | FAIL in `ir` alone (VSS 3.85% of the north strip, fed by no row), 28 checks passed; with the feed rows now committed, `ir` alone on the same layout passes at 1.57% (`top_ir_try`) |
-| `cqe_top_eco` | not run whole on this floorplan | |
+| `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 29 checks |
+| `cqe_top_eco` | `full_cqe_top_eco` | FAIL in `levels` alone, 28 checks passed: the ECO slice's run was older than the ECO patch's arbiter assertion, which synthesis does not read |
 
-The slice runs are of the layouts that this commit builds. The top run was
-of the same routed top (its DEF is identical) under the earlier feed rows.
+The runs read the layouts that commit 14ff769 builds (their DEFs are the
+same byte for byte); the slice runs were made at 7366070, before the RTL's
+simulation-only assertion blocks were added, and the top runs at 14ff769.
+`make targets` passes all 15 targets, the outline among them (1.99:1).
 A release run of `make signoff` on a clean clone, which signs off all four
-levels in one go, has not been made on this floorplan, so the design is not
-signed off in full. One target is missed by the RTL: the ready-queue head
-to first dispatch beat takes up to 13 cycles in the workload and 15 in any
-bench run, against 12 (`signoff/pending`, design review A-1). The bound's
-assertions in the RTL warn in every bench run, and `make head-latency`
-fails. SRAM timing and power rest on the kit's typical-only SRAM views and
-are estimates.
+levels in one go, has not been made on this floorplan, and `cqe_top_eco`
+has no whole pass on it, so the design is not signed off in full. One
+target is missed by the RTL: the ready-queue head to first dispatch beat
+takes up to 13 cycles in the workload and 15 in any bench run, against 12
+(`signoff/pending`, design review A-1). The bound's assertions in the RTL
+warn in every bench run, and `make head-latency` fails. SRAM timing and
+power rest on the kit's typical-only SRAM views and are estimates.
 
 ## Targets and results
 
@@ -64,9 +66,9 @@ are estimates.
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
 | Port-register skew, insertion delay | 5% of period | 32.5 ps, 335.9 ps | 15.3 ps, 606.6 ps | met |
 | Clock-pin slew at TT | 60 ps | 31.1 ps | 34.7 ps | met |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 1.57% (`top_ir_try`) | met |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.12% | 1.57% (1.68% with the slice's) | met |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
-| Slice utilization (cells and macros over the core) | 53% | 52.1% (`make check-floorplan-cqe_slice`), 53.0% by sign-off | | met |
+| Slice utilization (cells and macros over the core) | 53% | 53.0% (`make targets`) | | met |
 | Outline | about 2:1 | 101.3 x 183.3 um | 470.3 x 236.8 um (1.99:1) | met |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
@@ -76,7 +78,7 @@ are estimates.
 | Coverage (lines, branches) | 90% | 100%, 99.6% | 98.7%, 97.2% | met |
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% | 93%, 80% | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
-| Power at TT (sign-off's estimate) | | 38.0 mW | 179.4 mW with the slices | |
+| Power at TT (sign-off's estimate) | | 38.0 mW | 182.8 mW with the slices | |
 | Placed cells | about 118,000 in all | 16,175 each | 42,869 | 107,569 in all |
 
 Figures are from runs `full_cqe_slice` and `full_cqe_top` and, for flat
@@ -91,17 +93,18 @@ with its figure, and `runs/` records each run that decided something.
 | Cells added, cells moved (sign-off's `frozen`) | <= 150, <= 400 | 80, 0 (1 removed) | top unchanged | met |
 | New flops on existing clock leaves and scan chains | as stated | 12 flops on the turn register's leaf, frozen tree passes; every scan flop on a chain | | met |
 | Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +79.3 ps | not run | |
-| Hold at FF | >= 0 | +6.5 ps | not run | |
-| Flat timing (`make eco-checks`) | >= 0 | FLATECO | | FLATECOV |
-| Equivalence with the patched RTL | pass | pass | not run | |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +79.3 ps | +26.9 ps | met |
+| Hold at FF | >= 0 | +6.5 ps | +6.5 ps | met |
+| Flat timing (`make eco-checks`) | >= 0 | func setup +37.1 ps at SS and hold +0.9 ps at FF, shift setup +618.4 ps and hold +0.9 ps | | met |
+| Equivalence with the patched RTL | pass | pass | pass | met |
 | Park write refused four cycles running wins the next | <= 21 cycles over idle per 16-register park | assertion `a_park_fifth` holds in every bench run | | met |
 | Ready-queue head to first dispatch beat | <= 12 cycles | | worst 14 in the workload (`make head-latency REVISION=eco`) | missed |
 | Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 96.7%, 100% | | met |
 | Placed cells | | 16,254 each | 42,869 | 107,885 in all |
 
-Figures are from run `full_cqe_slice_eco` and from `make eco-checks` on the
-same layouts. `runs/010_eco.rst` records how the ECO was made and
+Figures are from runs `full_cqe_slice_eco` and `full_cqe_top_eco` and from
+`make eco-checks` on the same layouts; the ECO's scan shift and reset check
+pass too. `runs/010_eco.rst` records how the ECO was made and
 `runs/011_wide_slice.rst` how it was taken onto the second floorplan.
 
 ## RTL freeze
