@@ -175,8 +175,10 @@ top's those of 7840e99, byte for byte):
 
 The ECO top's one miss is the age of the ECO slice's verdict: that run was
 made before the ECO patch gained the arbiter's park write assertion, which
-synthesis does not read. A whole run of the ECO slice and then of the ECO
-top on the same files is the next step; it was not made in this session.
+synthesis does not read. The ECO slice was then run whole again on the
+files of 14ff769 and passed (29 checks, setup +79.3 ps, hold +6.5 ps,
+mutants 96.7% and 95%), so the ECO top's ``levels`` now waits only for a
+whole run of the ECO top after it, which was not made in this session.
 ``cqe_top_eco``'s rows in ``runs/signoff.csv`` were first derived from
 ``cqe_top``'s layout figures and the ECO bench's, and its run then
 recorded them within 2% (power 182.9 mW against 179.6 mW derived).

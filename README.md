@@ -40,11 +40,12 @@ On its layouts, whole `signoff run`s give:
 | `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 28 checks |
 | `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 29 checks, 80 cells added, 1 removed, none moved |
 | `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 29 checks |
-| `cqe_top_eco` | `full_cqe_top_eco` | FAIL in `levels` alone, 28 checks passed: the ECO slice's run was older than the ECO patch's arbiter assertion, which synthesis does not read |
+| `cqe_top_eco` | `full_cqe_top_eco` | FAIL in `levels` alone, 28 checks passed: the ECO slice's run then was older than the ECO patch's arbiter assertion, which synthesis does not read; the ECO slice has since passed again on the current files, and the ECO top was not run again |
 
 The runs read the layouts that commit 14ff769 builds (their DEFs are the
-same byte for byte); the slice runs were made at 7366070, before the RTL's
-simulation-only assertion blocks were added, and the top runs at 14ff769.
+same byte for byte); `full_cqe_slice` was made at 7366070, before the RTL's simulation-only
+assertion blocks were added, and the ECO slice's and both tops' runs at
+14ff769.
 `make targets` passes all 15 targets, the outline among them (1.99:1).
 A release run of `make signoff` on a clean clone, which signs off all four
 levels in one go, has not been made on this floorplan, and `cqe_top_eco`
