@@ -113,18 +113,11 @@ pdngen
 
 # PINS
 # South edge only, over the pocket, grouped by interface: park beats west,
-# dispatch east, responses, ready, clock, reset and scan between them.
-set edge_west [expr {$margin_x + $macro_halo}]
-set edge_east [expr {$margin_x + $core_width - $macro_halo}]
-set span [expr {$edge_east - $edge_west}]
-set park_east [expr {$edge_west + 0.42 * $span}]
-set middle_east [expr {$park_east + 0.16 * $span}]
-
-set_io_pin_constraint -region bottom:$edge_west-$park_east -pin_names [get_ports park_*]
-set_io_pin_constraint -region bottom:$park_east-$middle_east \
-  -pin_names [get_ports {clk rst_n scan_* slice_index* resp_* ready_*}]
-set_io_pin_constraint -region bottom:$middle_east-$edge_east -pin_names [get_ports disp_*]
-place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
+# dispatch east, responses, ready, clock, reset and scan between them. The
+# order file fixes every pin's place; it was written from the pin placer's
+# layout in the regions of 42%, 16% and 42% of the edge between the halos.
+source [file join $flow_dir common pin_order.tcl]
+place_pin_order [file join $flow_dir cqe_slice pins.csv]
 
 # ROUTING LAYERS
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

@@ -119,47 +119,13 @@ pdngen
 # cores 3 and 4, under the channel between slices 1 and 2, so that the tree
 # starts at the middle of the die: from the south-east corner, its farthest
 # registers lay 650 um away and its mean latency was 724 ps at SS on
-# extracted wires. pb_in runs along the north edge in bit order, spread over
-# the width (1.43 um a bit on a 413 um core), with the second clock, resets
-# and scan beside it.
-set cores 8
-set south_west $margin_x
-set south_east [expr {$margin_x + 4 * $slice_width + 3 * $slice_channel}]
-set clock_gap 6.0
-set south_middle [expr {$margin_x + 2 * $slice_width + 1.5 * $slice_channel}]
-set group_width [expr {($south_east - $south_west - $clock_gap) / $cores}]
-set pb_bits 288
-set pb_share [expr {$pb_bits / $cores}]
-for {set core 0} {$core < $cores} {incr core} {
-  set pins {}
-  foreach {bus width} {
-    core_park_valid 1 core_park_ready 1 core_park_data 128 core_park_tag_valid 1
-    core_park_tag 10 core_park_refused 1 core_disp_valid 1 core_disp_ready 1
-    core_disp_data 128 core_disp_last 1 core_credit 1
-  } {
-    for {set bit [expr {$core * $width}]} {$bit < ($core + 1) * $width} {incr bit} {
-      lappend pins [get_ports "$bus\[$bit\]"]
-    }
-  }
-  for {set bit [expr {$core * $pb_share}]} {$bit < ($core + 1) * $pb_share} {incr bit} {
-    lappend pins [get_ports "pb_out\[$bit\]"]
-  }
-  set west [expr {$south_west + $core * $group_width + ($core >= $cores / 2 ? $clock_gap : 0.0)}]
-  set east [expr {$west + $group_width}]
-  set_io_pin_constraint -region bottom:$west-$east -pin_names $pins
-}
-set clock_x [expr {$south_middle - 1.0}]
-set_io_pin_constraint -region bottom:$clock_x-[expr {$clock_x + 2.0}] -pin_names [get_ports clk]
-set_io_pin_constraint -region right:$margin_y-[expr {$margin_y + $south_strip + 30.0}] -pin_names [get_ports resp_*]
-
-set pb_pitch [expr {floor($core_width / $pb_bits / 0.048) * 0.048}]
-set pb_west [expr {$margin_x + ($core_width - ($pb_bits - 1) * $pb_pitch) / 2}]
-for {set bit 0} {$bit < $pb_bits} {incr bit} {
-  place_pin -pin_name "pb_in\[$bit\]" -layer M5 -location [list [expr {$pb_west + $bit * $pb_pitch}] $die_height] \
-    -force_to_die_boundary
-}
-set_io_pin_constraint -region top:* -pin_names [get_ports {pb_clk rst_n pb_rst_n scan_*}]
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+# extracted wires. pb_in runs along the north edge in bit order at a fixed
+# pitch (1.584 um), with the second clock, resets and scan beside it. The
+# order file fixes every pin's place; it was written from the pin placer's
+# layout in one region of 54.4 um for each core group, 2 um for clk and the
+# south 78 um of the east edge for the responses.
+source [file join $flow_dir common pin_order.tcl]
+place_pin_order [file join $flow_dir cqe_top pins.csv]
 
 # PASS-THROUGH STAGES
 # Fences keep the first stage in the north strip beside pb_in and the second
