@@ -142,6 +142,20 @@ generated block differs from the grid, so that the drop check never runs on
 points that no longer lie on a strap. A row that crosses no stripe of a net
 is an error.
 
+Pin order
+---------
+
+``scripts/pin_order.py`` writes a level's pin order file from its floorplan
+DEF and, with ``--check``, holds a routed DEF to that file (``make
+pin-order-check``, on ``build/cqe_slice/5_finish.def`` and
+``build/cqe_top/5_finish.def``). Every signal pin must stand on the file's
+edge, at its index along that edge, on its layer, at its position, with
+its size and status. A pin that the file or the layout lacks, a pin on
+no edge or on an edge that the level may not use (the slice has the south
+edge alone), and a line of either file that the script cannot read all
+fail the check. The columns are listed in *Bestla-CQE integration notes*
+(Pins).
+
 Hand-off manifest
 -----------------
 
@@ -181,6 +195,8 @@ Case                               Expected failure
                                    another net (needs the routed slice)
 ``manifest_missing_file``          a hand-off folder without the slice's FF
                                    timing view that the list names
+``pin_order_swapped``              two slice pins whose places are swapped
+                                   (``make case-pin_order_swapped``)
 =================================  ==========================================
 
 The ECO stage's own guards also stop it when the new flops' leaf is not on
