@@ -153,8 +153,9 @@ edge, at its index along that edge, on its layer, at its position, with
 its size and status. A pin that the file or the layout lacks, a pin on
 no edge or on an edge that the level may not use (the slice has the south
 edge alone), and a line of either file that the script cannot read all
-fail the check. The columns are listed in *Bestla-CQE integration notes*
-(Pins).
+fail the check. ``make pin-order-check-eco`` holds the ECO revision's
+slice, ``build/cqe_slice_eco/5_finish.def``, to the slice's file. The
+columns are listed in *Bestla-CQE integration notes* (Pins).
 
 Hand-off manifest
 -----------------

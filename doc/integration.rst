@@ -19,9 +19,9 @@ Every outline and pin coordinate stands in this table, and the rest of
 these notes refer to its rows. Sizes and coordinates are in um, from the
 lower left corner of the level's die. The outlines are those of
 ``full_cqe_slice`` and ``full_cqe_top``, and the pin positions were read
-from the routed layouts of those runs. Each pin group has a region, which
-the floorplan script gives the pin placer, and the span that the placer
-used inside it.
+from the routed layouts of those runs. Each pin group has the region in
+which the pin placer put it and the span that the placer used inside it.
+The pin order files (Pins) have kept every pin in that place since.
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +89,44 @@ pins face the core that abuts them, and each group carries its eighth of
      - 376: ``pb_in`` (M5), ``pb_clk``, ``rst_n``, ``pb_rst_n``,
        ``scan_en``, ``scan_in``, ``scan_out``
      - ``pb_in`` in ascending bit order from west to east at a fixed
-       pitch; the others where the pin placer puts them along the edge
+       pitch; the others as the order file lists them
    * - west
      -
      - none
      -
 
-The pin placer sets the order inside a group, so the exact position of each
-pin is taken from the hand-off LEF, not from a list. Core groups stay
-fixed in the order above, and so do the edges and the ``pb_in`` pitch.
+Every signal pin of a level stands where its pin order file puts it:
+``flow/cqe_slice/pins.csv`` and ``flow/cqe_top/pins.csv``. The floorplan
+script places each pin from its row and stops when a port of the netlist
+has no row or a row names no port. The files were written by
+``scripts/pin_order.py`` from the floorplans in which the pin placer had
+put the pins into the regions above, and the layouts did not change
+(``runs/014_pin_order.rst``). Each row gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``edge``
+     - ``south``, ``east``, ``north`` or ``west``
+   * - ``index``
+     - order along the edge from 0, west to east on the south and north
+       edges, south to north on the east and west edges
+   * - ``pin``
+     - port name
+   * - ``layer``
+     - layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape, rounded down to the 1 nm grid, from the
+       lower left corner of the die
+   * - ``width_um``, ``height_um``
+     - size of the pin shape
+   * - ``status``
+     - ``FIXED`` or ``PLACED``, as the DEF gives it
+
+``make pin-order-check`` holds the routed layout of each level to its file
+and fails on any difference, a missing pin or a line that it cannot read.
 
 The slice has 359 signal pins, all on its south edge on M3, in three groups
 from west to east: park (``park_*``, 140 pins), then clock, reset, scan,
