@@ -390,3 +390,25 @@ status and items of every check, written from the run's ``report.json`` by
      - 43,692
      - 6,455
      - ``013_layout_analysis.rst``
+   * - P1
+     - slice
+     - GDS, pins from the order file; DEFs the same bytes as P0's at be11cfb
+     - +136.5
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 16,175
+     - 3,304
+     - ``014_pin_order.rst``
+   * - T-P1
+     - top
+     - GDS, pins from the order file; DEFs the same bytes as P0's at be11cfb
+     - +26.3
+     - 0
+     - +8.1 (FF)
+     - 2,115
+     - 0
+     - 42,869
+     - 6,367
+     - ``014_pin_order.rst``
