@@ -390,3 +390,14 @@ status and items of every check, written from the run's ``report.json`` by
      - 43,692
      - 6,455
      - ``013_layout_analysis.rst``
+   * - MC1, MC2
+     - both
+     - GDS at four threads, with the slice model against the routed slice on the flow's and on sign-off's SPEF
+     - +136.5 / +26.3
+     - 0
+     - +8.2 / +8.1 (FF)
+     - 0 / 2,115
+     - 0
+     - 16,175 / 42,869
+     - 3,304 / 6,367
+     - ``014_model_comparison.rst``
