@@ -412,3 +412,14 @@ status and items of every check, written from the run's ``report.json`` by
      - 42,869
      - 6,367
      - ``014_pin_order.rst``
+   * - MC1, MC2
+     - both
+     - GDS at four threads, with the slice model against the routed slice on the flow's and on sign-off's SPEF
+     - +136.5 / +26.3
+     - 0
+     - +8.2 / +8.1 (FF)
+     - 0 / 2,115
+     - 0
+     - 16,175 / 42,869
+     - 3,304 / 6,367
+     - ``016_model_comparison.rst``
