@@ -1,7 +1,6 @@
 # ASSERTIONS ON CHANGED COPIES
-# The RTL's assertions run in every bench run. Those of the head-to-beat
-# bound only warn unless a run has +head_bound_fatal, because the RTL
-# misses the bound (design review A-1). The targets below run the
+# The RTL's assertions run in every bench run and stop it at a miss. The
+# targets below run the
 # bench through the sign-off command on a copy of the sources under
 # build/cases/NAME/src, never on rtl/ itself. A copy of the base revision
 # takes rtl/ and tb/, one of the ECO revision the patched sources of
@@ -14,6 +13,10 @@ CASE_DESIGN_base  := design.json
 CASE_DESIGN_eco   := designs/cqe_slice.json
 CASE_CONFIG_base  := signoff/cqe_top.toml
 CASE_CONFIG_eco   := signoff/cqe_slice_eco.toml
+# The ECO revision's top, for the bound that only the top's bench measures
+CASE_SOURCES_top_eco = $(CASE_SOURCES_eco)
+CASE_DESIGN_top_eco  := design.json
+CASE_CONFIG_top_eco  := signoff/cqe_top_eco.toml
 
 # case_copy: $(1) name, $(2) revision
 define case_copy
@@ -61,25 +64,24 @@ $(foreach case,$(ASSERT_CASES),$(eval $(call assert_case,$(case),$(shell cat tes
 assert-cases: $(addprefix case-,$(ASSERT_CASES))
 
 # HEAD TO FIRST BEAT, MEASURED
-# The workload runs twice on an unchanged copy. The first run warns at each
-# miss and gives the worst latency and the count of tags over the bound. The
-# second has +head_bound_fatal and fails at the first miss, and the target
-# fails with it. REVISION=eco measures the ECO revision.
+# The workload runs on an unchanged copy and gives the worst latency of the
+# run. An assertion stops the run at a miss, and the target fails with it.
+# REVISION=eco measures the ECO revision's top.
 REVISION ?= base
-HEAD_RUNS := +test=workload|+test=workload +head_bound_fatal
+HEAD_RUNS := +test=workload
 HEAD_CASE  = $(CASE_OUT)/head_latency_$(REVISION)
+HEAD_KEY   = $(if $(filter eco,$(REVISION)),top_eco,base)
 
 .PHONY: head-latency
 head-latency: $(if $(filter eco,$(REVISION)),eco-sources)
-	$(call case_copy,head_latency_$(REVISION),$(REVISION))
-	@status=0; $(call case_bench,head_latency_$(REVISION),$(REVISION),$(HEAD_RUNS)) || status=1; \
+	$(call case_copy,head_latency_$(REVISION),$(HEAD_KEY))
+	@status=0; $(call case_bench,head_latency_$(REVISION),$(HEAD_KEY),$(HEAD_RUNS)) || status=1; \
 	measured=$(HEAD_CASE)/signoff/bench/run.test=workload.log; \
-	fatal=$(HEAD_CASE)/signoff/bench/run.test=workload,head_bound_fatal.log; \
-	test -s $$measured && test -s $$fatal || { echo "head-latency: no run log"; tail -20 $(HEAD_CASE)/check.log; exit 1; }; \
+	test -s $$measured || { echo "head-latency: no run log"; tail -20 $(HEAD_CASE)/check.log; exit 1; }; \
 	worst=$$(grep -o 'head to first beat [0-9]* cycles' $$measured | tail -1 | grep -o '[0-9][0-9]*'); \
-	misses=$$(grep -o 'over [0-9]* cycles [0-9]* times' $$measured | tail -1 | grep -o '[0-9][0-9]* times'); \
-	echo "head-latency $(REVISION): workload worst $${worst:-none} cycles, bound 12, over the bound $${misses:-0 times}"; \
-	if grep -E 'Assertion failed in .*a_(head_waits|head_to_beat)' $$fatal; then \
+	echo "head-latency $(REVISION): workload worst $${worst:-none} cycles, bound 12"; \
+	if [ -z "$$worst" ]; then echo "head-latency $(REVISION): the run measured no dispatch"; exit 1; fi; \
+	if grep -E 'Assertion failed in .*a_(head_waits|head_to_beat)' $$measured; then \
 	  echo "head-latency $(REVISION): bound missed"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "head-latency $(REVISION): the bench failed"; tail -20 $(HEAD_CASE)/check.log; exit 1; fi; \
 	echo "head-latency $(REVISION): bound met"

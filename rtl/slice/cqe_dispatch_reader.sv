@@ -103,8 +103,9 @@ module cqe_dispatch_reader (
   end
 
   // FRONT END
-  // The bank read is requested from a register one cycle after the header read data,
-  // so that the memory output never reaches the bank arbiter and the merge hold.
+  // The live banks are read in the cycle of the header read data, straight from
+  // the header memory's output, so that the first word follows the header beat
+  // without a gap. A refused read retries from a register.
   logic [3:0] read_banks;
   logic       bank_done;
   logic       front_finish;
@@ -124,6 +125,10 @@ module cqe_dispatch_reader (
       FRONT_HEADER: begin
         header_request = 1'b1;
       end
+      FRONT_HEADER_DATA: begin
+        bank_request = header_banks;
+        bank_claim   = header_banks;
+      end
       FRONT_BANKS: begin
         bank_request = read_banks;
         bank_claim   = read_banks;
@@ -134,7 +139,7 @@ module cqe_dispatch_reader (
   end
 
   assign bank_address = buffer_record[front];
-  assign bank_done    = front_phase == FRONT_BANKS && bank_grant;
+  assign bank_done    = (front_phase == FRONT_BANKS || front_phase == FRONT_HEADER_DATA) && bank_grant;
   assign front_finish = bank_done || (front_phase == FRONT_HEADER_DATA && header_banks == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -193,9 +198,11 @@ module cqe_dispatch_reader (
   end
 
   // STREAMING
-  // The header beat leaves from its record buffer, and the first word of the bank
-  // read may go straight from the memory output to the beat register, so that a
-  // record streams without a gap.
+  // The header beat of a record that is next to stream goes straight from the
+  // header memory's output to the beat register, and the first word of the bank
+  // read follows it straight from the bank's output. A header beat that cannot
+  // leave at once waits in its record buffer like every later one.
+  logic         header_direct;
   logic         word_direct;
   logic [31:0]  out_pc;
   logic [15:0]  out_mask;
@@ -203,9 +210,10 @@ module cqe_dispatch_reader (
   logic [2:0]   out_beats;
   logic [127:0] header_beat;
 
+  assign header_direct = front_phase == FRONT_HEADER_DATA && front == out && out_beat == 3'd0;
   assign word_direct   = capture_valid && capture_buffer == out && out_beat == 3'd1;
-  assign out_pc        = buffer_pc[out];
-  assign out_mask      = buffer_mask[out];
+  assign out_pc        = header_direct ? header_pc : buffer_pc[out];
+  assign out_mask      = header_direct ? header_mask : buffer_mask[out];
   assign out_banks     = buffer_banks[out];
   assign out_beats     = 3'(out_banks[0]) + 3'(out_banks[1]) + 3'(out_banks[2]) + 3'(out_banks[3]);
 
@@ -218,7 +226,7 @@ module cqe_dispatch_reader (
 
   always_comb begin
     if (out_beat == 3'd0) begin
-      beat_valid = used[out] && header_ready[out];
+      beat_valid = used[out] && (header_ready[out] || header_direct);
       beat_data  = header_beat;
     end else if (word_direct) begin
       beat_valid = used[out];
@@ -229,7 +237,7 @@ module cqe_dispatch_reader (
     end
   end
 
-  assign beat_last = out_beat == out_beats;
+  assign beat_last = header_direct ? header_banks == 4'd0 : out_beat == out_beats;
 
   // BUFFER STATE
   always_ff @(posedge clk) begin

@@ -131,30 +131,29 @@ module cqe_dispatch_crossbar
 
   // BINDINGS
   // The dispatcher binds a slice only while its queued binding is empty.
-  // Its binding registers arrive a cycle after the pop.
+  // Its binding registers arrive a cycle after the pop. The dispatcher reads
+  // binding_queued in the cycle of its pop, so it comes from a register of its
+  // own and not from the core bits.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       current <= '0;
       queued <= '0;
+      binding_queued <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         if (last_moved[s]) begin
           current[s] <= bind_slice[s] ? bind_core : queued[s];
           queued[s] <= '0;
+          binding_queued[s] <= 1'b0;
         end else if (bind_slice[s]) begin
           if (|current[s]) begin
             queued[s] <= bind_core;
+            binding_queued[s] <= 1'b1;
           end else begin
             current[s] <= bind_core;
           end
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      binding_queued[s] = |queued[s];
     end
   end
 

@@ -36,7 +36,6 @@ module cqe_dispatcher
   logic [CORES-1:0]                    core_grant;
   logic [SLICES-1:0]                   outstanding; // a request whose header beat has not left the slice
   logic [SLICES-1:0]                   head_slice;
-  logic [SLICES-1:0]                   queued_seen; // the crossbar holds a queued binding
   logic                                slice_open;
   logic [SLICES-1:0]                   bind_now;
 
@@ -61,20 +60,12 @@ module cqe_dispatcher
     head_slice[head_tag[TAG_BITS-1 -: SLICE_BITS]] = 1'b1;
   end
 
-  // The crossbar's queued bindings are registered here, since they come
-  // from the south strip. A binding reaches the crossbar two cycles after
-  // its pop, and the outstanding request covers it until then.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      queued_seen <= '0;
-    end else begin
-      queued_seen <= binding_queued;
-    end
-  end
-
   // The head waits until its slice has sent the header of the record it was
   // given before, so one slice never holds more than two records in flight.
-  assign slice_open = !(|(head_slice & (outstanding | queued_seen)));
+  // Both events come straight from the crossbar's registers, a cycle after the
+  // header beat leaves the slice. A binding reaches the crossbar two cycles
+  // after its pop, and the outstanding request covers it until then.
+  assign slice_open = !(|(head_slice & ((outstanding & ~header_sent) | binding_queued)));
   assign pop = head_valid && (|eligible) && slice_open;
 
   cqe_core_arbiter u_core_arbiter (

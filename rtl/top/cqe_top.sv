@@ -409,17 +409,13 @@ module cqe_top
   logic [CORES-1:0][WAIT_BITS-1:0]     core_elapsed;
   logic [CORES-1:0]                    core_voided;
   logic [CORES-1:0]                    header_valid;    // a header beat is valid at the core's pins
+  logic [CORES-1:0]                    header_held;     // that beat was valid and not taken a cycle ago
+  logic [CORES-1:0]                    header_fresh;    // a header beat that was not at the pins before
   logic [CORES-1:0]                    measured;
   logic [WAIT_BITS-1:0]                head_worst;
   logic                                head_missed;     // the head's 13th cycle
   logic [CORES-1:0]                    core_missed;
   int                                  head_misses;
-  bit                                  head_bound_fatal;
-
-  // A miss of the bound stops the run only under +head_bound_fatal. The
-  // RTL misses the specification's 12 cycles, and every other run goes on
-  // with a warning and a count of the tags that missed.
-  initial head_bound_fatal = $test$plusargs("head_bound_fatal");
 
   assign all_ready    = &core_disp_ready;
   assign head_timed   = head_valid && (|u_dispatcher.eligible);
@@ -461,16 +457,21 @@ module cqe_top
         core_voided[c] = beat_void[c] || !all_ready;
       end
       header_valid[c] = core_disp_valid[c] && expect_header[c];
-      measured[c] = header_valid[c] && core_pending[c] && !core_voided[c];
+      header_fresh[c] = header_valid[c] && !header_held[c];
+      measured[c] = header_fresh[c] && core_pending[c] && !core_voided[c];
     end
   end
 
+  // A core is eligible again once its last beat has left the slice's side of
+  // the crossbar, so a pop can bind it while that beat still waits at its pins.
   always_ff @(posedge clk) begin
     if (!engine_reset_n) begin
       beat_pending <= '0;
       expect_header <= '1;
+      header_held <= '0;
     end else begin
-      beat_pending <= core_pending & ~header_valid;
+      beat_pending <= core_pending & ~header_fresh;
+      header_held <= header_valid & ~core_disp_ready;
       for (int c = 0; c < CORES; c++) begin
         if (core_disp_valid[c] && core_disp_ready[c]) begin
           expect_header[c] <= core_disp_last[c];
@@ -522,25 +523,21 @@ module cqe_top
 
   a_head_waits: assert property (@(posedge clk) disable iff (!engine_reset_n)
       head_timed && !head_voided |-> head_elapsed <= WAIT_BITS'(HEAD_BOUND))
-    else if (head_bound_fatal) $error("cqe_top: tag %03h at the ready-queue head for %0d cycles without a pop",
-                                      $sampled(head_tag), $sampled(head_elapsed));
-    else $warning("cqe_top: tag %03h at the ready-queue head for %0d cycles without a pop",
-                  $sampled(head_tag), $sampled(head_elapsed));
+    else $error("cqe_top: tag %03h at the ready-queue head for %0d cycles without a pop",
+                $sampled(head_tag), $sampled(head_elapsed));
 
   for (genvar c = 0; c < CORES; c++) begin : g_head_to_beat
     a_head_to_beat: assert property (@(posedge clk) disable iff (!engine_reset_n)
         core_pending[c] && !core_voided[c] |-> core_elapsed[c] <= WAIT_BITS'(HEAD_BOUND))
-      else if (head_bound_fatal) $error("cqe_top: tag %03h has no first beat at core %0d %0d cycles after the head",
-                                        $sampled(core_tag[c]), c, $sampled(core_elapsed[c]));
-      else $warning("cqe_top: tag %03h has no first beat at core %0d %0d cycles after the head",
-                    $sampled(core_tag[c]), c, $sampled(core_elapsed[c]));
+      else $error("cqe_top: tag %03h has no first beat at core %0d %0d cycles after the head",
+                  $sampled(core_tag[c]), c, $sampled(core_elapsed[c]));
 
     a_beat_tag: assert property (@(posedge clk) disable iff (!engine_reset_n)
-        header_valid[c] |-> core_disp_data[c*BEAT_BITS + TAG_LSB +: TAG_BITS] == core_tag[c])
+        header_fresh[c] |-> core_disp_data[c*BEAT_BITS + TAG_LSB +: TAG_BITS] == core_tag[c])
       else $error("cqe_top: header beat at core %0d is not of the tag popped for it", c);
 
     a_beat_popped: assert property (@(posedge clk) disable iff (!engine_reset_n)
-        header_valid[c] && !core_pending[c] |-> $past(header_valid[c] && !core_disp_ready[c]))
+        header_fresh[c] |-> core_pending[c])
       else $error("cqe_top: header beat at core %0d without a pop for the core", c);
   end
 `endif
