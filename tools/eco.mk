@@ -40,7 +40,7 @@ $(ECO_SLICE)/5_finish.odb $(ECO_SLICE)/5_finish.def $(ECO_SLICE)/5_finish.v $(EC
     build/cqe_slice/5_finish.odb $(ECO_SLICE)/arbiter_ports.tcl $(SDC_cqe_slice) $(PNR_BACK_COMMON) \
     flow/common/eco.tcl flow/cqe_slice/eco.tcl flow/cqe_slice/setup.tcl
 	mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
-	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_SLICE)/reports PNR_COMMANDS="$(call pnr_commands,5_finish)" \
+	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_SLICE)/reports PNR_COMMANDS="$(call pnr_commands,5_finish); $(pnr_block_commands_cqe_slice)" \
 	  PREVIOUS_DB=build/cqe_slice/5_finish.odb ECO_PORTS=$(ECO_SLICE)/arbiter_ports.tcl OUTPUT=$(ECO_SLICE)/5_finish \
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_SLICE)/logs/eco.log flow/common/eco.tcl
 
@@ -53,7 +53,7 @@ eco-case:
 	test -f build/cqe_slice/5_finish.odb
 	test -f "$(ECO_CASE_PORTS)"
 	mkdir -p $(ECO_CASE_OUT)/logs $(ECO_CASE_OUT)/reports
-	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_CASE_OUT)/reports PNR_COMMANDS="$(call pnr_commands,5_finish)" \
+	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_CASE_OUT)/reports PNR_COMMANDS="$(call pnr_commands,5_finish); $(pnr_block_commands_cqe_slice)" \
 	  PREVIOUS_DB=build/cqe_slice/5_finish.odb ECO_PORTS=$(ECO_CASE_PORTS) OUTPUT=$(ECO_CASE_OUT)/5_finish \
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_CASE_OUT)/logs/eco.log flow/common/eco.tcl
 
@@ -101,8 +101,32 @@ $(ECO_SLICE)/views/cqe_slice.gds: $(ECO_SLICE)/5_finish.gds
 	cp $< $@
 
 # TOP OF THE ECO REVISION
-# The top's layout is the base's, unchanged; its GDS takes the ECO slice.
+# The top's layout is the base's, unchanged; its GDS takes the ECO slice, and
+# its timing views are written again on the ECO slice's, one corner a session.
 ECO_TOP := build/cqe_top_eco
+
+# This file is read before pnr.mk, so the inputs are named here.
+ECO_TOP_VIEW_INPUTS := build/cqe_top/5_finish.odb build/cqe_top/5_finish.spef constraints/cqe_top.sdc tools/pnr.mk \
+  flow/common/load.tcl flow/common/views.tcl flow/cqe_top/setup.tcl $(ECO_SLICE)/views/cqe_slice.lef \
+  $(ECO_SLICE)/views/cqe_slice_ss.lib $(ECO_SLICE)/views/cqe_slice_tt.lib $(ECO_SLICE)/views/cqe_slice_ff.lib
+eco_top_views = mkdir -p $(ECO_TOP)/views $(ECO_TOP)/logs && \
+  BLOCK=cqe_top SDC=$(SDC_cqe_top) REPORTS=$(ECO_TOP)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
+  PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=build/cqe_top/5_finish.spef CORNER=$(1) VIEWS=$(ECO_TOP)/views \
+  SLICE_VIEWS=$(ECO_SLICE)/views \
+  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_TOP)/logs/views_$(1).log flow/common/views.tcl
+
+.PHONY: views-cqe_top_eco
+views-cqe_top_eco: $(ECO_TOP)/views/cqe_top.lef $(ECO_TOP)/views/cqe_top_ss.lib $(ECO_TOP)/views/cqe_top_tt.lib \
+  $(ECO_TOP)/views/cqe_top_ff.lib
+
+$(ECO_TOP)/views/cqe_top.lef $(ECO_TOP)/views/cqe_top_ss.lib &: $(ECO_TOP_VIEW_INPUTS)
+	$(call eco_top_views,ss)
+
+$(ECO_TOP)/views/cqe_top_tt.lib: $(ECO_TOP_VIEW_INPUTS)
+	$(call eco_top_views,tt)
+
+$(ECO_TOP)/views/cqe_top_ff.lib: $(ECO_TOP_VIEW_INPUTS)
+	$(call eco_top_views,ff)
 .PHONY: gds-cqe_top_eco
 gds-cqe_top_eco: $(ECO_TOP)/5_finish.gds
 $(ECO_TOP)/5_finish.gds: build/cqe_top/5_finish.def scripts/stream_gds.py $(ECO_SLICE)/views/cqe_slice.lef \

@@ -17,6 +17,13 @@ export FLOW_HOME
 # routing stage on. The setting is kept in the database, so every stage sets it.
 pnr_commands = $(if $(filter 4_route 5_finish,$(1)),set_signoff_parts -noise_cures 0,set_signoff_parts -reset)
 
+# The slice keeps the logic of its synthesized netlist through every repair:
+# no pin swaps, no rebuilt cones and no dropped inverters. The ECO stage finds
+# the bank arbiter's port readers by their synthesis names, and a repair at the
+# tree once dropped the inverter pair on merge_request, which left the stage
+# without a reader to move.
+pnr_block_commands_cqe_slice := set_opt_config -keep_logic 1
+
 PNR_COMMON := tools/pnr.mk flow/common/platform.tcl flow/common/settings.tcl flow/common/load.tcl flow/common/scan.tcl \
   flow/common/summary.tcl
 
@@ -29,7 +36,7 @@ VIEWS_cqe_top     := build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/c
   build/cqe_slice/views/cqe_slice_ff.lib
 
 pnr_run = mkdir -p build/$(1)/logs build/$(1)/reports && \
-  BLOCK=$(1) SDC=$(SDC_$(1)) REPORTS=build/$(1)/reports PNR_COMMANDS="$(call pnr_commands,$(3))" $(2) \
+  BLOCK=$(1) SDC=$(SDC_$(1)) REPORTS=build/$(1)/reports PNR_COMMANDS="$(call pnr_commands,$(3)); $(pnr_block_commands_$(1))" $(2) \
   $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log build/$(1)/logs/$(3).log flow/common/$(4).tcl
 
 PICTURE_LAYERS_cqe_slice := M2 M4
