@@ -207,6 +207,38 @@ set ::clock_pin_max_slew 60.0
 # early, and its slices' outputs took 778 hold cells.
 set ::clock_pin_max_error 30.0
 
+# A pin whose nearest branches fall on both sides of its aim, farther than
+# that, hangs on the nearest early one, and small buffers between its feed and
+# its buffer bring it up to its aim. The tree's levels lie 50 to 100 ps apart
+# at a slice.
+set ::trim_master BUFx2_ASAP7_75t_R
+
+proc trim_feed {buffer pin_name target} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::trim_master]
+  set name [$buffer getName]
+  lassign [inst_location $buffer] x y
+  set error [expr {[pin_arrival $pin_name] - $target}]
+  for {set index 1} {$error < -6.0 && $index <= 8} {incr index} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    set trim [odb::dbInst_create $block $master "${name}_trim_$index"]
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    [$trim findITerm A] connect $net
+    set out [odb::dbNet_create $block "${name}_trim_${index}_clk"]
+    $out setSigType CLOCK
+    [$trim findITerm Y] connect $out
+    $input connect $out
+    dict lappend ::feeds $name $trim
+    estimate_parasitics -placement
+    set error [expr {[pin_arrival $pin_name] - $target}]
+    puts [format "CLOCK %s trimmed by %d buffers, %.1f ps off its aim" $pin_name $index $error]
+  }
+  return $error
+}
+
 proc hang_clock_pins {detached clock early_by buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -249,6 +281,8 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
     set tried {}
     set kept ""
     set kept_error 1e30
+    set early ""
+    set early_error -1e30
     for {set round 0} {$round < 16} {incr round} {
       set best ""
       set best_cost 1e30
@@ -286,6 +320,10 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
         set kept $branch_net
         set kept_error $error
       }
+      if {$error < 0.0 && $error > $early_error} {
+        set early $branch_net
+        set early_error $error
+      }
       if {abs($error) < 6.0} {
         break
       }
@@ -293,10 +331,17 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
     if {$kept eq ""} {
       error "CLOCK [$inst getName]/$pin: no branch reaches it within [format %.0f $::clock_pin_max_slew] ps of slew"
     }
+    set trim [expr {abs($kept_error) > $::clock_pin_max_error && $early ne ""}]
+    if {$trim} {
+      set kept $early
+    }
+    set length [feed_from $buffer $kept]
+    if {$trim} {
+      set kept_error [trim_feed $buffer "[$inst getName]/$pin" $target]
+    }
     if {abs($kept_error) > $::clock_pin_max_error} {
       error [format "CLOCK %s/%s: the nearest branch leaves it %.1f ps off its aim" [$inst getName] $pin $kept_error]
     }
-    set length [feed_from $buffer $kept]
     puts [format "CLOCK %s/%s kept on %s, %.1f ps off its aim, %.0f um of feed with %d repeaters" \
       [$inst getName] $pin [$kept getName] $kept_error $length [llength [dict get $::feeds $name]]]
   }
