@@ -131,30 +131,26 @@ place_pin_order [file join $flow_dir cqe_top pins.csv]
 # Fences keep the first stage in the north strip beside pb_in and the second
 # in the top rows of the south strip, so the bus crosses the slices once, from
 # strip to strip. In the bottom rows the second stage crowded the core pins.
-# Each strip's reset synchroniser joins its stage, and each flop takes along
-# the gate in front of its D (the reset gating). The rest of the south strip
-# stays free for the crossbars. The regions here are inclusive: their members
-# stay inside, and tree and repair buffers may stand among them.
-proc stage_fence {name lower upper patterns} {
+# Each stage has a fence per core group, over the pins of its 36 bits: pb_in
+# in the north, the core group's pb_out in the south. With one fence across
+# the strip, global placement once put 244 of the 288 second-stage flops over
+# 50 um east or west of their first stage, and the longest wires missed setup
+# at placement by 178 ps. Each strip's reset synchroniser joins the middle
+# group, and each flop takes along the gate in front of its D (the reset
+# gating). The rest of the south strip stays free for the crossbars. The
+# regions here are inclusive: their members stay inside, and tree and repair
+# buffers may stand among them.
+proc stage_fence {name west east lower upper members} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$die xMin] [expr {round($lower * $dbu)}] [$die xMax] [expr {round($upper * $dbu)}]
-  set members 0
-  foreach inst [$block getInsts] {
-    set member 0
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set member 1
-      }
-    }
-    if {!$member} {
-      continue
-    }
+  odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($lower * $dbu)}] \
+    [expr {round($east * $dbu)}] [expr {round($upper * $dbu)}]
+  set count 0
+  foreach inst $members {
     $region addInst $inst
-    incr members
+    incr count
     set data_pin [$inst findITerm D]
     if {$data_pin eq "NULL"} {
       continue
@@ -163,11 +159,11 @@ proc stage_fence {name lower upper patterns} {
       set gate [$term getInst]
       if {[$term isOutputSignal] && [llength [$gate getITerms]] <= 5 && [$gate getRegion] eq "NULL"} {
         $region addInst $gate
-        incr members
+        incr count
       }
     }
   }
-  puts "FENCE $name holds $members cells"
+  return $count
 }
 set north_lower [expr {$slice_y + $slice_rows}]
 
@@ -205,10 +201,70 @@ foreach inst [$block getInsts] {
   incr drivers
 }
 puts "FLOORPLAN $drivers pass-through wires driven by $stage_driver"
-stage_fence pass_north $north_lower [expr {$margin_y + $core_height}] \
-  {*pass_through.north_stage* *pass_through.north_drive* *u_pb_north_sync*}
+
+set north_upper [expr {$margin_y + $core_height}]
 set south_upper [expr {floor(($slice_y - $macro_halo) / $row_height) * $row_height}]
-stage_fence pass_south [expr {$south_upper - 4 * $row_height}] $south_upper {*pass_through.south_stage* *u_pb_south_sync*}
+set south_lower [expr {$south_upper - 4 * $row_height}]
+set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set groups 8
+set group_bits 36
+set middle_group [expr {$groups / 2}]
+
+proc pin_x {name} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+
+# Each group's span along its edge, from its pins, split halfway to the next.
+proc group_bounds {bus groups group_bits die_east} {
+  for {set group 0} {$group < $groups} {incr group} {
+    set xs {}
+    for {set bit [expr {$group * $group_bits}]} {$bit < ($group + 1) * $group_bits} {incr bit} {
+      lappend xs [pin_x "$bus\[$bit\]"]
+    }
+    set xs [lsort -real $xs]
+    set low($group) [lindex $xs 0]
+    set high($group) [lindex $xs end]
+  }
+  set bounds {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set west [expr {$group == 0 ? 0.0 : ($high([expr {$group - 1}]) + $low($group)) / 2}]
+    set east [expr {$group == $groups - 1 ? $die_east : ($high($group) + $low([expr {$group + 1}])) / 2}]
+    lappend bounds [list $west $east]
+  }
+  return $bounds
+}
+
+for {set group 0} {$group < $groups} {incr group} {
+  set north_members($group) {}
+  set south_members($group) {}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {pass_through\.(north_stage|north_drive_|south_stage)\\?\[?([0-9]+)} $name -> stage bit]} {
+    set group [expr {$bit / $group_bits}]
+    if {$stage eq "south_stage"} {
+      lappend south_members($group) $inst
+    } else {
+      lappend north_members($group) $inst
+    }
+  } elseif {[string match *u_pb_north_sync* $name]} {
+    lappend north_members($middle_group) $inst
+  } elseif {[string match *u_pb_south_sync* $name]} {
+    lappend south_members($middle_group) $inst
+  }
+}
+set north_bounds [group_bounds pb_in $groups $group_bits $die_east]
+set south_bounds [group_bounds pb_out $groups $group_bits $die_east]
+for {set group 0} {$group < $groups} {incr group} {
+  lassign [lindex $north_bounds $group] west east
+  set north_count [stage_fence pass_north_$group $west $east $north_lower $north_upper $north_members($group)]
+  lassign [lindex $south_bounds $group] west east
+  set south_count [stage_fence pass_south_$group $west $east $south_lower $south_upper $south_members($group)]
+  puts [format "FENCE pass-through group %d holds %d cells in the north and %d in the south" \
+    $group $north_count $south_count]
+}
 
 # EAST COLUMN
 # The ready queue, the dispatcher and the configuration decoder are kept

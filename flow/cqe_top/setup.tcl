@@ -1,12 +1,17 @@
 set design cqe_top
 
 # MACROS
+# The ECO revision's views of the top are written with the ECO slice's views.
+set slice_views build/cqe_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+}
 set macro_lefs [list \
   [file join $lef_dir fakeram7_256x32.lef] \
-  build/cqe_slice/views/cqe_slice.lef]
+  [file join $slice_views cqe_slice.lef]]
 set macro_libs [list \
   [file join $lib_dir fakeram7_256x32.lib] \
-  build/cqe_slice/views/cqe_slice_ss.lib]
+  [file join $slice_views cqe_slice_ss.lib]]
 
 # FLOORPLAN TARGETS
 set macro_halo 2.0
