@@ -28,11 +28,13 @@ signoff:
 	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top
 	status=0; \
 	$(MAKE) feed-points-check || status=1; \
+	$(MAKE) pin-order-check || status=1; \
 	$(SIGNOFF) run signoff/cqe_slice.toml -j $(THREADS) --out build/signoff/full_cqe_slice || status=1; \
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) --out build/signoff/full_cqe_top || status=1; \
-	$(MAKE) scan-shift xcheck flat-timing targets || status=1; \
+	$(MAKE) scan-shift xcheck flat-timing targets model-compare || status=1; \
 	$(MAKE) eco-sources || status=1; \
 	$(MAKE) eco-cqe_slice gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco || status=1; \
+	$(MAKE) pin-order-check-eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_slice_eco.toml -j $(THREADS) --out build/signoff/full_cqe_slice_eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_top_eco.toml -j $(THREADS) --out build/signoff/full_cqe_top_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
@@ -56,17 +58,19 @@ feed-points-check: build/cqe_top/5_finish.def
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views at SS, TT and FF, routed netlist,
-# extracted parasitics and the constraints of each mode under
-# build/handoff/LEVEL. The constraints are written out per mode from the
+# extracted parasitics, the constraints of each mode and the pin order file
+# under build/handoff/LEVEL. Both the flow and sign-off extract one set of
+# parasitics for all corners on this kit, so each level has one SPEF. The constraints are written out per mode from the
 # finished level, so they need neither SDC_MODE nor the sign-off command's
 # helper. Each folder gets a MANIFEST with every file's checksum and size
 # and the commit it was built from; the manifest fails on a file that
 # scripts/handoff.list names and the folder lacks.
 # The ECO revision's slice comes with its own views; its top differs from the
-# base top only in the GDS, which holds the ECO slice.
+# base top in the GDS, which holds the ECO slice, and in the timing views,
+# written over the ECO slice's.
 MODES := func shift
 handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_slice mode-sdc-cqe_top \
-    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco mode-sdc-cqe_slice_eco
+    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco mode-sdc-cqe_slice_eco
 	for level in $(LEVELS); do \
 	  out=build/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
 	  cp build/$$level/5_finish.gds $$out/$$level.gds; \
@@ -75,6 +79,7 @@ handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_sl
 	  cp build/$$level/5_finish.v $$out/$$level.v; \
 	  cp build/$$level/5_finish.spef $$out/$$level.spef; \
 	  for mode in $(MODES); do cp build/$$level/sdc/$${level}_$$mode.sdc $$out/; done; \
+	  cp flow/$$level/pins.csv $$out/$${level}_pins.csv; \
 	done
 	out=build/handoff/cqe_slice_eco; rm -rf $$out; mkdir -p $$out; \
 	  cp build/cqe_slice_eco/5_finish.gds $$out/cqe_slice.gds; \
@@ -82,13 +87,16 @@ handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_sl
 	  for corner in ss tt ff; do cp build/cqe_slice_eco/views/cqe_slice_$$corner.lib $$out/; done; \
 	  cp build/cqe_slice_eco/5_finish.v $$out/cqe_slice.v; \
 	  cp build/cqe_slice_eco/5_finish.spef $$out/cqe_slice.spef; \
-	  for mode in $(MODES); do cp build/cqe_slice_eco/sdc/cqe_slice_$$mode.sdc $$out/; done
+	  for mode in $(MODES); do cp build/cqe_slice_eco/sdc/cqe_slice_$$mode.sdc $$out/; done; \
+	  cp flow/cqe_slice/pins.csv $$out/cqe_slice_pins.csv
 	out=build/handoff/cqe_top_eco; rm -rf $$out; mkdir -p $$out; \
 	  cp build/cqe_top_eco/5_finish.gds $$out/cqe_top.gds; \
-	  cp build/cqe_top/views/cqe_top.lef $$out/cqe_top.lef; \
+	  cp build/cqe_top_eco/views/cqe_top.lef $$out/cqe_top.lef; \
+	  for corner in ss tt ff; do cp build/cqe_top_eco/views/cqe_top_$$corner.lib $$out/; done; \
 	  cp build/cqe_top/5_finish.v $$out/cqe_top.v; \
 	  cp build/cqe_top/5_finish.spef $$out/cqe_top.spef; \
-	  for mode in $(MODES); do cp build/cqe_top/sdc/cqe_top_$$mode.sdc $$out/; done
+	  for mode in $(MODES); do cp build/cqe_top/sdc/cqe_top_$$mode.sdc $$out/; done; \
+	  cp flow/cqe_top/pins.csv $$out/cqe_top_pins.csv
 	python3 scripts/manifest.py --handoff build/handoff --list scripts/handoff.list
 
 clean:
