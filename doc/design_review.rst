@@ -8,7 +8,7 @@ from the second. Rows L-1 and L-2 are faults that the protocol models and
 the first placement found later in the plan. Rows E-1 to E-11 come from the
 review of the park write priority ECO (*Bestla-CQE interface*, "ECO
 revision: park write priority"). Row A-1 is a fault that the RTL's
-assertions found in the RTL against the plan. Rows F-1 to F-7 come from the
+assertions found in the RTL against the plan, now fixed. Rows F-1 to F-7 come from the
 review of the second floorplan, the slice of 101.304 x 183.33 um and the
 top of 470.34 x 236.79 um (*Bestla-CQE plan*, Slice floorplan and Top
 floorplan). Rows P-1 to P-6 come from the analysis of the layouts of that
@@ -288,18 +288,19 @@ it. Bench runs are named by their plusargs.
        reached the head, with every core ready and a core eligible
        throughout.
      - high
-     - Open. The frozen RTL misses the specification's 12 cycles in 10 of
-       the 12 bench runs of the base and in 11 of the ECO revision (worst 13 in
-       ``+test=workload`` and 15 in ``+test=dispatch +seed=6`` on the
-       base, 14 in ``+test=workload`` and 15 in ``+test=banks +seed=7`` on
-       the ECO revision). In the sign-off bench runs the bound assertions
-       warn and count the late tags, and the runs pass. ``make
-       head-latency`` makes them fatal with ``+head_bound_fatal`` and
-       fails on the frozen RTL (workload worst 13 cycles against 12 on the
-       base, 14 on the ECO revision). The miss stays open until the
-       dispatcher or the limit changes.
+     - Fixed in the RTL as the plan has it. The dispatcher reads the
+       crossbar's header-sent and queued-binding registers in the cycle of
+       its pop, one cycle after the header beat left the slice. The slice
+       requests the live banks straight from the header SRAM's read data
+       and sends the header beat from that data, so the idle path is 6
+       cycles (7 with a header wait) and the first word still follows the
+       header without a gap. Before, the worst was 13 cycles in
+       ``+test=workload`` and 15 in ``+test=dispatch +seed=6`` on the base
+       (14 and 15 on the ECO revision). After, the worst is 12 in every
+       bench run of both revisions, and the bound assertions are
+       ``$error`` in every run (``runs/015_head_latency.rst``).
      - ``a_head_waits`` and ``a_head_to_beat`` in every bench run,
-       ``make head-latency`` (fails)
+       ``make head-latency``, ``make head-latency REVISION=eco``
    * - F-1
      - The ninth feed row at 234.04 um crosses the north strip's VDD stubs (233.86 to 236.79 um) but not its VSS stubs (235.47 to 236.79 um), so the strip's VSS is fed only through its one M6 strap, 104 um from the nearest VSS feed at its west end. The first floorplan's strip dropped 25 mV at 87 um.
      - high

@@ -419,9 +419,9 @@ and the base top's serve it.
 The figures are those of ``full_cqe_slice``, ``full_cqe_top``,
 ``full_cqe_slice_eco`` and ``full_cqe_top_eco``, and the rules are given
 in *Bestla-CQE interface* (Ready queue and dispatch, and ECO revision: park
-write priority). Either slice fits the same top. Neither revision keeps
-the specification's 12 cycles from ready-queue head to first dispatch
-beat (see Limits).
+write priority). Either slice fits the same top. Both revisions keep the
+specification's 12 cycles from ready-queue head to first dispatch beat.
+
 
 Limits
 ------
@@ -439,9 +439,6 @@ These stand in both revisions:
 - The SRAMs are the kit's macros with typical-only timing views and
   placeholder power, and without layout. SRAM timing, power and IR drop
   are estimates, and the GDS holds the SRAMs as empty cells.
-- Ready-queue head to first dispatch beat takes up to 13 cycles in the
-  workload and 15 in any bench run (14 and 15 in the ECO revision), against
-  the specification's 12. It stands open in ``signoff/pending``.
 - The hand-off folders as described here, with the manifest and the
   constraints of each mode, have not been written yet, since ``make
   handoff`` needs both levels routed. Of its steps, the slice's two

@@ -370,11 +370,15 @@ output register at the core pin                                   1
 header wait, when a merge holds the header SRAM that cycle        at most 1
 ================================================================  =========
 
-The idle path is 6 cycles, 7 with the header wait. The slice reads all live
-banks in the cycle after the header read and sends the first register beat
-straight from the read data while it fills the record buffer, so a record
-streams without a gap unless its bank read was refused. A refused dispatch
-read wins the next collision, so a record has at most one gap.
+The idle path is 6 cycles, 7 with the header wait. The slice requests the
+live banks straight from the header SRAM's read data, in the cycle in which
+that data arrives, and sends the header beat from the same data. The first
+register beat follows a cycle later straight from the bank's read data
+while the reader fills the record buffer, so a record streams without a gap
+unless its bank read was refused. A refused dispatch read wins the next
+collision, so a record has at most one gap. The path from the header SRAM
+through the bank arbiter into the merge pipeline's clock gates is the
+slice's longest through an SRAM (``runs/015_head_latency.rst``).
 
 A slice sends one beat a cycle, so the dispatcher keeps a tag at the head,
 unrequested, until the tag's slice has started streaming the record it was
@@ -393,10 +397,13 @@ reaching the head:
 - T's first beat is valid at the core's port by cycle 12.
 
 The third record in a row therefore meets 12 cycles with no exemption, with
-no cycle to spare in its worst case. The bench checks each dispatch in the
-form given in the interface. Over the bench runs of ``full_cqe_top`` the
-worst was 8 cycles from the head (1,250 dispatches checked in the workload
-run), so the worst case above was not reached.
+no cycle to spare in its worst case. The dispatcher reads the crossbar's
+header-sent and queued-binding registers in the cycle of its pop, so it
+sees a header one cycle after the beat left the slice. The bench checks
+each dispatch in the form given in the interface, and assertions in the
+RTL time every tag from the head (``doc/verification.rst``, Assertions in
+the RTL). The worst in the twelve bench runs is 12 cycles in both
+revisions (``runs/015_head_latency.rst``).
 
 Power and IR drop
 -----------------

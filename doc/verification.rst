@@ -218,14 +218,10 @@ and every bench run of both revisions runs them. A failed ``$error``
 stops a Verilator run at once, while the four-state simulator reports each
 failure and runs on.
 
-The two bound assertions, ``a_head_waits`` and ``a_head_to_beat``, are
-fatal only in a run with the plusarg ``+head_bound_fatal``, which the block
-reads once at the start. Without it they report each miss with
-``$warning`` and the same message, and the run goes on. The RTL misses the
-bound (design review A-1), so the sign-off bench runs have no
-``+head_bound_fatal`` and pass with these warnings, and ``make
-head-latency`` gives the plusarg and fails. The two tracking assertions,
-``a_beat_tag`` and ``a_beat_popped``, are always ``$error``.
+Every assertion reports with ``$error``, so a miss of the bound stops a
+bench run and fails the bench check. Until the dispatcher change of
+``runs/015_head_latency.rst`` the RTL missed the bound (design review A-1),
+and the two bound assertions only warned unless a run had a plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +239,8 @@ head-latency`` gives the plusarg and fails. The two tracking assertions,
        after the tag reached the head
    * - ``g_head_to_beat[c].a_beat_tag``, ``a_beat_popped``
      - ``cqe_top``
-     - a header beat at a core carries another tag than the one popped for
-       that core, or comes without a pop
+     - a header beat that is new at a core's pins carries another tag than
+       the one popped for that core, or comes without a pop
    * - ``g_park_check[b].a_park_fifth``
      - ``cqe_bank_arbiter``, ECO revision
      - a park write refused bank b four cycles running and asking again is
@@ -258,7 +254,10 @@ to the core that the binding registers name, and the count stops at the
 first cycle in which the tag's header beat is valid there. A window in
 which any core holds ``core_disp_ready`` low is not judged, since the
 specification states the limit only while every core is ready. The two tag
-assertions check the tracking itself. Whenever a run's worst judged latency
+assertions check the tracking itself. A core is eligible again once its
+last beat has left the slice's side of the crossbar, so a pop can bind it
+while that beat still waits at its pins, and a header beat counts only in
+the first cycle in which it stands there. Whenever a run's worst judged latency
 grows, the block prints a line such as ``cqe_top: head to first beat 13
 cycles (tag 106, core 1, 1004000), the worst so far``, so the last such
 line of a run is its worst. Each tag whose judged time passes 12 cycles is
@@ -278,109 +277,70 @@ instance, and again after a reset.
 Results
 ~~~~~~~
 
-The RTL misses the head-to-first-beat limit (design review A-1), and the
-miss is open. In the sign-off bench runs the bound assertions only warn, so
-all twelve runs of each revision end on ``BENCH PASS`` and the bench check
-passes (runs ``h1b_top`` and ``h1b_eco`` of ``signoff run --only
-lock,design,bench``, after ``make eco-sources`` for the ECO). Verilator
-prints each miss as a ``%Warning`` line, which the sign-off command does
-not count as a failure. The first miss of the base workload run is ``tag
-106 has no first beat at core 1 13 cycles after the head`` at 1,004 ns. The
-tag reached the head at cycle 991, waited until cycle 997 for the header
-of the record of its slice popped before it, and had its first beat 7
-cycles after its pop.
+The RTL keeps the head-to-first-beat limit in every bench run of both
+revisions, and every run ends on ``BENCH PASS`` (runs ``bench_top`` and
+``bench_top_eco`` of ``signoff run --only lock,design,bench``, the second
+after ``make eco-sources``). The dispatcher change that closed design
+review A-1 and its figures before and after are in
+``runs/015_head_latency.rst``.
 
-``make head-latency`` (``REVISION=eco`` for the ECO revision) runs the
-workload twice on an unchanged copy of the sources. The first run has no
-plusarg and gives the worst latency and the count of late tags. The second
-has ``+head_bound_fatal``, stops at the first miss, and the target exits
-non-zero with that assertion's line. On the frozen RTL it fails for both
-revisions:
+``make head-latency`` (``REVISION=eco`` for the ECO revision's top) runs the
+workload on an unchanged copy of the sources and prints the worst latency
+of the run. It fails when an assertion stops the run, and also when the run
+printed no latency at all, since that would mean that the run measured
+nothing:
 
 .. code-block:: text
 
-   head-latency base: workload worst 13 cycles, bound 12, over the bound 12 times
-   [1004000] %Error: cqe_top.sv:533: Assertion failed in cqe_tb.dut.g_head_to_beat[1].a_head_to_beat: cqe_top: tag 106 has no first beat at core 1 13 cycles after the head
-   head-latency base: bound missed
+   head-latency base: workload worst 12 cycles, bound 12
+   head-latency eco: workload worst 12 cycles, bound 12
 
-The table gives each run's worst judged latency and the number of tags
-over 12 cycles, read from the last lines that the block printed in the
-bench logs of ``h1b_top`` (base) and ``h1b_eco`` (ECO revision). The worst
-figures are the same as those measured before with the bound raised to 31.
+The table gives each run's worst judged latency, read from the last such
+line that the block printed in the bench logs of ``bench_top`` and
+``bench_top_eco``. No tag was over the bound.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Worst, base (cycles)
-     - Late tags, base
      - Worst, ECO revision (cycles)
-     - Late tags, ECO revision
    * - ``+test=workload``
-     - 13
      - 12
-     - 14
-     - 31
+     - 12
    * - ``+test=random_targets``
-     - 13
-     - 32
-     - 14
-     - 28
+     - 12
+     - 12
    * - ``+test=reset_engine +seed=11``
-     - 13
-     - 2
-     - 8
-     - 0
+     - 11
+     - 7
    * - ``+test=reset_pb +seed=12``
-     - 13
-     - 2
-     - 14
-     - 3
+     - 10
+     - 11
    * - ``+test=reset_both +seed=13``
-     - 13
-     - 2
-     - 13
-     - 2
+     - 10
+     - 10
    * - ``+test=errors +seed=4``
-     - 13
-     - 4
-     - 13
-     - 4
+     - 9
+     - 9
    * - ``+test=exhaustion +seed=5``
-     - 14
-     - 58
-     - 14
-     - 62
+     - 11
+     - 11
    * - ``+test=dispatch +seed=6``
-     - 15
-     - 50
-     - 14
-     - 35
+     - 12
+     - 12
    * - ``+test=banks +seed=7``
-     - 13
-     - 8
-     - 15
-     - 108
+     - 11
+     - 12
    * - ``+test=random +seed=1``
-     - none judged
-     - 0
-     - 13
+     - 7
      - 10
    * - ``+test=random +seed=2``
-     - 14
-     - 2
-     - 14
-     - 10
-   * - ``+test=random +seed=3``
+     - 6
      - 7
-     - 0
-     - 13
-     - 1
-
-In the base workload run 309 first beats were judged: 60 took 7 cycles, 197
-took 8, 18 took 9, 2 took 10, 16 took 11, 4 took 12 and 12 took 13. The
-bench's own port form reported a worst of 0 of 12 in that run, which is
-how little it checks under load (E-3).
+   * - ``+test=random +seed=3``
+     - 6
+     - 6
 
 The park write rule held in every run of the ECO revision. Its covers were
 hit in the same runs: an urgent park write refused a dispatch read in 7 of
@@ -392,9 +352,9 @@ The assertions cost little time. The bench's simulation time
 (``rtl_simulation_s``) was 15.8 s over the twelve base runs before the
 assertions (a copy of the previous commit, run ``build/cases/before``) and
 15.2 s with them and the raised bound, against the budget of 40 s; the ECO
-revision took 12.8 s. With the bound assertions warning, every run goes to
-its end again, and the twelve runs took 13.9 s for the base and 13.5 s for
-the ECO revision (``h1b_top``, ``h1b_eco``). Coverage on the copies with
+revision took 12.8 s. After the dispatcher change the twelve runs took
+15.9 s for the base and 18.6 s for the ECO revision (``bench_top``,
+``bench_top_eco``, run side by side with layout runs on the same machine). Coverage on the copies with
 the raised bound is 98.8% of lines and 97.3% of branches at the top and
 97.7% and 95.5% for the ECO slice, with no line or branch of the assertion
 blocks left uncovered. The count of late tags came later, and coverage was
@@ -432,9 +392,7 @@ Bad copies
 Each assertion was seen to fail on a changed copy of the RTL under
 ``build/cases/``. ``make assert-cases`` runs both cases, and each fails
 unless the bench fails with the line in its ``expected`` file. A case's
-optional ``plusargs`` file adds its plusargs to every run, and
-``assert_head_to_beat`` has ``+head_bound_fatal`` there, since its
-assertion only warns without it.
+optional ``plusargs`` file adds its plusargs to every run.
 
 .. list-table::
    :header-rows: 1
@@ -772,8 +730,8 @@ park write priority tests, which also run alone as ``+test=park_starve`` and
   ``core_disp_ready`` high has at most one idle cycle inside it.
 - The merge bound is the ECO's, m(k) = max(a(k) + 11, m(k-1) + 10).
 
-All twelve runs pass on the ECO RTL, with the head-to-first-beat misses
-reported as warnings (run ``h1b_eco``). Before those assertions the worst
+All twelve runs pass on the ECO RTL with the head-to-first-beat bound met
+(run ``bench_top_eco``). Before the RTL's assertions the worst
 park under load was 13 cycles over its idle latency of 14,
 the worst dispatch latency by the port form 8 of 12 and
 the worst stream gap one cycle, and the workload gives 1,948 merges per
