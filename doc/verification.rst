@@ -658,7 +658,27 @@ and what answers each:
        phase
      - equivalent, proved (below)
 
-The two equivalent mutants are proved by ``make mutant-proofs``
+After the dispatch change of ``runs/015_head_latency.rst`` the draws of
+the whole runs differ. ``full_cqe_slice`` left one survivor, 29, and
+``full_cqe_slice_eco`` two, 8 and 29, where the sign-off command's own
+proof of about a minute was undecided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (base, ECO)
+     - Place and change
+     - Caught by, or proof
+   * - 29, 29
+     - ``cqe_dispatch_reader.sv:113``, a request taken whatever the front
+       phase
+     - equivalent, proved (``mutant_proof_dispatch_request_take``)
+   * - proved by sign-off, 8
+     - ``cqe_dispatch_reader.sv:231``, the first word beat valid whatever
+       the buffer's used flag
+     - equivalent, proved (``mutant_proof_dispatch_word_used``)
+
+The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
 ``tests/cases/mutant_proof_*`` patches a copy of the RTL, sets the original
 and the mutated module side by side in a miter that asserts equal outputs in
@@ -669,7 +689,11 @@ the module's inputs: the tag table sees a count write only with a merge
 claim (``count_write = count_claim && check_accept``), and the dispatch
 reader's beats are taken only while valid (``beat_take = beat_valid &&
 disp_load``). Without that rule neither mutant is equivalent at the module's
-ports. The sign-off command gives its own proof about a minute: it left
+ports. Since the header beat goes straight from the header memory, the
+reader's miter also states that the arbiter grants the header memory and
+the banks only to a request (``dispatch_grant = dispatch_request != 0 &&
+...``): without it, ``mutant_proof_dispatch_request_take`` failed with a
+trace in which a grant of no bank marked a freed buffer's words ready. The sign-off command gives its own proof about a minute: it left
 105 undecided in runs ``h2_mut`` and ``h2_try1`` and proved it in
 ``h2_full``, and left 29 undecided in the ECO runs, where it then counts as a
 survivor.
@@ -685,7 +709,10 @@ survivor.
      - 9 min 12 s
    * - ``mutant_proof_dispatch_request_take``
      - PASS
-     - 26 min 56 s
+     - 26 min 56 s; after the dispatch change 21 min 4 s
+   * - ``mutant_proof_dispatch_word_used``
+     - PASS (run with the miter before the grant rule, which assumes less)
+     - 34 min 50 s
    * - ``mutant_proof_tag_table_park_accept`` (a mutant that is not
        equivalent, the bad input)
      - FAIL, with a trace

@@ -1,4 +1,4 @@
-// Original and mutated dispatch reader side by side, with the slice's rule on the beat handshake.
+// Original and mutated dispatch reader side by side, with the slice's rules on the beat handshake and the grants.
 module miter (
   input logic              clk,
   input logic              rst_n,
@@ -26,23 +26,30 @@ module miter (
   logic [127:0] gold_data, gate_data;
   logic         gold_last, gate_last;
   logic         beat_take;
+  logic         header_granted;
+  logic         bank_granted;
 
   // The slice takes a beat only while it is valid (beat_take = beat_valid && disp_load).
   assign beat_take = gold_valid && beat_ready;
 
+  // The bank arbiter grants the header memory and the payload banks only to a
+  // request (dispatch_header_grant, and dispatch_grant = dispatch_request != 0 && ...).
+  assign header_granted = header_grant && gold_header_request;
+  assign bank_granted   = bank_grant && gold_bank_request != 4'd0;
+
   cqe_dispatch_reader_gold gold (
     .clk, .rst_n, .scan_en (1'b0), .slice_index, .request_valid, .request_record, .request_take (gold_take),
-    .header_request (gold_header_request), .header_address (gold_header_address), .header_grant, .header_pc,
+    .header_request (gold_header_request), .header_address (gold_header_address), .header_grant (header_granted), .header_pc,
     .header_mask, .header_banks, .bank_request (gold_bank_request), .bank_address (gold_bank_address),
-    .bank_grant, .bank_claim (gold_claim), .bank_read_data, .free_push (gold_free), .free_record (gold_free_record),
+    .bank_grant (bank_granted), .bank_claim (gold_claim), .bank_read_data, .free_push (gold_free), .free_record (gold_free_record),
     .beat_valid (gold_valid), .beat_data (gold_data), .beat_last (gold_last), .beat_take
   );
 
   cqe_dispatch_reader_gate gate (
     .clk, .rst_n, .scan_en (1'b0), .slice_index, .request_valid, .request_record, .request_take (gate_take),
-    .header_request (gate_header_request), .header_address (gate_header_address), .header_grant, .header_pc,
+    .header_request (gate_header_request), .header_address (gate_header_address), .header_grant (header_granted), .header_pc,
     .header_mask, .header_banks, .bank_request (gate_bank_request), .bank_address (gate_bank_address),
-    .bank_grant, .bank_claim (gate_claim), .bank_read_data, .free_push (gate_free), .free_record (gate_free_record),
+    .bank_grant (bank_granted), .bank_claim (gate_claim), .bank_read_data, .free_push (gate_free), .free_record (gate_free_record),
     .beat_valid (gate_valid), .beat_data (gate_data), .beat_last (gate_last), .beat_take
   );
 
