@@ -314,7 +314,7 @@ it. Bench runs are named by their plusargs.
    * - F-3
      - The slice's pins are not spread over the south edge: the pin placer packs park and dispatch pins into about 10 um each (0.072 um apart, two M3 tracks), so the crossbar wires gather in twelve 10 um windows at the top.
      - medium
-     - None in this floorplan: both levels route with no violations. A pin order file with a fixed pitch is the cure, planned with the pin orders of the hand-off.
+     - None in this floorplan: both levels route with no violations. The pin order files (``flow/cqe_slice/pins.csv``) keep the pins where the pin placer put them, bunching included, so the order is now fixed but the pitch is not; spreading the pins at a fixed pitch stays open, since it would move every crossbar wire of the top.
      - quick global route and routing of the top (runs/011_wide_slice.rst)
    * - F-4
      - The slice's IR and power figures in the plan came from the first slice (feed at 42 M5 pin shapes, worst at the bank 0 clock buffer at y = 127 um).

@@ -358,6 +358,21 @@ the checkout differed from that commit. The target fails when a file of
        every value resolved, so they need neither ``SDC_MODE`` nor the
        sign-off command's helper; the reasons for the exceptions stand in
        ``constraints/``
+   * - ``LEVEL_pins.csv``
+     - the level's pin order file, as under Pins
+
+The slice's timing models were compared with the routed slice on every arc
+that the top uses, at the slews and loads that the top presents
+(``make model-compare``, ``runs/016_model_comparison.rst``). On the flow's
+extraction, from which the models are written, the models are within 1 ps
+of the routed slice at every corner. Sign-off's extraction reads about 7%
+less capacitance, so against it the models' clock-to-output delays are up
+to 13.6 ps long at SS. That is pessimistic for setup and optimistic for
+hold on paths out of a slice, whose hold slack in the top is +13.6 ps at
+FF or more. Note that the setup and hold arcs of the models include the
+slice's 5% derate, while the clock-to-output arcs carry none: a chip timer
+must derate the slice instances' cell delays by its own OCV, as the top's
+constraints do with 5%.
 
 The SRAMs have typical-only timing views, which every corner takes with a
 10% derate. Every slack through an SRAM at SS or FF is therefore an
@@ -377,8 +392,9 @@ layout, whose GDS takes the ECO slice. The ECO revision's hand-off folders
 are ``cqe_slice_eco``, with the same files as the base slice, and
 ``cqe_top_eco``, whose LEF, netlist, parasitics and constraints are the
 base top's. Every top port is registered in the top's own logic, which the
-ECO leaves unchanged, so ``cqe_top_eco`` has no timing models of its own
-and the base top's serve it.
+ECO leaves unchanged, but paths through the slices are not, so
+``cqe_top_eco`` has timing models of its own, written from the base top's
+routed layout over the ECO slice's models.
 
 .. list-table::
    :header-rows: 1
