@@ -277,13 +277,13 @@ it.
 =============  ======  ================================  =====================
 Level          Share   Worst drop, VDD and VSS           Run
 =============  ======  ================================  =====================
-``cqe_slice``  1.0%    0.118% and 0.101%                 ``full_cqe_slice``
-``cqe_top``    2.0%    1.43% and 1.57%, at ``u_slice0``  ``top_ir_try``
+``cqe_slice``  1.0%    0.152% and 0.154%                 ``full_cqe_slice``
+``cqe_top``    2.0%    1.43% and 1.56%, at ``u_slice0``  ``full_cqe_top``
 =============  ======  ================================  =====================
 
-The engine draws 179.4 mW at TT in the workload run of ``full_cqe_top``
-(38.0 mW a slice in the slice bench's workload, ``full_cqe_slice``), about
-256 mA at 0.7 V. The
+The engine draws 181.9 mW at TT in the workload run of ``full_cqe_top``
+(37.9 mW a slice in the slice bench's workload, ``full_cqe_slice``), about
+260 mA at 0.7 V. The
 power, and so the drop, are estimates: each SRAM's power is its Liberty
 placeholder plus the specification's figure (4 mW per 256x128, 2.5 mW per
 256x64, 1.5 mW per 256x32), and glitch power is left out.
@@ -367,9 +367,10 @@ that the top uses, at the slews and loads that the top presents
 extraction, from which the models are written, the models are within 1 ps
 of the routed slice at every corner. Sign-off's extraction reads about 7%
 less capacitance, so against it the models' clock-to-output delays are up
-to 13.6 ps long at SS. That is pessimistic for setup and optimistic for
-hold on paths out of a slice, whose hold slack in the top is +13.6 ps at
-FF or more. Note that the setup and hold arcs of the models include the
+to 13.6 ps long at SS on the layouts before the 12-cycle dispatch change.
+That is pessimistic for setup and optimistic for hold on paths out of a
+slice, whose hold slack in flat timing was +24.8 ps at FF or more in the
+release run (``slice_to_top`` of ``make flat-timing``). Note that the setup and hold arcs of the models include the
 slice's 5% derate, while the clock-to-output arcs carry none: a chip timer
 must derate the slice instances' cell delays by its own OCV, as the top's
 constraints do with 5%.
@@ -379,9 +380,9 @@ The SRAMs have typical-only timing views, which every corner takes with a
 estimate, as are the power and drop figures above. The ports of both
 levels are registered next to their pins, so no arc of the timing models
 passes through an SRAM. At sign-off the worst setup slack at SS was
-+144.8 ps in the slice and +26.9 ps in the top, and the worst hold slack
-at FF +6.4 ps and +6.5 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
-timing across the levels reads +0.9 ps of hold at FF at its worst, between
++169.1 ps in the slice and +47.2 ps in the top, and the worst hold slack
+at FF +5.7 ps and +7.4 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
+timing across the levels reads +5.9 ps of hold at FF at its worst, between
 registers of the top.
 
 Base and ECO revisions
@@ -406,21 +407,21 @@ routed layout over the ECO slice's models.
      - as in the outline table
      - unchanged (``frozen`` in ``full_cqe_slice_eco``)
    * - slice cells, placed
-     - 16,175
-     - 16,254 (80 added, 1 removed, none moved)
+     - 16,360
+     - 16,441 (83 added, none moved)
    * - slice scan chains
      - as under Scan
      - the chain that holds the bank arbiter's turn register has 12 more
        flops
    * - worst setup at SS, slice
-     - +144.8 ps
-     - +79.3 ps
+     - +169.1 ps
+     - +49.3 ps
    * - worst hold at FF, slice
-     - +6.4 ps
-     - +6.5 ps
+     - +5.7 ps
+     - +5.7 ps
    * - engine power at TT, estimate
-     - 179.4 mW
-     - 179.6 mW
+     - 181.9 mW
+     - 182.0 mW
    * - park write against merges on one payload bank
      - the merge wins, so merges that keep a bank busy can hold a park
        until they stop
@@ -455,11 +456,6 @@ These stand in both revisions:
 - The SRAMs are the kit's macros with typical-only timing views and
   placeholder power, and without layout. SRAM timing, power and IR drop
   are estimates, and the GDS holds the SRAMs as empty cells.
-- The hand-off folders as described here, with the manifest and the
-  constraints of each mode, have not been written yet, since ``make
-  handoff`` needs both levels routed. Of its steps, the slice's two
-  constraint files were written from a rebuilt routed slice and read back
-  (worst setup +163.2 ps at SS in the flow's timer, as in that layout's own
-  summary), and the manifest was run on stand-in files only. The last release run of both
-  revisions missed the ECO slice's synthesized netlist, and its fix has
-  not been rerun (``runs/009_release_run.rst``).
+- The slice's pins keep the bunching of the pin placer's layout (design
+  review F-3): the order and places are fixed by the pin order file, not
+  spread at a fixed pitch.

@@ -226,7 +226,7 @@ small loads (32 to 43 ps with the 5% early derate), so each of the slice's
 626 SRAM inputs would be 20 to 31 ps short, at two to five buffers each. The
 tree builder aims the early branch 40 ps before the mean register arrival
 at the slow corner, so at the fast corner it leads by less, and the hold
-at the SRAM inputs is judged by sign-off at FF (+6.4 ps worst in the slice,
+at the SRAM inputs is judged by sign-off at FF (+5.7 ps worst in the slice,
 ``full_cqe_slice``). In the slice of 101 x 183 um the five branches landed
 within 15 ps of their aim. The lead adds to the slack of the read paths. The ready-queue SRAMs at the top get the same kind of branch.
 
@@ -419,15 +419,17 @@ the workload's activity at the typical corner, without glitch power.
 Item (mW)                              Estimate  Measured  Run
 =====================================  ========  ========  ==================
 slice SRAMs, 4 x 6.82 + 5.32           32.6      32.8      ``full_cqe_slice``
-slice logic                            11.3      5.2       ``full_cqe_slice``
-slice                                  43.9      38.0      ``full_cqe_slice``
+slice logic                            11.3      5.1       ``full_cqe_slice``
+slice                                  43.9      37.9      ``full_cqe_slice``
 ready-queue SRAMs, 4 x 4.32            17.3      17.3      ``full_cqe_top``
-top's own logic                        7.2       10.0      ``full_cqe_top``
-engine, four slices and the top        200       179.4     ``full_cqe_top``
+top's own logic                        7.2       13.0      ``full_cqe_top``
+engine, four slices and the top        200       181.9     ``full_cqe_top``
 =====================================  ========  ========  ==================
 
 The slice's figures come from the slice's own bench and the top's from the
-top's workload. The engine draws 179.4 mW, or 256 mA at the 0.7 V of the typical corner
+top's workload, both in the release runs, and the slice's logic and the
+top's own logic are the totals less the SRAMs' shares. The engine draws
+181.9 mW, or 260 mA at the 0.7 V of the typical corner
 that the power and drop checks use.
 
 The specification's 3% static IR drop is split as 1.0% inside the slice and
@@ -522,13 +524,13 @@ moved the totals to the figures of the sign-off runs:
 =======  ===========  =============  ==========  ========================
 Level    Synthesized  Placed         Added       Run
 =======  ===========  =============  ==========  ========================
-slice    13,131       16,175         3,044       ``full_cqe_slice``,
+slice    13,201       16,360         3,159       ``full_cqe_slice``,
                                                  ``make targets``
-top      28,107       42,869         14,762      ``full_cqe_top``
-engine   80,631       107,569                    four slices and the top
+top      28,188       44,287         16,099      ``full_cqe_top``
+engine   80,992       109,727                    four slices and the top
 =======  ===========  =============  ==========  ========================
 
-The placed engine is 107,569 cells, 9% below the specification's figure of
+The placed engine is 109,727 cells, 7% below the specification's figure of
 about 118,000. No logic is added to reach a size, and ``CONTEXT_REGS``
 already has the largest value that the specification accepts. About 4,000
 of the top's added cells are hold buffers on the core input ports, where

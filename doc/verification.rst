@@ -295,6 +295,12 @@ nothing:
    head-latency base: workload worst 12 cycles, bound 12
    head-latency eco: workload worst 12 cycles, bound 12
 
+Pointed at the slice's bench, which prints no such line (``make
+head-latency REVISION=eco CASE_DESIGN_top_eco=designs/cqe_slice.json
+CASE_CONFIG_top_eco=signoff/cqe_slice_eco.toml``), the target fails with
+``head-latency eco: the run measured no dispatch``. Before that rule it
+reported the ECO revision's bound as met from the slice bench.
+
 The table gives each run's worst judged latency, read from the last such
 line that the block printed in the bench logs of ``bench_top`` and
 ``bench_top_eco``. No tag was over the bound.
@@ -677,6 +683,10 @@ proof of about a minute was undecided:
      - ``cqe_dispatch_reader.sv:231``, the first word beat valid whatever
        the buffer's used flag
      - equivalent, proved (``mutant_proof_dispatch_word_used``)
+   * - 105 (control, release run only), proved by sign-off
+     - ``cqe_tag_table.sv:45``, the write register loaded from the park in
+       every cycle without a merge claim
+     - equivalent, proved (``mutant_proof_tag_table_write_register``)
 
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under

@@ -423,3 +423,69 @@ status and items of every check, written from the run's ``report.json`` by
      - 16,175 / 42,869
      - 3,304 / 6,367
      - ``016_model_comparison.rst``
+   * - D1
+     - slice
+     - GDS, 12-cycle dispatch RTL, repair free to drop inverters
+     - +183.7
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 16,269
+     - 3,313
+     - ``015_head_latency.rst``
+   * - D2
+     - slice
+     - GDS, synthesized logic kept through repair, pins from the order file (release layout)
+     - +170.0
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 16,360
+     - 3,317
+     - ``015_head_latency.rst``
+   * - E-D2
+     - ECO slice
+     - ECO stage on D2 (release layout)
+     - +34.8
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 16,441
+     - 3,329
+     - ``015_head_latency.rst``
+   * - T-D1
+     - top
+     - placement, one pass-through fence a strip
+     - -178.3
+     - -6,788
+     - +13.5 (SS, ideal)
+     - not read
+     -
+     - 39,850
+     - 6,112
+     - ``015_head_latency.rst``
+   * - T-D2
+     - top
+     - GDS, a pass-through fence a core group (release layout)
+     - +25.0
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0
+     - 44,287
+     - 6,448
+     - ``015_head_latency.rst``
+   * - R1
+     - all four
+     - release run of ``make signoff`` on a clean clone of 8343059; SIGNOFF PASS at every level
+     - +169.1 / +47.2 (sign-off)
+     - 0
+     - +5.7 / +7.4 (FF, sign-off)
+     - not read
+     - 0
+     - 16,360 / 44,287
+     - 3,317 / 6,448
+     - ``017_release.rst``
