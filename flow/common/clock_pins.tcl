@@ -206,6 +206,10 @@ set ::clock_pin_max_slew 60.0
 # registers, as when the top's macros all hung on its root net, 35 to 250 ps
 # early, and its slices' outputs took 778 hold cells.
 set ::clock_pin_max_error 30.0
+# An early pin costs hold cells on every path out of its macro: the slices
+# hung 20 to 29 ps early took 485 at the top. A pin kept more than this
+# early is trimmed up to its aim.
+set ::clock_pin_max_early 8.0
 
 # A pin whose nearest branches fall on both sides of its aim, farther than
 # that, hangs on the nearest early one, and small buffers between its feed and
@@ -331,8 +335,8 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
     if {$kept eq ""} {
       error "CLOCK [$inst getName]/$pin: no branch reaches it within [format %.0f $::clock_pin_max_slew] ps of slew"
     }
-    set trim [expr {abs($kept_error) > $::clock_pin_max_error && $early ne ""}]
-    if {$trim} {
+    set trim [expr {$kept_error < -$::clock_pin_max_early || (abs($kept_error) > $::clock_pin_max_error && $early ne "")}]
+    if {$trim && $kept_error > 0.0} {
       set kept $early
     }
     set length [feed_from $buffer $kept]
@@ -546,4 +550,48 @@ proc split_slow_leaves {clock limit} {
   }
   estimate_parasitics -placement
   puts "CLOCK split $split leaf nets of $clock over [format %.0f $limit] ps"
+}
+
+# CLOCK GATE SIZES
+# Synthesis gives every gate the smallest cell, which can't drive its
+# registers at the leaves' slew, so the tree builder put two buffers behind
+# each of them and made the gated branches the longest of the tree. Each gate
+# gets the size that drives its registers directly.
+proc size_clock_gates {sizes} {
+  set db [ord::get_db]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    incr loads -1
+    foreach {most master} $sizes {
+      if {$loads <= $most} {
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      incr resized
+    }
+  }
+  puts "CLOCK resized $resized clock gates"
+}
+
+# Hanging the blocks loads the tree and moves the registers' mean, by 36 ps
+# at the top. Each pin that the new mean leaves early is trimmed up to it.
+proc trim_clock_pins {detached clock early_by} {
+  estimate_parasitics -placement
+  set target [expr {[mean_register_arrival $clock] - $early_by}]
+  foreach entry $detached {
+    lassign $entry inst pin
+    set pin_name "[$inst getName]/$pin"
+    set error [expr {[pin_arrival $pin_name] - $target}]
+    if {$error < -$::clock_pin_max_early} {
+      set buffer [[ord::get_db_block] findInst "[$inst getName]_clock_buffer"]
+      set error [trim_feed $buffer $pin_name $target]
+    }
+    puts [format "CLOCK %s %.1f ps off its aim after the hang" $pin_name $error]
+  }
 }

@@ -20,12 +20,11 @@ time_wires estimate_parasitics -placement
 stage_summary 3_cts_tree
 
 # TIMING REPAIR
-# Setup at SS and hold at FF and SS, with the shift paths of the chains, since
-# the layout constraints leave scan_en free.
+# Setup only. Hold waits for global routes: the placement estimate of the
+# tree's wires put hold up to 40 ps off, so that a third of the repairs made
+# here were wasted and global routing needed 1,500 more.
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}[tool_options SETUP_REPAIR_OPTIONS]
-unset_dont_use [get_lib_cells $hold_masters]
-repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

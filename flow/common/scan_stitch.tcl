@@ -18,6 +18,61 @@ proc snake_order {items band} {
   return $objects
 }
 
+# ORDER BY CLOCK GATE
+# Links between the branches of two clock gates see the skew between them,
+# which parts high in the tree, and took about 2,200 hold cells at the top
+# when the chains ran by place alone. The flops of one gate therefore follow
+# each other, in rows, and the gates follow the rows by the centre of their
+# flops. Flops on the clock's own net are grouped by square tiles.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc gate_order {items band tile} {
+  set groups [dict create]
+  foreach item $items {
+    lassign $item object x y
+    set gate [clock_gate_of $object]
+    if {$gate eq ""} {
+      set gate "tile [expr {int($x / $tile)}] [expr {int($y / $tile)}]"
+    }
+    dict lappend groups $gate $item
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set count [llength $members]
+    lappend centres [list $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set objects {}
+  foreach gate [snake_order $centres $band] {
+    set objects [concat $objects [snake_order [dict get $groups $gate] $band]]
+  }
+  puts "SCAN [llength $items] flops in [dict size $groups] clock gate groups"
+  return $objects
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -151,7 +206,7 @@ set enable_net [inner_port_net [$block findBTerm scan_en]]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {10 * $dbu}]
 foreach {root count} $scan_chains {
-  set flops [snake_order [dict get $domains $root] $band]
+  set flops [gate_order [dict get $domains $root] $band [expr {30 * $dbu}]]
   set first_port [lindex [dict get $scan_ports $root] 0]
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {

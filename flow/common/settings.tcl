@@ -8,11 +8,19 @@ set place_padding 1
 set quick_route_adjustment 0.25
 set quick_route_iterations 30
 
+# CLOCK TREE
+# Gates are sized by the registers that they drive, and the tree is built
+# from low threshold buffers of x4 and up, which took the slice's tree from
+# 797 buffers and 320 ps at SS to about 200 and 250 ps.
+set clock_gate_sizes {4 ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # TIMING REPAIR, FROM THE TREE ON
 # Flat timing across the levels reads hold inside the slice a few ps worse
-# than the slice alone, so every level keeps 8 ps of hold in hand.
+# than the slice alone, so the slice keeps 8 ps of hold in hand. The top's
+# hold read within 1.8 ps of sign-off's on the same layout, so it keeps 3.
 set setup_margin 10
-set hold_margin 8
+set hold_margin [dict get {cqe_slice 8 cqe_top 3} $::env(BLOCK)]
 
 # The ECO sizes its new gates on extracted wires for 30 ps of setup, so that
 # sign-off's extraction, which read the base slice within 12 ps of the flow's,

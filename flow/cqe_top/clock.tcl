@@ -9,7 +9,9 @@ set queue_banks [detach_clock_pins {fakeram7_256x32} clk]
 # clk reaches the strips, the east column and the four slices, pb_clk only the
 # pass-through stages in the north and south strips. Skew is bounded for the
 # port registers of both clocks, by the make include's options.
-clock_tree_synthesis {*}[tool_options CTS_OPTIONS]
+size_clock_gates $clock_gate_sizes
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
+  {*}[tool_options CTS_OPTIONS]
 
 # SLICES ON THE REGISTER TREE
 # The tree builder clocks the slices ahead of the top's registers by a
@@ -18,7 +20,6 @@ clock_tree_synthesis {*}[tool_options CTS_OPTIONS]
 # registers of both levels see the clock together.
 set slices [detach_clock_pins {cqe_slice} clk]
 hang_clock_pins $slices clk $slice_latency BUFx8_ASAP7_75t_R
-report_block_alignment cqe_slice clk $slice_latency
 
 # READY-QUEUE SRAMS ON AN EARLY BRANCH
 hang_clock_pins $queue_banks clk 40.0 BUFx4_ASAP7_75t_R
@@ -35,3 +36,9 @@ split_slow_leaves pb_clk 60.0
 # extracted latency, so the bounds are 90 and 70 ps.
 balance_port_registers clk 90.0
 balance_port_registers pb_clk 70.0
+
+# SLICES AGAINST THE FINAL MEAN
+# Hanging the slices and SRAMs loads the tree and moves the registers' mean
+# later, by 36 ps at SS, which would leave the slices that far early.
+trim_clock_pins $slices clk $slice_latency
+report_block_alignment cqe_slice clk $slice_latency
