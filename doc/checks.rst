@@ -168,6 +168,72 @@ folder), and every file with its sha256 and size. It first checks every
 folder against ``scripts/handoff.list`` and fails, writing no manifest,
 when a listed file is missing.
 
+Cell census
+-----------
+
+``make census`` takes one routed level apart and writes
+``build/LEVEL/census/``. ``CENSUS_LEVEL`` names the level (``cqe_slice`` by
+default, also ``cqe_top`` and ``cqe_slice_eco``), and ``CENSUS_DEF``,
+``CENSUS_DB``, ``CENSUS_SPEF``, ``CENSUS_NETLIST``, ``CENSUS_ACTIVITY`` and
+``CENSUS_REPORT`` replace its inputs, so that another release's layouts can
+be read where they lie. Like ``make hold-paths`` it builds nothing. Four
+timer sessions on four threads come first: the worst hold path into each
+endpoint at FF (``scripts/hold_paths.tcl``), the clock arrivals at SS and at
+FF, each corner alone, and the power at TT (``scripts/census.tcl``). Then
+``scripts/cell_census.py`` sorts every placed cell of the DEF into exactly
+one kind, fill and decap cells left out:
+
+====================  ======================================================
+Kind                  Cells
+====================  ======================================================
+registers             synthesized flops
+clock gates           synthesized clock gates
+combinational logic   the other cells of the synthesized netlist
+clock tree            buffers and inverters on the network traced from the
+                      clock ports: the tree builder's ``clkbuf_*``, and the
+                      macro clock buffers, feeds, trims and split leaves of
+                      ``flow/common/clock_pins.tcl``
+hold                  hold repair's ``hold*``, delay cells included
+setup repair          ``rebuffer*``
+electrical repair     ``load_slew*``, ``max_length*``
+port buffers          ``input*``, ``output*`` and the scan ports'
+                      ``*_port_buffer``
+scan enable tree      ``scan_enable_l*_buffer``
+long-wire repeaters   ``*_repeater``
+pass-through drivers  ``u_pass_through.north_drive_*``
+tie cells             tie cells added after synthesis
+ECO cells             the ECO stage's ``u_arbiter.eco_*`` and park loss
+                      counters
+tap cells             tap and row end cells
+SRAMs, slices         macros, by master
+====================  ======================================================
+
+A cell that is not synthesized and that no step names, or that two names
+match, stops the census. So do a clock tree name off the clock network, a
+buffer or inverter on it under another name, and a delay cell that is not
+named as hold. Each hold cell then takes the class of the endpoints whose
+worst paths it lies on (``scripts/hold_classes.py``), or is counted as on
+several classes or on no worst path.
+
+A clock tree's depth is the number of buffers and inverters from the port
+to a register, with the clock gates passed counted apart. Its insertion
+delay is the rising edge's late arrival at the registers, with the
+constraints' 5% derate, on ``CENSUS_SPEF``.
+
+Power is summed per cell kind from the timer's power of each instance, at
+TT, with the workload activity that sign-off's power check wrote for the
+same layout (``activity/activity.tcl`` of its run folder), read as it is.
+Every pin must take the file's activity or, on the clock network, the
+clock's own. The timer's own groups are printed beside the figures of the
+sign-off report. The split is an analysis beside sign-off's power check and
+judges nothing. The SRAMs carry only their Liberty view's placeholder power
+here, and a slice at the top only the switching of its pins, where sign-off
+adds each macro's locked power and each slice's own.
+
+The census also fails when an input is missing, when a table of a session
+lacks a cell of the DEF or names one that the DEF lacks, when a register
+has no arrival, and when a power group is missing from the report.
+
 Tests
 -----
 
@@ -198,6 +264,8 @@ Case                               Expected failure
                                    timing view that the list names
 ``pin_order_swapped``              two slice pins whose places are swapped
                                    (``make case-pin_order_swapped``)
+``census_unclassified``            four cells that the cell census cannot
+                                   class (``make case-census_unclassified``)
 =================================  ==========================================
 
 The ECO stage's own guards also stop it when the new flops' leaf is not on

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Group the top's hold cells by the endpoints that they serve.
+"""Group a level's hold cells by the endpoints that they serve.
 
 Reads the table of scripts/hold_paths.tcl (the worst hold path into each
 endpoint at FF) and prints, for each class of endpoint, the endpoints, those
@@ -16,7 +16,7 @@ import sys
 def endpoint_class(endpoint, startpoint):
     instance, _, pin = endpoint.rpartition("/")
     start_instance = startpoint.rpartition("/")[0]
-    if re.match(r"u_ready_queue\.g_bank.*u_ram$", instance):
+    if instance.endswith(".u_ram"):
         return "SRAM inputs"
     if re.match(r"u_slice\d$", instance):
         return "slice inputs"
