@@ -82,3 +82,40 @@ rc-timing:
 	$(analysis_env) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ANALYSIS_OUT)/rc_timing.log \
 	  scripts/rc_timing.tcl > /dev/null 2>&1; status=$$?; grep '^RC_TIMING' $(ANALYSIS_OUT)/rc_timing.log || \
 	  tail -3 $(ANALYSIS_OUT)/rc_timing.log; exit $$status
+
+# CENSUS
+# Cells of a routed level by kind, with the hold cells by the endpoints that
+# they serve, its clock trees at SS and FF and its power at TT on sign-off's
+# workload activity, each corner in a timer session of its own. Like the
+# analyses above it reads the layout as it stands and never builds one.
+CENSUS_LEVEL       ?= cqe_slice
+CENSUS_BLOCK       ?= $(patsubst %_eco,%,$(CENSUS_LEVEL))
+CENSUS_DEF         ?= build/$(CENSUS_LEVEL)/5_finish.def
+CENSUS_DB          ?= build/$(CENSUS_LEVEL)/5_finish.odb
+CENSUS_SPEF        ?= build/$(CENSUS_LEVEL)/5_finish.spef
+CENSUS_NETLIST     ?= build/$(CENSUS_BLOCK)/synth/$(CENSUS_BLOCK).v
+CENSUS_SLICE_VIEWS ?= build/cqe_slice/views
+CENSUS_ACTIVITY    ?= build/signoff/full_$(CENSUS_LEVEL)/activity/activity.tcl
+CENSUS_REPORT      ?= build/signoff/full_$(CENSUS_LEVEL)/report.json
+CENSUS_OUT         ?= build/$(CENSUS_LEVEL)/census
+CENSUS_THREADS     ?= 4
+
+census_session = BLOCK=$(CENSUS_BLOCK) SDC=$(SDC_$(CENSUS_BLOCK)) PREVIOUS_DB=$(CENSUS_DB) SPEF=$(CENSUS_SPEF) \
+  SLICE_VIEWS=$(CENSUS_SLICE_VIEWS) $(1) $(PNR) -threads $(CENSUS_THREADS) -no_splash -exit \
+  -log $(CENSUS_OUT)/$(2).log scripts/$(3).tcl > /dev/null 2>&1 || { tail -3 $(CENSUS_OUT)/$(2).log; exit 1; }
+
+.PHONY: census
+
+census:
+	for input in $(CENSUS_DEF) $(CENSUS_DB) $(CENSUS_SPEF) $(CENSUS_NETLIST) $(CENSUS_ACTIVITY) $(CENSUS_REPORT); do \
+	  test -f $$input || { echo "census: $$input is missing"; exit 1; }; done
+	mkdir -p $(CENSUS_OUT)
+	$(call census_session,OUT=$(CENSUS_OUT)/hold_paths.tsv,hold_paths,hold_paths)
+	$(call census_session,CENSUS=trees CORNER=ss OUT=$(CENSUS_OUT)/arrivals_ss.tsv,arrivals_ss,census)
+	$(call census_session,CENSUS=trees CORNER=ff OUT=$(CENSUS_OUT)/arrivals_ff.tsv,arrivals_ff,census)
+	$(call census_session,CENSUS=power CORNER=tt ACTIVITY=$(CENSUS_ACTIVITY) OUT=$(CENSUS_OUT)/power_tt.tsv \
+	  POWER_REPORT=$(CENSUS_OUT)/power_tt.rpt,power_tt,census)
+	python3 scripts/cell_census.py --level $(CENSUS_LEVEL) --def $(CENSUS_DEF) --netlist $(CENSUS_NETLIST) \
+	  --hold-paths $(CENSUS_OUT)/hold_paths.tsv --arrivals ss $(CENSUS_OUT)/arrivals_ss.tsv \
+	  --arrivals ff $(CENSUS_OUT)/arrivals_ff.tsv --power $(CENSUS_OUT)/power_tt.tsv $(CENSUS_OUT)/power_tt.rpt \
+	  --signoff-report $(CENSUS_REPORT) --out $(CENSUS_OUT)
