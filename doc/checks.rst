@@ -168,6 +168,16 @@ folder), and every file with its sha256 and size. It first checks every
 folder against ``scripts/handoff.list`` and fails, writing no manifest,
 when a listed file is missing.
 
+Sign-off excerpts
+-----------------
+
+``scripts/signoff_excerpt.py`` (``make excerpts``) writes the verdict and
+every check's items of a whole sign-off run into ``runs/excerpts/``. It
+rewrites each absolute path in the report relative to the project, or as
+``build/...`` when it lies in the build folder (``EXCERPT_BUILD`` names the
+build folder of another checkout), and fails, writing nothing, on a path
+under neither.
+
 Tests
 -----
 
@@ -198,6 +208,9 @@ Case                               Expected failure
                                    timing view that the list names
 ``pin_order_swapped``              two slice pins whose places are swapped
                                    (``make case-pin_order_swapped``)
+``excerpt_foreign_path``           a sign-off report that names a file
+                                   outside the project and the build folder
+                                   (``make case-excerpt_foreign_path``)
 =================================  ==========================================
 
 The ECO stage's own guards also stop it when the new flops' leaf is not on

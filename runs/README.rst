@@ -11,7 +11,10 @@ name them, and a figure marked (sign-off) in the table is sign-off's.
 
 ``excerpts/`` holds, for each whole sign-off run that the README cites, the
 status and items of every check, written from the run's ``report.json`` by
-``scripts/signoff_excerpt.py``.
+``scripts/signoff_excerpt.py`` (``make excerpts``). Paths in them are
+relative to the project, or start with ``build/`` for the build folder of
+the run. The present excerpts were written from the release runs with
+``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=8343059``.
 
 .. list-table::
    :header-rows: 1
