@@ -8,23 +8,33 @@ from the second. Rows L-1 and L-2 are faults that the protocol models and
 the first placement found later in the plan. Rows E-1 to E-11 come from the
 review of the park write priority ECO (*Bestla-CQE interface*, "ECO
 revision: park write priority"). Row A-1 is a fault that the RTL's
-assertions found in the RTL against the plan, now fixed. Rows F-1 to F-7 come from the
+assertions found in the RTL against the plan. Rows F-1 to F-7 come from the
 review of the second floorplan, the slice of 101.304 x 183.33 um and the
 top of 470.34 x 236.79 um (*Bestla-CQE plan*, Slice floorplan and Top
 floorplan). Rows P-1 to P-6 come from the analysis of the layouts of that
-floorplan (``runs/013_layout_analysis.rst``). Each row gives the failing case, its
-severity, the fix now in the specification and the test or run that covers
-it. Bench runs are named by their plusargs.
+floorplan (``runs/013_layout_analysis.rst``). Rows REL-1 to REL-4, in their
+own section below, come from the review of release 1.0 (commit 8343059).
+
+Each row gives the failing case, its severity, the fix, whether the fix has
+landed, and the run record, test case or make target that shows it. Bench
+runs are named by their plusargs. The base revision's runs are part of
+``make bench`` and of CI, and the runs of both revisions are part of the
+bench check of each whole sign-off run. In the release run
+(``runs/017_release.rst``) all 12 runs of the top's bench passed on both
+revisions, and all 10 runs of the slice's bench on both slices, on the RTL
+and on the synthesized and routed netlists (``runs/excerpts/``). Figures
+called release figures below come from that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 30 7 28 12 18
 
    * - Case
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Status
+     - Run or test
    * - DR-1
      - Merge A writes its payload bank in the cycle in which merge B, issued
        two cycles later, reads it. The single-port bank stalls or corrupts
@@ -35,16 +45,19 @@ it. Bench runs are named by their plusargs.
        so reads fall on even cycles and writes on odd ones. The count read
        at issue takes the new count of a merge ahead to the same record
        (same-tag bypass).
-     - merge pipeline model (``make model``), ``+test=banks`` with
-       back-to-back merges to one bank, one record and one register
+     - closed
+     - merge pipeline model (``make model``, *Protocol models*),
+       ``+test=banks +seed=7`` with back-to-back merges to one bank, one
+       record and one register
    * - DR-2
      - A core holding two credits is picked for a tag of slice 0 and then
        for a tag of slice 1, and both slices drive its port at once.
      - high
      - The dispatcher binds a core's port to one packet until its last
        beat.
-     - ``+test=dispatch``, one core holding several credits and the others
-       none
+     - closed
+     - ``+test=dispatch +seed=6``, one core holding several credits and the
+       others none
    * - DR-3
      - Merges that always win a bank keep a dispatch read out of bank 0 when
        all responses target registers 0 to 3, so each tag behind it
@@ -55,8 +68,10 @@ it. Bench runs are named by their plusargs.
        record buffers. The idle path is 6 cycles plus at most one of header
        wait. Collisions with merges now alternate (R2-3) and the third
        record needs no exemption (R2-4).
-     - latency check on each dispatch in all runs, ``+test=banks`` with
-       all responses on registers 0 to 3
+     - closed, with A-1
+     - ``+test=banks +seed=7`` with all responses on registers 0 to 3, the
+       head-to-first-beat assertions in every bench run, ``make
+       head-latency`` (worst 12 cycles, ``runs/015_head_latency.rst``)
    * - DR-4
      - Both ports offered a response every cycle with random slice targets
        load each slice at exactly its merge rate. Head-of-line blocking
@@ -65,6 +80,8 @@ it. Bench runs are named by their plusargs.
      - The workload visits the slices in a fixed rotation with the ports two
        slices apart, and each slice queue takes one response from each port
        in a cycle. The random-target figure is printed for information.
+     - closed: 1,957 merges per 1,000 cycles (1,948 in the ECO revision),
+       1,669 with random targets, release figures
      - ``+test=workload`` against the goal, ``+test=random_targets``
    * - DR-5
      - With every slice disabled, or every tag in use and dispatch
@@ -73,7 +90,8 @@ it. Bench runs are named by their plusargs.
      - high
      - A CONFIG packet is taken from the core's pin register whatever the
        state of the slices. A park that cannot be placed is refused (R2-1).
-     - ``+test=exhaustion``, both cases
+     - closed
+     - ``+test=exhaustion +seed=5``, both cases
    * - DR-6
      - In the base a merge never lost a bank, so synthesis would remove its
        hold path. The ECO would then need about 140 multiplexers for the
@@ -82,8 +100,9 @@ it. Bench runs are named by their plusargs.
      - high
      - The merge pipeline holds its address and merged word when refused,
        and dispatch reads make it hold in the base.
-     - ``+test=banks`` with dispatch reads meeting merges, branch coverage
-       of the hold
+     - closed: the ECO added 83 cells (release figure)
+     - ``+test=banks +seed=7`` with dispatch reads meeting merges, branch
+       coverage of the hold in the coverage check, ``runs/010_eco.rst``
    * - DR-7
      - An engine reset in mid-packet turns a register beat in flight into a
        header, which can write configuration or a record, and credits
@@ -92,8 +111,9 @@ it. Bench runs are named by their plusargs.
      - ``rst_n`` is the cluster's engine reset, shared with the cores and
        the response fabric, so channels restart at packet boundaries and
        credits at zero.
-     - ``+test=reset_engine``, ``+test=reset_both``, with core and fabric
-       models that reset with the engine
+     - closed
+     - ``+test=reset_engine +seed=11``, ``+test=reset_both +seed=13``,
+       with core and fabric models that reset with the engine
    * - DR-8
      - Lowest-free allocation reuses a freed record within about 25 cycles,
        so a late extra response merges into the new task, which is then
@@ -101,7 +121,9 @@ it. Bench runs are named by their plusargs.
      - medium
      - Records are reallocated in release order (R2-2), and the interface
        states how long a stray response is still caught.
-     - ``+test=errors``, stray responses after dispatch within the window
+     - closed
+     - ``+test=errors +seed=4``, stray responses after dispatch within the
+       window
    * - DR-9
      - The cell budget had no tree or hold cells. Each of a slice's 626 SRAM
        inputs is 20 to 30 ps short of hold at the fast corner, and two to
@@ -109,17 +131,25 @@ it. Bench runs are named by their plusargs.
      - medium
      - The SRAM clock pins get an early branch of the register tree, about
        40 ps ahead, and the budget has a line for placed additions.
-     - placed cell count of each level, hold at the fast corner in the
-       sign-off timing check
+     - closed: 109,727 placed cells in the engine (16,360 a slice, 44,287
+       in the top) against about 118,000, and hold at FF +5.7 ps in the
+       slice and +7.4 ps in the top, release figures
+     - ``runs/017_release.rst``, timing check of ``full_cqe_slice`` and
+       ``full_cqe_top``
    * - DR-10
      - An east column of 25 um beside 8.36 um SRAMs leaves rows of 12.6 um,
        which the stock tap command skips, so cells there break the 30 um
        tap rule.
      - medium
-     - The column is about 28 um wide, and our tap script covers every row
-       shorter than 14 um, the channels between slices included.
-     - tap rule of the sign-off placement check at both levels, and of the
-       early check in CI
+     - The column is about 28 um wide, and our tap script
+       (``flow/common/taps.tcl``) covers every row shorter than 14 um, the
+       channels between slices included.
+     - closed: no cell lies more than 12.42 um from a tap at either level,
+       release figure
+     - tap rule of the placement check in ``full_cqe_slice`` and
+       ``full_cqe_top``, and of CI's early check of the placed slice
+       (``make ci-early``; the top's early check reads its netlist and
+       judges no taps)
    * - R2-1
      - A CONFIG packet waits behind a held PARK header while every slice is
        disabled or every tag is in use, so the engine cannot be
@@ -127,7 +157,8 @@ it. Bench runs are named by their plusargs.
      - high
      - Such a park is taken and discarded, ``core_park_refused`` pulses,
        and the core can then send CONFIG.
-     - ``+test=exhaustion``
+     - closed
+     - ``+test=exhaustion +seed=5``
    * - R2-2
      - A search for the next free record after the last one allocated still
        takes a record freed just ahead of it at once, so a stray response
@@ -135,8 +166,9 @@ it. Bench runs are named by their plusargs.
      - medium
      - Each slice allocates through a 256-entry FIFO of record numbers in
        flip-flops, in release order, and in index order after reset.
-     - ``+test=errors`` (stray responses after dispatch and just before
-       reuse), ``+test=exhaustion`` (allocation order)
+     - closed
+     - ``+test=errors +seed=4`` (stray responses after dispatch and just
+       before reuse), ``+test=exhaustion +seed=5`` (allocation order)
    * - R2-3
      - The ECO must let a park write beat a dispatch read, but the base
        never refused a dispatch read, so the dispatch reader had no hold
@@ -145,7 +177,9 @@ it. Bench runs are named by their plusargs.
      - Dispatch reads and merges alternate as winners of their collisions,
        a dispatch read is granted all its banks or none, and the dispatch
        reader holds when refused. All of it runs in the base.
-     - ``+test=banks``, branch coverage of the dispatch-reader hold
+     - closed
+     - ``+test=banks +seed=7``, branch coverage of the dispatch-reader hold
+       in the coverage check
    * - R2-4
      - The plan exempted the third record in a row from one slice from the
        12-cycle bound, which the specification does not allow.
@@ -153,23 +187,28 @@ it. Bench runs are named by their plusargs.
      - The dispatcher keeps a tag at the head until its slice has started
        streaming the previous record. The worst case then takes exactly 12
        cycles.
-     - ``+test=dispatch`` with runs of records from one slice, latency
-       check on every dispatch
+     - closed; the RTL met it only after A-1
+     - ``+test=dispatch +seed=6`` with runs of records from one slice,
+       head-to-first-beat assertions in every bench run, ``make
+       head-latency``
    * - R2-5
      - A credit that a core sends while the engine leaves reset is lost,
        and the core keeps one task slot fewer until the next reset.
      - medium
      - A core sends its first credit after it sees ``core_park_ready``
        high, which rises only once the credit counters are out of reset.
-     - ``+test=reset_engine``, credits in the first cycles after reset
+     - closed
+     - ``+test=reset_engine +seed=11``, credits in the first cycles after
+       reset
    * - R2-6
      - A park with a pending count of zero never became ready, so its
        record and its task were lost.
      - high
      - Its tag is returned and the record joins the ready queue at once. A
        dispatch header with no live registers is the last beat.
-     - ``+test=exhaustion`` (parks with a count of zero, with and without
-       live registers), ``+test=random +seed=N``
+     - closed
+     - ``+test=exhaustion +seed=5`` (parks with a count of zero, with and
+       without live registers), ``+test=random +seed=N``
    * - L-1
      - The lifecycle model: a stray response waits in the response queue
        while its record is freed and reallocated at once (every other record
@@ -180,19 +219,23 @@ it. Bench runs are named by their plusargs.
        when a stray is caught (its merge before the record's next tag
        return) and that the fabric must not send more responses than a
        task's count. No design change.
-     - lifecycle model (``make model``), ``+test=errors`` (strays kept deep
-       in the allocation order)
+     - closed, no design change
+     - lifecycle model (``make model``, *Protocol models*),
+       ``+test=errors +seed=4`` (strays kept deep in the allocation order)
    * - L-2
      - First placement of the top: with a 20 um south strip the two
        crossbars and the second pass-through stage did not fit. The quick
        global route overflowed by 229,000 tracks and ``clk`` missed by
        707 ps.
      - high
-     - The south strip is 48 um, found from global routes at 20, 30, 40 and
-       48 um (overflow 229,000, 42,000, 5,000 and 1,600 tracks). The outline
-       becomes 1.56:1 against the specification's "about 2:1", which stays
-       open in ``signoff/pending``.
-     - top placement and global route (``runs/``)
+     - The south strip is 48.06 um, found from global routes at 20, 30, 40
+       and 48 um (overflow 229,000, 42,000, 5,000 and 1,600 tracks). The
+       outline first became 1.56:1. The wider slice of the second floorplan
+       brought the top to 470.34 x 236.79 um, 1.99:1, and the outline's
+       pending row was dropped.
+     - closed; ``signoff/pending`` is empty
+     - ``runs/004_top_south_strip.rst``, ``runs/011_wide_slice.rst``,
+       outline row of ``make targets`` in ``runs/017_release.rst``
    * - E-1
      - An urgent park write falls between the read and the write of a merge
        that drops a stray response for the record being parked, and the
@@ -201,7 +244,9 @@ it. Bench runs are named by their plusargs.
      - None needed in the design: a dropped response makes no payload
        access, since the merge pipeline requests a bank only for an
        accepted response. The interface now states it.
-     - ``+test=errors`` on the ECO revision
+     - closed, no design change
+     - ``+test=errors +seed=4`` of the ECO revision's top bench
+       (``full_cqe_top_eco``)
    * - E-2
      - No bench check told the ECO from the base: parks only had to finish
        within 4,000 cycles, which a park held by merges on one bank also
@@ -211,7 +256,9 @@ it. Bench runs are named by their plusargs.
        keep one bank busy, and fails a park that returns its tag more than
        21 cycles after its idle-bank latency. On the base RTL the check
        fails, with parks held for up to 521 cycles.
-     - ``+test=banks`` and ``+test=dispatch`` of the ECO bench
+     - closed
+     - ``+test=banks +seed=7`` and ``+test=dispatch +seed=6`` of the ECO
+       bench (``full_cqe_top_eco``), *Verification* (ECO revision)
    * - E-3
      - Under sustained load the merge bound m(k) runs ahead of the real
        merges by 8 cycles a merge in the ECO revision (2 in the base), so
@@ -222,36 +269,45 @@ it. Bench runs are named by their plusargs.
        first beat at the core (*Bestla-CQE verification*, "Assertions in
        the RTL"), and an assertion in the ECO's arbiter checks the park
        write rule. They found A-1.
+     - closed
      - head-to-first-beat assertions in every bench run of both revisions,
-       ``make case-assert_head_to_beat``, ``make case-assert_park_urgent``
+       ``make case-assert_head_to_beat`` and ``make
+       case-assert_park_urgent`` (``tests/cases/``)
    * - E-4
      - With responses in register order nearly every park turns urgent once
        and takes half a merge, which could bring the throughput figure near
        1,900.
      - medium
-     - Measured: the workload run gives 1,948 merges per 1,000 cycles on
+     - None needed. The workload run gives 1,948 merges per 1,000 cycles on
        the ECO RTL against 1,957 on the base.
-     - ``+test=workload`` of the ECO bench
+     - closed, release figures
+     - ``+test=workload`` of the ECO bench (``full_cqe_top_eco``)
    * - E-5
      - New flops on a gated leaf, stopped while the park write waits, would
        never count.
      - medium
      - The flops join the leaf of the arbiter's turn register, and the ECO
-       script fails unless that leaf leads to the clock port through
-       buffers alone.
-     - ``make eco-cqe_slice``
+       stage (``flow/common/eco.tcl``) stops unless that leaf leads to the
+       clock port through buffers alone.
+     - closed; the guard was not run on a bad input (*Project checks*,
+       Tests)
+     - ``make eco-cqe_slice``, the frozen clock tree check of
+       ``full_cqe_slice_eco`` (no change)
    * - E-6
      - The plan still gave a second stream gap and 13 cycles, where the
        interface's two tie rules keep one gap and 12 cycles.
      - medium
      - The plan's ECO section follows the interface.
-     - ``+test=dispatch`` of the ECO bench (stream gaps and latency)
+     - closed
+     - ``+test=dispatch +seed=6`` of the ECO bench (stream gaps and
+       latency), ``make head-latency REVISION=eco``
    * - E-7
      - Four counts of 0 to 4 take 12 flops, against about ten.
      - low
      - Kept: one count per bank, as the specification asks. The ECO stays
        under its limit of 150 added cells.
-     - goals of ``signoff/cqe_slice_eco.toml``
+     - closed: 83 cells added and none moved, release figures
+     - goals of ``signoff/cqe_slice_eco.toml`` in ``full_cqe_slice_eco``
    * - E-8
      - The turn after a read's forced win, and how long the first tie rule
        lasts, were not stated.
@@ -259,25 +315,32 @@ it. Bench runs are named by their plusargs.
      - Stated in the interface: an urgent refusal passes the turn to the
        dispatch reads, and a collision decided by the second rule passes it
        to the merge.
-     - equivalence of the ECO layout with the patched RTL
+     - closed
+     - equivalence of the ECO layout with the patched RTL (``equiv`` of
+       ``full_cqe_slice_eco``)
    * - E-9
      - Whether a park write may use a bank that a refused dispatch read
        asked for was not stated.
      - low
      - Stated: it may.
-     - equivalence of the ECO layout with the patched RTL
+     - closed
+     - equivalence of the ECO layout with the patched RTL (``equiv`` of
+       ``full_cqe_slice_eco``)
    * - E-10
      - The 20-cycle park claim left out the park's header write, which
        merges can hold for one cycle.
      - low
      - The claim is 21 cycles.
-     - ``+test=banks`` of the ECO bench
+     - closed
+     - ``+test=banks +seed=7`` of the ECO bench
    * - E-11
      - Twelve flops added to one chain invert its output against the base.
      - low
      - The shift test reads each chain's length and polarity from the
        netlist that it runs.
-     - ``make eco-checks`` (scan shift of both ECO levels)
+     - closed
+     - ``make eco-checks`` (scan shift of both ECO levels, passed in
+       ``runs/017_release.rst``)
    * - A-1
      - A tag whose predecessor at the head is of the same slice waits until
        that record's header has left the slice and the feedback has
@@ -288,54 +351,106 @@ it. Bench runs are named by their plusargs.
        reached the head, with every core ready and a core eligible
        throughout.
      - high
-     - Fixed in the RTL as the plan has it. The dispatcher reads the
-       crossbar's header-sent and queued-binding registers in the cycle of
-       its pop, one cycle after the header beat left the slice. The slice
-       requests the live banks straight from the header SRAM's read data
-       and sends the header beat from that data, so the idle path is 6
-       cycles (7 with a header wait) and the first word still follows the
-       header without a gap. Before, the worst was 13 cycles in
-       ``+test=workload`` and 15 in ``+test=dispatch +seed=6`` on the base
-       (14 and 15 on the ECO revision). After, the worst is 12 in every
-       bench run of both revisions, and the bound assertions are
-       ``$error`` in every run (``runs/015_head_latency.rst``).
-     - ``a_head_waits`` and ``a_head_to_beat`` in every bench run,
-       ``make head-latency``, ``make head-latency REVISION=eco``
+     - Fixed in the RTL as the plan has it (commit 3fbb04c). The dispatcher
+       reads the crossbar's header-sent and queued-binding registers in the
+       cycle of its pop, one cycle after the header beat left the slice.
+       The slice requests the live banks straight from the header SRAM's
+       read data and sends the header beat from that data, so the idle
+       path is 6 cycles (7 with a header wait) and the first word still
+       follows the header without a gap. Before, the worst was 13 cycles
+       in ``+test=workload`` and 15 in ``+test=dispatch +seed=6`` on the
+       base (14 and 15 on the ECO revision). After, the worst is 12 in
+       every bench run of both revisions, and the bound assertions are
+       ``$error`` in every run.
+     - closed; both levels and the ECO were laid out again from this RTL
+       and signed off in the release run
+     - ``a_head_waits`` and ``a_head_to_beat`` in every bench run, ``make
+       head-latency``, ``make head-latency REVISION=eco``,
+       ``runs/015_head_latency.rst``
    * - F-1
-     - The ninth feed row at 234.04 um crosses the north strip's VDD stubs (233.86 to 236.79 um) but not its VSS stubs (235.47 to 236.79 um), so the strip's VSS is fed only through its one M6 strap, 104 um from the nearest VSS feed at its west end. The first floorplan's strip dropped 25 mV at 87 um.
+     - The ninth feed row at 234.04 um crosses the north strip's VDD stubs
+       (233.86 to 236.79 um) but not its VSS stubs (235.47 to 236.79 um),
+       so the strip's VSS is fed only through its one M6 strap, 104 um from
+       the nearest VSS feed at its west end. The first floorplan's strip
+       dropped 25 mV at 87 um.
      - high
-     - The rows are 27.7 um apart, so the ninth stands at 235.64 um over both nets' stubs.
-     - ``ir`` of the top's whole sign-off run
+     - The rows are 27.7 um apart, so the ninth stands at 235.64 um over
+       both nets' stubs (``FEED_ROWS`` in the ``Makefile``, commit
+       14ff769).
+     - closed: the release run fed 3,126 points at 9 rows and read 1.43% on
+       VDD and 1.56% on VSS, both at ``u_slice0``'s row and not in the
+       north strip
+     - ``ir`` of ``full_cqe_top``, ``make feed-points-check``,
+       ``runs/011_wide_slice.rst``, ``runs/017_release.rst``
    * - F-2
-     - The plan quoted the first top's sign-off figures (IR drop, clock latency, power, cells) beside the new outline.
+     - The plan quoted the first top's sign-off figures (IR drop, clock
+       latency, power, cells) beside the new outline.
      - high
-     - The plan's top figures are those of the whole sign-off run of the new top.
-     - whole sign-off of ``cqe_top`` on the 470 um layout
+     - The plan's top figures are those of the whole sign-off runs of the
+       new top.
+     - open in part: power and cells in the plan are the release run's.
+       Its top drop (1.43% and 1.57%) is the drop-only run ``top_ir_try``
+       on the layout before the dispatch change, against 1.43% and 1.56%
+       in the release run, and its mean clock latency of the port
+       registers at SS (607 ps) is not the release run's 543 ps.
+     - ``full_cqe_top`` in ``runs/017_release.rst``
    * - F-3
-     - The slice's pins are not spread over the south edge: the pin placer packs park and dispatch pins into about 10 um each (0.072 um apart, two M3 tracks), so the crossbar wires gather in twelve 10 um windows at the top.
+     - The slice's pins are not spread over the south edge: the pin placer
+       packs park and dispatch pins into about 10 um each (0.072 um apart,
+       two M3 tracks), so the crossbar wires gather in twelve 10 um windows
+       at the top.
      - medium
-     - None in this floorplan: both levels route with no violations. The pin order files (``flow/cqe_slice/pins.csv``) keep the pins where the pin placer put them, bunching included, so the order is now fixed but the pitch is not; spreading the pins at a fixed pitch stays open, since it would move every crossbar wire of the top.
-     - quick global route and routing of the top (runs/011_wide_slice.rst)
+     - None in this floorplan: both levels route with no violations. The
+       pin order files (``flow/cqe_slice/pins.csv``,
+       ``flow/cqe_top/pins.csv``) keep the pins where the pin placer put
+       them, bunching included, so the order is now fixed but the pitch is
+       not.
+     - order fixed and checked; spreading the pins at a fixed pitch is
+       open, since it would move every crossbar wire of the top
+     - ``runs/014_pin_order.rst``, ``make pin-order-check`` (passed in the
+       release run), ``make case-pin_order_swapped``
    * - F-4
-     - The slice's IR and power figures in the plan came from the first slice (feed at 42 M5 pin shapes, worst at the bank 0 clock buffer at y = 127 um).
+     - The slice's IR and power figures in the plan came from the first
+       slice (feed at 42 M5 pin shapes, worst at the bank 0 clock buffer at
+       y = 127 um).
      - medium
-     - Quoted again from the new slice's whole sign-off run.
-     - ``ir`` and ``power`` of ``full_cqe_slice``
+     - Quoted again from a whole sign-off run of the wider slice.
+     - open in part: the slice's power in the plan (37.9 mW) is the release
+       run's, but the drop that it gives for ``full_cqe_slice``, 0.118% on
+       VDD and 0.101% on VSS, is not, and no run record holds it. The
+       release run reads 0.152% on VDD and 0.154% on VSS at the south
+       edge's input buffers.
+     - ``ir`` and ``power`` of ``full_cqe_slice`` in
+       ``runs/017_release.rst``
    * - F-5
-     - The plan counted 64 um of rows below the ready-queue SRAMs, which includes the 48 um south strip; above the strip only 16 um remain, about 3,100 um2 of rows with the lane beside the SRAMs.
+     - The plan counted 64 um of rows below the ready-queue SRAMs, which
+       includes the 48 um south strip; above the strip only 16 um remain,
+       about 3,100 um2 of rows with the lane beside the SRAMs.
      - low
-     - Text corrected. The column's logic (about 760 um2 from synthesis) fits at the placement density of 0.45.
-     - placement of the top, east column fence
+     - Text corrected. The column's logic (about 760 um2 from synthesis)
+       fits at the placement density of 0.45.
+     - closed
+     - placement of the top with its east column fence, placement check of
+       ``full_cqe_top``
    * - F-6
-     - The feed-row rule assumes a VDD strap every 10.88 um; the grid has one every 2.7 um, so each strap collects 18.7 uA per um and the rule allows 63.8 um between rows.
+     - The feed-row rule assumes a VDD strap every 10.88 um; the grid has
+       one every 2.7 um, so each strap collects 18.7 uA per um and the rule
+       allows 63.8 um between rows.
      - low
-     - Kept at 31.8 um as a conservative bound; text states the grid's pitch.
+     - Kept at 31.8 um as a conservative bound; text states the grid's
+       pitch.
+     - closed, no design change
      - none needed
    * - F-7
-     - The SRAM clock branch's lead of 40 ps is aimed at SS, so its lead at FF, which the hold argument needs, is smaller than the plan says.
+     - The SRAM clock branch's lead of 40 ps is aimed at SS, so its lead at
+       FF, which the hold argument needs, is smaller than the plan says.
      - low
-     - Text corrected; the hold at the SRAM inputs is judged by sign-off at FF.
-     - ``slack`` (hold at FF) of ``full_cqe_slice``: +6.4 ps
+     - Text corrected; the hold at the SRAM inputs is judged by sign-off at
+       FF.
+     - closed: hold at FF +5.7 ps in the slice, release figure (+6.4 ps on
+       the layout before the dispatch change)
+     - ``slack`` (hold at FF) of ``full_cqe_slice`` in
+       ``runs/017_release.rst``
    * - P-1
      - The top's tree put an inverter under its root buffer, and the search
        for clock branches followed buffers only, so the slices and the
@@ -344,10 +459,15 @@ it. Bench runs are named by their plusargs.
        cells and the SRAM inputs gave -165.8 ps of setup at the tree.
      - medium
      - The search walks through inverters and offers the nets under an even
-       number of them; a pin kept more than 30 ps off its aim stops the
-       tree stage. The routed top then has 6,938 hold cells instead of
-       7,628.
-     - trial K2 of the top's tree and route stages, ``make hold-paths``
+       number of them, and a pin kept more than 30 ps off its aim stops the
+       tree stage (commit f9861de). In trial K2 the routed top had 6,938
+       hold cells instead of 7,628. A pin whose nearest branches miss it on
+       both sides now hangs on the nearest early branch and is trimmed to
+       its aim in its feed (commit 9acd40e).
+     - closed: in the release layout every slice pin found a branch within
+       12 ps. The hold cells of the release top were not counted.
+     - ``runs/013_layout_analysis.rst`` (trial K2), ``make hold-paths``,
+       ``runs/015_head_latency.rst``
    * - P-2
      - The top's north feed row at 234.04 um misses the VSS stubs of the
        north strip (235.47 to 236.79 um), so VSS there is fed only through
@@ -355,11 +475,15 @@ it. Bench runs are named by their plusargs.
        (4.02%) against the top's 2%, and 26.9 mV (3.85%) with the wider
        pass-through wires.
      - high
-     - Not applied yet: a top row at about 236.1 um, for example rows
-       14.04 um plus multiples of 27.7575 um, feeds 173 stubs of each net.
-       The feed-point generator should also fail on a row that feeds one
-       net at far fewer points than the other.
-     - drop check of the top's whole sign-off run
+     - The feed rows were moved as F-1 states: nine rows 27.7 um apart
+       from 14.04 um, the last at 235.64 um over both nets' stubs. The
+       feed-point generator was not changed to fail on a row that feeds one
+       net at far fewer points than the other. It still fails only on a row
+       that crosses no stripe of a net.
+     - rows closed: 1.56% on VSS in the release run, away from the north
+       strip; the generator's guard is open
+     - ``ir`` of ``full_cqe_top`` in ``runs/017_release.rst``, ``make
+       feed-points-check``, ``tests/cases/feed_points_stale``
    * - P-3
      - The drop check puts each slice's 37.2 mW on one row at the slice's
        mid-height. That row now lies 11 and 16.5 um from the feed rows, and
@@ -368,8 +492,12 @@ it. Bench runs are named by their plusargs.
      - low
      - None needed: within the top's share. The figure moves with the feed
        rows and says little of the slice's own grid, which its own run
-       judges (0.12%).
-     - drop check of the top's whole sign-off run
+       judges.
+     - closed, no design change: the slices' row is the worst node of the
+       release top, 9.98 mV on VDD and 10.9 mV on VSS (1.56% of the 2%
+       share), and the slice's own run reads 0.15%
+     - ``ir`` of ``full_cqe_top`` and ``full_cqe_slice`` in
+       ``runs/017_release.rst``
    * - P-4
      - A partial run of the older top read 0.35% and the whole run 0.74%
        on the same feed points. The partial run carried none of the slices'
@@ -377,18 +505,24 @@ it. Bench runs are named by their plusargs.
      - low
      - The top's drop is compared only between runs in which the slice's
        own whole run stands.
-     - the whole runs' drop checks
+     - closed: ``make signoff`` runs the slice's whole run before the
+       top's, and the top's ``levels`` check fails on a slice run that no
+       longer matches its files
+     - ``levels`` of ``full_cqe_top``, ``runs/011_wide_slice.rst``
    * - P-5
      - Sign-off's extraction reads long M6 and M7 wires 7 to 13% slower
        (wire Elmore delay) than the flow's, which has 7% more capacitance in
        all. The flow's estimates before routing read the top's setup 38 ps
        worse than sign-off, in the clock latencies.
      - low
-     - None: the flow's extracted figures lie within 1.6 ps (top) and
+     - None in the flow: its extracted figures lie within 1.6 ps (top) and
        8.3 ps (slice) of sign-off's setup and within 1.8 ps on hold, and
        layer values fitted to sign-off's extraction made the top's estimate
-       worse.
-     - ``scripts/spef_compare.py``, ``make rc-timing``
+       worse. The same difference, seen from the slice's ports, makes the
+       hand-off models optimistic (REL-1).
+     - closed for the flow's own timing; the hand-off side is REL-1
+     - ``scripts/spef_compare.py``, ``make rc-timing``,
+       ``runs/013_layout_analysis.rst``
    * - P-6
      - Every input's minimum delay is 0 against the registers' mean
        arrival (locked limits), and its reference pin earns no credit for
@@ -399,4 +533,78 @@ it. Bench runs are named by their plusargs.
      - low
      - None in the constraints, which the limits fix. A shorter tree or a
        smaller hold margin at the top would cut them.
-     - ``make hold-paths``
+     - open, accepted: not measured again on the release layout
+     - ``make hold-paths``, ``runs/013_layout_analysis.rst``
+
+Review of release 1.0
+---------------------
+
+The release (commit 8343059, ``runs/017_release.rst``) was reviewed in the
+same way, against what it hands to chip integration and what its records
+say. Rows REL-1 and REL-2 are open and in work in a change of their own.
+Rows REL-3 and REL-4 are closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 12 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Run or test
+   * - REL-1
+     - The hand-off parasitics (``LEVEL.spef``) and the slice's timing
+       models are written from the flow's extraction, not from sign-off's.
+       Timed on sign-off's extraction, the routed slice's early
+       clock-to-output delays are up to 13.6 ps shorter at SS and 8.3 ps at
+       TT than the models give (``disp_data[84]``, min fall), against the
+       model comparison's tolerance of 5 ps (run MC2 in
+       ``runs/016_model_comparison.rst``, on the layouts of commit
+       be11cfb). A chip timer that reads the
+       hand-off views sees hold out of the slices better than the layout
+       has it.
+     - high
+     - Not fixed yet. The hand-off parasitics and models are to come from
+       sign-off's extraction.
+     - open, in work
+     -
+   * - REL-2
+     - Flat timing across the levels (``make flat-timing``) reads the
+       flow's parasitics of both levels, not sign-off's, and times setup at
+       SS and hold at FF only. Hold at SS and TT and setup at TT and FF of
+       the paths between the levels are not timed flat, and no flat figure
+       rests on the extraction that sign-off judges each level by (P-5).
+     - medium
+     - Not fixed yet.
+     - open, in work
+     -
+   * - REL-3
+     - Row P-2 still said that the north feed row was not applied, while
+       row F-1, the feed rows of the ``Makefile`` and the release run show
+       it applied. Other rows had fallen behind the release as well (L-2
+       still named an open outline row, F-7 an older hold figure).
+     - low
+     - Every row of this document was brought up to date with what landed,
+       and each now gives its status and the run record, case or make
+       target that shows it. Where the files do not show a row's status,
+       the row says so.
+     - closed
+     - this document; ``runs/017_release.rst`` and ``runs/excerpts/`` for
+       the release figures
+   * - REL-4
+     - The committed excerpts of the release's sign-off reports named
+       folders of the build machine (the absolute paths of the coverage,
+       mutant and DRC files and of the ECO revision's patched sources), and
+       two cases' READMEs wrote to a scratch folder of the machine.
+     - low
+     - ``scripts/signoff_excerpt.py`` writes every path relative to the
+       project, or as ``build/...`` for the build folder, and fails,
+       writing nothing, on a path under neither. The four excerpts were
+       written again from the same release reports (``make excerpts``), and
+       the cases write under ``build/cases``.
+     - closed
+     - ``make case-excerpt_foreign_path``
+       (``tests/cases/excerpt_foreign_path``), ``make excerpts``,
+       ``runs/excerpts/``

@@ -162,7 +162,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 - [doc/plan.rst](doc/plan.rst): the specification with its floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, packet formats, collision outcomes and resets
-- [doc/design_review.rst](doc/design_review.rst): faults found in the plan and the test that covers each
+- [doc/design_review.rst](doc/design_review.rst): faults found in the plan, the layouts and the release, the status of each and the run or test that covers it
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/models.rst](doc/models.rst): the protocol models
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
