@@ -183,8 +183,7 @@ FF, each corner alone, and the power at TT (``scripts/census.tcl``). Then
 ``scripts/cell_census.py`` sorts every placed cell of the DEF into exactly
 one kind, fill and decap cells left out:
 
-====================  ======================================================
-Kind                  Cells
+====================  ===============================================Kind                  Cells
 ====================  ======================================================
 registers             synthesized flops
 clock gates           synthesized clock gates
@@ -233,6 +232,16 @@ adds each macro's locked power and each slice's own.
 The census also fails when an input is missing, when a table of a session
 lacks a cell of the DEF or names one that the DEF lacks, when a register
 has no arrival, and when a power group is missing from the report.
+=======
+Sign-off excerpts
+-----------------
+
+``scripts/signoff_excerpt.py`` (``make excerpts``) writes the verdict and
+every check's items of a whole sign-off run into ``runs/excerpts/``. It
+rewrites each absolute path in the report relative to the project, or as
+``build/...`` when it lies in the build folder (``EXCERPT_BUILD`` names the
+build folder of another checkout), and fails, writing nothing, on a path
+under neither.
 
 Tests
 -----
@@ -266,6 +275,9 @@ Case                               Expected failure
                                    (``make case-pin_order_swapped``)
 ``census_unclassified``            four cells that the cell census cannot
                                    class (``make case-census_unclassified``)
+``excerpt_foreign_path``           a sign-off report that names a file
+                                   outside the project and the build folder
+                                   (``make case-excerpt_foreign_path``)
 =================================  ==========================================
 
 The ECO stage's own guards also stop it when the new flops' leaf is not on
