@@ -9,9 +9,13 @@ set queue_banks [detach_clock_pins {fakeram7_256x32} clk]
 # clk reaches the strips, the east column and the four slices, pb_clk only the
 # pass-through stages in the north and south strips. Skew is bounded for the
 # port registers of both clocks, by the make include's options.
+# Leaves of up to 50 sinks within 70 um took the tree from 773 buffers to
+# 531; the slices' feeds then need repeaters only every 100 um to reach the
+# early branches that the shallower tree leaves them.
 size_clock_gates $clock_gate_sizes
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 50 -sink_clustering_max_diameter 70 \
   {*}[tool_options CTS_OPTIONS]
+set ::feed_segment 100.0
 
 # SLICES ON THE REGISTER TREE
 # The tree builder clocks the slices ahead of the top's registers by a
