@@ -230,10 +230,47 @@ at the SRAM inputs is judged by sign-off at FF (+5.7 ps worst in the slice,
 ``full_cqe_slice``). In the slice of 101 x 183 um the five branches landed
 within 15 ps of their aim. The lead adds to the slack of the read paths. The ready-queue SRAMs at the top get the same kind of branch.
 
-Clock gates are ``cqe_clock_gate`` (ICGx1_ASAP7_75t_R) with the test enable
-tied to ``scan_en``, so gated branches run in shift mode. The slice
-gates each tag-table entry, each free-FIFO entry, each record buffer and the
-park accumulator.
+Clock gates are ``cqe_clock_gate`` with the test enable tied to
+``scan_en``, so gated branches run in shift mode. The slice gates each
+tag-table entry, each free-FIFO entry, each record buffer and the park
+accumulator. Synthesis gives every gate ICGx1, and before the tree is built
+each gate is sized to drive its registers directly: ICGx1 up to 4 loads,
+ICGx2 up to 6, ICGx3 up to 10 and ICGx4 above, all LVT. The tree itself is
+built from LVT buffers of x4 to x16f.
+
+Tree depth and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has 5,765 registers behind 540 gates, 305 of them ungated. Of the
+gates, 513 drive 5 or 8 registers (tag table and free FIFO) and the rest 32
+to 129. In release 1.0 each small ICGx1 got two buffers behind it to meet
+the leaves' 37.5 ps slew, 797 tree buffers in all, and the gated branches
+set a depth of 7 to 9 stages and 313 ps of insertion at SS
+(``full_cqe_slice``). Sized gates need no buffer below them, so the tree
+runs over about 850 sinks (gates and ungated registers) in 101 x 183 um. At
+up to 40 sinks a leaf that is about 25 leaves, five binary levels, the root
+buffer and the gate: seven stages of about 30 ps at SS, or about 210 ps plus
+the drive of the clock pin, and under 300 tree buffers.
+
+The top's registers must not see the clock before the slices' registers,
+which lie one slice latency behind the slice's clock pin. The slice pins
+stand 100 to 230 um from the clock's entry in the middle of the south edge,
+and their feeds need one to three repeaters, so the top's registers cannot
+arrive earlier than about 100 ps plus the slice's latency after the root.
+With a slice of about 230 ps that is about 330 ps at SS. The top's own tree
+(8,714 registers, 84 gates) in leaves of up to 50 sinks within 70 um has
+about 170 leaves, eight binary levels and the gate, about 330 to 380 ps.
+Both bounds meet near 350 to 400 ps at SS, against 543 ps in 1.0. At FF the
+insertion is about 0.55 of that at SS, so the 5% derates on the input ports'
+reference and their registers cost about 20 ps a bit, against about 30.
+
+The boundary paths bound how far a slice may stand from the top's
+registers. In 1.0 the tightest was hold out of the slices, +13.6 ps at FF
+(runs/016_model_comparison.rst), about 25 ps at SS, while setup out of the
+slices kept +107 ps. A slice pin is therefore kept within 8 ps early and
+30 ps late of its aim at SS on the estimate: early pins get trim buffers,
+also after the last pin is hung, since hanging the slices and SRAMs moves
+the top registers' mean by up to 36 ps.
 
 ``pb_clk`` (833.3 ps, asynchronous to ``clk``) enters at the middle of the
 north edge. It feeds a spine along the north strip (288 first-stage flops)
@@ -540,7 +577,7 @@ derates on about 300 ps of insertion cost about 30 ps a bit, and about
 (runs/013_layout_analysis.rst).
 
 SLVT cells stay at or below 28% of each level's cells, the specification's
-limit for the cluster's leakage budget. Flops and clock buffers are RVT.
+limit for the cluster's leakage budget. Flops are RVT, clock gates and tree buffers LVT.
 Synthesis starts with RVT and LVT, repair may pick SLVT, and after routing
 we swap SLVT cells with positive slack back to LVT, which needs no new
 routing. Our own script (``make targets``) counts the share on the final
@@ -551,8 +588,11 @@ Scan
 
 All flops are SDFH scan flops. SDFHx1 has only QN, so a chain inverts
 at each flop, and the shift test follows the polarity of each chain. Chains
-never mix clocks. They are stitched by location after the first global
-placement, in clock-leaf order to keep shift hold cells few.
+never mix clocks. They are stitched after the first global
+placement, the flops of one clock gate in a run and the gates in rows by the
+centre of their flops, with ungated flops grouped by 30 um tiles. A link
+between two gates' branches sees the skew between them, which in 1.0's
+place-only order took 2,317 hold cells at the top.
 
 - Each slice has 8 chains of about 860 flops.
 - The top has 8 ``clk`` chains of about 530 flops and 2 ``pb_clk`` chains of
