@@ -157,6 +157,13 @@ fail the check. ``make pin-order-check-eco`` holds the ECO revision's
 slice, ``build/cqe_slice_eco/5_finish.def``, to the slice's file. The
 columns are listed in *Bestla-CQE integration notes* (Pins).
 
+With ``--spread FIRST LAST FROM TO`` the script writes the pins from FIRST
+to LAST of their edge's order evenly between FROM and TO (um), centred in
+that window at the largest whole number of tracks of their layer that
+fits. It writes no file when the run's pins use more than one layer, when
+the order along the edge would change, or when two neighbours on one layer
+would come closer than two tracks.
+
 Hand-off manifest
 -----------------
 
@@ -198,6 +205,9 @@ Case                               Expected failure
                                    timing view that the list names
 ``pin_order_swapped``              two slice pins whose places are swapped
                                    (``make case-pin_order_swapped``)
+``pin_order_spread_crowded``       eight slice pins to be spread one track
+                                   apart (``make
+                                   case-pin_order_spread_crowded``)
 =================================  ==========================================
 
 The ECO stage's own guards also stop it when the new flops' leaf is not on

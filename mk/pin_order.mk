@@ -41,3 +41,23 @@ case-pin_order_swapped:
 	  || { echo "pin_order_swapped: the check failed, but without a line that matches: $$pattern"; exit 1; }; \
 	  done < tests/cases/pin_order_swapped/expected
 	@echo "pin_order_swapped: failed as expected"
+
+# CROWDED SPREAD
+# Writing an order file must fail when a spread run would put neighbours on
+# adjacent tracks, and write no file.
+SPREAD_CASE := build/cases/pin_order_spread_crowded
+
+.PHONY: case-pin_order_spread_crowded
+case-pin_order_spread_crowded:
+	@mkdir -p $(SPREAD_CASE)
+	@rm -f $(SPREAD_CASE)/pins.csv
+	@if python3 scripts/pin_order.py --def tests/cases/pin_order_spread_crowded/1_floorplan.def \
+	  --out $(SPREAD_CASE)/pins.csv --edges south --spread park_valid 'park_done_record[4]' 32.88 33.2 \
+	  > $(SPREAD_CASE)/write.log 2>&1; then \
+	  cat $(SPREAD_CASE)/write.log; echo "pin_order_spread_crowded: the spread was written"; exit 1; fi
+	@cat $(SPREAD_CASE)/write.log
+	@if [ -e $(SPREAD_CASE)/pins.csv ]; then echo "pin_order_spread_crowded: a file was written"; exit 1; fi
+	@while read -r pattern; do grep -q -F -e "$$pattern" $(SPREAD_CASE)/write.log \
+	  || { echo "pin_order_spread_crowded: the write failed, but without the line: $$pattern"; exit 1; }; \
+	  done < tests/cases/pin_order_spread_crowded/expected
+	@echo "pin_order_spread_crowded: failed as expected"

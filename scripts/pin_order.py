@@ -22,9 +22,21 @@ def parse_arguments():
     parser.add_argument("--out", help="order file to write")
     parser.add_argument("--check", metavar="ORDER", help="order file to hold the DEF to; writes nothing")
     parser.add_argument("--edges", default=",".join(EDGES), help="edges that may hold pins, comma-separated")
+    parser.add_argument("--spread", nargs=4, action="append", default=[], metavar=("FIRST", "LAST", "FROM", "TO"),
+                        help="place the pins from FIRST to LAST of their edge's order evenly between FROM and TO um, "
+                             "at a whole number of tracks; may be repeated")
     arguments = parser.parse_args()
     if (arguments.out is None) == (arguments.check is None):
         parser.error("give exactly one of --out and --check")
+    if arguments.check and arguments.spread:
+        parser.error("--spread only goes with --out")
+    for spread in arguments.spread:
+        try:
+            spread[2:] = [float(value) for value in spread[2:]]
+        except ValueError:
+            parser.error(f"--spread {' '.join(spread)}: FROM and TO must be numbers")
+        if spread[3] <= spread[2]:
+            parser.error(f"--spread {' '.join(str(value) for value in spread)}: TO must lie beyond FROM")
     arguments.edges = arguments.edges.split(",")
     for edge in arguments.edges:
         if edge not in EDGES:
@@ -41,12 +53,15 @@ PIN_HEAD = re.compile(r"-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$")
 PIN_PORT = re.compile(r"\+\s+PORT$")
 PIN_LAYER = re.compile(rf"\+\s+LAYER\s+(\S+)\s+{POINT}\s+{POINT}$")
 PIN_PLACE = re.compile(rf"\+\s+(PLACED|FIXED|COVER)\s+{POINT}\s+(\S+)$")
+TRACKS = re.compile(rf"TRACKS\s+([XY])\s+{NUMBER}\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(.+?)\s*;")
 
 
 def read_def(path):
-    """Die box in DEF units, units per um, and {name: pin} for every signal pin in the PINS section."""
+    """Die box in DEF units, units per um, {(axis, layer): (offset, step)} of the tracks, and {name: pin}
+    for every signal pin in the PINS section."""
     units = None
     die = None
+    tracks = {}
     pins = {}
     entry = None
     in_pins = False
@@ -59,6 +74,10 @@ def read_def(path):
                     units = int(UNITS.match(line).group(1))
                 elif die is None and DIEAREA.match(line):
                     die = tuple(int(value) for value in DIEAREA.match(line).groups())
+                elif TRACKS.match(line):
+                    axis, offset, _, step, layers = TRACKS.match(line).groups()
+                    for layer in layers.split():
+                        tracks.setdefault((axis, layer), (int(offset), int(step)))
                 elif re.match(r"PINS\s+\d+\s*;", line):
                     in_pins = True
                 continue
@@ -101,7 +120,7 @@ def read_def(path):
     # The file gives positions in um with three decimals, the DEF grid of 1 nm.
     if units != 1000:
         raise DefError(f"{path}: {units} DEF units per um, the order file needs 1000")
-    return die, units, pins
+    return die, units, tracks, pins
 
 
 def locate_pin(entry, die, edges):
@@ -133,20 +152,73 @@ def layer_number(layer):
     return int(digits) if digits else 0
 
 
-def pin_table(path, edges):
-    """Rows of the order file, edge by edge, west to east and south to north."""
-    die, units, entries = read_def(path)
+# SPREAD RUNS
+def spread_run(members, spread, along, tracks, units):
+    """Place one run of an edge's pins evenly between two positions, in order, on the tracks of their layer."""
+    first, last, low, high = spread
+    names = [pin["pin"] for pin in members]
+    if last not in names:
+        raise DefError(f"--spread: {first} and {last} are not on one edge")
+    start, end = names.index(first), names.index(last)
+    if end <= start:
+        raise DefError(f"--spread: {last} does not follow {first} along the edge")
+    run = members[start:end + 1]
+    layers = {pin["layer"] for pin in run}
+    if len(layers) != 1:
+        raise DefError(f"--spread: the run from {first} to {last} uses layers {', '.join(sorted(layers))}, not one")
+    layer = layers.pop()
+    axis = "X" if along == "x" else "Y"
+    if (axis, layer) not in tracks:
+        raise DefError(f"--spread: the DEF has no {axis} tracks on {layer}")
+    offset, step = tracks[(axis, layer)]
+    low_track = -(-(round(low * units) - offset) // step)
+    high_track = (round(high * units) - offset) // step
+    # Every gap is the same whole number of tracks, the largest that fits, and
+    # the run stands in the middle of its window.
+    gap = (high_track - low_track) // (len(run) - 1)
+    if gap < 1:
+        raise DefError(f"--spread: {len(run)} pins from {first} to {last} do not fit between {low} and {high} um")
+    first_track = low_track + (high_track - low_track - gap * (len(run) - 1)) // 2
+    for number, pin in enumerate(run):
+        pin[along] = offset + (first_track + number * gap) * step
+    return gap * step
+
+
+def pin_table(path, edges, spreads=()):
+    """Rows of the order file, edge by edge, west to east and south to north, with any runs spread."""
+    die, units, tracks, entries = read_def(path)
     if not entries:
         raise DefError(f"{path}: no signal pins")
     pins = [locate_pin(entry, die, edges) for entry in entries.values()]
     rows = []
+    used = set()
     for edge in EDGES:
         along = "x" if edge in ("south", "north") else "y"
         members = sorted((pin for pin in pins if pin["edge"] == edge),
                          key=lambda pin: (pin[along], layer_number(pin["layer"]), pin["pin"]))
+        names = {pin["pin"] for pin in members}
+        for spread in spreads:
+            if spread[0] in names:
+                pitch = spread_run(members, spread, along, tracks, units)
+                used.add(spread[0])
+                print(f"pin_order: {spread[0]} to {spread[1]} spread over {spread[2]} to {spread[3]} um, "
+                      f"{pitch / units:.3f} um apart")
+        # The order must survive, and neighbours on one layer keep a free track
+        # between them, as the pin placer left them.
+        if spreads:
+            for earlier, later in zip(members, members[1:]):
+                if later[along] <= earlier[along]:
+                    raise DefError(f"spreading puts {later['pin']} at or before {earlier['pin']} on the {edge} edge")
+                step = tracks.get(("X" if along == "x" else "Y", later["layer"]), (0, 0))[1]
+                if earlier["layer"] == later["layer"] and later[along] - earlier[along] < 2 * step:
+                    raise DefError(f"spreading puts {earlier['pin']} and {later['pin']} "
+                                   f"{(later[along] - earlier[along]) / units:.3f} um apart, closer than two tracks")
         for index, pin in enumerate(members):
             rows.append([edge, str(index), pin["pin"], pin["layer"]] +
                         [f"{pin[key] / units:.3f}" for key in ("x", "y", "width", "height")] + [pin["status"]])
+    for spread in spreads:
+        if spread[0] not in used:
+            raise DefError(f"--spread: pin {spread[0]} is not on any edge")
     return rows
 
 
@@ -176,10 +248,12 @@ def read_order(path):
 
 
 def write_order(arguments):
-    rows = pin_table(arguments.def_file, arguments.edges)
+    rows = pin_table(arguments.def_file, arguments.edges, arguments.spread)
     command = ["python3", "scripts/pin_order.py", "--def", arguments.def_file, "--out", arguments.out]
     if arguments.edges != list(EDGES):
         command += ["--edges", ",".join(arguments.edges)]
+    for first, last, low, high in arguments.spread:
+        command += ["--spread", first, last, f"{low:g}", f"{high:g}"]
     with open(arguments.out, "w") as handle:
         handle.write(f"{HEADER_PREFIX} {shlex.join(command)}\n")
         handle.write(",".join(COLUMNS) + "\n")
