@@ -314,8 +314,8 @@ it. Bench runs are named by their plusargs.
    * - F-3
      - The slice's pins are not spread over the south edge: the pin placer packs park and dispatch pins into about 10 um each (0.072 um apart, two M3 tracks), so the crossbar wires gather in twelve 10 um windows at the top.
      - medium
-     - None in this floorplan: both levels route with no violations. The pin order files (``flow/cqe_slice/pins.csv``) keep the pins where the pin placer put them, bunching included, so the order is now fixed but the pitch is not; spreading the pins at a fixed pitch stays open, since it would move every crossbar wire of the top.
-     - quick global route and routing of the top (runs/011_wide_slice.rst)
+     - None in this floorplan: both levels route with no violations, and the pin order files (``flow/cqe_slice/pins.csv``) keep the pins where the pin placer put them. Pins spread over the channel at 0.144 um gave the top 0.8% less wire and 33 ps more setup at placement, but after the tree the paths through the slice's pins were 27 to 35 ps worse, the top took more hold buffers and the slice lost 35 ps of setup, so the pitch was not adopted.
+     - quick global route and routing of the top (runs/011_wide_slice.rst); four builds of each pin pattern through the top's tree (runs/020_slice_pin_pitch.rst)
    * - F-4
      - The slice's IR and power figures in the plan came from the first slice (feed at 42 M5 pin shapes, worst at the bank 0 clock buffer at y = 127 um).
      - medium

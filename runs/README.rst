@@ -489,3 +489,69 @@ status and items of every check, written from the run's ``report.json`` by
      - 16,360 / 44,287
      - 3,317 / 6,448
      - ``017_release.rst``
+   * - PB0-PB3
+     - slice
+     - routed, pins of the order file and the same pins moved by 2 to 4 tracks
+     - +147.5 to +170.0
+     - 0
+     - +8.1 (FF)
+     - 0 to 7
+     - 0
+     - 16,105 to 16,404
+     - 3,289 to 3,317
+     - ``020_slice_pin_pitch.rst``
+   * - T-PB0-T-PB3
+     - top
+     - clock tree on PB0-PB3
+     - -42.0 to +15.9
+     - -96.5 to 0
+     - +6.6 to +7.8 (FF)
+     - 2,400 to 3,510
+     - -
+     - 42,308 to 43,311
+     - 6,275 to 6,341
+     - ``020_slice_pin_pitch.rst``
+   * - PC0-PC3
+     - slice
+     - routed, pins spread over the channel at 0.144 um (not adopted)
+     - +101.0 to +138.3
+     - 0
+     - +8.1 to +8.3 (FF)
+     - 0 to 13
+     - 0
+     - 16,083 to 16,249
+     - 3,283 to 3,306
+     - ``020_slice_pin_pitch.rst``
+   * - T-PC0-T-PC3
+     - top
+     - clock tree on PC0-PC3
+     - -55.1 to -8.8
+     - -157.4 to -9.2
+     - +7.4 to +7.7 (FF)
+     - 2,282 to 3,115
+     - -
+     - 42,176 to 43,570
+     - 6,264 to 6,367
+     - ``020_slice_pin_pitch.rst``
+   * - PF0
+     - slice
+     - routed, pins spread over the whole edge (not adopted)
+     - +157.8
+     - 0
+     - +8.1 (FF)
+     - 2
+     - 0
+     - 15,919
+     - 3,280
+     - ``020_slice_pin_pitch.rst``
+   * - T-PF0
+     - top
+     - clock tree on PF0
+     - -8.2
+     - -14.7
+     - +7.7 (FF)
+     - 4,047
+     - -
+     - 43,218
+     - 6,348
+     - ``020_slice_pin_pitch.rst``
