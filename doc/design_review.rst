@@ -403,12 +403,16 @@ called release figures below come from that run.
      - None in this floorplan: both levels route with no violations. The
        pin order files (``flow/cqe_slice/pins.csv``,
        ``flow/cqe_top/pins.csv``) keep the pins where the pin placer put
-       them, bunching included, so the order is now fixed but the pitch is
-       not.
-     - order fixed and checked; spreading the pins at a fixed pitch is
-       open, since it would move every crossbar wire of the top
-     - ``runs/014_pin_order.rst``, ``make pin-order-check`` (passed in the
-       release run), ``make case-pin_order_swapped``
+       them. Pins spread over the channel at 0.144 um gave the top 0.8%
+       less wire and 33 ps more setup at placement, but after the tree the
+       paths through the slice's pins were 27 to 35 ps worse, the top took
+       more hold buffers and the slice lost 35 ps of setup, so the pitch
+       was not adopted.
+     - closed: order fixed and checked; a designed pitch judged and not
+       adopted
+     - ``runs/014_pin_order.rst``, ``runs/020_slice_pin_pitch.rst`` (four
+       builds of each pin pattern through the top's tree), ``make
+       pin-order-check``, ``make case-pin_order_swapped``
    * - F-4
      - The slice's IR and power figures in the plan came from the first
        slice (feed at 42 M5 pin shapes, worst at the bank 0 clock buffer at
