@@ -6,6 +6,16 @@ export THREADS
 SIGNOFF ?= signoff
 LEVELS  := cqe_slice cqe_top
 
+# SIGN-OFF'S PARASITICS
+# The views, the hand-off, the model comparison and flat timing read the
+# parasitics that sign-off judges, build/LEVEL/extract/parasitics/CORNER.spef
+# (CORNER in SS, TT, FF), made by mk/extract.mk. Named here because the rules
+# of the included files take them as inputs.
+EXTRACT_LEVELS  := cqe_slice cqe_top cqe_slice_eco cqe_top_eco
+EXTRACT_CORNERS := SS TT FF
+signoff_spef    = build/$(1)/extract/parasitics/$(call upper,$(2)).spef
+upper           = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
 .PHONY: all bench signoff handoff feed-points feed-points-check clean
 
 all: gds-cqe_top
