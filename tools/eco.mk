@@ -65,35 +65,37 @@ $(ECO_SLICE)/5_finish.gds: $(ECO_SLICE)/5_finish.def scripts/stream_gds.py $(GDS
 	  || (cat $(ECO_SLICE)/logs/gds.log; exit 1)
 
 # VIEWS OF THE ECO SLICE
-# As the base slice's, one corner a session; the top's ECO revision is judged
-# on them.
+# As the base slice's, on sign-off's extraction of the ECO slice, one corner
+# a session; the top's ECO revision is judged on them.
 ECO_SLICE_VIEWS := $(ECO_SLICE)/views/cqe_slice.lef $(ECO_SLICE)/views/cqe_slice_ss.lib \
   $(ECO_SLICE)/views/cqe_slice_tt.lib $(ECO_SLICE)/views/cqe_slice_ff.lib $(ECO_SLICE)/views/cqe_slice.gds
 views-cqe_slice_eco: $(ECO_SLICE_VIEWS)
 
-ECO_VIEW_INPUTS := $(ECO_SLICE)/5_finish.odb $(ECO_SLICE)/5_finish.spef $(SDC_cqe_slice) $(PNR_COMMON) \
+ECO_VIEW_INPUTS := $(ECO_SLICE)/5_finish.odb $(SDC_cqe_slice) $(PNR_COMMON) \
   flow/common/views.tcl flow/cqe_slice/setup.tcl
 eco_views = mkdir -p $(ECO_SLICE)/views $(ECO_SLICE)/logs && \
   BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_SLICE)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
-  PREVIOUS_DB=$(ECO_SLICE)/5_finish.odb SPEF=$(ECO_SLICE)/5_finish.spef CORNER=$(1) VIEWS=$(ECO_SLICE)/views \
+  PREVIOUS_DB=$(ECO_SLICE)/5_finish.odb SPEF=$(call signoff_spef,cqe_slice_eco,$(1)) CORNER=$(1) \
+  VIEWS=$(ECO_SLICE)/views \
   $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_SLICE)/logs/views_$(1).log flow/common/views.tcl
 
-$(ECO_SLICE)/views/cqe_slice.lef $(ECO_SLICE)/views/cqe_slice_ss.lib &: $(ECO_VIEW_INPUTS)
+$(ECO_SLICE)/views/cqe_slice.lef $(ECO_SLICE)/views/cqe_slice_ss.lib &: $(ECO_VIEW_INPUTS) \
+    $(call signoff_spef,cqe_slice_eco,ss)
 	$(call eco_views,ss)
 
-$(ECO_SLICE)/views/cqe_slice_tt.lib: $(ECO_VIEW_INPUTS)
+$(ECO_SLICE)/views/cqe_slice_tt.lib: $(ECO_VIEW_INPUTS) $(call signoff_spef,cqe_slice_eco,tt)
 	$(call eco_views,tt)
 
-$(ECO_SLICE)/views/cqe_slice_ff.lib: $(ECO_VIEW_INPUTS)
+$(ECO_SLICE)/views/cqe_slice_ff.lib: $(ECO_VIEW_INPUTS) $(call signoff_spef,cqe_slice_eco,ff)
 	$(call eco_views,ff)
 
 # Each mode's constraints, written out as the base slice's are.
 .PHONY: mode-sdc-cqe_slice_eco
 mode-sdc-cqe_slice_eco: $(ECO_SLICE)/sdc/cqe_slice_func.sdc $(ECO_SLICE)/sdc/cqe_slice_shift.sdc
-$(ECO_SLICE)/sdc/cqe_slice_%.sdc: $(ECO_VIEW_INPUTS) flow/common/mode_sdc.tcl
+$(ECO_SLICE)/sdc/cqe_slice_%.sdc: $(ECO_VIEW_INPUTS) $(call signoff_spef,cqe_slice_eco,ss) flow/common/mode_sdc.tcl
 	mkdir -p $(ECO_SLICE)/sdc $(ECO_SLICE)/logs
 	BLOCK=cqe_slice SDC=$(SDC_cqe_slice) REPORTS=$(ECO_SLICE)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
-	  PREVIOUS_DB=$(ECO_SLICE)/5_finish.odb SPEF=$(ECO_SLICE)/5_finish.spef SDC_MODE=$* SDC_OUT=$@ \
+	  PREVIOUS_DB=$(ECO_SLICE)/5_finish.odb SPEF=$(call signoff_spef,cqe_slice_eco,ss) SDC_MODE=$* SDC_OUT=$@ \
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_SLICE)/logs/sdc_$*.log flow/common/mode_sdc.tcl
 
 $(ECO_SLICE)/views/cqe_slice.gds: $(ECO_SLICE)/5_finish.gds
@@ -102,31 +104,43 @@ $(ECO_SLICE)/views/cqe_slice.gds: $(ECO_SLICE)/5_finish.gds
 
 # TOP OF THE ECO REVISION
 # The top's layout is the base's, unchanged; its GDS takes the ECO slice, and
-# its timing views are written again on the ECO slice's, one corner a session.
+# its timing views and mode constraints are written again on the ECO slice's
+# views and on sign-off's extraction of the ECO revision's top, one corner or
+# mode a session.
 ECO_TOP := build/cqe_top_eco
 
 # This file is read before pnr.mk, so the inputs are named here.
-ECO_TOP_VIEW_INPUTS := build/cqe_top/5_finish.odb build/cqe_top/5_finish.spef constraints/cqe_top.sdc tools/pnr.mk \
+ECO_TOP_VIEW_INPUTS := build/cqe_top/5_finish.odb constraints/cqe_top.sdc tools/pnr.mk \
   flow/common/load.tcl flow/common/views.tcl flow/cqe_top/setup.tcl $(ECO_SLICE)/views/cqe_slice.lef \
   $(ECO_SLICE)/views/cqe_slice_ss.lib $(ECO_SLICE)/views/cqe_slice_tt.lib $(ECO_SLICE)/views/cqe_slice_ff.lib
 eco_top_views = mkdir -p $(ECO_TOP)/views $(ECO_TOP)/logs && \
   BLOCK=cqe_top SDC=$(SDC_cqe_top) REPORTS=$(ECO_TOP)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
-  PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=build/cqe_top/5_finish.spef CORNER=$(1) VIEWS=$(ECO_TOP)/views \
-  SLICE_VIEWS=$(ECO_SLICE)/views \
+  PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=$(call signoff_spef,cqe_top_eco,$(1)) CORNER=$(1) \
+  VIEWS=$(ECO_TOP)/views SLICE_VIEWS=$(ECO_SLICE)/views \
   $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_TOP)/logs/views_$(1).log flow/common/views.tcl
 
 .PHONY: views-cqe_top_eco
 views-cqe_top_eco: $(ECO_TOP)/views/cqe_top.lef $(ECO_TOP)/views/cqe_top_ss.lib $(ECO_TOP)/views/cqe_top_tt.lib \
   $(ECO_TOP)/views/cqe_top_ff.lib
 
-$(ECO_TOP)/views/cqe_top.lef $(ECO_TOP)/views/cqe_top_ss.lib &: $(ECO_TOP_VIEW_INPUTS)
+$(ECO_TOP)/views/cqe_top.lef $(ECO_TOP)/views/cqe_top_ss.lib &: $(ECO_TOP_VIEW_INPUTS) \
+    $(call signoff_spef,cqe_top_eco,ss)
 	$(call eco_top_views,ss)
 
-$(ECO_TOP)/views/cqe_top_tt.lib: $(ECO_TOP_VIEW_INPUTS)
+$(ECO_TOP)/views/cqe_top_tt.lib: $(ECO_TOP_VIEW_INPUTS) $(call signoff_spef,cqe_top_eco,tt)
 	$(call eco_top_views,tt)
 
-$(ECO_TOP)/views/cqe_top_ff.lib: $(ECO_TOP_VIEW_INPUTS)
+$(ECO_TOP)/views/cqe_top_ff.lib: $(ECO_TOP_VIEW_INPUTS) $(call signoff_spef,cqe_top_eco,ff)
 	$(call eco_top_views,ff)
+
+.PHONY: mode-sdc-cqe_top_eco
+mode-sdc-cqe_top_eco: $(ECO_TOP)/sdc/cqe_top_func.sdc $(ECO_TOP)/sdc/cqe_top_shift.sdc
+$(ECO_TOP)/sdc/cqe_top_%.sdc: $(ECO_TOP_VIEW_INPUTS) $(call signoff_spef,cqe_top_eco,ss) flow/common/mode_sdc.tcl
+	mkdir -p $(ECO_TOP)/sdc $(ECO_TOP)/logs
+	BLOCK=cqe_top SDC=$(SDC_cqe_top) REPORTS=$(ECO_TOP)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
+	  PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=$(call signoff_spef,cqe_top_eco,ss) SLICE_VIEWS=$(ECO_SLICE)/views \
+	  SDC_MODE=$* SDC_OUT=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(ECO_TOP)/logs/sdc_$*.log flow/common/mode_sdc.tcl
 .PHONY: gds-cqe_top_eco
 gds-cqe_top_eco: $(ECO_TOP)/5_finish.gds
 $(ECO_TOP)/5_finish.gds: build/cqe_top/5_finish.def scripts/stream_gds.py $(ECO_SLICE)/views/cqe_slice.lef \

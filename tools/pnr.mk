@@ -95,25 +95,26 @@ endef
 $(foreach block,cqe_slice cqe_top,$(eval $(call doc_picture,$(block))))
 
 # SLICE VIEWS FOR THE TOP
-# From the finished slice on its extracted wires, one corner a session; the
-# abstract comes with the SS view.
+# From the finished slice on sign-off's extraction of it, one corner a
+# session, each on that corner's SPEF; the abstract comes with the SS view.
 .PHONY: views-cqe_slice
 views-cqe_slice: build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib \
   build/cqe_slice/views/cqe_slice_tt.lib build/cqe_slice/views/cqe_slice_ff.lib build/cqe_slice/views/cqe_slice.gds
 
-SLICE_VIEW_INPUTS := build/cqe_slice/5_finish.odb build/cqe_slice/5_finish.spef $(SDC_cqe_slice) $(PNR_COMMON) \
+SLICE_VIEW_INPUTS := build/cqe_slice/5_finish.odb $(SDC_cqe_slice) $(PNR_COMMON) \
   flow/common/views.tcl flow/cqe_slice/setup.tcl
 slice_views = mkdir -p build/cqe_slice/views && \
-  $(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/5_finish.odb SPEF=build/cqe_slice/5_finish.spef \
+  $(call pnr_run,cqe_slice,PREVIOUS_DB=build/cqe_slice/5_finish.odb SPEF=$(call signoff_spef,cqe_slice,$(1)) \
   CORNER=$(1) VIEWS=build/cqe_slice/views,views_$(1),views)
 
-build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib &: $(SLICE_VIEW_INPUTS)
+build/cqe_slice/views/cqe_slice.lef build/cqe_slice/views/cqe_slice_ss.lib &: $(SLICE_VIEW_INPUTS) \
+    $(call signoff_spef,cqe_slice,ss)
 	$(call slice_views,ss)
 
-build/cqe_slice/views/cqe_slice_tt.lib: $(SLICE_VIEW_INPUTS)
+build/cqe_slice/views/cqe_slice_tt.lib: $(SLICE_VIEW_INPUTS) $(call signoff_spef,cqe_slice,tt)
 	$(call slice_views,tt)
 
-build/cqe_slice/views/cqe_slice_ff.lib: $(SLICE_VIEW_INPUTS)
+build/cqe_slice/views/cqe_slice_ff.lib: $(SLICE_VIEW_INPUTS) $(call signoff_spef,cqe_slice,ff)
 	$(call slice_views,ff)
 
 # SLICE VIEWS AT PLACEMENT
@@ -140,38 +141,39 @@ $(PLACED_VIEWS)/cqe_slice_ff.lib: $(PLACED_VIEW_INPUTS)
 	$(call placed_views,ff)
 
 # TOP VIEWS FOR HAND-OFF
-# The same views of the finished top, one corner a session, over the slice's
-# views of the same corner.
+# The same views of the finished top on sign-off's extraction of it, one
+# corner a session, over the slice's views of the same corner.
 .PHONY: views-cqe_top
 views-cqe_top: build/cqe_top/views/cqe_top.lef build/cqe_top/views/cqe_top_ss.lib \
   build/cqe_top/views/cqe_top_tt.lib build/cqe_top/views/cqe_top_ff.lib
 
-TOP_VIEW_INPUTS := build/cqe_top/5_finish.odb build/cqe_top/5_finish.spef $(SDC_cqe_top) $(PNR_COMMON) \
+TOP_VIEW_INPUTS := build/cqe_top/5_finish.odb $(SDC_cqe_top) $(PNR_COMMON) \
   flow/common/views.tcl flow/cqe_top/setup.tcl $(VIEWS_cqe_top) build/cqe_slice/views/cqe_slice_tt.lib
 top_views = mkdir -p build/cqe_top/views && \
-  $(call pnr_run,cqe_top,PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=build/cqe_top/5_finish.spef \
+  $(call pnr_run,cqe_top,PREVIOUS_DB=build/cqe_top/5_finish.odb SPEF=$(call signoff_spef,cqe_top,$(1)) \
   CORNER=$(1) VIEWS=build/cqe_top/views,views_$(1),views)
 
-build/cqe_top/views/cqe_top.lef build/cqe_top/views/cqe_top_ss.lib &: $(TOP_VIEW_INPUTS)
+build/cqe_top/views/cqe_top.lef build/cqe_top/views/cqe_top_ss.lib &: $(TOP_VIEW_INPUTS) \
+    $(call signoff_spef,cqe_top,ss)
 	$(call top_views,ss)
 
-build/cqe_top/views/cqe_top_tt.lib: $(TOP_VIEW_INPUTS)
+build/cqe_top/views/cqe_top_tt.lib: $(TOP_VIEW_INPUTS) $(call signoff_spef,cqe_top,tt)
 	$(call top_views,tt)
 
-build/cqe_top/views/cqe_top_ff.lib: $(TOP_VIEW_INPUTS)
+build/cqe_top/views/cqe_top_ff.lib: $(TOP_VIEW_INPUTS) $(call signoff_spef,cqe_top,ff)
 	$(call top_views,ff)
 
 # CONSTRAINTS OF EACH MODE FOR HAND-OFF
-# Written out from the finished level on its extracted wires, one mode a
+# Written out from the finished level on sign-off's SS extraction, one mode a
 # session, with every value resolved.
 .PHONY: mode-sdc-cqe_slice mode-sdc-cqe_top
 define mode_sdc_block
 mode-sdc-$(1): build/$(1)/sdc/$(1)_func.sdc build/$(1)/sdc/$(1)_shift.sdc
 
-build/$(1)/sdc/$(1)_%.sdc: build/$(1)/5_finish.odb build/$(1)/5_finish.spef $(SDC_$(1)) $(VIEWS_$(1)) $(PNR_COMMON) \
-    flow/common/mode_sdc.tcl flow/$(1)/setup.tcl
+build/$(1)/sdc/$(1)_%.sdc: build/$(1)/5_finish.odb $(call signoff_spef,$(1),ss) $(SDC_$(1)) $(VIEWS_$(1)) \
+    $(PNR_COMMON) flow/common/mode_sdc.tcl flow/$(1)/setup.tcl
 	mkdir -p build/$(1)/sdc
-	$$(call pnr_run,$(1),PREVIOUS_DB=build/$(1)/5_finish.odb SPEF=build/$(1)/5_finish.spef SDC_MODE=$$* SDC_OUT=$$@,sdc_$$*,mode_sdc)
+	$$(call pnr_run,$(1),PREVIOUS_DB=build/$(1)/5_finish.odb SPEF=$(call signoff_spef,$(1),ss) SDC_MODE=$$* SDC_OUT=$$@,sdc_$$*,mode_sdc)
 endef
 
 $(foreach block,cqe_slice cqe_top,$(eval $(call mode_sdc_block,$(block))))
