@@ -68,45 +68,37 @@ feed-points-check: build/cqe_top/5_finish.def
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views at SS, TT and FF, routed netlist,
-# extracted parasitics, the constraints of each mode and the pin order file
-# under build/handoff/LEVEL. Both the flow and sign-off extract one set of
-# parasitics for all corners on this kit, so each level has one SPEF. The constraints are written out per mode from the
-# finished level, so they need neither SDC_MODE nor the sign-off command's
-# helper. Each folder gets a MANIFEST with every file's checksum and size
-# and the commit it was built from; the manifest fails on a file that
-# scripts/handoff.list names and the folder lacks.
+# sign-off's extracted parasitics of each corner, the constraints of each mode
+# and the pin order file under build/handoff/LEVEL. The timing views and the
+# constraints are written on the same extraction that is handed off. The
+# constraints are written out per mode from the finished level, so they need
+# neither SDC_MODE nor the sign-off command's helper. Each folder gets a
+# MANIFEST with every file's checksum and size and the commit it was built
+# from; the manifest fails on a file that scripts/handoff.list names and the
+# folder lacks.
 # The ECO revision's slice comes with its own views; its top differs from the
-# base top in the GDS, which holds the ECO slice, and in the timing views,
-# written over the ECO slice's.
+# base top in the GDS, which holds the ECO slice, and in the timing views and
+# constraints, written over the ECO slice's views.
 MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+
+# handoff_level: $(1) revision, $(2) level, $(3) routed netlist's build, $(4) build of the GDS, views and constraints
+handoff_level = out=build/handoff/$(1); rm -rf $$out; mkdir -p $$out; \
+  cp build/$(4)/5_finish.gds $$out/$(2).gds && \
+  cp build/$(4)/views/$(2).lef $$out/$(2).lef && \
+  cp build/$(3)/5_finish.v $$out/$(2).v && \
+  cp flow/$(2)/pins.csv $$out/$(2)_pins.csv && \
+  $(foreach corner,$(HANDOFF_CORNERS),cp build/$(4)/views/$(2)_$(corner).lib $$out/ && \
+    cp $(call signoff_spef,$(1),$(corner)) $$out/$(2)_$(corner).spef && ) \
+  $(foreach mode,$(MODES),cp build/$(4)/sdc/$(2)_$(mode).sdc $$out/ && ) true
+
 handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_slice mode-sdc-cqe_top \
-    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco mode-sdc-cqe_slice_eco
-	for level in $(LEVELS); do \
-	  out=build/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp build/$$level/5_finish.gds $$out/$$level.gds; \
-	  cp build/$$level/views/$$level.lef $$out/$$level.lef; \
-	  for corner in ss tt ff; do cp build/$$level/views/$${level}_$$corner.lib $$out/; done; \
-	  cp build/$$level/5_finish.v $$out/$$level.v; \
-	  cp build/$$level/5_finish.spef $$out/$$level.spef; \
-	  for mode in $(MODES); do cp build/$$level/sdc/$${level}_$$mode.sdc $$out/; done; \
-	  cp flow/$$level/pins.csv $$out/$${level}_pins.csv; \
-	done
-	out=build/handoff/cqe_slice_eco; rm -rf $$out; mkdir -p $$out; \
-	  cp build/cqe_slice_eco/5_finish.gds $$out/cqe_slice.gds; \
-	  cp build/cqe_slice_eco/views/cqe_slice.lef $$out/cqe_slice.lef; \
-	  for corner in ss tt ff; do cp build/cqe_slice_eco/views/cqe_slice_$$corner.lib $$out/; done; \
-	  cp build/cqe_slice_eco/5_finish.v $$out/cqe_slice.v; \
-	  cp build/cqe_slice_eco/5_finish.spef $$out/cqe_slice.spef; \
-	  for mode in $(MODES); do cp build/cqe_slice_eco/sdc/cqe_slice_$$mode.sdc $$out/; done; \
-	  cp flow/cqe_slice/pins.csv $$out/cqe_slice_pins.csv
-	out=build/handoff/cqe_top_eco; rm -rf $$out; mkdir -p $$out; \
-	  cp build/cqe_top_eco/5_finish.gds $$out/cqe_top.gds; \
-	  cp build/cqe_top_eco/views/cqe_top.lef $$out/cqe_top.lef; \
-	  for corner in ss tt ff; do cp build/cqe_top_eco/views/cqe_top_$$corner.lib $$out/; done; \
-	  cp build/cqe_top/5_finish.v $$out/cqe_top.v; \
-	  cp build/cqe_top/5_finish.spef $$out/cqe_top.spef; \
-	  for mode in $(MODES); do cp build/cqe_top/sdc/cqe_top_$$mode.sdc $$out/; done; \
-	  cp flow/cqe_top/pins.csv $$out/cqe_top_pins.csv
+    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco mode-sdc-cqe_slice_eco \
+    mode-sdc-cqe_top_eco extract
+	$(call handoff_level,cqe_slice,cqe_slice,cqe_slice,cqe_slice)
+	$(call handoff_level,cqe_top,cqe_top,cqe_top,cqe_top)
+	$(call handoff_level,cqe_slice_eco,cqe_slice,cqe_slice_eco,cqe_slice_eco)
+	$(call handoff_level,cqe_top_eco,cqe_top,cqe_top,cqe_top_eco)
 	python3 scripts/manifest.py --handoff build/handoff --list scripts/handoff.list
 
 clean:
