@@ -35,6 +35,10 @@ ECO_CHECK_VARS := GLS_NETLIST_cqe_slice=build/cqe_slice_eco/5_finish.v \
   TARGETS_SLICE_DEF=build/cqe_slice_eco/5_finish.def \
   SIGNOFF_RUN_cqe_slice=full_cqe_slice_eco SIGNOFF_RUN_cqe_top=full_cqe_top_eco
 
+# The ECO revision's models are compared as the base's, by model-compare-eco.
 .PHONY: eco-checks
 eco-checks:
-	$(MAKE) scan-shift xcheck flat-timing targets $(ECO_CHECK_VARS)
+	status=0; \
+	$(MAKE) scan-shift xcheck flat-timing targets $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) model-compare-eco || status=1; \
+	exit $$status

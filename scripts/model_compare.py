@@ -77,7 +77,7 @@ def parse_group(stream, name, args):
     raise Failure(f"Liberty: group {name} not closed")
 
 
-def read_liberty(path, cell_name):
+def read_liberty(path, cell_name, clocks=("clk",)):
     stream = tokens(open(path).read())
     name = next(stream)
     if name != "library" or next(stream) != "(":
@@ -102,7 +102,7 @@ def read_liberty(path, cell_name):
     def collect(group):
         for sub in group[3]:
             if sub[0] == "pin":
-                pins[sub[1][0]] = arcs_of(sub, templates, path)
+                pins[sub[1][0]] = arcs_of(sub, templates, path, clocks)
             elif sub[0] == "bus":
                 collect(sub)
 
@@ -126,25 +126,28 @@ def table(group, templates, path):
     return variables, indices, rows
 
 
-def arcs_of(pin, templates, path):
-    """Constraint and delay tables of one pin, keyed by kind and edge."""
+def arcs_of(pin, templates, path, clocks=("clk",)):
+    """Constraint and delay tables of one pin, keyed by kind and edge, under each clock if there are several."""
     arcs = {}
     for timing in pin[3]:
-        if timing[0] != "timing" or timing[2].get("related_pin") != "clk":
+        if timing[0] != "timing" or timing[2].get("related_pin") not in clocks:
             continue
+        # With one clock the tables are keyed by kind and edge alone
+        clock = timing[2]["related_pin"]
+        target = arcs if len(clocks) == 1 else arcs.setdefault(clock, {})
         kind = timing[2].get("timing_type")
         if kind in ("setup_rising", "hold_rising"):
             check = kind.split("_")[0]
             for sub in timing[3]:
                 if sub[0] in ("rise_constraint", "fall_constraint"):
-                    arcs[(check, sub[0].split("_")[0])] = table(sub, templates, path)
+                    target[(check, sub[0].split("_")[0])] = table(sub, templates, path)
         elif kind == "rising_edge":
             # The model writes its early arcs in the groups with an sdf_cond
             delay = "min" if "sdf_cond" in timing[2] else "max"
             for sub in timing[3]:
                 if sub[0] in ("cell_rise", "cell_fall"):
-                    arcs[(delay, sub[0].split("_")[1])] = table(sub, templates, path)
-    return arcs
+                    target[(delay, sub[0].split("_")[1])] = table(sub, templates, path)
+    return {key: value for key, value in arcs.items() if value != {}}
 
 
 def segment(axis, value):
@@ -407,22 +410,26 @@ def check_reports(paths):
         found = set()
         corner = None
         verdict = None
+        with open(path) as handle:
+            first = handle.readline()
+        top = first.startswith("MODEL_COMPARE_TOP ")
+        sections, patterns = (TOP_SECTIONS, TOP_PATTERNS) if top else (SECTIONS, PATTERNS)
         for number_of_line, line in enumerate(open(path), 1):
             line = line.rstrip("\n")
             if not line:
                 continue
-            if line in SECTIONS:
+            if line in sections:
                 section = line
                 found.add(line)
                 continue
-            if not any(re.fullmatch(pattern, line) for pattern in PATTERNS[section]):
+            if not any(re.fullmatch(pattern, line) for pattern in patterns[section]):
                 raise Failure(f"{path}:{number_of_line}: unparsed line: {line}")
-            match = re.fullmatch(r"MODEL_COMPARE corner (\w+)", line)
+            match = re.fullmatch(r"MODEL_COMPARE(?:_TOP)? corner (\w+)", line)
             if match:
                 corner = match.group(1)
             if section == "VERDICT":
                 verdict = line
-        missing = [name for name in SECTIONS if name not in found]
+        missing = [name for name in sections if name not in found]
         if missing or corner is None or verdict is None:
             raise Failure(f"{path}: missing {', '.join(missing) or 'corner or verdict'}")
         if corner in seen:
@@ -434,6 +441,172 @@ def check_reports(paths):
     if absent:
         raise Failure(f"no report for corner {', '.join(absent)}")
     return not failed
+
+
+# THE TOP'S MODEL AGAINST THE ROUTED TOP
+# The top has no parent to take slews and loads from, so it is compared at
+# fixed conditions: the constraints' own (inputs without a driver, the 5 fF
+# output load) and one inside the tables' range.
+TOP_CLOCKS = ("clk", "pb_clk")
+TOP_CONDITIONS = (("constraints", 0.0, 5.0), ("loaded", 40.0, 20.0))
+
+
+def write_top_pins(args):
+    model = read_liberty(args.lib, "cqe_top", TOP_CLOCKS)
+    lines = [f"condition {name} {slew} {load}" for name, slew, load in TOP_CONDITIONS]
+    for pin in sorted(model):
+        for clock, arcs in sorted(model[pin].items()):
+            kind = "input" if {key[0] for key in arcs} & {"setup", "hold"} else "output"
+            lines.append(f"{kind} {pin} {clock}")
+    with open(args.pins, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return True
+
+
+def compare_top(args):
+    """Arcs of the top's model against the routed top, and the pins of the model without arcs."""
+    model = read_liberty(args.lib, "cqe_top", TOP_CLOCKS)
+    routed = read_routed_top(args.routed)
+    arcs = []
+    skipped = set()
+    for (kind, condition, pin, clock), values in sorted(routed.items()):
+        if kind == "bounded":
+            skipped.add(f"{pin} {clock} bounded by a path delay, no check to compare")
+            continue
+        slew, load = next((s, l) for name, s, l in TOP_CONDITIONS if name == condition)
+        if pin not in model:
+            raise Failure(f"{pin}: no pin of that name in {args.lib}")
+        for n, (edge, delay) in enumerate(EDGES):
+            if kind == "input":
+                check = "setup" if delay == "max" else "hold"
+                arc = model[pin].get(clock, {}).get((check, edge))
+            else:
+                check = delay
+                arc = model[pin].get(clock, {}).get((delay, edge))
+            if arc is None and values[n] is None:
+                continue
+            if arc is None or values[n] is None:
+                raise Failure(f"{condition} {pin} {check} {edge}: model arc {arc is not None}, "
+                              f"routed path {values[n] is not None}")
+            if kind == "input":
+                value = lookup(arc, {"related_pin_transition": slew, "constrained_pin_transition": slew})
+            else:
+                # The model's delays carry no derate, as the slice's: the
+                # parent's own 5% on cell delays completes them.
+                derate = args.late_derate if delay == "max" else args.early_derate
+                value = derate * lookup(arc, {"input_net_transition": slew,
+                                              "total_output_net_capacitance": load})
+            arcs.append((top_class(pin, kind), check, condition, pin, edge, value, values[n]))
+    without = sorted(skipped) + sorted(f"{pin} has no arcs" for pin, pin_arcs in model.items() if not pin_arcs)
+    timed = {(key[2], key[3]) for key in routed}
+    for pin, pin_arcs in model.items():
+        for clock in pin_arcs:
+            if (pin, clock) not in timed:
+                raise Failure(f"{pin}: the model has arcs from {clock}, not timed in {args.routed}")
+    return arcs, without
+
+
+def read_routed_top(path):
+    """Each line: kind, condition, pin, clock and four values."""
+    records = {}
+    with open(path) as handle:
+        for number_of_line, line in enumerate(handle, 1):
+            fields = line.split()
+            where = f"{path}:{number_of_line}"
+            size = {"input": 8, "output": 8, "bounded": 4}.get(fields[0] if fields else None)
+            if size is None or len(fields) != size:
+                raise Failure(f"{where}: unparsed line: {line.rstrip()}")
+            key = tuple(fields[:4])
+            if key in records:
+                raise Failure(f"{where}: {' '.join(key)} given twice")
+            records[key] = [number(v, where) for v in fields[4:]]
+    if not records:
+        raise Failure(f"{path}: no records")
+    return records
+
+
+def top_class(pin, kind):
+    if kind == "output":
+        return "outputs"
+    for name, pattern in TOP_INPUT_CLASSES:
+        if pattern.match(pin):
+            return name
+    raise Failure(f"pin {pin} fits no class")
+
+
+TOP_INPUT_CLASSES = (
+    ("core", re.compile(r"core_")),
+    ("responses", re.compile(r"resp_")),
+    ("pass", re.compile(r"pb_")),
+    ("control", re.compile(r"(rst_n|scan_)")),
+)
+TOP_ROWS = [(name, check) for name, _ in TOP_INPUT_CLASSES for check in ("setup", "hold")]
+TOP_ROWS += [("outputs", "max"), ("outputs", "min")]
+TOP_SECTIONS = ("ARC CLASSES", "WORST OPTIMISTIC ARCS", "PINS NOT COMPARED", "VERDICT")
+
+
+def report_top(args):
+    arcs, without = compare_top(args)
+    if not arcs:
+        raise Failure(f"{args.routed}: no arcs")
+    lines = [f"MODEL_COMPARE_TOP corner {args.corner}",
+             f"model {args.lib}",
+             f"routed {args.routed}",
+             f"tolerance_ps {args.tolerance:.1f}",
+             f"delay_derates {args.late_derate:.2f} {args.early_derate:.2f}",
+             "",
+             "ARC CLASSES",
+             f"{'class':<11}{'check':<7}{'arcs':>6}{'median_ps':>11}{'worst_ps':>10}{'optimistic_ps':>15}  at"]
+    worst = None
+    for name, check in TOP_ROWS:
+        rows = [arc for arc in arcs if arc[0] == name and arc[1] == check]
+        if not rows:
+            lines.append(f"{name:<11}{check:<7}{0:>6}{'-':>11}{'-':>10}{'-':>15}  -")
+            continue
+        errors = [arc[5] - arc[6] for arc in rows]
+        largest = max(errors, key=abs)
+        top_arc = max(rows, key=lambda arc: optimism(check, arc[5], arc[6]))
+        top_value = optimism(check, top_arc[5], top_arc[6])
+        lines.append(f"{name:<11}{check:<7}{len(rows):>6}{statistics.median(errors):>11.2f}{largest:>10.2f}"
+                     f"{top_value:>15.2f}  {top_arc[2]}/{top_arc[3]} {top_arc[4]}")
+        if worst is None or top_value > worst[0]:
+            worst = (top_value, f"{top_arc[2]}/{top_arc[3]} {check} {top_arc[4]}")
+    for kind in ("outputs",):
+        if not any(arc[0] == kind for arc in arcs):
+            raise Failure(f"no arcs in class {kind}")
+
+    lines += ["", "WORST OPTIMISTIC ARCS",
+              f"{'check':<7}{'optimistic_ps':>14}{'model_ps':>10}{'routed_ps':>10}  arc"]
+    ranked = sorted(arcs, key=lambda arc: -optimism(arc[1], arc[5], arc[6]))
+    for arc in ranked[:args.listed]:
+        lines.append(f"{arc[1]:<7}{optimism(arc[1], arc[5], arc[6]):>14.2f}{arc[5]:>10.2f}{arc[6]:>10.2f}"
+                     f"  {arc[2]}/{arc[3]} {arc[4]}")
+
+    lines += ["", "PINS NOT COMPARED"]
+    lines += [f"pin {item}" for item in without] or ["none"]
+
+    verdict = "PASS" if worst[0] <= args.tolerance else "FAIL"
+    lines += ["", "VERDICT",
+              f"MODEL_COMPARE_TOP {args.corner} {verdict} worst optimistic {worst[0]:.2f} ps at {worst[1]}, "
+              f"tolerance {args.tolerance:.1f} ps, {len(arcs)} arcs"]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(lines[-1])
+    return verdict == "PASS"
+
+
+TOP_PATTERNS = {
+    None: [r"MODEL_COMPARE_TOP corner (ss|tt|ff)", r"(model|routed) \S+", rf"tolerance_ps {NUMBER}",
+           rf"delay_derates {NUMBER} {NUMBER}"],
+    "ARC CLASSES": [r"class\s+check\s+arcs\s+median_ps\s+worst_ps\s+optimistic_ps\s+at",
+                    rf"\w+\s+(setup|hold|max|min)\s+\d+(\s+{NUMBER}){{3}}\s+\S+ (rise|fall)",
+                    r"\w+\s+(setup|hold)\s+0\s+-\s+-\s+-\s+-"],
+    "WORST OPTIMISTIC ARCS": [r"check\s+optimistic_ps\s+model_ps\s+routed_ps\s+arc",
+                              rf"(setup|hold|max|min)(\s+{NUMBER}){{3}}\s+\S+ (rise|fall)"],
+    "PINS NOT COMPARED": [r"none", r"pin \S+ .+"],
+    "VERDICT": [rf"MODEL_COMPARE_TOP (ss|tt|ff) (PASS|FAIL) worst optimistic {NUMBER} ps at \S+ "
+                rf"(setup|hold|max|min) (rise|fall), tolerance {NUMBER} ps, \d+ arcs"],
+}
 
 
 def main():
@@ -448,10 +621,20 @@ def main():
                         help="allowed difference between this table lookup and the top's timer, ps")
     parser.add_argument("--listed", type=int, default=12, help="arcs in the worst list")
     parser.add_argument("--check", nargs="+", metavar="REPORT", help="read reports back")
+    parser.add_argument("--pins", help="write the top model's pins and the conditions to time the routed top at")
+    parser.add_argument("--routed", help="the routed top at those conditions; compares the top's model")
+    parser.add_argument("--late-derate", type=float, default=1.05, help="on the top model's late delays")
+    parser.add_argument("--early-derate", type=float, default=0.95, help="on the top model's early delays")
     args = parser.parse_args()
     try:
         if args.check:
             return 0 if check_reports(args.check) else 1
+        if args.pins:
+            return 0 if write_top_pins(args) else 1
+        if args.routed:
+            if not all((args.corner, args.lib, args.out)):
+                parser.error("--corner, --lib and --out are needed")
+            return 0 if report_top(args) else 1
         if not all((args.corner, args.lib, args.top, args.slice, args.out)):
             parser.error("--corner, --lib, --top, --slice and --out are needed")
         return 0 if report(args) else 1

@@ -1,7 +1,9 @@
 # INPUTS
 # One corner a session. PART top reads the routed top over the slice's timing
 # model and writes what each slice pin sees there; PART slice times the routed
-# slice at those slews and loads. Both write one record a line into OUT.
+# slice at those slews and loads. PART routed_top times the routed top alone at
+# the conditions of MODEL_PINS, against its own model. Each writes one record
+# a line into OUT.
 proc input {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -20,7 +22,9 @@ set slice_netlist [input SLICE_NETLIST build/cqe_slice/5_finish.v]
 set slice_spef [input SLICE_SPEF build/cqe_slice/5_finish.spef]
 set slice_sdc [input SLICE_SDC constraints/cqe_slice.sdc]
 set top_pins [input TOP_PINS build/model_compare/${corner}_top.tsv]
-if {[lsearch {ss tt ff} $corner] < 0 || [lsearch {top slice} $part] < 0} {
+set slice_views [input SLICE_VIEWS build/cqe_slice/views]
+set model_pins [input MODEL_PINS build/model_compare/top_${corner}_pins.tsv]
+if {[lsearch {ss tt ff} $corner] < 0 || [lsearch {top slice routed_top} $part] < 0} {
   puts "MODEL_COMPARE unknown corner $corner or part $part"
   exit 2
 }
@@ -49,6 +53,9 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 if {$part eq "top"} {
   read_lef $model_lef
   read_liberty $model_lib
+} elseif {$part eq "routed_top"} {
+  read_lef [file join $slice_views cqe_slice.lef]
+  read_liberty [file join $slice_views cqe_slice_$corner.lib]
 }
 suppress_message STA 1212
 
@@ -62,6 +69,12 @@ if {$part eq "top"} {
   link_design cqe_top
   set spef $top_spef
   set sdc $top_sdc
+} elseif {$part eq "routed_top"} {
+  read_verilog $top_netlist
+  link_design cqe_top
+  set spef $top_spef
+  set sdc $top_sdc
+  set ::env(SDC_FOR_VIEWS) 1
 } else {
   read_verilog $slice_netlist
   link_design cqe_slice
@@ -196,9 +209,6 @@ if {$part eq "top"} {
 # plus the setup time, and a hold constraint the latency plus the hold time
 # less the arrival, each from the worst path that starts at the port. Only
 # checks at registers and clock gates count.
-set clock_port [get_ports clk]
-set data_inputs [get_ports -filter "direction == input && name != clk" *]
-set_input_delay 0 -clock clk $data_inputs
 
 proc constraint {port rf check} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -250,6 +260,80 @@ proc set_slews {port values} {
   set_input_transition -rise -min $min_rise $port
   set_input_transition -fall -min $min_fall $port
 }
+
+# THE ROUTED TOP AGAINST ITS OWN MODEL
+# The top has no parent here, so it is timed at the slews and loads that
+# MODEL_PINS gives (one condition a line), with every data input counted from
+# the edge at the clock port of its model arcs, as the slice is below.
+if {$part eq "routed_top"} {
+  set pins [open $model_pins]
+  set conditions {}
+  set inputs {}
+  set outputs {}
+  while {[gets $pins line] >= 0} {
+    set fields [split $line " "]
+    switch [lindex $fields 0] {
+      condition { lappend conditions [lrange $fields 1 3] }
+      input { lappend inputs [lrange $fields 1 2] }
+      output { lappend outputs [lrange $fields 1 2] }
+      default {
+        puts "MODEL_COMPARE unparsed line in $model_pins: $line"
+        exit 1
+      }
+    }
+  }
+  close $pins
+  if {[llength $conditions] == 0 || [llength $inputs] == 0 || [llength $outputs] == 0} {
+    puts "MODEL_COMPARE $model_pins gives no condition, input or output"
+    exit 1
+  }
+  # An input with arcs from both clocks (scan_en) is timed once for each,
+  # one clock's inputs at a time.
+  set clocks [lsort -unique [lmap item $inputs {lindex $item 1}]]
+  foreach item $conditions {
+    lassign $item condition slew load
+    set_input_transition $slew [all_inputs]
+    set_load $load [all_outputs]
+    foreach clock $clocks {
+      set names [lmap item $inputs {expr {[lindex $item 1] eq $clock ? [lindex $item 0] : [continue]}}]
+      foreach name $names {
+        set_input_delay 0 -clock $clock [port_named $name]
+      }
+      # An asynchronous input whose route the constraints bound with a path
+      # delay (the resets) has no setup or hold check to compare with.
+      foreach name $names {
+        set bounded 0
+        foreach path_end [find_timing_paths -from [port_named $name] -path_delay max -group_path_count 1] {
+          set bounded [$path_end is_path_delay]
+        }
+        if {$bounded} {
+          puts $records "bounded $condition $name $clock"
+          continue
+        }
+        set values {}
+        foreach {rf check} {rise setup fall setup rise hold fall hold} {
+          lappend values [constraint [port_named $name] $rf $check]
+        }
+        puts $records "input $condition $name $clock $values"
+      }
+    }
+    foreach item $outputs {
+      lassign $item name clock
+      set values {}
+      foreach {rf delay} {rise max fall max rise min fall min} {
+        lappend values [output_delay [port_named $name] $rf $delay]
+      }
+      puts $records "output $condition $name $clock $values"
+    }
+  }
+  close $records
+  puts "MODEL_COMPARE $corner routed_top: [llength $conditions] conditions written to $out"
+  exit 0
+}
+
+set clock_port [get_ports clk]
+set data_inputs [get_ports -filter "direction == input && name != clk" *]
+set_input_delay 0 -clock clk $data_inputs
 
 # Records of the top, one slice instance at a time
 set pins [open $top_pins]
