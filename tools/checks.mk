@@ -4,34 +4,42 @@
 # newer, so a check never starts a rebuild of a level in mid-work.
 
 # FLAT TIMING
-# Both levels' final netlists and parasitics in one session a mode and
-# corner: setup at SS and hold at FF. Each session writes
-# build/flat/MODE_CORNER/ and fails on a negative slack or on parasitics that
-# miss a loaded net.
-FLAT_OUT          ?= build/flat
-FLAT_SDC          ?= constraints/cqe_top.sdc
-FLAT_TOP_SPEF     ?= build/cqe_top/5_finish.spef
-FLAT_SLICE_SPEF   ?= build/cqe_slice/5_finish.spef
+# Both levels' final netlists on sign-off's extraction of each, in one
+# session a mode and corner, setup and hold both, at SS, TT and FF. Each
+# session writes build/flat/MODE_CORNER/ and fails on a negative slack or on
+# parasitics that are missing or miss a loaded net. FLAT_TOP_SPEF and
+# FLAT_SLICE_SPEF, if set, name one file for every corner in place of the
+# extraction of FLAT_TOP_LEVEL and FLAT_SLICE_LEVEL.
+FLAT_OUT           ?= build/flat
+FLAT_SDC           ?= constraints/cqe_top.sdc
+FLAT_TOP_LEVEL     ?= cqe_top
+FLAT_SLICE_LEVEL   ?= cqe_slice
 FLAT_SLICE_NETLIST ?= build/cqe_slice/5_finish.v
-FLAT_INPUTS := build/cqe_top/5_finish.v $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
-FLAT_RUNS   := func_ss func_ff shift_ss shift_ff
+FLAT_CORNERS       := ss tt ff
+FLAT_RUNS          := $(foreach mode,func shift,$(addprefix $(mode)_,$(FLAT_CORNERS)))
+
+flat_top_spef   = $(or $(FLAT_TOP_SPEF),$(call signoff_spef,$(FLAT_TOP_LEVEL),$(1)))
+flat_slice_spef = $(or $(FLAT_SLICE_SPEF),$(call signoff_spef,$(FLAT_SLICE_LEVEL),$(1)))
 
 flat_run = mkdir -p $(FLAT_OUT)/$(1)_$(2) && \
-  SDC_MODE=$(1) CORNER=$(2) REPORTS=$(FLAT_OUT)/$(1)_$(2) SDC=$(FLAT_SDC) TOP_SPEF=$(FLAT_TOP_SPEF) \
-  SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(FLAT_OUT)/$(1)_$(2)/flat.log \
+  SDC_MODE=$(1) CORNER=$(2) REPORTS=$(FLAT_OUT)/$(1)_$(2) SDC=$(FLAT_SDC) TOP_SPEF=$(call flat_top_spef,$(2)) \
+  SLICE_SPEF=$(call flat_slice_spef,$(2)) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(FLAT_OUT)/$(1)_$(2)/flat.log \
   scripts/flat_timing.tcl > /dev/null 2>&1; status=$$?; grep '^FLAT' $(FLAT_OUT)/$(1)_$(2)/flat.log || tail -3 $(FLAT_OUT)/$(1)_$(2)/flat.log; \
   exit $$status
 
 .PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS))
 
-flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+# Every run goes on after a failed one, so that all of them are reported.
+flat-timing:
+	status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-$$run || status=1; done; exit $$status
 
 define flat_rule
-flat-$(1)_$(2): | $(FLAT_INPUTS)
+flat-$(1)_$(2): | build/cqe_top/5_finish.v $(FLAT_SLICE_NETLIST) $(call flat_top_spef,$(2)) $(call flat_slice_spef,$(2))
 	@$$(call flat_run,$(1),$(2))
 endef
 
-$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call flat_rule,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
 # TARGETS THAT THE SIGN-OFF COMMAND DOES NOT JUDGE
 # Read from the final DEFs, the locked limits and each level's sign-off
