@@ -31,7 +31,7 @@ ECO_CHECK_VARS := GLS_NETLIST_cqe_slice=build/cqe_slice_eco/5_finish.v \
   SCAN_OUT_cqe_slice=build/cqe_slice_eco/scan_shift SCAN_OUT_cqe_top=build/cqe_top_eco/scan_shift \
   XCHECK_OUT_cqe_slice=build/cqe_slice_eco/xcheck XCHECK_OUT_cqe_top=build/cqe_top_eco/xcheck \
   FLAT_OUT=build/flat_eco FLAT_SLICE_NETLIST=build/cqe_slice_eco/5_finish.v \
-  FLAT_SLICE_SPEF=build/cqe_slice_eco/5_finish.spef \
+  FLAT_SLICE_LEVEL=cqe_slice_eco FLAT_TOP_LEVEL=cqe_top_eco \
   TARGETS_SLICE_DEF=build/cqe_slice_eco/5_finish.def \
   SIGNOFF_RUN_cqe_slice=full_cqe_slice_eco SIGNOFF_RUN_cqe_top=full_cqe_top_eco
 

@@ -1,6 +1,7 @@
 # INPUTS
-# One mode and one corner a session: SDC_MODE is func or shift, CORNER is ss
-# (setup) or ff (hold). The defaults are the finished layouts of both levels.
+# One mode and one corner a session, setup and hold both: SDC_MODE is func or
+# shift, CORNER is ss, tt or ff. The defaults are the finished layouts of both
+# levels on sign-off's extraction.
 proc input {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -11,21 +12,22 @@ set mode [input SDC_MODE func]
 set corner [input CORNER ss]
 set reports [input REPORTS build/flat/${mode}_$corner]
 set top_netlist [input TOP_NETLIST build/cqe_top/5_finish.v]
-set top_spef [input TOP_SPEF build/cqe_top/5_finish.spef]
+set corner_name [string toupper $corner]
+set top_spef [input TOP_SPEF build/cqe_top/extract/parasitics/$corner_name.spef]
 set slice_netlist [input SLICE_NETLIST build/cqe_slice/5_finish.v]
-set slice_spef [input SLICE_SPEF build/cqe_slice/5_finish.spef]
+set slice_spef [input SLICE_SPEF build/cqe_slice/extract/parasitics/$corner_name.spef]
 set sdc [input SDC constraints/cqe_top.sdc]
 file mkdir $reports
 
-if {$corner eq "ss"} {
-  set check setup
-  set delay max
-} elseif {$corner eq "ff"} {
-  set check hold
-  set delay min
-} else {
+if {[lsearch {ss tt ff} $corner] < 0} {
   puts "FLAT unknown corner $corner"
   exit 2
+}
+foreach spef [list $top_spef $slice_spef] {
+  if {![file readable $spef]} {
+    puts "FLAT FAIL: no parasitics $spef"
+    exit 1
+  }
 }
 
 # LIBRARIES
@@ -34,7 +36,6 @@ if {$corner eq "ss"} {
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib NLDM]
-set corner_name [string toupper $corner]
 set srams {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
@@ -148,77 +149,87 @@ proc level_of {pin} {
   return top
 }
 
-set path_ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-if {[llength $path_ends] == 0} {
-  puts "FLAT no timed paths in mode $mode at $corner"
-  exit 1
-}
-
 set classes {slice_to_slice slice_to_top top_to_slice top_to_top}
-foreach class $classes {
-  set count($class) 0
-  set worst($class) {}
-  set failing($class) 0
-}
-foreach path_end $path_ends {
-  set start [get_property $path_end startpoint]
-  set end [get_property $path_end endpoint]
-  set class [level_of $start]_to_[level_of $end]
-  set slack [get_property $path_end slack]
-  incr count($class)
-  if {$slack < 0} {
-    incr failing($class)
+set checks {setup max hold min}
+foreach {check delay} $checks {
+  set path_ends($check) [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {[llength $path_ends($check)] == 0} {
+    puts "FLAT no timed $check paths in mode $mode at $corner"
+    exit 1
   }
-  if {[llength $worst($class)] < 3} {
-    lappend worst($class) [list $slack [get_full_name $start] [get_full_name $end]]
+  foreach class $classes {
+    set count($check,$class) 0
+    set worst($check,$class) {}
+    set failing($check,$class) 0
   }
+  foreach path_end $path_ends($check) {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set class [level_of $start]_to_[level_of $end]
+    set slack [get_property $path_end slack]
+    incr count($check,$class)
+    if {$slack < 0} {
+      incr failing($check,$class)
+    }
+    if {[llength $worst($check,$class)] < 3} {
+      lappend worst($check,$class) [list $slack [get_full_name $start] [get_full_name $end]]
+    }
+  }
+  set worst_slack($check) [worst_slack -$delay]
+  set total($check) [total_negative_slack -$delay]
 }
 
 # REPORTS
 set summary [open [file join $reports summary.txt] w]
-set worst_slack [worst_slack -$delay]
-set total [total_negative_slack -$delay]
 puts $summary [format "%-16s %s" mode $mode]
 puts $summary [format "%-16s %s" corner $corner]
-puts $summary [format "%-16s %s" check $check]
+puts $summary [format "%-16s %s" top_spef $top_spef]
+puts $summary [format "%-16s %s" slice_spef $slice_spef]
 puts $summary [format "%-16s %s" slices [join $slices " "]]
-puts $summary [format "%-16s %.1f ps" worst_slack $worst_slack]
-puts $summary [format "%-16s %.1f ps" total_negative $total]
-puts $summary ""
-puts $summary [format "%-16s %9s %9s %12s" paths endpoints failing worst_ps]
-foreach class $classes {
-  set slack [expr {$count($class) ? [format %.1f [lindex $worst($class) 0 0]] : "-"}]
-  puts $summary [format "%-16s %9d %9d %12s" $class $count($class) $failing($class) $slack]
-}
-puts $summary ""
-foreach class $classes {
-  foreach path $worst($class) {
-    lassign $path slack start end
-    puts $summary [format "%-16s %8.1f  %s -> %s" $class $slack $start $end]
+foreach {check delay} $checks {
+  puts $summary ""
+  puts $summary [format "%-16s %s" check $check]
+  puts $summary [format "%-16s %.1f ps" worst_slack $worst_slack($check)]
+  puts $summary [format "%-16s %.1f ps" total_negative $total($check)]
+  puts $summary [format "%-16s %9s %9s %12s" paths endpoints failing worst_ps]
+  foreach class $classes {
+    set slack [expr {$count($check,$class) ? [format %.1f [lindex $worst($check,$class) 0 0]] : "-"}]
+    puts $summary [format "%-16s %9d %9d %12s" $class $count($check,$class) $failing($check,$class) $slack]
+  }
+  foreach class $classes {
+    foreach path $worst($check,$class) {
+      lassign $path slack start end
+      puts $summary [format "%-16s %8.1f  %s -> %s" $class $slack $start $end]
+    }
   }
 }
 close $summary
 
-report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
-  -digits 1 > [file join $reports worst.rpt]
-file delete [file join $reports crossing.rpt]
-foreach class {slice_to_top top_to_slice} {
-  foreach path $worst($class) {
-    lassign $path slack start end
-    report_checks -path_delay $delay -from [pin_or_port $start] -to [pin_or_port $end] -format full_clock_expanded \
-      -fields {slew capacitance fanout} -digits 1 >> [file join $reports crossing.rpt]
+foreach {check delay} $checks {
+  report_checks -path_delay $delay -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > [file join $reports worst_$check.rpt]
+  file delete [file join $reports crossing_$check.rpt]
+  foreach class {slice_to_top top_to_slice} {
+    foreach path $worst($check,$class) {
+      lassign $path slack start end
+      report_checks -path_delay $delay -from [pin_or_port $start] -to [pin_or_port $end] \
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> [file join $reports crossing_$check.rpt]
+    }
   }
 }
 
-if {$worst_slack < 0} {
-  lappend failures [format "%s slack %.1f ps" $check $worst_slack]
-}
-puts [format "FLAT %s %s %s worst %.1f ps tns %.1f ps, %d endpoints" $mode $corner $check $worst_slack $total \
-  [llength $path_ends]]
-foreach class $classes {
-  if {$count($class)} {
-    puts [format "FLAT   %-14s %6d endpoints, %d failing, worst %.1f ps" $class $count($class) $failing($class) \
-      [lindex $worst($class) 0 0]]
+foreach {check delay} $checks {
+  if {$worst_slack($check) < 0} {
+    lappend failures [format "%s slack %.1f ps" $check $worst_slack($check)]
+  }
+  puts [format "FLAT %s %s %s worst %.1f ps tns %.1f ps, %d endpoints" $mode $corner $check $worst_slack($check) \
+    $total($check) [llength $path_ends($check)]]
+  foreach class $classes {
+    if {$count($check,$class)} {
+      puts [format "FLAT   %-14s %6d endpoints, %d failing, worst %.1f ps" $class $count($check,$class) \
+        $failing($check,$class) [lindex $worst($check,$class) 0 0]]
+    }
   }
 }
 if {[llength $failures] > 0} {
