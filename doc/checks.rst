@@ -15,7 +15,9 @@ never starts a rebuild.
 
 ``make eco-checks`` runs the same checks on the ECO revision: the ECO slice
 alone and in the top, flat timing with the ECO slice's netlist and
-parasitics, and the targets from the ECO revision's sign-off runs. The
+sign-off's extraction of the ECO revision, the targets from the ECO
+revision's sign-off runs and the comparison of the ECO revision's timing
+models (``make model-compare-eco``). The
 ECO's own limits are goals of ``signoff/cqe_slice_eco.toml`` (at most 150
 cells added and 400 moved), the frozen clock tree takes the new flops only
 as sinks of existing leaves, and the scan shift fails on any scan flop that
@@ -25,25 +27,29 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` times the whole engine in one session, with the
-slice's netlist in place of its abstract. ``make flat-timing`` runs it four
-times, once for each mode and corner, in the place-and-route tool on eight
-threads:
+slice's netlist in place of its abstract, and checks setup and hold in the
+same session. ``make flat-timing`` runs it six times, once for each mode and
+corner, in the place-and-route tool on eight threads, and fails at the end
+if any run failed:
 
-==============  =====  ======  ===============================
-Rule            Mode   Corner  Check
-==============  =====  ======  ===============================
-flat-func_ss    func   SS      setup
-flat-func_ff    func   FF      hold
-flat-shift_ss   shift  SS      setup
-flat-shift_ff   shift  FF      hold
-==============  =====  ======  ===============================
+==============  =====  ======
+Rule            Mode   Corner
+==============  =====  ======
+flat-func_ss    func   SS
+flat-func_tt    func   TT
+flat-func_ff    func   FF
+flat-shift_ss   shift  SS
+flat-shift_tt   shift  TT
+flat-shift_ff   shift  FF
+==============  =====  ======
 
 It reads:
 
 - ``build/cqe_top/5_finish.v`` and ``build/cqe_slice/5_finish.v``, linked
   with their hierarchy kept;
-- ``build/cqe_top/5_finish.spef``, and ``build/cqe_slice/5_finish.spef``
-  once under each slice instance (``read_spef -path u_sliceN``);
+- sign-off's extraction of the corner, ``build/cqe_top/extract/parasitics/CORNER.spef``
+  and ``build/cqe_slice/extract/parasitics/CORNER.spef`` once under each
+  slice instance (``read_spef -path u_sliceN``), made by ``make extract``;
 - the kit's cell views for the corner, and the SRAMs' typical views;
 - ``constraints/cqe_top.sdc`` with ``SDC_MODE`` set, after
   ``clock_tree_built``, so clocks are propagated through both levels' trees.
@@ -69,15 +75,20 @@ top's. Each session writes ``build/flat/MODE_CORNER/``:
 
 - ``summary.txt``: worst and total negative slack, then endpoints, failing
   endpoints and worst slack by class, and the three worst paths of each;
-- ``worst.rpt``: the ten worst paths in full, clock paths expanded;
-- ``crossing.rpt``: the three worst paths of each crossing class in full;
+- ``worst_setup.rpt``, ``worst_hold.rpt``: the ten worst paths of each
+  check in full, clock paths expanded;
+- ``crossing_setup.rpt``, ``crossing_hold.rpt``: the three worst paths of
+  each crossing class in full;
 - ``flat.log``: the session's log, whose ``FLAT`` lines ``make`` prints.
 
-A session fails on a negative slack, and also when a driver with loads has
-no parasitics, which means that a SPEF does not fit its netlist. Drivers
-with no load (unused SRAM outputs, spare tie cells) are allowed to lack them.
-``FLAT_SDC``, ``FLAT_TOP_SPEF``, ``FLAT_SLICE_SPEF`` and ``FLAT_OUT``
-replace the inputs and the output folder.
+A session fails on a negative slack of either check, on a parasitics file
+that is missing, and when a driver with loads has no parasitics, which means
+that a SPEF does not fit its netlist. Drivers with no load (unused SRAM
+outputs, spare tie cells) are allowed to lack them. ``FLAT_TOP_LEVEL`` and
+``FLAT_SLICE_LEVEL`` choose whose extraction is read (the ECO revision's in
+``eco-checks``). ``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF`` name one file for
+every corner instead, and ``FLAT_SDC`` and ``FLAT_OUT`` replace the
+constraints and the output folder.
 
 Targets
 -------

@@ -345,14 +345,16 @@ the checkout differed from that commit. The target fails when a file of
      - abstract, as under Layers and blockages
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing models at the kit's SS, TT and FF corners, written from the
-       routed level with its tree built and its extracted wires, one corner
-       a session, from constraints without the input driver
+       routed level with its tree built on sign-off's extraction of that
+       corner, one corner a session, from constraints without the input
+       driver
    * - ``LEVEL.v``
      - final netlist without fill and taps; the top's instantiates
        ``cqe_slice`` by name
-   * - ``LEVEL.spef``
-     - extracted parasitics; the kit has one set of wire values for all
-       corners
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - sign-off's extracted parasitics of each corner, from which the
+       timing models and constraints were written; the kit has one set of
+       wire values, so the three files are the same bytes today
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - each mode's constraints, written out from the finished level with
        every value resolved, so they need neither ``SDC_MODE`` nor the
@@ -362,18 +364,16 @@ the checkout differed from that commit. The target fails when a file of
      - the level's pin order file, as under Pins
 
 The slice's timing models were compared with the routed slice on every arc
-that the top uses, at the slews and loads that the top presents
-(``make model-compare``, ``runs/016_model_comparison.rst``). On the flow's
-extraction, from which the models are written, the models are within 1 ps
-of the routed slice at every corner. Sign-off's extraction reads about 7%
-less capacitance, so against it the models' clock-to-output delays are up
-to 13.6 ps long at SS on the layouts before the 12-cycle dispatch change.
-That is pessimistic for setup and optimistic for hold on paths out of a
-slice, whose hold slack in flat timing was +24.8 ps at FF or more in the
-release run (``slice_to_top`` of ``make flat-timing``). Note that the setup and hold arcs of the models include the
-slice's 5% derate, while the clock-to-output arcs carry none: a chip timer
-must derate the slice instances' cell delays by its own OCV, as the top's
-constraints do with 5%.
+that the top uses, at the slews and loads that the top presents, and the
+top's models with the routed top at the constraints' own slews and loads
+and at 40 ps and 20 fF (``make model-compare``, ``make model-compare-eco``).
+Both levels are read on sign-off's extraction, from which the models are
+written. On the release 1.0 layouts every model is within 1.3 ps of its
+routed level at SS, TT and FF (``runs/019_signoff_extraction_views.rst``).
+Note that the setup and hold arcs of the models include the level's 5%
+derate, while the clock-to-output arcs carry none: a chip timer must derate
+the instances' cell delays by its own OCV, as the top's constraints do with
+5% on the slices.
 
 The SRAMs have typical-only timing views, which every corner takes with a
 10% derate. Every slack through an SRAM at SS or FF is therefore an
@@ -382,8 +382,9 @@ levels are registered next to their pins, so no arc of the timing models
 passes through an SRAM. At sign-off the worst setup slack at SS was
 +169.1 ps in the slice and +47.2 ps in the top, and the worst hold slack
 at FF +5.7 ps and +7.4 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
-timing across the levels reads +5.9 ps of hold at FF at its worst, between
-registers of the top.
+timing across the levels on sign-off's extraction reads +3.3 ps of hold at
+FF at its worst, on an output port of the top whose budget counts from the
+mean arrival of every register, the slices' included.
 
 Base and ECO revisions
 ----------------------
@@ -391,9 +392,11 @@ Base and ECO revisions
 The ECO revision changes the slice alone. Its top is the base top's
 layout, whose GDS takes the ECO slice. The ECO revision's hand-off folders
 are ``cqe_slice_eco``, with the same files as the base slice, and
-``cqe_top_eco``, whose LEF, netlist, parasitics and constraints are the
-base top's. Every top port is registered in the top's own logic, which the
-ECO leaves unchanged, but paths through the slices are not, so
+``cqe_top_eco``, whose LEF and netlist are the base top's. Its parasitics
+are sign-off's extraction of the ECO revision, which equals the base top's,
+and its constraints are written over the ECO slice's views. Every top port
+is registered in the top's own logic, which the ECO leaves unchanged, but
+paths through the slices are not, so
 ``cqe_top_eco`` has timing models of its own, written from the base top's
 routed layout over the ECO slice's models.
 

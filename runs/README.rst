@@ -489,3 +489,14 @@ status and items of every check, written from the run's ``report.json`` by
      - 16,360 / 44,287
      - 3,317 / 6,448
      - ``017_release.rst``
+   * - X1
+     - all four
+     - release 1.0 layouts; views, hand-off, model comparison and flat timing on sign-off's extraction
+     - +38.8 (flat, SS)
+     - 0
+     - +3.3 / +2.4 (FF, flat, base / ECO)
+     - not read
+     - not read
+     - 16,360 / 44,287
+     - 3,317 / 6,448
+     - ``019_signoff_extraction_views.rst``

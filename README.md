@@ -59,7 +59,7 @@ holds the items of every check of the four release runs.
 | Engine clock, setup at SS with 5% OCV | 1.0 GHz | +169.1 ps | +47.2 ps | met |
 | Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +47.2 ps worst) | met |
 | Hold at FF, 8 ps uncertainty | >= 0 | +5.7 ps | +7.4 ps | met |
-| Flat timing across the hierarchy (`make flat-timing`) | >= 0 | func setup +25.0 ps at SS and hold +5.9 ps at FF, shift setup +636.1 ps and hold +5.9 ps | | met |
+| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +38.8 ps (SS) and hold +3.3 ps (FF), shift setup +638.3 ps and hold +3.3 ps (`runs/019_signoff_extraction_views.rst`) | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
 | Port-register skew, insertion delay | 5% of period | 21.6 ps, 313.0 ps | 24.0 ps, 543.1 ps | met |
 | Clock-pin slew at TT | 60 ps | 27.4 ps | 34.6 ps | met |
@@ -79,8 +79,9 @@ holds the items of every check of the four release runs.
 | Placed cells | about 118,000 in all | 16,360 each | 44,287 | 109,727 in all |
 
 Figures are from the release runs `full_cqe_slice` and `full_cqe_top` and,
-for flat timing, scan shift, the reset check and the targets, from the
-project's scripts in the same run. `runs/` records each run that decided
+for scan shift, the reset check and the targets, from the project's scripts
+in the same run. Flat timing is from the run of
+`runs/019_signoff_extraction_views.rst` on the same layouts. `runs/` records each run that decided
 something.
 
 ## ECO revision
@@ -92,7 +93,7 @@ something.
 | Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
 | Engine clock, setup at SS with 5% OCV | 1.0 GHz | +49.3 ps | +47.2 ps | met |
 | Hold at FF | >= 0 | +5.7 ps | +7.4 ps | met |
-| Flat timing (`make eco-checks`) | >= 0 | func setup +25.0 ps at SS and hold +5.1 ps at FF, shift setup +636.1 ps and hold +5.1 ps | | met |
+| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +38.8 ps (SS) and hold +2.4 ps (FF), shift setup +638.3 ps and hold +2.4 ps (`runs/019_signoff_extraction_views.rst`) | | met |
 | Equivalence with the patched RTL | pass | pass | pass | met |
 | Park write refused four cycles running wins the next | <= 21 cycles over idle per 16-register park | assertion `a_park_fifth` holds in every bench run | | met |
 | Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in every bench run (`make head-latency REVISION=eco`) | met |
@@ -127,12 +128,13 @@ floorplan, Top floorplan):
 `make handoff` writes one folder per level and revision under
 `build/handoff` (`cqe_slice`, `cqe_top`, `cqe_slice_eco`, `cqe_top_eco`),
 each with the GDS, the abstract LEF, Liberty at SS, TT and FF, the routed
-netlist, the SPEF (the kit and sign-off have one set of parasitics for all
-corners), the constraints of each mode, the pin order file and a
-`MANIFEST` with every file's checksum and the commit it was built from.
-[doc/integration.rst](doc/integration.rst) gives what chip integration
-needs, and `runs/016_model_comparison.rst` compares the slice's timing
-model with the routed slice at each corner.
+netlist, sign-off's extracted parasitics of each corner, the constraints of
+each mode, the pin order file and a `MANIFEST` with every file's checksum
+and the commit it was built from. The timing models and constraints are
+written on the same extraction. [doc/integration.rst](doc/integration.rst)
+gives what chip integration needs, and
+`runs/019_signoff_extraction_views.rst` compares each timing model with its
+routed level at each corner.
 
 ## Using the repository
 
@@ -141,11 +143,12 @@ model with the routed slice at each corner.
 | `make ci` | the test command: function checks of both levels, the ECO revision's bench and coverage, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
 | `make signoff` | both levels to GDS, the feed-point and pin order checks, the sign-off command at each level and the scan shift, reset, flat timing, target and model checks; then the same for the ECO revision, and the hand-off views |
 | `make pin-order-check` | every routed pin of both levels against its pin order file |
-| `make model-compare` | the slice's timing model against the routed slice at SS, TT and FF |
+| `make model-compare` | the slice's timing model against the routed slice, and the top's against the routed top, at SS, TT and FF on sign-off's extraction (`make model-compare-eco` for the ECO revision) |
+| `make extract` | sign-off's extraction of each level and revision, which the views, the hand-off and the checks read |
 | `make head-latency` | the workload's worst latency from ready-queue head to first dispatch beat (`REVISION=eco` for the ECO revision) |
 | `make eco-cqe_slice`, `make gds-cqe_top_eco` | the ECO revision: the patched RTL synthesized, the ECO stage on the routed base slice, the top's GDS with the ECO slice |
 | `make eco-checks` | the project's checks on the ECO revision |
-| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SPEF, each mode's SDC and pin order file under `build/handoff/LEVEL`, for both revisions, with a `MANIFEST` of checksums, sizes and the source commit |
+| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SS/TT/FF SPEF, each mode's SDC and pin order file under `build/handoff/LEVEL`, for both revisions, with a `MANIFEST` of checksums, sizes and the source commit |
 | `make feed-points` | the top's feed points, written from its routed grid into `signoff/cqe_top.toml` |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi models of the record lifecycle and the slice pipeline (needs the Debian package `rumur`) |
