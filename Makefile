@@ -29,13 +29,14 @@ bench:
 	$(SIGNOFF) run signoff/cqe_top.toml --only lock,design,bench --out build/signoff/bench_cqe_top
 
 # SIGN-OFF OF EVERY LEVEL
-# Rebuilds both levels to GDS, runs the sign-off command on each level and
-# then the project's own checks and writes the hand-off views; every step
-# runs, and the target fails at the end if any of them failed.
+# Rebuilds both levels to GDS with their views on sign-off's extraction, runs
+# the sign-off command on each level and then the project's own checks, which
+# compare the views with the routed levels, and writes the hand-off; every
+# step runs, and the target fails at the end if any of them failed.
 # The ECO revision follows the base: its slice is the routed base slice with
 # the ECO's edit, under the base top.
 signoff:
-	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top
+	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top
 	status=0; \
 	$(MAKE) feed-points-check || status=1; \
 	$(MAKE) pin-order-check || status=1; \
@@ -43,7 +44,7 @@ signoff:
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) --out build/signoff/full_cqe_top || status=1; \
 	$(MAKE) scan-shift xcheck flat-timing targets model-compare || status=1; \
 	$(MAKE) eco-sources || status=1; \
-	$(MAKE) eco-cqe_slice gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco || status=1; \
+	$(MAKE) eco-cqe_slice gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco || status=1; \
 	$(MAKE) pin-order-check-eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_slice_eco.toml -j $(THREADS) --out build/signoff/full_cqe_slice_eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_top_eco.toml -j $(THREADS) --out build/signoff/full_cqe_top_eco || status=1; \
