@@ -46,7 +46,7 @@ extract-case:
 	mkdir -p $(EXTRACT_CASES)
 	$(call extract_run,$(EXTRACT_CASE_CONFIG),$(EXTRACT_CASE_OUT),$(EXTRACT_CASE_OUT).log)
 
-# expect_failure: $(1) case, $(2) make arguments, $(3) expected message
+# expect_extract_failure: $(1) case, $(2) make arguments, $(3) expected message
 expect_extract_failure = if $(MAKE) --no-print-directory extract-case EXTRACT_CASE_OUT=$(EXTRACT_CASES)/$(1) $(2) \
     > $(EXTRACT_CASES)/$(1).out 2>&1; then echo "$(1): the rule passed"; exit 1; fi; \
   grep -q '$(3)' $(EXTRACT_CASES)/$(1).out \

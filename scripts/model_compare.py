@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the slice's timing model with the routed slice at one corner, or read such reports back."""
+"""Compare the slice's or the top's timing model with its routed level at one corner, or read such reports back."""
 
 import argparse
 import bisect
