@@ -6,6 +6,16 @@ export THREADS
 SIGNOFF ?= signoff
 LEVELS  := cqe_slice cqe_top
 
+# SIGN-OFF'S PARASITICS
+# The views, the hand-off, the model comparison and flat timing read the
+# parasitics that sign-off judges, build/LEVEL/extract/parasitics/CORNER.spef
+# (CORNER in SS, TT, FF), made by mk/extract.mk. Named here because the rules
+# of the included files take them as inputs.
+EXTRACT_LEVELS  := cqe_slice cqe_top cqe_slice_eco cqe_top_eco
+EXTRACT_CORNERS := SS TT FF
+signoff_spef    = build/$(1)/extract/parasitics/$(call upper,$(2)).spef
+upper           = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
 .PHONY: all bench signoff handoff feed-points feed-points-check clean
 
 all: gds-cqe_top
@@ -19,13 +29,14 @@ bench:
 	$(SIGNOFF) run signoff/cqe_top.toml --only lock,design,bench --out build/signoff/bench_cqe_top
 
 # SIGN-OFF OF EVERY LEVEL
-# Rebuilds both levels to GDS, runs the sign-off command on each level and
-# then the project's own checks and writes the hand-off views; every step
-# runs, and the target fails at the end if any of them failed.
+# Rebuilds both levels to GDS with their views on sign-off's extraction, runs
+# the sign-off command on each level and then the project's own checks, which
+# compare the views with the routed levels, and writes the hand-off; every
+# step runs, and the target fails at the end if any of them failed.
 # The ECO revision follows the base: its slice is the routed base slice with
 # the ECO's edit, under the base top.
 signoff:
-	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top
+	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top
 	status=0; \
 	$(MAKE) feed-points-check || status=1; \
 	$(MAKE) pin-order-check || status=1; \
@@ -33,7 +44,7 @@ signoff:
 	$(SIGNOFF) run signoff/cqe_top.toml -j $(THREADS) --out build/signoff/full_cqe_top || status=1; \
 	$(MAKE) scan-shift xcheck flat-timing targets model-compare || status=1; \
 	$(MAKE) eco-sources || status=1; \
-	$(MAKE) eco-cqe_slice gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco || status=1; \
+	$(MAKE) eco-cqe_slice gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco || status=1; \
 	$(MAKE) pin-order-check-eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_slice_eco.toml -j $(THREADS) --out build/signoff/full_cqe_slice_eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_top_eco.toml -j $(THREADS) --out build/signoff/full_cqe_top_eco || status=1; \
@@ -58,45 +69,37 @@ feed-points-check: build/cqe_top/5_finish.def
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views at SS, TT and FF, routed netlist,
-# extracted parasitics, the constraints of each mode and the pin order file
-# under build/handoff/LEVEL. Both the flow and sign-off extract one set of
-# parasitics for all corners on this kit, so each level has one SPEF. The constraints are written out per mode from the
-# finished level, so they need neither SDC_MODE nor the sign-off command's
-# helper. Each folder gets a MANIFEST with every file's checksum and size
-# and the commit it was built from; the manifest fails on a file that
-# scripts/handoff.list names and the folder lacks.
+# sign-off's extracted parasitics of each corner, the constraints of each mode
+# and the pin order file under build/handoff/LEVEL. The timing views and the
+# constraints are written on the same extraction that is handed off. The
+# constraints are written out per mode from the finished level, so they need
+# neither SDC_MODE nor the sign-off command's helper. Each folder gets a
+# MANIFEST with every file's checksum and size and the commit it was built
+# from; the manifest fails on a file that scripts/handoff.list names and the
+# folder lacks.
 # The ECO revision's slice comes with its own views; its top differs from the
-# base top in the GDS, which holds the ECO slice, and in the timing views,
-# written over the ECO slice's.
+# base top in the GDS, which holds the ECO slice, and in the timing views and
+# constraints, written over the ECO slice's views.
 MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+
+# handoff_level: $(1) revision, $(2) level, $(3) routed netlist's build, $(4) build of the GDS, views and constraints
+handoff_level = out=build/handoff/$(1); rm -rf $$out; mkdir -p $$out; \
+  cp build/$(4)/5_finish.gds $$out/$(2).gds && \
+  cp build/$(4)/views/$(2).lef $$out/$(2).lef && \
+  cp build/$(3)/5_finish.v $$out/$(2).v && \
+  cp flow/$(2)/pins.csv $$out/$(2)_pins.csv && \
+  $(foreach corner,$(HANDOFF_CORNERS),cp build/$(4)/views/$(2)_$(corner).lib $$out/ && \
+    cp $(call signoff_spef,$(1),$(corner)) $$out/$(2)_$(corner).spef && ) \
+  $(foreach mode,$(MODES),cp build/$(4)/sdc/$(2)_$(mode).sdc $$out/ && ) true
+
 handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_slice mode-sdc-cqe_top \
-    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco mode-sdc-cqe_slice_eco
-	for level in $(LEVELS); do \
-	  out=build/handoff/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp build/$$level/5_finish.gds $$out/$$level.gds; \
-	  cp build/$$level/views/$$level.lef $$out/$$level.lef; \
-	  for corner in ss tt ff; do cp build/$$level/views/$${level}_$$corner.lib $$out/; done; \
-	  cp build/$$level/5_finish.v $$out/$$level.v; \
-	  cp build/$$level/5_finish.spef $$out/$$level.spef; \
-	  for mode in $(MODES); do cp build/$$level/sdc/$${level}_$$mode.sdc $$out/; done; \
-	  cp flow/$$level/pins.csv $$out/$${level}_pins.csv; \
-	done
-	out=build/handoff/cqe_slice_eco; rm -rf $$out; mkdir -p $$out; \
-	  cp build/cqe_slice_eco/5_finish.gds $$out/cqe_slice.gds; \
-	  cp build/cqe_slice_eco/views/cqe_slice.lef $$out/cqe_slice.lef; \
-	  for corner in ss tt ff; do cp build/cqe_slice_eco/views/cqe_slice_$$corner.lib $$out/; done; \
-	  cp build/cqe_slice_eco/5_finish.v $$out/cqe_slice.v; \
-	  cp build/cqe_slice_eco/5_finish.spef $$out/cqe_slice.spef; \
-	  for mode in $(MODES); do cp build/cqe_slice_eco/sdc/cqe_slice_$$mode.sdc $$out/; done; \
-	  cp flow/cqe_slice/pins.csv $$out/cqe_slice_pins.csv
-	out=build/handoff/cqe_top_eco; rm -rf $$out; mkdir -p $$out; \
-	  cp build/cqe_top_eco/5_finish.gds $$out/cqe_top.gds; \
-	  cp build/cqe_top_eco/views/cqe_top.lef $$out/cqe_top.lef; \
-	  for corner in ss tt ff; do cp build/cqe_top_eco/views/cqe_top_$$corner.lib $$out/; done; \
-	  cp build/cqe_top/5_finish.v $$out/cqe_top.v; \
-	  cp build/cqe_top/5_finish.spef $$out/cqe_top.spef; \
-	  for mode in $(MODES); do cp build/cqe_top/sdc/cqe_top_$$mode.sdc $$out/; done; \
-	  cp flow/cqe_top/pins.csv $$out/cqe_top_pins.csv
+    gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco mode-sdc-cqe_slice_eco \
+    mode-sdc-cqe_top_eco extract
+	$(call handoff_level,cqe_slice,cqe_slice,cqe_slice,cqe_slice)
+	$(call handoff_level,cqe_top,cqe_top,cqe_top,cqe_top)
+	$(call handoff_level,cqe_slice_eco,cqe_slice,cqe_slice_eco,cqe_slice_eco)
+	$(call handoff_level,cqe_top_eco,cqe_top,cqe_top,cqe_top_eco)
 	python3 scripts/manifest.py --handoff build/handoff --list scripts/handoff.list
 
 clean:

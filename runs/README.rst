@@ -558,3 +558,14 @@ the run. The present excerpts were written from the release runs with
      - 43,218
      - 6,348
      - ``020_slice_pin_pitch.rst``
+   * - X1
+     - all four
+     - release 1.0 layouts; views, hand-off, model comparison and flat timing on sign-off's extraction
+     - +38.8 (flat, SS)
+     - 0
+     - +3.3 / +2.4 (FF, flat, base / ECO)
+     - not read
+     - not read
+     - 16,360 / 44,287
+     - 3,317 / 6,448
+     - ``019_signoff_extraction_views.rst``
