@@ -227,11 +227,16 @@ proc trim_feed {buffer pin_name target} {
     set input [$buffer findITerm A]
     set net [$input getNet]
     $input disconnect
-    set trim [odb::dbInst_create $block $master "${name}_trim_$index"]
+    # a pin trimmed again after the last hang keeps its earlier trims
+    set serial $index
+    while {[$block findInst "${name}_trim_$serial"] ne "NULL"} {
+      incr serial
+    }
+    set trim [odb::dbInst_create $block $master "${name}_trim_$serial"]
     $trim setLocation $x $y
     $trim setPlacementStatus PLACED
     [$trim findITerm A] connect $net
-    set out [odb::dbNet_create $block "${name}_trim_${index}_clk"]
+    set out [odb::dbNet_create $block "${name}_trim_${serial}_clk"]
     $out setSigType CLOCK
     [$trim findITerm Y] connect $out
     $input connect $out
