@@ -9,11 +9,16 @@ set quick_route_adjustment 0.25
 set quick_route_iterations 30
 
 # CLOCK TREE
-# Gates are sized by the registers that they drive, and the tree is built
-# from low threshold buffers of x4 and up, which took the slice's tree from
-# 797 buffers and 320 ps at SS to about 200 and 250 ps.
+# Gates are sized by the registers that they drive and the trees are built
+# from low threshold buffers, which took the slice's tree from 809 cells and
+# 320 ps at SS to about 430 and 260 ps. The slice keeps to buffers of x8 and
+# below: with x4 to x16f its tree had 296 cells and 245 ps, but 15% more
+# clock power than release 1.0's against 6% more.
 set clock_gate_sizes {4 ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 1000 ICGx4_ASAP7_75t_L}
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers [dict get {
+  cqe_slice {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  cqe_top {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+} $::env(BLOCK)]
 
 # TIMING REPAIR, FROM THE TREE ON
 # Flat timing across the levels reads hold inside the slice a few ps worse
