@@ -23,9 +23,12 @@ set clock_buffers [dict get {
 # TIMING REPAIR, FROM THE TREE ON
 # Flat timing across the levels reads hold inside the slice a few ps worse
 # than the slice alone, so the slice keeps 8 ps of hold in hand. The top's
-# hold read within 1.8 ps of sign-off's on the same layout, so it keeps 3.
+# hold read within 1.8 ps of sign-off's on the same layout, but with 3 ps in
+# hand flat timing read the core input ports at +0.1 ps at FF, and the ECO
+# revision's flat hold ran 1 ps below the base's in release 1.0, so the top
+# keeps 6.
 set setup_margin 10
-set hold_margin [dict get {cqe_slice 8 cqe_top 3} $::env(BLOCK)]
+set hold_margin [dict get {cqe_slice 8 cqe_top 6} $::env(BLOCK)]
 
 # The ECO sizes its new gates on extracted wires for 30 ps of setup, so that
 # sign-off's extraction, which read the base slice within 12 ps of the flow's,
