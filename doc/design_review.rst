@@ -545,8 +545,7 @@ Review of release 1.0
 
 The release (commit 8343059, ``runs/017_release.rst``) was reviewed in the
 same way, against what it hands to chip integration and what its records
-say. Rows REL-1 and REL-2 are open and in work in a change of their own.
-Rows REL-3 and REL-4 are closed.
+say. All four rows are closed.
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +569,18 @@ Rows REL-3 and REL-4 are closed.
        hand-off views sees hold out of the slices better than the layout
        has it.
      - high
-     - Not fixed yet. The hand-off parasitics and models are to come from
-       sign-off's extraction.
-     - open, in work
-     -
+     - Sign-off's own extraction of each level and revision is run alone
+       (``signoff run ... --only parasitics``, ``mk/extract.mk``), and the
+       timing views of every level, the mode constraints and the hand-off
+       SPEFs (one a corner) are written from it. ``make model-compare``
+       holds the slice's, the ECO slice's and the top's models to it at
+       SS, TT and FF. On release 1.0's layouts the slice model's worst
+       optimistic error fell from 11.40 ps to 0.96 ps at SS, and the top
+       model's, compared for the first time, from 26.57 ps to 1.29 ps.
+     - closed
+     - ``runs/019_signoff_extraction_views.rst``, ``make model-compare``,
+       ``make model-compare-eco``, ``make case-extract_failures``,
+       ``tests/cases/model_compare_top_shifted_arcs``
    * - REL-2
      - Flat timing across the levels (``make flat-timing``) reads the
        flow's parasitics of both levels, not sign-off's, and times setup at
@@ -581,9 +588,14 @@ Rows REL-3 and REL-4 are closed.
        the paths between the levels are not timed flat, and no flat figure
        rests on the extraction that sign-off judges each level by (P-5).
      - medium
-     - Not fixed yet.
-     - open, in work
-     -
+     - Flat timing reads sign-off's extraction of both levels and times
+       setup and hold at SS, TT and FF in both modes, on both revisions
+       (``make flat-timing``, and ``make eco-checks`` for the ECO
+       revision). On release 1.0's layouts every session passed, with the
+       worst hold +3.3 ps (base) and +2.4 ps (ECO) at FF on an output port.
+     - closed
+     - ``runs/019_signoff_extraction_views.rst``, ``make flat-timing``,
+       ``tests/cases/flat_single_net_parasitics``
    * - REL-3
      - Row P-2 still said that the north feed row was not applied, while
        row F-1, the feed rows of the ``Makefile`` and the release run show

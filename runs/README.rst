@@ -569,3 +569,58 @@ the run. The present excerpts were written from the release runs with
      - 16,360 / 44,287
      - 3,317 / 6,448
      - ``019_signoff_extraction_views.rst``
+   * - S0-S7
+     - slice
+     - clock tree on 1.0's placement, tree options and gate sizes
+     - +148.2 to +167.7
+     - 0
+     - +7.1 to +8.1 (FF)
+     - not read
+     - -
+     - 15,025 to 16,090
+     - 3,201 to 3,302
+     - ``021_area_and_power.rst``
+   * - T0-T2, U0-U2, W0
+     - top
+     - clock tree, leaves and slice pin trims; U1, U2 and T1 stopped at a slice pin
+     - +14.0 to +58.6
+     - 0
+     - +3.3 to +7.8 (FF)
+     - not read
+     - -
+     - 40,191 to 43,003
+     - 6,114 to 6,334
+     - ``021_area_and_power.rst``
+   * - X0, Y0, Z5
+     - top
+     - routed; hold repaired from global route on
+     - +76.2 to +77.1
+     - 0
+     - +3.2 to +3.7 (FF)
+     - not read
+     - 0
+     - 40,900 to 41,326
+     - 6,228 to 6,370
+     - ``021_area_and_power.rst``
+   * - C3
+     - both
+     - routed; slice signed off (every check but record), top run stopped
+     - +114.0 / +76.1
+     - 0
+     - +8.2 / +3.0 (FF)
+     - not read
+     - 0
+     - 15,151 / 41,160
+     - 3,230 / 6,295
+     - ``021_area_and_power.rst``
+   * - P0-P11
+     - slice
+     - routed from C3's placement, tree buffers and gates, power at TT
+     - +114.0 to +182.4
+     - 0
+     - +8.1 to +8.4 (FF)
+     - not read
+     - 0
+     - 15,151 to 15,785
+     - 3,230 to 3,260
+     - ``021_area_and_power.rst``
