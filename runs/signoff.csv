@@ -1,61 +1,61 @@
 name,figure,value
 cqe_slice,bench_cycles,2911
 cqe_slice,bench_slice_merges_per_kcycle,486
-cqe_slice,cell_area_um2,3317.46
+cqe_slice,cell_area_um2,3232.37
 cqe_slice,core_area_um2,18265.8
 cqe_slice,die_area_um2,18572.1
 cqe_slice,excepted_endpoints,0
 cqe_slice,exceptions,2
-cqe_slice,hold_slack_ns,0.005653
+cqe_slice,hold_slack_ns,0.007933
 cqe_slice,period_ns,1
-cqe_slice,power_mw,37.9099
-cqe_slice,setup_slack_ns,0.169124
+cqe_slice,power_mw,38.0042
+cqe_slice,setup_slack_ns,0.160342
 cqe_slice,synth_cells,13201
 cqe_slice,timed_endpoints,25700
-cqe_slice,wire_length_um,231034
+cqe_slice,wire_length_um,231289
 cqe_slice_eco,bench_cycles,2818
 cqe_slice_eco,bench_slice_merges_per_kcycle,484
-cqe_slice_eco,cell_area_um2,3329.1
+cqe_slice_eco,cell_area_um2,3243.82
 cqe_slice_eco,core_area_um2,18265.8
 cqe_slice_eco,die_area_um2,18572.1
 cqe_slice_eco,excepted_endpoints,0
 cqe_slice_eco,exceptions,2
-cqe_slice_eco,hold_slack_ns,0.00567
+cqe_slice_eco,hold_slack_ns,0.007933
 cqe_slice_eco,period_ns,1
-cqe_slice_eco,power_mw,37.9425
-cqe_slice_eco,setup_slack_ns,0.049293
+cqe_slice_eco,power_mw,38.0335
+cqe_slice_eco,setup_slack_ns,0.035119
 cqe_slice_eco,synth_cells,13298
 cqe_slice_eco,timed_endpoints,25748
-cqe_slice_eco,wire_length_um,231697
+cqe_slice_eco,wire_length_um,231703
 cqe_top,bench_cycles,2948
 cqe_top,bench_merges_per_kcycle,1957
 cqe_top,bench_merges_per_kcycle_random,1669
-cqe_top,cell_area_um2,6447.82
+cqe_top,cell_area_um2,6181.95
 cqe_top,core_area_um2,110609
 cqe_top,die_area_um2,111372
 cqe_top,excepted_endpoints,12
 cqe_top,exceptions,6
-cqe_top,hold_slack_ns,0.007397
+cqe_top,hold_slack_ns,0.004118
 cqe_top,max_delays_ns,1.833
 cqe_top,period_ns,1
-cqe_top,power_mw,181.912
-cqe_top,setup_slack_ns,0.047183
+cqe_top,power_mw,182.123
+cqe_top,setup_slack_ns,0.065513
 cqe_top,synth_cells,28188
 cqe_top,timed_endpoints,39690
-cqe_top,wire_length_um,786356
+cqe_top,wire_length_um,802908
 cqe_top_eco,bench_cycles,2921
 cqe_top_eco,bench_merges_per_kcycle,1948
 cqe_top_eco,bench_merges_per_kcycle_random,1688
-cqe_top_eco,cell_area_um2,6447.82
+cqe_top_eco,cell_area_um2,6181.95
 cqe_top_eco,core_area_um2,110609
 cqe_top_eco,die_area_um2,111372
 cqe_top_eco,excepted_endpoints,12
 cqe_top_eco,exceptions,6
-cqe_top_eco,hold_slack_ns,0.007397
+cqe_top_eco,hold_slack_ns,0.004118
 cqe_top_eco,max_delays_ns,1.833
 cqe_top_eco,period_ns,1
-cqe_top_eco,power_mw,181.99
-cqe_top_eco,setup_slack_ns,0.047183
+cqe_top_eco,power_mw,182.187
+cqe_top_eco,setup_slack_ns,0.065513
 cqe_top_eco,synth_cells,28188
 cqe_top_eco,timed_endpoints,39690
-cqe_top_eco,wire_length_um,786356
+cqe_top_eco,wire_length_um,802908
