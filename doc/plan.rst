@@ -556,25 +556,28 @@ top    pass-through and reset                      600     1,455
 =====  ==========================================  ======  ==========
 
 The RTL changes that followed (*RTL changes from the first synthesis*)
-moved the totals to the figures of the sign-off runs:
+moved the totals to the figures of the sign-off runs. Release 1.1 changed
+only the layouts:
 
-=======  ===========  =============  ==========  ========================
-Level    Synthesized  Placed         Added       Run
-=======  ===========  =============  ==========  ========================
-slice    13,201       16,360         3,159       ``full_cqe_slice``,
-                                                 ``make targets``
-top      28,188       44,287         16,099      ``full_cqe_top``
-engine   80,992       109,727                    four slices and the top
-=======  ===========  =============  ==========  ========================
+=======  ===========  ==============  ==============  ========================
+Level    Synthesized  Placed 1.0      Placed 1.1      Run
+=======  ===========  ==============  ==============  ========================
+slice    13,201       16,360          15,270          ``full_cqe_slice``
+top      28,188       44,287          40,889          ``full_cqe_top``
+engine   80,992       109,727         101,969         four slices and the top
+=======  ===========  ==============  ==============  ========================
 
-The placed engine is 109,727 cells, 7% below the specification's figure of
+The placed engine is 101,969 cells, 14% below the specification's figure of
 about 118,000. No logic is added to reach a size, and ``CONTEXT_REGS``
-already has the largest value that the specification accepts. About 4,000
-of the top's added cells are hold buffers on the core input ports, where
-the zero minimum input delay counts from the mean clock arrival and the 5%
-derates on about 300 ps of insertion cost about 30 ps a bit, and about
-2,300 more are on scan links between clock-gate branches
-(runs/013_layout_analysis.rst).
+already has the largest value that the specification accepts. In release
+1.0, about 3,600 of the top's added cells were hold buffers on the core
+input ports, where the zero minimum input delay counts from the mean clock
+arrival and the 5% derates on about 300 ps of insertion cost about 30 ps a
+bit, and about 2,300 more were on scan links between clock-gate branches
+(``runs/018_baseline_1_0.rst``). Release 1.1 orders the chains by clock
+gate, repairs hold from global routes on and keeps 6 ps of hold margin at
+the top in place of 8, which left 3,081 hold cells, 2,885 of them at the
+input ports (``runs/021_area_and_power.rst``).
 
 SLVT cells stay at or below 28% of each level's cells, the specification's
 limit for the cluster's leakage budget. Flops are RVT, clock gates and tree buffers LVT.

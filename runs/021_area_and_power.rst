@@ -126,3 +126,37 @@ C3 against 1.0 the registers' switching power rose by 0.002 mW in the slice
 and 0.016 mW at the top, and their internal power by 0.005 and 0.006 mW.
 The switching part is the register outputs' wires, which the chains' new
 order changes; that cause was not isolated by a run of its own.
+
+Release build
+-------------
+
+With the top's margin at 3 ps, flat timing on sign-off's extraction read
+the core input ports at +0.1 ps of hold at FF (``core_park_data[121]``),
+3.3 ps below the top's own figure, and the ECO revision's flat hold ran
+1 ps below the base's in release 1.0. The top therefore keeps 6 ps, which
+put flat hold at +3.7 ps (base) and +4.0 ps (ECO) at FF and took the top's
+hold cells from 2,904 to 3,081.
+
+The release layouts, with the P3 slice tree and the top of Z5 at 6 ps of
+hold margin, against release 1.0 (``make census``; sign-off's power at TT):
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Slice 1.0   Slice 1.1   Top 1.0     Top 1.1
+=========================  ==========  ==========  ==========  ==========
+placed cells               16,360      15,270      44,287      40,889
+hold cells                 835         234         6,211       3,081
+- from input ports         243         219         3,629       2,885
+- scan links               583         13          2,317       15
+- slice outputs                                    1           136
+clock-tree cells           809         442         691         608
+setup repair cells         873         749         2,434       2,409
+insertion at SS (ps)       313.0       266.5       543.1       430.9
+clock power (mW)           1.994       2.103       2.998       2.823
+sequential power (mW)      1.496       1.499       4.013       4.027
+combinational power (mW)   1.577       1.562       5.984       5.978
+=========================  ==========  ==========  ==========  ==========
+
+The top's hold cells fell by 3,130 and its placed cells by 3,398. Not met:
+the slice's clock power (the trees above), the sequential power of both
+levels (0.2 and 0.3% above 1.0's), and with the slices the engine's total,
+182.12 mW against 181.91 mW. They stand in ``signoff/pending``.
