@@ -624,3 +624,14 @@ the run. The present excerpts were written from the release runs with
      - 15,151 to 15,785
      - 3,230 to 3,260
      - ``021_area_and_power.rst``
+   * - H1-H4
+     - all four
+     - hand runs of whole sign-off with ``--record`` on the release 1.1 layouts (commit fb1e9f6); the top levels failed only ``levels`` (their build folder held no run of the slices), and their ``power_mw`` came from runs of ``power,ir,levels`` alone
+     - +160.3 / +65.5 (sign-off)
+     - 0
+     - +7.9 / +4.1 (FF, sign-off)
+     - not read
+     - 0
+     - 15,270 / 40,889
+     - 3,232 / 6,182
+     - ``021_area_and_power.rst``
