@@ -688,6 +688,36 @@ proof of about a minute was undecided:
        every cycle without a merge claim
      - equivalent, proved (``mutant_proof_tag_table_write_register``)
 
+The top's whole runs, in release 1.0 and in the hand runs of release 1.1
+(``full_cqe_top``, the same draw), leave six survivors, three of them in
+the top's own logic that neither bench catches. The testbench is locked
+for release 1.1, so they stand as weaknesses of the bench and are not
+proved equivalent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Caught by, or open
+   * - 1, 97, 107
+     - ``cqe_free_list.sv:69``, ``cqe_slice.sv:232`` and ``cqe_slice.sv:537``,
+       slice logic
+     - the slice bench, as mutants 109, 95 and 94 above
+   * - 12
+     - ``cqe_response_queue.sv:55``, ``kept[2]`` held at 1 in the queue's
+       room for two entries
+     - open: no run fills a response queue to its last two entries
+   * - 99 (control)
+     - ``cqe_park_port.sv:123``, the skid's header flag held at 0 where the
+       main register loads from the skid
+     - open: no run backs a park up into the skid with a header beat
+   * - 106 (control)
+     - ``cqe_response_port.sv:48``, the response port's reset held off in
+       its accepting flag
+     - open: the reset runs do not check the port's acceptance right after
+       a reset in mid-traffic
+
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
 ``tests/cases/mutant_proof_*`` patches a copy of the RTL, sets the original
