@@ -707,16 +707,15 @@ proved equivalent:
    * - 12
      - ``cqe_response_queue.sv:55``, ``kept[2]`` held at 1 in the queue's
        room for two entries
-     - open: no run fills a response queue to its last two entries
+     - open: caught by no run of either bench; why was not traced
    * - 99 (control)
      - ``cqe_park_port.sv:123``, the skid's header flag held at 0 where the
        main register loads from the skid
-     - open: no run backs a park up into the skid with a header beat
+     - open: caught by no run of either bench; why was not traced
    * - 106 (control)
      - ``cqe_response_port.sv:48``, the response port's reset held off in
        its accepting flag
-     - open: the reset runs do not check the port's acceptance right after
-       a reset in mid-traffic
+     - open: caught by no run of either bench; why was not traced
 
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
