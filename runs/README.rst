@@ -14,7 +14,7 @@ status and items of every check, written from the run's ``report.json`` by
 ``scripts/signoff_excerpt.py`` (``make excerpts``). Paths in them are
 relative to the project, or start with ``build/`` for the build folder of
 the run. The present excerpts were written from the release runs with
-``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=8343059``.
+``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=0cfd105``.
 
 .. list-table::
    :header-rows: 1
@@ -635,3 +635,14 @@ the run. The present excerpts were written from the release runs with
      - 15,270 / 40,889
      - 3,232 / 6,182
      - ``021_area_and_power.rst``
+   * - R2
+     - all four
+     - release run of ``make signoff`` on a clean clone of 0cfd105; SIGNOFF PASS at every level
+     - +160.3 / +65.5 (sign-off)
+     - 0
+     - +7.9 / +4.1 (FF, sign-off)
+     - not read
+     - 0
+     - 15,270 / 40,889
+     - 3,232 / 6,182
+     - ``022_release_1_1.rst``

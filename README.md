@@ -23,12 +23,43 @@ and the M7 pass-through bus over the slices are left out.
 
 ## Status
 
-Release 1.0 is commit 8343059. One run of `make signoff` on a clean clone
+Release 1.1 is commit 0cfd105. One run of `make signoff` on a clean clone
 of that commit, with an empty build folder and 8 threads, built both levels
 and both revisions from the RTL and gave **SIGNOFF PASS** at all four
 levels, with the project's own checks passing on both revisions and the
-hand-off views written (`runs/017_release.rst`). Nothing stands open in
-`signoff/pending`.
+hand-off views written (`runs/022_release_1_1.rst`). Release 1.0 is commit
+8343059 (`runs/017_release.rst`), and it still builds from that commit.
+
+Release 1.1 keeps 1.0's RTL, floorplans and limits, and recovers area and
+power in the layouts: clock gates sized to their registers and trees of low
+threshold buffers, scan chains ordered by clock gate, hold repaired from
+global routes on with a smaller margin at the top
+(`runs/021_area_and_power.rst`). Its timing views, mode constraints and
+hand-off parasitics come from sign-off's own extraction
+(`runs/019_signoff_extraction_views.rst`). Three of its own power targets
+are not met and stand in `signoff/pending` as rows of the project's own
+(below).
+
+Release 1.1 beside release 1.0, each from its release run (sign-off's
+figures, and the cell kinds of `make census`):
+
+| Figure | Slice 1.0 | Slice 1.1 | Top 1.0 | Top 1.1 |
+|---|---|---|---|---|
+| Setup at SS, hold at FF | +169.1 ps, +5.7 ps | +160.3 ps, +7.9 ps | +47.2 ps, +7.4 ps | +65.5 ps, +4.1 ps |
+| Placed cells | 16,360 | 15,270 | 44,287 | 40,889 |
+| Hold cells | 835 | 234 | 6,211 | 3,081 |
+| Clock-tree cells | 809 | 442 | 691 | 608 |
+| Insertion delay at SS, FF | 313.0 ps, 171.4 ps | 266.5 ps, 152.1 ps | 543.1 ps, 289.6 ps | 430.9 ps, 262.4 ps |
+| Clock, sequential, combinational power at TT | 1.994, 1.496, 1.577 mW | 2.103, 1.499, 1.562 mW | 2.998, 4.013, 5.984 mW | 2.823, 4.027, 5.978 mW |
+| Power at TT, with the slices at the top | 37.91 mW | 38.00 mW | 181.91 mW | 182.12 mW |
+
+The release's targets on the top were met: 3,081 hold cells against at
+most 3,500, and 3,398 fewer placed cells for 3,130 fewer hold cells. Not
+met, and listed in `signoff/pending`: the slice's clock power (every tree
+that cut its insertion or cells drew more than 1.0's, whose small buffers
+stood behind the gates), the slice's and the top's sequential power (0.2%
+and 0.3% above 1.0's, likely from the new scan order's wires) and, through
+the slices, the engine's total (0.1% above).
 
 Both revisions are built from this repository: the base, and the ECO
 revision, in which a park write that has lost its payload bank four cycles
@@ -41,7 +72,7 @@ write priority"). The ECO is a scripted stage on the routed base slice
 |---|---|---|
 | `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
 | `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
-| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 83 cells added, none moved |
+| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
 | `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 30 checks |
 
 The floorplan is a slice of 101.304 x 183.33 um with two payload banks in
@@ -50,22 +81,22 @@ of 470.34 x 236.79 um, 1.99:1 (`runs/011_wide_slice.rst`). Every pin of
 both levels stands where its pin order file puts it
 (`flow/cqe_slice/pins.csv`, `flow/cqe_top/pins.csv`). SRAM timing and power
 rest on the kit's typical-only SRAM views and are estimates. `runs/excerpts/`
-holds the items of every check of the four release runs.
+holds the items of every check of release 1.1's four runs.
 
 ## Targets and results
 
 | Target | Specification | Slice | Top | Verdict |
 |---|---|---|---|---|
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +169.1 ps | +47.2 ps | met |
-| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +47.2 ps worst) | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +5.7 ps | +7.4 ps | met |
-| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +38.8 ps (SS) and hold +3.3 ps (FF), shift setup +638.3 ps and hold +3.3 ps (`runs/019_signoff_extraction_views.rst`) | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +160.3 ps | +65.5 ps | met |
+| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +65.5 ps worst) | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +7.9 ps | +4.1 ps | met |
+| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +46.7 ps (SS) and hold +3.7 ps (FF), shift setup +634.8 ps and hold +3.7 ps | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
-| Port-register skew, insertion delay | 5% of period | 21.6 ps, 313.0 ps | 24.0 ps, 543.1 ps | met |
-| Clock-pin slew at TT | 60 ps | 27.4 ps | 34.6 ps | met |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.15% | 1.56% (1.71% with the slice's) | met |
+| Port-register skew, insertion delay | 5% of period | 11.8 ps, 266.5 ps | 16.9 ps, 430.9 ps | met |
+| Clock-pin slew at TT | 60 ps | 25.5 ps | 28.5 ps | met |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.20% | 1.56% (1.77% with the slice's) | met |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
-| Slice utilization (cells and macros over the core) | 53% | 53.1% (`make targets`) | | met |
+| Slice utilization (cells and macros over the core) | 53% | 52.7% (`make targets`) | | met |
 | Outline | about 2:1 | 101.3 x 183.3 um | 470.3 x 236.8 um (1.99:1) | met |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
@@ -73,34 +104,33 @@ holds the items of every check of the four release runs.
 | Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 486 a slice in the slice's own bench | 1,957 | met |
 | Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
 | Coverage (lines, branches) | 90% | 100%, 99.6% | 98.4%, 97.1% | met |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (both survivors proved equivalent) | 93.3%, 80% | met |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (survivor 29 proved equivalent by `make mutant-proofs`) | 93.3%, 80% (three survivors in the top's own logic open, `doc/verification.rst`) | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
-| Power at TT (sign-off's estimate) | | 37.9 mW | 181.9 mW with the slices | |
-| Placed cells | about 118,000 in all | 16,360 each | 44,287 | 109,727 in all |
+| Power at TT (sign-off's estimate) | | 38.0 mW | 182.1 mW with the slices | |
+| Placed cells | about 118,000 in all | 15,270 each | 40,889 | 101,969 in all |
 
-Figures are from the release runs `full_cqe_slice` and `full_cqe_top` and,
-for scan shift, the reset check and the targets, from the project's scripts
-in the same run. Flat timing is from the run of
-`runs/019_signoff_extraction_views.rst` on the same layouts. `runs/` records each run that decided
+Figures are from release 1.1's runs `full_cqe_slice` and `full_cqe_top`
+and, for scan shift, the reset check, flat timing and the targets, from the
+project's scripts in the same run. `runs/` records each run that decided
 something.
 
 ## ECO revision
 
 | Target | Specification | ECO slice | ECO top | Verdict |
 |---|---|---|---|---|
-| Cells added, cells moved (sign-off's `frozen` and goals) | <= 150, <= 400 | 83, 0 | top unchanged | met |
+| Cells added, cells moved (sign-off's `frozen` and goals) | <= 150, <= 400 | 80, 0 | top unchanged | met |
 | New flops on existing clock leaves and scan chains | as stated | 12 flops on the turn register's leaf, frozen tree passes; every scan flop on a chain | | met |
 | Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +49.3 ps | +47.2 ps | met |
-| Hold at FF | >= 0 | +5.7 ps | +7.4 ps | met |
-| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +38.8 ps (SS) and hold +2.4 ps (FF), shift setup +638.3 ps and hold +2.4 ps (`runs/019_signoff_extraction_views.rst`) | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +35.1 ps | +65.5 ps | met |
+| Hold at FF | >= 0 | +7.9 ps | +4.1 ps | met |
+| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +34.4 ps (SS) and hold +4.0 ps (FF), shift setup +634.8 ps and hold +4.0 ps | | met |
 | Equivalence with the patched RTL | pass | pass | pass | met |
 | Park write refused four cycles running wins the next | <= 21 cycles over idle per 16-register park | assertion `a_park_fifth` holds in every bench run | | met |
 | Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in every bench run (`make head-latency REVISION=eco`) | met |
-| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 93.3%, 100% (both survivors proved equivalent) | | met |
-| Placed cells | | 16,441 each | 44,287 | 110,051 in all |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 93.3%, 100% (survivors 8 and 29 proved equivalent by `make mutant-proofs`) | | met |
+| Placed cells | | 15,348 each | 40,889 | 102,281 in all |
 
-Figures are from the release runs `full_cqe_slice_eco` and
+Figures are from release 1.1's runs `full_cqe_slice_eco` and
 `full_cqe_top_eco` and from `make eco-checks` in the same run.
 `runs/010_eco.rst` records how the ECO was made, and
 `runs/015_head_latency.rst` how it was taken onto the 12-cycle dispatch
