@@ -485,6 +485,49 @@ therefore returns its tag at most 21 cycles later than in an idle slice.
 In the base revision merges that keep one bank busy every cycle hold a park
 that needs the bank until they stop.
 
+ECO revision: configuration fields
+----------------------------------
+
+The metal-only revision of the top (``cqe_top_meco``) changes how a CONFIG
+packet writes the two enable masks. It is built on the park write priority
+revision, whose slices it uses, and everything in this note holds for it
+unless this section says otherwise.
+
+- A CONFIG packet whose slice enable field (bits 19:16) is zero leaves the
+  slice enable mask as it is.
+- A CONFIG packet whose dispatch enable field (bits 15:8) is zero leaves the
+  dispatch enable mask as it is.
+- A nonzero field is written as in the base, with the base's timing. Bit 24
+  clears ``resp_err`` as in the base, whatever the two fields hold.
+- When several cores send CONFIG in one cycle, each mask takes the field of
+  the highest-numbered core whose field for that mask is nonzero. The two
+  masks may so come from different cores.
+
+A core can then write one mask without knowing the other, and no CONFIG can
+disable every slice or every core. Both masks are nonzero at every cycle,
+since they are all ones after reset and only a nonzero field writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, configuration revision
+     - Outcome
+   * - CONFIG with both fields zero
+     - Neither mask changes; bit 24 still clears ``resp_err``.
+   * - Core 5 sends slice field 0 and dispatch field 0x0F, core 2 sends
+       slice field 0x3 and dispatch field 0xF0, in one cycle
+     - Slice mask 0x3 (core 2), dispatch mask 0x0F (core 5).
+   * - CONFIG and a dropped response in one cycle
+     - As in the base: the error flag stays set.
+
+A park is still refused when every enabled slice has all its records in use
+or a park in progress, as in the base. It can no longer be refused because
+every slice is disabled, and dispatch can no longer stop because every
+dispatch enable bit is clear. The logic that decided those cases stays in
+place, so a refusal with no slice enabled and a cycle with no dispatch enable
+bit set are unreachable in this revision, and its coverage excludes them
+(doc/verification.rst).
+
 Resets
 ------
 
@@ -517,6 +560,16 @@ inside. Every register uses the synchronised reset as a synchronous reset.
        ``pb_rst_n`` falls
      - ``pb_out`` follows ``pb_in`` again from at most the sixth edge after
        ``pb_rst_n`` rises
+
+Reset entry is counted in rising ``clk`` edges from the first one after
+``rst_n`` falls (edge 1). The engine's registers take their reset values from
+edge 4 on, while ``rst_n`` stays low. ``core_park_ready`` and ``resp_ready``
+fall at edge 3 and stay low, so the last transfer that a port can take is at
+edge 3, before its logic is reset, and none is taken at edge 4 or later. A
+transfer taken at edge 3 or earlier is lost with the rest of the engine's
+state, as the cores and the fabric restart with it. Where ``rst_n`` falls
+within a synchroniser's setup window, every edge named here moves by one
+together.
 
 Pass-through
 ------------
@@ -644,9 +697,13 @@ that keeps the rules of its inputs, and its own testbench checks them.
        with tag bits 9:8 from ``slice_index``. ``disp_ready`` may be low in
        any cycle.
    * - ``rst_n``
-     - Sampled at every edge and held low for at least 4 cycles. From the
-       third edge at which it is low to the first edge at which it is high
-       again, ``park_ready``, ``resp_ready``, ``disp_req_ready``,
+     - Sampled at every edge and held low for at least 4 cycles. The
+       slice's registers take their reset values from the second edge at
+       which it is low. ``park_ready``, ``resp_ready`` and
+       ``disp_req_ready`` fall at the first such edge, so none of them takes
+       a transfer at the second edge or later. From the third edge at which
+       it is low to the first edge at which it is high again,
+       ``park_ready``, ``resp_ready``, ``disp_req_ready``,
        ``park_done_valid``, ``resp_drop``, ``ready_valid`` and
        ``disp_valid`` are low. The three ready outputs rise within 8 cycles
        of the release. After the release every record is free and
