@@ -51,3 +51,8 @@ set south_strip 48.0
 # stage at 47% of its free area, over the placement density of 0.45, and
 # global placement did not converge (overflow 0.40).
 set north_rows 16
+
+# METAL-ONLY ECO
+# The configuration-field change is routed on M2 to M5, so that M6 and M7
+# stay as in the base.
+set meco_layers M2-M5
