@@ -1,0 +1,74 @@
+# METAL-ONLY REVISION OF THE TOP WITH LAYPNR, GDS WITH KLAYOUT
+# cqe_top_meco is the routed base top with the configuration-field change
+# built from its spare cells (flow/common/meco.tcl, flow/cqe_top/meco.tcl):
+# the change is routed in a session of its own with every other net held,
+# spliced into the base DEF by scripts/meco_splice.py, and finished as the
+# other levels are. Its slices are the ECO slices.
+MECO_TOP    := build/cqe_top_meco
+MECO_CHANGE := $(MECO_TOP)/change
+MECO_SLICE_VIEWS := build/cqe_slice_eco/views
+
+MECO_SCRIPTS := tools/pnr_meco.mk flow/common/platform.tcl flow/common/settings.tcl flow/cqe_top/setup.tcl \
+  flow/common/meco.tcl flow/cqe_top/meco.tcl
+
+.PHONY: meco-cqe_top gds-cqe_top_meco
+meco-cqe_top: $(MECO_TOP)/5_finish.odb
+
+# THE CHANGE, ROUTED ALONE
+$(MECO_CHANGE)/edited.def $(MECO_CHANGE)/routed_scratch.def $(MECO_CHANGE)/routed.txt $(MECO_CHANGE)/branches.txt &: \
+    build/cqe_top/5_finish.def $(MECO_SCRIPTS) $(MECO_SLICE_VIEWS)/cqe_slice.lef
+	rm -rf $(MECO_CHANGE)
+	mkdir -p $(MECO_CHANGE) $(MECO_TOP)/logs
+	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) BASE_DEF=build/cqe_top/5_finish.def MECO_OUT=$(MECO_CHANGE) \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco.log flow/common/meco.tcl
+
+# SPLICED INTO THE BASE
+$(MECO_CHANGE)/final.def: $(MECO_CHANGE)/edited.def $(MECO_CHANGE)/routed_scratch.def scripts/meco_splice.py
+	python3 scripts/meco_splice.py --edited $(MECO_CHANGE)/edited.def --routed $(MECO_CHANGE)/routed_scratch.def \
+	  --routed-nets $(MECO_CHANGE)/routed.txt --branches $(MECO_CHANGE)/branches.txt --out $@
+
+$(MECO_TOP)/meco.odb: $(MECO_CHANGE)/final.def flow/common/meco_load.tcl $(MECO_SCRIPTS)
+	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) MECO_DEF=$(MECO_CHANGE)/final.def OUTPUT=$(MECO_TOP)/meco \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_load.log flow/common/meco_load.tcl
+
+# FINISH
+# As the base's finish stage: database, DEF, netlist without fill, and timing
+# on the flow's extraction.
+$(MECO_TOP)/5_finish.odb $(MECO_TOP)/5_finish.def $(MECO_TOP)/5_finish.v $(MECO_TOP)/5_finish.spef &: \
+    $(MECO_TOP)/meco.odb $(SDC_cqe_top) $(PNR_BACK_COMMON) flow/common/finish.tcl $(MECO_SLICE_VIEWS)/cqe_slice_ss.lib \
+    $(MECO_SLICE_VIEWS)/cqe_slice_ff.lib
+	mkdir -p $(MECO_TOP)/reports
+	BLOCK=cqe_top SDC=$(SDC_cqe_top) REPORTS=$(MECO_TOP)/reports SLICE_VIEWS=$(MECO_SLICE_VIEWS) \
+	  PNR_COMMANDS="$(call pnr_commands,5_finish); $(pnr_block_commands_cqe_top)" \
+	  PREVIOUS_DB=$(MECO_TOP)/meco.odb OUTPUT=$(MECO_TOP)/5_finish \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/5_finish.log flow/common/finish.tcl
+
+gds-cqe_top_meco: $(MECO_TOP)/5_finish.gds
+$(MECO_TOP)/5_finish.gds: $(MECO_TOP)/5_finish.def scripts/stream_gds.py $(MECO_SLICE_VIEWS)/cqe_slice.lef \
+    build/cqe_slice_eco/5_finish.gds
+	$(GDS_PYTHON) scripts/stream_gds.py --def $(MECO_TOP)/5_finish.def --tech $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_CELL_LEFS) $(foreach sram,$(GDS_SRAMS_cqe_top),$(ASAP7_DIR)/lef/$(sram).lef) \
+	  $(MECO_SLICE_VIEWS)/cqe_slice.lef) $(addprefix --gds ,$(GDS_CELLS)) --block build/cqe_slice_eco/5_finish.gds \
+	  $(addprefix --allow-empty ,$(GDS_EMPTY_cqe_top)) --out $@ > $(MECO_TOP)/logs/gds.log 2>&1 \
+	  || (cat $(MECO_TOP)/logs/gds.log; exit 1)
+
+# EQUIVALENCE WITH THE PATCHED RTL
+# The routed revision against the RTL of build/meco/src, the slices and SRAMs
+# as black boxes, in functional mode; the scan outputs, which the RTL ties
+# low, are taken off both. Both clocks are listed, so the control rule is off
+# and crossings stay with sign-off.
+MECO_TOP_RTL = $(subst rtl/,build/meco/src/rtl/,$(SYNTH_SOURCES_cqe_top))
+meco_eq_libs = $(subst $(eval) ,$(comma) ,$(foreach lib,$(call synth_libs,cqe_top),'$(lib)'))
+
+.PHONY: eqcheck-cqe_top_meco
+eqcheck-cqe_top_meco: $(MECO_TOP)/5_finish.v build/meco/sources.sha256 tools/eqcheck/top_meco.yaml tools/eqcheck/remove_port.tcl
+	rm -rf $(MECO_TOP)/eqcheck
+	mkdir -p $(MECO_TOP)/eqcheck/in
+	$(GATESYN) ref --top cqe_top --blackbox cqe_slice --remove-port scan_out \
+	  $(addprefix --lib ,$(call synth_libs,cqe_top)) --findings $(MECO_TOP)/eqcheck/in/ref.findings \
+	  -o $(MECO_TOP)/eqcheck/in/ref.v $(MECO_TOP_RTL) > $(MECO_TOP)/eqcheck/ref.log 2>&1
+	grep -E '^(Warning|Error)' $(MECO_TOP)/eqcheck/ref.log || true
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(MECO_TOP)/5_finish.v $(MECO_TOP)/eqcheck/in/net.v
+	sed -e "s|@LIBS@|$(meco_eq_libs)|" tools/eqcheck/top_meco.yaml > $(MECO_TOP)/eqcheck/job.yaml
+	cd $(MECO_TOP)/eqcheck && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -20 eqcheck.log; exit $$status
