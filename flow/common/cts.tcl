@@ -12,6 +12,22 @@ set reports $::env(REPORTS)
 # CLOCK TREES
 source [file join $flow_dir $::env(BLOCK) clock.tcl]
 
+# SPARE FLOPS ON THE TREE
+# They were put on the clock's root net at placement, so the tree builder
+# took them as sinks; one still on a port's net has no tree.
+set spare_sinks 0
+foreach inst [$block getInsts] {
+  if {![string match "${spare_prefix}*" [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    error "CLOCK spare flop [$inst getName] is on no leaf of the tree"
+  }
+  incr spare_sinks
+}
+puts "CLOCK $spare_sinks spare flops on leaves of the tree"
+
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the registers' mean clock arrival once the tree
 # stands, so the constraints are read again.

@@ -18,6 +18,10 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding \
   -keep_resize_below_overflow $place_keep_resize
 
+# SPARE CELLS
+# Before the chains, which take the spare flops in by location.
+source [file join $flow_dir common spares.tcl]
+
 # SCAN CHAINS AND SCAN ENABLE TREE
 source [file join $flow_dir common scan_stitch.tcl]
 

@@ -3,6 +3,31 @@
 # router in the dense parts of the channels.
 set place_padding 1
 
+# SPARE CELLS
+# No RTL or synthesized instance name contains the prefix, so a pattern on it
+# finds the spares alone (the crossbars and response queues hold spare_*
+# registers of their own). An island holds 16 gates, two scan flops of the
+# kind that the flops are swapped to, and a low and a high tie. The library
+# has no multiplexer: an AO22 with an inverter on the select makes one. The
+# gates are low threshold, since a metal-only change can't swap a threshold
+# later and its paths may be long.
+set spare_prefix eco_spare_
+set spare_island_mix {
+  NAND2x1_ASAP7_75t_L 4
+  NOR2x1_ASAP7_75t_L  4
+  INVx1_ASAP7_75t_L   3
+  AO21x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L  2
+  OA21x2_ASAP7_75t_L  1
+  OA22x2_ASAP7_75t_L  1
+  SDFHx1_ASAP7_75t_R  2
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_island_width 3.0
+set spare_bin 2.0
+set spare_search_radius 10.0
+
 # QUICK GLOBAL ROUTE AFTER PLACEMENT
 # A flat derating on every layer, to compare floorplans by their overflow.
 set quick_route_adjustment 0.25

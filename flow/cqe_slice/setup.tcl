@@ -28,3 +28,18 @@ set scan_ports {clk {0 7}}
 # overflowed in the quick global route; 0.45 fills the channel evenly.
 set place_density 0.45
 set place_keep_resize 1
+
+# SPARE CELLS
+# Label, instance pattern and islands of each unit. Late changes are most
+# likely in the bank arbiter and the merge pipeline, which also hold the
+# densest logic of the channel.
+set spare_islands {
+  arbiter     {^u_arbiter\.}         3
+  merge       {^u_merge\.}           3
+  park        {^u_park\.}            1
+  dispatch    {^u_dispatch\.}        1
+  tag_table   {^u_tag_table\.}       1
+  free_list   {^u_free_list\.}       1
+}
+set spare_keepouts {fakeram_256x128 1.0 fakeram_256x64 1.0}
+set spare_clock clk
