@@ -660,3 +660,198 @@ are legalized, and only the changed nets are routed again. One round of
 repair on the extracted wires then gives 30 ps of setup margin, which took
 two cells to LVT. ``runs/010_eco.rst`` has the runs and figures.
 
+
+Spare cells
+-----------
+
+Release 1.2 places spare cells at both levels, so that late functional
+changes can be made in metal alone. The first such change is at the top:
+each core's CONFIG valid is ANDed with the OR of its 4-bit slice field and,
+apart from that, with the OR of its 8-bit dispatch field, and the two masks
+then take their priority selection each from its own qualified valids.
+That takes 80 to 96 two-input gates for the qualifiers (10 to 12 a core)
+and, where the two masks share one selection today, a second priority chain
+of about 20 gates plus the rewiring of the slice field's AND-OR terms onto
+it. We plan for up to about 200 gate spares between the configuration
+decoder and the eight park ports.
+
+Spares stand in islands of one fixed mix. Every island holds 20 cells:
+
+=====================================  =====  ==================================
+Cell                                   Count  Use
+=====================================  =====  ==================================
+``NAND2x1`` (LVT)                      4      AND and OR trees
+``NOR2x1`` (LVT)                       4      AND and OR trees
+``INVx1`` (LVT)                        3      polarity, mux select
+``AO21x1`` (LVT)                       1      priority terms
+``AO22x1`` (LVT)                       2      AND-OR terms, 2:1 mux with an
+                                              inverter on the select
+``OA21x2`` (LVT)                       1      OR-AND terms
+``OA22x2`` (LVT)                       1      OR-AND terms
+``SDFHx1`` (RVT)                       2      registers, scan flop as swapped
+                                              from synthesis's ``DFFHQNx1``
+``TIELOx1``, ``TIEHIx1``               1, 1   the island's inputs
+=====================================  =====  ==================================
+
+The ASAP7 library has no multiplexer cell, so a 2:1 mux is an ``AO22`` with
+an ``INV`` on its select. Gates are LVT because a threshold cannot be
+swapped in a metal-only change and the decoder's paths cross the die. An
+island is 8.3 um of cells in a row, 2.25 um2. Gate inputs are tied to the
+island's two tie cells, every other cell to the high one, and gate outputs
+stay open. Gates and tie cells are dont_touch. The flops are not, because
+the tree builder stops on a dont_touch sink.
+
+Instances are named ``eco_spare_<unit>_<island>_<cell>_<copy>``. The
+crossbars and response queues already hold about 1,550 ``spare_*`` registers
+and 12 ``u_spare_gate`` clock gates, so the prefix ``eco_spare_`` was chosen
+because no RTL name contains it: ``grep -r eco_spare rtl/`` and the
+synthesized netlists of both levels find nothing. ``flow/common/spares.tcl``
+also stops before adding a cell if any instance of the design holds the
+prefix (``tests/cases/spares_prefix_taken``).
+
+Placement
+~~~~~~~~~
+
+``flow/common/spares.tcl`` runs in the placement stage after global
+placement and before the scan chains are stitched. It finds each unit by its
+instance-name pattern in the level's setup, takes the unit's cells in order
+along its longer side, cuts them into equal shares and anchors one island at
+the median of each share. Dense parts of a unit get more islands this way.
+Each island then takes the emptiest 4 x 4 um square within 10 um of its
+anchor, on a map of cell area in 2 um bins. On the unit's median itself,
+legalization pushed the slice's merge cells apart and cost 23 ps of setup at
+placement. Macros are kept out, and at the top each slice is widened by
+6 um, so that no island stands over a slice or in the 12 um channels
+between them.
+
+=====  ==========================  ================================  =======
+Level  Unit                        Pattern                           Islands
+=====  ==========================  ================================  =======
+slice  bank arbiter                ``u_arbiter.``                    3
+slice  merge pipeline              ``u_merge.``                      3
+slice  park assembly               ``u_park.``                       1
+slice  dispatch reader             ``u_dispatch.``                   1
+slice  tag table                   ``u_tag_table.``                  1
+slice  free-record FIFO            ``u_free_list.``                  1
+top    configuration decoder       ``u_config_decoder.``             6
+top    park ports                  ``g_core[c].u_park_port.``        1 each
+top    dispatcher                  ``u_dispatcher.``                 2
+top    ready queue                 ``u_ready_queue.``                1
+top    response steering           ``u_response_steering.``          2
+top    dispatch crossbar           ``u_dispatch_crossbar.``          3
+top    park crossbar               ``u_park_crossbar.``              2
+=====  ==========================  ================================  =======
+
+=====  =======  =====  =====  =====  =====  ======================
+Level  Islands  Cells  Gates  Flops  Ties   Share of synthesized
+                                            cells
+=====  =======  =====  =====  =====  =====  ======================
+slice  10       200    160    20     20     1.5% of 13,206
+top    24       480    384    48     48     1.7% of 28,196
+=====  =======  =====  =====  =====  =====  ======================
+
+The decoder's six islands and the eight at the park ports hold 224 gates.
+At the top the decoder's islands stand at the south end of the east column
+and in the east end of the strip below it, the park ports' islands in the
+south strip near their ports' cells, and the crossbars' islands along the
+strip.
+Mapping the qualifiers next to the decoder, whose inputs already carry each
+core's valid and both fields, needs no new wire across the die. The park
+ports' islands serve a mapping that forms each qualified valid at its port.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+A spare flop's ``CLK`` is joined to the engine clock's port net when it is
+created, before the tree is built. The tree builder then takes it as an
+ungated sink of the register tree like any other flop, and the clock stage
+stops if a spare flop is left on the port's net. The flops are ``SDFH``
+like every other flop, so the stitch, which runs right after, orders them
+with the ungated flops of their 30 um tile and wires ``SI``, ``SE`` and the
+chain link from ``QN``. A spare flop's ``D`` is tied low. A later change
+rewires only ``D`` (from the tie to its logic) and adds readers to ``QN``,
+which keeps driving the next flop's ``SI``. Because a spare flop has no
+clock gate and no reset, a register with an enable needs an ``AO22`` mux in
+front of ``D`` and a reset needs an AND term, both from the island.
+
+A flop that a change adds to a frozen tree and chains (as in the slice's
+park priority ECO) is handled differently. Its ``CLK`` joins the leaf net of
+a register under the same gate, or an ungated leaf, near it and clocked
+within a few ps of it, and it enters that register's chain just ahead of it:
+the previous link's net goes to the new ``SI``, and the new ``QN`` feeds the
+register's ``SI``. Its ``SE`` joins the nearest scan enable buffer. Adding
+an ``SDFH`` flips the chain's polarity after it, which the shift test reads
+from the netlist. Leaves of the SRAMs' early branch must be avoided there,
+since they are clocked about 90 ps early and break hold in the shift chain.
+
+Cost
+~~~~
+
+Runs at four threads, the base without spares made by the flow of commit
+1618b98 from the same floorplan and the same global placement, so the
+figures differ only from the insertion on. Overflow is the gcells over
+capacity in the quick global route at placement, and in the routing stage's
+global route.
+
+======================================  ===========  ===========
+Slice                                   Without      With spares
+======================================  ===========  ===========
+cells at placement                      14,707       14,910
+cells, taps and macros over the core    52.2%        52.3%
+setup at placement (SS, ideal clock)    +87.2 ps     +87.2 ps
+quick global route, gcells over         10           7
+routing stage's global route, over      13           10
+setup after routing (SS)                +164.3 ps    +161.0 ps
+hold after routing (FF)                 +8.2 ps      +8.1 ps
+router violations                       0            0
+placed cells after routing              15,270       15,243
+======================================  ===========  ===========
+
+The top was placed twice on each kind of slice view, from one floorplan and
+one global placement a pair. Before setup repair both placements of a pair
+read the same worst slack (-135.0 ps on the real views); the spares' cost
+in setup shows only after the repair.
+
+======================================  ===========  ===========
+Top, slice views from the routed slice  Without      With spares
+======================================  ===========  ===========
+cells at placement                      38,343       38,821
+setup at placement, ``clk``             +93.4 ps     +70.2 ps
+setup at placement, ``pb_clk``          +192.4 ps    +95.8 ps
+quick global route, gcells over         5,774        6,227
+of them in the south strip              5,771        6,220
+tree stage                              passed       stopped
+======================================  ===========  ===========
+
+======================================  ===========  ===========
+Top, slice views from the placed slice  Without      With spares
+======================================  ===========  ===========
+cells at placement                      38,367       39,044
+setup at placement, ``clk``             +87.9 ps     +49.8 ps
+quick global route, gcells over         6,232        6,293
+======================================  ===========  ===========
+
+Nearly all of the top's overflow is in the south strip, and its spares add
+1% to 8% to it. With spares the top's tree stage stopped: the tree builder
+made 503 buffers in place of 738, the registers' mean arrival came 26 ps
+earlier, and ``u_slice0``'s clock pin, 180 um from the nearest early branch,
+stayed 35.6 ps behind its aim against the 30 ps allowed. This is open. The
+slice's spares cost nothing measurable.
+
+On the routed slice with spares, sign-off's ``structure``, ``equiv`` and
+``rtl`` checks passed with no entry for the spares (run
+``spares_logic_cqe_slice``). The equivalence of the placed slice with its
+synthesized netlist in CI, which pairs registers one to one, gives no answer
+on the 20 spare flops, which have no partner. It needs the spare cells taken
+off the placed netlist's copy before the comparison, as is done for the scan
+outputs.
+
+.. figure:: images/spares_cqe_slice.png
+   :width: 40%
+
+   Spare islands (red) in the placed slice.
+
+.. figure:: images/spares_cqe_top.png
+   :width: 100%
+
+   Spare islands (red) in the placed top.
