@@ -55,20 +55,23 @@ $(MECO_TOP)/5_finish.gds: $(MECO_TOP)/5_finish.def scripts/stream_gds.py $(MECO_
 # EQUIVALENCE WITH THE PATCHED RTL
 # The routed revision against the RTL of build/meco/src, the slices and SRAMs
 # as black boxes, in functional mode; the scan outputs, which the RTL ties
-# low, are taken off both. Both clocks are listed, so the control rule is off
+# low, are taken off both, and the unused spare flops off the netlist. Both clocks are listed, so the control rule is off
 # and crossings stay with sign-off.
 MECO_TOP_RTL = $(subst rtl/,build/meco/src/rtl/,$(SYNTH_SOURCES_cqe_top))
 meco_eq_libs = $(subst $(eval) ,$(comma) ,$(foreach lib,$(call synth_libs,cqe_top),'$(lib)'))
 
 .PHONY: eqcheck-cqe_top_meco
-eqcheck-cqe_top_meco: $(MECO_TOP)/5_finish.v build/meco/sources.sha256 tools/eqcheck/top_meco.yaml tools/eqcheck/remove_port.tcl
+eqcheck-cqe_top_meco: $(MECO_TOP)/5_finish.v build/meco/sources.sha256 tools/eqcheck/top_meco.yaml tools/eqcheck/remove_port.tcl \
+    tools/eqcheck/remove_spare_flops.tcl
 	rm -rf $(MECO_TOP)/eqcheck
 	mkdir -p $(MECO_TOP)/eqcheck/in
 	$(GATESYN) ref --top cqe_top --blackbox cqe_slice --remove-port scan_out \
 	  $(addprefix --lib ,$(call synth_libs,cqe_top)) --findings $(MECO_TOP)/eqcheck/in/ref.findings \
 	  -o $(MECO_TOP)/eqcheck/in/ref.v $(MECO_TOP_RTL) > $(MECO_TOP)/eqcheck/ref.log 2>&1
 	grep -E '^(Warning|Error)' $(MECO_TOP)/eqcheck/ref.log || true
-	tclsh tools/eqcheck/remove_port.tcl scan_out $(MECO_TOP)/5_finish.v $(MECO_TOP)/eqcheck/in/net.v
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(MECO_TOP)/5_finish.v $(MECO_TOP)/eqcheck/in/port.v
+	tclsh tools/eqcheck/remove_spare_flops.tcl eco_spare_ $(MECO_TOP)/eqcheck/in/port.v $(MECO_TOP)/eqcheck/in/net.v
+	rm $(MECO_TOP)/eqcheck/in/port.v
 	sed -e "s|@LIBS@|$(meco_eq_libs)|" tools/eqcheck/top_meco.yaml > $(MECO_TOP)/eqcheck/job.yaml
 	cd $(MECO_TOP)/eqcheck && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -20 eqcheck.log; exit $$status

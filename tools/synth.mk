@@ -81,7 +81,7 @@ eq_libs = $(subst $(eval) ,$(comma) ,$(foreach lib,$(call synth_libs,cqe_slice),
 
 define eqcheck_slice
 .PHONY: $(1)
-$(1): $(2) tools/eqcheck/$(3).yaml tools/eqcheck/remove_port.tcl
+$(1): $(2) tools/eqcheck/$(3).yaml tools/eqcheck/remove_port.tcl tools/eqcheck/remove_spare_flops.tcl
 	rm -rf build/cqe_slice/$(3)
 	mkdir -p build/cqe_slice/$(3)/in
 	$$(GATESYN) ref --top cqe_slice --remove-port scan_out \
@@ -89,7 +89,9 @@ $(1): $(2) tools/eqcheck/$(3).yaml tools/eqcheck/remove_port.tcl
 	  --findings build/cqe_slice/$(3)/in/ref.findings \
 	  -o build/cqe_slice/$(3)/in/ref.v $$(SYNTH_SOURCES_cqe_slice) > build/cqe_slice/$(3)/ref.log 2>&1
 	grep -E '^(Warning|Error)' build/cqe_slice/$(3)/ref.log || true
-	tclsh tools/eqcheck/remove_port.tcl scan_out $(2) build/cqe_slice/$(3)/in/net.v
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(2) build/cqe_slice/$(3)/in/port.v
+	tclsh tools/eqcheck/remove_spare_flops.tcl eco_spare_ build/cqe_slice/$(3)/in/port.v build/cqe_slice/$(3)/in/net.v
+	rm build/cqe_slice/$(3)/in/port.v
 	$(4)
 	sed -e "s|@LIBS@|$$(eq_libs)|" tools/eqcheck/$(3).yaml > build/cqe_slice/$(3)/job.yaml
 	cd build/cqe_slice/$(3) && cd "$$$$(pwd -P)" && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
@@ -107,12 +109,16 @@ $(eval $(call eqcheck_slice,eqcheck-cqe_slice-layout,$(EQ_NETLIST),slice_layout,
 # readers that the synthesized netlist lacks, so the control rule is off;
 # the slice has a single clock. The boxes are those of eqcheck-cqe_slice.
 .PHONY: eqcheck-cqe_slice-placed
-eqcheck-cqe_slice-placed: eqcheck-cqe_slice $(EQ_NETLIST) tools/eqcheck/slice_placed.yaml tools/eqcheck/remove_port.tcl
+eqcheck-cqe_slice-placed: eqcheck-cqe_slice $(EQ_NETLIST) tools/eqcheck/slice_placed.yaml tools/eqcheck/remove_port.tcl \
+    tools/eqcheck/remove_spare_flops.tcl
 	rm -rf build/cqe_slice/slice_placed
 	mkdir -p build/cqe_slice/slice_placed/in
 	cp build/cqe_slice/slice_synth/in/ref.v.boxes build/cqe_slice/slice_placed/in/
 	tclsh tools/eqcheck/remove_port.tcl scan_out build/cqe_slice/synth/cqe_slice.v build/cqe_slice/slice_placed/in/golden.v
-	tclsh tools/eqcheck/remove_port.tcl scan_out $(EQ_NETLIST) build/cqe_slice/slice_placed/in/net.v
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(EQ_NETLIST) build/cqe_slice/slice_placed/in/port.v
+	tclsh tools/eqcheck/remove_spare_flops.tcl eco_spare_ build/cqe_slice/slice_placed/in/port.v \
+	  build/cqe_slice/slice_placed/in/net.v
+	rm build/cqe_slice/slice_placed/in/port.v
 	sed -e "s|@LIBS@|$(eq_libs)|" tools/eqcheck/slice_placed.yaml > build/cqe_slice/slice_placed/job.yaml
 	cd build/cqe_slice/slice_placed && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
