@@ -6,25 +6,27 @@ set place_padding 1
 # SPARE CELLS
 # No RTL or synthesized instance name contains the prefix, so a pattern on it
 # finds the spares alone (the crossbars and response queues hold spare_*
-# registers of their own). An island holds 16 gates, two scan flops of the
+# registers of their own). An island holds 23 gates, two scan flops of the
 # kind that the flops are swapped to, and a low and a high tie. The library
-# has no multiplexer: an AO22 with an inverter on the select makes one. The
-# gates are low threshold, since a metal-only change can't swap a threshold
+# has no multiplexer: an AO22 with an inverter on the select makes one, and
+# an island has eight, since the configuration-field change took one AO22
+# for each core and mask bit on trial (96 of its 226 gates). The gates are
+# low threshold, since a metal-only change can't swap a threshold
 # later and its paths may be long.
 set spare_prefix eco_spare_
 set spare_island_mix {
   NAND2x1_ASAP7_75t_L 4
   NOR2x1_ASAP7_75t_L  4
-  INVx1_ASAP7_75t_L   3
+  INVx1_ASAP7_75t_L   4
   AO21x1_ASAP7_75t_L  1
-  AO22x1_ASAP7_75t_L  2
+  AO22x1_ASAP7_75t_L  8
   OA21x2_ASAP7_75t_L  1
   OA22x2_ASAP7_75t_L  1
   SDFHx1_ASAP7_75t_R  2
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
-set spare_island_width 3.0
+set spare_island_width 3.6
 set spare_bin 2.0
 set spare_search_radius 10.0
 

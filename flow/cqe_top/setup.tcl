@@ -54,19 +54,20 @@ set north_rows 16
 
 # SPARE CELLS
 # Label, instance pattern and islands of each unit; a group in the pattern
-# makes one unit of each value. The configuration change of release 1.2
-# needs 80 to 96 two-input gates and maybe a second priority chain: the
-# decoder's islands and one at each park port hold 224 gates between them.
-# The slices, widened by half a channel, keep islands off themselves and out
-# of the channels between them.
+# makes one unit of each value. The configuration-field change, mapped on
+# trial onto the spares of a routed top, took 226 gates within 12 um of the
+# decoder (96 AO22, 48 NOR2, 44 NAND2, 30 inverters, 8 OA21), so the decoder
+# has 14 islands, which leave a sixth of them after that change. The slices,
+# widened by half a channel, keep islands off themselves and out of the
+# channels between them.
 set spare_islands {
-  config_decoder    {^u_config_decoder\.}                          6
+  config_decoder    {^u_config_decoder\.}                          14
   park_port         {^g_core\\?\[([0-9]+)\\?\]\.u_park_port\.}     1
   dispatcher        {^u_dispatcher\.}                              2
   ready_queue       {^u_ready_queue\.}                             1
   response_steering {^u_response_steering\.}                       2
-  dispatch_crossbar {^u_dispatch_crossbar\.}                       3
-  park_crossbar     {^u_park_crossbar\.}                           2
+  dispatch_crossbar {^u_dispatch_crossbar\.}                       2
+  park_crossbar     {^u_park_crossbar\.}                           1
 }
 set spare_keepouts {cqe_slice 6.0 fakeram7_256x32 1.0}
 set spare_clock clk
