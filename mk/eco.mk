@@ -1,29 +1,60 @@
 # ECO REVISION SOURCES
-# The frozen RTL and bench stay as they are. eco-sources applies the ECO's
-# patches in eco/ to a copy under build/eco/src, and the revision's design
-# files point there. It always runs, and replaces the copy and its stamp only
-# when their content changes, so that a patch restored from elsewhere with an
-# old date still counts.
-ECO_DIR      := build/eco
-ECO_SOURCE   := $(ECO_DIR)/src
-ECO_STAMP    := $(ECO_DIR)/sources.sha256
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+# The frozen RTL and bench stay as they are. Each revision applies its own
+# patch set, in the order listed, to a copy of rtl/ and tb/, and its design
+# files point into that copy:
+#   build/eco/src    park write priority, for cqe_slice_eco and cqe_top_eco
+#   build/meco/src   park write priority, then the configuration fields, for
+#                    the metal-only top cqe_top_meco
+# eco-sources always runs, and replaces a copy and its stamp only when their
+# content changes, so that a patch restored from elsewhere with an old date
+# still counts and an unchanged copy keeps its date.
+ECO_DIR       := build/eco
+ECO_SOURCE    := $(ECO_DIR)/src
+ECO_STAMP     := $(ECO_DIR)/sources.sha256
+ECO_PATCHES   := eco/park_priority_rtl.patch eco/park_priority_tb.patch
+ECO_RUNS      := eco/bench_runs.txt
 
-.PHONY: eco-sources
-eco-sources:
-	rm -rf $(ECO_DIR)/next
-	mkdir -p $(ECO_DIR)/next/src
-	cp -r rtl tb $(ECO_DIR)/next/src/
-	for patch in $(ECO_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -d $(ECO_DIR)/next/src -p1 < $$patch || exit 1; done
-	python3 scripts/eco_design.py --design designs/cqe_slice.json --source $(ECO_SOURCE) \
-	  --runs eco/bench_runs.txt --out $(ECO_DIR)/next/cqe_slice_eco.json
-	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) \
-	  --runs eco/bench_runs.txt --out $(ECO_DIR)/next/cqe_top_eco.json
-	cd $(ECO_DIR)/next && find src *.json -type f | sort | xargs sha256sum > ../next.sha256
-	if cmp -s $(ECO_DIR)/next.sha256 $(ECO_STAMP); then rm -rf $(ECO_DIR)/next $(ECO_DIR)/next.sha256; else \
-	  rm -rf $(ECO_SOURCE) && mv $(ECO_DIR)/next/src $(ECO_SOURCE) && mv $(ECO_DIR)/next/*.json $(ECO_DIR)/ && \
-	  rm -rf $(ECO_DIR)/next && mv $(ECO_DIR)/next.sha256 $(ECO_STAMP); fi
+MECO_DIR      := build/meco
+MECO_SOURCE   := $(MECO_DIR)/src
+MECO_STAMP    := $(MECO_DIR)/sources.sha256
+MECO_PATCHES  := $(ECO_PATCHES) eco/config_rule_rtl.patch eco/config_rule_tb.patch
+MECO_RUNS     := $(ECO_RUNS)
+
+# eco_design: $(1) base design file, $(2) folder, $(3) runs file, $(4) design file written
+eco_design = python3 scripts/eco_design.py --design $(1) --source $(2)/src --runs $(3) --out $(2)/next/$(4)
+
+# eco_patch: $(1) folder, $(2) patches in order; the copy is made in $(1)/next
+define eco_patch
+rm -rf $(1)/next $(1)/next.sha256
+mkdir -p $(1)/next/src
+cp -r rtl tb $(1)/next/src/
+for patch in $(2); do \
+  patch --quiet --no-backup-if-mismatch -d $(1)/next/src -p1 < $$patch || exit 1; done
+endef
+
+# eco_keep: $(1) folder, $(2) stamp; the new copy and design files replace
+# the old ones only when their content differs
+define eco_keep
+cd $(1)/next && find src *.json -type f | sort | xargs sha256sum > ../next.sha256
+if cmp -s $(1)/next.sha256 $(2); then rm -rf $(1)/next $(1)/next.sha256; else \
+  rm -rf $(1)/src && mv $(1)/next/src $(1)/src && mv $(1)/next/*.json $(1)/ && \
+  rm -rf $(1)/next && mv $(1)/next.sha256 $(2); fi
+endef
+
+.PHONY: eco-sources eco-sources-park eco-sources-meco
+eco-sources: eco-sources-park eco-sources-meco
+
+eco-sources-park:
+	$(call eco_patch,$(ECO_DIR),$(ECO_PATCHES))
+	$(call eco_design,designs/cqe_slice.json,$(ECO_DIR),$(ECO_RUNS),cqe_slice_eco.json)
+	$(call eco_design,design.json,$(ECO_DIR),$(ECO_RUNS),cqe_top_eco.json)
+	$(call eco_keep,$(ECO_DIR),$(ECO_STAMP))
+
+eco-sources-meco:
+	$(call eco_patch,$(MECO_DIR),$(MECO_PATCHES))
+	$(call eco_design,design.json,$(MECO_DIR),$(MECO_RUNS),cqe_top_meco.json)
+	$(call eco_keep,$(MECO_DIR),$(MECO_STAMP))
+
 # THE PROJECT'S OWN CHECKS ON THE ECO REVISION
 # The base's checks, pointed at the ECO slice and its sign-off runs.
 ECO_CHECK_VARS := GLS_NETLIST_cqe_slice=build/cqe_slice_eco/5_finish.v \
