@@ -55,6 +55,15 @@ eco-sources-meco:
 	$(call eco_design,design.json,$(MECO_DIR),$(MECO_RUNS),cqe_top_meco.json)
 	$(call eco_keep,$(MECO_DIR),$(MECO_STAMP))
 
+# BAD COPIES OF THE METAL-ONLY REVISION
+# Cases under tests/cases/assert_* whose revision file says meco start from
+# build/meco/src and are judged with the meco bench and configuration.
+CASE_SOURCES_meco = $(MECO_SOURCE)/rtl $(MECO_SOURCE)/tb
+CASE_DESIGN_meco  := design.json
+CASE_CONFIG_meco  := signoff/cqe_top_meco.toml
+MECO_CASES := $(foreach case,$(ASSERT_CASES),$(if $(filter meco,$(shell cat tests/cases/$(case)/revision)),$(case)))
+$(addprefix case-,$(MECO_CASES)): eco-sources-meco
+
 # THE PROJECT'S OWN CHECKS ON THE ECO REVISION
 # The base's checks, pointed at the ECO slice and its sign-off runs.
 ECO_CHECK_VARS := GLS_NETLIST_cqe_slice=build/cqe_slice_eco/5_finish.v \
