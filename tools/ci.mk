@@ -1,8 +1,9 @@
 # CONTINUOUS INTEGRATION
 # The README's test command is `make ci`. It runs the function checks of both
-# levels, the ECO revision's bench and coverage, the slice's flow through
-# placement with the flow's own checks, the equivalence of the placed slice
-# with its RTL, the floorplan check and the early sign-off run of each level.
+# levels, the ECO slice's bench and coverage, the metal-only top's bench, the
+# slice's flow through placement with the flow's own checks, the equivalence
+# of the placed slice with its RTL, the floorplan check and the early
+# sign-off run of each level.
 
 CI_OUT := build/signoff
 
@@ -21,6 +22,7 @@ ci-function:
 ci-eco:
 	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/cqe_slice_eco.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/ci_eco_cqe_slice
+	$(SIGNOFF) run signoff/cqe_top_meco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ci_eco_cqe_top_meco
 
 ci-layout: build/cqe_slice/2_place.odb build/cqe_slice/layout/cqe_slice.v
 	$(MAKE) check-floorplan-cqe_slice
