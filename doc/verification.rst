@@ -88,6 +88,14 @@ These checks run in every cycle of every run.
   ``core_disp_valid``, ``core_park_tag_valid``, ``core_park_refused`` and
   ``resp_err`` is low. Every ready output must have been high within 8 cycles
   of the release.
+- Reset entry, in the runs that pulse ``rst_n``: while it is low, every
+  core's park port and both response ports are offered a transfer in every
+  cycle. Edges are counted from the first rising ``clk`` edge after the fall
+  (edge 1), as in *Bestla-CQE interface*, section "Resets". A transfer taken
+  at edges 1 to 3 is legal and is lost with the engine's state. One taken at
+  edge 4 or later, where the logic behind the port is in reset, fails the
+  run. The edges come from the pins alone, so the check holds for netlists
+  too.
 - Pass-through: ``pb_out`` equals ``pb_in`` sampled two ``pb_clk`` edges
   earlier. Around ``pb_rst_n`` it is zero from the third edge after the fall
   and follows ``pb_in`` again from the fourth edge after the release, which is
@@ -126,15 +134,18 @@ Runs
        ``core_park_ready`` first rises, and one response port sends a response
        (which must be dropped) at the same time or, in the second round, 48
        cycles later so that the cleared flag is seen first. Credits restart
-       only once ``core_park_ready`` has been seen.
-     - DR-7, resets
+       only once ``core_park_ready`` has been seen. While ``rst_n`` is low,
+       every park and response port is offered a transfer for the reset
+       entry check.
+     - DR-7, resets, R12-5
    * - ``+test=reset_pb +seed=12``
      - The same traffic with three ``pb_rst_n`` pulses of 4 ``pb_clk``
        cycles. The engine keeps running and is checked throughout.
      - resets
    * - ``+test=reset_both +seed=13``
-     - Both resets fall together, each for its own minimum length.
-     - DR-7, resets
+     - Both resets fall together, each for its own minimum length, with the
+       reset entry check.
+     - DR-7, resets, R12-5
    * - ``+test=errors +seed=4``
      - Responses to a record being parked and to free records, to a register
        outside the mask, after the count reached zero (also on port 1 in the
@@ -177,6 +188,37 @@ Runs
        stalled packets, random credits and ``core_disp_ready``, and random
        CONFIG packets that sometimes disable every slice or every core.
      - coverage, mutants
+
+Reset entry
+-----------
+
+The reset entry check fails on the present RTL at both levels, and stays in
+as a listed miss until the RTL change of design review R12-5. Each ready
+register falls one edge late, so every port whose ready is still high takes
+the transfer offered at the first edge of its logic's reset. Runs
+``bench_top_entry`` and ``bench_slice_entry`` (``signoff run --only
+lock,design,bench``) gave, for the first of three pulses in each run:
+
+.. code-block:: text
+
+   cqe_top, +test=reset_engine +seed=11
+   BENCH FAIL cycle 291: core 7: park beat taken at reset entry edge 4, where the port's logic is in reset from edge 4
+   BENCH FAIL cycle 291: response port 0: response taken at reset entry edge 4, where the port's logic is in reset from edge 4
+   BENCH FAIL cycle 291: response port 1: response taken at reset entry edge 4, where the port's logic is in reset from edge 4
+
+   cqe_slice, +test=reset +seed=11
+   BENCH FAIL cycle 396: park: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
+   BENCH FAIL cycle 396: resp: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
+   BENCH FAIL cycle 396: disp_req: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
+
+Every pulse of ``reset_engine``, ``reset_both`` and the slice's ``reset``
+run fails in the same way (8, 10 and 9 late transfers), and the other runs
+pass. Only the ports whose ready was still high are named, since a port
+that had filled its skid register had already lowered it. On a copy of the
+RTL under ``build/`` whose ready registers and their twins take the reset
+one edge earlier (from the synchroniser's output at the top, from ``rst_n``
+itself in the slice) the three runs pass, with 38, 30 and 8 transfers taken
+at the legal edges and none later.
 
 Not covered
 -----------
@@ -521,6 +563,11 @@ Checks
   high, the seven outputs of the specification are low, and the three ready
   outputs are high again within 8 cycles. Control outputs are never
   unknown out of reset.
+- Reset entry, in the ``reset`` run: while ``rst_n`` is low, ``park_valid``,
+  ``resp_valid`` and ``disp_req_valid`` are high in every cycle. A transfer
+  taken at the first edge with ``rst_n`` low is legal. One taken at the
+  second edge or later, where the slice's registers are in reset, fails the
+  run.
 - At the end every run answers every open record and requests every ready
   one. Every parked record must have been dispatched, no expectation may be
   left, and ``park_has_free`` must be high.
@@ -546,7 +593,8 @@ Runs
    * - ``+test=reset +seed=11``
      - Three ``rst_n`` pulses of 4 cycles in random traffic. A header and a
        response (to a record that the reset freed, so dropped) wait at the
-       ports when the readies rise.
+       ports when the readies rise. While ``rst_n`` is low, every input port
+       with a ready is offered a transfer for the reset entry check.
    * - ``+test=errors +seed=4``
      - Registers outside the mask, responses after the count reached zero
        (one right behind the last, through the same-record bypass), to a

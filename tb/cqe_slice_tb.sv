@@ -12,6 +12,7 @@ module cqe_slice_tb;
   localparam int FREE_FALL      = 2;     // park_has_free after the header that takes the last record
   localparam int RESET_LOW      = 4;     // shortest rst_n pulse
   localparam int RESET_EDGES    = 3;     // outputs low from this edge with rst_n low
+  localparam int ENTRY_RESET_EDGE = 2;   // registers in reset from this edge with rst_n low
   localparam int READY_RISE     = 8;     // ready outputs back after the release
 
   // BENCH ALLOWANCES
@@ -141,6 +142,18 @@ module cqe_slice_tb;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
+  // INPUT VALIDS
+  // In the reset run every input port with a ready is offered a transfer
+  // while rst_n is low, to see which edges of reset entry still take one.
+  logic                 park_valid_drive;
+  logic                 resp_valid_drive;
+  logic                 disp_req_valid_drive;
+  bit                   entry_offer;
+
+  assign park_valid = rst_n ? park_valid_drive : entry_offer;
+  assign resp_valid = rst_n ? resp_valid_drive : entry_offer;
+  assign disp_req_valid = rst_n ? disp_req_valid_drive : entry_offer;
+
   // BENCH STATE
   string     test_name;
   int        seed;
@@ -217,6 +230,8 @@ module cqe_slice_tb;
   bit            park_ready_seen;
   bit            resp_ready_seen;
   bit            request_ready_seen;
+  int            entry_legal;
+  int            entry_late;
 
   // statistics
   int            parks_done;
@@ -397,6 +412,30 @@ module cqe_slice_tb;
     if (resp_drop !== 1'b0) fail("resp_drop high during reset");
     if (ready_valid !== 1'b0) fail("ready_valid high during reset");
     if (disp_valid !== 1'b0) fail("disp_valid high during reset");
+  endfunction
+
+  // RESET ENTRY
+  // Edge 1 is the first rising edge at which rst_n is low. A transfer is
+  // legal there and lost with the slice's state; from edge 2 on the
+  // registers behind the port are in reset, and no port may take one.
+  function automatic void entry_port(string name, logic valid, logic ready, longint edge_number);
+    if (valid !== 1'b1) begin
+      fail($sformatf("bench: %s offered nothing at reset entry edge %0d", name, edge_number));
+    end else if (edge_number < ENTRY_RESET_EDGE) begin
+      entry_legal += ready === 1'b1;
+    end else if (ready !== 1'b0) begin
+      fail($sformatf("%s: transfer taken at reset entry edge %0d, where the slice is in reset from edge %0d",
+                     name, edge_number, ENTRY_RESET_EDGE));
+      entry_late++;
+    end
+  endfunction
+
+  function automatic void check_reset_entry();
+    longint edge_number;
+    edge_number = sample - fall_sample + 1;
+    entry_port("park", park_valid, park_ready, edge_number);
+    entry_port("resp", resp_valid, resp_ready, edge_number);
+    entry_port("disp_req", disp_req_valid, disp_req_ready, edge_number);
   endfunction
 
   function automatic void check_known();
@@ -834,6 +873,9 @@ module cqe_slice_tb;
       if (sample >= fall_sample + RESET_EDGES) begin
         check_reset_outputs();
       end
+      if (entry_offer) begin
+        check_reset_entry();
+      end
       park_valid_next = 1'b0;
       park_data_next = rng.wide();
       resp_valid_next = 1'b0;
@@ -886,14 +928,14 @@ module cqe_slice_tb;
   end
 
   always @(negedge clk) begin
-    park_valid <= park_valid_next;
+    park_valid_drive <= park_valid_next;
     park_data <= park_data_next;
-    resp_valid <= resp_valid_next;
+    resp_valid_drive <= resp_valid_next;
     resp_record <= resp_record_next;
     resp_reg <= resp_reg_next;
     resp_data <= resp_data_next;
     ready_ready <= ready_ready_next;
-    disp_req_valid <= disp_req_valid_next;
+    disp_req_valid_drive <= disp_req_valid_next;
     disp_req_record <= disp_req_record_next;
     disp_ready <= disp_ready_next;
   end
@@ -1118,6 +1160,7 @@ module cqe_slice_tb;
   // A header and a response wait at the ports when the readies rise, and the
   // response, to a record that the reset freed, must be dropped.
   task automatic test_reset();
+    entry_offer = 1;
     for (int round = 0; round < 3; round++) begin
       random_phase();
       error_percent = 0;
@@ -1129,6 +1172,8 @@ module cqe_slice_tb;
     end
     random_phase();
     cycles(300);
+    $display("bench: reset entry, %0d transfers taken at edge 1, %0d from edge %0d on",
+             entry_legal, entry_late, ENTRY_RESET_EDGE);
   endtask
 
   // Each case of a dropped response, alone and back to back
@@ -1476,6 +1521,9 @@ module cqe_slice_tb;
     park_ready_seen = 0;
     resp_ready_seen = 0;
     request_ready_seen = 0;
+    entry_offer = 0;
+    entry_legal = 0;
+    entry_late = 0;
     park_valid_next = 1'b0;
     park_data_next = '0;
     resp_valid_next = 1'b0;
@@ -1486,14 +1534,14 @@ module cqe_slice_tb;
     disp_req_valid_next = 1'b0;
     disp_req_record_next = '0;
     disp_ready_next = 1'b0;
-    park_valid = 1'b0;
+    park_valid_drive = 1'b0;
     park_data = '0;
-    resp_valid = 1'b0;
+    resp_valid_drive = 1'b0;
     resp_record = '0;
     resp_reg = '0;
     resp_data = '0;
     ready_ready = 1'b0;
-    disp_req_valid = 1'b0;
+    disp_req_valid_drive = 1'b0;
     disp_req_record = '0;
     disp_ready = 1'b0;
     set_defaults();

@@ -13,6 +13,7 @@ module cqe_tb;
   localparam int RESET_EDGES    = 5;     // outputs low after this many edges
   localparam int READY_RISE     = 8;     // ready back within this many cycles
   localparam int SYNC_EDGES     = 2;     // synchroniser stages
+  localparam int ENTRY_RESET_EDGE = 4;   // engine registers in reset from this edge after the fall
   localparam int CREDIT_LIMIT   = 255;
 
   // BENCH ALLOWANCES
@@ -154,18 +155,22 @@ module cqe_tb;
   );
 
   // DRIVEN BY THE CORE AND FABRIC MODELS
-  // The models reset with rst_n, so their outputs drop with the pin.
+  // The models reset with rst_n, so their outputs drop with the pin. In the
+  // reset runs every park and response port is offered a transfer instead
+  // while rst_n is low, to see which edges of reset entry still take one.
   logic [CORES-1:0]               park_valid_drive;
   logic [CORES*BEAT_BITS-1:0]     park_data_drive;
   logic [CORES-1:0]               disp_ready_drive;
   logic [CORES-1:0]               credit_drive;
   logic [RESP_PORTS-1:0]          resp_valid_drive;
 
-  assign core_park_valid = park_valid_drive & {CORES{rst_n}};
+  bit                             entry_offer;
+
+  assign core_park_valid = rst_n ? park_valid_drive : {CORES{entry_offer}};
   assign core_park_data = park_data_drive;
   assign core_disp_ready = disp_ready_drive & {CORES{rst_n}};
   assign core_credit = credit_drive & {CORES{rst_n}};
-  assign resp_valid = resp_valid_drive & {RESP_PORTS{rst_n}};
+  assign resp_valid = rst_n ? resp_valid_drive : {RESP_PORTS{entry_offer}};
 
   // BENCH STATE
   string        test_name;
@@ -244,6 +249,8 @@ module cqe_tb;
   longint       rise_sample;
   logic [CORES-1:0]      park_ready_seen;
   logic [RESP_PORTS-1:0] resp_ready_seen;
+  int           entry_legal;
+  int           entry_late;
 
   // dispatch latency
   longint       precondition_broken;
@@ -515,6 +522,37 @@ module cqe_tb;
     if (core_park_tag_valid !== '0) fail($sformatf("core_park_tag_valid %b during engine reset", core_park_tag_valid));
     if (core_park_refused !== '0) fail($sformatf("core_park_refused %b during engine reset", core_park_refused));
     if (resp_err !== 1'b0) fail("resp_err high during engine reset");
+  endfunction
+
+  // RESET ENTRY
+  // Edge 1 is the first rising edge after rst_n falls. A transfer is legal
+  // up to edge 3 and lost with the engine's state; from edge 4 on the logic
+  // behind the port is in reset, and no port may take one.
+  function automatic void check_reset_entry();
+    longint edge_number;
+    edge_number = sample - fall_sample + 1;
+    for (int i = 0; i < CORES; i++) begin
+      if (core_park_valid[i] !== 1'b1) begin
+        fail($sformatf("bench: core %0d offered no park beat at reset entry edge %0d", i, edge_number));
+      end else if (edge_number < ENTRY_RESET_EDGE) begin
+        entry_legal += core_park_ready[i] === 1'b1;
+      end else if (core_park_ready[i] !== 1'b0) begin
+        fail($sformatf("core %0d: park beat taken at reset entry edge %0d, where the port's logic is in reset from edge %0d",
+                       i, edge_number, ENTRY_RESET_EDGE));
+        entry_late++;
+      end
+    end
+    for (int p = 0; p < RESP_PORTS; p++) begin
+      if (resp_valid[p] !== 1'b1) begin
+        fail($sformatf("bench: response port %0d offered nothing at reset entry edge %0d", p, edge_number));
+      end else if (edge_number < ENTRY_RESET_EDGE) begin
+        entry_legal += resp_ready[p] === 1'b1;
+      end else if (resp_ready[p] !== 1'b0) begin
+        fail($sformatf("response port %0d: response taken at reset entry edge %0d, where the port's logic is in reset from edge %0d",
+                       p, edge_number, ENTRY_RESET_EDGE));
+        entry_late++;
+      end
+    end
   endfunction
 
   // OBSERVE RESPONSES
@@ -998,6 +1036,9 @@ module cqe_tb;
       if (sample >= fall_sample + RESET_EDGES) begin
         check_reset_outputs();
       end
+      if (entry_offer) begin
+        check_reset_entry();
+      end
       valid_next = '0;
       data_next = '0;
       ready_next = '0;
@@ -1360,6 +1401,7 @@ module cqe_tb;
   // RESETS IN MID-TRAFFIC
   task automatic test_resets(int kind);
     random_traffic();
+    entry_offer = kind != 1;
     for (int round = 0; round < 3; round++) begin
       real phase;
       cycles(200 + rng.below(300));
@@ -1386,6 +1428,10 @@ module cqe_tb;
       end
     end
     cycles(300);
+    if (kind != 1) begin
+      $display("bench: reset entry, %0d transfers taken up to edge %0d, %0d from edge %0d on",
+               entry_legal, ENTRY_RESET_EDGE - 1, entry_late, ENTRY_RESET_EDGE);
+    end
   endtask
 
   // ERROR CASES
@@ -1909,6 +1955,9 @@ module cqe_tb;
     sample = 0;
     failures = 0;
     engine_was_low = 0;
+    entry_offer = 0;
+    entry_legal = 0;
+    entry_late = 0;
     rise_sample = -100;
     fall_sample = 0;
     last_clear = 0;
