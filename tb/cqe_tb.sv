@@ -14,6 +14,7 @@ module cqe_tb;
   localparam int READY_RISE     = 8;     // ready back within this many cycles
   localparam int SYNC_EDGES     = 2;     // synchroniser stages
   localparam int ENTRY_RESET_EDGE = 4;   // engine registers in reset from this edge after the fall
+  localparam int THROUGHPUT_GOAL = 1900;  // responses per 1000 cycles, locked goal
   localparam int CREDIT_LIMIT   = 255;
 
   // BENCH ALLOWANCES
@@ -25,6 +26,7 @@ module cqe_tb;
   localparam int ENABLE_SETTLE  = 24;
   localparam int PARK_TIMEOUT   = 4000;
   localparam int DRAIN_TIMEOUT  = 20000;
+  localparam int PAIRED_WINDOW  = 1000;
   localparam int RUN_LIMIT      = 30000;
   localparam int FAILURE_LIMIT  = 40;
   localparam int SAFE_FREE_DEPTH = 24;   // stray targets stay this deep in the allocation order
@@ -42,6 +44,7 @@ module cqe_tb;
 
   typedef enum int {
     FABRIC_OFF,
+    FABRIC_PAIRED,
     FABRIC_ROTATION,
     FABRIC_RANDOM_SLICE,
     FABRIC_MIXED,
@@ -229,9 +232,11 @@ module cqe_tb;
   response_t    resp_queue [RESP_PORTS][$];
   response_t    resp_current [RESP_PORTS];
   int           rotation [RESP_PORTS];
+  int           pair_slice;
   int           recent_ready [$];
   int           returned_log [$];
   int           same_cycle_pairs;
+  int           same_slice_pairs;
 
   // configuration as the engine must see it
   logic [7:0]   dispatch_mask_history [4];
@@ -564,6 +569,9 @@ module cqe_tb;
     if (resp_valid === 2'b11 && resp_ready === 2'b11 && resp_tag[0 +: TAG_BITS] == resp_tag[TAG_BITS +: TAG_BITS] &&
         resp_reg[3:0] == resp_reg[7:4]) begin
       same_cycle_pairs++;
+    end
+    if (resp_valid === 2'b11 && resp_ready === 2'b11 && resp_tag[TAG_BITS-1 -: 2] == resp_tag[2*TAG_BITS-1 -: 2]) begin
+      same_slice_pairs++;
     end
     for (int p = 0; p < RESP_PORTS; p++) begin
       if (resp_valid[p] === 1'b1 && resp_ready[p] === 1'b1) begin
@@ -989,6 +997,17 @@ module cqe_tb;
                 response = valid_response(slice, 1'b0);
               end
             end
+            // Port 0 draws both responses of a pair once both ports are
+            // free, so that the two always reach one slice in one cycle
+            FABRIC_PAIRED: begin
+              if (p == 0 && resp_current[1].tag < 0) begin
+                response = valid_response(pair_slice, 1'b0);
+                if (response.tag >= 0) begin
+                  resp_current[1] = valid_response(pair_slice, 1'b0);
+                  pair_slice = (pair_slice + 1) % SLICES;
+                end
+              end
+            end
             FABRIC_LOW: begin
               slice = random_open_slice();
               if (slice >= 0) begin
@@ -1395,6 +1414,32 @@ module cqe_tb;
     end
     if (window_idle_offers > 0) begin
       fail($sformatf("bench: the fabric missed %0d offers in the window", window_idle_offers));
+    end
+    if (random_targets) begin
+      paired_window();
+    end
+  endtask
+
+  // Both ports send to one slice in every cycle, visiting the slices in turn.
+  // Each slice is still offered one response every two cycles, and its queue
+  // must take both of a cycle's responses at once, so the locked throughput
+  // goal holds here too.
+  task automatic paired_window();
+    int figure;
+    fabric_mode = FABRIC_PAIRED;
+    pair_slice = 0;
+    cycles(100);
+    window_start = sample + 1;
+    window_end = window_start + PAIRED_WINDOW;
+    window_accepted = 0;
+    window_idle_offers = 0;
+    cycles(PAIRED_WINDOW + 2);
+    figure = window_accepted * 1000 / PAIRED_WINDOW;
+    $display("bench: paired window of %0d cycles from %0d, %0d responses, %0d same-slice pairs in all",
+             PAIRED_WINDOW, window_start, window_accepted, same_slice_pairs);
+    $display("FIGURE merges_per_kcycle_paired %0d", figure);
+    if (figure < THROUGHPUT_GOAL) begin
+      fail($sformatf("%0d responses per 1000 cycles with both ports on one slice in each cycle, goal %0d", figure, THROUGHPUT_GOAL));
     end
   endtask
 
@@ -1978,6 +2023,7 @@ module cqe_tb;
     drops_expected = 0;
     configs_taken = 0;
     same_cycle_pairs = 0;
+    same_slice_pairs = 0;
     set_defaults();
     if (test_name == "dispatch") begin
       // only core 5 gets credits from the reset on
