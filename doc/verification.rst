@@ -126,8 +126,12 @@ Runs
      - DR-4, throughput goal
    * - ``+test=random_targets``
      - The same with a random slice for each response. Prints
-       ``FIGURE merges_per_kcycle_random`` for information.
-     - DR-4
+       ``FIGURE merges_per_kcycle_random`` for information. Then 1,000
+       cycles in which both ports send to one slice in every cycle, the
+       slices in turn, a new pair once both are taken. This must reach the
+       goal of 1,900 responses per 1,000 cycles, and prints ``FIGURE
+       merges_per_kcycle_paired``.
+     - DR-4, response queues
    * - ``+test=reset_engine +seed=11``
      - Random traffic with three ``rst_n`` pulses of exactly 4 cycles at
        random cycles and phases. Every core has a PARK header waiting when
@@ -738,32 +742,72 @@ proof of about a minute was undecided:
 
 The top's whole runs, in release 1.0 and in the hand runs of release 1.1
 (``full_cqe_top``, the same draw), leave six survivors, three of them in
-the top's own logic that neither bench catches. The testbench is locked
-for release 1.1, so they stand as weaknesses of the bench and are not
-proved equivalent:
+the top's own logic. A mutant run of the unchanged release 1.2 sources
+(``mutants_head``, ``signoff run --only mutants`` on a copy of the
+committed tree) drew the same six. Each mutant there sits in one instance
+only, and the table gives what now answers each:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place and change
-     - Caught by, or open
+     - Why the bench missed it
+     - Caught by, or proof
    * - 1, 97, 107
      - ``cqe_free_list.sv:69``, ``cqe_slice.sv:232`` and ``cqe_slice.sv:537``,
        slice logic
+     - the top never drives the slice into these states
      - the slice bench, as mutants 109, 95 and 94 above
    * - 12
-     - ``cqe_response_queue.sv:55``, ``kept[2]`` held at 1 in the queue's
-       room for two entries
-     - open: caught by no run of either bench; why was not traced
+     - ``cqe_response_queue.sv:55``, ``kept[2]`` held at 1 in the room for
+       two entries of slice 2's response queue, so the queue takes one
+       response a cycle
+     - Only a cycle in which both ports send to slice 2 shows it, and then
+       only as a response that waits one cycle more at its pin. The workload
+       keeps the ports two slices apart, and the random traffic is far below
+       the merge rate, so no run was slowed enough to miss a bound.
+     - ``random_targets``: after its window, both ports send to one slice in
+       every cycle, visiting the slices in turn, for 1,000 cycles, and the
+       run fails below the locked goal of 1,900 responses per 1,000 cycles.
+       The RTL takes 1,944 (``FIGURE merges_per_kcycle_paired``), the mutant
+       1,600.
    * - 99 (control)
-     - ``cqe_park_port.sv:123``, the skid's header flag held at 0 where the
-       main register loads from the skid
-     - open: caught by no run of either bench; why was not traced
+     - ``cqe_park_port.sv:123``, core 2's park port, the skid's header flag
+       held at 0 where the main register loads from the skid
+     - The skid never holds a header. A header reaches the pin only after
+       the previous park's tag return or refusal, when every beat of that
+       park has left the port, or right behind a CONFIG, which leaves the
+       main register in the cycle after it arrives.
+     - equivalent, proved under the crossbar's rule that a tag returns only
+       once the port holds no beat
+       (``mutant_proof_park_port_skid_header``)
    * - 106 (control)
-     - ``cqe_response_port.sv:48``, the response port's reset held off in
-       its accepting flag
-     - open: caught by no run of either bench; why was not traced
+     - ``cqe_response_port.sv:48``, port 0's response port, the reset held
+       off in its accepting flag (the twin of ``resp_ready``)
+     - The flag keeps its value through a reset. At the first edge after
+       the reset a response held at the pin enters the main register while
+       ``resp_ready`` is low, and it is taken a second time once the ready
+       rises. Every record is free after a reset, so both copies are
+       dropped, and ``resp_err`` is the only trace at the ports. A fabric
+       that keeps valid and data stable until the transfer cannot tell them
+       apart.
+     - open on the present RTL: ``mutant_proof_response_port_accepting_reset``
+       fails with that trace. With the change of design review R12-5 the
+       flag takes its reset with the ready, one edge before the main
+       register leaves reset, and is then cleared through the closed
+       ``ports_open`` before that register can load. A hand copy of the RTL
+       with that change proved the mutant equivalent (below).
+
+With the present RTL every run of the new bench fails its reset entry check,
+so the sign-off command's mutant check cannot run on it. We replayed the
+draw of ``mutants_head`` instead: the new bench was built against that run's
+mutated design, each of its 54 mutants was run through the twelve runs, and
+a failure counted only when it was not a reset entry line. Mutant 12 is
+caught, and no mutant that the old bench caught is missed, so the draw gives
+29 of 30 (only 1, slice logic, left) and 16 of 20 control mutants (97 and
+107 in slice logic, 99 proved, 106 open). The sign-off command's own figures
+follow at its next mutant run after the RTL change.
 
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
@@ -771,12 +815,18 @@ The equivalent mutants are proved by ``make mutant-proofs``
 and the mutated module side by side in a miter that asserts equal outputs in
 every cycle, and runs the model checker (property-directed reachability,
 multiclock, with the clock gate wrapper as a latch and an AND) from all
-registers at zero. Each miter assumes the one rule that the slice keeps on
+registers at zero. Each miter assumes the one rule that the design keeps on
 the module's inputs: the tag table sees a count write only with a merge
-claim (``count_write = count_claim && check_accept``), and the dispatch
+claim (``count_write = count_claim && check_accept``), the dispatch
 reader's beats are taken only while valid (``beat_take = beat_valid &&
-disp_load``). Without that rule neither mutant is equivalent at the module's
-ports. Since the header beat goes straight from the header memory, the
+disp_load``), and a park port sees a tag return only while its main
+register is empty (the crossbar returns the tag at the slice's
+``park_done``, after the last beat). Without that rule none of these
+mutants is equivalent at the module's ports; the park port's miter then
+fails at step 19. The response port's miter drives both copies through the
+engine's reset control, holds ``rst_n`` low for the specified 4 edges at
+least, and compares each main or skid register only while its valid is
+set, since the steering reads it only then. Since the header beat goes straight from the header memory, the
 reader's miter also states that the arbiter grants the header memory and
 the banks only to a request (``dispatch_grant = dispatch_request != 0 &&
 ...``): without it, ``mutant_proof_dispatch_request_take`` failed with a
@@ -804,6 +854,31 @@ survivor.
        equivalent, the bad input)
      - FAIL, with a trace
      - 9 s
+   * - ``mutant_proof_park_port_skid_header``
+     - PASS
+     - 33 s
+   * - ``mutant_proof_park_port_skid_header_set`` (a data beat from the skid
+       taken as a header, the bad input)
+     - FAIL, with a trace at step 7
+     - 10 s
+   * - ``mutant_proof_response_port_accepting_reset``
+     - FAIL on the present RTL, with the trace of the second response at
+       step 21; expected PASS
+     - 5 s
+   * - ``mutant_proof_response_port_ready_reset`` (``resp_ready`` without
+       its reset, the bad input)
+     - FAIL, with a trace at step 13
+     - 5 s
+
+The response port's case expects the verdict that the RTL must reach, so
+``make mutant-proofs`` fails until the change of design review R12-5 is in,
+as the reset entry check does. It was run by hand on the copy of the RTL
+under ``build/`` that has the change (the ready registers and their twins
+reset from the synchroniser's output): with the mutant's patch moved to
+the twin's new reset line and the miter connected to the new reset, the
+proof passed in 5 s, and without the reset length assumption it failed at
+step 15 on a one-cycle pulse of ``rst_n``. Once the change is in the RTL,
+the case's patch and the miter's port list follow it.
 
 ``make slice-bench-cases`` applies each mutant under
 ``tests/cases/slice_bench_*`` to a copy of the RTL and runs its named run of
