@@ -628,12 +628,41 @@ Runs
        register missing, and patterns), then 30 percent beat gaps, then
        blind count-zero parks.
 
-The ten runs took 0.9 s together in the sign-off command's simulator (run
-``h2_full``), against 16.8 s for the top's twelve (run ``h2_mut``). With
-the ECO revision's slice bench (0.9 s, run ``h2_eco``) and top bench (14.0 s,
-run ``h2_eco_mut``), all bench runs of the project take 32.6 s. A copy
-of the bench also runs in the project's simulator, from four states, in the
-bad inputs below.
+With the reset entry check and the paired window, the sign-off command's
+simulator took these times (``rtl_simulation_s``, runs made while other jobs
+shared the machine, so they vary by about a second):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Run
+     - Seconds
+   * - ``cqe_slice``, ten runs
+     - ``bench_slice_entry``
+     - 0.8
+   * - ``cqe_top``, twelve runs
+     - ``bench_top_paired``
+     - 14.2
+   * - ``cqe_slice_eco``, ten runs
+     - ``bench_slice_eco_h1``
+     - 0.9
+   * - ``cqe_top_eco``, twelve runs
+     - ``bench_top_eco_h1``
+     - 13.4
+   * - all four
+     -
+     - 29.3
+
+The paired window adds about 0.5 s to ``random_targets``. In
+``bench_top_eco_h1`` the runs ``exhaustion``, ``banks`` and ``random`` with
+seeds 1 and 3 fail on the masks, because ``make eco-sources`` puts the
+configuration-field patch into the same copy (design review R12-1), as on
+the unchanged tree (``bench_top_eco_head``, 15.3 s). Before these changes
+the four benches took 32.6 s (runs ``h2_full``, ``h2_mut``, ``h2_eco`` and
+``h2_eco_mut``). A copy of the bench also runs in the project's simulator,
+from four states, in the bad inputs below. That simulator gave the same
+reset entry lines as Verilator for ``+test=reset +seed=11``, run by hand.
 
 Results
 ~~~~~~~
