@@ -216,8 +216,7 @@ lock,design,bench``) gave, for the first of three pulses in each run:
    BENCH FAIL cycle 396: disp_req: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
 
 Every pulse of ``reset_engine``, ``reset_both`` and the slice's ``reset``
-run fails in the same way (8, 10 and 9 late transfers), and the other runs
-pass. Only the ports whose ready was still high are named, since a port
+run shows late transfers (8, 10 and 9 in all), and the other runs pass. Only the ports whose ready was still high are named, since a port
 that had filled its skid register had already lowered it. On a copy of the
 RTL under ``build/`` whose ready registers and their twins take the reset
 one edge earlier (from the synchroniser's output at the top, from ``rst_n``
