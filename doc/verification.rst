@@ -88,6 +88,14 @@ These checks run in every cycle of every run.
   ``core_disp_valid``, ``core_park_tag_valid``, ``core_park_refused`` and
   ``resp_err`` is low. Every ready output must have been high within 8 cycles
   of the release.
+- Reset entry, in the runs that pulse ``rst_n``: while it is low, every
+  core's park port and both response ports are offered a transfer in every
+  cycle. Edges are counted from the first rising ``clk`` edge after the fall
+  (edge 1), as in *Bestla-CQE interface*, section "Resets". A transfer taken
+  at edges 1 to 3 is legal and is lost with the engine's state. One taken at
+  edge 4 or later, where the logic behind the port is in reset, fails the
+  run. The edges come from the pins alone, so the check holds for netlists
+  too.
 - Pass-through: ``pb_out`` equals ``pb_in`` sampled two ``pb_clk`` edges
   earlier. Around ``pb_rst_n`` it is zero from the third edge after the fall
   and follows ``pb_in`` again from the fourth edge after the release, which is
@@ -118,23 +126,30 @@ Runs
      - DR-4, throughput goal
    * - ``+test=random_targets``
      - The same with a random slice for each response. Prints
-       ``FIGURE merges_per_kcycle_random`` for information.
-     - DR-4
+       ``FIGURE merges_per_kcycle_random`` for information. Then 1,000
+       cycles in which both ports send to one slice in every cycle, the
+       slices in turn, a new pair once both are taken. This must reach the
+       goal of 1,900 responses per 1,000 cycles, and prints ``FIGURE
+       merges_per_kcycle_paired``.
+     - DR-4, response queues
    * - ``+test=reset_engine +seed=11``
      - Random traffic with three ``rst_n`` pulses of exactly 4 cycles at
        random cycles and phases. Every core has a PARK header waiting when
        ``core_park_ready`` first rises, and one response port sends a response
        (which must be dropped) at the same time or, in the second round, 48
        cycles later so that the cleared flag is seen first. Credits restart
-       only once ``core_park_ready`` has been seen.
-     - DR-7, resets
+       only once ``core_park_ready`` has been seen. While ``rst_n`` is low,
+       every park and response port is offered a transfer for the reset
+       entry check.
+     - DR-7, resets, R12-5
    * - ``+test=reset_pb +seed=12``
      - The same traffic with three ``pb_rst_n`` pulses of 4 ``pb_clk``
        cycles. The engine keeps running and is checked throughout.
      - resets
    * - ``+test=reset_both +seed=13``
-     - Both resets fall together, each for its own minimum length.
-     - DR-7, resets
+     - Both resets fall together, each for its own minimum length, with the
+       reset entry check.
+     - DR-7, resets, R12-5
    * - ``+test=errors +seed=4``
      - Responses to a record being parked and to free records, to a register
        outside the mask, after the count reached zero (also on port 1 in the
@@ -177,6 +192,36 @@ Runs
        stalled packets, random credits and ``core_disp_ready``, and random
        CONFIG packets that sometimes disable every slice or every core.
      - coverage, mutants
+
+Reset entry
+-----------
+
+The reset entry check fails on the present RTL at both levels, and stays in
+as a listed miss until the RTL change of design review R12-5. Each ready
+register falls one edge late, so every port whose ready is still high takes
+the transfer offered at the first edge of its logic's reset. Runs
+``bench_top_entry`` and ``bench_slice_entry`` (``signoff run --only
+lock,design,bench``) gave, for the first of three pulses in each run:
+
+.. code-block:: text
+
+   cqe_top, +test=reset_engine +seed=11
+   BENCH FAIL cycle 291: core 7: park beat taken at reset entry edge 4, where the port's logic is in reset from edge 4
+   BENCH FAIL cycle 291: response port 0: response taken at reset entry edge 4, where the port's logic is in reset from edge 4
+   BENCH FAIL cycle 291: response port 1: response taken at reset entry edge 4, where the port's logic is in reset from edge 4
+
+   cqe_slice, +test=reset +seed=11
+   BENCH FAIL cycle 396: park: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
+   BENCH FAIL cycle 396: resp: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
+   BENCH FAIL cycle 396: disp_req: transfer taken at reset entry edge 2, where the slice is in reset from edge 2
+
+Every pulse of ``reset_engine``, ``reset_both`` and the slice's ``reset``
+run shows late transfers (8, 10 and 9 in all), and the other runs pass. Only the ports whose ready was still high are named, since a port
+that had filled its skid register had already lowered it. On a copy of the
+RTL under ``build/`` whose ready registers and their twins take the reset
+one edge earlier (from the synchroniser's output at the top, from ``rst_n``
+itself in the slice) the three runs pass, with 38, 30 and 8 transfers taken
+at the legal edges and none later.
 
 Not covered
 -----------
@@ -521,6 +566,11 @@ Checks
   high, the seven outputs of the specification are low, and the three ready
   outputs are high again within 8 cycles. Control outputs are never
   unknown out of reset.
+- Reset entry, in the ``reset`` run: while ``rst_n`` is low, ``park_valid``,
+  ``resp_valid`` and ``disp_req_valid`` are high in every cycle. A transfer
+  taken at the first edge with ``rst_n`` low is legal. One taken at the
+  second edge or later, where the slice's registers are in reset, fails the
+  run.
 - At the end every run answers every open record and requests every ready
   one. Every parked record must have been dispatched, no expectation may be
   left, and ``park_has_free`` must be high.
@@ -546,7 +596,8 @@ Runs
    * - ``+test=reset +seed=11``
      - Three ``rst_n`` pulses of 4 cycles in random traffic. A header and a
        response (to a record that the reset freed, so dropped) wait at the
-       ports when the readies rise.
+       ports when the readies rise. While ``rst_n`` is low, every input port
+       with a ready is offered a transfer for the reset entry check.
    * - ``+test=errors +seed=4``
      - Registers outside the mask, responses after the count reached zero
        (one right behind the last, through the same-record bypass), to a
@@ -576,12 +627,41 @@ Runs
        register missing, and patterns), then 30 percent beat gaps, then
        blind count-zero parks.
 
-The ten runs took 0.9 s together in the sign-off command's simulator (run
-``h2_full``), against 16.8 s for the top's twelve (run ``h2_mut``). With
-the ECO revision's slice bench (0.9 s, run ``h2_eco``) and top bench (14.0 s,
-run ``h2_eco_mut``), all bench runs of the project take 32.6 s. A copy
-of the bench also runs in the project's simulator, from four states, in the
-bad inputs below.
+With the reset entry check and the paired window, the sign-off command's
+simulator took these times (``rtl_simulation_s``, runs made while other jobs
+shared the machine, so they vary by about a second):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Run
+     - Seconds
+   * - ``cqe_slice``, ten runs
+     - ``bench_slice_entry``
+     - 0.8
+   * - ``cqe_top``, twelve runs
+     - ``bench_top_paired``
+     - 14.2
+   * - ``cqe_slice_eco``, ten runs
+     - ``bench_slice_eco_h1``
+     - 0.9
+   * - ``cqe_top_eco``, twelve runs
+     - ``bench_top_eco_h1``
+     - 13.4
+   * - all four
+     -
+     - 29.3
+
+The paired window adds about 0.5 s to ``random_targets``. In
+``bench_top_eco_h1`` the runs ``exhaustion``, ``banks`` and ``random`` with
+seeds 1 and 3 fail on the masks, because ``make eco-sources`` puts the
+configuration-field patch into the same copy (design review R12-1), as on
+the unchanged tree (``bench_top_eco_head``, 15.3 s). Before these changes
+the four benches took 32.6 s (runs ``h2_full``, ``h2_mut``, ``h2_eco`` and
+``h2_eco_mut``). A copy of the bench also runs in the project's simulator,
+from four states, in the bad inputs below. That simulator gave the same
+reset entry lines as Verilator for ``+test=reset +seed=11``, run by hand.
 
 Results
 ~~~~~~~
@@ -690,32 +770,72 @@ proof of about a minute was undecided:
 
 The top's whole runs, in release 1.0 and in the hand runs of release 1.1
 (``full_cqe_top``, the same draw), leave six survivors, three of them in
-the top's own logic that neither bench catches. The testbench is locked
-for release 1.1, so they stand as weaknesses of the bench and are not
-proved equivalent:
+the top's own logic. A mutant run of the unchanged release 1.2 sources
+(``mutants_head``, ``signoff run --only mutants`` on a copy of the
+committed tree) drew the same six. Each mutant there sits in one instance
+only, and the table gives what now answers each:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Place and change
-     - Caught by, or open
+     - Why the bench missed it
+     - Caught by, or proof
    * - 1, 97, 107
      - ``cqe_free_list.sv:69``, ``cqe_slice.sv:232`` and ``cqe_slice.sv:537``,
        slice logic
+     - the top never drives the slice into these states
      - the slice bench, as mutants 109, 95 and 94 above
    * - 12
-     - ``cqe_response_queue.sv:55``, ``kept[2]`` held at 1 in the queue's
-       room for two entries
-     - open: caught by no run of either bench; why was not traced
+     - ``cqe_response_queue.sv:55``, ``kept[2]`` held at 1 in the room for
+       two entries of slice 2's response queue, so the queue takes one
+       response a cycle
+     - Only a cycle in which both ports send to slice 2 shows it, and then
+       only as a response that waits one cycle more at its pin. The workload
+       keeps the ports two slices apart, and the random traffic is far below
+       the merge rate, so no run was slowed enough to miss a bound.
+     - ``random_targets``: after its window, both ports send to one slice in
+       every cycle, visiting the slices in turn, for 1,000 cycles, and the
+       run fails below the locked goal of 1,900 responses per 1,000 cycles.
+       The RTL takes 1,944 (``FIGURE merges_per_kcycle_paired``), the mutant
+       1,600.
    * - 99 (control)
-     - ``cqe_park_port.sv:123``, the skid's header flag held at 0 where the
-       main register loads from the skid
-     - open: caught by no run of either bench; why was not traced
+     - ``cqe_park_port.sv:123``, core 2's park port, the skid's header flag
+       held at 0 where the main register loads from the skid
+     - The skid never holds a header. A header reaches the pin only after
+       the previous park's tag return or refusal, when every beat of that
+       park has left the port, or right behind a CONFIG, which leaves the
+       main register in the cycle after it arrives.
+     - equivalent, proved under the crossbar's rule that a tag returns only
+       once the port holds no beat
+       (``mutant_proof_park_port_skid_header``)
    * - 106 (control)
-     - ``cqe_response_port.sv:48``, the response port's reset held off in
-       its accepting flag
-     - open: caught by no run of either bench; why was not traced
+     - ``cqe_response_port.sv:48``, port 0's response port, the reset held
+       off in its accepting flag (the twin of ``resp_ready``)
+     - The flag keeps its value through a reset. At the first edge after
+       the reset a response held at the pin enters the main register while
+       ``resp_ready`` is low, and it is taken a second time once the ready
+       rises. Every record is free after a reset, so both copies are
+       dropped, and ``resp_err`` is the only trace at the ports. A fabric
+       that keeps valid and data stable until the transfer cannot tell them
+       apart.
+     - open on the present RTL: ``mutant_proof_response_port_accepting_reset``
+       fails with that trace. With the change of design review R12-5 the
+       flag takes its reset with the ready, one edge before the main
+       register leaves reset, and is then cleared through the closed
+       ``ports_open`` before that register can load. A hand copy of the RTL
+       with that change proved the mutant equivalent (below).
+
+With the present RTL every run of the new bench fails its reset entry check,
+so the sign-off command's mutant check cannot run on it. We replayed the
+draw of ``mutants_head`` instead: the new bench was built against that run's
+mutated design, each of its 54 mutants was run through the twelve runs, and
+a failure counted only when it was not a reset entry line. Mutant 12 is
+caught, and no mutant that the old bench caught is missed, so the draw gives
+29 of 30 (only 1, slice logic, left) and 16 of 20 control mutants (97 and
+107 in slice logic, 99 proved, 106 open). The sign-off command's own figures
+follow at its next mutant run after the RTL change.
 
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
@@ -723,12 +843,18 @@ The equivalent mutants are proved by ``make mutant-proofs``
 and the mutated module side by side in a miter that asserts equal outputs in
 every cycle, and runs the model checker (property-directed reachability,
 multiclock, with the clock gate wrapper as a latch and an AND) from all
-registers at zero. Each miter assumes the one rule that the slice keeps on
+registers at zero. Each miter assumes the one rule that the design keeps on
 the module's inputs: the tag table sees a count write only with a merge
-claim (``count_write = count_claim && check_accept``), and the dispatch
+claim (``count_write = count_claim && check_accept``), the dispatch
 reader's beats are taken only while valid (``beat_take = beat_valid &&
-disp_load``). Without that rule neither mutant is equivalent at the module's
-ports. Since the header beat goes straight from the header memory, the
+disp_load``), and a park port sees a tag return only while its main
+register is empty (the crossbar returns the tag at the slice's
+``park_done``, after the last beat). Without that rule none of these
+mutants is equivalent at the module's ports; the park port's miter then
+fails at step 19. The response port's miter drives both copies through the
+engine's reset control, holds ``rst_n`` low for the specified 4 edges at
+least, and compares each main or skid register only while its valid is
+set, since the steering reads it only then. Since the header beat goes straight from the header memory, the
 reader's miter also states that the arbiter grants the header memory and
 the banks only to a request (``dispatch_grant = dispatch_request != 0 &&
 ...``): without it, ``mutant_proof_dispatch_request_take`` failed with a
@@ -756,6 +882,31 @@ survivor.
        equivalent, the bad input)
      - FAIL, with a trace
      - 9 s
+   * - ``mutant_proof_park_port_skid_header``
+     - PASS
+     - 33 s
+   * - ``mutant_proof_park_port_skid_header_set`` (a data beat from the skid
+       taken as a header, the bad input)
+     - FAIL, with a trace at step 7
+     - 10 s
+   * - ``mutant_proof_response_port_accepting_reset``
+     - FAIL on the present RTL, with the trace of the second response at
+       step 21; expected PASS
+     - 5 s
+   * - ``mutant_proof_response_port_ready_reset`` (``resp_ready`` without
+       its reset, the bad input)
+     - FAIL, with a trace at step 13
+     - 5 s
+
+The response port's case expects the verdict that the RTL must reach, so
+``make mutant-proofs`` fails until the change of design review R12-5 is in,
+as the reset entry check does. It was run by hand on the copy of the RTL
+under ``build/`` that has the change (the ready registers and their twins
+reset from the synchroniser's output): with the mutant's patch moved to
+the twin's new reset line and the miter connected to the new reset, the
+proof passed in 5 s, and without the reset length assumption it failed at
+step 15 on a one-cycle pulse of ``rst_n``. Once the change is in the RTL,
+the case's patch and the miter's port list follow it.
 
 ``make slice-bench-cases`` applies each mutant under
 ``tests/cases/slice_bench_*`` to a copy of the RTL and runs its named run of

@@ -13,6 +13,8 @@ module cqe_tb;
   localparam int RESET_EDGES    = 5;     // outputs low after this many edges
   localparam int READY_RISE     = 8;     // ready back within this many cycles
   localparam int SYNC_EDGES     = 2;     // synchroniser stages
+  localparam int ENTRY_RESET_EDGE = 4;   // engine registers in reset from this edge after the fall
+  localparam int THROUGHPUT_GOAL = 1900;  // responses per 1000 cycles, locked goal
   localparam int CREDIT_LIMIT   = 255;
 
   // BENCH ALLOWANCES
@@ -24,6 +26,7 @@ module cqe_tb;
   localparam int ENABLE_SETTLE  = 24;
   localparam int PARK_TIMEOUT   = 4000;
   localparam int DRAIN_TIMEOUT  = 20000;
+  localparam int PAIRED_WINDOW  = 1000;
   localparam int RUN_LIMIT      = 30000;
   localparam int FAILURE_LIMIT  = 40;
   localparam int SAFE_FREE_DEPTH = 24;   // stray targets stay this deep in the allocation order
@@ -41,6 +44,7 @@ module cqe_tb;
 
   typedef enum int {
     FABRIC_OFF,
+    FABRIC_PAIRED,
     FABRIC_ROTATION,
     FABRIC_RANDOM_SLICE,
     FABRIC_MIXED,
@@ -154,18 +158,22 @@ module cqe_tb;
   );
 
   // DRIVEN BY THE CORE AND FABRIC MODELS
-  // The models reset with rst_n, so their outputs drop with the pin.
+  // The models reset with rst_n, so their outputs drop with the pin. In the
+  // reset runs every park and response port is offered a transfer instead
+  // while rst_n is low, to see which edges of reset entry still take one.
   logic [CORES-1:0]               park_valid_drive;
   logic [CORES*BEAT_BITS-1:0]     park_data_drive;
   logic [CORES-1:0]               disp_ready_drive;
   logic [CORES-1:0]               credit_drive;
   logic [RESP_PORTS-1:0]          resp_valid_drive;
 
-  assign core_park_valid = park_valid_drive & {CORES{rst_n}};
+  bit                             entry_offer;
+
+  assign core_park_valid = rst_n ? park_valid_drive : {CORES{entry_offer}};
   assign core_park_data = park_data_drive;
   assign core_disp_ready = disp_ready_drive & {CORES{rst_n}};
   assign core_credit = credit_drive & {CORES{rst_n}};
-  assign resp_valid = resp_valid_drive & {RESP_PORTS{rst_n}};
+  assign resp_valid = rst_n ? resp_valid_drive : {RESP_PORTS{entry_offer}};
 
   // BENCH STATE
   string        test_name;
@@ -224,9 +232,11 @@ module cqe_tb;
   response_t    resp_queue [RESP_PORTS][$];
   response_t    resp_current [RESP_PORTS];
   int           rotation [RESP_PORTS];
+  int           pair_slice;
   int           recent_ready [$];
   int           returned_log [$];
   int           same_cycle_pairs;
+  int           same_slice_pairs;
 
   // configuration as the engine must see it
   logic [7:0]   dispatch_mask_history [4];
@@ -244,6 +254,8 @@ module cqe_tb;
   longint       rise_sample;
   logic [CORES-1:0]      park_ready_seen;
   logic [RESP_PORTS-1:0] resp_ready_seen;
+  int           entry_legal;
+  int           entry_late;
 
   // dispatch latency
   longint       precondition_broken;
@@ -517,6 +529,37 @@ module cqe_tb;
     if (resp_err !== 1'b0) fail("resp_err high during engine reset");
   endfunction
 
+  // RESET ENTRY
+  // Edge 1 is the first rising edge after rst_n falls. A transfer is legal
+  // up to edge 3 and lost with the engine's state; from edge 4 on the logic
+  // behind the port is in reset, and no port may take one.
+  function automatic void check_reset_entry();
+    longint edge_number;
+    edge_number = sample - fall_sample + 1;
+    for (int i = 0; i < CORES; i++) begin
+      if (core_park_valid[i] !== 1'b1) begin
+        fail($sformatf("bench: core %0d offered no park beat at reset entry edge %0d", i, edge_number));
+      end else if (edge_number < ENTRY_RESET_EDGE) begin
+        entry_legal += core_park_ready[i] === 1'b1;
+      end else if (core_park_ready[i] !== 1'b0) begin
+        fail($sformatf("core %0d: park beat taken at reset entry edge %0d, where the port's logic is in reset from edge %0d",
+                       i, edge_number, ENTRY_RESET_EDGE));
+        entry_late++;
+      end
+    end
+    for (int p = 0; p < RESP_PORTS; p++) begin
+      if (resp_valid[p] !== 1'b1) begin
+        fail($sformatf("bench: response port %0d offered nothing at reset entry edge %0d", p, edge_number));
+      end else if (edge_number < ENTRY_RESET_EDGE) begin
+        entry_legal += resp_ready[p] === 1'b1;
+      end else if (resp_ready[p] !== 1'b0) begin
+        fail($sformatf("response port %0d: response taken at reset entry edge %0d, where the port's logic is in reset from edge %0d",
+                       p, edge_number, ENTRY_RESET_EDGE));
+        entry_late++;
+      end
+    end
+  endfunction
+
   // OBSERVE RESPONSES
   // Each accepted response gets the latest cycle in which the specification
   // lets its slice merge it, and a record is ready from its last one.
@@ -526,6 +569,9 @@ module cqe_tb;
     if (resp_valid === 2'b11 && resp_ready === 2'b11 && resp_tag[0 +: TAG_BITS] == resp_tag[TAG_BITS +: TAG_BITS] &&
         resp_reg[3:0] == resp_reg[7:4]) begin
       same_cycle_pairs++;
+    end
+    if (resp_valid === 2'b11 && resp_ready === 2'b11 && resp_tag[TAG_BITS-1 -: 2] == resp_tag[2*TAG_BITS-1 -: 2]) begin
+      same_slice_pairs++;
     end
     for (int p = 0; p < RESP_PORTS; p++) begin
       if (resp_valid[p] === 1'b1 && resp_ready[p] === 1'b1) begin
@@ -951,6 +997,17 @@ module cqe_tb;
                 response = valid_response(slice, 1'b0);
               end
             end
+            // Port 0 draws both responses of a pair once both ports are
+            // free, so that the two always reach one slice in one cycle
+            FABRIC_PAIRED: begin
+              if (p == 0 && resp_current[1].tag < 0) begin
+                response = valid_response(pair_slice, 1'b0);
+                if (response.tag >= 0) begin
+                  resp_current[1] = valid_response(pair_slice, 1'b0);
+                  pair_slice = (pair_slice + 1) % SLICES;
+                end
+              end
+            end
             FABRIC_LOW: begin
               slice = random_open_slice();
               if (slice >= 0) begin
@@ -997,6 +1054,9 @@ module cqe_tb;
       end
       if (sample >= fall_sample + RESET_EDGES) begin
         check_reset_outputs();
+      end
+      if (entry_offer) begin
+        check_reset_entry();
       end
       valid_next = '0;
       data_next = '0;
@@ -1355,11 +1415,38 @@ module cqe_tb;
     if (window_idle_offers > 0) begin
       fail($sformatf("bench: the fabric missed %0d offers in the window", window_idle_offers));
     end
+    if (random_targets) begin
+      paired_window();
+    end
+  endtask
+
+  // Both ports send to one slice in every cycle, visiting the slices in turn.
+  // Each slice is still offered one response every two cycles, and its queue
+  // must take both of a cycle's responses at once, so the locked throughput
+  // goal holds here too.
+  task automatic paired_window();
+    int figure;
+    fabric_mode = FABRIC_PAIRED;
+    pair_slice = 0;
+    cycles(100);
+    window_start = sample + 1;
+    window_end = window_start + PAIRED_WINDOW;
+    window_accepted = 0;
+    window_idle_offers = 0;
+    cycles(PAIRED_WINDOW + 2);
+    figure = window_accepted * 1000 / PAIRED_WINDOW;
+    $display("bench: paired window of %0d cycles from %0d, %0d responses, %0d same-slice pairs in all",
+             PAIRED_WINDOW, window_start, window_accepted, same_slice_pairs);
+    $display("FIGURE merges_per_kcycle_paired %0d", figure);
+    if (figure < THROUGHPUT_GOAL) begin
+      fail($sformatf("%0d responses per 1000 cycles with both ports on one slice in each cycle, goal %0d", figure, THROUGHPUT_GOAL));
+    end
   endtask
 
   // RESETS IN MID-TRAFFIC
   task automatic test_resets(int kind);
     random_traffic();
+    entry_offer = kind != 1;
     for (int round = 0; round < 3; round++) begin
       real phase;
       cycles(200 + rng.below(300));
@@ -1386,6 +1473,10 @@ module cqe_tb;
       end
     end
     cycles(300);
+    if (kind != 1) begin
+      $display("bench: reset entry, %0d transfers taken up to edge %0d, %0d from edge %0d on",
+               entry_legal, ENTRY_RESET_EDGE - 1, entry_late, ENTRY_RESET_EDGE);
+    end
   endtask
 
   // ERROR CASES
@@ -1909,6 +2000,9 @@ module cqe_tb;
     sample = 0;
     failures = 0;
     engine_was_low = 0;
+    entry_offer = 0;
+    entry_legal = 0;
+    entry_late = 0;
     rise_sample = -100;
     fall_sample = 0;
     last_clear = 0;
@@ -1929,6 +2023,7 @@ module cqe_tb;
     drops_expected = 0;
     configs_taken = 0;
     same_cycle_pairs = 0;
+    same_slice_pairs = 0;
     set_defaults();
     if (test_name == "dispatch") begin
       // only core 5 gets credits from the reset on
