@@ -526,7 +526,7 @@ every slice is disabled, and dispatch can no longer stop because every
 dispatch enable bit is clear. The logic that decided those cases stays in
 place, so a refusal with no slice enabled and a cycle with no dispatch enable
 bit set are unreachable in this revision, and its coverage excludes them
-(doc/verification.rst).
+(*Verification*, "Configuration-field revision").
 
 Resets
 ------
@@ -562,14 +562,18 @@ inside. Every register uses the synchronised reset as a synchronous reset.
        ``pb_rst_n`` rises
 
 Reset entry is counted in rising ``clk`` edges from the first one after
-``rst_n`` falls (edge 1). The engine's registers take their reset values from
-edge 4 on, while ``rst_n`` stays low. ``core_park_ready`` and ``resp_ready``
-fall at edge 3 and stay low, so the last transfer that a port can take is at
-edge 3, before its logic is reset, and none is taken at edge 4 or later. A
-transfer taken at edge 3 or earlier is lost with the rest of the engine's
-state, as the cores and the fabric restart with it. Where ``rst_n`` falls
-within a synchroniser's setup window, every edge named here moves by one
-together.
+``rst_n`` falls (edge 1). The top's registers take their reset values from
+edge 4 on, while ``rst_n`` stays low, and the slices' registers from edge 5
+on. ``core_park_ready`` and ``resp_ready`` fall at edge 3 and stay low, so
+the last transfer that a port can take is at edge 3, before its logic is
+reset, and none is taken at edge 4 or later. The top's readies towards the
+slices (``ready_ready`` of the ready queue and ``disp_ready`` of the
+dispatch crossbar) also fall at edge 3, so the top takes no record or
+dispatch beat from a slice at edge 4, when its own registers are reset and
+the slice's are not yet. A transfer taken at edge 3 or earlier is lost with
+the rest of the engine's state, as the cores and the fabric restart with
+it. Where ``rst_n`` falls within a synchroniser's setup window, every edge
+named here moves by one together.
 
 Pass-through
 ------------

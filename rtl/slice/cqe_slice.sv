@@ -44,11 +44,17 @@ module cqe_slice (
   assign scan_out = '0;
 
   // RESET
+  // The readies take rst_n itself, one edge ahead of the slice's registers,
+  // so that no port takes a transfer at the edge at which its logic enters
+  // reset. They stay low until both have risen again.
   logic reset_n;
+  logic port_reset_n;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
+
+  assign port_reset_n = rst_n && reset_n;
 
   // SLICE INDEX
   logic [1:0] index;
@@ -90,17 +96,23 @@ module cqe_slice (
       park_position      <= '0;
       park_capture_valid <= 1'b0;
       park_skid_valid    <= 1'b0;
-      park_open          <= 1'b0;
-      park_ready         <= 1'b0;
     end else begin
       if (park_transfer) begin
         park_position <= park_position == 3'(cqe_pkg::PARK_BEATS) ? 3'd0 : park_position + 3'd1;
       end
       park_capture_valid <= park_transfer || (park_skid_valid && park_capture_valid);
       park_skid_valid    <= park_skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      park_open  <= 1'b0;
+      park_ready <= 1'b0;
+    end else begin
       // a slice moves one park or dispatch beat a cycle, dispatch first
-      park_open          <= !park_skid_next && !disp_valid_next;
-      park_ready         <= !park_skid_next && !disp_valid_next;
+      park_open  <= !park_skid_next && !disp_valid_next;
+      park_ready <= !park_skid_next && !disp_valid_next;
     end
   end
 
@@ -156,15 +168,21 @@ module cqe_slice (
     if (!reset_n) begin
       resp_head_valid <= 1'b0;
       resp_skid_valid <= 1'b0;
-      resp_open       <= 1'b0;
-      resp_ready      <= 1'b0;
     end else begin
       if (resp_advance) begin
         resp_head_valid <= resp_skid_valid || resp_transfer;
       end
       resp_skid_valid <= resp_skid_next;
-      resp_open       <= !resp_skid_next;
-      resp_ready      <= !resp_skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      resp_open  <= 1'b0;
+      resp_ready <= 1'b0;
+    end else begin
+      resp_open  <= !resp_skid_next;
+      resp_ready <= !resp_skid_next;
     end
   end
 
@@ -214,13 +232,19 @@ module cqe_slice (
     if (!reset_n) begin
       request_capture_valid <= 1'b0;
       request_skid_valid    <= 1'b0;
-      request_open          <= 1'b0;
-      disp_req_ready        <= 1'b0;
     end else begin
       request_capture_valid <= request_transfer || (request_skid_valid && request_capture_valid);
       request_skid_valid    <= request_skid_next;
-      request_open          <= !request_skid_next;
-      disp_req_ready        <= !request_skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      request_open   <= 1'b0;
+      disp_req_ready <= 1'b0;
+    end else begin
+      request_open   <= !request_skid_next;
+      disp_req_ready <= !request_skid_next;
     end
   end
 

@@ -4,6 +4,7 @@ module cqe_dispatch_crossbar
 (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               ports_reset_n,
   input  logic                               scan_en,
   // slices
   input  logic [SLICES-1:0]                  disp_valid,
@@ -75,7 +76,6 @@ module cqe_dispatch_crossbar
       dispatch_done <= '0;
       main_valid <= '0;
       skid_valid <= '0;
-      disp_ready <= '0;
     end else begin
       header_sent <= slice_fire & first_beat;
       dispatch_done <= core_done;
@@ -86,6 +86,14 @@ module cqe_dispatch_crossbar
       end
       main_valid <= ~main_load | skid_valid | slice_fire;
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // As the ready queue's ready: an edge ahead of the crossbar's reset.
+  always_ff @(posedge clk) begin
+    if (!ports_reset_n || !reset_n) begin
+      disp_ready <= '0;
+    end else begin
       disp_ready <= ~skid_valid_next;
     end
   end

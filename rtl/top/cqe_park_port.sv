@@ -4,6 +4,7 @@ module cqe_park_port
 (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 ports_reset_n,
   input  logic                 ports_open,
   input  logic                 scan_en,
   // core pins
@@ -101,12 +102,20 @@ module cqe_park_port
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       waiting_return <= 1'b0;
-      accepting <= 1'b0;
-      core_park_ready <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
       waiting_return <= waiting_return_next;
+    end
+  end
+
+  // READY
+  // Reset one edge ahead of the port's logic: see cqe_reset_control.
+  always_ff @(posedge clk) begin
+    if (!ports_reset_n) begin
+      accepting <= 1'b0;
+      core_park_ready <= 1'b0;
+    end else begin
       accepting <= accepting_next;
       core_park_ready <= accepting_next;
     end

@@ -4,6 +4,7 @@ module cqe_ready_queue
 (
   input  logic                                 clk,
   input  logic                                 reset_n,
+  input  logic                                 ports_reset_n,
   // slices
   input  logic [SLICES-1:0]                    ready_valid,
   output logic [SLICES-1:0]                    ready_ready,
@@ -60,9 +61,18 @@ module cqe_ready_queue
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage_valid <= '0;
-      ready_ready <= '0;
     end else begin
       stage_valid <= ready_valid & ready_ready;
+    end
+  end
+
+  // The slices leave reset an edge after the top and enter it an edge
+  // later, so the ready falls an edge ahead of the queue's reset and rises
+  // only once the queue is out of it.
+  always_ff @(posedge clk) begin
+    if (!ports_reset_n || !reset_n) begin
+      ready_ready <= '0;
+    end else begin
       ready_ready <= '1;
     end
   end

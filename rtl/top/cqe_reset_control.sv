@@ -5,6 +5,7 @@ module cqe_reset_control (
   input  logic pb_clk,
   input  logic pb_rst_n,
   output logic engine_reset_n,
+  output logic ports_reset_n,
   output logic ports_open,
   output logic pb_north_reset_n,
   output logic pb_south_reset_n
@@ -24,6 +25,10 @@ module cqe_reset_control (
   always_ff @(posedge clk) begin
     engine_reset_n <= engine_sync_n;
   end
+
+  // The port readies are reset one edge ahead of the logic behind them, so
+  // that no transfer is taken at the edge at which that logic enters reset.
+  assign ports_reset_n = engine_sync_n;
 
   // Two cycles of warm-up let the slices leave their own reset register
   // and report park_has_free before any port ready rises

@@ -4,6 +4,7 @@ module cqe_response_port
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                ports_reset_n,
   input  logic                ports_open,
   input  logic                scan_en,
   // pins
@@ -48,11 +49,19 @@ module cqe_response_port
     if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      accepting <= 1'b0;
-      resp_ready <= 1'b0;
     end else begin
       main_valid <= !main_load || skid_valid || arrival;
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // READY
+  // Reset one edge ahead of the port's logic: see cqe_reset_control.
+  always_ff @(posedge clk) begin
+    if (!ports_reset_n) begin
+      accepting <= 1'b0;
+      resp_ready <= 1'b0;
+    end else begin
       accepting <= accepting_next;
       resp_ready <= accepting_next;
     end

@@ -4,6 +4,7 @@ module cqe_response_steering
 (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                ports_reset_n,
   input  logic                                ports_open,
   input  logic                                scan_en,
   // response pins
@@ -54,22 +55,23 @@ module cqe_response_steering
   // PIN REGISTERS
   for (genvar p = 0; p < RESP_PORTS; p++) begin : g_port
     cqe_response_port u_port (
-      .clk        (clk),
-      .reset_n    (reset_n),
-      .ports_open (ports_open),
-      .scan_en    (scan_en),
-      .resp_valid (resp_valid[p]),
-      .resp_ready (resp_ready[p]),
-      .resp_tag   (resp_tag[p]),
-      .resp_reg   (resp_reg[p]),
-      .resp_data  (resp_data[p]),
-      .main_valid (main_valid[p]),
-      .skid_valid (skid_valid[p]),
-      .main_tag   (main_tag[p]),
-      .skid_tag   (skid_tag[p]),
-      .main_reg   (main_reg[p]),
-      .main_data  (main_data[p]),
-      .main_pop   (main_pop[p])
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .ports_reset_n (ports_reset_n),
+      .ports_open    (ports_open),
+      .scan_en       (scan_en),
+      .resp_valid    (resp_valid[p]),
+      .resp_ready    (resp_ready[p]),
+      .resp_tag      (resp_tag[p]),
+      .resp_reg      (resp_reg[p]),
+      .resp_data     (resp_data[p]),
+      .main_valid    (main_valid[p]),
+      .skid_valid    (skid_valid[p]),
+      .main_tag      (main_tag[p]),
+      .skid_tag      (skid_tag[p]),
+      .main_reg      (main_reg[p]),
+      .main_data     (main_data[p]),
+      .main_pop      (main_pop[p])
     );
 
     assign target[p] = main_tag[p][TAG_BITS-1 -: SLICE_BITS];

@@ -41,6 +41,7 @@ module cqe_top
   localparam int SLICE_BITS = TAG_BITS - RECORD_BITS;
 
   logic                                 engine_reset_n;
+  logic                                 ports_reset_n;
   logic                                 ports_open;
   logic                                 pb_north_reset_n;
   logic                                 pb_south_reset_n;
@@ -104,6 +105,7 @@ module cqe_top
     .pb_clk           (pb_clk),
     .pb_rst_n         (pb_rst_n),
     .engine_reset_n   (engine_reset_n),
+    .ports_reset_n    (ports_reset_n),
     .ports_open       (ports_open),
     .pb_north_reset_n (pb_north_reset_n),
     .pb_south_reset_n (pb_south_reset_n)
@@ -114,6 +116,7 @@ module cqe_top
     cqe_park_port u_park_port (
       .clk                  (clk),
       .reset_n              (engine_reset_n),
+      .ports_reset_n        (ports_reset_n),
       .ports_open           (ports_open),
       .scan_en              (scan_en),
       .core_park_valid      (core_park_valid[c]),
@@ -177,6 +180,7 @@ module cqe_top
   cqe_response_steering u_response_steering (
     .clk               (clk),
     .reset_n           (engine_reset_n),
+    .ports_reset_n     (ports_reset_n),
     .ports_open        (ports_open),
     .scan_en           (scan_en),
     .resp_valid        (resp_valid),
@@ -193,14 +197,15 @@ module cqe_top
 
   // READY QUEUE
   cqe_ready_queue u_ready_queue (
-    .clk          (clk),
-    .reset_n      (engine_reset_n),
-    .ready_valid  (slice_ready_valid),
-    .ready_ready  (slice_ready_ready),
-    .ready_record (slice_ready_record),
-    .head_valid   (head_valid),
-    .head_tag     (head_tag),
-    .pop          (pop)
+    .clk           (clk),
+    .reset_n       (engine_reset_n),
+    .ports_reset_n (ports_reset_n),
+    .ready_valid   (slice_ready_valid),
+    .ready_ready   (slice_ready_ready),
+    .ready_record  (slice_ready_record),
+    .head_valid    (head_valid),
+    .head_tag      (head_tag),
+    .pop           (pop)
   );
 
   // DISPATCH
@@ -225,6 +230,7 @@ module cqe_top
   cqe_dispatch_crossbar u_dispatch_crossbar (
     .clk             (clk),
     .reset_n         (engine_reset_n),
+    .ports_reset_n   (ports_reset_n),
     .scan_en         (scan_en),
     .disp_valid      (slice_disp_valid),
     .disp_ready      (slice_disp_ready),
@@ -540,6 +546,12 @@ module cqe_top
         header_fresh[c] |-> core_pending[c])
       else $error("cqe_top: header beat at core %0d without a pop for the core", c);
   end
+
+  // The top takes nothing from a slice at an edge at which its registers are
+  // reset, since the slices enter reset an edge later (interface, Resets).
+  a_slice_transfer_in_reset: assert property (@(posedge clk)
+      !engine_reset_n |-> !(|(slice_ready_valid & slice_ready_ready)) && !(|(slice_disp_valid & slice_disp_ready)))
+    else $error("cqe_top: a slice's ready record or dispatch beat taken while the top is in reset");
 `endif
 
 endmodule
