@@ -57,6 +57,12 @@ proc pin_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max]
 }
 
+# A branch's arrival is that of its driver's output pin; the clock port's
+# net goes by a pin that it drives.
+proc driver_arrival {driver} {
+  return [pin_arrival $driver]
+}
+
 # Nets of the tree from a clock net down through buffers and inverters,
 # without gated branches, each with its driver's output pin. The tree builder
 # may put an inverter pair high in the tree (the top's has one under its root
@@ -194,6 +200,41 @@ proc feed_from {buffer net} {
   return $length
 }
 
+# ROOT DELAY
+# Puts buffers between a clock's port and the tree below it, beside the
+# tree's root, which moves every register's clock later by their delay. The
+# port's own net stays a branch, for macro pins that must lead the registers
+# by more than a feed from the root allows.
+proc delay_tree_root {clock count master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads {}
+  foreach term [$port_net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  lassign [inst_location [[lindex $loads 0] getInst]] x y
+  set previous $port_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master "${clock}_root_delay_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "${clock}_root_delay_${index}_net"]
+    $previous setSigType CLOCK
+    [$buffer findITerm Y] connect $previous
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $previous
+  }
+  estimate_parasitics -placement
+  puts [format "CLOCK %s: %d buffers ahead of the tree's root, registers' mean arrival now %.1f ps" \
+    $clock $count [mean_register_arrival $clock]]
+}
+
 # Hangs each detached pin on the tree of the clock whose port has its name,
 # aiming its arrival at the mean of the registers less early_by. The buffer
 # stands beside the pin on the side of the logic and is fed from a branch of
@@ -256,8 +297,18 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
   set mean [mean_register_arrival $clock]
   set target [expr {$mean - $early_by}]
   puts [format "CLOCK %s registers' mean arrival %.1f ps, macro clock pins aimed at %.1f ps" $clock $mean $target]
-  set branches {}
-  foreach branch [tree_branches [[$block findBTerm $clock] getNet]] {
+  # The clock port's own net is a branch too, the earliest of all, for a pin
+  # that must lead the registers by more than the root buffer allows.
+  set port_net [[$block findBTerm $clock] getNet]
+  set port_load ""
+  foreach term [$port_net getITerms] {
+    if {[$term isInputSignal]} {
+      set port_load "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      break
+    }
+  }
+  set branches [list [list $port_net $port_load ""]]
+  foreach branch [tree_branches $port_net] {
     if {![string match {*_clock_buffer*} [[lindex $branch 2] getName]]} {
       lappend branches $branch
     }
@@ -300,8 +351,12 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
         if {[lsearch -exact $tried [$branch_net getName]] >= 0} {
           continue
         }
-        set arrival [pin_arrival $driver]
-        lassign [inst_location $driver_inst] x y
+        set arrival [driver_arrival $driver]
+        if {$driver_inst eq ""} {
+          lassign [net_driver_location $branch_net] x y
+        } else {
+          lassign [inst_location $driver_inst] x y
+        }
         set distance [expr {(abs($x - $buffer_x) + abs($y - $pin_y)) / double($dbu)}]
         # 1 ps off the aim weighs as 4 um of feed
         set cost [expr {4.0 * abs($arrival + $fixed + $per_um * $distance - $target) + $distance}]
@@ -318,7 +373,7 @@ proc hang_clock_pins {detached clock early_by buffer_master} {
       set length [feed_from $buffer $branch_net]
       set reached [pin_arrival "[$inst getName]/$pin"]
       set error [expr {$reached - $target}]
-      set fixed [expr {$reached - [pin_arrival $driver] - $per_um * $length}]
+      set fixed [expr {$reached - [driver_arrival $driver] - $per_um * $length}]
       set slew [get_property [get_pins "$name/A"] slew_max]
       puts [format "CLOCK %s/%s on %s: %.1f ps, %.1f ps off its aim, %.0f um of feed, %.1f ps slew at its buffer" \
         [$inst getName] $pin [$branch_net getName] $reached $error $length $slew]

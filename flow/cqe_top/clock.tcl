@@ -17,6 +17,14 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 50 -sink_clu
   {*}[tool_options CTS_OPTIONS]
 set ::feed_segment 100.0
 
+# ROOT DELAY
+# A slice's own tree takes about 280 ps at SS, so its pin must lead the top's
+# registers by that. The far slices' pins lie about 210 um from the root, and
+# their feeds reached them 37 to 98 ps behind that aim once the spares made
+# the tree shallower (498 to 503 buffers in place of 738). Buffers ahead of
+# the root move the registers later, and the slices feed from the port.
+delay_tree_root clk $root_delay_buffers BUFx12f_ASAP7_75t_R
+
 # SLICES ON THE REGISTER TREE
 # The tree builder clocks the slices ahead of the top's registers by a
 # latency of its own reading. Each slice's clock pin is hung again so that it

@@ -52,6 +52,12 @@ set south_strip 48.0
 # global placement did not converge (overflow 0.40).
 set north_rows 16
 
+# CLOCK TREE
+# Buffers ahead of the register tree's root (flow/cqe_top/clock.tcl). Three
+# were the fewest that let the far slices' feeds reach their aim on the tree
+# of 503 buffers; the fourth leaves them a buffer's delay to spare.
+set root_delay_buffers 4
+
 # SPARE CELLS
 # Label, instance pattern and islands of each unit; a group in the pattern
 # makes one unit of each value. The configuration-field change, mapped on
