@@ -855,3 +855,75 @@ outputs.
    :width: 100%
 
    Spare islands (red) in the placed top.
+
+ECO: configuration fields in metal
+----------------------------------
+
+The third revision, ``cqe_top_meco``, changes the top's configuration decoder
+(*Bestla-CQE interface*, "ECO revision: configuration fields") once the base
+layers are frozen, in metal alone. It is the routed base top with the change
+built from its spare cells, and its slices are the park write priority
+slices. Sign-off judges it with the base top's limits and a ``[frozen]``
+table against the base top's routed DEF: ``base_layers``, ``placement``,
+``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline`` kept, M6
+and M7 with their vias held under ``layers``, and goals of zero on cells
+added, removed, resized and moved.
+
+Mapping
+~~~~~~~
+
+Each mask register gets new next-state logic. Bit b of a mask is a chain of
+eight 2:1 muxes, core 0 first, each passing core c's field bit when core c's
+select is high, so that the highest core with a nonzero field wins. The
+chain starts from the register's own value, and a NAND with the engine reset
+loads 1 in reset, as before. A core's select is its CONFIG valid ANDed with
+the OR of its field: two NOR and two NAND gates and an inverter for the
+4-bit slice field, four NOR, two NAND, an OA21 and an inverter for the 8-bit
+dispatch field. In all the change takes 226 gates:
+
+======================  =====  ==========================================
+Cell                    Count  Use
+======================  =====  ==========================================
+``AO22x1``              96     mux stages, 8 for each of the 12 mask bits
+``NOR2x1``              48     field ORs
+``NAND2x1``             44     field ORs, selects, reset term of ``D``
+``INVx1``               30     select complements, chain outputs, reset
+``OA21x2``              8      dispatch selects
+======================  =====  ==========================================
+
+The old next-state logic stays placed with its outputs cut at the mask
+registers' ``D`` pins, and the error flag's logic, which reads the raw
+valids, is untouched. ``flow/cqe_top/meco.tcl`` finds the valids, the
+fields and the reset where they enter the decoder, through the buffers and
+inverters that layout added, by the registers behind them, and takes the
+nearest free spare of each kind to the decoder's centre. On a trial top
+with spares in place of fill cells, the farthest spare taken lay 12 um from
+the decoder, and the netlist was proved equal to the patched RTL.
+
+Routing
+~~~~~~~
+
+``flow/common/meco.tcl`` needs none of the placement, fill or repair steps
+of the park priority ECO's driver. It reads the base DEF, makes the
+connections, and routes in a session of its own in which every other net is
+special, its wires special wires, so that the router cannot move it. Only
+the change's nets are regular there:
+
+- new nets, from a spare's output to its readers;
+- nets rerouted whole, the island tie nets that lose the inputs of the
+  spares taken and the old next-state nets, now cut;
+- branch nets: a net of the base that gains readers (a field, a valid, the
+  reset, a mask's value) keeps its wires, and a branch joins the new
+  readers to a tap, a block pin laid on the net's own wire nearest to them.
+  That wire is split around the tap in the routing session so that the
+  router can reach it.
+
+The change is routed on M2 to M5. ``scripts/meco_splice.py`` then copies the
+new wiring into the edited base DEF: new and rerouted nets take the session's
+wires, and a branch's wires are added to its net's own. The spliced layout
+is finished as the other levels are (netlist, extraction, timing), and the
+router's check runs on it whole. A timing miss would be fixed only with
+other spares.
+
+The masks made again are M1 to M5 and the vias V1 to V4; the cell layers,
+M6, M7 and everything above stay as in the base.

@@ -75,11 +75,13 @@ dict for {name new_iterms} $branch_nets {
     set box [$shape getBox]
     set width [expr {min([$box dx], [$box dy])}]
     set length [expr {max([$box dx], [$box dy])}]
-    if {$level < $lowest || $level > $highest || $length < 30 * $width} {
+    if {$level < $lowest || $level > $highest || $length < 12 * $width} {
       continue
     }
+    # A tap keeps 14 wire widths from the wire's ends, or sits in the middle
+    # of a shorter wire, which is taken only 20 um nearer than a long one.
     set horizontal [expr {[$box dx] > [$box dy]}]
-    set margin [expr {14 * $width}]
+    set margin [expr {min(14 * $width, $length / 2)}]
     if {$horizontal} {
       set tap_x [expr {max([$box xMin] + $margin, min([$box xMax] - $margin, $x))}]
       set tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -88,6 +90,9 @@ dict for {name new_iterms} $branch_nets {
       set tap_y [expr {max([$box yMin] + $margin, min([$box yMax] - $margin, $y))}]
     }
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$length < 30 * $width} {
+      set distance [expr {$distance + 20000}]
+    }
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $layer $tap_x $tap_y $width $horizontal \
         [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
