@@ -11,7 +11,7 @@ LEVELS  := cqe_slice cqe_top
 # parasitics that sign-off judges, build/LEVEL/extract/parasitics/CORNER.spef
 # (CORNER in SS, TT, FF), made by mk/extract.mk. Named here because the rules
 # of the included files take them as inputs.
-EXTRACT_LEVELS  := cqe_slice cqe_top cqe_slice_eco cqe_top_eco
+EXTRACT_LEVELS  := cqe_slice cqe_top cqe_slice_eco cqe_top_eco cqe_top_meco
 EXTRACT_CORNERS := SS TT FF
 signoff_spef    = build/$(1)/extract/parasitics/$(call upper,$(2)).spef
 upper           = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -34,7 +34,9 @@ bench:
 # compare the views with the routed levels, and writes the hand-off; every
 # step runs, and the target fails at the end if any of them failed.
 # The ECO revision follows the base: its slice is the routed base slice with
-# the ECO's edit, under the base top.
+# the ECO's edit, under the base top. The metal-only revision is the routed
+# base top changed from its spares, over the ECO slices, proved equal to its
+# patched RTL before its sign-off run.
 signoff:
 	$(MAKE) gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top
 	status=0; \
@@ -49,6 +51,10 @@ signoff:
 	$(SIGNOFF) run signoff/cqe_slice_eco.toml -j $(THREADS) --out build/signoff/full_cqe_slice_eco || status=1; \
 	$(SIGNOFF) run signoff/cqe_top_eco.toml -j $(THREADS) --out build/signoff/full_cqe_top_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) gds-cqe_top_meco build/cqe_top_meco/synth/cqe_top.v || status=1; \
+	$(MAKE) eqcheck-cqe_top_meco || status=1; \
+	$(SIGNOFF) run signoff/cqe_top_meco.toml -j $(THREADS) --out build/signoff/full_cqe_top_meco || status=1; \
+	$(MAKE) meco-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -58,8 +64,8 @@ signoff:
 # strip's VDD and VSS straps. feed-points writes them into the top's sign-off configuration from
 # the routed layout; feed-points-check fails if the configuration is stale.
 FEED_ROWS := --first 14.04 --pitch 27.7 --rows 9
-# Both revisions of the top share the layout, and so the points.
-FEED_CONFIGS := signoff/cqe_top.toml signoff/cqe_top_eco.toml
+# The revisions of the top share the layout below M6, and so the points.
+FEED_CONFIGS := signoff/cqe_top.toml signoff/cqe_top_eco.toml signoff/cqe_top_meco.toml
 feed-points: build/cqe_top/5_finish.def
 	for config in $(FEED_CONFIGS); do \
 	  python3 scripts/feed_points.py --def $< --config $$config $(FEED_ROWS) || exit 1; done
@@ -95,11 +101,12 @@ handoff_level = out=build/handoff/$(1); rm -rf $$out; mkdir -p $$out; \
 
 handoff: gds-cqe_slice views-cqe_slice gds-cqe_top views-cqe_top mode-sdc-cqe_slice mode-sdc-cqe_top \
     gds-cqe_slice_eco views-cqe_slice_eco gds-cqe_top_eco views-cqe_top_eco mode-sdc-cqe_slice_eco \
-    mode-sdc-cqe_top_eco extract
+    mode-sdc-cqe_top_eco gds-cqe_top_meco views-cqe_top_meco mode-sdc-cqe_top_meco extract
 	$(call handoff_level,cqe_slice,cqe_slice,cqe_slice,cqe_slice)
 	$(call handoff_level,cqe_top,cqe_top,cqe_top,cqe_top)
 	$(call handoff_level,cqe_slice_eco,cqe_slice,cqe_slice_eco,cqe_slice_eco)
 	$(call handoff_level,cqe_top_eco,cqe_top,cqe_top,cqe_top_eco)
+	$(call handoff_level,cqe_top_meco,cqe_top,cqe_top_meco,cqe_top_meco)
 	python3 scripts/manifest.py --handoff build/handoff --list scripts/handoff.list
 
 clean:

@@ -665,26 +665,22 @@ Spare cells
 -----------
 
 Release 1.2 places spare cells at both levels, so that late functional
-changes can be made in metal alone. The first such change is at the top:
-each core's CONFIG valid is ANDed with the OR of its 4-bit slice field and,
-apart from that, with the OR of its 8-bit dispatch field, and the two masks
-then take their priority selection each from its own qualified valids.
-That takes 80 to 96 two-input gates for the qualifiers (10 to 12 a core)
-and, where the two masks share one selection today, a second priority chain
-of about 20 gates plus the rewiring of the slice field's AND-OR terms onto
-it. We plan for up to about 200 gate spares between the configuration
-decoder and the eight park ports.
+changes can be made in metal alone. The first such change is at the top,
+the configuration fields (section "ECO: configuration fields in metal"),
+and it was mapped on trial onto spares before the islands were sized: it
+takes 226 gates within about 20 um of the configuration decoder, 96 of them
+``AO22`` muxes. The decoder's islands and the mix were sized from that.
 
-Spares stand in islands of one fixed mix. Every island holds 20 cells:
+Spares stand in islands of one fixed mix. Every island holds 27 cells:
 
 =====================================  =====  ==================================
 Cell                                   Count  Use
 =====================================  =====  ==================================
 ``NAND2x1`` (LVT)                      4      AND and OR trees
 ``NOR2x1`` (LVT)                       4      AND and OR trees
-``INVx1`` (LVT)                        3      polarity, mux select
+``INVx1`` (LVT)                        4      polarity, mux select
 ``AO21x1`` (LVT)                       1      priority terms
-``AO22x1`` (LVT)                       2      AND-OR terms, 2:1 mux with an
+``AO22x1`` (LVT)                       8      AND-OR terms, 2:1 mux with an
                                               inverter on the select
 ``OA21x2`` (LVT)                       1      OR-AND terms
 ``OA22x2`` (LVT)                       1      OR-AND terms
@@ -696,7 +692,7 @@ Cell                                   Count  Use
 The ASAP7 library has no multiplexer cell, so a 2:1 mux is an ``AO22`` with
 an ``INV`` on its select. Gates are LVT because a threshold cannot be
 swapped in a metal-only change and the decoder's paths cross the die. An
-island is 8.3 um of cells in a row, 2.25 um2. Gate inputs are tied to the
+island is 11.4 um of cells in four rows of 3.6 um. Gate inputs are tied to the
 island's two tie cells, every other cell to the high one, and gate outputs
 stay open. Gates and tie cells are dont_touch. The flops are not, because
 the tree builder stops on a dont_touch sink.
@@ -733,31 +729,32 @@ slice  park assembly               ``u_park.``                       1
 slice  dispatch reader             ``u_dispatch.``                   1
 slice  tag table                   ``u_tag_table.``                  1
 slice  free-record FIFO            ``u_free_list.``                  1
-top    configuration decoder       ``u_config_decoder.``             6
+top    configuration decoder       ``u_config_decoder.``             14
 top    park ports                  ``g_core[c].u_park_port.``        1 each
 top    dispatcher                  ``u_dispatcher.``                 2
 top    ready queue                 ``u_ready_queue.``                1
 top    response steering           ``u_response_steering.``          2
-top    dispatch crossbar           ``u_dispatch_crossbar.``          3
-top    park crossbar               ``u_park_crossbar.``              2
+top    dispatch crossbar           ``u_dispatch_crossbar.``          2
+top    park crossbar               ``u_park_crossbar.``              1
 =====  ==========================  ================================  =======
 
 =====  =======  =====  =====  =====  =====  ======================
 Level  Islands  Cells  Gates  Flops  Ties   Share of synthesized
                                             cells
 =====  =======  =====  =====  =====  =====  ======================
-slice  10       200    160    20     20     1.5% of 13,206
-top    24       480    384    48     48     1.7% of 28,196
+slice  10       270    230    20     20     1.7% of 13,206
+top    30       810    690    60     60     2.4% of 28,196
 =====  =======  =====  =====  =====  =====  ======================
 
-The decoder's six islands and the eight at the park ports hold 224 gates.
-At the top the decoder's islands stand at the south end of the east column
-and in the east end of the strip below it, the park ports' islands in the
-south strip near their ports' cells, and the crossbars' islands along the
-strip.
-Mapping the qualifiers next to the decoder, whose inputs already carry each
+The top's share is above the 2% planned because of the decoder's 14
+islands: 322 gates, of which the configuration-field change takes 226 (96 of
+the 112 ``AO22``), leaving 96 near the decoder for a later change. At the
+top the decoder's islands stand at the south end of the east column and in
+the east end of the strip below it, the park ports' islands in the south
+strip near their ports' cells, and the crossbars' islands along the strip.
+Mapping the change next to the decoder, whose inputs already carry each
 core's valid and both fields, needs no new wire across the die. The park
-ports' islands serve a mapping that forms each qualified valid at its port.
+ports' islands serve a change that forms a signal at its port.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~

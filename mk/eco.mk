@@ -82,3 +82,19 @@ eco-checks:
 	$(MAKE) scan-shift xcheck flat-timing targets $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) model-compare-eco || status=1; \
 	exit $$status
+
+# THE PROJECT'S OWN CHECKS ON THE METAL-ONLY REVISION
+# The top's checks on the revision's netlist and layout, over the ECO slices;
+# the slices' own are the ECO revision's.
+MECO_CHECK_VARS := GLS_NETLIST_cqe_top=build/cqe_top_meco/5_finish.v \
+  GLS_BLOCKS_cqe_top=build/cqe_slice_eco/5_finish.v \
+  SCAN_OUT_cqe_top=build/cqe_top_meco/scan_shift XCHECK_OUT_cqe_top=build/cqe_top_meco/xcheck \
+  FLAT_OUT=build/flat_meco FLAT_TOP_NETLIST=build/cqe_top_meco/5_finish.v \
+  FLAT_SLICE_NETLIST=build/cqe_slice_eco/5_finish.v FLAT_SLICE_LEVEL=cqe_slice_eco FLAT_TOP_LEVEL=cqe_top_meco \
+  TARGETS_SLICE_DEF=build/cqe_slice_eco/5_finish.def TARGETS_TOP_DEF=build/cqe_top_meco/5_finish.def \
+  SIGNOFF_RUN_cqe_slice=full_cqe_slice_eco SIGNOFF_RUN_cqe_top=full_cqe_top_meco
+
+.PHONY: meco-checks
+meco-checks:
+	$(MAKE) scan-shift-cqe_top xcheck-cqe_top flat-timing targets $(MECO_CHECK_VARS)
+

@@ -8,6 +8,7 @@ EXTRACT_INPUTS_cqe_slice     := build/cqe_slice/5_finish.def
 EXTRACT_INPUTS_cqe_top       := build/cqe_top/5_finish.def build/cqe_slice/views/cqe_slice.lef
 EXTRACT_INPUTS_cqe_slice_eco := build/cqe_slice_eco/5_finish.def
 EXTRACT_INPUTS_cqe_top_eco   := build/cqe_top/5_finish.def build/cqe_slice_eco/views/cqe_slice.lef
+EXTRACT_INPUTS_cqe_top_meco  := build/cqe_top_meco/5_finish.def build/cqe_slice_eco/views/cqe_slice.lef
 
 # extract_run: $(1) configuration, $(2) output folder, $(3) log
 extract_run = $(SIGNOFF) run $(1) --only parasitics --out $(2) > $(3) 2>&1 \
