@@ -15,6 +15,7 @@ FLAT_SDC           ?= constraints/cqe_top.sdc
 FLAT_TOP_LEVEL     ?= cqe_top
 FLAT_SLICE_LEVEL   ?= cqe_slice
 FLAT_SLICE_NETLIST ?= build/cqe_slice/5_finish.v
+FLAT_TOP_NETLIST   ?= build/cqe_top/5_finish.v
 FLAT_CORNERS       := ss tt ff
 FLAT_RUNS          := $(foreach mode,func shift,$(addprefix $(mode)_,$(FLAT_CORNERS)))
 
@@ -23,7 +24,7 @@ flat_slice_spef = $(or $(FLAT_SLICE_SPEF),$(call signoff_spef,$(FLAT_SLICE_LEVEL
 
 flat_run = mkdir -p $(FLAT_OUT)/$(1)_$(2) && \
   SDC_MODE=$(1) CORNER=$(2) REPORTS=$(FLAT_OUT)/$(1)_$(2) SDC=$(FLAT_SDC) TOP_SPEF=$(call flat_top_spef,$(2)) \
-  SLICE_SPEF=$(call flat_slice_spef,$(2)) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  SLICE_SPEF=$(call flat_slice_spef,$(2)) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(FLAT_OUT)/$(1)_$(2)/flat.log \
   scripts/flat_timing.tcl > /dev/null 2>&1; status=$$?; grep '^FLAT' $(FLAT_OUT)/$(1)_$(2)/flat.log || tail -3 $(FLAT_OUT)/$(1)_$(2)/flat.log; \
   exit $$status
@@ -35,7 +36,7 @@ flat-timing:
 	status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-$$run || status=1; done; exit $$status
 
 define flat_rule
-flat-$(1)_$(2): | build/cqe_top/5_finish.v $(FLAT_SLICE_NETLIST) $(call flat_top_spef,$(2)) $(call flat_slice_spef,$(2))
+flat-$(1)_$(2): | $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(call flat_top_spef,$(2)) $(call flat_slice_spef,$(2))
 	@$$(call flat_run,$(1),$(2))
 endef
 

@@ -75,3 +75,49 @@ eqcheck-cqe_top_meco: $(MECO_TOP)/5_finish.v build/meco/sources.sha256 tools/eqc
 	sed -e "s|@LIBS@|$(meco_eq_libs)|" tools/eqcheck/top_meco.yaml > $(MECO_TOP)/eqcheck/job.yaml
 	cd $(MECO_TOP)/eqcheck && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -20 eqcheck.log; exit $$status
+
+# THE PATCHED RTL, SYNTHESIZED
+# Sign-off's reference for the change (files.synth); the layout is not made
+# from it.
+$(MECO_TOP)/synth/cqe_top.v: build/meco/sources.sha256 $(SYNTH_SDC_cqe_top) tools/synth.tcl tools/pnr_meco.mk
+	mkdir -p $(MECO_TOP)/synth
+	SYNTH_TOP=cqe_top SYNTH_SOURCES="$(MECO_TOP_RTL)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_cqe_top)" \
+	  SYNTH_UNITS="$(call synth_units,cqe_top,$(TOP_RTL))" SYNTH_SDC=$(SYNTH_SDC_cqe_top) \
+	  SYNTH_LIBS="$(call synth_libs,cqe_top)" SYNTH_LEFS="$(call synth_lefs,cqe_top)" \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(MECO_TOP)/synth \
+	  $(GATESYN) tools/synth.tcl > $(MECO_TOP)/synth/synth.log 2>&1 || (tail -30 $(MECO_TOP)/synth/synth.log; exit 1)
+	cat $(MECO_TOP)/synth/units.txt
+
+# VIEWS AND MODE CONSTRAINTS OF THE REVISION
+# As the ECO revision's top: on the ECO slice's views and on sign-off's
+# extraction of this revision, one corner or mode a session.
+MECO_VIEW_INPUTS := $(MECO_TOP)/5_finish.odb constraints/cqe_top.sdc tools/pnr_meco.mk flow/common/load.tcl \
+  flow/common/views.tcl flow/cqe_top/setup.tcl $(MECO_SLICE_VIEWS)/cqe_slice.lef \
+  $(MECO_SLICE_VIEWS)/cqe_slice_ss.lib $(MECO_SLICE_VIEWS)/cqe_slice_tt.lib $(MECO_SLICE_VIEWS)/cqe_slice_ff.lib
+meco_views = mkdir -p $(MECO_TOP)/views $(MECO_TOP)/logs && \
+  BLOCK=cqe_top SDC=$(SDC_cqe_top) REPORTS=$(MECO_TOP)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
+  PREVIOUS_DB=$(MECO_TOP)/5_finish.odb SPEF=$(call signoff_spef,cqe_top_meco,$(1)) CORNER=$(1) \
+  VIEWS=$(MECO_TOP)/views SLICE_VIEWS=$(MECO_SLICE_VIEWS) \
+  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/views_$(1).log flow/common/views.tcl
+
+.PHONY: views-cqe_top_meco mode-sdc-cqe_top_meco
+views-cqe_top_meco: $(MECO_TOP)/views/cqe_top.lef $(MECO_TOP)/views/cqe_top_ss.lib $(MECO_TOP)/views/cqe_top_tt.lib \
+  $(MECO_TOP)/views/cqe_top_ff.lib
+
+$(MECO_TOP)/views/cqe_top.lef $(MECO_TOP)/views/cqe_top_ss.lib &: $(MECO_VIEW_INPUTS) \
+    $(call signoff_spef,cqe_top_meco,ss)
+	$(call meco_views,ss)
+
+$(MECO_TOP)/views/cqe_top_tt.lib: $(MECO_VIEW_INPUTS) $(call signoff_spef,cqe_top_meco,tt)
+	$(call meco_views,tt)
+
+$(MECO_TOP)/views/cqe_top_ff.lib: $(MECO_VIEW_INPUTS) $(call signoff_spef,cqe_top_meco,ff)
+	$(call meco_views,ff)
+
+mode-sdc-cqe_top_meco: $(MECO_TOP)/sdc/cqe_top_func.sdc $(MECO_TOP)/sdc/cqe_top_shift.sdc
+$(MECO_TOP)/sdc/cqe_top_%.sdc: $(MECO_VIEW_INPUTS) $(call signoff_spef,cqe_top_meco,ss) flow/common/mode_sdc.tcl
+	mkdir -p $(MECO_TOP)/sdc $(MECO_TOP)/logs
+	BLOCK=cqe_top SDC=$(SDC_cqe_top) REPORTS=$(MECO_TOP)/reports PNR_COMMANDS="$(call pnr_commands,views)" \
+	  PREVIOUS_DB=$(MECO_TOP)/5_finish.odb SPEF=$(call signoff_spef,cqe_top_meco,ss) SLICE_VIEWS=$(MECO_SLICE_VIEWS) \
+	  SDC_MODE=$* SDC_OUT=$@ \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/sdc_$*.log flow/common/mode_sdc.tcl
