@@ -624,3 +624,144 @@ say. All four rows are closed.
      - ``make case-excerpt_foreign_path``
        (``tests/cases/excerpt_foreign_path``), ``make excerpts``,
        ``runs/excerpts/``
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2 (spare cells at both levels, a metal-only revision
+of the top for the configuration fields, and the ports at reset entry) was
+reviewed in the same way, by working cases through the requirements, the
+changed specification and the changed plan. Rows R12-1 to R12-7 came before
+the work; R12-8 to R12-11 were found on the changed plan, with the rule of
+the configuration fields simulated at RTL on its own and the reset entry
+simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 12 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Run or test
+   * - R12-1
+     - One patch set under ``eco/`` would be applied to the copy that
+       ``cqe_top_eco`` also reads, so its checks would compare the old
+       decoder with the new RTL; kept apart, ``cqe_top_meco`` would lack
+       the park write priority patch that its slices and bench need.
+     - high
+     - Two named patch sets in two copies: the park patches alone in
+       ``build/eco/src`` for ``cqe_slice_eco`` and ``cqe_top_eco``, the
+       park patches then the configuration patches in ``build/meco/src``
+       for ``cqe_top_meco`` (``mk/eco.mk``).
+     - closed
+     - ``make eco-sources``; benches of both copies, and
+       ``tests/cases/assert_config_base_rule`` (the meco bench fails on the
+       park-only RTL)
+   * - R12-2
+     - The park ECO's driver re-places fill, repairs and routes in full,
+       which swaps masters and moves neighbouring nets and clock trunks.
+     - high
+     - A driver of its own (``flow/common/meco.tcl``): no placement, fill
+       or repair; the change's nets routed alone with every other net held
+       as special wiring from the base DEF; the result spliced into the
+       base (``scripts/meco_splice.py``). A timing miss is fixed only with
+       other spares.
+     - closed
+     - ``make meco-cqe_top``; sign-off's ``frozen`` on ``cqe_top_meco``
+   * - R12-3
+     - The register of ``slice_enable[0]`` must take its ``D`` from spare
+       logic, so a cell that is not a spare changes connection, and an own
+       DEF and GDS comparison would copy a sign-off check.
+     - high
+     - Metal-only is judged by sign-off's ``[frozen]`` alone: base layers,
+       placement, tree, ports, pins, pin order and outline kept, M6, V5,
+       V6 and M7 held, goals of zero on cells added, removed, resized and
+       moved. Pins may change nets; the old next-state logic stays placed
+       with its outputs cut. No own comparison.
+     - closed
+     - ``signoff/cqe_top_meco.toml``
+   * - R12-4
+     - About 50 gate spares near the decoder, if 1% of the top were spread
+       evenly, against 80 to 96 gates for the change.
+     - medium
+     - The change was mapped on trial first: 226 gates, 96 of them
+       ``AO22``. The island mix has eight ``AO22``, and the decoder has 14
+       islands (322 gates), which leaves 96 after the change.
+     - closed
+     - ``doc/plan.rst`` (Spare cells; ECO: configuration fields in metal)
+   * - R12-5
+     - ``resp_ready`` and ``core_park_ready`` fall an edge after the logic
+       behind them enters reset, so a transfer offered at edge 4 of reset
+       entry is taken and lost.
+     - high
+     - The bench offers a transfer at every input port in every cycle of
+       reset entry and fails any taken while the port's logic is in reset
+       (failed at edge 4 at the top and edge 2 in the slice). The readies
+       now fall an edge ahead of their logic's reset.
+     - closed
+     - reset runs of both benches (``+test=reset_engine``,
+       ``reset_both``, slice ``+test=reset``)
+   * - R12-6
+     - Mutant 106 removes only the reset of the response port's
+       ``accepting``, which no port can see.
+     - medium
+     - Traced again after the reset change and proved equivalent by
+       ``make mutant-proofs``, with a bad case that fails; mutants 12 and
+       99 are caught by a bench test or proved (verification notes).
+     - closed
+     - ``make mutant-proofs``
+   * - R12-7
+     - Spare cells named ``spare_*`` would share the prefix of about 1,550
+       registers and 12 clock gates of the crossbars.
+     - low
+     - The spares take the prefix ``eco_spare_``, which no RTL or
+       synthesized name contains, and the insertion stops if any instance
+       holds it.
+     - closed
+     - ``tests/cases/spares_prefix_taken``
+   * - R12-8
+     - The top's readies towards the slices (``ready_ready``,
+       ``disp_ready``) fell with the engine reset, an edge after they
+       should: the slices enter reset an edge after the top, so a slice's
+       ready record or dispatch beat could be taken at edge 4 while the
+       top's registers were reset (seen at 3 of the 40 offsets).
+     - medium
+     - Both readies take the port reset and the engine reset, so they fall
+       at edge 3 and rise once the top is out of reset; an assertion in
+       ``cqe_top`` fails on any such transfer, and the specification gives
+       the slices' edge.
+     - closed
+     - ``make case-assert_slice_transfer_in_reset`` (fails on the old
+       readies), reset runs of the top bench
+   * - R12-9
+     - The plan's spare section still gave 20 cells an island with two
+       ``AO22`` (48 in the whole top), which cannot carry a change of 96
+       ``AO22``, and a distance figure from a trial on spares in place of
+       fill.
+     - medium
+     - The section gives the mix, island size, units and totals in use,
+       and the metal-only section its figures from the run on the placed
+       islands.
+     - closed
+     - ``doc/plan.rst``
+   * - R12-10
+     - The metal-only revision had no bench change: the base bench's model
+       writes a zero field into its mask, and its exhaustion and error
+       tests relied on a zero mask.
+     - high
+     - ``eco/config_rule_tb.patch``: the model keeps a mask on a zero field
+       and gives each mask its own priority; directed checks of zero
+       fields, several cores in one cycle and the base's disabling
+       CONFIGs; the three tests no longer need a zero mask.
+     - closed
+     - meco bench (12 runs), ``tests/cases/assert_config_base_rule``,
+       ``tests/cases/assert_config_joint_fields``
+   * - R12-11
+     - The specification cited the verification notes by file name.
+     - low
+     - Cited by title and section.
+     - closed
+     - ``doc/interface.rst``

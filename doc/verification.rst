@@ -980,6 +980,43 @@ The head-to-first-beat assertions now judge every dispatch, and the covers
 of the arbiter show urgent park writes refusing dispatch reads (see
 "Assertions in the RTL").
 
+Configuration-field revision
+----------------------------
+
+The metal-only revision's bench is the ECO revision's with
+``eco/config_rule_tb.patch`` applied after the park write priority patch, on
+the copy under ``build/meco/src``. The reference model keeps a mask when its
+field is zero and gives each mask its own priority across cores. Directed
+checks run inside ``exhaustion``, so the bench keeps its twelve runs. Each
+parks 16 records of count zero and requires the slices used and the cores
+dispatched to to equal the expected masks exactly:
+
+- a zero slice field, and a zero dispatch field;
+- both fields zero with bit 24 set, which must still clear ``resp_err``;
+- CONFIG from cores 2 and 5, then 1, 4 and 7, then 0, 3 and 6, each group in
+  one cycle, with the two masks taken from different cores;
+- all eight cores sending zeros, and the CONFIGs that disabled every slice
+  or every core in the base.
+
+Three tests of the base used a zero mask to stop dispatch. In this revision
+they give no new credits and let the cores use up theirs instead.
+
+All twelve runs pass on the revision's RTL (run ``bench_meco``), and four of
+them fail on the park-only RTL, which keeps the base rule
+(``tests/cases/assert_config_base_rule``) or writes a mask only when both
+fields are nonzero (``tests/cases/assert_config_joint_fields``). Coverage is
+1,029 of 1,045 lines and 417 of 429 branches, the same 12 points left as in
+``cqe_top_eco``. The two cases that the specification calls unreachable, a
+refusal with no slice enabled and a cycle with no dispatch enable bit set,
+lie in expressions without a branch (``refuse`` in the park crossbar and
+``eligible`` in the dispatcher), so there is no coverage point to exclude,
+and none is excluded. The mutant run catches 27 of 30 and 16 of 20 control
+mutants (run ``function_meco``). Its survivors are 1, 12, 27, 97, 99, 107
+and 108; none lies in the changed decoder. Mutant 27, a stuck bit in entry
+41 of slice 2's free list, is caught in ``cqe_top_eco`` only by its order of
+allocation and survives here, where ``exhaustion`` allocates in another
+order; it is listed as a miss.
+
 Scan shift and reset checks
 ---------------------------
 
