@@ -32,10 +32,11 @@ write_def [file join $out edited.def]
 
 # NETS TO ROUTE
 # A net that gains pins keeps its wires. A branch net joins the new pins to a
-# tap, a block pin of the routing session laid on the net's own wire nearest
-# to them, on M2 to M5; its wires are later added to the net's. The net loses
-# that one wire in the routing session, so that the tap lies in the clear, and
-# the branch then ends on the wire in the layout. New and rerouted nets are
+# tap, a block pin of the routing session laid along the net's own wire
+# nearest to them, on M2 to M5; its wires are later added to the net's. In
+# the routing session that wire is the branch's, so that the tap lies in the
+# clear and no other net takes its place, and the branch then ends on the
+# wire in the layout. New and rerouted nets are
 # routed whole.
 set branch_nets [dict create]
 foreach branch $branches {
@@ -75,37 +76,36 @@ dict for {name new_iterms} $branch_nets {
     set box [$shape getBox]
     set width [expr {min([$box dx], [$box dy])}]
     set length [expr {max([$box dx], [$box dy])}]
-    if {$level < $lowest || $level > $highest || $length < 12 * $width} {
+    if {$level < $lowest || $level > $highest || $length < 4 * $width} {
       continue
     }
-    # A tap keeps 14 wire widths from the wire's ends, or sits in the middle
-    # of a shorter wire, which is taken only 20 um nearer than a long one.
+    # The tap is the wire's middle, all but four widths at either end (a
+    # quarter of a short wire), where the net's vias stand; the router may
+    # join it anywhere along it.
     set horizontal [expr {[$box dx] > [$box dy]}]
-    set margin [expr {min(14 * $width, $length / 2)}]
+    set end [expr {min(4 * $width, $length / 4)}]
     if {$horizontal} {
-      set tap_x [expr {max([$box xMin] + $margin, min([$box xMax] - $margin, $x))}]
-      set tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set near_x [expr {max([$box xMin] + $end, min([$box xMax] - $end, $x))}]
+      set near_y [expr {([$box yMin] + [$box yMax]) / 2}]
     } else {
-      set tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set tap_y [expr {max([$box yMin] + $margin, min([$box yMax] - $margin, $y))}]
+      set near_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set near_y [expr {max([$box yMin] + $end, min([$box yMax] - $end, $y))}]
     }
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$length < 30 * $width} {
-      set distance [expr {$distance + 20000}]
-    }
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $layer $tap_x $tap_y $width $horizontal \
+      set best [list $distance $layer $near_x $near_y $end $horizontal \
         [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
   }
   if {$best eq ""} {
     error "MECO net $name has no wire on $meco_layers to tap"
   }
-  lassign $best distance layer tap_x tap_y width horizontal wire
-  set along [expr {2 * $width}]
-  set clearance [expr {$along + 3 * $width}]
-  set centre [expr {$horizontal ? $tap_x : $tap_y}]
-  dict set tapped_wires $name [concat $wire [list [expr {$centre - $clearance}] [expr {$centre + $clearance}]]]
+  lassign $best distance layer tap_x tap_y end horizontal wire
+  lassign [lrange $wire 1 4] x1 y1 x2 y2
+  set low [expr {$horizontal ? $x1 + $end : $y1 + $end}]
+  set high [expr {$horizontal ? $x2 - $end : $y2 - $end}]
+  set spacing [$layer getSpacing]
+  dict set tapped_wires $name [concat $wire [list $low $high $spacing meco_branch_$index]]
 
   set branch [odb::dbNet_create $block meco_branch_$index]
   $branch setSigType SIGNAL
@@ -116,11 +116,10 @@ dict for {name new_iterms} $branch_nets {
   set tap [odb::dbBTerm_create $branch meco_tap_$index]
   $tap setIoType INPUT
   set pin [odb::dbBPin_create $tap]
-  set half [expr {$width / 2}]
   if {$horizontal} {
-    odb::dbBox_create $pin $layer [expr {$tap_x - $along}] [expr {$tap_y - $half}] [expr {$tap_x + $along}] [expr {$tap_y + $half}]
+    odb::dbBox_create $pin $layer $low $y1 $high $y2
   } else {
-    odb::dbBox_create $pin $layer [expr {$tap_x - $half}] [expr {$tap_y - $along}] [expr {$tap_x + $half}] [expr {$tap_y + $along}]
+    odb::dbBox_create $pin $layer $x1 $low $x2 $high
   }
   $pin setPlacementStatus PLACED
   puts $branch_file "[$branch getName] $name [$layer getName] [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] [expr {$distance / 1000.0}]"
@@ -154,15 +153,26 @@ foreach net [$block getNets] {
     while {[$shapes next $shape]} {
       set box [$shape getBox]
       if {![$shape isVia] && [lrange $tapped 0 4] eq [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        # the wire, less the tap and a spacing either side of it
-        lassign [lrange $tapped 5 end] gap_low gap_high
+        # The wire around the tap goes to the branch, which the tap lies on,
+        # and the rest stays the net's, a spacing apart. Other nets so keep
+        # out of the wire's whole length, which the layout gets back.
+        lassign [lrange $tapped 5 end] gap_low gap_high spacing branch_name
         set layer [$shape getTechLayer]
-        if {[$box dx] > [$box dy]} {
-          odb::dbSBox_create $special $layer [$box xMin] [$box yMin] $gap_low [$box yMax] NONE
-          odb::dbSBox_create $special $layer $gap_high [$box yMin] [$box xMax] [$box yMax] NONE
-        } else {
-          odb::dbSBox_create $special $layer [$box xMin] [$box yMin] [$box xMax] $gap_low NONE
-          odb::dbSBox_create $special $layer [$box xMin] $gap_high [$box xMax] [$box yMax] NONE
+        set branch_wire [odb::dbSWire_create [$block findNet $branch_name] ROUTED]
+        set horizontal [expr {[$box dx] > [$box dy]}]
+        set low [expr {$horizontal ? [$box xMin] : [$box yMin]}]
+        set high [expr {$horizontal ? [$box xMax] : [$box yMax]}]
+        foreach {owner from to} [list $special $low [expr {$gap_low - $spacing}] \
+            $branch_wire [expr {max($low, $gap_low)}] [expr {min($high, $gap_high)}] \
+            $special [expr {$gap_high + $spacing}] $high] {
+          if {$to <= $from} {
+            continue
+          }
+          if {$horizontal} {
+            odb::dbSBox_create $owner $layer $from [$box yMin] $to [$box yMax] NONE
+          } else {
+            odb::dbSBox_create $owner $layer [$box xMin] $from [$box xMax] $to NONE
+          }
         }
         continue
       }

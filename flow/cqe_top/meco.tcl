@@ -3,10 +3,9 @@
 # configuration fields). The change is built from the spare cells of the
 # routed base top: no cell is added, removed, moved or resized.
 #
-# Dispatch mask: each bit's next state becomes a chain of eight AND-OR muxes,
-# core 0 first, so the highest core whose field is nonzero wins. Slice mask:
-# the same, over the slice field. A core's select is its CONFIG valid ANDed
-# with the OR of its field. The old next-state logic stays placed with its
+# Each mask bit's next state becomes a tree of AND-OR muxes over the cores,
+# so that the highest core whose field is nonzero wins. A core's select is
+# its CONFIG valid ANDed with the OR of its field for that mask. The old next-state logic stays placed with its
 # outputs cut at the mask registers' D pins.
 #
 # New pins join the nets of the fields, the valids, the engine reset and the
@@ -258,53 +257,90 @@ for {set core 0} {$core < $cores} {incr core} {
 }
 
 # ENGINE RESET AT THE DECODER
-set reset_n [new_net reset_n]
-set reset_p [new_net reset]
-gate $inv $reset_p [list A $reset]
-gate $inv $reset_n [list A $reset_p]
+# The engine reset is low in reset; in_reset is its complement, running a
+# copy of it beside the new logic.
+set in_reset [new_net in_reset]
+set running [new_net running]
+gate $inv $in_reset [list A $reset]
+gate $inv $running [list A $in_reset]
 
-# MASK CHAINS
-# next = core 7's field if selected, else core 6's, ..., else the mask; the
-# register loads 1 in reset: D = !reset | next = NAND(reset_n, !next).
-proc mask_chain {name bit field_bit selects selects_n} {
+# MASK TREES
+# Each mask bit is a tree of 2:1 muxes over the cores, the higher core of
+# each pair first, then pairs of pairs, then the two halves; a last mux
+# passes the tree's value where any core is selected and the register's own
+# value otherwise. The reset forces that last mux to a 1 on the register's
+# side: D = any' ? tree : (mask | !reset), any' = any & reset. The tree has
+# four levels where a chain of eight muxes had eight, for the decoder's
+# paths from the park ports' registers.
+proc mask_selects {name selects selects_n} {
+  upvar $selects select
+  upvar $selects_n select_n
+  set any {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set none [new_net ${name}_none_$pair]
+    gate $::nor2 $none [list A $select([expr {2 * $pair + 1}]) B $select([expr {2 * $pair}])]
+    set some [new_net ${name}_some_$pair]
+    gate $::inv $some [list A $none]
+    lappend any $none $some
+  }
+  for {set half 0} {$half < 2} {incr half} {
+    set some [new_net ${name}_half_some_$half]
+    gate $::nand2 $some [list A [lindex $any [expr {4 * $half}]] B [lindex $any [expr {4 * $half + 2}]]]
+    set none [new_net ${name}_half_none_$half]
+    gate $::inv $none [list A $some]
+    lappend any $none $some
+  }
+  set none [new_net ${name}_none]
+  gate $::nor2 $none [list A [lindex $any 9] B [lindex $any 11]]
+  set taken [new_net ${name}_taken]
+  gate $::nor2 $taken [list A $none B $::in_reset]
+  set kept [new_net ${name}_kept]
+  gate $::inv $kept [list A $taken]
+  return [concat $any [list $kept $taken]]
+}
+
+proc mask_tree {name bit field_bit selects selects_n any} {
   upvar $selects select
   upvar $selects_n select_n
   set register [mask_register $name $bit]
+  set pairs {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set high [expr {2 * $pair + 1}]
+    set low [expr {2 * $pair}]
+    set out [new_net ${name}_${bit}_pair_$pair]
+    gate $::ao22 $out [list A1 $select($high) A2 $::field($high,$field_bit) B1 $select_n($high) B2 $::field($low,$field_bit)]
+    lappend pairs $out
+  }
+  set halves {}
+  for {set half 0} {$half < 2} {incr half} {
+    set out [new_net ${name}_${bit}_half_$half]
+    set upper [expr {2 * $half + 1}]
+    gate $::ao22 $out [list A1 [lindex $any [expr {2 * $upper + 1}]] A2 [lindex $pairs $upper] \
+      B1 [lindex $any [expr {2 * $upper}]] B2 [lindex $pairs [expr {2 * $half}]]]
+    lappend halves $out
+  }
+  set tree [new_net ${name}_${bit}_tree]
+  gate $::ao22 $tree [list A1 [lindex $any 11] A2 [lindex $halves 1] B1 [lindex $any 10] B2 [lindex $halves 0]]
+
   set mask_n [[$register findITerm QN] getNet]
-  # The mask's value, from the inverter that already drives it to its readers
-  set chain ""
-  foreach iterm [$mask_n getITerms] {
-    set reader [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INV* [[$reader getMaster] getName]]} {
-      set chain [[$reader findITerm Y] getNet]
-      break
-    }
-  }
-  if {$chain eq ""} {
-    set chain [new_net ${name}_${bit}_mask]
-    gate $::inv $chain [list A $mask_n]
-  }
-  for {set core 0} {$core < $::cores} {incr core} {
-    set next [new_net ${name}_${bit}_chain_$core]
-    gate $::ao22 $next [list A1 $select($core) A2 $::field($core,$field_bit) B1 $select_n($core) B2 $chain]
-    set chain $next
-  }
-  set chain_n [new_net ${name}_${bit}_next_n]
-  gate $::inv $chain_n [list A $chain]
+  set held [new_net ${name}_${bit}_held]
+  gate $::nand2 $held [list A $mask_n B $::running]
   set d [new_net ${name}_${bit}_d]
   set d_iterm [$register findITerm D]
   set old [$d_iterm getNet]
   $d_iterm disconnect
   lappend ::rerouted [$old getName]
-  gate $::nand2 $d [list A $::reset_n B $chain_n]
+  gate $::ao22 $d [list A1 [lindex $any 13] A2 $tree B1 [lindex $any 12] B2 $held]
   $d_iterm connect $d
 }
 
+set slice_any [mask_selects slice_enable slice_select slice_select_n]
 foreach bit {0 1 2 3} {
-  mask_chain slice_enable $bit [lindex $slice_bits $bit] slice_select slice_select_n
+  mask_tree slice_enable $bit [lindex $slice_bits $bit] slice_select slice_select_n $slice_any
 }
+set dispatch_any [mask_selects dispatch_enable dispatch_select dispatch_select_n]
 foreach bit {0 1 2 3 4 5 6 7} {
-  mask_chain dispatch_enable $bit [lindex $dispatch_bits $bit] dispatch_select dispatch_select_n
+  mask_tree dispatch_enable $bit [lindex $dispatch_bits $bit] dispatch_select dispatch_select_n $dispatch_any
 }
 
 set rerouted [lsort -unique $rerouted]
@@ -312,5 +348,9 @@ set farthest 0
 dict for {name distance} $taken {
   set farthest [expr {max($farthest, $distance)}]
 }
-puts "MECO [dict size $taken] spares taken, the farthest [expr {$farthest / 1000.0}] um from the decoder's centre"
+set kinds [dict create]
+dict for {name distance} $taken {
+  dict incr kinds [[[$block findInst $name] getMaster] getName]
+}
+puts "MECO [dict size $taken] spares taken ([join [lsort [lmap {kind count} $kinds {list "$count $kind"}]] {, }]), the farthest [expr {$farthest / 1000.0}] um from the decoder's centre"
 puts "MECO [llength $new_nets] new nets, [llength [lsort -unique [lmap b $branches {lindex $b 0}]]] nets with branches, [llength $rerouted] rerouted"
