@@ -871,12 +871,15 @@ survivor.
      - Time
    * - ``mutant_proof_tag_table_write_register``
      - PASS
-     - 9 min 12 s
+     - 9 min 12 s; with the rule for top modules 10 min 21 s
    * - ``mutant_proof_dispatch_request_take``
      - PASS
-     - 26 min 56 s; after the dispatch change 21 min 4 s
+     - 26 min 56 s; after the dispatch change 21 min 4 s; with the rule for
+       top modules 22 min 55 s
    * - ``mutant_proof_dispatch_word_used``
-     - PASS (run with the miter before the grant rule, which assumes less)
+     - PASS (run with the miter before the grant rule, which assumes less);
+       with the present miter and the rule for top modules UNDECIDED at the
+       limit of 3,600 s, run beside two other proofs
      - 34 min 50 s
    * - ``mutant_proof_tag_table_park_accept`` (a mutant that is not
        equivalent, the bad input)
@@ -888,15 +891,15 @@ survivor.
    * - ``mutant_proof_park_port_skid_header_set`` (a data beat from the skid
        taken as a header, the bad input)
      - FAIL, with a trace at step 7
-     - 10 s
+     - 6 s
    * - ``mutant_proof_response_port_accepting_reset``
      - FAIL on the present RTL, with the trace of the second response at
        step 21; expected PASS
-     - 5 s
+     - 1 s
    * - ``mutant_proof_response_port_ready_reset`` (``resp_ready`` without
        its reset, the bad input)
      - FAIL, with a trace at step 13
-     - 5 s
+     - 1 s
 
 The response port's case expects the verdict that the RTL must reach, so
 ``make mutant-proofs`` fails until the change of design review R12-5 is in,
@@ -904,7 +907,7 @@ as the reset entry check does. It was run by hand on the copy of the RTL
 under ``build/`` that has the change (the ready registers and their twins
 reset from the synchroniser's output): with the mutant's patch moved to
 the twin's new reset line and the miter connected to the new reset, the
-proof passed in 5 s, and without the reset length assumption it failed at
+proof passed in 4 s, and without the reset length assumption it failed at
 step 15 on a one-cycle pulse of ``rst_n``. Once the change is in the RTL,
 the case's patch and the miter's port list follow it.
 
