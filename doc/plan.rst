@@ -869,24 +869,34 @@ added, removed, resized and moved.
 Mapping
 ~~~~~~~
 
-Each mask register gets new next-state logic. Bit b of a mask is a chain of
-eight 2:1 muxes, core 0 first, each passing core c's field bit when core c's
-select is high, so that the highest core with a nonzero field wins. The
-chain starts from the register's own value, and a NAND with the engine reset
-loads 1 in reset, as before. A core's select is its CONFIG valid ANDed with
-the OR of its field: two NOR and two NAND gates and an inverter for the
-4-bit slice field, four NOR, two NAND, an OA21 and an inverter for the 8-bit
-dispatch field. In all the change takes 226 gates:
+Each mask register gets new next-state logic. A core's select is its CONFIG
+valid ANDed with the OR of its field for that mask: two NOR and two NAND
+gates and an inverter for the 4-bit slice field, four NOR, two NAND, an
+OA21 and an inverter for the 8-bit dispatch field. Bit b of a mask is then a
+tree of 2:1 muxes (an ``AO22`` with both polarities of its select): the
+higher core of each pair first, then pairs of pairs, then the two halves,
+so that the highest core with a nonzero field wins. A last mux passes the
+tree's value when any core is selected and otherwise the register's own
+value, forced to 1 in reset. The ``any`` terms of the tree levels are
+shared by the bits of a mask. In all the change takes 244 gates:
 
 ======================  =====  ==========================================
 Cell                    Count  Use
 ======================  =====  ==========================================
-``AO22x1``              96     mux stages, 8 for each of the 12 mask bits
-``NOR2x1``              48     field ORs
-``NAND2x1``             44     field ORs, selects, reset term of ``D``
-``INVx1``               30     select complements, chain outputs, reset
+``AO22x1``              96     8 for each of the 12 mask bits
+``NOR2x1``              60     field ORs, ``any`` terms, reset term
+``NAND2x1``             48     field ORs, selects, ``any`` terms, the
+                               register's value held in reset
+``INVx1``               32     select and ``any`` complements, reset
 ``OA21x2``              8      dispatch selects
 ======================  =====  ==========================================
+
+A chain of eight muxes, core 0 first, takes 226 gates but eight levels.
+With the decoder in the east column, its field inputs arrived about 640 ps
+after the clock over 250 um of buffered wire from the park ports, and the
+chain missed setup by 616 ps at SS. The decoder is therefore placed by
+global placement beside the park ports, no longer in the east column's
+fence, and the tree has four mux levels.
 
 The old next-state logic stays placed with its outputs cut at the mask
 registers' ``D`` pins, and the error flag's logic, which reads the raw
@@ -894,8 +904,8 @@ valids, is untouched. ``flow/cqe_top/meco.tcl`` finds the valids, the
 fields and the reset where they enter the decoder, through the buffers and
 inverters that layout added, by the registers behind them, and takes the
 nearest free spare of each kind to the decoder's centre. On a trial top
-with spares in place of fill cells, the farthest spare taken lay 12 um from
-the decoder, and the netlist was proved equal to the patched RTL.
+with spares in place of fill cells the tree was proved equal to the patched
+RTL.
 
 Routing
 ~~~~~~~
@@ -911,9 +921,11 @@ the change's nets are regular there:
   spares taken and the old next-state nets, now cut;
 - branch nets: a net of the base that gains readers (a field, a valid, the
   reset, a mask's value) keeps its wires, and a branch joins the new
-  readers to a tap, a block pin laid on the net's own wire nearest to them.
-  That wire is split around the tap in the routing session so that the
-  router can reach it.
+  readers to a tap, a block pin laid along the middle of the net's own wire
+  nearest to them. In the routing session that wire belongs to the branch,
+  so that no other net takes its place and the router can join it where it
+  is clear. Taps on a short stretch beside crowded M4 left shorts with the
+  neighbours.
 
 The change is routed on M2 to M5. ``scripts/meco_splice.py`` then copies the
 new wiring into the edited base DEF: new and rerouted nets take the session's

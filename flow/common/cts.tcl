@@ -6,6 +6,7 @@ set corners {ss ff}
 source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common clock_pins.tcl]
 source [file join $flow_dir common summary.tcl]
+apply_eco_reserve on
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 

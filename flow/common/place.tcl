@@ -5,6 +5,7 @@ source [file join $flow_dir common settings.tcl]
 source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common scan.tcl]
 source [file join $flow_dir common summary.tcl]
+apply_eco_reserve on
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 

@@ -44,5 +44,23 @@ proc stage_reports {stage reports} {
 proc time_wires {args} {
   {*}$args
   read_sdc $::env(SDC)
+  apply_eco_reserve
   {*}$args
+}
+
+# ECO RESERVE
+# The stages that place and repair hold the paths of eco_reserve (FROM TO
+# DELAY in ps, in the level's setup) to less than the clock, so that a later
+# change has room on them; they call apply_eco_reserve with on. Views,
+# constraints and reports read the constraints alone.
+proc apply_eco_reserve {{switch ""}} {
+  if {$switch eq "on"} {
+    set ::eco_reserve_on 1
+  }
+  if {![info exists ::eco_reserve_on] || ![info exists ::eco_reserve]} {
+    return
+  }
+  foreach {from to delay} $::eco_reserve {
+    set_max_delay $delay -from [get_cells $from] -to [get_pins $to]
+  }
 }

@@ -267,12 +267,9 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 
 # EAST COLUMN
-# The ready queue and the dispatcher are kept together beside the ready-queue
-# SRAMs. The response steering stays free, since its queues take each slice's
-# ready signal in the cycle it arrives, and so does the configuration
-# decoder, which global placement puts beside the park ports whose fields it
-# reads: in the east column its field inputs arrived about 640 ps after the
-# clock over 250 um, which left a change of its rule in metal 616 ps short.
+# The ready queue, the dispatcher and the configuration decoder are kept
+# together beside the ready-queue SRAMs. The response steering stays free,
+# since its queues take each slice's ready signal in the cycle it arrives.
 # As an exclusive fence the column kept out the reset tree's buffers, and the
 # ready-queue pointers missed setup by 130 ps at placement; inclusive, 66 ps.
 set east_region [odb::dbRegion_create $block east_column]
@@ -281,7 +278,7 @@ odb::dbBox_create $east_region [expr {round(($margin_x + 4 * $slice_width + 3 * 
   [expr {round($slice_y * $dbu)}] [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(ready_queue|dispatcher)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {[regexp {^u_(ready_queue|dispatcher|config_decoder)\.} [$inst getName]] && ![[$inst getMaster] isBlock]} {
     $east_region addInst $inst
     incr members
   }

@@ -52,6 +52,14 @@ set south_strip 48.0
 # global placement did not converge (overflow 0.40).
 set north_rows 16
 
+# ECO RESERVE
+# Placement and repair hold the paths from the park ports' registers to the
+# configuration decoder's mask registers to 550 ps, so that its field inputs
+# reach the decoder in the east column early enough for a change of its rule
+# in spares: on a top without the reserve they arrived about 640 ps after the
+# clock, and the configuration-field change missed setup by 616 ps.
+set eco_reserve [list {g_core*.u_park_port.main_*} {u_config_decoder.*_enable*/D} 550]
+
 # CLOCK TREE
 # Buffers ahead of the register tree's root (flow/cqe_top/clock.tcl). Three
 # were the fewest that let the far slices' feeds reach their aim on the tree

@@ -27,7 +27,7 @@ module miter (
   logic                 gold_clear, gate_clear;
 
   cqe_park_port_gold gold (
-    .clk, .reset_n, .ports_open, .scan_en (1'b0), .core_park_valid, .core_park_ready (gold_ready), .core_park_data,
+    .clk, .reset_n, .ports_reset_n (reset_n), .ports_open, .scan_en (1'b0), .core_park_valid, .core_park_ready (gold_ready), .core_park_data,
     .core_park_tag_valid (gold_tag_valid), .core_park_tag (gold_tag), .core_park_refused (gold_refused),
     .beat_valid (gold_beat_valid), .beat_data (gold_beat_data), .park_waiting (gold_waiting), .connected, .refuse,
     .beat_take, .tag_return_valid, .tag_return, .config_valid (gold_config), .config_dispatch_mask (gold_dispatch_mask),
@@ -35,7 +35,7 @@ module miter (
   );
 
   cqe_park_port_gate gate (
-    .clk, .reset_n, .ports_open, .scan_en (1'b0), .core_park_valid, .core_park_ready (gate_ready), .core_park_data,
+    .clk, .reset_n, .ports_reset_n (reset_n), .ports_open, .scan_en (1'b0), .core_park_valid, .core_park_ready (gate_ready), .core_park_data,
     .core_park_tag_valid (gate_tag_valid), .core_park_tag (gate_tag), .core_park_refused (gate_refused),
     .beat_valid (gate_beat_valid), .beat_data (gate_beat_data), .park_waiting (gate_waiting), .connected, .refuse,
     .beat_take, .tag_return_valid, .tag_return, .config_valid (gate_config), .config_dispatch_mask (gate_dispatch_mask),

@@ -12,6 +12,7 @@ module miter (
 );
 
   logic                engine_reset_n;
+  logic                ports_reset_n;
   logic                ports_open;
   logic                gold_ready, gate_ready;
   logic                gold_main_valid, gate_main_valid;
@@ -23,18 +24,18 @@ module miter (
   logic [2:0]          low_edges;
 
   cqe_reset_control u_reset_control (
-    .clk, .rst_n, .pb_clk (clk), .pb_rst_n (1'b1), .engine_reset_n, .ports_open,
+    .clk, .rst_n, .pb_clk (clk), .pb_rst_n (1'b1), .engine_reset_n, .ports_reset_n, .ports_open,
     .pb_north_reset_n (), .pb_south_reset_n ()
   );
 
   cqe_response_port_gold gold (
-    .clk, .reset_n (engine_reset_n), .ports_open, .scan_en (1'b0), .resp_valid, .resp_ready (gold_ready), .resp_tag,
+    .clk, .reset_n (engine_reset_n), .ports_reset_n, .ports_open, .scan_en (1'b0), .resp_valid, .resp_ready (gold_ready), .resp_tag,
     .resp_reg, .resp_data, .main_valid (gold_main_valid), .skid_valid (gold_skid_valid), .main_tag (gold_main_tag),
     .skid_tag (gold_skid_tag), .main_reg (gold_main_reg), .main_data (gold_main_data), .main_pop
   );
 
   cqe_response_port_gate gate (
-    .clk, .reset_n (engine_reset_n), .ports_open, .scan_en (1'b0), .resp_valid, .resp_ready (gate_ready), .resp_tag,
+    .clk, .reset_n (engine_reset_n), .ports_reset_n, .ports_open, .scan_en (1'b0), .resp_valid, .resp_ready (gate_ready), .resp_tag,
     .resp_reg, .resp_data, .main_valid (gate_main_valid), .skid_valid (gate_skid_valid), .main_tag (gate_main_tag),
     .skid_tag (gate_skid_tag), .main_reg (gate_main_reg), .main_data (gate_main_data), .main_pop
   );
