@@ -3,10 +3,9 @@ Bestla-CQE integration notes
 
 Bestla-CQE is handed to chip integration as the top level ``cqe_top``, one
 per cluster, with the hardened slice ``cqe_slice`` placed inside it four
-times (``u_slice0`` to ``u_slice3``). It comes in two revisions, the base
-and the ECO revision "park write priority", and each level of each revision
-gives SIGNOFF PASS in its whole sign-off run (``full_cqe_slice``,
-``full_cqe_top``, ``full_cqe_slice_eco``, ``full_cqe_top_eco``). The ports
+times (``u_slice0`` to ``u_slice3``). It comes in three revisions: the
+base, the ECO revision "park write priority" of the slice, and the
+metal-only revision "configuration fields" of the top over the ECO slices. The ports
 and their protocols are specified in *Bestla-CQE interface* and the
 floorplan and budgets are derived in *Bestla-CQE plan*. These notes give
 what the chip needs to place, connect, clock, feed, time and test the
@@ -441,6 +440,33 @@ The figures are those of ``full_cqe_slice``, ``full_cqe_top``,
 in *Bestla-CQE interface* (Ready queue and dispatch, and ECO revision: park
 write priority). Either slice fits the same top. Both revisions keep the
 specification's 12 cycles from ready-queue head to first dispatch beat.
+
+
+Metal-only revision
+-------------------
+
+The third revision, ``cqe_top_meco``, changes the top's configuration
+decoder in metal alone: a CONFIG field of zero leaves its mask as it is,
+and each mask takes the field of the highest core whose field is nonzero
+(*Bestla-CQE interface*, ECO revision: configuration fields). Its slices
+are the ECO revision's, ``cqe_slice_eco``. Its hand-off folder
+``cqe_top_meco`` has the same files as ``cqe_top``.
+
+Nothing changes at the ports. The pins, their order, layers and shapes, the
+outline, the blockages, the supply pins, the clock and reset pins, the
+port budgets and the scan chains are the base top's, and the cells, their
+places and the clock tree are the base top's as well; sign-off's
+``frozen`` check in ``full_cqe_top_meco`` holds all of them. The change
+uses 244 of the top's spare cells and routes on M2 to M5, so the masks made
+again for it are M1 to M5 and the vias V1 to V4; M6, M7 and the vias V5
+and V6 are held by the same check, and no cell layer changes.
+
+In behaviour, a core can write one mask without knowing the other, and no
+CONFIG can disable every slice or every core: a CONFIG that would have
+done so in the base now leaves that mask unchanged. Parks are still
+refused when every enabled slice has all its records in use or a park in
+progress. Software that relied on a zero field to stop parks or
+dispatches must use another nonzero mask instead.
 
 
 Limits

@@ -892,11 +892,17 @@ Cell                    Count  Use
 ======================  =====  ==========================================
 
 A chain of eight muxes, core 0 first, takes 226 gates but eight levels.
-With the decoder in the east column, its field inputs arrived about 640 ps
-after the clock over 250 um of buffered wire from the park ports, and the
-chain missed setup by 616 ps at SS. The decoder is therefore placed by
-global placement beside the park ports, no longer in the east column's
-fence, and the tree has four mux levels.
+With the decoder in the east column and no reserve, its field inputs
+arrived about 640 ps after the clock over 250 um of buffered wire from the
+park ports, and the chain missed setup by 616 ps at SS. With the decoder
+placed beside the park ports, its spares stood in the middle of the south
+strip, the most crowded part of the top, and routing the change left 7,511
+violations. So the decoder stays in the east column, and placement and
+repair of the base hold the paths from the park ports' registers to the
+mask registers to 550 ps (an ECO reserve, ``eco_reserve`` in the top's
+setup, a ``set_max_delay`` that only the placement, tree and routing stages
+apply; views, constraints and reports read the SDC alone). The fields then
+reach the decoder early enough for the tree, which has four mux levels.
 
 The old next-state logic stays placed with its outputs cut at the mask
 registers' ``D`` pins, and the error flag's logic, which reads the raw
@@ -921,11 +927,14 @@ the change's nets are regular there:
   spares taken and the old next-state nets, now cut;
 - branch nets: a net of the base that gains readers (a field, a valid, the
   reset, a mask's value) keeps its wires, and a branch joins the new
-  readers to a tap, a block pin laid along the middle of the net's own wire
-  nearest to them. In the routing session that wire belongs to the branch,
-  so that no other net takes its place and the router can join it where it
-  is clear. Taps on a short stretch beside crowded M4 left shorts with the
-  neighbours.
+  readers to a tap, a block pin laid along the stretch of the net's own
+  wire nearest to them that is clear of the net's vias. In the routing
+  session the tap takes that stretch's place, so that no other net takes
+  it. A net with no such stretch on M2 to M5 (a register's output that
+  reaches one buffer beside it) is tapped on a net that carries the same
+  value through buffers, and the new readers move there. Taps of a few
+  widths beside crowded M4, and taps that held the net's own vias, left
+  shorts or shut the branch out.
 
 The change is routed on M2 to M5. ``scripts/meco_splice.py`` then copies the
 new wiring into the edited base DEF: new and rerouted nets take the session's

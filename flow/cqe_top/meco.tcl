@@ -225,6 +225,7 @@ set nand2 NAND2x1_ASAP7_75t_*
 set inv INVx1_ASAP7_75t_*
 set ao22 AO22x1_ASAP7_75t_*
 set oa21 OA21x2_ASAP7_75t_*
+set ao21 AO21x1_ASAP7_75t_*
 
 # SELECTS
 # Slice: select = valid & (f16 | f17 | f18 | f19), and its complement.
@@ -268,35 +269,36 @@ gate $inv $running [list A $in_reset]
 # Each mask bit is a tree of 2:1 muxes over the cores, the higher core of
 # each pair first, then pairs of pairs, then the two halves; a last mux
 # passes the tree's value where any core is selected and the register's own
-# value otherwise. The reset forces that last mux to a 1 on the register's
-# side: D = any' ? tree : (mask | !reset), any' = any & reset. The tree has
-# four levels where a chain of eight muxes had eight, for the decoder's
-# paths from the park ports' registers.
+# value otherwise. Both polarities of each level's "any" come from gates of
+# their own, so that no inverter lengthens the selects' paths. The reset
+# forces both sides of the last mux to 1: D = any ? (tree | !reset) :
+# (mask | !reset). The tree has four levels where a chain of eight muxes had
+# eight, for the decoder's paths from the park ports' registers.
 proc mask_selects {name selects selects_n} {
   upvar $selects select
   upvar $selects_n select_n
   set any {}
   for {set pair 0} {$pair < 4} {incr pair} {
+    set high [expr {2 * $pair + 1}]
+    set low [expr {2 * $pair}]
     set none [new_net ${name}_none_$pair]
-    gate $::nor2 $none [list A $select([expr {2 * $pair + 1}]) B $select([expr {2 * $pair}])]
+    gate $::nor2 $none [list A $select($high) B $select($low)]
     set some [new_net ${name}_some_$pair]
-    gate $::inv $some [list A $none]
+    gate $::nand2 $some [list A $select_n($high) B $select_n($low)]
     lappend any $none $some
   }
   for {set half 0} {$half < 2} {incr half} {
+    set none [new_net ${name}_half_none_$half]
+    gate $::nor2 $none [list A [lindex $any [expr {4 * $half + 1}]] B [lindex $any [expr {4 * $half + 3}]]]
     set some [new_net ${name}_half_some_$half]
     gate $::nand2 $some [list A [lindex $any [expr {4 * $half}]] B [lindex $any [expr {4 * $half + 2}]]]
-    set none [new_net ${name}_half_none_$half]
-    gate $::inv $none [list A $some]
     lappend any $none $some
   }
   set none [new_net ${name}_none]
   gate $::nor2 $none [list A [lindex $any 9] B [lindex $any 11]]
-  set taken [new_net ${name}_taken]
-  gate $::nor2 $taken [list A $none B $::in_reset]
-  set kept [new_net ${name}_kept]
-  gate $::inv $kept [list A $taken]
-  return [concat $any [list $kept $taken]]
+  set some [new_net ${name}_any]
+  gate $::nand2 $some [list A [lindex $any 8] B [lindex $any 10]]
+  return [concat $any [list $none $some]]
 }
 
 proc mask_tree {name bit field_bit selects selects_n any} {
@@ -321,7 +323,10 @@ proc mask_tree {name bit field_bit selects selects_n any} {
   }
   set tree [new_net ${name}_${bit}_tree]
   gate $::ao22 $tree [list A1 [lindex $any 11] A2 [lindex $halves 1] B1 [lindex $any 10] B2 [lindex $halves 0]]
+  set loaded [new_net ${name}_${bit}_loaded]
+  gate $::ao21 $loaded [list A1 $tree A2 $tree B $::in_reset]
 
+  # The register's value, held at 1 in reset
   set mask_n [[$register findITerm QN] getNet]
   set held [new_net ${name}_${bit}_held]
   gate $::nand2 $held [list A $mask_n B $::running]
@@ -330,7 +335,7 @@ proc mask_tree {name bit field_bit selects selects_n any} {
   set old [$d_iterm getNet]
   $d_iterm disconnect
   lappend ::rerouted [$old getName]
-  gate $::ao22 $d [list A1 [lindex $any 13] A2 $tree B1 [lindex $any 12] B2 $held]
+  gate $::ao22 $d [list A1 [lindex $any 13] A2 $loaded B1 [lindex $any 12] B2 $held]
   $d_iterm connect $d
 }
 
