@@ -229,32 +229,14 @@ set ao21 AO21x1_ASAP7_75t_*
 
 # SELECTS
 # Slice: select = valid & (f16 | f17 | f18 | f19), and its complement.
-# Dispatch: select = valid & (f8 | ... | f15), and its complement.
+# Dispatch: select = valid & (f8 | ... | f15), and its complement. Their
+# nets come first; the spares go first to the masks' "any" gates, whose
+# fanouts are the largest, then to the selects, then to the mux trees.
 for {set core 0} {$core < $cores} {incr core} {
-  set low [new_net slice_low_$core]
-  set high [new_net slice_high_$core]
-  set any [new_net slice_any_$core]
-  gate $nor2 $low [list A $field($core,16) B $field($core,17)]
-  gate $nor2 $high [list A $field($core,18) B $field($core,19)]
-  gate $nand2 $any [list A $low B $high]
   set slice_select_n($core) [new_net slice_select_n_$core]
   set slice_select($core) [new_net slice_select_$core]
-  gate $nand2 $slice_select_n($core) [list A $valid($core) B $any]
-  gate $inv $slice_select($core) [list A $slice_select_n($core)]
-
-  foreach pair {0 1 2 3} {
-    set first [expr {8 + 2 * $pair}]
-    set none($pair) [new_net dispatch_none_${core}_$pair]
-    gate $nor2 $none($pair) [list A $field($core,$first) B $field($core,[expr {$first + 1}])]
-  }
-  set low [new_net dispatch_low_$core]
-  set high [new_net dispatch_high_$core]
-  gate $nand2 $low [list A $none(0) B $none(1)]
-  gate $nand2 $high [list A $none(2) B $none(3)]
   set dispatch_select($core) [new_net dispatch_select_$core]
   set dispatch_select_n($core) [new_net dispatch_select_n_$core]
-  gate $oa21 $dispatch_select($core) [list A1 $low A2 $high B $valid($core)]
-  gate $inv $dispatch_select_n($core) [list A $dispatch_select($core)]
 }
 
 # ENGINE RESET AT THE DECODER
@@ -340,10 +322,35 @@ proc mask_tree {name bit field_bit selects selects_n any} {
 }
 
 set slice_any [mask_selects slice_enable slice_select slice_select_n]
+set dispatch_any [mask_selects dispatch_enable dispatch_select dispatch_select_n]
+
+# SELECT GATES
+for {set core 0} {$core < $cores} {incr core} {
+  set low [new_net slice_low_$core]
+  set high [new_net slice_high_$core]
+  set any [new_net slice_any_$core]
+  gate $nor2 $low [list A $field($core,16) B $field($core,17)]
+  gate $nor2 $high [list A $field($core,18) B $field($core,19)]
+  gate $nand2 $any [list A $low B $high]
+  gate $nand2 $slice_select_n($core) [list A $valid($core) B $any]
+  gate $inv $slice_select($core) [list A $slice_select_n($core)]
+
+  foreach pair {0 1 2 3} {
+    set first [expr {8 + 2 * $pair}]
+    set none($pair) [new_net dispatch_none_${core}_$pair]
+    gate $nor2 $none($pair) [list A $field($core,$first) B $field($core,[expr {$first + 1}])]
+  }
+  set low [new_net dispatch_low_$core]
+  set high [new_net dispatch_high_$core]
+  gate $nand2 $low [list A $none(0) B $none(1)]
+  gate $nand2 $high [list A $none(2) B $none(3)]
+  gate $oa21 $dispatch_select($core) [list A1 $low A2 $high B $valid($core)]
+  gate $inv $dispatch_select_n($core) [list A $dispatch_select($core)]
+}
+
 foreach bit {0 1 2 3} {
   mask_tree slice_enable $bit [lindex $slice_bits $bit] slice_select slice_select_n $slice_any
 }
-set dispatch_any [mask_selects dispatch_enable dispatch_select dispatch_select_n]
 foreach bit {0 1 2 3 4 5 6 7} {
   mask_tree dispatch_enable $bit [lindex $dispatch_bits $bit] dispatch_select dispatch_select_n $dispatch_any
 }
