@@ -9,7 +9,7 @@ MECO_CHANGE := $(MECO_TOP)/change
 MECO_SLICE_VIEWS := build/cqe_slice_eco/views
 
 MECO_SCRIPTS := tools/pnr_meco.mk flow/common/platform.tcl flow/common/settings.tcl flow/cqe_top/setup.tcl \
-  flow/common/meco.tcl flow/cqe_top/meco.tcl
+  flow/common/meco.tcl flow/common/meco_hold.tcl flow/cqe_top/meco.tcl
 
 .PHONY: meco-cqe_top gds-cqe_top_meco
 meco-cqe_top: $(MECO_TOP)/5_finish.odb
@@ -27,8 +27,27 @@ $(MECO_CHANGE)/final.def: $(MECO_CHANGE)/edited.def $(MECO_CHANGE)/routed_scratc
 	python3 scripts/meco_splice.py --edited $(MECO_CHANGE)/edited.def --routed $(MECO_CHANGE)/routed_scratch.def \
 	  --routed-nets $(MECO_CHANGE)/routed.txt --branches $(MECO_CHANGE)/branches.txt --out $@
 
-$(MECO_TOP)/meco.odb: $(MECO_CHANGE)/final.def flow/common/meco_load.tcl $(MECO_SCRIPTS)
-	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) MECO_DEF=$(MECO_CHANGE)/final.def OUTPUT=$(MECO_TOP)/meco \
+# ONE ROUND OF REPAIR
+# The change's own nets that the router's check of the spliced layout names
+# are routed again in a session of their own, and spliced in once more.
+$(MECO_CHANGE)/final_drc.rpt: $(MECO_CHANGE)/final.def flow/common/meco_load.tcl $(MECO_SCRIPTS)
+	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) MECO_DEF=$(MECO_CHANGE)/final.def OUTPUT=$(MECO_CHANGE)/final \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_check.log flow/common/meco_load.tcl
+
+$(MECO_CHANGE)/repaired.def: $(MECO_CHANGE)/final_drc.rpt flow/common/meco_repair.tcl flow/common/meco_hold.tcl \
+    scripts/meco_splice.py
+	rm -f $(MECO_CHANGE)/repair_scratch.def
+	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) MECO_DEF=$(MECO_CHANGE)/final.def MECO_DRC=$< \
+	  MECO_NEW_NETS=$(MECO_CHANGE)/routed.txt MECO_OUT=$(MECO_CHANGE) \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_repair.log flow/common/meco_repair.tcl
+	if test -s $(MECO_CHANGE)/repair_scratch.def; then \
+	  : > $(MECO_CHANGE)/repair_branches.txt; \
+	  python3 scripts/meco_splice.py --edited $(MECO_CHANGE)/final.def --routed $(MECO_CHANGE)/repair_scratch.def \
+	    --routed-nets $(MECO_CHANGE)/repair.txt --branches $(MECO_CHANGE)/repair_branches.txt --out $@; \
+	else cp $(MECO_CHANGE)/final.def $@; fi
+
+$(MECO_TOP)/meco.odb: $(MECO_CHANGE)/repaired.def flow/common/meco_load.tcl $(MECO_SCRIPTS)
+	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) MECO_DEF=$(MECO_CHANGE)/repaired.def OUTPUT=$(MECO_TOP)/meco \
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_load.log flow/common/meco_load.tcl
 
 # FINISH
