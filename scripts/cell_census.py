@@ -31,11 +31,13 @@ ADDED_NAMES = [
     ("long-wire repeaters", re.compile(r"_repeater$")),
     ("pass-through drivers", re.compile(r"^u_pass_through\.north_drive_\d+$")),
     ("ECO cells", re.compile(r"^u_arbiter\.(eco_\w+|park_loss_count\[\d+\]\$_\w+)$")),
+    ("spare cells", re.compile(r"^eco_spare_")),
+    ("clock tree", re.compile(r"^clk_root_delay_\d+$")),
 ]
 
 CLASSES = ["combinational logic", "registers", "clock gates", "tie cells", "clock tree", "hold", "setup repair",
            "electrical repair", "port buffers", "scan enable tree", "long-wire repeaters", "pass-through drivers",
-           "ECO cells", "tap cells", "SRAMs", "slices"]
+           "ECO cells", "spare cells", "tap cells", "SRAMs", "slices"]
 
 
 class CensusError(Exception):
@@ -158,7 +160,7 @@ def classify(components, synthesized, network):
                 kind = "clock tree"
             else:
                 kind = "combinational logic"
-        elif master.startswith("TIE"):
+        elif master.startswith("TIE") and not name.startswith("eco_spare_"):
             kind = "tie cells"
         else:
             kinds = {kind for kind, pattern in ADDED_NAMES if pattern.search(name)}
@@ -173,7 +175,8 @@ def classify(components, synthesized, network):
         if kind not in ("clock tree", "clock gates") and name in network:
             problems.append(f"{name} ({master}): drives a clock net but is named as {kind}")
             continue
-        if master.startswith("HB") and kind != "hold":
+        # setup repair takes the delay cells too once hold repair has freed them
+        if master.startswith("HB") and kind not in ("hold", "setup repair"):
             problems.append(f"{name} ({master}): a delay cell named as {kind}")
             continue
         classes[name] = kind
