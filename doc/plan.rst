@@ -784,64 +784,36 @@ since they are clocked about 90 ps early and break hold in the shift chain.
 Cost
 ~~~~
 
-Runs at four threads, the base without spares made by the flow of commit
-1618b98 from the same floorplan and the same global placement, so the
-figures differ only from the insertion on. Overflow is the gcells over
-capacity in the quick global route at placement, and in the routing stage's
-global route.
+The base of this release against release 1.1, both built by the flow at 8
+threads on one machine, from the same RTL apart from the port reset change
+(cell kinds by ``scripts/cell_census.py``, timing from the flow's own
+extraction; ``runs/023_spares_and_meco.rst``):
 
-======================================  ===========  ===========
-Slice                                   Without      With spares
-======================================  ===========  ===========
-cells at placement                      14,707       14,910
-cells, taps and macros over the core    52.2%        52.3%
-setup at placement (SS, ideal clock)    +87.2 ps     +87.2 ps
-quick global route, gcells over         10           7
-routing stage's global route, over      13           10
-setup after routing (SS)                +164.3 ps    +161.0 ps
-hold after routing (FF)                 +8.2 ps      +8.1 ps
-router violations                       0            0
-placed cells after routing              15,270       15,243
-======================================  ===========  ===========
+======================================  ===========  ===========  ===========  ===========
+Figure                                  Slice 1.1    Slice 1.2    Top 1.1      Top 1.2
+======================================  ===========  ===========  ===========  ===========
+spare cells                             0            270          0            810
+hold cells                              234          268          3,081        4,404
+clock-tree cells                        442          299          608          781
+setup repair cells                      749          743          2,409        2,719
+cells and taps in all                   17,509       17,814       48,482       51,330
+placed cells                            15,270       15,575       40,889       43,737
+setup at SS, flow                       +164.3 ps    +150.0 ps    +65.7 ps     +25.1 ps
+hold at FF, flow                        +8.2 ps      +8.8 ps      +6.2 ps      +7.2 ps
+======================================  ===========  ===========  ===========  ===========
 
-The top was placed twice on each kind of slice view, from one floorplan and
-one global placement a pair. Before setup repair both placements of a pair
-read the same worst slack (-135.0 ps on the real views); the spares' cost
-in setup shows only after the repair.
-
-======================================  ===========  ===========
-Top, slice views from the routed slice  Without      With spares
-======================================  ===========  ===========
-cells at placement                      38,343       38,821
-setup at placement, ``clk``             +93.4 ps     +70.2 ps
-setup at placement, ``pb_clk``          +192.4 ps    +95.8 ps
-quick global route, gcells over         5,774        6,227
-of them in the south strip              5,771        6,220
-tree stage                              passed       stopped
-======================================  ===========  ===========
-
-======================================  ===========  ===========
-Top, slice views from the placed slice  Without      With spares
-======================================  ===========  ===========
-cells at placement                      38,367       39,044
-setup at placement, ``clk``             +87.9 ps     +49.8 ps
-quick global route, gcells over         6,232        6,293
-======================================  ===========  ===========
-
-Nearly all of the top's overflow is in the south strip, and its spares add
-1% to 8% to it. With spares the top's tree stage stopped: the tree builder
-made 503 buffers in place of 738, the registers' mean arrival came 26 ps
-earlier, and ``u_slice0``'s clock pin, 180 um from the nearest early branch,
-stayed 35.6 ps behind its aim against the 30 ps allowed. This is open. The
-slice's spares cost nothing measurable.
+The spares cost the slice 0.3 points of utilization (52.3% against the 53%
+target, outlines unchanged) and about 60 um2 of cell area, and the top about
+170 um2. Their gates are LVT, so that a change made of them can meet timing;
+their leakage is in sign-off's power figures of each level. At the top the
+hold cells rose by 1,323 with the spares and the four root buffers; no run
+has isolated the cause, which stays open.
 
 On the routed slice with spares, sign-off's ``structure``, ``equiv`` and
-``rtl`` checks passed with no entry for the spares (run
-``spares_logic_cqe_slice``). The equivalence of the placed slice with its
-synthesized netlist in CI, which pairs registers one to one, gives no answer
-on the 20 spare flops, which have no partner. It needs the spare cells taken
-off the placed netlist's copy before the comparison, as is done for the scan
-outputs.
+``rtl`` checks pass with no entry for the spares. The equivalence jobs of
+the project take the spare flops, whose tied ``D`` has no partner in the
+reference, off the netlist copy and tie their outputs low
+(``tools/eqcheck/remove_spare_flops.tcl``).
 
 .. figure:: images/spares_cqe_slice.png
    :width: 40%
@@ -878,16 +850,18 @@ higher core of each pair first, then pairs of pairs, then the two halves,
 so that the highest core with a nonzero field wins. A last mux passes the
 tree's value when any core is selected and otherwise the register's own
 value, forced to 1 in reset. The ``any`` terms of the tree levels are
-shared by the bits of a mask. In all the change takes 244 gates:
+shared by the bits of a mask, and each level's two polarities come from
+gates of their own. In all the change takes 254 gates:
 
 ======================  =====  ==========================================
 Cell                    Count  Use
 ======================  =====  ==========================================
 ``AO22x1``              96     8 for each of the 12 mask bits
-``NOR2x1``              60     field ORs, ``any`` terms, reset term
-``NAND2x1``             48     field ORs, selects, ``any`` terms, the
+``NOR2x1``              62     field ORs, ``none`` terms
+``NAND2x1``             58     field ORs, selects, ``any`` terms, the
                                register's value held in reset
-``INVx1``               32     select and ``any`` complements, reset
+``INVx1``               18     select complements, reset
+``AO21x1``              12     the tree's value forced in reset
 ``OA21x2``              8      dispatch selects
 ======================  =====  ==========================================
 

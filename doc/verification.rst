@@ -1014,8 +1014,10 @@ refusal with no slice enabled and a cycle with no dispatch enable bit set,
 lie in expressions without a branch (``refuse`` in the park crossbar and
 ``eligible`` in the dispatcher), so there is no coverage point to exclude,
 and none is excluded. The mutant run catches 27 of 30 and 16 of 20 control
-mutants (run ``function_meco``). Its survivors are 1, 12, 27, 97, 99, 107
-and 108; none lies in the changed decoder. Mutant 27, a stuck bit in entry
+mutants (run ``function_meco``, on the bench before the paired-response
+window that catches mutant 12 and the reset entry check were added; it was
+not run again). Its survivors are 1, 12, 27, 97, 99, 107 and 108; none lies
+in the changed decoder. Mutant 27, a stuck bit in entry
 41 of slice 2's free list, is caught in ``cqe_top_eco`` only by its order of
 allocation and survives here, where ``exhaustion`` allocates in another
 order; it is listed as a miss.

@@ -646,3 +646,92 @@ the run. The present excerpts were written from the release runs with
      - 15,270 / 40,889
      - 3,232 / 6,182
      - ``022_release_1_1.rst``
+   * - S12
+     - slice
+     - routed with 10 spare islands (270 cells) and the port reset; whole sign-off run ``full_cqe_slice``, SIGNOFF PASS
+     - +157.5 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - 10 (routing stage)
+     - 0
+     - 15,575
+     - 3,242
+     - ``023_spares_and_meco.rst``
+   * - T12
+     - top
+     - routed with 30 spare islands (810 cells), four root buffers and the ECO reserve; whole sign-off run ``full_cqe_top``: every check but ``record`` passed
+     - +26.8 (sign-off)
+     - 0
+     - +4.6 (FF, sign-off)
+     - not read
+     - 0
+     - 43,737
+     - 6,503
+     - ``023_spares_and_meco.rst``
+   * - E12
+     - slice ECO
+     - park write priority on the slice S12; ``full_cqe_slice_eco``, SIGNOFF PASS, 80 cells added, none moved
+     - +33.9 (sign-off)
+     - 0
+     - +8.4 (FF, sign-off)
+     - not read
+     - 0
+     - 15,655
+     - 3,253
+     - ``023_spares_and_meco.rst``
+   * - M1
+     - top, metal-only
+     - chain of eight muxes a bit from spares, decoder in the east column, no reserve
+     - -616
+     - not read
+     - not read
+     - not read
+     - 5
+     - 42,277
+     - 6,330
+     - ``023_spares_and_meco.rst``
+   * - M2
+     - top, metal-only
+     - mux trees, decoder placed beside the park ports; routing the change left 'more nets than tracks'
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 7,511
+     - 42,510
+     - 6,337
+     - ``023_spares_and_meco.rst``
+   * - M3
+     - top, metal-only
+     - mux trees, decoder in the east column, ECO reserve 550 ps on T12
+     - -260.5
+     - -1,990
+     - +7.2
+     - not read
+     - 12
+     - 43,737
+     - 6,503
+     - ``023_spares_and_meco.rst``
+   * - M4
+     - top, metal-only
+     - as M3 with an ECO reserve of 400 ps; the base top lost 60 ps of setup, so the reserve stays 550
+     - -266.6 (base -60.4)
+     - -2,222
+     - +6.2
+     - not read
+     - 0
+     - 43,195
+     - 6,387
+     - ``023_spares_and_meco.rst``
+   * - M5
+     - top, metal-only
+     - as M3, 'any' gates first to the nearest spares, one round of repair; netlist proved equal to the patched RTL
+     - -304.7
+     - -1,702
+     - +7.2
+     - not read
+     - 9
+     - 43,737
+     - 6,503
+     - ``023_spares_and_meco.rst``
+
