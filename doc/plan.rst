@@ -809,6 +809,16 @@ their leakage is in sign-off's power figures of each level. At the top the
 hold cells rose by 1,323 with the spares and the four root buffers; no run
 has isolated the cause, which stays open.
 
+Global routes were judged before any routing with the first mix (16 gates
+an island, 24 islands at the top), from one floorplan and one global
+placement a pair, at four threads: the slice's quick global route at
+placement had 7 gcells over capacity with spares against 10 without, and
+its routing stage's global route 10 against 13, at 52.3% utilization
+against 52.2%. The top's quick global route had 6,227 gcells over against
+5,774, 6,220 and 5,771 of them in the south strip, where the crossbars
+converge; the spares added 1% to 8% to its overflow on either kind of
+slice view, and the top routed clean with the final mix.
+
 On the routed slice with spares, sign-off's ``structure``, ``equiv`` and
 ``rtl`` checks pass with no entry for the spares. The equivalence jobs of
 the project take the spare flops, whose tied ``D`` has no partner in the

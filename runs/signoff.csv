@@ -29,20 +29,21 @@ cqe_slice_eco,timed_endpoints,25748
 cqe_slice_eco,wire_length_um,231703
 cqe_top,bench_cycles,2948
 cqe_top,bench_merges_per_kcycle,1957
+cqe_top,bench_merges_per_kcycle_paired,1944
 cqe_top,bench_merges_per_kcycle_random,1669
-cqe_top,cell_area_um2,6181.95
+cqe_top,cell_area_um2,6502.97
 cqe_top,core_area_um2,110609
 cqe_top,die_area_um2,111372
 cqe_top,excepted_endpoints,12
 cqe_top,exceptions,6
-cqe_top,hold_slack_ns,0.004118
+cqe_top,hold_slack_ns,0.004598
 cqe_top,max_delays_ns,1.833
 cqe_top,period_ns,1
 cqe_top,power_mw,182.123
-cqe_top,setup_slack_ns,0.065513
+cqe_top,setup_slack_ns,0.026847
 cqe_top,synth_cells,28188
 cqe_top,timed_endpoints,39690
-cqe_top,wire_length_um,802908
+cqe_top,wire_length_um,823431
 cqe_top_eco,bench_cycles,2921
 cqe_top_eco,bench_merges_per_kcycle,1948
 cqe_top_eco,bench_merges_per_kcycle_random,1688
