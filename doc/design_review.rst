@@ -669,8 +669,9 @@ simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
        as special wiring from the base DEF; the result spliced into the
        base (``scripts/meco_splice.py``). A timing miss is fixed only with
        other spares.
-     - closed
-     - ``make meco-cqe_top``; sign-off's ``frozen`` on ``cqe_top_meco``
+     - closed; the revision itself misses setup (R12-4)
+     - ``make meco-cqe_top``; ``frozen`` passed with 11 of 11 items in the
+       hand run ``full_cqe_top_meco`` (``runs/023_spares_and_meco.rst``)
    * - R12-3
      - The register of ``slice_enable[0]`` must take its ``D`` from spare
        logic, so a cell that is not a spare changes connection, and an own
@@ -682,15 +683,18 @@ simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
        moved. Pins may change nets; the old next-state logic stays placed
        with its outputs cut. No own comparison.
      - closed
-     - ``signoff/cqe_top_meco.toml``
+     - ``signoff/cqe_top_meco.toml``; ``frozen`` in ``full_cqe_top_meco``
    * - R12-4
      - About 50 gate spares near the decoder, if 1% of the top were spread
        evenly, against 80 to 96 gates for the change.
      - medium
      - The change was mapped on trial first: 226 gates, 96 of them
        ``AO22``. The island mix has eight ``AO22``, and the decoder has 14
-       islands (322 gates), which leaves 96 after the change.
-     - closed
+       islands (322 gates). The count fits the change as finally mapped
+       (254 gates), but that change misses setup by 239 ps at SS in
+       sign-off: its selects and ``any`` terms drive 8 to 10 pins from x1
+       spares up to 44 um apart.
+     - open: the count is closed, the change's timing is not
      - ``doc/plan.rst`` (Spare cells; ECO: configuration fields in metal)
    * - R12-5
      - ``resp_ready`` and ``core_park_ready`` fall an edge after the logic
