@@ -5,11 +5,13 @@ Bestla-CQE is handed to chip integration as the top level ``cqe_top``, one
 per cluster, with the hardened slice ``cqe_slice`` placed inside it four
 times (``u_slice0`` to ``u_slice3``). It comes in three revisions: the
 base, the ECO revision "park write priority" of the slice, and the
-metal-only revision "configuration fields" of the top over the ECO slices. The ports
-and their protocols are specified in *Bestla-CQE interface* and the
-floorplan and budgets are derived in *Bestla-CQE plan*. These notes give
-what the chip needs to place, connect, clock, feed, time and test the
-engine.
+metal-only revision "configuration fields" of the top over the ECO slices.
+The ports and their protocols are specified in *Bestla-CQE interface* and
+the floorplan and budgets are derived in *Bestla-CQE plan*. These notes
+give what the chip needs to place, connect, clock, feed, time and test the
+engine. The figures below are those of release 1.1 unless a section says
+otherwise; the metal-only revision is not signed off (*Metal-only
+revision*).
 
 Outlines
 --------
@@ -456,8 +458,8 @@ Nothing changes at the ports. The pins, their order, layers and shapes, the
 outline, the blockages, the supply pins, the clock and reset pins, the
 port budgets and the scan chains are the base top's, and the cells, their
 places and the clock tree are the base top's as well; sign-off's
-``frozen`` check in ``full_cqe_top_meco`` holds all of them. The change
-uses 244 of the top's spare cells and routes on M2 to M5, so the masks made
+``frozen`` check passed on all of them in the hand run
+``full_cqe_top_meco``. The change uses 254 of the top's spare cells and routes on M2 to M5, so the masks made
 again for it are M1 to M5 and the vias V1 to V4; M6, M7 and the vias V5
 and V6 are held by the same check, and no cell layer changes.
 
@@ -467,6 +469,12 @@ done so in the base now leaves that mask unchanged. Parks are still
 refused when every enabled slice has all its records in use or a park in
 progress. Software that relied on a zero field to stop parks or
 dispatches must use another nonzero mask instead.
+
+The revision is not yet signed off. Its netlist is proved equal to its
+patched RTL (``make eqcheck-cqe_top_meco``) and its bench passes, but in
+the hand run its setup at SS misses by 239 ps on eight mask registers, and
+four spare inputs are over the slew limit. Its hand-off folder is written
+by ``make handoff``, which has not been run on it.
 
 
 Limits
