@@ -46,17 +46,18 @@ cqe_top,timed_endpoints,39690
 cqe_top,wire_length_um,823431
 cqe_top_eco,bench_cycles,2921
 cqe_top_eco,bench_merges_per_kcycle,1948
+cqe_top_eco,bench_merges_per_kcycle_paired,1932
 cqe_top_eco,bench_merges_per_kcycle_random,1688
-cqe_top_eco,cell_area_um2,6181.95
+cqe_top_eco,cell_area_um2,6502.97
 cqe_top_eco,core_area_um2,110609
 cqe_top_eco,die_area_um2,111372
 cqe_top_eco,excepted_endpoints,12
 cqe_top_eco,exceptions,6
-cqe_top_eco,hold_slack_ns,0.004118
+cqe_top_eco,hold_slack_ns,0.004598
 cqe_top_eco,max_delays_ns,1.833
 cqe_top_eco,period_ns,1
 cqe_top_eco,power_mw,182.187
-cqe_top_eco,setup_slack_ns,0.065513
+cqe_top_eco,setup_slack_ns,0.026847
 cqe_top_eco,synth_cells,28188
 cqe_top_eco,timed_endpoints,39690
-cqe_top_eco,wire_length_um,802908
+cqe_top_eco,wire_length_um,823431
