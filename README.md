@@ -45,7 +45,7 @@ place and was run by hand, level by level (`runs/023_spares_and_meco.rst`):
 | `cqe_top` | `full_cqe_top` | every check but `record` passed; the record was then renewed from this layout |
 | `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
 | `cqe_top_eco` | `full_cqe_top_eco` | every check but `record` passed; the record was then renewed from this layout |
-| `cqe_top_meco` | `full_cqe_top_meco` | not signed off: `frozen` passes (11 of 11), `slack` (-239 ps at SS), `electrical` (4 slews) and `routing` (11 rule violations) fail; the run was still in its last checks at landing |
+| `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF FAIL**, 26 passed: `frozen` passes (11 of 11); `slack` (-239 ps at SS), `electrical` (4 slews), `routing` (11 rule violations), `drc` (one V4 spacing) and `record` fail, all listed in `signoff/pending` |
 
 The base of 1.2 beside release 1.1 (sign-off's figures at TT for power):
 
