@@ -7,6 +7,7 @@ set corners {ss ff}
 source [file join $flow_dir common load.tcl]
 source [file join $flow_dir common summary.tcl]
 apply_eco_reserve on
+apply_port_hold_guard on
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 

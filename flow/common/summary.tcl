@@ -45,6 +45,7 @@ proc time_wires {args} {
   {*}$args
   read_sdc $::env(SDC)
   apply_eco_reserve
+  apply_port_hold_guard
   {*}$args
 }
 
@@ -62,5 +63,27 @@ proc apply_eco_reserve {{switch ""}} {
   }
   foreach {from to delay} $::eco_reserve {
     set_max_delay $delay -from [get_cells $from] -to [get_pins $to]
+  }
+}
+
+# PORT HOLD GUARD
+# The constraints count the input ports' budgets from the registers' mean
+# clock arrival. Read flat, with the slices' registers among them, that mean
+# falls earlier than the top's own at FF, so that the flat hold of the top's
+# input ports reads worse than the level's. The stage that repairs hold
+# lowers the minimum input delay of the ports of port_hold_guard (CLOCK
+# PATTERN GUARD in ps) by the guard, and so keeps that in hand; it calls
+# apply_port_hold_guard with on. Views, constraints and reports read the
+# constraints alone.
+proc apply_port_hold_guard {{switch ""}} {
+  if {$switch eq "on"} {
+    set ::port_hold_guard_on 1
+  }
+  if {![info exists ::port_hold_guard_on] || ![info exists ::port_hold_guard]} {
+    return
+  }
+  foreach {clock pattern guard} $::port_hold_guard {
+    set ports [get_ports -filter "direction == input" $pattern]
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$guard}] $ports
   }
 }

@@ -60,6 +60,14 @@ set north_rows 16
 # clock, and the configuration-field change missed setup by 616 ps.
 set eco_reserve [list {g_core*.u_park_port.main_*} {u_config_decoder.*_enable*/D} 550]
 
+# PORT HOLD GUARD
+# Flat timing of the release 1.2 base read the core input ports' hold at FF
+# 12.6 ps worse than the level's sign-off run, since the slices' registers
+# pull the mean clock arrival, from which the ports' budgets count, earlier
+# (flat FF hold -6.3 ps on core_disp_ready and core_park_data, level +6.3 ps
+# on the same path). Hold repair keeps 12 ps more on the inputs of clk.
+set port_hold_guard [list clk {core_* resp_*} 12]
+
 # CLOCK TREE
 # Buffers ahead of the register tree's root (flow/cqe_top/clock.tcl). Three
 # were the fewest that let the far slices' feeds reach their aim on the tree
