@@ -54,16 +54,31 @@ def main():
     parser.add_argument("--edited", required=True, help="base DEF with the change's connections")
     parser.add_argument("--routed", required=True, help="DEF of the routing session")
     parser.add_argument("--routed-nets", required=True, help="names of the nets that the session routed")
-    parser.add_argument("--branches", required=True, help="branch net, its net, joining pin")
+    parser.add_argument("--branches", required=True,
+                        help="branch net, tapped net, layer, x, y, distance, and a bridge where the tap lies beside a landing")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     routed_names = pathlib.Path(arguments.routed_nets).read_text().split()
     branch_of = {}
+    bridges = {}
     for line in pathlib.Path(arguments.branches).read_text().splitlines():
-        if line.strip():
-            branch, net = line.split()[:2]
-            branch_of[branch] = net
+        if not line.strip():
+            continue
+        fields = line.split()
+        branch, net = fields[:2]
+        branch_of[branch] = net
+        # A tap laid beside a via landing: a centre line on one layer, in
+        # database units, joins the landing to the tap.
+        if len(fields) > 6:
+            if len(fields) != 12 or fields[6] != "bridge":
+                raise SystemExit(f"meco_splice: unread branch line: {line}")
+            layer = fields[7]
+            x1, y1, x2, y2 = (int(value) for value in fields[8:12])
+            if x1 != x2 and y1 != y2:
+                raise SystemExit(f"meco_splice: bridge of {branch} is not straight: {line}")
+            end = f"( {x1} * )" if y1 == y2 else f"( * {y2} )"
+            bridges.setdefault(net, []).append(f"NEW {layer} ( {x1} {y1} ) {end}")
 
     session = pathlib.Path(arguments.routed).read_text().splitlines(keepends=True)
     start, end = nets_section(session)
@@ -82,6 +97,8 @@ def main():
     for branch, net in branch_of.items():
         routes = ROUTING.sub("NEW", wiring.pop(branch), count=1)
         additions.setdefault(net, []).append(routes)
+    for net, lines in bridges.items():
+        additions[net].extend(lines)
 
     edited = pathlib.Path(arguments.edited).read_text().splitlines(keepends=True)
     start, end = nets_section(edited)

@@ -44,6 +44,12 @@ if {[llength $routed_nets] > 0} {
   source [file join $flow_dir common meco_hold.tcl]
   set_routing_layers -signal $meco_layers
   global_route
-  detailed_route -output_drc [file join $out repair_drc.rpt]
-  write_def [file join $out repair_scratch.def]
+  # A pin that the router can't reach stops the round; the spliced layout
+  # then goes on as it is, and the check of the finished level names what is
+  # left.
+  if {[catch {detailed_route -output_drc [file join $out repair_drc.rpt]} message]} {
+    puts "MECO the repair round stopped: $message"
+  } else {
+    write_def [file join $out repair_scratch.def]
+  }
 }
