@@ -14,26 +14,44 @@ MECO_SCRIPTS := tools/pnr_meco.mk flow/common/platform.tcl flow/common/settings.
 .PHONY: meco-cqe_top gds-cqe_top_meco
 meco-cqe_top: $(MECO_TOP)/5_finish.odb
 
-# THE CHANGE, ROUTED ALONE
-$(MECO_CHANGE)/edited.def $(MECO_CHANGE)/routed_scratch.def $(MECO_CHANGE)/routed.txt $(MECO_CHANGE)/branches.txt &: \
-    build/cqe_top/5_finish.def $(MECO_SCRIPTS) $(MECO_SLICE_VIEWS)/cqe_slice.lef
+# THE CHANGE, ROUTED ALONE, IN PASSES
+# Each pass makes the change on the base DEF (flow/common/meco.tcl), routes
+# its nets alone with every other net held, splices the routing into the
+# base (scripts/meco_splice.py) and runs the router's check on the spliced
+# layout. The spares and taps that the check finds in a violation are
+# avoided by the next pass (scripts/meco_avoid.py), up to MECO_PASSES; the
+# last pass's layout goes on.
+MECO_PASSES ?= 4
+meco_pass_env = BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS)
+$(MECO_CHANGE)/final.def $(MECO_CHANGE)/final_drc.rpt $(MECO_CHANGE)/routed.txt &: \
+    build/cqe_top/5_finish.def $(MECO_SCRIPTS) $(MECO_SLICE_VIEWS)/cqe_slice.lef scripts/meco_splice.py \
+    scripts/meco_avoid.py flow/common/meco_load.tcl
 	rm -rf $(MECO_CHANGE)
 	mkdir -p $(MECO_CHANGE) $(MECO_TOP)/logs
-	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) BASE_DEF=build/cqe_top/5_finish.def MECO_OUT=$(MECO_CHANGE) \
-	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco.log flow/common/meco.tcl
-
-# SPLICED INTO THE BASE
-$(MECO_CHANGE)/final.def: $(MECO_CHANGE)/edited.def $(MECO_CHANGE)/routed_scratch.def scripts/meco_splice.py
-	python3 scripts/meco_splice.py --edited $(MECO_CHANGE)/edited.def --routed $(MECO_CHANGE)/routed_scratch.def \
-	  --routed-nets $(MECO_CHANGE)/routed.txt --branches $(MECO_CHANGE)/branches.txt --out $@
+	: > $(MECO_CHANGE)/avoid.txt
+	pass=1; while :; do \
+	  out=$(MECO_CHANGE)/pass$$pass; mkdir -p $$out; \
+	  $(meco_pass_env) BASE_DEF=build/cqe_top/5_finish.def MECO_OUT=$$out MECO_AVOID=$(MECO_CHANGE)/avoid.txt \
+	    $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_pass$$pass.log \
+	    flow/common/meco.tcl || exit 1; \
+	  python3 scripts/meco_splice.py --edited $$out/edited.def --routed $$out/routed_scratch.def \
+	    --routed-nets $$out/routed.txt --branches $$out/branches.txt --out $$out/final.def || exit 1; \
+	  $(meco_pass_env) MECO_DEF=$$out/final.def OUTPUT=$$out/final \
+	    $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_check_pass$$pass.log \
+	    flow/common/meco_load.tcl || exit 1; \
+	  grep "^MECO router violations" $(MECO_TOP)/logs/meco_check_pass$$pass.log; \
+	  status=0; python3 scripts/meco_avoid.py --drc $$out/final_drc.rpt --branches $$out/branches.txt \
+	    --taken $$out/taken.txt --avoid $(MECO_CHANGE)/avoid.txt || status=$$?; \
+	  if test $$status -eq 0 -o $$status -eq 4 -o $$pass -ge $(MECO_PASSES); then break; fi; \
+	  test $$status -eq 3 || exit 1; \
+	  pass=$$((pass + 1)); \
+	done; \
+	cp $$out/edited.def $$out/final.def $$out/final_drc.rpt $$out/routed.txt $$out/branches.txt $$out/taken.txt \
+	  $(MECO_CHANGE)/ && echo "MECO the layout of pass $$pass goes on"
 
 # ONE ROUND OF REPAIR
-# The change's own nets that the router's check of the spliced layout names
-# are routed again in a session of their own, and spliced in once more.
-$(MECO_CHANGE)/final_drc.rpt: $(MECO_CHANGE)/final.def flow/common/meco_load.tcl $(MECO_SCRIPTS)
-	BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS) MECO_DEF=$(MECO_CHANGE)/final.def OUTPUT=$(MECO_CHANGE)/final \
-	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(MECO_TOP)/logs/meco_check.log flow/common/meco_load.tcl
-
+# The change's own nets that the router's check of the last pass names are
+# routed again in a session of their own, and spliced in once more.
 $(MECO_CHANGE)/repaired.def: $(MECO_CHANGE)/final_drc.rpt flow/common/meco_repair.tcl flow/common/meco_hold.tcl \
     scripts/meco_splice.py
 	rm -f $(MECO_CHANGE)/repair_scratch.def
