@@ -68,7 +68,7 @@ def main():
     taps = {}
     for line in args.branches.read_text().splitlines():
         fields = line.split()
-        if len(fields) not in (6, 12):
+        if len(fields) not in (6, 13):
             sys.exit(f"meco_avoid: unread branch line: {line}")
         taps.setdefault(fields[1], []).append((fields[2], fields[3], fields[4]))
     spares = []

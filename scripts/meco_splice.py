@@ -49,6 +49,79 @@ def split_entry(text):
     return body[: match.start()].rstrip(), body[match.start():]
 
 
+VIA_NAME = re.compile(r"^VIA(\d)(\d)")
+NUMBER = re.compile(r"^-?\d+$")
+
+
+def points(routes):
+    """(layer, x, y) of every point of a net's wiring, a via's point on both
+    of its layers."""
+    found = []
+    tokens = routes.replace("(", " ( ").replace(")", " ) ").split()
+    layer = None
+    last = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("+", "ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+                layer = tokens[index + 1]
+                last = None
+                index += 2
+                continue
+            index += 1
+            continue
+        if token == "RECT":
+            index = tokens.index(")", index) + 1
+            continue
+        if token == "MASK":
+            index += 2
+            continue
+        if token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            last = (x, y)
+            found.append((layer, x, y))
+            index = close + 1
+            continue
+        match = VIA_NAME.match(token)
+        if match and last is not None:
+            found.append((f"M{match.group(1)}", last[0], last[1]))
+            found.append((f"M{match.group(2)}", last[0], last[1]))
+            index += 1
+            continue
+        if NUMBER.match(token):
+            index += 1
+            continue
+        raise SystemExit(f"meco_splice: unread token {token!r} in wiring")
+    return found
+
+
+def bridge(branch, spec, own, routed):
+    """The wire that joins a landing's via to a point of the branch on its
+    tap, both points of the wiring."""
+    layer, direction, column, via, low, high = spec
+
+    def along(point):
+        return point[2] if direction == "V" else point[1]
+
+    def across(point):
+        return point[1] if direction == "V" else point[2]
+
+    landing = [point for point in own if point[0] == layer and across(point) == column]
+    tap = [point for point in routed if point[0] == layer and across(point) == column and low <= along(point) <= high]
+    if not landing or not tap:
+        raise SystemExit(f"meco_splice: the bridge of {branch} finds no point on its landing or its tap "
+                         f"({len(landing)}, {len(tap)}) on {layer} at {column}")
+    start = min(landing, key=lambda point: abs(along(point) - via))
+    end = min(tap, key=lambda point: abs(along(point) - along(start)))
+    if direction == "V":
+        return f"NEW {layer} ( {column} {along(start)} ) ( * {along(end)} )"
+    return f"NEW {layer} ( {along(start)} {column} ) ( {along(end)} * )"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--edited", required=True, help="base DEF with the change's connections")
@@ -68,17 +141,13 @@ def main():
         fields = line.split()
         branch, net = fields[:2]
         branch_of[branch] = net
-        # A tap laid beside a via landing: a centre line on one layer, in
-        # database units, joins the landing to the tap.
+        # A tap laid beside a via landing: layer, V or H, the landing's
+        # column, the via's place along it and the tap's span, in database
+        # units.
         if len(fields) > 6:
-            if len(fields) != 12 or fields[6] != "bridge":
+            if len(fields) != 13 or fields[6] != "bridge" or fields[8] not in ("V", "H"):
                 raise SystemExit(f"meco_splice: unread branch line: {line}")
-            layer = fields[7]
-            x1, y1, x2, y2 = (int(value) for value in fields[8:12])
-            if x1 != x2 and y1 != y2:
-                raise SystemExit(f"meco_splice: bridge of {branch} is not straight: {line}")
-            end = f"( {x1} * )" if y1 == y2 else f"( * {y2} )"
-            bridges.setdefault(net, []).append(f"NEW {layer} ( {x1} {y1} ) {end}")
+            bridges[branch] = (fields[7], fields[8]) + tuple(int(value) for value in fields[9:13])
 
     session = pathlib.Path(arguments.routed).read_text().splitlines(keepends=True)
     start, end = nets_section(session)
@@ -93,15 +162,23 @@ def main():
     if missing:
         raise SystemExit(f"meco_splice: {len(missing)} nets missing from the session's DEF: {missing[:5]}")
 
-    additions = {}
-    for branch, net in branch_of.items():
-        routes = ROUTING.sub("NEW", wiring.pop(branch), count=1)
-        additions.setdefault(net, []).append(routes)
-    for net, lines in bridges.items():
-        additions[net].extend(lines)
-
     edited = pathlib.Path(arguments.edited).read_text().splitlines(keepends=True)
     start, end = nets_section(edited)
+    own_wiring = {}
+    bridged_nets = {branch_of[branch] for branch in bridges}
+    for name, first, last in entries(edited, start, end):
+        if name in bridged_nets:
+            own_wiring[name] = split_entry("".join(edited[first:last]))[1]
+
+    additions = {}
+    for branch, net in branch_of.items():
+        routes = wiring.pop(branch)
+        if branch in bridges:
+            routes_points = points(routes)
+            additions.setdefault(net, []).append(bridge(branch, bridges[branch], points(own_wiring[net]), routes_points))
+        routes = ROUTING.sub("NEW", routes, count=1)
+        additions.setdefault(net, []).append(routes)
+
     out = edited[: start + 1]
     replaced = 0
     extended = 0

@@ -231,7 +231,9 @@ proc clear_of_others {name x1 y1 x2 y2} {
 }
 
 # landing_tap NET X Y: a tap in best_tap's form, with a ninth element, the
-# bridge {LAYER X1 Y1 X2 Y2} (a centre line), or an empty list.
+# bridge {LAYER V|H COLUMN VIA LOW HIGH} (database units): on a vertical or
+# horizontal layer, the column of the landing, the via's place along it, and
+# the tap's span; or an empty list.
 proc landing_tap {net x y} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -307,16 +309,18 @@ proc landing_tap {net x y} {
       if {$vertical} {
         set near_x $cx
         set near_y [expr {max($tap_low, min($tap_high, $y))}]
-        set line [list $top $cx [expr {[lindex $bridge 0] - $half}] $cx [expr {[lindex $bridge 1] + $half}]]
       } else {
         set near_x [expr {max($tap_low, min($tap_high, $x))}]
         set near_y $cy
-        set line [list $top [expr {[lindex $bridge 0] - $half}] $cy [expr {[lindex $bridge 1] + $half}] $cy]
       }
+      # The bridge joins points of the wiring: the landing's via and a point
+      # of the branch on the tap, which the splice finds.
+      set bridge [list $top [expr {$vertical ? "V" : "H"}] [expr {$vertical ? $cx : $cy}] \
+        [expr {$vertical ? $cy : $cx}] $tap_low $tap_high]
       set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $::top_layer $near_x $near_y [list $tap_low $tap_high] [expr {!$vertical}] \
-          [list $top $x1 $y1 $x2 $y2] 0 $line]
+          [list $top $x1 $y1 $x2 $y2] 0 $bridge]
       }
     }
   }
@@ -506,8 +510,7 @@ dict for {name new_iterms} $taps {
   $pin setPlacementStatus PLACED
   set line "[$branch getName] $name [$layer getName] [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] [expr {$distance / 1000.0}]"
   if {$bridge ne ""} {
-    lassign $bridge bridge_layer bx1 by1 bx2 by2
-    append line " bridge $bridge_layer $bx1 $by1 $bx2 $by2"
+    append line " bridge $bridge"
   }
   puts $branch_file $line
   lappend routed_nets [$branch getName]
