@@ -26,7 +26,7 @@ meco_pass_env = BLOCK=cqe_top SLICE_VIEWS=$(MECO_SLICE_VIEWS)
 $(MECO_CHANGE)/final.def $(MECO_CHANGE)/final_drc.rpt $(MECO_CHANGE)/routed.txt &: \
     build/cqe_top/5_finish.def $(MECO_SCRIPTS) $(MECO_SLICE_VIEWS)/cqe_slice.lef scripts/meco_splice.py \
     scripts/meco_avoid.py flow/common/meco_load.tcl
-	rm -rf $(MECO_CHANGE)
+	rm -rf $(MECO_CHANGE) $(MECO_TOP)/logs/meco_pass*.log $(MECO_TOP)/logs/meco_check_pass*.log
 	mkdir -p $(MECO_CHANGE) $(MECO_TOP)/logs
 	: > $(MECO_CHANGE)/avoid.txt
 	pass=1; while :; do \
