@@ -100,8 +100,8 @@ def points(routes):
 
 
 def bridge(branch, spec, own, routed):
-    """The wire that joins a landing's via to a point of the branch on its
-    tap, both points of the wiring."""
+    """The wire that joins a landing's via to the branch's points on its tap,
+    from one point of the wiring to another."""
     layer, direction, column, via, low, high = spec
 
     def along(point):
@@ -115,8 +115,11 @@ def bridge(branch, spec, own, routed):
     if not landing or not tap:
         raise SystemExit(f"meco_splice: the bridge of {branch} finds no point on its landing or its tap "
                          f"({len(landing)}, {len(tap)}) on {layer} at {column}")
+    # The tap is no metal of the layout: the bridge runs on to the branch's
+    # farthest point on it, so that it also joins pieces of the branch that
+    # only the tap joined in the routing session.
     start = min(landing, key=lambda point: abs(along(point) - via))
-    end = min(tap, key=lambda point: abs(along(point) - along(start)))
+    end = max(tap, key=lambda point: abs(along(point) - along(start)))
     if direction == "V":
         return f"NEW {layer} ( {column} {along(start)} ) ( * {along(end)} )"
     return f"NEW {layer} ( {along(start)} {column} ) ( {along(end)} * )"
