@@ -690,11 +690,18 @@ simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
      - medium
      - The change was mapped on trial first: 226 gates, 96 of them
        ``AO22``. The island mix has eight ``AO22``, and the decoder has 14
-       islands (322 gates). The count fits the change as finally mapped
-       (254 gates), but that change misses setup by 239 ps at SS in
-       sign-off: its selects and ``any`` terms drive 8 to 10 pins from x1
-       spares up to 44 um apart.
-     - open: the count is closed, the change's timing is not
+       islands (322 gates). The first full mapping (254 gates) missed setup
+       by 239 ps at SS in sign-off: nine gates deep, x1 spares driving 8 to
+       10 pins, and branches 60 to 128 um long from fields that reach the
+       decoder only as via stacks. The mapping of release 1.2 (249 gates,
+       114 of them ``AO22``, all within 45 um of the decoder) is seven
+       gates deep, drives no more than seven pins from an x1 spare, and
+       taps such fields beside their via landings; sign-off reads +22.7 ps
+       of setup at SS and +1.9 ps of hold at FF on the level. The decoder's
+       14 islands and the dispatcher's northern island held it: 114 of the
+       120 ``AO22`` within reach are taken.
+     - closed by the hand runs of ``runs/024_meco_closure.rst``; the
+       release run is open
      - ``doc/plan.rst`` (Spare cells; ECO: configuration fields in metal)
    * - R12-5
      - ``resp_ready`` and ``core_park_ready`` fall an edge after the logic

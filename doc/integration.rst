@@ -10,8 +10,8 @@ The ports and their protocols are specified in *Bestla-CQE interface* and
 the floorplan and budgets are derived in *Bestla-CQE plan*. These notes
 give what the chip needs to place, connect, clock, feed, time and test the
 engine. The figures below are those of release 1.1 unless a section says
-otherwise; the metal-only revision is not signed off (*Metal-only
-revision*).
+otherwise; release 1.2, with the metal-only revision, is not released
+(*Metal-only revision*).
 
 Outlines
 --------
@@ -459,9 +459,11 @@ outline, the blockages, the supply pins, the clock and reset pins, the
 port budgets and the scan chains are the base top's, and the cells, their
 places and the clock tree are the base top's as well; sign-off's
 ``frozen`` check passed on all of them in the hand run
-``full_cqe_top_meco``. The change uses 254 of the top's spare cells and routes on M2 to M5, so the masks made
-again for it are M1 to M5 and the vias V1 to V4; M6, M7 and the vias V5
-and V6 are held by the same check, and no cell layer changes.
+``full_cqe_top_meco``. The change uses 249 of the top's spare cells and
+routes on M2 to M5, so the masks made again for it are M1 to M5 and the
+vias V1 to V4; M6, M7 and the vias V5 and V6 are held by the same check,
+and no cell layer changes. Ten of its branches start beside a via landing
+on M5 and are bridged to it on M5.
 
 In behaviour, a core can write one mask without knowing the other, and no
 CONFIG can disable every slice or every core: a CONFIG that would have
@@ -470,11 +472,14 @@ refused when every enabled slice has all its records in use or a park in
 progress. Software that relied on a zero field to stop parks or
 dispatches must use another nonzero mask instead.
 
-The revision is not yet signed off. Its netlist is proved equal to its
-patched RTL (``make eqcheck-cqe_top_meco``) and its bench passes, but in
-the hand run its setup at SS misses by 239 ps on eight mask registers, and
-four spare inputs are over the slew limit. Its hand-off folder is written
-by ``make handoff``, which has not been run on it.
+In the hand runs of release 1.2 (``runs/024_meco_closure.rst``) its
+netlist is proved equal to its patched RTL (``make eqcheck-cqe_top_meco``),
+its setup at SS is +22.7 ps and its hold at FF +1.9 ps in sign-off, 3.3 ps
+below the base's, since the new wires couple onto one clock branch near the
+decoder.
+Its rows in ``signoff/pending`` are removed; no release run has signed it
+off yet. Its hand-off folder is written by ``make handoff``, which has not
+been run on it.
 
 
 Limits

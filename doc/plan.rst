@@ -852,50 +852,73 @@ Mapping
 ~~~~~~~
 
 Each mask register gets new next-state logic. A core's select is its CONFIG
-valid ANDed with the OR of its field for that mask: two NOR and two NAND
-gates and an inverter for the 4-bit slice field, four NOR, two NAND, an
-OA21 and an inverter for the 8-bit dispatch field. Bit b of a mask is then a
-tree of 2:1 muxes (an ``AO22`` with both polarities of its select): the
-higher core of each pair first, then pairs of pairs, then the two halves,
-so that the highest core with a nonzero field wins. A last mux passes the
-tree's value when any core is selected and otherwise the register's own
-value, forced to 1 in reset. The ``any`` terms of the tree levels are
-shared by the bits of a mask, and each level's two polarities come from
-gates of their own. In all the change takes 254 gates:
+valid ANDed with the OR of its field for that mask, and the logic works on
+its complement ``sel_n``: for the 4-bit slice field two NOR gates and an
+``AO21`` (``sel_n = NOR(f16, f17) & NOR(f18, f19) | !valid``), for the 8-bit
+dispatch field four NOR gates, two two-input ANDs and an ``AO21``. Bit b of
+a mask is then a tree of 2:1 muxes, the higher core of each pair first,
+then pairs of pairs, then the two halves, so that the highest core with a
+nonzero field wins. A pair is ``sel(h) & f(h) | sel_n(h) & f(l)``. The
+upper core's valid would serve for ``sel(h)`` in the first term, since a
+set field bit makes the field nonzero, but the valid nets already fan out
+far, so the upper cores get a select of their own (an ``OA21`` of the field
+ORs and the valid for dispatch, an inverter of ``sel_n`` for the slice,
+whose paths are a level shorter). The
+halves and the tree take the upper group's ``some`` and ``none`` terms. A
+last mux takes the tree where any core is selected and the register's own
+value otherwise; the engine reset enters through the mask's ``any`` and
+``keep`` terms, ``any = (half_some0 | half_some1) & running`` and ``keep =
+(half_none0 | in_reset) & (half_none1 | in_reset)``, and the held value is
+``mask | in_reset``, so that reset loads 1 without a gate of its own. A
+path from a field to a mask register passes seven gates: three to
+``sel_n``, then the pair, half, tree and last muxes.
+
+A net that reaches every bit of a mask comes from two gates (the upper
+cores' ``sel_n``, the dispatch mask's upper ``some`` terms) or from an
+``OA21x2`` used as an AND (the upper ``none`` terms), so that no x1 spare
+drives more than seven pins. Two-input ANDs are ``OA22x2`` or ``AO22x1``
+with their inputs paired. In all the change takes 249 gates (the run of
+``make meco-cqe_top`` on the release 1.2 base, ``runs/024_meco_closure.rst``):
 
 ======================  =====  ==========================================
 Cell                    Count  Use
 ======================  =====  ==========================================
-``AO22x1``              96     8 for each of the 12 mask bits
-``NOR2x1``              62     field ORs, ``none`` terms
-``NAND2x1``             58     field ORs, selects, ``any`` terms, the
+``AO22x1``              114    8 for each of the 12 mask bits, ANDs
+``NOR2x1``              48     field ORs
+``NAND2x1``             31     ``some`` terms, dispatch field ORs, the
                                register's value held in reset
-``INVx1``               18     select complements, reset
-``AO21x1``              12     the tree's value forced in reset
-``OA21x2``              8      dispatch selects
+``AO21x1``              16     ``sel_n``
+``OA22x2``              14     ANDs, the masks' ``keep``
+``INVx1``               14     ``!valid``, slice selects, reset
+``OA21x2``              12     dispatch selects, upper ``none`` terms,
+                               the masks' ``any``
 ======================  =====  ==========================================
 
-A chain of eight muxes, core 0 first, takes 226 gates but eight levels.
-With the decoder in the east column and no reserve, its field inputs
-arrived about 640 ps after the clock over 250 um of buffered wire from the
-park ports, and the chain missed setup by 616 ps at SS. With the decoder
-placed beside the park ports, its spares stood in the middle of the south
-strip, the most crowded part of the top, and routing the change left 7,511
-violations. So the decoder stays in the east column, and placement and
-repair of the base hold the paths from the park ports' registers to the
-mask registers to 550 ps (an ECO reserve, ``eco_reserve`` in the top's
-setup, a ``set_max_delay`` that only the placement, tree and routing stages
-apply; views, constraints and reports read the SDC alone). The fields then
-reach the decoder early enough for the tree, which has four mux levels.
+The first mapping, nine gates deep with a single inverter and x1 gates
+driving 8 to 10 pins, missed setup by 239 ps at SS (runs/023). A chain of
+eight muxes, core 0 first, takes 226 gates but eight levels. With the
+decoder in the east column and no reserve, its field inputs arrived about
+640 ps after the clock over 250 um of buffered wire from the park ports, and
+the chain missed setup by 616 ps at SS. With the decoder placed beside the
+park ports, its spares stood in the middle of the south strip, the most
+crowded part of the top, and routing the change left 7,511 violations. So
+the decoder stays in the east column, and placement and repair of the base
+hold the paths from the park ports' registers to the mask registers to
+550 ps (an ECO reserve, ``eco_reserve`` in the top's setup, a
+``set_max_delay`` that only the placement, tree and routing stages apply;
+views, constraints and reports read the SDC alone).
 
 The old next-state logic stays placed with its outputs cut at the mask
 registers' ``D`` pins, and the error flag's logic, which reads the raw
 valids, is untouched. ``flow/cqe_top/meco.tcl`` finds the valids, the
 fields and the reset where they enter the decoder, through the buffers and
-inverters that layout added, by the registers behind them, and takes the
-nearest free spare of each kind to the decoder's centre. On a trial top
-with spares in place of fill cells the tree was proved equal to the patched
-RTL.
+inverters that layout added (the kit's clock inverters among them), by the
+registers behind them. Each gate takes the nearest free spare of its kind to
+the mean of the points where its inputs are found: a new net at its driving
+spare, a net of the base where its branch will leave its wire, and for a
+mask bit's gates its register as well. Spares within 45 um of the decoder's
+centre serve, except those within 6 um of the die's edge, whose pins the
+east edge's port pins shut in.
 
 Routing
 ~~~~~~~
@@ -912,20 +935,28 @@ the change's nets are regular there:
 - branch nets: a net of the base that gains readers (a field, a valid, the
   reset, a mask's value) keeps its wires, and a branch joins the new
   readers to a tap, a block pin laid along the stretch of the net's own
-  wire nearest to them that is clear of the net's vias. In the routing
-  session the tap takes that stretch's place, so that no other net takes
-  it. A net with no such stretch on M2 to M5 (a register's output that
-  reaches one buffer beside it) is tapped on a net that carries the same
-  value through buffers, and the new readers move there. Taps of a few
-  widths beside crowded M4, and taps that held the net's own vias, left
-  shorts or shut the branch out.
+  wire nearest to them that is clear of the net's vias (a stretch under
+  twelve widths counts 5 um farther). In the routing session the tap takes
+  that stretch's place, so that no other net takes it. A net may also be
+  tapped on a net that carries the same value through buffers, and the new
+  readers move there.
+- landing taps: most fields come from the park ports on M6 and reach the
+  decoder only as a stack of vias onto a dead gate's pin, with no stretch
+  of M2 to M5 near it, and the first layouts tapped them 60 to 140 um
+  away. Such a net may now be tapped on M5 in line with a stack's landing,
+  a landing gap (0.1 um) from it and clear of every other net's M5; the
+  splice draws a bridge from the landing's via to the branch's point on the
+  tap, so that the branch grows out of the landing.
 
 The change is routed on M2 to M5. ``scripts/meco_splice.py`` then copies the
 new wiring into the edited base DEF: new and rerouted nets take the session's
-wires, and a branch's wires are added to its net's own. The spliced layout
-is finished as the other levels are (netlist, extraction, timing), and the
-router's check runs on it whole. A timing miss would be fixed only with
-other spares.
+wires, and a branch's wires are added to its net's own. The router's check
+runs on the spliced layout whole. The edit, routing, splice and check run
+in passes (``MECO_PASSES``, 4): ``scripts/meco_avoid.py`` lists the spares
+and taps found in the check's violations, and the next pass avoids them.
+One round of repair then routes again any new net still named. The layout
+is finished as the other levels are (netlist, extraction, timing). A timing
+miss would be fixed only with other spares.
 
 The masks made again are M1 to M5 and the vias V1 to V4; the cell layers,
 M6, M7 and everything above stay as in the base.

@@ -734,4 +734,25 @@ the run. The present excerpts were written from the release runs with
      - 43,737
      - 6,503
      - ``023_spares_and_meco.rst``
-
+   * - T13
+     - top
+     - T12 laid out again with the port hold guard (12 ps more hold on the clk input ports); hand runs ``full_cqe_top`` and ``part_cqe_top``, every check but ``record`` (renewed from ``rec_top``) passed; flat timing passes at SS, TT and FF
+     - +25.9 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - not read
+     - 0
+     - 44,162
+     - 6,529
+     - ``024_meco_closure.rst``
+   * - M6
+     - top, metal-only
+     - seven gates a path, copies of the wide nets, spares near their inputs within 45 um, landing taps, passes that avoid violations; on T13
+     - +22.7 (sign-off)
+     - 0
+     - +1.9 (FF, sign-off)
+     - not read
+     - 0 (router's check after pass 2)
+     - 44,162
+     - 6,529
+     - ``024_meco_closure.rst``

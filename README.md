@@ -24,7 +24,8 @@ and the M7 pass-through bus over the slices are left out.
 ## Status
 
 **Toward release 1.2 (not released).** The work of release 1.2 is in
-place and was run by hand, level by level (`runs/023_spares_and_meco.rst`):
+place and was run by hand, level by level (`runs/023_spares_and_meco.rst`,
+`runs/024_meco_closure.rst`):
 
 - Both levels carry spare cells in islands of a fixed mix (slice 270 cells,
   top 810), placed by unit after global placement, their flops on the clock
@@ -33,35 +34,39 @@ place and was run by hand, level by level (`runs/023_spares_and_meco.rst`):
   readies fall an edge ahead of their logic's reset, by a bench check that
   failed on the previous RTL.
 - The third revision, `cqe_top_meco`, changes the top's configuration
-  decoder in metal alone from the spares (a CONFIG field of zero leaves its
-  mask), routed by a driver of its own with every other net held. Its
-  netlist is proved equal to its patched RTL and its bench passes, but it
-  misses setup by about 300 ps on the flow's timer and keeps a few router
-  violations, so it is **not signed off** (`signoff/pending`).
+  decoder in metal alone from 249 spares (a CONFIG field of zero leaves its
+  mask), routed by a driver of its own with every other net held, in passes
+  that avoid the spares and taps of earlier violations. Its netlist is
+  proved equal to its patched RTL, and sign-off's `frozen` check passes on
+  the base top's cells, tree, pins, outline and held layers M6, V5, V6, M7.
+- Flat timing had found the top's input ports 6.3 ps short of hold at FF;
+  the top's hold repair now keeps 12 ps more on them (port hold guard), and
+  the top was laid out again.
 
-| Level | Hand run | Verdict |
+| Level | Hand runs of the present layouts | Verdict |
 |---|---|---|
-| `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
-| `cqe_top` | `full_cqe_top` | every check but `record` passed; the record was then renewed from this layout |
-| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
-| `cqe_top_eco` | `full_cqe_top_eco` | every check but `record` passed; the record was then renewed from this layout |
-| `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF FAIL**, 26 passed: `frozen` passes (11 of 11); `slack` (-239 ps at SS), `electrical` (4 slews), `routing` (11 rule violations), `drc` (one V4 spacing) and `record` fail, all listed in `signoff/pending` |
+| `cqe_slice` | `full_cqe_slice` (runs/023) | **SIGNOFF PASS**, 29 checks |
+| `cqe_top` | `full_cqe_top`, with drc, lvs, power and ir in `part_cqe_top` (runs/024) | every check passed; `record` passed but for the power that the first run could not measure |
+| `cqe_slice_eco` | `full_cqe_slice_eco` (runs/023) | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
+| `cqe_top_eco` | none on the present top | not run by hand; its own checks pass (`make eco-checks`, flat timing at SS, TT and FF) |
+| `cqe_top_meco` | `full_cqe_top_meco` (runs/024) | setup +22.7 ps at SS, hold +1.9 ps at FF, `frozen`, `equiv`, `parasitics`, `routing` and `electrical` pass; the run failed `slack`, `electrical` and `routing` only on the rows of `signoff/pending` that it found met, which are now removed |
 
 The base of 1.2 beside release 1.1 (sign-off's figures at TT for power):
 
 | Figure | Slice 1.1 | Slice 1.2 | Top 1.1 | Top 1.2 |
 |---|---|---|---|---|
-| Setup at SS, hold at FF | +160.3 ps, +7.9 ps | +157.5 ps, +8.4 ps | +65.5 ps, +4.1 ps | +26.8 ps, +4.6 ps |
-| Placed cells | 15,270 | 15,575 | 40,889 | 43,737 |
-| Spare cells, hold cells | 0, 234 | 270, 268 | 0, 3,081 | 810, 4,404 |
-| Clock, sequential, combinational power | 2.103, 1.499, 1.562 mW | 1.976, 1.492, 1.580 mW | 2.823, 4.027, 5.978 mW | 2.836, 4.092, 6.084 mW |
-| Power, with the slices at the top | 38.00 mW | 37.88 mW | 182.12 mW | 181.82 mW |
+| Setup at SS, hold at FF | +160.3 ps, +7.9 ps | +157.5 ps, +8.4 ps | +65.5 ps, +4.1 ps | +25.9 ps, +5.2 ps |
+| Placed cells | 15,270 | 15,575 | 40,889 | 44,162 |
+| Spare cells, hold cells | 0, 234 | 270, 268 | 0, 3,081 | 810, 4,829 |
+| Clock, sequential, combinational power | 2.103, 1.499, 1.562 mW | 1.976, 1.492, 1.580 mW | 2.823, 4.027, 5.978 mW | 2.837, 4.092, 6.071 mW |
+| Power, with the slices at the top | 38.00 mW | 37.88 mW | 182.12 mW | 181.82 mW (runs/023, before the port hold guard) |
 
 Three of release 1.1's open power rows are met by these runs (the slice's
 clock and sequential power, the engine's total) and left `signoff/pending`;
 the top's sequential power stays open. The hold cells at the top rose by
-1,323, a cost that no run has yet isolated. A release run of `make signoff`
-with all five levels has not been made.
+1,748: 1,323 with the spares and the root buffers, a cost that no run has
+isolated, and 425 with the port hold guard. A release run of `make
+signoff` with all five levels has not been made.
 
 Release 1.1 is commit 0cfd105. One run of `make signoff` on a clean clone
 of that commit, with an empty build folder and 8 threads, built both levels
