@@ -61,3 +61,20 @@ cqe_top_eco,setup_slack_ns,0.026847
 cqe_top_eco,synth_cells,28188
 cqe_top_eco,timed_endpoints,39690
 cqe_top_eco,wire_length_um,823431
+cqe_top_meco,bench_cycles,2921
+cqe_top_meco,bench_merges_per_kcycle,1948
+cqe_top_meco,bench_merges_per_kcycle_paired,1932
+cqe_top_meco,bench_merges_per_kcycle_random,1688
+cqe_top_meco,cell_area_um2,6529.01
+cqe_top_meco,core_area_um2,110609
+cqe_top_meco,die_area_um2,111372
+cqe_top_meco,excepted_endpoints,12
+cqe_top_meco,exceptions,6
+cqe_top_meco,hold_slack_ns,0.001934
+cqe_top_meco,max_delays_ns,1.833
+cqe_top_meco,period_ns,1
+cqe_top_meco,power_mw,181.901
+cqe_top_meco,setup_slack_ns,0.022711
+cqe_top_meco,synth_cells,28270
+cqe_top_meco,timed_endpoints,39810
+cqe_top_meco,wire_length_um,833762
