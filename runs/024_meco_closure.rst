@@ -169,3 +169,7 @@ Own checks on the present layouts
   report of this DEF", since the ECO top's sign-off report in that build
   was of the top before the port hold guard; ``full_cqe_top_eco`` was then
   run on the present top.
+- Metal-only revision (``make meco-checks``): scan shift and the reset
+  check pass on its netlist, flat timing passes at SS, TT and FF in both
+  modes (func SS setup +11.3 ps, FF hold +1.8 ps), and ``make targets``
+  passes 15 of 15.
