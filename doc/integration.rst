@@ -477,9 +477,9 @@ netlist is proved equal to its patched RTL (``make eqcheck-cqe_top_meco``),
 its setup at SS is +22.7 ps and its hold at FF +1.9 ps in sign-off, 3.3 ps
 below the base's, since the new wires couple onto one clock branch near the
 decoder.
-Its rows in ``signoff/pending`` are removed; no release run has signed it
-off yet. Its hand-off folder is written by ``make handoff``, which has not
-been run on it.
+Its hand run ``full_cqe_top_meco`` ends SIGNOFF PASS (31 checks) and its
+own checks pass; no release run has signed it off yet. Its hand-off folder
+is written by ``make handoff``, which has not been run on it.
 
 
 Limits

@@ -150,10 +150,20 @@ The layout of M6d with the bridges joined at points, signed off by hand
 Setup at SS is +22.7 ps (the base's worst path, not the change's) and hold
 at FF +1.9 ps, 3.3 ps below the base's: the new wires couple onto the
 clock branch ``clkbuf_4_1_0_clk`` near the decoder, which the flow's timer
-reads 3.7 ps slower. The revision's rows in ``signoff/pending`` are
-removed, and its figures are recorded from ``rec_top_meco`` and
+reads 3.7 ps slower. The revision's rows in ``signoff/pending`` were
+then removed, and its figures recorded from ``rec_top_meco`` and
 ``rec_top_meco2``. The eqcheck job proves the routed netlist equal to the
-patched RTL.
+patched RTL. A second whole run on the same layout, with the rows removed
+and the figures recorded (6 threads), ended:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS cqe_top_meco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Own checks on the present layouts
 ---------------------------------
@@ -168,7 +178,8 @@ Own checks on the present layouts
   pass. ``make targets`` passed 14 of 15 and missed only "cqe_top sign-off
   report of this DEF", since the ECO top's sign-off report in that build
   was of the top before the port hold guard; ``full_cqe_top_eco`` was then
-  run on the present top.
+  run on the present top and ended SIGNOFF PASS (30 passed; setup +25.9 ps,
+  hold +5.2 ps, 181.87 mW with the ECO slices).
 - Metal-only revision (``make meco-checks``): scan shift and the reset
   check pass on its netlist, flat timing passes at SS, TT and FF in both
   modes (func SS setup +11.3 ps, FF hold +1.8 ps), and ``make targets``

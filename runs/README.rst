@@ -747,7 +747,7 @@ the run. The present excerpts were written from the release runs with
      - ``024_meco_closure.rst``
    * - M6
      - top, metal-only
-     - seven gates a path, copies of the wide nets, spares near their inputs within 45 um, landing taps, passes that avoid violations; on T13
+     - seven gates a path, copies of the wide nets, spares near their inputs within 45 um, landing taps, passes that avoid violations; on T13; whole hand run ``full_cqe_top_meco``, SIGNOFF PASS
      - +22.7 (sign-off)
      - 0
      - +1.9 (FF, sign-off)

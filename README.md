@@ -37,8 +37,9 @@ place and was run by hand, level by level (`runs/023_spares_and_meco.rst`,
   decoder in metal alone from 249 spares (a CONFIG field of zero leaves its
   mask), routed by a driver of its own with every other net held, in passes
   that avoid the spares and taps of earlier violations. Its netlist is
-  proved equal to its patched RTL, and sign-off's `frozen` check passes on
-  the base top's cells, tree, pins, outline and held layers M6, V5, V6, M7.
+  proved equal to its patched RTL, sign-off's `frozen` check passes on the
+  base top's cells, tree, pins, outline and held layers M6, V5, V6, M7, and
+  its hand run ends **SIGNOFF PASS**.
 - Flat timing had found the top's input ports 6.3 ps short of hold at FF;
   the top's hold repair now keeps 12 ps more on them (port hold guard), and
   the top was laid out again.
@@ -48,8 +49,8 @@ place and was run by hand, level by level (`runs/023_spares_and_meco.rst`,
 | `cqe_slice` | `full_cqe_slice` (runs/023) | **SIGNOFF PASS**, 29 checks |
 | `cqe_top` | `full_cqe_top`, with drc, lvs, power and ir in `part_cqe_top` (runs/024) | every check passed; `record` passed but for the power that the first run could not measure |
 | `cqe_slice_eco` | `full_cqe_slice_eco` (runs/023) | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
-| `cqe_top_eco` | none on the present top | not run by hand; its own checks pass (`make eco-checks`, flat timing at SS, TT and FF) |
-| `cqe_top_meco` | `full_cqe_top_meco` (runs/024) | setup +22.7 ps at SS, hold +1.9 ps at FF, `frozen`, `equiv`, `parasitics`, `routing` and `electrical` pass; the run failed `slack`, `electrical` and `routing` only on the rows of `signoff/pending` that it found met, which are now removed |
+| `cqe_top_eco` | `full_cqe_top_eco` (runs/024) | **SIGNOFF PASS**, 30 checks, setup +25.9 ps, hold +5.2 ps; its own checks pass (`make eco-checks`) |
+| `cqe_top_meco` | `full_cqe_top_meco` (runs/024) | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, setup +22.7 ps at SS, hold +1.9 ps at FF; its own checks pass (`make meco-checks`) |
 
 The base of 1.2 beside release 1.1 (sign-off's figures at TT for power):
 
