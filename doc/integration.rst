@@ -478,8 +478,10 @@ its setup at SS is +22.7 ps and its hold at FF +1.9 ps in sign-off, 3.3 ps
 below the base's, since the new wires couple onto one clock branch near the
 decoder.
 Its hand run ``full_cqe_top_meco`` ends SIGNOFF PASS (31 checks) and its
-own checks pass; no release run has signed it off yet. Its hand-off folder
-is written by ``make handoff``, which has not been run on it.
+own checks pass; no release run has signed it off yet. ``make handoff``,
+run by hand on that build, wrote its folder: GDS, abstract, netlist,
+Liberty and sign-off's SPEF at SS, TT and FF, the two mode constraints and
+the pin order file.
 
 
 Limits

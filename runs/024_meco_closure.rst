@@ -184,3 +184,7 @@ Own checks on the present layouts
   check pass on its netlist, flat timing passes at SS, TT and FF in both
   modes (func SS setup +11.3 ps, FF hold +1.8 ps), and ``make targets``
   passes 15 of 15.
+- Hand-off: ``make handoff`` on the same build (8 threads) wrote all five
+  folders, ``cqe_top_meco`` among them, with its GDS, abstract, netlist,
+  Liberty and sign-off's SPEF at SS, TT and FF, the mode constraints and
+  the pin order file.
