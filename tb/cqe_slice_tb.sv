@@ -1469,6 +1469,59 @@ module cqe_slice_tb;
     cycles(400);
   endtask
 
+  // Every record parked with a count of zero and held ready, so that all
+  // 256 are in use before any is requested
+  task automatic hold_every_record();
+    int waited;
+    request_percent = 0;
+    for (int i = 0; i < RECORDS; i++) begin
+      park(PROFILE_EMPTY);
+    end
+    wait_parks_done(RECORDS * 12);
+    waited = 0;
+    while (request_list.size() < RECORDS && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (request_list.size() != RECORDS) begin
+      fail($sformatf("bench: %0d of %0d records ready", request_list.size(), RECORDS));
+    end
+    if (park_has_free !== 1'b0) fail("park_has_free high with every record in use");
+  endtask
+
+  // every record requested in record order, then freed
+  task automatic release_every_record(bit descending);
+    int waited;
+    if (descending) begin
+      request_list.rsort();
+    end else begin
+      request_list.sort();
+    end
+    request_percent = 100;
+    waited = 0;
+    while ((model.unfinished > 0 || dispatch_expected.size() > 0) && waited < DRAIN_TIMEOUT) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.unfinished > 0) begin
+      fail($sformatf("bench: %0d records not dispatched", model.unfinished));
+    end
+  endtask
+
+  // The free list's storage as a memory. Records are allocated in release
+  // order, so 256 releases in a row pass through every place that keeps that
+  // order once. Releasing every record in ascending and then in descending
+  // order puts each record number and then its complement in every place,
+  // and each is checked when it is allocated again.
+  task automatic test_free_list();
+    eager_percent = 100;
+    hold_every_record();
+    release_every_record(1'b0);
+    hold_every_record();
+    release_every_record(1'b1);
+    hold_every_record();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1479,6 +1532,7 @@ module cqe_slice_tb;
       "dispatch": test_dispatch();
       "banks": test_banks();
       "parks": test_parks();
+      "free_list": test_free_list();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
