@@ -49,7 +49,8 @@
       "+test=exhaustion +seed=5",
       "+test=dispatch +seed=6",
       "+test=banks +seed=7",
-      "+test=parks +seed=8"
+      "+test=parks +seed=8",
+      "+test=free_list +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
