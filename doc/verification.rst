@@ -626,6 +626,13 @@ Runs
      - 48 masks back to back with eager headers (each register alone, each
        register missing, and patterns), then 30 percent beat gaps, then
        blind count-zero parks.
+   * - ``+test=free_list +seed=9``
+     - The free list's storage as a memory. All 256 records are parked with
+       a count of zero and held ready, then requested in ascending order,
+       parked again, requested in descending order and parked a third time.
+       Any 256 releases in a row pass through every place of the free list
+       once, so each place holds a record number and then its complement,
+       and each is checked by the allocation order when it is handed out.
 
 With the reset entry check and the paired window, the sign-off command's
 simulator took these times (``rtl_simulation_s``, runs made while other jobs
@@ -662,6 +669,14 @@ the four benches took 32.6 s (runs ``h2_full``, ``h2_mut``, ``h2_eco`` and
 ``h2_eco_mut``). A copy of the bench also runs in the project's simulator,
 from four states, in the bad inputs below. That simulator gave the same
 reset entry lines as Verilator for ``+test=reset +seed=11``, run by hand.
+
+The ``free_list`` run, the longest at 9,959 cycles in the base, made the
+slice bench eleven runs. ``signoff run --only design,bench -j 1`` then
+took 1.1 s for ``cqe_slice`` (run ``bench_slice_free_list``) and 1.1 s
+for ``cqe_slice_eco`` (run ``bench_slice_eco_free_list``), with every run
+passing. In the project's simulator on one thread, with compilation, each
+of the ten other runs took 0.4 to 0.9 s before and after the change, and
+the ``free_list`` run 1.1 s. The top's benches were not run again.
 
 Results
 ~~~~~~~
@@ -959,7 +974,8 @@ the worst stream gap one cycle, and the workload gives 1,948 merges per
 ``dispatch`` runs fail, with parks held for up to 521 cycles until the
 merges ran dry.
 
-The slice bench of the ECO revision keeps its ten runs. The patch sets its
+The slice bench of the ECO revision takes the base's runs, now eleven with
+``free_list``. The patch sets its
 merge bound to the ECO's, adds the stream gap check at ``disp_ready`` (at
 most one idle cycle inside a dispatch while ``disp_ready`` stays high), and
 in the ``banks`` run replaces the base expectation that the park waits for
@@ -1020,7 +1036,14 @@ not run again). Its survivors are 1, 12, 27, 97, 99, 107 and 108; none lies
 in the changed decoder. Mutant 27, a stuck bit in entry
 41 of slice 2's free list, is caught in ``cqe_top_eco`` only by its order of
 allocation and survives here, where ``exhaustion`` allocates in another
-order; it is listed as a miss.
+order. It also survived the ten runs of the slice bench. The slice
+bench's ``free_list`` run now catches it: entry 41 holds record 41 (29 in
+hex, bit 5 set) after the ascending releases, and the run fails on the
+allocation order when that record is handed out again (case
+``slice_bench_free_list_entry_bit``). The slice bench is not a bench of
+``cqe_top_meco``, so the mutant still survives the top's bench in that
+revision's mutant run (``full_cqe_top_meco``) and stays a miss there.
+That run was not made again.
 
 Scan shift and reset checks
 ---------------------------
