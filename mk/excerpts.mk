@@ -4,7 +4,7 @@
 # excerpt are relative to the project or start with build/, and a path under
 # neither stops the excerpt. EXCERPT_BUILD names the build folder of another
 # checkout and EXCERPT_COMMIT the commit whose layouts the runs read.
-EXCERPT_RUNS   := full_cqe_slice full_cqe_top full_cqe_slice_eco full_cqe_top_eco
+EXCERPT_RUNS   := full_cqe_slice full_cqe_top full_cqe_slice_eco full_cqe_top_eco full_cqe_top_meco
 EXCERPT_BUILD  ?= build
 EXCERPT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
