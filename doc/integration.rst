@@ -9,9 +9,9 @@ metal-only revision "configuration fields" of the top over the ECO slices.
 The ports and their protocols are specified in *Bestla-CQE interface* and
 the floorplan and budgets are derived in *Bestla-CQE plan*. These notes
 give what the chip needs to place, connect, clock, feed, time and test the
-engine. The figures below are those of release 1.1 unless a section says
-otherwise; release 1.2, with the metal-only revision, is not released
-(*Metal-only revision*).
+engine. The figures below are those of the release 1.2 run
+(``runs/025_release_1_2.rst``, commit b30f58e) unless a section says
+otherwise.
 
 Outlines
 --------
@@ -178,13 +178,13 @@ Clocks and resets
    * - ``clk``
      - 1000 ps, uncertainty 30 ps setup, 8 ps hold
      - 10 ns, 300 ps setup
-     - 538 / 384 / 296 ps
-     - 20.1 ps (50 ps allowed)
+     - 606 / 452 / 365 ps
+     - 29.7 ps (50 ps allowed)
    * - ``pb_clk``
      - 833.3 ps, 25 ps setup, 8 ps hold
      - 10 ns, 300 ps setup
-     - 314 / 236 / 189 ps
-     - 16.4 ps (41.7 ps allowed)
+     - 290 / 220 / 181 ps
+     - 14.4 ps (41.7 ps allowed)
 
 The latencies and skews are those of ``full_cqe_top``. The two clocks have
 no phase relation and no signal crosses between them. The timing models
@@ -278,11 +278,11 @@ it.
 =============  ======  ================================  =====================
 Level          Share   Worst drop, VDD and VSS           Run
 =============  ======  ================================  =====================
-``cqe_slice``  1.0%    0.152% and 0.154%                 ``full_cqe_slice``
-``cqe_top``    2.0%    1.43% and 1.56%, at ``u_slice0``  ``full_cqe_top``
+``cqe_slice``  1.0%    0.164% and 0.169%                 ``full_cqe_slice``
+``cqe_top``    2.0%    1.42% and 1.56%, at ``u_slice0``  ``full_cqe_top``
 =============  ======  ================================  =====================
 
-The engine draws 181.9 mW at TT in the workload run of ``full_cqe_top``
+The engine draws 181.8 mW at TT in the workload run of ``full_cqe_top``
 (37.9 mW a slice in the slice bench's workload, ``full_cqe_slice``), about
 260 mA at 0.7 V. The
 power, and so the drop, are estimates: each SRAM's power is its Liberty
@@ -308,22 +308,23 @@ between its own pair of top ports.
    * - 8s to 8s+7
      - slice s (s = 0 to 3)
      - ``clk``
-     - 720 (slice chains 0, 2 and 5) or 721
+     - 723 (slice chains 0 to 6) or 724 (slice chain 7), spare flops
+       included
    * - 32 to 39
      - top
      - ``clk``
-     - 1,016 or 1,017
+     - 1,024 (bits 32 to 34 and 36 to 38) or 1,025 (35 and 39)
    * - 40, 41
      - top, one in each pass-through strip
      - ``pb_clk``
      - 290
 
-The lengths are those of the last scan shift run (*Verification*, Scan
-shift). ``make scan-shift`` traces every chain in the routed netlists and
+The lengths are those of the release 1.2 run's scan shift check
+(*Verification*, Scan shift). ``make scan-shift`` traces every chain in the routed netlists and
 writes its length and inversion to ``build/LEVEL/scan_shift/chains.txt``.
 The scan flops have only an inverted output, so a chain with an odd number
 of flops and inverters delivers its pattern inverted. Clock gates are open
-while ``scan_en`` is high. A load takes 1,017 shift cycles, about 10.2 us.
+while ``scan_en`` is high. A load takes 1,025 shift cycles, about 10.3 us.
 
 Views
 -----
@@ -369,8 +370,9 @@ that the top uses, at the slews and loads that the top presents, and the
 top's models with the routed top at the constraints' own slews and loads
 and at 40 ps and 20 fF (``make model-compare``, ``make model-compare-eco``).
 Both levels are read on sign-off's extraction, from which the models are
-written. On the release 1.0 layouts every model is within 1.3 ps of its
-routed level at SS, TT and FF (``runs/019_signoff_extraction_views.rst``).
+written. On the release 1.2 layouts every model is within 1.2 ps of its
+routed level at SS, TT and FF (``make model-compare`` in the release run;
+the method in ``runs/019_signoff_extraction_views.rst``).
 Note that the setup and hold arcs of the models include the level's 5%
 derate, while the clock-to-output arcs carry none: a chip timer must derate
 the instances' cell delays by its own OCV, as the top's constraints do with
@@ -381,11 +383,14 @@ The SRAMs have typical-only timing views, which every corner takes with a
 estimate, as are the power and drop figures above. The ports of both
 levels are registered next to their pins, so no arc of the timing models
 passes through an SRAM. At sign-off the worst setup slack at SS was
-+169.1 ps in the slice and +47.2 ps in the top, and the worst hold slack
-at FF +5.7 ps and +7.4 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
-timing across the levels on sign-off's extraction reads +3.3 ps of hold at
-FF at its worst, on an output port of the top whose budget counts from the
-mean arrival of every register, the slices' included.
++157.5 ps in the slice and +25.9 ps in the top, and the worst hold slack
+at FF +8.4 ps and +5.2 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
+timing across the levels on sign-off's extraction reads +15.1 ps of setup
+at SS and +5.2 ps of hold at FF at its worst, both on paths between the
+top's own registers and ports (``make flat-timing``). The top's route
+stage keeps 12 ps more hold on its ``clk`` input ports than its constraints
+ask, since read flat, the slices' registers pull the mean clock arrival
+that the ports' budgets count from about 12.6 ps earlier.
 
 Base and ECO revisions
 ----------------------
@@ -411,21 +416,21 @@ routed layout over the ECO slice's models.
      - as in the outline table
      - unchanged (``frozen`` in ``full_cqe_slice_eco``)
    * - slice cells, placed
-     - 16,360
-     - 16,441 (83 added, none moved)
+     - 15,575
+     - 15,654 (80 added, 1 removed, none moved)
    * - slice scan chains
      - as under Scan
      - the chain that holds the bank arbiter's turn register has 12 more
        flops
    * - worst setup at SS, slice
-     - +169.1 ps
-     - +49.3 ps
+     - +157.5 ps
+     - +33.9 ps
    * - worst hold at FF, slice
-     - +5.7 ps
-     - +5.7 ps
+     - +8.4 ps
+     - +8.4 ps
    * - engine power at TT, estimate
+     - 181.8 mW
      - 181.9 mW
-     - 182.0 mW
    * - park write against merges on one payload bank
      - the merge wins, so merges that keep a bank busy can hold a park
        until they stop
@@ -458,7 +463,7 @@ Nothing changes at the ports. The pins, their order, layers and shapes, the
 outline, the blockages, the supply pins, the clock and reset pins, the
 port budgets and the scan chains are the base top's, and the cells, their
 places and the clock tree are the base top's as well; sign-off's
-``frozen`` check passed on all of them in the hand run
+``frozen`` check passed on all of them in the release run's
 ``full_cqe_top_meco``. The change uses 249 of the top's spare cells and
 routes on M2 to M5, so the masks made again for it are M1 to M5 and the
 vias V1 to V4; M6, M7 and the vias V5 and V6 are held by the same check,
@@ -472,16 +477,16 @@ refused when every enabled slice has all its records in use or a park in
 progress. Software that relied on a zero field to stop parks or
 dispatches must use another nonzero mask instead.
 
-In the hand runs of release 1.2 (``runs/024_meco_closure.rst``) its
-netlist is proved equal to its patched RTL (``make eqcheck-cqe_top_meco``),
-its setup at SS is +22.7 ps and its hold at FF +1.9 ps in sign-off, 3.3 ps
-below the base's, since the new wires couple onto one clock branch near the
-decoder.
-Its hand run ``full_cqe_top_meco`` ends SIGNOFF PASS (31 checks) and its
-own checks pass; no release run has signed it off yet. ``make handoff``,
-run by hand on that build, wrote its folder: GDS, abstract, netlist,
-Liberty and sign-off's SPEF at SS, TT and FF, the two mode constraints and
-the pin order file.
+In the release 1.2 run (``runs/025_release_1_2.rst``) its netlist is
+proved equal to its patched RTL (``make eqcheck-cqe_top_meco``), its setup
+at SS is +22.7 ps and its hold at FF +1.9 ps in sign-off, 3.3 ps below the
+base's, since the new wires couple onto one clock branch near the decoder;
+flat timing reads +11.3 ps of setup at SS and +1.8 ps of hold at FF. Its
+run ``full_cqe_top_meco`` ends SIGNOFF PASS (31 checks), its own checks
+pass (``make meco-checks``), and ``make handoff`` wrote its folder: GDS,
+abstract, netlist, Liberty and sign-off's SPEF at SS, TT and FF, the two
+mode constraints and the pin order file. Its engine power at TT is
+181.9 mW.
 
 
 Limits

@@ -13,8 +13,8 @@ name them, and a figure marked (sign-off) in the table is sign-off's.
 status and items of every check, written from the run's ``report.json`` by
 ``scripts/signoff_excerpt.py`` (``make excerpts``). Paths in them are
 relative to the project, or start with ``build/`` for the build folder of
-the run. The present excerpts were written from the release runs with
-``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=0cfd105``.
+the run. The present excerpts were written from release 1.2's run with
+``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=b30f58e``.
 
 .. list-table::
    :header-rows: 1
@@ -756,3 +756,14 @@ the run. The present excerpts were written from the release runs with
      - 44,162
      - 6,529
      - ``024_meco_closure.rst``
+   * - R3
+     - all five
+     - release run of ``make signoff`` on a clean clone of b30f58e; SIGNOFF PASS at every level, own checks passing on every revision, hand-off written
+     - +157.5 / +25.9 / +22.7 (sign-off; slice, top, metal-only)
+     - 0
+     - +8.4 / +5.2 / +1.9 (FF, sign-off)
+     - not read
+     - 0
+     - 15,575 / 44,162
+     - 3,242 / 6,529
+     - ``025_release_1_2.rst``

@@ -23,68 +23,94 @@ and the M7 pass-through bus over the slices are left out.
 
 ## Status
 
-**Toward release 1.2 (not released).** The work of release 1.2 is in
-place and was run by hand, level by level (`runs/023_spares_and_meco.rst`,
-`runs/024_meco_closure.rst`):
+**Release 1.2 is commit b30f58e.** One run of `make THREADS=12 signoff` on
+a clean clone of that commit, with an empty build folder and the layout
+steps at 8 threads, built both levels and all three revisions from the RTL
+and gave **SIGNOFF PASS** at all five levels, with the project's own checks
+passing on every revision and the hand-off views of all five written
+(`runs/025_release_1_2.rst`).
+
+| Level | Run | Verdict |
+|---|---|---|
+| `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
+| `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
+| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
+| `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 30 checks |
+| `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, no cell added, removed, resized or moved |
+
+Release 1.2 ships three revisions of the engine, all built from this
+repository:
+
+- the base, `cqe_slice` under `cqe_top`;
+- the park write priority revision, `cqe_slice_eco` under `cqe_top_eco`: a
+  park write that has lost its payload bank four cycles running wins the
+  next one (*Bestla-CQE interface*, "ECO revision: park write priority"),
+  made by a scripted ECO stage on the routed base slice;
+- the metal-only revision, `cqe_top_meco`, over the `cqe_slice_eco`
+  slices: a CONFIG field of zero leaves its mask as it is, so that a core
+  can write one mask without knowing the other and no CONFIG can disable
+  every slice or every core (*Bestla-CQE interface*, "ECO revision:
+  configuration fields"). The routed base top is changed in metal alone
+  from 249 of its spare cells, with every cell, the clock tree, the pins
+  and the layers M6, V5, V6 and M7 as in the base (sign-off's `frozen`).
+
+What release 1.2 changed against 1.1:
 
 - Both levels carry spare cells in islands of a fixed mix (slice 270 cells,
   top 810), placed by unit after global placement, their flops on the clock
-  tree and in the scan chains (*Bestla-CQE plan*, "Spare cells").
+  tree and in the scan chains (*Bestla-CQE plan*, "Spare cells"). They cost
+  30.8 um2, 0.18 uW of leakage and 24.5 uW in all a slice, and 92.3 um2,
+  0.54 uW and 73.4 uW at the top, nearly all of it in the spare flops'
+  clock pins (`scripts/spare_cost.py`, release run).
 - No port takes a transfer while the logic behind it is in reset: the
   readies fall an edge ahead of their logic's reset, by a bench check that
   failed on the previous RTL.
-- The third revision, `cqe_top_meco`, changes the top's configuration
-  decoder in metal alone from 249 spares (a CONFIG field of zero leaves its
-  mask), routed by a driver of its own with every other net held, in passes
-  that avoid the spares and taps of earlier violations. Its netlist is
-  proved equal to its patched RTL, sign-off's `frozen` check passes on the
-  base top's cells, tree, pins, outline and held layers M6, V5, V6, M7, and
-  its hand run ends **SIGNOFF PASS**.
-- Flat timing had found the top's input ports 6.3 ps short of hold at FF;
-  the top's hold repair now keeps 12 ps more on them (port hold guard), and
-  the top was laid out again.
+- The top's hold repair keeps 12 ps more hold on the clk input ports (port
+  hold guard), since flat timing had found them 6.3 ps short at FF.
+- The benches catch or prove every mutant that release 1.1's whole runs
+  left (`doc/verification.rst`).
 
-| Level | Hand runs of the present layouts | Verdict |
-|---|---|---|
-| `cqe_slice` | `full_cqe_slice` (runs/023) | **SIGNOFF PASS**, 29 checks |
-| `cqe_top` | `full_cqe_top`, with drc, lvs, power and ir in `part_cqe_top` (runs/024) | every check passed; `record` passed but for the power that the first run could not measure |
-| `cqe_slice_eco` | `full_cqe_slice_eco` (runs/023) | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
-| `cqe_top_eco` | `full_cqe_top_eco` (runs/024) | **SIGNOFF PASS**, 30 checks, setup +25.9 ps, hold +5.2 ps; its own checks pass (`make eco-checks`) |
-| `cqe_top_meco` | `full_cqe_top_meco` (runs/024) | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, setup +22.7 ps at SS, hold +1.9 ps at FF; its own checks pass (`make meco-checks`) |
-
-The base of 1.2 beside release 1.1 (sign-off's figures at TT for power):
+The base of 1.2 beside release 1.1, each from its release run (sign-off's
+figures, power at TT; hold and clock-tree cells from `make census`):
 
 | Figure | Slice 1.1 | Slice 1.2 | Top 1.1 | Top 1.2 |
 |---|---|---|---|---|
 | Setup at SS, hold at FF | +160.3 ps, +7.9 ps | +157.5 ps, +8.4 ps | +65.5 ps, +4.1 ps | +25.9 ps, +5.2 ps |
 | Placed cells | 15,270 | 15,575 | 40,889 | 44,162 |
 | Spare cells, hold cells | 0, 234 | 270, 268 | 0, 3,081 | 810, 4,829 |
+| Clock-tree cells | 442 | 299 | 608 | 781 |
+| Insertion delay at SS | 266.5 ps | 299.4 ps | 430.9 ps | 605.9 ps |
 | Clock, sequential, combinational power | 2.103, 1.499, 1.562 mW | 1.976, 1.492, 1.580 mW | 2.823, 4.027, 5.978 mW | 2.837, 4.092, 6.071 mW |
-| Power, with the slices at the top | 38.00 mW | 37.88 mW | 182.12 mW | 181.82 mW (runs/023, before the port hold guard) |
+| Power, with the slices at the top | 38.00 mW | 37.88 mW | 182.12 mW | 181.81 mW |
 
-Three of release 1.1's open power rows are met by these runs (the slice's
-clock and sequential power, the engine's total) and left `signoff/pending`;
-the top's sequential power stays open. The hold cells at the top rose by
-1,748: 1,323 with the spares and the root buffers, a cost that no run has
-isolated, and 425 with the port hold guard. A release run of `make
-signoff` with all five levels has not been made.
+Open in release 1.2:
 
-Release 1.1 is commit 0cfd105. One run of `make signoff` on a clean clone
-of that commit, with an empty build folder and 8 threads, built both levels
-and both revisions from the RTL and gave **SIGNOFF PASS** at all four
-levels, with the project's own checks passing on both revisions and the
-hand-off views written (`runs/022_release_1_1.rst`). Release 1.0 is commit
-8343059 (`runs/017_release.rst`), and it still builds from that commit.
+- The top's sequential power, 4.092 mW against release 1.0's 4.013 mW,
+  stays in `signoff/pending`: its 60 spare flops draw 72.9 uW of the
+  difference, the other flops 0.15% more than in 1.0. Release 1.1's other
+  three open power rows are met.
+- The top's hold cells rose by 1,748 to 4,829: 1,323 with the spares and
+  the root buffers, a cost that no run has isolated, and 425 with the port
+  hold guard. The top's setup margin fell from +65.5 to +25.9 ps.
+- The metal-only revision's hold at FF is +1.9 ps in sign-off and +1.8 ps
+  in flat timing, 3.3 ps below the base's, from the new wires' coupling
+  onto one clock branch near the decoder.
+- Mutant 27 of the metal-only revision's run (a stuck bit of slice 2's free
+  list) survives the top's bench, which allocates in another order in this
+  revision; the slice's bench catches it since its `free_list` run was
+  added after the release (`doc/verification.rst`).
 
-Release 1.1 keeps 1.0's RTL, floorplans and limits, and recovers area and
+Release 1.1 is commit 0cfd105 (`runs/022_release_1_1.rst`) and release 1.0
+commit 8343059 (`runs/017_release.rst`); both still build from their
+commits.
+
+Release 1.1 kept 1.0's RTL, floorplans and limits, and recovered area and
 power in the layouts: clock gates sized to their registers and trees of low
 threshold buffers, scan chains ordered by clock gate, hold repaired from
 global routes on with a smaller margin at the top
 (`runs/021_area_and_power.rst`). Its timing views, mode constraints and
 hand-off parasitics come from sign-off's own extraction
-(`runs/019_signoff_extraction_views.rst`). Three of its own power targets
-are not met and stand in `signoff/pending` as rows of the project's own
-(below).
+(`runs/019_signoff_extraction_views.rst`).
 
 Release 1.1 beside release 1.0, each from its release run (sign-off's
 figures, and the cell kinds of `make census`):
@@ -99,65 +125,45 @@ figures, and the cell kinds of `make census`):
 | Clock, sequential, combinational power at TT | 1.994, 1.496, 1.577 mW | 2.103, 1.499, 1.562 mW | 2.998, 4.013, 5.984 mW | 2.823, 4.027, 5.978 mW |
 | Power at TT, with the slices at the top | 37.91 mW | 38.00 mW | 181.91 mW | 182.12 mW |
 
-The release's targets on the top were met: 3,081 hold cells against at
-most 3,500, and 3,398 fewer placed cells for 3,130 fewer hold cells. Not
-met, and listed in `signoff/pending`: the slice's clock power (every tree
-that cut its insertion or cells drew more than 1.0's, whose small buffers
-stood behind the gates), the slice's and the top's sequential power (0.2%
-and 0.3% above 1.0's, likely from the new scan order's wires) and, through
-the slices, the engine's total (0.1% above).
-
-Both revisions are built from this repository: the base, and the ECO
-revision, in which a park write that has lost its payload bank four cycles
-running wins the next one (*Bestla-CQE interface*, "ECO revision: park
-write priority"). The ECO is a scripted stage on the routed base slice
-(`flow/cqe_slice/eco.tcl`), with its RTL and bench changes as patches in
-`eco/`.
-
-| Level | Run | Verdict |
-|---|---|---|
-| `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
-| `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
-| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
-| `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 30 checks |
-
 The floorplan is a slice of 101.304 x 183.33 um with two payload banks in
 each column and the header SRAM at the north end of the channel, and a top
 of 470.34 x 236.79 um, 1.99:1 (`runs/011_wide_slice.rst`). Every pin of
 both levels stands where its pin order file puts it
 (`flow/cqe_slice/pins.csv`, `flow/cqe_top/pins.csv`). SRAM timing and power
 rest on the kit's typical-only SRAM views and are estimates. `runs/excerpts/`
-holds the items of every check of release 1.1's four runs.
+holds the items of every check of release 1.2's five runs.
 
 ## Targets and results
 
 | Target | Specification | Slice | Top | Verdict |
 |---|---|---|---|---|
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +160.3 ps | +65.5 ps | met |
-| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +65.5 ps worst) | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +7.9 ps | +4.1 ps | met |
-| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +46.7 ps (SS) and hold +3.7 ps (FF), shift setup +634.8 ps and hold +3.7 ps | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +157.5 ps | +25.9 ps | met |
+| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +25.9 ps worst) | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +8.4 ps | +5.2 ps | met |
+| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +15.1 ps (SS) and hold +5.2 ps (FF), shift setup +461.9 ps and hold +5.2 ps | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
-| Port-register skew, insertion delay | 5% of period | 11.8 ps, 266.5 ps | 16.9 ps, 430.9 ps | met |
-| Clock-pin slew at TT | 60 ps | 25.5 ps | 28.5 ps | met |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.20% | 1.56% (1.77% with the slice's) | met |
+| Port-register skew, insertion delay | 5% of period | 15.5 ps, 299.4 ps | 29.7 ps, 605.9 ps | met |
+| Clock-pin slew | 60 ps | 31.2 ps | 28.8 ps | met |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.17% | 1.56% (1.73% with the slice's) | met |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
 | Slice utilization (cells and macros over the core) | 53% | 52.7% (`make targets`) | | met |
 | Outline | about 2:1 | 101.3 x 183.3 um | 470.3 x 236.8 um (1.99:1) | met |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
-| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in every bench run (`make head-latency`) | met |
-| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 486 a slice in the slice's own bench | 1,957 | met |
+| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in the workload (`make head-latency` on the release's RTL) | met |
+| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 486 a slice in the slice's own bench | 1,957 (1,944 with both response ports on one slice) | met |
 | Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
-| Coverage (lines, branches) | 90% | 100%, 99.6% | 98.4%, 97.1% | met |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (survivor 29 proved equivalent by `make mutant-proofs`) | 93.3%, 80% (three survivors in the top's own logic open, `doc/verification.rst`) | met |
+| No port takes a transfer while its logic is in reset | as stated | reset entry check in every bench run | reset entry check in every bench run | met |
+| Coverage (lines, branches) | 90% | 100%, 99.6% | 98.5%, 97.2% | met |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (survivors 29 and 105 proved equivalent by `make mutant-proofs`) | 96.7%, 85% (survivors 1, 97 and 106 in slice logic, caught by the slice's bench; 99 proved equivalent) | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
-| Power at TT (sign-off's estimate) | | 38.0 mW | 182.1 mW with the slices | |
-| Placed cells | about 118,000 in all | 15,270 each | 40,889 | 101,969 in all |
+| Power at TT (sign-off's estimate) | | 37.9 mW | 181.8 mW with the slices | |
+| Placed cells | about 118,000 in all | 15,575 each | 44,162 | 106,462 in all |
 
-Figures are from release 1.1's runs `full_cqe_slice` and `full_cqe_top`
-and, for scan shift, the reset check, flat timing and the targets, from the
-project's scripts in the same run. `runs/` records each run that decided
+Figures are from release 1.2's runs `full_cqe_slice` and `full_cqe_top`
+and, for scan shift, the reset check, flat timing, the model comparison and
+the targets, from the project's scripts in the same run
+(`runs/025_release_1_2.rst`). `runs/` records each run that decided
 something.
 
 ## ECO revision
@@ -167,20 +173,43 @@ something.
 | Cells added, cells moved (sign-off's `frozen` and goals) | <= 150, <= 400 | 80, 0 | top unchanged | met |
 | New flops on existing clock leaves and scan chains | as stated | 12 flops on the turn register's leaf, frozen tree passes; every scan flop on a chain | | met |
 | Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +35.1 ps | +65.5 ps | met |
-| Hold at FF | >= 0 | +7.9 ps | +4.1 ps | met |
-| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +34.4 ps (SS) and hold +4.0 ps (FF), shift setup +634.8 ps and hold +4.0 ps | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +33.9 ps | +25.9 ps | met |
+| Hold at FF | >= 0 | +8.4 ps | +5.2 ps | met |
+| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +14.5 ps (SS) and hold +5.2 ps (FF), shift setup +461.9 ps and hold +5.2 ps | | met |
 | Equivalence with the patched RTL | pass | pass | pass | met |
 | Park write refused four cycles running wins the next | <= 21 cycles over idle per 16-register park | assertion `a_park_fifth` holds in every bench run | | met |
-| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in every bench run (`make head-latency REVISION=eco`) | met |
-| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 93.3%, 100% (survivors 8 and 29 proved equivalent by `make mutant-proofs`) | | met |
-| Placed cells | | 15,348 each | 40,889 | 102,281 in all |
+| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in the workload (`make head-latency REVISION=eco`) | met |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 96.7%, 100% (survivor 29 proved equivalent by `make mutant-proofs`) | 98.5%, 97.3%; 96.7%, 85% | met |
+| Placed cells | | 15,654 each | 44,162 | 106,778 in all |
 
-Figures are from release 1.1's runs `full_cqe_slice_eco` and
+Figures are from release 1.2's runs `full_cqe_slice_eco` and
 `full_cqe_top_eco` and from `make eco-checks` in the same run.
 `runs/010_eco.rst` records how the ECO was made, and
 `runs/015_head_latency.rst` how it was taken onto the 12-cycle dispatch
 path.
+
+## Metal-only revision
+
+| Target | Specification | `cqe_top_meco` | Verdict |
+|---|---|---|---|
+| Base layers, placement, clock tree, ports, pins, pin order, outline, held layers M6, V5, V6, M7 (sign-off's `frozen` against the base top's routed DEF) | unchanged | 11 of 11 unchanged | met |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 249 spares used, 409 nets routed | met |
+| Equivalence with the RTL with both patch sets | pass | eqcheck EQUIVALENT; sign-off's `equiv` passes | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +22.7 ps | met |
+| Hold at FF | >= 0 | +1.9 ps | met |
+| Flat timing on sign-off's extraction (`make meco-checks`), SS, TT and FF | >= 0 | func setup +11.3 ps (SS) and hold +1.8 ps (FF), shift setup +461.9 ps and hold +1.8 ps | met |
+| Scan shift, reset X check, targets | pass | 42 chains, pass; pass; 15 of 15 | met |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 98.5%, 97.3%; 93.3%, 85% (27 survives, listed) | met |
+| Power at TT | | 181.90 mW | |
+
+Figures are from release 1.2's run `full_cqe_top_meco` and from `make
+meco-checks` in the same run. The change is a scripted stage with its own
+driver (`flow/cqe_top/meco.tcl`, `flow/common/meco.tcl`): no placement,
+fill or repair, the changed nets routed alone with every other net held as
+special wiring from the base DEF, and the result spliced into the base, in
+passes that avoid the spares and taps of an earlier pass's violations
+(`runs/024_meco_closure.rst`). The masks made again are those of the layers
+not held, M1 to M5 and the vias V1 to V4 (`doc/integration.rst`).
 
 ## RTL freeze
 
