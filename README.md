@@ -213,11 +213,15 @@ not held, M1 to M5 and the vias V1 to V4 (`doc/integration.rst`).
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit 3fbb04c ("Dispatch within the
-specification's 12 cycles from the ready-queue head"), whose reason was the
-failing head-to-beat assertions (design review A-1), and both levels and
-the ECO were laid out from it. A later RTL change needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit.
+The RTL under `rtl/` is frozen at commit afeea6a ("Ports fall out of ready
+one edge before their logic enters reset"), whose reason was the failing
+reset entry test of both benches (design review R12-5); release 1.2's
+layouts were made from it. The change before it, 3fbb04c ("Dispatch within
+the specification's 12 cycles from the ready-queue head"), had the failing
+head-to-beat assertions as its reason (design review A-1). The two
+revisions' RTL changes stand as patches in `eco/`. A later RTL change needs
+a reason from a sign-off report, a review finding or a failing test, named
+in its commit.
 
 The outlines that the specification's 53% slice utilization and the 2:1 top
 yield, with their derivation in [doc/plan.rst](doc/plan.rst) (Slice
@@ -231,7 +235,8 @@ floorplan, Top floorplan):
 ## Hand-off
 
 `make handoff` writes one folder per level and revision under
-`build/handoff` (`cqe_slice`, `cqe_top`, `cqe_slice_eco`, `cqe_top_eco`),
+`build/handoff` (`cqe_slice`, `cqe_top`, `cqe_slice_eco`, `cqe_top_eco`,
+`cqe_top_meco`),
 each with the GDS, the abstract LEF, Liberty at SS, TT and FF, the routed
 netlist, sign-off's extracted parasitics of each corner, the constraints of
 each mode, the pin order file and a `MANIFEST` with every file's checksum
@@ -245,15 +250,20 @@ routed level at each corner.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the ECO revision's bench and coverage, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
-| `make signoff` | both levels to GDS, the feed-point and pin order checks, the sign-off command at each level and the scan shift, reset, flat timing, target and model checks; then the same for the ECO revision, and the hand-off views |
+| `make ci` | the test command: function checks of both levels, the ECO slice's bench and coverage, the metal-only top's bench, the slice flow through placement, equivalence of the placed slice, floorplan check, early sign-off of both levels |
+| `make signoff` | both levels to GDS, the feed-point and pin order checks, the sign-off command at each level and the scan shift, reset, flat timing, target and model checks; then the same for the park write priority revision and for the metal-only revision (with its equivalence proof), and the hand-off views |
 | `make pin-order-check` | every routed pin of both levels against its pin order file |
 | `make model-compare` | the slice's timing model against the routed slice, and the top's against the routed top, at SS, TT and FF on sign-off's extraction (`make model-compare-eco` for the ECO revision) |
 | `make extract` | sign-off's extraction of each level and revision, which the views, the hand-off and the checks read |
 | `make head-latency` | the workload's worst latency from ready-queue head to first dispatch beat (`REVISION=eco` for the ECO revision) |
 | `make eco-cqe_slice`, `make gds-cqe_top_eco` | the ECO revision: the patched RTL synthesized, the ECO stage on the routed base slice, the top's GDS with the ECO slice |
 | `make eco-checks` | the project's checks on the ECO revision |
-| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SS/TT/FF SPEF, each mode's SDC and pin order file under `build/handoff/LEVEL`, for both revisions, with a `MANIFEST` of checksums, sizes and the source commit |
+| `make meco-cqe_top`, `make gds-cqe_top_meco`, `make eqcheck-cqe_top_meco` | the metal-only revision: the change made from the routed base top's spares in passes, its GDS, and its proof against the RTL with both patch sets |
+| `make meco-checks` | the project's checks on the metal-only revision |
+| `make mutant-proofs` | the model-checking proofs of the mutants that no bench can catch |
+| `make census` | placed cells by kind, hold cells by endpoint class, clock trees and power by group of a routed level (`CENSUS_LEVEL`) |
+| `make excerpts` | `runs/excerpts/`, the items of every check of the whole sign-off runs |
+| `make handoff` | each level's GDS, LEF, SS/TT/FF Liberty, routed netlist, SS/TT/FF SPEF, each mode's SDC and pin order file under `build/handoff/LEVEL`, for all three revisions, with a `MANIFEST` of checksums, sizes and the source commit |
 | `make feed-points` | the top's feed points, written from its routed grid into `signoff/cqe_top.toml` |
 | `make bench` | the testbench on the RTL at both levels |
 | `make model` | the Murphi models of the record lifecycle and the slice pipeline (needs the Debian package `rumur`) |
