@@ -669,9 +669,10 @@ simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
        as special wiring from the base DEF; the result spliced into the
        base (``scripts/meco_splice.py``). A timing miss is fixed only with
        other spares.
-     - closed; the revision itself misses setup (R12-4)
+     - closed
      - ``make meco-cqe_top``; ``frozen`` passed with 11 of 11 items in the
-       hand run ``full_cqe_top_meco`` (``runs/023_spares_and_meco.rst``)
+       hand runs ``full_cqe_top_meco`` (``runs/023_spares_and_meco.rst``,
+       ``runs/024_meco_closure.rst``) and in the release 1.2 run
    * - R12-3
      - The register of ``slice_enable[0]`` must take its ``D`` from spare
        logic, so a cell that is not a spare changes connection, and an own
@@ -700,8 +701,9 @@ simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
        of setup at SS and +1.9 ps of hold at FF on the level. The decoder's
        14 islands and the dispatcher's northern island held it: 114 of the
        120 ``AO22`` within reach are taken.
-     - closed by the hand runs of ``runs/024_meco_closure.rst``; the
-       release run is open
+     - closed: the hand runs of ``runs/024_meco_closure.rst`` and the
+       release 1.2 run (``runs/025_release_1_2.rst``, SIGNOFF PASS with
+       the same figures)
      - ``doc/plan.rst`` (Spare cells; ECO: configuration fields in metal)
    * - R12-5
      - ``resp_ready`` and ``core_park_ready`` fall an edge after the logic

@@ -802,10 +802,14 @@ setup at SS, flow                       +164.3 ps    +150.0 ps    +65.7 ps     +
 hold at FF, flow                        +8.2 ps      +8.8 ps      +6.2 ps      +7.2 ps
 ======================================  ===========  ===========  ===========  ===========
 
-The spares cost the slice 0.3 points of utilization (52.3% against the 53%
-target, outlines unchanged) and about 60 um2 of cell area, and the top about
-170 um2. Their gates are LVT, so that a change made of them can meet timing;
-their leakage is in sign-off's power figures of each level. At the top the
+The spares' own cells take 30.8 um2 in the slice, 0.17% of its core
+(18,266 um2), and 92.3 um2 at the top; with the spares the slice's
+utilization stayed at 52.7% in sign-off against the 53% target, outlines
+unchanged. Their gates are LVT, so that a change made of them can meet
+timing. At TT the slice's spares leak 0.18 uW and draw 24.5 uW in all, the
+top's 0.54 uW and 73.4 uW, nearly all of it in the spare flops' clock pins
+(``scripts/spare_cost.py`` on the release 1.2 run,
+``runs/025_release_1_2.rst``). At the top the
 hold cells rose by 1,323 with the spares and the four root buffers; no run
 has isolated the cause, which stays open.
 
