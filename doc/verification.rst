@@ -850,7 +850,11 @@ a failure counted only when it was not a reset entry line. Mutant 12 is
 caught, and no mutant that the old bench caught is missed, so the draw gives
 29 of 30 (only 1, slice logic, left) and 16 of 20 control mutants (97 and
 107 in slice logic, 99 proved, 106 open). The sign-off command's own figures
-follow at its next mutant run after the RTL change.
+after the RTL change are those of the release 1.2 run
+(``runs/025_release_1_2.rst``): 29 of 30 and 17 of 20 control mutants in
+``full_cqe_top`` and ``full_cqe_top_eco`` (96.7%, 85%), survivors 1, 97
+and 106 (107 in the ECO top's numbering) in slice logic and 99, proved
+above; 28 of 30 and 17 of 20 in ``full_cqe_top_meco``, with 27 as well.
 
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
@@ -1042,8 +1046,12 @@ hex, bit 5 set) after the ascending releases, and the run fails on the
 allocation order when that record is handed out again (case
 ``slice_bench_free_list_entry_bit``). The slice bench is not a bench of
 ``cqe_top_meco``, so the mutant still survives the top's bench in that
-revision's mutant run (``full_cqe_top_meco``) and stays a miss there.
-That run was not made again.
+revision's mutant runs (``full_cqe_top_meco`` by hand and in the release
+1.2 run) and stays a miss there. The slice's function checks with the
+``free_list`` run (``signoff run --only lock,design,bench,coverage,mutants``,
+run ``fn_slice_fl``, after the release) pass with coverage 100% and 99.6%
+and mutants 100% and 100%, the draw's 8, 29 and control 105 proved
+equivalent by the sign-off command itself.
 
 Scan shift and reset checks
 ---------------------------
