@@ -153,7 +153,7 @@ order of allocation.
 Spare cells
 -----------
 
-``scripts/spare_cost.py`` on the release build's routed DEFs and sign-off's
+``make spare-cost`` (``scripts/spare_cost.py``) on the release build's routed DEFs and sign-off's
 per-instance power tables (``build/signoff/full_LEVEL/power/instances.tsv``):
 
 .. code-block:: text
