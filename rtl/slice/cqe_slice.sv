@@ -82,6 +82,7 @@ module cqe_slice (
   logic         park_skid_next;
   logic         park_header_waiting;
   logic         disp_valid_next;
+  logic         beat_take;
 
   assign park_transfer       = park_valid && park_open;
   assign park_head_valid     = park_skid_valid || park_capture_valid;
@@ -110,9 +111,10 @@ module cqe_slice (
       park_open  <= 1'b0;
       park_ready <= 1'b0;
     end else begin
-      // a slice moves one park or dispatch beat a cycle, dispatch first
-      park_open  <= !park_skid_next && !disp_valid_next;
-      park_ready <= !park_skid_next && !disp_valid_next;
+      // A park beat yields the cycle after a dispatch beat is loaded. A
+      // dispatch beat that waits for its core holds no park.
+      park_open  <= !park_skid_next && !beat_take;
+      park_ready <= !park_skid_next && !beat_take;
     end
   end
 
@@ -374,7 +376,6 @@ module cqe_slice (
   logic               beat_valid;
   logic [127:0]       beat_data;
   logic               beat_last;
-  logic               beat_take;
 
   logic               ready_head_valid;
   logic [7:0]         ready_head_record;

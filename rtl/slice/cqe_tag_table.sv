@@ -82,10 +82,34 @@ module cqe_tag_table (
     assign entry_count[entry] = stored_count;
   end
 
+  // PARKED RECORDS NOT YET RETURNED
+  // A parked record reads as not waiting until its tag reaches the core, two
+  // cycles after its count write, so that a stray response merged before the
+  // tag return is dropped.
+  logic [1:0]      returning_valid;
+  logic [1:0][7:0] returning_record;
+  logic            returning_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returning_valid <= '0;
+    end else begin
+      returning_valid <= {returning_valid[0], park_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returning_record <= {returning_record[0], park_record};
+  end
+
+  assign returning_hit = (returning_valid[0] && returning_record[0] == read_record)
+                         || (returning_valid[1] && returning_record[1] == read_record);
+
   // READ WITH SAME-TAG BYPASS
   // A write still in the write register has not reached its entry yet; this is the
   // new count of the merge ahead when both target one record.
-  assign read_count = (write_valid && write_record == read_record) ? write_count
+  assign read_count = returning_hit ? 5'd0
+                    : (write_valid && write_record == read_record) ? write_count
                                                                    : entry_count[read_record];
 
 endmodule

@@ -19,8 +19,11 @@ module cqe_response_port
   output logic [TAG_BITS-1:0] main_tag,
   output logic [TAG_BITS-1:0] skid_tag,
   output logic [3:0]          main_reg,
+  output logic [3:0]          skid_reg,
   output logic [31:0]         main_data,
-  input  logic                main_pop
+  output logic [31:0]         skid_data,
+  input  logic                main_pop,
+  input  logic                skid_pop
 );
 
   logic                accepting;       // twin of resp_ready for internal use
@@ -30,19 +33,22 @@ module cqe_response_port
   logic                skid_to_main;
   logic                pin_to_main;
   logic                pin_to_skid;
+  logic                skid_kept;
   logic                skid_valid_next;
-  logic [3:0]          skid_reg;
-  logic [31:0]         skid_data;
   logic                main_clk;
   logic                skid_clk;
 
   // SKID BUFFER
+  // The skid entry may leave ahead of a main entry for another slice, so a
+  // full slice queue holds no response for another slice. It leaves only
+  // while the main entry stays.
   assign arrival = resp_valid && accepting;
   assign main_load = !main_valid || main_pop;
+  assign skid_kept = skid_valid && !skid_pop;
   assign skid_to_main = main_load && skid_valid;
   assign pin_to_main = main_load && !skid_valid && arrival;
   assign pin_to_skid = !main_load && arrival;
-  assign skid_valid_next = !main_load && (skid_valid || arrival);
+  assign skid_valid_next = !main_load && (skid_kept || arrival);
   assign accepting_next = ports_open && !skid_valid_next;
 
   always_ff @(posedge clk) begin

@@ -30,12 +30,25 @@ module cqe_response_steering
   logic [RESP_PORTS-1:0][TAG_BITS-1:0]  main_tag;
   logic [RESP_PORTS-1:0][TAG_BITS-1:0]  skid_tag;
   logic [RESP_PORTS-1:0][3:0]           main_reg;
+  logic [RESP_PORTS-1:0][3:0]           skid_reg;
   logic [RESP_PORTS-1:0][31:0]          main_data;
+  logic [RESP_PORTS-1:0][31:0]          skid_data;
   logic [RESP_PORTS-1:0]                main_pop;
+  logic [RESP_PORTS-1:0]                skid_pop;
   logic [RESP_PORTS-1:0]                main_load;
-  logic [RESP_PORTS-1:0][SLICE_BITS-1:0] target;
+  logic [RESP_PORTS-1:0][SLICE_BITS-1:0] main_target;
   logic [RESP_PORTS-1:0][SLICE_BITS-1:0] skid_target;
+  logic [RESP_PORTS-1:0]                main_waits;      // main entry held behind the other port's skid
+  logic [RESP_PORTS-1:0]                skid_first;      // the skid entry is the port's offer
+  logic [RESP_PORTS-1:0]                offer_valid;
+  logic [RESP_PORTS-1:0][SLICE_BITS-1:0] target;
+  logic [RESP_PORTS-1:0][TAG_BITS-1:0]  offer_tag;
+  logic [RESP_PORTS-1:0][3:0]           offer_reg;
+  logic [RESP_PORTS-1:0][31:0]          offer_data;
+  logic [RESP_PORTS-1:0]                rest_valid;      // the entry that is not offered
+  logic [RESP_PORTS-1:0][SLICE_BITS-1:0] rest_target;
   logic [RESP_PORTS-1:0]                blocked;
+  logic [RESP_PORTS-1:0]                pop;
 
   // Port 1's entry arrived before port 0's, index [port 0 entry][port 1 entry]
   logic [1:0][1:0]                      port1_older;
@@ -70,11 +83,14 @@ module cqe_response_steering
       .main_tag      (main_tag[p]),
       .skid_tag      (skid_tag[p]),
       .main_reg      (main_reg[p]),
+      .skid_reg      (skid_reg[p]),
       .main_data     (main_data[p]),
-      .main_pop      (main_pop[p])
+      .skid_data     (skid_data[p]),
+      .main_pop      (main_pop[p]),
+      .skid_pop      (skid_pop[p])
     );
 
-    assign target[p] = main_tag[p][TAG_BITS-1 -: SLICE_BITS];
+    assign main_target[p] = main_tag[p][TAG_BITS-1 -: SLICE_BITS];
     assign skid_target[p] = skid_tag[p][TAG_BITS-1 -: SLICE_BITS];
     assign main_load[p] = !main_valid[p] || main_pop[p];
 
@@ -106,32 +122,54 @@ module cqe_response_steering
     port1_older <= port1_older_next;
   end
 
+  // OFFERS
+  // Each port offers one entry a cycle. The skid entry goes ahead of its main
+  // entry when that one targets another slice and waits, for a full queue or
+  // behind the other port's skid, so that a slice's responses never wait on
+  // another slice's queue.
+  assign main_waits[0] = skid_valid[1] && (skid_target[1] == main_target[0]) && port1_older[MAIN][SKID];
+  assign main_waits[1] = skid_valid[0] && (skid_target[0] == main_target[1]) && !port1_older[SKID][MAIN];
+
+  for (genvar p = 0; p < RESP_PORTS; p++) begin : g_offer
+    assign skid_first[p] = skid_valid[p] && (skid_target[p] != main_target[p])
+                           && (!room_one[main_target[p]] || main_waits[p]);
+    assign offer_valid[p] = main_valid[p];
+    assign target[p] = skid_first[p] ? skid_target[p] : main_target[p];
+    assign offer_tag[p] = skid_first[p] ? skid_tag[p] : main_tag[p];
+    assign offer_reg[p] = skid_first[p] ? skid_reg[p] : main_reg[p];
+    assign offer_data[p] = skid_first[p] ? skid_data[p] : main_data[p];
+    assign rest_valid[p] = skid_valid[p];
+    assign rest_target[p] = skid_first[p] ? main_target[p] : skid_target[p];
+    assign main_pop[p] = pop[p] && !skid_first[p];
+    assign skid_pop[p] = pop[p] && skid_first[p];
+  end
+
   // STEERING
-  // Port 0 goes first unless port 1's response arrived in an earlier cycle.
-  // A main entry also waits while the other port's skid holds a response for
-  // the same slice that goes first, stuck behind a main entry for a full queue.
-  assign same_slice = main_valid[0] && main_valid[1] && (target[0] == target[1]);
-  assign port1_first = same_slice && port1_older[MAIN][MAIN];
-  assign blocked[0] = skid_valid[1] && (skid_target[1] == target[0]) && port1_older[MAIN][SKID];
-  assign blocked[1] = skid_valid[0] && (skid_target[0] == target[1]) && !port1_older[SKID][MAIN];
+  // Port 0 goes first unless port 1's offer arrived in an earlier cycle. An
+  // offer also waits while the other port holds an older response for the
+  // same slice that it does not offer.
+  assign same_slice = offer_valid[0] && offer_valid[1] && (target[0] == target[1]);
+  assign port1_first = same_slice && port1_older[skid_first[0]][skid_first[1]];
+  assign blocked[0] = rest_valid[1] && (rest_target[1] == target[0]) && port1_older[skid_first[0]][!skid_first[1]];
+  assign blocked[1] = rest_valid[0] && (rest_target[0] == target[1]) && !port1_older[!skid_first[0]][skid_first[1]];
 
   always_comb begin
     if (same_slice) begin
-      main_pop[0] = room_one[target[0]] && (!port1_first || (room_two[target[0]] && !blocked[0]));
-      main_pop[1] = room_one[target[0]] && (port1_first || (room_two[target[0]] && !blocked[1]));
+      pop[0] = room_one[target[0]] && (!port1_first || (room_two[target[0]] && !blocked[0]));
+      pop[1] = room_one[target[0]] && (port1_first || (room_two[target[0]] && !blocked[1]));
     end else begin
-      main_pop[0] = main_valid[0] && room_one[target[0]] && !blocked[0];
-      main_pop[1] = main_valid[1] && room_one[target[1]] && !blocked[1];
+      pop[0] = offer_valid[0] && room_one[target[0]] && !blocked[0];
+      pop[1] = offer_valid[1] && room_one[target[1]] && !blocked[1];
     end
   end
 
   // SLICE QUEUES
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
-    assign hit0[s] = main_pop[0] && (target[0] == SLICE_BITS'(s));
-    assign hit1[s] = main_pop[1] && (target[1] == SLICE_BITS'(s));
+    assign hit0[s] = pop[0] && (target[0] == SLICE_BITS'(s));
+    assign hit1[s] = pop[1] && (target[1] == SLICE_BITS'(s));
     // Taken from the targets rather than the pops: whenever the queue takes
     // a response, both give the same order
-    assign want1[s] = main_valid[1] && (target[1] == SLICE_BITS'(s));
+    assign want1[s] = offer_valid[1] && (target[1] == SLICE_BITS'(s));
     assign swap[s] = want1[s] && (!same_slice || port1_first);
 
     cqe_response_queue u_queue (
@@ -141,9 +179,9 @@ module cqe_response_steering
       .first_valid      (hit0[s] || hit1[s]),
       .second_valid     (hit0[s] && hit1[s]),
       .first_from_port1 (swap[s]),
-      .port_record      ({main_tag[1][RECORD_BITS-1:0], main_tag[0][RECORD_BITS-1:0]}),
-      .port_reg         (main_reg),
-      .port_data        (main_data),
+      .port_record      ({offer_tag[1][RECORD_BITS-1:0], offer_tag[0][RECORD_BITS-1:0]}),
+      .port_reg         (offer_reg),
+      .port_data        (offer_data),
       .room_one         (room_one[s]),
       .room_two         (room_two[s]),
       .resp_valid       (slice_resp_valid[s]),

@@ -391,9 +391,12 @@ module cqe_top
   // eligible, and starts again if no core is eligible before its pop. It
   // follows the tag to the core that the pop binds, until the tag's header
   // beat is valid there. A window in which any core holds core_disp_ready
-  // low is not judged.
-  localparam int HEAD_BOUND = 12;
-  localparam int WAIT_BITS  = 5;           // counts stop at 31
+  // low is not judged. Each core keeps its popped tags in pop order, since a
+  // core is eligible again while a last beat and a header-only packet of its
+  // earlier dispatches still wait at its pins.
+  localparam int HEAD_BOUND   = 12;
+  localparam int WAIT_BITS    = 5;         // counts stop at 31
+  localparam int POPPED_DEPTH = 4;
 
   logic                                head_timed;
   logic                                head_started;    // timed since an earlier cycle
@@ -405,10 +408,11 @@ module cqe_top
   logic [TAG_BITS-1:0]                 popped_tag;
   logic [WAIT_BITS-1:0]                popped_wait;
   logic                                popped_void;
-  logic [CORES-1:0]                    beat_pending;
-  logic [CORES-1:0][TAG_BITS-1:0]      beat_tag;
-  logic [CORES-1:0][WAIT_BITS-1:0]     beat_wait;
-  logic [CORES-1:0]                    beat_void;
+  logic [CORES-1:0]                    bound;           // the binding registers name the core
+  int                                  popped_count  [CORES];
+  logic [TAG_BITS-1:0]                 popped_tags   [CORES][POPPED_DEPTH];
+  logic [WAIT_BITS-1:0]                popped_waits  [CORES][POPPED_DEPTH];
+  logic                                popped_voids  [CORES][POPPED_DEPTH];
   logic [CORES-1:0]                    expect_header;   // the core's next beat is a header
   logic [CORES-1:0]                    core_pending;
   logic [CORES-1:0][TAG_BITS-1:0]      core_tag;
@@ -448,35 +452,25 @@ module cqe_top
     end
   end
 
-  // The binding registers carry the pop's core a cycle later
+  // The oldest popped tag of each core is the one whose header comes next
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      if ((|bind_slice) && bind_core[c]) begin
-        core_pending[c] = 1'b1;
-        core_tag[c] = popped_tag;
-        core_elapsed[c] = popped_wait;
-        core_voided[c] = popped_void || !all_ready;
-      end else begin
-        core_pending[c] = beat_pending[c];
-        core_tag[c] = beat_tag[c];
-        core_elapsed[c] = beat_wait[c];
-        core_voided[c] = beat_void[c] || !all_ready;
-      end
+      bound[c] = (|bind_slice) && bind_core[c];
+      core_pending[c] = popped_count[c] != 0;
+      core_tag[c] = popped_tags[c][0];
+      core_elapsed[c] = popped_waits[c][0];
+      core_voided[c] = popped_voids[c][0] || !all_ready;
       header_valid[c] = core_disp_valid[c] && expect_header[c];
       header_fresh[c] = header_valid[c] && !header_held[c];
       measured[c] = header_fresh[c] && core_pending[c] && !core_voided[c];
     end
   end
 
-  // A core is eligible again once its last beat has left the slice's side of
-  // the crossbar, so a pop can bind it while that beat still waits at its pins.
   always_ff @(posedge clk) begin
     if (!engine_reset_n) begin
-      beat_pending <= '0;
       expect_header <= '1;
       header_held <= '0;
     end else begin
-      beat_pending <= core_pending & ~header_fresh;
       header_held <= header_valid & ~core_disp_ready;
       for (int c = 0; c < CORES; c++) begin
         if (core_disp_valid[c] && core_disp_ready[c]) begin
@@ -486,11 +480,35 @@ module cqe_top
     end
   end
 
+  // POPPED TAGS OF EACH CORE
+  // The binding registers carry the pop's core a cycle after the pop.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      beat_tag[c] <= core_tag[c];
-      beat_wait[c] <= core_elapsed[c] + WAIT_BITS'(!(&core_elapsed[c]));
-      beat_void[c] <= core_voided[c];
+      automatic int count = popped_count[c];
+
+      if (!engine_reset_n) begin
+        popped_count[c] <= 0;
+      end else begin
+        for (int i = 0; i < POPPED_DEPTH; i++) begin
+          popped_waits[c][i] <= popped_waits[c][i] + WAIT_BITS'(!(&popped_waits[c][i]));
+          popped_voids[c][i] <= popped_voids[c][i] || !all_ready;
+        end
+        if (header_fresh[c] && count != 0) begin
+          for (int i = 0; i < POPPED_DEPTH - 1; i++) begin
+            popped_tags[c][i] <= popped_tags[c][i + 1];
+            popped_waits[c][i] <= popped_waits[c][i + 1] + WAIT_BITS'(!(&popped_waits[c][i + 1]));
+            popped_voids[c][i] <= popped_voids[c][i + 1] || !all_ready;
+          end
+          count = count - 1;
+        end
+        if (bound[c] && count < POPPED_DEPTH) begin
+          popped_tags[c][count] <= popped_tag;
+          popped_waits[c][count] <= popped_wait + WAIT_BITS'(!(&popped_wait));
+          popped_voids[c][count] <= popped_void || !all_ready;
+          count = count + 1;
+        end
+        popped_count[c] <= count;
+      end
     end
   end
 
@@ -545,6 +563,10 @@ module cqe_top
     a_beat_popped: assert property (@(posedge clk) disable iff (!engine_reset_n)
         header_fresh[c] |-> core_pending[c])
       else $error("cqe_top: header beat at core %0d without a pop for the core", c);
+
+    a_popped_room: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        bound[c] && !header_fresh[c] |-> popped_count[c] < POPPED_DEPTH)
+      else $error("cqe_top: more than %0d tags popped for core %0d before their headers", POPPED_DEPTH, c);
   end
 
   // The top takes nothing from a slice at an edge at which its registers are
