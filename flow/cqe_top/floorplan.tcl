@@ -79,7 +79,7 @@ source [file join $flow_dir common taps.tcl]
 # every slice and land on its M5 straps. The rails reach M6 through short M5
 # straps in the strips, channels and east column, and the ready-queue SRAMs
 # get M5 straps of their own.
-# The top is fed only at the feed rows, 29.7 um apart, and the drop check
+# The top is fed only at the feed rows, 27.7 um apart, and the drop check
 # draws each slice's current at its middle. With M7 every 21.6 um and M6
 # every 10.8 um the drop was 11.8% there; with M7 every 2.7 um, also over
 # the slices, and wide M6 it is under 2%. No M6 pair may straddle a slice's
