@@ -17,8 +17,9 @@ set header [lindex $headers 0]
 
 # CORE SIZE
 # Height from the bank columns (two banks with a gap of four rows) over a
-# pocket of rows along the south edge for the port registers; width from the
-# scan netlist's cells and the macros at the target utilization.
+# pocket of rows along the south edge for the port registers; the frozen
+# width, checked against the scan netlist's cells and the macros at the
+# target utilization.
 set bank_master [[ord::get_db] findMaster fakeram_256x128]
 set header_master [[ord::get_db] findMaster fakeram_256x64]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,10 +48,14 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_area [expr {$cell_area * (1.0 + $placed_growth) + $macro_area}]
-set core_width [expr {$placed_area / $target_utilization / $core_height}]
-set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
-puts [format "FLOORPLAN cells %.0f um2 (scan), macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width $frozen_core_width
+set utilization [expr {$placed_area / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.0f um2 (scan), macros %.0f um2, core %.3f x %.3f um, %.1f%% when placed" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "the frozen core width %.3f um gives %.1f%% utilization, not %.0f%%" \
+    $core_width [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
 
 # The die keeps a margin around the core for the supply ring, which also
 # joins the straps over the west column to the rest of the grid.

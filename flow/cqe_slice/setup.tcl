@@ -15,6 +15,12 @@ set placed_growth 0.12
 set macro_halo 2.0
 # Rows under both bank columns for the port registers.
 set south_pocket_rows 48
+# The core width is frozen with the RTL, so that the slice's outline, and
+# with it the top's and every pin position, stays as chip integration has
+# it. The floorplan fails if the cells no longer fit it within 2 points of
+# the target utilization.
+set frozen_core_width 100.224
+set utilization_tolerance 0.02
 set min_layer M2
 set max_layer M5
 
