@@ -131,6 +131,11 @@ Runs
        slices in turn, a new pair once both are taken. This must reach the
        goal of 1,900 responses per 1,000 cycles, and prints ``FIGURE
        merges_per_kcycle_paired``.
+       Last, port 0 keeps slice 0's queue full while slice 3 alone takes
+       parks, and a stray response on port 1 just behind a response to slice
+       0, whose merge bound falls two to six cycles before its record's tag
+       return, must be dropped with ``resp_err`` set while the record
+       completes on its own response with its parked register.
      - DR-4, response queues
    * - ``+test=reset_engine +seed=11``
      - Random traffic with three ``rst_n`` pulses of exactly 4 cycles at
@@ -159,6 +164,10 @@ Runs
        when the freed record is at most eight allocations from reuse, then the
        record is reused. ``resp_err`` stays set through a CONFIG without bit 24 and
        is cleared by one with it.
+       Last, in an idle slice, a stray response whose merge bound falls one
+       cycle before its record's tag return must be dropped with ``resp_err``
+       set while the record completes on its own response with its parked
+       register.
      - DR-8, error cases
    * - ``+test=exhaustion +seed=5``
      - All 1,024 tags in use with the dispatch mask at zero and the ready
@@ -167,6 +176,10 @@ Runs
        and recovery by a CONFIG from a refused core. Then each slice alone,
        count-zero parks with and without live registers, and random mask
        changes in mid-traffic.
+       Last, dispatch to core 3 alone, which starts a stall of 1 to 12 cycles
+       in 30 percent of the cycles, while every core parks random and
+       header-only records. Every packet is checked, and no RTL assertion may
+       fire.
      - DR-5, exhaustion, configuration
    * - ``+test=dispatch +seed=6``
      - Only core 5 gets credits from reset on (several at a time) while 40
@@ -177,6 +190,10 @@ Runs
        only enabled one and holds at least three credits with none coming:
        exactly that many of its count-zero parks are dispatched and two wait
        until new credits arrive.
+       Last, core 0 alone is enabled and holds ``core_disp_ready`` low with a
+       header beat at its pins, and a park from core 5 into that slice must
+       return its tag within 30 cycles, a bench allowance of twice an idle
+       park.
      - DR-2, DR-3 latency
    * - ``+test=banks +seed=7``
      - 31 back-to-back responses to one record, 16 of them to one register and

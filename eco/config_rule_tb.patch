@@ -1,6 +1,6 @@
 --- a/tb/cqe_tb.sv
 +++ b/tb/cqe_tb.sv
-@@ -604,9 +604,15 @@
+@@ -666,9 +666,15 @@
            if (verbose) begin
              $display("trace %0d: core %0d %s header taken %h", sample, i, task_value.is_config ? "CONFIG" : "PARK", task_value.header);
            end
@@ -18,7 +18,7 @@
              if (task_value.clear_error) begin
                last_clear = sample;
              end
-@@ -1227,6 +1233,55 @@
+@@ -1329,6 +1335,55 @@
      cycles(3);
    endtask
  
@@ -74,7 +74,7 @@
    task automatic park_tasks(int core, int count, profile_t profile);
      repeat (count) begin
        core_queue[core].push_back(new_task(profile));
-@@ -1548,9 +1603,10 @@
+@@ -1683,9 +1738,10 @@
        fail("resp_err not cleared by CONFIG bit 24");
      end
  
@@ -87,7 +87,7 @@
      answer(1, ready_tag, 4);
      answer(1, ready_tag, 6);
      answer(1, ready_tag, 7);
-@@ -1563,8 +1619,8 @@
+@@ -1698,8 +1754,8 @@
      expect_drops(baseline, 1, "response to a ready record");
  
      // a record being dispatched, held by a core that stops taking beats
@@ -97,7 +97,7 @@
      wait_dispatched(200);
      send_config(3, 8'h20, 4'hF, 1'b0);
      disp_stall[5] = 1;
-@@ -1647,8 +1703,8 @@
+@@ -1786,8 +1842,8 @@
      int waited;
      cqe_task task_value;
  
@@ -108,7 +108,7 @@
      park_profile = PROFILE_ONE;
      pool_target = 2 * TAGS;
      use_limit = TAGS;
-@@ -1683,19 +1739,21 @@
+@@ -1822,19 +1878,21 @@
        fail($sformatf("%0d of 2 parks refused with every tag in use", parks_refused - baseline));
      end
  
@@ -135,7 +135,7 @@
      end
      send_config(3, 8'hFF, 4'hF, 1'b0);
      baseline = parks_returned;
-@@ -1725,6 +1783,7 @@
+@@ -1864,6 +1922,7 @@
      end
      wait_cores_idle(PARK_TIMEOUT);
      wait_dispatched(2000);
@@ -143,8 +143,8 @@
  
      // configuration changes in mid-traffic
      random_traffic();
-@@ -1740,6 +1799,101 @@
-     cycles(100);
+@@ -1883,6 +1942,101 @@
+     one_core_stalls();
    endtask
  
 +  // CONFIGURATION FIELDS
@@ -245,7 +245,7 @@
    // DISPATCH
    task automatic test_dispatch();
      int tags [SLICES][$];
-@@ -1973,8 +2127,8 @@
+@@ -2120,8 +2274,8 @@
    // slice's merges on registers 0 to 3 of waiting records, so on bank 0,
    // and after that on each bank in turn for two merges, so that every word
    // of a park can meet them. Each park must return its tag within
@@ -256,7 +256,7 @@
    // cores hold credits and the parks carry count-zero records, whose
    // dispatch reads meet the merges and the next park.
    task automatic test_park_starve(bit with_dispatch);
-@@ -1999,6 +2153,9 @@
+@@ -2146,6 +2300,9 @@
        credit_target[i] = with_dispatch ? 4 : 0;
      end
      send_config(0, with_dispatch ? 8'hFF : 8'h00, 4'h1 << LOAD_SLICE, 1'b0);
@@ -266,7 +266,7 @@
      load_slice = LOAD_SLICE;
      bound_text = "";
      if (with_dispatch) begin
-@@ -2119,7 +2276,7 @@
+@@ -2266,7 +2423,7 @@
          fail($sformatf("bench: no dispatch latency was checked with merges on %s", load_text));
        end
        if (!with_dispatch && dispatches_done != dispatched) begin

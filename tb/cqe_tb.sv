@@ -26,6 +26,7 @@ module cqe_tb;
   localparam int ENABLE_SETTLE  = 24;
   localparam int PARK_TIMEOUT   = 4000;
   localparam int DRAIN_TIMEOUT  = 20000;
+  localparam int HELD_BEAT_PARK = 30;    // header to tag beside a held dispatch beat, twice an idle park
   localparam int PAIRED_WINDOW  = 1000;
   localparam int RUN_LIMIT      = 30000;
   localparam int FAILURE_LIMIT  = 40;
@@ -45,6 +46,7 @@ module cqe_tb;
   typedef enum int {
     FABRIC_OFF,
     FABRIC_PAIRED,
+    FABRIC_BUSY_SLICE,
     FABRIC_ROTATION,
     FABRIC_RANDOM_SLICE,
     FABRIC_MIXED,
@@ -198,6 +200,9 @@ module cqe_tb;
   int           stall_beat [CORES];
   bit           disp_stall [CORES];
   bit           credit_unlimited [CORES];
+  bit           disp_hold [CORES];
+  int           disp_stall_percent [CORES];
+  int           busy_slice;
 
   // core models
   cqe_task      core_queue [CORES][$];
@@ -237,6 +242,15 @@ module cqe_tb;
   int           returned_log [$];
   int           same_cycle_pairs;
   int           same_slice_pairs;
+  longint       accepted_at [RESP_PORTS];
+  longint       accepted_bound [RESP_PORTS];
+
+  // directed phases
+  int           watch_tag;
+  beat_queue_t  watch_beats;
+  longint       watch_first_beat;
+  int           header_only_dispatches;
+  int           stall_left [CORES];
 
   // configuration as the engine must see it
   logic [7:0]   dispatch_mask_history [4];
@@ -597,6 +611,8 @@ module cqe_tb;
           merge_bound[slice] = merge;
           accepted_merge = merge;
         end
+        accepted_at[p] = sample;
+        accepted_bound[p] = accepted_merge;
         if (!model.response(tag, number, data, accepted_merge)) begin
           last_drop = sample;
           drops_expected++;
@@ -749,6 +765,15 @@ module cqe_tb;
           end
           disp_index[i]++;
           check_last(i, last);
+        end
+        if (disp_index[i] == 1 && last === 1'b1) begin
+          header_only_dispatches++;
+        end
+        if (disp_tag[i] == watch_tag) begin
+          if (watch_beats.size() == 0) begin
+            watch_first_beat = sample;
+          end
+          watch_beats.push_back(data);
         end
       end
     end
@@ -963,7 +988,16 @@ module cqe_tb;
         valid_next[i] = 1'b1;
         data_next[BEAT_BITS*i +: BEAT_BITS] = sending[i].beats[send_index[i]];
       end
-      ready_next[i] = rng.chance(disp_ready_percent) && !(disp_stall[i] && disp_active[i]);
+      ready_next[i] = rng.chance(disp_ready_percent) && !(disp_stall[i] && disp_active[i]) && !disp_hold[i];
+
+      // random stalls of 1 to 12 cycles
+      if (stall_left[i] == 0 && disp_stall_percent[i] > 0 && rng.chance(disp_stall_percent[i])) begin
+        stall_left[i] = 1 + rng.below(12);
+      end
+      if (stall_left[i] > 0) begin
+        ready_next[i] = 1'b0;
+        stall_left[i]--;
+      end
     end
   endfunction
 
@@ -1006,6 +1040,11 @@ module cqe_tb;
                   resp_current[1] = valid_response(pair_slice, 1'b0);
                   pair_slice = (pair_slice + 1) % SLICES;
                 end
+              end
+            end
+            FABRIC_BUSY_SLICE: begin
+              if (p == 0) begin
+                response = valid_response(busy_slice, 1'b0);
               end
             end
             FABRIC_LOW: begin
@@ -1143,6 +1182,9 @@ module cqe_tb;
       stall_beat[i] = -1;
       disp_stall[i] = 0;
       credit_unlimited[i] = 0;
+      disp_hold[i] = 0;
+      disp_stall_percent[i] = 0;
+      stall_left[i] = 0;
     end
   endtask
 
@@ -1417,6 +1459,8 @@ module cqe_tb;
     end
     if (random_targets) begin
       paired_window();
+      drain();
+      stray_behind_busy_slice();
     end
   endtask
 
@@ -1652,6 +1696,10 @@ module cqe_tb;
       fail("bench: no random error response was sent");
     end
     send_config(4, 8'hFF, 4'hF, 1'b1);
+
+    // a stray merged just before the tag return
+    drain();
+    stray_before_return();
   endtask
 
   // TAG EXHAUSTION AND CONFIGURATION
@@ -1751,6 +1799,10 @@ module cqe_tb;
       push_config(rng.below(CORES), dispatch_value, slice_value, rng.chance(30));
     end
     cycles(100);
+
+    // one core with random stalls
+    drain();
+    one_core_stalls();
   endtask
 
   // DISPATCH
@@ -1854,6 +1906,10 @@ module cqe_tb;
     for (int core = 0; core < CORES; core++) begin
       credit_exhaustion(core);
     end
+
+    // a park beside a held dispatch beat
+    drain();
+    park_beside_held_beat();
   endtask
 
   // The core alone is enabled and holds a known number of credits: exactly
@@ -1984,6 +2040,306 @@ module cqe_tb;
     stall_beat = '{default: -1};
   endtask
 
+  // DIRECTED PHASES
+  function automatic void rule_error(string message);
+    failures++;
+    $error("cycle %0d: %s", sample, message);
+  endfunction
+
+  // Register of the watched full-mask record, as dispatched
+  function automatic logic [31:0] watched_register(int number);
+    return watch_beats[1 + number / 4][32 * (number % 4) +: 32];
+  endfunction
+
+  task automatic wait_port_idle(int port, int limit);
+    int waited;
+    waited = 0;
+    while ((resp_queue[port].size() > 0 || resp_current[port].tag >= 0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // After a burst of responses the merge bound of a slice runs far ahead of
+  // real time. A directed stray needs m(k) = a(k) + MERGE_START, so the
+  // slice must first go quiet.
+  task automatic wait_merge_bound(int slice);
+    int waited;
+    waited = 0;
+    while (merge_bound[slice] >= sample && waited < DRAIN_TIMEOUT) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Header to tag return of a 16-register park from core 0 into the only
+  // enabled slice; the record then completes on one response.
+  task automatic idle_park_latency(output int latency);
+    cqe_task task_value;
+    longint  pushed_at;
+    longint  returned_at;
+    task_value = new(rng.next(), 16'hFFFF, 1, rng);
+    core_queue[0].push_back(task_value);
+    pushed_at = sample;
+    returned_at = -1;
+    while (returned_at < 0 && sample < pushed_at + PARK_TIMEOUT) begin
+      cycles(1);
+      if (core_queue[0].size() == 0 && sending[0] == null && !park_open[0]) begin
+        returned_at = sample;
+      end
+    end
+    latency = int'(returned_at - park_header_cycle[0]);
+    answer(1, returned_log[returned_log.size() - 1], 9);
+    wait_port_idle(1, 100);
+    wait_dispatched(300);
+  endtask
+
+  // A park of 16 live registers and a count of one from core 0 into the only
+  // enabled slice, and a stray response to register 3 of the record that it
+  // takes, accepted so that its merge bound falls margin cycles before the
+  // tag return. With a busy slice, a response to that slice goes on the same
+  // port just ahead of the stray. The stray must be dropped with resp_err,
+  // and the record must complete on its own response with register 3 as
+  // parked. The timing assumes an idle port and an idle slice.
+  task automatic stray_trial(int slice, int latency, int margin, int port, int busy);
+    cqe_task     task_value;
+    response_t   ahead;
+    int          tag;
+    int          offer_lead;
+    longint      header_at;
+    longint      stray_at;
+    longint      returned_at;
+    longint      own_at;
+    logic [31:0] stray_data;
+    logic [31:0] own_data;
+    bit          park_pushed;
+    bit          stray_pushed;
+    string       what;
+    string       seen;
+
+    tag = slice * RECORDS + model.expected_record(slice);
+    task_value = new(rng.next(), 16'hFFFF, 1, rng);
+    stray_data = 32'hDEAD0000 | margin;
+    own_data = rng.next();
+    offer_lead = busy >= 0 ? 3 : 2;
+    header_at = sample + 40;
+    stray_at = header_at + latency - MERGE_START - margin;
+    watch_tag = tag;
+    watch_beats.delete();
+
+    // header and stray, each offered two cycles before its planned transfer
+    park_pushed = 0;
+    stray_pushed = 0;
+    while (!park_pushed || !stray_pushed) begin
+      if (!park_pushed && sample >= header_at - 2) begin
+        core_queue[0].push_back(task_value);
+        park_pushed = 1;
+      end
+      if (!stray_pushed && sample >= stray_at - offer_lead) begin
+        if (busy >= 0) begin
+          ahead = valid_response(busy, 1'b0);
+          if (ahead.tag < 0) begin
+            fail($sformatf("bench: slice %0d has no open record for the response ahead of the stray", busy));
+          end else begin
+            resp_queue[port].push_back(ahead);
+          end
+        end
+        send_response(port, tag, 3, stray_data);
+        stray_pushed = 1;
+      end
+      cycles(1);
+    end
+    returned_at = -1;
+    while (returned_at < 0 && sample < header_at + PARK_TIMEOUT) begin
+      cycles(1);
+      if (core_queue[0].size() == 0 && sending[0] == null && !park_open[0]) begin
+        returned_at = sample;
+      end
+    end
+    if (returned_at < 0 || resp_queue[port].size() > 0 || resp_current[port].tag >= 0) begin
+      fail($sformatf("bench: stray for tag %03h not taken before the tag return", tag));
+      return;
+    end
+    what = $sformatf("stray for tag %03h accepted at %0d on port %0d (planned %0d), merge bound %0d, header at %0d, tag returned at %0d",
+                     tag, accepted_at[port], port, stray_at, accepted_bound[port], park_header_cycle[0], returned_at);
+    $display("bench: %s", what);
+    if (returned_at <= accepted_bound[port]) begin
+      fail($sformatf("bench: %s, so its outcome is free", what));
+    end
+
+    // dropped: the flag rises and the record waits for its own response
+    while (resp_err !== 1'b1 && sample < accepted_at[port] + DROP_LATENCY) begin
+      cycles(1);
+    end
+    seen = "";
+    if (resp_err !== 1'b1) begin
+      seen = $sformatf("%s resp_err low %0d cycles after it;", seen, DROP_LATENCY);
+    end
+    if (watch_beats.size() > 0) begin
+      seen = $sformatf("%s record dispatched at %0d before its own response, register 3 = %h;", seen, watch_first_beat,
+                       watch_beats.size() > 1 ? watched_register(3) : 32'hx);
+    end
+    if (seen != "") begin
+      rule_error($sformatf("Allocation and stray responses: a stray whose merge bound m(k) = max(a(k) + %0d, m(k-1) + %0d) comes before the tag return must be dropped; %s:%s",
+                           MERGE_START, MERGE_INTERVAL, what, seen));
+    end
+
+    // own response, then the record as dispatched
+    if (!model.take_tag(tag)) begin
+      fail($sformatf("bench: tag %03h has no planned response left", tag));
+    end
+    send_response(1, tag, 9, own_data);
+    wait_port_idle(1, 100);
+    own_at = accepted_at[1];
+    while (watch_beats.size() < 1 + PARK_BEATS && sample < own_at + 300) begin
+      cycles(1);
+    end
+    if (watch_beats.size() < 1 + PARK_BEATS) begin
+      rule_error($sformatf("Allocation and stray responses: tag %03h not dispatched within 300 cycles of its own response at %0d", tag, own_at));
+    end else if (watch_first_beat <= own_at || watched_register(3) !== task_value.values[3] || watched_register(9) !== own_data) begin
+      rule_error($sformatf("Allocation and stray responses: %s; the record must complete on its own response (accepted at %0d, first beat at %0d) with register 3 = %h as parked and register 9 = %h, dispatched %h and %h",
+                           what, own_at, watch_first_beat, task_value.values[3], own_data, watched_register(3), watched_register(9)));
+    end
+    watch_tag = -1;
+  endtask
+
+  // Slice 2 alone, idle; the stray's merge bound one cycle before the tag return
+  task automatic stray_before_return();
+    int latency;
+    send_config(7, 8'hFF, 4'h4, 1'b1);
+    wait_merge_bound(2);
+    idle_park_latency(latency);
+    $display("bench: 16-register park into idle slice 2, %0d cycles from header to tag return", latency);
+    stray_trial(2, latency, 1, 0, -1);
+  endtask
+
+  // Slice 3 alone takes the parks while port 0 keeps slice 0's queue full.
+  // Each stray waits on port 1 behind a response to slice 0.
+  task automatic stray_behind_busy_slice();
+    int latency;
+    int margins [$];
+    fabric_mode = FABRIC_OFF;
+    wait_merge_bound(3);
+    send_config(7, 8'hFF, 4'h1, 1'b1);
+    for (int k = 0; k < 16; k++) begin
+      cqe_task task_value;
+      task_value = new(rng.next(), 16'hFFFF, 31, rng);
+      core_queue[1 + k % 4].push_back(task_value);
+    end
+    wait_cores_idle(PARK_TIMEOUT);
+    send_config(7, 8'hFF, 4'h8, 1'b1);
+    busy_slice = 0;
+    fabric_mode = FABRIC_BUSY_SLICE;
+    cycles(40);
+    idle_park_latency(latency);
+    $display("bench: 16-register park into slice 3 beside a busy slice 0, %0d cycles from header to tag return", latency);
+    margins = '{4, 2, 3, 5, 6};
+    foreach (margins[k]) begin
+      send_config(7, 8'hFF, 4'h8, 1'b1);
+      stray_trial(3, latency, margins[k], 1, 0);
+    end
+    fabric_mode = FABRIC_OFF;
+  endtask
+
+  // PARK BESIDE A HELD DISPATCH BEAT
+  // Core 0 alone may take dispatches and holds core_disp_ready low, so the
+  // header beat of a ready record waits at its pins. A park from core 5 into
+  // that record's slice, 0 to 20 cycles later, must still return its tag
+  // within HELD_BEAT_PARK.
+  task automatic park_beside_held_beat();
+    cqe_task task_value;
+    int      slice;
+    int      waited;
+    int      worst;
+    longint  header_at;
+    worst = 0;
+    for (int trial = 0; trial < 2 * SLICES; trial++) begin
+      slice = trial % SLICES;
+      send_config(7, 8'h01, 4'h1 << slice, 1'b0);
+      disp_hold[0] = 1;
+      task_value = new(rng.next(), 16'hFFFF, 0, rng);
+      core_queue[1].push_back(task_value);
+      wait_core_idle(1, PARK_TIMEOUT);
+      waited = 0;
+      while (core_disp_valid[0] !== 1'b1 && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      if (core_disp_valid[0] !== 1'b1) begin
+        fail("bench: no dispatch beat waits at core 0");
+      end
+      cycles(rng.below(21));
+      core_queue[5].push_back(new_task(PROFILE_RANDOM));
+      waited = 0;
+      while (!park_open[5] && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      header_at = park_header_cycle[5];
+      while (park_open[5] && sample - header_at <= HELD_BEAT_PARK) begin
+        cycles(1);
+      end
+      if (park_open[5]) begin
+        rule_error($sformatf("Parking: the slice moves one beat a cycle except when it sends a dispatch beat; core 5's park into slice %0d, header taken at %0d, has no tag after %0d cycles while core 0 holds core_disp_ready low",
+                             slice, header_at, sample - header_at));
+      end else if (sample - header_at > worst) begin
+        worst = int'(sample - header_at);
+      end
+      disp_hold[0] = 0;
+      fabric_mode = FABRIC_MIXED;
+      wait_cores_idle(PARK_TIMEOUT);
+      wait_dispatched(1000);
+      fabric_mode = FABRIC_OFF;
+    end
+    $display("bench: parks beside a held dispatch beat, at most %0d cycles from header to tag, allowance %0d", worst, HELD_BEAT_PARK);
+  endtask
+
+  // ONE CORE WITH RANDOM STALLS
+  // Core 3 alone is enabled for dispatch and starts a stall of 1 to 12
+  // cycles in 30 percent of the cycles, while every core parks, many records
+  // with no live register, and keeps two credits.
+  task automatic one_core_stalls();
+    int dispatched;
+    int to_core;
+    int header_only;
+    send_config(0, 8'h08, 4'hF, 1'b0);
+    for (int i = 0; i < CORES; i++) begin
+      credit_target[i] = 2;
+    end
+    credit_percent = 100;
+    disp_stall_percent[3] = 30;
+    pool_target = 32;
+    use_limit = 64;
+    gap_percent = 0;
+    eager_percent = 0;
+    error_percent = 0;
+    offer_percent = 100;
+    fabric_mode = FABRIC_MIXED;
+    dispatched = dispatches_done;
+    to_core = dispatch_count[3];
+    header_only = header_only_dispatches;
+    auto_park = 1;
+    for (int step = 0; step < 30; step++) begin
+      park_profile = rng.chance(40) ? PROFILE_EMPTY : PROFILE_RANDOM;
+      cycles(50);
+    end
+    auto_park = 0;
+    wait_cores_idle(PARK_TIMEOUT);
+    wait_dispatched(DRAIN_TIMEOUT);
+    disp_stall_percent[3] = 0;
+    $display("bench: core 3 alone with stalls, %0d dispatches, %0d of them header-only",
+             dispatches_done - dispatched, header_only_dispatches - header_only);
+    if (model.unfinished > 0) begin
+      fail($sformatf("%0d tasks not dispatched to core 3", model.unfinished));
+    end
+    if (dispatch_count[3] - to_core != dispatches_done - dispatched) begin
+      fail("a dispatch went to a core other than core 3");
+    end
+    if (header_only_dispatches == header_only) begin
+      fail("bench: no header-only record was dispatched");
+    end
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -2024,6 +2380,8 @@ module cqe_tb;
     configs_taken = 0;
     same_cycle_pairs = 0;
     same_slice_pairs = 0;
+    watch_tag = -1;
+    header_only_dispatches = 0;
     set_defaults();
     if (test_name == "dispatch") begin
       // only core 5 gets credits from the reset on
