@@ -58,7 +58,7 @@ The pin order files (Pins) have kept every pin in that place since.
        262.20, ``scan_in`` and ``scan_out`` spread over 0.55 to 469.77
    * - feed rows
      -
-     - y = 14.04 + 27.5 k, k = 0 to 8
+     - y = 14.04 + 27.7 k, k = 0 to 8
 
 Pins
 ----
@@ -266,10 +266,10 @@ Supply and IR drop
 The engine has one supply pair, VDD and VSS. The top is fed where the
 cluster's M8 rails cross its M7 straps, on the nine feed rows of the outline
 table, at every strap that crosses a row (3,126 points in all). The last
-row must cross the north strip's VSS stubs, which start 1.6 um below the
-die's north edge. Fewer rows, or feeding the straps at their ends only,
-exceed the top's share of the drop (*Bestla-CQE plan*, Power and IR drop,
-which derives a row pitch of at most 31.8 um).
+row must cross the north strip's VSS stubs, which start at y = 235.47 um,
+1.32 um below the die's north edge. Fewer rows, or feeding the straps at
+their ends only, exceed the top's share of the drop (*Bestla-CQE plan*, Power
+and IR drop, which derives a row pitch of at most 31.8 um).
 
 The specification's 3% static drop is shared between the levels and
 counted from the feed points down. The chip's grid above them is outside
@@ -445,8 +445,10 @@ routed layout over the ECO slice's models.
 The figures are those of ``full_cqe_slice``, ``full_cqe_top``,
 ``full_cqe_slice_eco`` and ``full_cqe_top_eco``, and the rules are given
 in *Bestla-CQE interface* (Ready queue and dispatch, and ECO revision: park
-write priority). Either slice fits the same top. Both revisions keep the
-specification's 12 cycles from ready-queue head to first dispatch beat.
+write priority). Either slice fits the same top. Both revisions meet the
+specification's 12 cycles from ready-queue head to first dispatch beat only
+under the condition that *Bestla-CQE interface* (Ready queue and dispatch)
+gives.
 
 
 Metal-only revision
@@ -472,10 +474,10 @@ on M5 and are bridged to it on M5.
 
 In behaviour, a core can write one mask without knowing the other, and no
 CONFIG can disable every slice or every core: a CONFIG that would have
-done so in the base now leaves that mask unchanged. Parks are still
-refused when every enabled slice has all its records in use or a park in
-progress. Software that relied on a zero field to stop parks or
-dispatches must use another nonzero mask instead.
+done so in the base now leaves that mask unchanged. A park is still
+refused when no enabled slice has a free record, as in the base. Software
+that relied on a zero field to stop parks or dispatches must use another
+nonzero mask instead.
 
 In the release 1.2 run (``runs/025_release_1_2.rst``) its netlist is
 proved equal to its patched RTL (``make eqcheck-cqe_top_meco``), its setup

@@ -265,7 +265,10 @@ refusal has its next packet held until then, as described under Parking.) The ne
 decision from the second cycle after the CONFIG beat is accepted at the pin.
 When several cores send CONFIG in one cycle, they are applied in core order, so
 the highest-numbered core's values stand. When a dropped response and an error
-clear meet in one cycle, the error flag stays set.
+clear meet in one cycle, the error flag stays set. ``resp_err`` is high from at
+most 4 cycles after the merge bound m(k) of a dropped response (Ready queue and
+dispatch). A CONFIG with bit 24 accepted at the pin in cycle c makes it low
+from cycle c+2 unless a drop sets it again.
 
 Records already parked in a disabled slice still complete and dispatch. A core
 whose dispatch enable bit is clear keeps collecting credits but gets no new
@@ -275,24 +278,31 @@ Parking
 -------
 
 A core's PARK header waits at the pin register until an enabled slice that has
-no park in progress has a free record. Slices are chosen round-robin. The core
-stays connected to that slice for the whole packet, and the slice moves one
-beat a cycle except in cycles in which it sends a dispatch beat.
+no park in progress has a free record. Slices are chosen round-robin, and the
+search starts after the slice chosen last. The core stays connected to that
+slice for the whole packet. At the core's pins the header and the first
+register beat are taken at once, and ``core_park_ready`` is then low until the
+core is connected to its slice. From then on the slice moves one beat a cycle,
+except for one cycle for each dispatch beat that it sends.
 
 Once the slice reports the record fully written, its tag is returned on
-``core_park_tag_valid``/``core_park_tag``. No response can therefore reach a
-record that is still being written.
+``core_park_tag_valid``/``core_park_tag``, and a record with a nonzero count
+waits for responses from the cycle of that return. No response can therefore
+reach a record that is still being written.
 
 When a PARK header is at the pin register and no enabled slice has a free
-record (counting slices with a park in progress), the park is refused: its
-header and register beats are taken and discarded, and ``core_park_refused``
-pulses once after its last beat. The core may then send CONFIG or retry. This
+record, that is a record that no park has taken yet, whether or not that
+slice has a park in progress, the park is refused: its header and register
+beats are taken and discarded, and ``core_park_refused`` pulses once after
+its last beat. The core may then send CONFIG or retry. This
 keeps a CONFIG packet from waiting behind a held park when every slice is
 disabled or every tag is in use.
 
 Each PARK packet yields exactly one tag return or one refusal, and a core's
-returns come in the order of its packets. A core's next packet, CONFIG
-included, is taken only after the previous park's return.
+returns come in the order of its packets. ``core_park_ready`` is low from the
+cycle after a park's last beat until its tag return or refusal, and can be
+high again in the cycle of that pulse, so a core's next packet, CONFIG
+included, is taken no earlier than that cycle.
 
 A park with a pending count of zero is ready at once: its tag is returned and
 the record then joins the ready queue as if its last response had been merged.
@@ -323,13 +333,13 @@ allocations of that slice.
 
 A response is judged by the state of its record when its slice merges it, not
 when it is accepted. A stray response for a freed record is therefore caught
-as an error when it is merged before the record's next tag return, and is
-applied to the new task when it is merged after it. With the merge bound
-m(k) of the section "Ready queue and dispatch", a stray accepted while its
-record is free is caught whenever the record's next tag return comes later
-than m(k). Near a slice with every other record in use and a full response
-queue, a stray can reach the next task, so the fabric must not send more
-responses than a task's pending count.
+as an error when it is merged before the cycle of the record's next tag
+return, and is applied to the new task when it is merged in that cycle or
+later. With the merge bound m(k) of the section "Ready queue and dispatch", a
+stray accepted while its record is free is caught whenever the record's next
+tag return comes later than m(k). Near a slice with every other record in
+use and a full response queue, a stray can reach the next task, so the fabric
+must not send more responses than a task's pending count.
 
 A response for a register that is not live is dropped and does not count.
 The pending count must therefore equal the number of responses to live
@@ -339,9 +349,10 @@ Ready queue and dispatch
 ------------------------
 
 The ready queue is a FIFO of 1,024 tags. Tags that become ready in one cycle in
-several slices enter in slice order. A tag enters the queue at most 8 cycles
-after its last response is merged, or after its tag is returned for a count of
-zero.
+several slices enter in slice order, for example records in slices with no
+other traffic whose last responses are accepted in one cycle, on either port.
+A tag enters the queue at most 8 cycles after its last response is merged, or
+after its tag is returned for a count of zero.
 
 A slice merges the responses sent to it in acceptance order (port 0 first in
 one cycle). Counting both ports, the k-th response accepted for slice s is
@@ -351,25 +362,37 @@ cycles plus one cycle for each of the merge's two bank accesses that can lose
 a collision to a dispatch read.
 
 A core is eligible when its dispatch enable bit is set, it holds at least one
-credit and it has no dispatch in progress. The dispatcher pops the head when
-an eligible core exists and the head's slice can take another request, chooses
-a core round-robin among the eligible ones and sends the record to it. The
-search starts after the core chosen last, so a core that stays eligible is
-passed over at most seven times. Each dispatch uses one credit. The record is
-freed once its payload has been read.
+credit and it has no dispatch in progress. A dispatch is in progress from its
+pop until its last beat enters the core's pin registers. These hold two
+beats, so a core can be chosen again while a last beat and a header-only
+packet of its earlier dispatches still wait at its pins. The dispatcher pops
+the head when an eligible core exists and the head's slice can take another
+request, chooses a core round-robin among the eligible ones and sends the
+record to it. The search starts after the core chosen last, so a core that
+stays eligible is passed over at most seven times. Each dispatch uses one
+credit. The record is freed once its payload has been read. Each core
+receives its dispatches in queue order. Across cores the order of first beats
+is free.
 
-Credits are counted per core up to 255. A credit pulse beyond 255 is lost. A
-core sends its first credit after reset only once it has seen its
-``core_park_ready`` high, which the engine raises only when its credit
-counters are out of reset.
+Credits are counted per core up to 255. A credit pulse counts in the cycle
+after it arrives, and is lost only if the count is then 255 and no dispatch
+takes a credit in that cycle. A core sends its first credit after reset only
+once it has seen its ``core_park_ready`` high, which the engine raises only
+when its credit counters are out of reset.
 
 Dispatch latency: from the cycle in which a tag is at the head of the ready
 queue and an eligible core exists, the first beat of its dispatch is valid at
-that core's port within 12 cycles, while the cores hold ``core_disp_ready``
-high. A slice sends one beat a cycle, so the dispatcher keeps a tag at the
-head, and does not request it, until the slice has started streaming the
-previous record it was given. A tag behind two full records of one slice then
-still meets the bound.
+that core's port within 12 cycles. This bound holds only while every core
+holds ``core_disp_ready`` high. A slice sends one beat a cycle, so the
+dispatcher keeps a tag at the head, and does not request it, until the tag's
+slice has sent the header beat of the previous record it was given and the
+last beat of the record before that has entered its core's pin registers. A
+tag behind two full records of one slice then still meets the bound. A slice
+whose beat waits for a core that holds ``core_disp_ready`` low cannot move
+its beats, so the dispatcher pops at most one more record of that slice, and
+once the head reaches a further record of it, no tag is popped for any core
+until the held core takes its beats. A core that holds ``core_disp_ready``
+low can therefore delay the dispatches of every core.
 
 The head is not visible at the ports. Because the queue is in order and a tag
 is popped before its first beat leaves, the bound implies that the first beat
@@ -520,12 +543,12 @@ since they are all ones after reset and only a nonzero field writes them.
    * - CONFIG and a dropped response in one cycle
      - As in the base: the error flag stays set.
 
-A park is still refused when every enabled slice has all its records in use
-or a park in progress, as in the base. It can no longer be refused because
-every slice is disabled, and dispatch can no longer stop because every
-dispatch enable bit is clear. The logic that decided those cases stays in
-place, so a refusal with no slice enabled and a cycle with no dispatch enable
-bit set are unreachable in this revision, and its coverage excludes them
+A park is still refused when no enabled slice has a free record, as in the
+base. It can no longer be refused because every slice is disabled, and
+dispatch can no longer stop because every dispatch enable bit is clear. The
+logic that decided those cases stays in place, so a refusal with no slice
+enabled and a cycle with no dispatch enable bit set are unreachable in this
+revision, and its coverage excludes them
 (*Verification*, "Configuration-field revision").
 
 Resets
@@ -580,7 +603,8 @@ Pass-through
 
 ``pb_out`` gives the value of ``pb_in`` sampled two ``pb_clk`` edges earlier.
 Both stages load zero while the synchronised ``pb_rst_n`` is asserted. No
-signal crosses between ``clk`` and ``pb_clk``.
+signal crosses between ``clk`` and ``pb_clk``, so either clock may stop while
+the other runs.
 
 Slice ports
 -----------
@@ -667,12 +691,15 @@ that keeps the rules of its inputs, and its own testbench checks them.
        header takes the next record of the allocation order in "Allocation
        and stray responses" when it enters the slice. A header that finds
        no free record waits in the slice, and holds the beats behind it,
-       until a dispatch read frees one. While a dispatch beat waits for
-       ``disp_ready``, ``park_ready`` is low.
+       until a dispatch read frees one. ``park_ready`` is low in the first
+       cycle in which each dispatch beat is valid at ``disp_*``. A dispatch
+       beat that waits for ``disp_ready`` holds no park beat after that
+       cycle.
    * - ``park_done_valid``, ``park_done_record``
      - One pulse for every park, in packet order, once the header, payload
        and count of its record are written. The record waits for responses
-       from that cycle on, or is ready for a count of zero.
+       from the second cycle after the pulse, or is ready for a count of
+       zero.
    * - ``park_has_free``
      - High while a record is free and no header has taken it, at most two
        cycles late. When a record is freed for a header that waits, the

@@ -324,7 +324,8 @@ Path                       Outside  Inside  Inside share used by
 ``pb_in``, ``pb_out``      350 ps   458 ps  pin buffer and stage register in its
                                             strip
 ``pb_clk`` stage to stage           808 ps  about 225 um of M7 over the slices
-slice ports                650 ps   320 ps  slice port register near the pin
+slice beat ports           250 ps   720 ps  slice port register near the pin
+other slice ports          400 ps   570 ps  slice port register near the pin
 =========================  =======  ======  ===================================
 
 Each top port is registered next to its pin, so the inside shares are
@@ -353,12 +354,14 @@ coupling at the far end of its run, and read up to 392 ps of slew at SS
 before the repeaters (run ``full2_top``).
 
 Slice ports are registered on both sides of the boundary, and we split the
-970 ps of a boundary path as 650 ps outside the slice and 320 ps inside. The
-longest outside paths run about 420 um between the east column and
+970 ps of a boundary path as 250 ps outside the slice and 720 ps inside for
+the park and dispatch beats, whose top registers stand in the strip under
+the slice, and as 400 ps outside and 570 ps inside for every other slice
+port. The longest outside paths run about 420 um between the east column and
 ``u_slice0`` (the dispatcher's request register, the response queue outputs
 and the ready-queue staging registers). With about 90 ps of clock-to-output
 and 300 ps of repeated M6 wire at the slow corner they use about 390 ps of
-their 650 ps. These budgets go into the slice's own constraints and are
+their 400 ps. These budgets go into the slice's own constraints and are
 checked by flat timing of the placed hierarchy.
 
 SRAM read data arrives 218 ps after the SRAM clock in the typical-only view
@@ -391,8 +394,9 @@ load lowers it. It measured 1,669 in both runs.
 Dispatch latency
 ----------------
 
-The interface bounds the time from a tag at the ready-queue head to its
-first beat at a core's port at 12 cycles. For an idle slice we budget one
+*Bestla-CQE interface* ("Ready queue and dispatch") bounds the time from a
+tag at the ready-queue head to its first beat at a core's port at 12 cycles,
+under the condition that it gives there. For an idle slice we budget one
 cycle a stage:
 
 ================================================================  =========
@@ -597,14 +601,14 @@ centre of their flops, with ungated flops grouped by 30 um tiles. A link
 between two gates' branches sees the skew between them, which in 1.0's
 place-only order took 2,317 hold cells at the top.
 
-- Each slice has 8 chains of about 860 flops.
-- The top has 8 ``clk`` chains of about 530 flops and 2 ``pb_clk`` chains of
-  288 flops, one in each strip.
+- Each slice has 8 chains.
+- The top has 8 ``clk`` chains and 2 ``pb_clk`` chains, one in each strip.
 - The top's ``scan_in`` and ``scan_out`` bits map to chains as the
   interface gives. A slice's chains pass through the top to their own top ports, so no
   chain crosses a boundary and none needs a lockup latch.
 
-A load takes about 860 shift cycles, 8.6 us at 100 MHz.
+The length of each chain and the time of a load at 100 MHz are given in
+*Bestla-CQE integration notes*, section "Scan".
 
 ECO: park write priority
 ------------------------

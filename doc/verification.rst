@@ -285,7 +285,12 @@ and the two bound assertions only warned unless a run had a plusarg.
    * - ``g_head_to_beat[c].a_beat_tag``, ``a_beat_popped``
      - ``cqe_top``
      - a header beat that is new at a core's pins carries another tag than
-       the one popped for that core, or comes without a pop
+       the oldest tag popped for that core, or comes while no popped tag of
+       the core waits for its header
+   * - ``g_head_to_beat[c].a_popped_room``
+     - ``cqe_top``
+     - a pop binds a core that already keeps four popped tags without their
+       header beats
    * - ``g_park_check[b].a_park_fifth``
      - ``cqe_bank_arbiter``, ECO revision
      - a park write refused bank b four cycles running and asking again is
@@ -294,23 +299,27 @@ and the two bound assertions only warned unless a run had a plusarg.
 A tag is timed from the first cycle in which it is at the head
 (``head_valid``) and the dispatcher has an eligible core, as in
 *Bestla-CQE interface*, "Ready queue and dispatch". The time starts again
-if no core is eligible before the pop. At the pop the tag and its time pass
-to the core that the binding registers name, and the count stops at the
-first cycle in which the tag's header beat is valid there. A window in
-which any core holds ``core_disp_ready`` low is not judged, since the
-specification states the limit only while every core is ready. The two tag
-assertions check the tracking itself. A core is eligible again once its
-last beat has left the slice's side of the crossbar, so a pop can bind it
-while that beat still waits at its pins, and a header beat counts only in
-the first cycle in which it stands there. Whenever a run's worst judged latency
-grows, the block prints a line such as ``cqe_top: head to first beat 13
-cycles (tag 106, core 1, 1004000), the worst so far``, so the last such
-line of a run is its worst. Each tag whose judged time passes 12 cycles is
-counted once, in its 13th cycle, and the block prints the count whenever it
-grows, as in ``cqe_top: head to first beat over 12 cycles 3 times so far``.
-A run must end on ``BENCH PASS``, so there is no summary at the end, and
-the last such line gives the run's count. The bench reads no signal inside
-the design.
+if no core is eligible before the pop. A core is eligible again once the
+last beat of its dispatch has entered its pin registers, so it can be
+popped for while a last beat and a header-only packet of its earlier
+dispatches still wait at its pins. Each core therefore keeps its popped
+tags in pop order, up to four, each with its own time. A popped tag joins
+the list of the core that the binding registers name, a cycle after the
+pop. ``a_head_to_beat`` judges the oldest tag of each core in every cycle,
+while the others keep counting. A header beat counts only in the first
+cycle in which it stands at the core's pins, and it ends the time of the
+oldest tag, which then leaves the list. A tag is not judged if any core
+held ``core_disp_ready`` low in any cycle of its time, since the
+specification states the limit only while every core holds it high. The
+three tag assertions check the tracking itself. Whenever a run's worst
+judged latency grows, the block prints a line such as ``cqe_top: head to
+first beat 13 cycles (tag 106, core 1, 1004000), the worst so far``, so the
+last such line of a run is its worst. Each tag whose judged time passes
+12 cycles is counted once, in its 13th cycle, and the block prints the count
+whenever it grows, as in ``cqe_top: head to first beat over 12 cycles 3
+times so far``. A run must end on ``BENCH PASS``, so there is no summary at
+the end, and the last such line gives the run's count. The bench reads no
+signal inside the design.
 
 The park write rule is judged at the arbiter's ports with a refusal count of
 its own, apart from the loss counts that carry the rule out. Two covers per
