@@ -333,9 +333,8 @@ allocations of that slice.
 
 A response is judged by the state of its record when its slice merges it, not
 when it is accepted. A stray response for a freed record is therefore caught
-as an error when it is merged before the cycle of the record's next tag
-return, and is applied to the new task when it is merged in that cycle or
-later. With the merge bound m(k) of the section "Ready queue and dispatch", a
+as an error when it is merged before the record's next tag return, and is
+applied to the new task when it is merged after it. With the merge bound m(k) of the section "Ready queue and dispatch", a
 stray accepted while its record is free is caught whenever the record's next
 tag return comes later than m(k). Near a slice with every other record in
 use and a full response queue, a stray can reach the next task, so the fabric

@@ -105,8 +105,11 @@ These checks run in every cycle of every run.
   record and waits until every parked task has been dispatched, so the
   scoreboard must be empty.
 
-The latency allowances of 32 cycles for a drop and 4 for a clear are the
-bench's own, because the specification gives neither.
+The bench allows 32 cycles from acceptance for a drop to show on
+``resp_err`` and 4 for a clear. Both are looser than the figures of
+*Bestla-CQE interface*, Configuration (4 cycles after the merge bound, and
+the second cycle after the CONFIG beat), which the bench does not check
+exactly.
 
 Runs
 ----
@@ -264,9 +267,7 @@ stops a Verilator run at once, while the four-state simulator reports each
 failure and runs on.
 
 Every assertion reports with ``$error``, so a miss of the bound stops a
-bench run and fails the bench check. Until the dispatcher change of
-``runs/015_head_latency.rst`` the RTL missed the bound (design review A-1),
-and the two bound assertions only warned unless a run had a plusarg.
+bench run and fails the bench check.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +310,9 @@ pop. ``a_head_to_beat`` judges the oldest tag of each core in every cycle,
 while the others keep counting. A header beat counts only in the first
 cycle in which it stands at the core's pins, and it ends the time of the
 oldest tag, which then leaves the list. A tag is not judged if any core
-held ``core_disp_ready`` low in any cycle of its time, since the
-specification states the limit only while every core holds it high. The
+held ``core_disp_ready`` low in any cycle of its time, since the design
+meets the bound only while every core holds it high (*Bestla-CQE
+interface*, Ready queue and dispatch). The
 three tag assertions check the tracking itself. Whenever a run's worst
 judged latency grows, the block prints a line such as ``cqe_top: head to
 first beat 13 cycles (tag 106, core 1, 1004000), the worst so far``, so the
