@@ -67,16 +67,18 @@ check_antennas
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
 
-# HOLD ON EXTRACTED WIRES
-# Global routes priced a few hold paths at the top met that missed by 1 to
-# 2 ps on the extracted wires. One round on the routed database pads them;
-# the fill makes way, and only the changed nets are routed again.
+# SETUP AND HOLD ON EXTRACTED WIRES
+# Global routes price a few paths at the top met that miss on the extracted
+# wires, by up to 15 ps in setup and 2 ps in hold. One round on the routed
+# database sizes and pads them; the fill makes way, and only the changed nets
+# are routed again.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $reports 4_route_detailed.spef]
 time_wires read_spef [file join $reports 4_route_detailed.spef]
 stage_summary 4_route_detailed
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin {*}[tool_options SETUP_REPAIR_OPTIONS]
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options HOLD_REPAIR_OPTIONS]
 detailed_placement
 check_placement -verbose
