@@ -778,3 +778,98 @@ simulated at 40 offsets of ``rst_n`` during a park and a dispatch.
      - Cited by title and section.
      - closed
      - ``doc/interface.rst``
+
+Faults found after release 1.2
+------------------------------
+
+Rows R13-1 to R13-5 are faults of the release 1.2 RTL found by simulation at
+the top's ports, each with a directed bench phase that fails on that RTL.
+Rows R13-6 and R13-7 came from the review of the fixes, in which the changed
+RTL and specification were worked through case by case, and from the first
+layout of the fixed RTL. Every revision takes the fixes, and all were laid
+out and signed off together (``runs/026_release_1_3.rst``). R13-5 stays
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 12 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Run or test
+   * - R13-1
+     - A stray response whose merge came one cycle before its record's tag
+       return was applied to the new task: the record read as waiting two
+       cycles before its tag reached the core.
+     - high
+     - The tag table reads a parked record as not waiting for the two
+       cycles after its count write, until its tag return.
+     - closed
+     - ``+test=errors +seed=4``, last phase
+   * - R13-2
+     - A response held in a response port's skid register behind a
+       response for another slice's full queue was merged up to five
+       cycles after its merge bound, and so reached a new task as a stray.
+     - high
+     - A port offers its skid entry ahead of a main entry for another slice
+       that cannot move. The assertion ``a_merge_bound`` checks the bound
+       for every response in every bench run.
+     - closed
+     - ``+test=random_targets``, last phase; ``make
+       case-assert_merge_bound``
+   * - R13-3
+     - A park into a slice whose dispatch beat waited for a core holding
+       ``core_disp_ready`` low stalled for as long as that core held.
+     - high
+     - The slice holds a park only in the cycle after it loads a dispatch
+       beat.
+     - closed
+     - ``+test=dispatch +seed=6``, held-beat phase
+   * - R13-4
+     - ``a_beat_tag`` fired when a core was chosen again while a header-only
+       packet of its earlier dispatch still waited at its pins.
+     - medium
+     - Each core keeps its popped tags in pop order in the assertions'
+       bookkeeping.
+     - closed
+     - ``+test=exhaustion +seed=5``, last phase
+   * - R13-5
+     - The 12-cycle bound from ready-queue head to first beat holds only
+       while every core takes its beats: one core holding
+       ``core_disp_ready`` low stops the dispatches of all once the head
+       reaches a second record of the slice that streams to it (cores 1 to
+       7 receive 6 of 56 dispatches in 800 cycles).
+     - high
+     - None in this release. A wait queue of four beats behind each core's
+       output register, with a dispatch ending when the core takes its last
+       beat, met the bound in every bench run, but its 4,128 registers in
+       the south strip cost the top its setup margin at the park ports or
+       the metal-only revision's reserve in four layouts
+       (``runs/026_release_1_3.rst``). The interface states the condition,
+       and the README lists the miss.
+     - open
+     - ``make held-core-dispatch`` (fails), ``+test=dispatch +seed=6
+       +held_core``
+   * - R13-6
+     - The first skid rule offered the skid only when its main entry's queue
+       was full, so a skid waited a cycle when an older response of the
+       main entry's slice on the other port took the last room.
+     - medium
+     - The skid goes first whenever its main entry would not move by the
+       steering's own rule.
+     - closed
+     - found by working the case through the RTL; no bench run reaches it,
+       and ``a_merge_bound`` passed under either rule
+   * - R13-7
+     - The fixed RTL's slice needed 11 um2 more than the floorplan's
+       rounding left, and the derived width grew one site pair, which would
+       have moved the top's east pins off their pin order file.
+     - medium
+     - The slice's core width is frozen at 100.224 um, and the floorplan
+       fails if the cells no longer fit it within 2 points of 53%.
+     - closed
+     - ``make targets`` (utilization), pin order check
+

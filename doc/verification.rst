@@ -196,7 +196,12 @@ Runs
        Last, core 0 alone is enabled and holds ``core_disp_ready`` low with a
        header beat at its pins, and a park from core 5 into that slice must
        return its tag within 30 cycles, a bench allowance of twice an idle
-       park.
+       park. With ``+held_core`` (``make held-core-dispatch``, not one of
+       the twelve runs) the run then makes 64 count-zero records ready with
+       no credit anywhere, lets core 0 hold its header beat with one credit
+       and gives cores 1 to 7 eight credits each: their 56 first beats must
+       follow each other within 12 cycles and come within 800 cycles. The
+       design misses this (R13-5), so the target fails.
      - DR-2, DR-3 latency
    * - ``+test=banks +seed=7``
      - 31 back-to-back responses to one record, 16 of them to one register and

@@ -153,3 +153,16 @@
 +`endif
 +
  endmodule
+--- a/rtl/top/cqe_top.sv
++++ b/rtl/top/cqe_top.sv
+@@ -575,8 +575,8 @@
+   // reads its record's count in that cycle, no later than
+   // m(k) = max(a(k) + MERGE_START, m(k-1) + MERGE_INTERVAL), a(k) being the
+   // cycle of its acceptance at the pins.
+-  localparam int MERGE_START    = 5;
+-  localparam int MERGE_INTERVAL = 4;
++  localparam int MERGE_START    = 11;
++  localparam int MERGE_INTERVAL = 10;
+   localparam int DUE_DEPTH      = 32;
+   localparam int SLICE_LSB      = TAG_BITS - 2;
+ 

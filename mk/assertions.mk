@@ -85,3 +85,20 @@ head-latency: $(if $(filter eco,$(REVISION)),eco-sources)
 	  echo "head-latency $(REVISION): bound missed"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "head-latency $(REVISION): the bench failed"; tail -20 $(HEAD_CASE)/check.log; exit 1; fi; \
 	echo "head-latency $(REVISION): bound met"
+
+# HEAD TO FIRST BEAT WITH A HELD CORE
+# The dispatch run with +held_core ends with one core holding its header beat
+# while the other seven take credits (doc/verification.rst, Runs). The design
+# meets the 12-cycle bound only while every core takes its beats, so this
+# target fails today; it prints the phase's figures, which the README cites.
+HELD_CASE = $(CASE_OUT)/held_core_dispatch
+
+.PHONY: held-core-dispatch
+held-core-dispatch:
+	$(call case_copy,held_core_dispatch,base)
+	@status=0; $(call case_bench,held_core_dispatch,base,+test=dispatch +seed=6 +held_core) || status=1; \
+	measured=$$(ls $(HELD_CASE)/signoff/bench/run.*.log 2>/dev/null | head -1); \
+	test -n "$$measured" || { echo "held-core-dispatch: no run log"; tail -20 $(HELD_CASE)/check.log; exit 1; }; \
+	grep -h 'bench: core 0 holding its header beat' $$measured || { echo "held-core-dispatch: the phase did not run"; exit 1; }; \
+	if [ $$status -ne 0 ]; then grep -h -m3 'Ready queue and dispatch' $$measured; echo "held-core-dispatch: bound missed"; exit 1; fi; \
+	echo "held-core-dispatch: bound met"

@@ -27,6 +27,8 @@ module cqe_tb;
   localparam int PARK_TIMEOUT   = 4000;
   localparam int DRAIN_TIMEOUT  = 20000;
   localparam int HELD_BEAT_PARK = 30;    // header to tag beside a held dispatch beat, twice an idle park
+  localparam int HELD_CORE_WINDOW = 800; // 56 first beats at most DISPATCH_BOUND apart, with margin
+  localparam int HELD_CORE_RELEASE = 20; // a five-beat record once the core takes beats, with margin
   localparam int PAIRED_WINDOW  = 1000;
   localparam int RUN_LIMIT      = 30000;
   localparam int FAILURE_LIMIT  = 40;
@@ -1910,6 +1912,12 @@ module cqe_tb;
     // a park beside a held dispatch beat
     drain();
     park_beside_held_beat();
+
+    // one core holds its header beat, a known miss run on its own
+    if ($test$plusargs("held_core")) begin
+      drain();
+      held_core_dispatch();
+    end
   endtask
 
   // The core alone is enabled and holds a known number of credits: exactly
@@ -2292,6 +2300,140 @@ module cqe_tb;
       fabric_mode = FABRIC_OFF;
     end
     $display("bench: parks beside a held dispatch beat, at most %0d cycles from header to tag, allowance %0d", worst, HELD_BEAT_PARK);
+  endtask
+
+  // ONE CORE HOLDS ITS HEADER BEAT
+  // 64 count-zero records of 16 live registers become ready while no core
+  // holds a credit. Core 0 then takes one credit and holds core_disp_ready
+  // low with its header beat at the pins, and cores 1 to 7 take 8 credits
+  // each. Core 0 may delay only its own dispatch, so the first beats of the
+  // other 56 must follow each other within DISPATCH_BOUND.
+  task automatic held_core_dispatch();
+    localparam int RECORDS_READY = 64;
+    localparam int CREDITS_EACH  = 8;
+    localparam int OTHERS_TOTAL  = (CORES - 1) * CREDITS_EACH;
+    cqe_task task_value;
+    int      leftover;
+    int      waited;
+    int      received;
+    int      late_gaps;
+    int      gap_worst;
+    int      other_base;
+    int      credit_base [CORES];
+    int      held_base;
+    bit      credits_open;
+    longint  credits_at;
+    longint  previous_beat;
+
+    // use up every credit
+    for (int i = 0; i < CORES; i++) begin
+      credit_target[i] = 0;
+    end
+    cycles(CREDIT_SETTLE + 2);
+    leftover = 0;
+    for (int i = 0; i < CORES; i++) begin
+      leftover += credits_given[i] - dispatch_count[i];
+    end
+    park_tasks(1, leftover, PROFILE_EMPTY);
+    wait_core_idle(1, PARK_TIMEOUT);
+    wait_dispatched(1000);
+    for (int i = 0; i < CORES; i++) begin
+      if (credits_given[i] != dispatch_count[i]) begin
+        fail($sformatf("bench: core %0d still holds %0d credits", i, credits_given[i] - dispatch_count[i]));
+      end
+    end
+
+    // ready records, no credit anywhere
+    for (int k = 0; k < RECORDS_READY; k++) begin
+      task_value = new(rng.next(), 16'hFFFF, 0, rng);
+      core_queue[1 + k % (CORES - 1)].push_back(task_value);
+    end
+    wait_cores_idle(PARK_TIMEOUT);
+    cycles(READY_DELAY + 4);
+
+    // core 0: one credit, header held
+    disp_hold[0] = 1;
+    held_base = dispatch_count[0];
+    credit_base[0] = credits_given[0];
+    credit_target[0] = 1;
+    waited = 0;
+    while ((credits_given[0] == credit_base[0] || core_disp_valid[0] !== 1'b1) && waited < 100) begin
+      cycles(1);
+      waited++;
+      if (credits_given[0] != credit_base[0]) begin
+        credit_target[0] = 0;
+      end
+    end
+    if (core_disp_valid[0] !== 1'b1) begin
+      fail("bench: no header beat waits at core 0");
+    end
+
+    // cores 1 to 7: 8 credits each
+    other_base = 0;
+    for (int i = 1; i < CORES; i++) begin
+      other_base += dispatch_count[i];
+      credit_base[i] = credits_given[i];
+      credit_target[i] = CREDITS_EACH;
+    end
+    cycles(1);
+    credits_at = sample;
+    previous_beat = credits_at + CREDIT_SETTLE;
+    received = 0;
+    late_gaps = 0;
+    gap_worst = 0;
+    credits_open = 1;
+    while (received < OTHERS_TOTAL && sample < credits_at + HELD_CORE_WINDOW) begin
+      int total;
+      if (credits_open) begin
+        credits_open = 0;
+        for (int i = 1; i < CORES; i++) begin
+          if (credits_given[i] - credit_base[i] >= CREDITS_EACH) begin
+            credit_target[i] = 0;
+          end else begin
+            credits_open = 1;
+          end
+        end
+      end
+      total = -other_base;
+      for (int i = 1; i < CORES; i++) begin
+        total += dispatch_count[i];
+      end
+      if (total > received) begin
+        received = total;
+        if (sample - previous_beat > gap_worst) begin
+          gap_worst = int'(sample - previous_beat);
+        end
+        previous_beat = sample;
+      end else if (sample - previous_beat == DISPATCH_BOUND + 1) begin
+        late_gaps++;
+      end
+      cycles(1);
+    end
+    $display("bench: core 0 holding its header beat, cores 1 to 7 received %0d of %0d dispatches in %0d cycles, first beats at most %0d cycles apart, %0d gaps over %0d",
+             received, OTHERS_TOTAL, sample - credits_at, gap_worst, late_gaps, DISPATCH_BOUND);
+    if (late_gaps != 0) begin
+      rule_error($sformatf("Ready queue and dispatch: from the head to the first beat at most %0d cycles; cores 1 to 7 had %0d gaps over %0d cycles between first beats while core 0 held core_disp_ready low",
+                           DISPATCH_BOUND, late_gaps, DISPATCH_BOUND));
+    end
+    if (received < OTHERS_TOTAL) begin
+      rule_error($sformatf("Ready queue and dispatch: a core that holds core_disp_ready low delays only its own dispatches; cores 1 to 7 received %0d of %0d dispatches in %0d cycles, allowance %0d",
+                           received, OTHERS_TOTAL, sample - credits_at, HELD_CORE_WINDOW));
+    end
+    if (dispatch_count[0] != held_base || core_disp_valid[0] !== 1'b1) begin
+      fail("bench: core 0's header beat did not wait at its pins");
+    end
+
+    // core 0 takes its beats
+    disp_hold[0] = 0;
+    waited = 0;
+    while ((dispatch_count[0] == held_base || disp_active[0]) && waited < HELD_CORE_RELEASE) begin
+      cycles(1);
+      waited++;
+    end
+    if (dispatch_count[0] == held_base || disp_active[0]) begin
+      rule_error($sformatf("Ready queue and dispatch: core 0 has not received its dispatch %0d cycles after it started to take beats",
+                           HELD_CORE_RELEASE));
+    end
   endtask
 
   // ONE CORE WITH RANDOM STALLS

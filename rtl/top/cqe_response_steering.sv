@@ -39,6 +39,9 @@ module cqe_response_steering
   logic [RESP_PORTS-1:0][SLICE_BITS-1:0] main_target;
   logic [RESP_PORTS-1:0][SLICE_BITS-1:0] skid_target;
   logic [RESP_PORTS-1:0]                main_waits;      // main entry held behind the other port's skid
+  logic                                 main_same_slice;
+  logic                                 main_port1_first;
+  logic [RESP_PORTS-1:0]                main_moves;      // the main entry would move if both ports offered it
   logic [RESP_PORTS-1:0]                skid_first;      // the skid entry is the port's offer
   logic [RESP_PORTS-1:0]                offer_valid;
   logic [RESP_PORTS-1:0][SLICE_BITS-1:0] target;
@@ -124,15 +127,30 @@ module cqe_response_steering
 
   // OFFERS
   // Each port offers one entry a cycle. The skid entry goes ahead of its main
-  // entry when that one targets another slice and waits, for a full queue or
-  // behind the other port's skid, so that a slice's responses never wait on
-  // another slice's queue.
+  // entry when that one targets another slice and cannot move, for its
+  // slice's room or behind an older response for its slice, so that a
+  // response never waits for another slice's queue. Whether a main entry
+  // moves is decided as if both ports offered their main entries, the
+  // steering's rule below.
   assign main_waits[0] = skid_valid[1] && (skid_target[1] == main_target[0]) && port1_older[MAIN][SKID];
   assign main_waits[1] = skid_valid[0] && (skid_target[0] == main_target[1]) && !port1_older[SKID][MAIN];
+  assign main_same_slice = main_valid[0] && main_valid[1] && (main_target[0] == main_target[1]);
+  assign main_port1_first = main_same_slice && port1_older[MAIN][MAIN];
+
+  always_comb begin
+    if (main_same_slice) begin
+      main_moves[0] = room_one[main_target[0]]
+                      && (!main_port1_first || (room_two[main_target[0]] && !main_waits[0]));
+      main_moves[1] = room_one[main_target[0]]
+                      && (main_port1_first || (room_two[main_target[0]] && !main_waits[1]));
+    end else begin
+      main_moves[0] = main_valid[0] && room_one[main_target[0]] && !main_waits[0];
+      main_moves[1] = main_valid[1] && room_one[main_target[1]] && !main_waits[1];
+    end
+  end
 
   for (genvar p = 0; p < RESP_PORTS; p++) begin : g_offer
-    assign skid_first[p] = skid_valid[p] && (skid_target[p] != main_target[p])
-                           && (!room_one[main_target[p]] || main_waits[p]);
+    assign skid_first[p] = skid_valid[p] && (skid_target[p] != main_target[p]) && !main_moves[p];
     assign offer_valid[p] = main_valid[p];
     assign target[p] = skid_first[p] ? skid_target[p] : main_target[p];
     assign offer_tag[p] = skid_first[p] ? skid_tag[p] : main_tag[p];

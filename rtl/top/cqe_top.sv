@@ -569,6 +569,73 @@ module cqe_top
       else $error("cqe_top: more than %0d tags popped for core %0d before their headers", POPPED_DEPTH, c);
   end
 
+  // MERGE BOUND
+  // Simulation only. Counting both ports, port 0 first in a cycle, the k-th
+  // response accepted for a slice must be taken by the slice's merge, which
+  // reads its record's count in that cycle, no later than
+  // m(k) = max(a(k) + MERGE_START, m(k-1) + MERGE_INTERVAL), a(k) being the
+  // cycle of its acceptance at the pins.
+  localparam int MERGE_START    = 5;
+  localparam int MERGE_INTERVAL = 4;
+  localparam int DUE_DEPTH      = 32;
+  localparam int SLICE_LSB      = TAG_BITS - 2;
+
+  int                                  merge_cycle;
+  int                                  due_cycle [SLICES][DUE_DEPTH];
+  int                                  due_count [SLICES];
+  int                                  due_last  [SLICES];
+  logic [SLICES-1:0]                   merge_take;
+
+  assign merge_take = {u_slice3.resp_take, u_slice2.resp_take, u_slice1.resp_take, u_slice0.resp_take};
+
+  always_ff @(posedge clk) begin
+    if (!engine_reset_n) begin
+      merge_cycle <= 0;
+      for (int s = 0; s < SLICES; s++) begin
+        due_count[s] <= 0;
+        due_last[s] <= -MERGE_INTERVAL;
+      end
+    end else begin
+      merge_cycle <= merge_cycle + 1;
+      for (int s = 0; s < SLICES; s++) begin
+        automatic int count = due_count[s];
+        automatic int last = due_last[s];
+
+        if (merge_take[s] && count != 0) begin
+          for (int i = 0; i < DUE_DEPTH - 1; i++) begin
+            due_cycle[s][i] <= due_cycle[s][i + 1];
+          end
+          count = count - 1;
+        end
+        for (int p = 0; p < RESP_PORTS; p++) begin
+          if (resp_valid[p] && resp_ready[p] && int'(resp_tag[p*TAG_BITS + SLICE_LSB +: 2]) == s && count < DUE_DEPTH) begin
+            last = (merge_cycle + MERGE_START > last + MERGE_INTERVAL) ? merge_cycle + MERGE_START
+                                                                        : last + MERGE_INTERVAL;
+            due_cycle[s][count] <= last;
+            count = count + 1;
+          end
+        end
+        due_count[s] <= count;
+        due_last[s] <= last;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_merge_bound
+    a_merge_bound: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        due_count[s] != 0 |-> merge_cycle <= due_cycle[s][0])
+      else $error("cqe_top: slice %0d has not merged its response due in cycle %0d (cycle %0d)",
+                  s, $sampled(due_cycle[s][0]), $sampled(merge_cycle));
+
+    a_merge_accepted: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        merge_take[s] |-> due_count[s] != 0)
+      else $error("cqe_top: slice %0d merged a response that the pins did not accept", s);
+
+    a_due_room: assert property (@(posedge clk) disable iff (!engine_reset_n)
+        due_count[s] < DUE_DEPTH)
+      else $error("cqe_top: more than %0d responses for slice %0d between the pins and the merge", DUE_DEPTH, s);
+  end
+
   // The top takes nothing from a slice at an edge at which its registers are
   // reset, since the slices enter reset an edge later (interface, Resets).
   a_slice_transfer_in_reset: assert property (@(posedge clk)
