@@ -9,8 +9,8 @@ metal-only revision "configuration fields" of the top over the ECO slices.
 The ports and their protocols are specified in *Bestla-CQE interface* and
 the floorplan and budgets are derived in *Bestla-CQE plan*. These notes
 give what the chip needs to place, connect, clock, feed, time and test the
-engine. The figures below are those of the release 1.2 run
-(``runs/025_release_1_2.rst``, commit b30f58e) unless a section says
+engine. The figures below are those of the release 1.3 run
+(``runs/026_release_1_3.rst``, commit 5feedd8) unless a section says
 otherwise.
 
 Outlines
@@ -178,13 +178,13 @@ Clocks and resets
    * - ``clk``
      - 1000 ps, uncertainty 30 ps setup, 8 ps hold
      - 10 ns, 300 ps setup
-     - 606 / 452 / 365 ps
-     - 29.7 ps (50 ps allowed)
+     - 553 / 407 / 325 ps
+     - 17.5 ps (50 ps allowed)
    * - ``pb_clk``
      - 833.3 ps, 25 ps setup, 8 ps hold
      - 10 ns, 300 ps setup
-     - 290 / 220 / 181 ps
-     - 14.4 ps (41.7 ps allowed)
+     - 299 / 228 / 187 ps
+     - 15.4 ps (41.7 ps allowed)
 
 The latencies and skews are those of ``full_cqe_top``. The two clocks have
 no phase relation and no signal crosses between them. The timing models
@@ -278,12 +278,12 @@ it.
 =============  ======  ================================  =====================
 Level          Share   Worst drop, VDD and VSS           Run
 =============  ======  ================================  =====================
-``cqe_slice``  1.0%    0.164% and 0.169%                 ``full_cqe_slice``
-``cqe_top``    2.0%    1.42% and 1.56%, at ``u_slice0``  ``full_cqe_top``
+``cqe_slice``  1.0%    0.145% and 0.139%                 ``full_cqe_slice``
+``cqe_top``    2.0%    1.43% and 1.57%, at ``u_slice0``  ``full_cqe_top``
 =============  ======  ================================  =====================
 
-The engine draws 181.8 mW at TT in the workload run of ``full_cqe_top``
-(37.9 mW a slice in the slice bench's workload, ``full_cqe_slice``), about
+The engine draws 182.7 mW at TT in the workload run of ``full_cqe_top``
+(38.1 mW a slice in the slice bench's workload, ``full_cqe_slice``), about
 260 mA at 0.7 V. The
 power, and so the drop, are estimates: each SRAM's power is its Liberty
 placeholder plus the specification's figure (4 mW per 256x128, 2.5 mW per
@@ -308,8 +308,8 @@ between its own pair of top ports.
    * - 8s to 8s+7
      - slice s (s = 0 to 3)
      - ``clk``
-     - 723 (slice chains 0 to 6) or 724 (slice chain 7), spare flops
-       included
+     - 725 (slice chains 0, 1, 3, 4 and 6) or 726 (2, 5 and 7), spare
+       flops included
    * - 32 to 39
      - top
      - ``clk``
@@ -319,7 +319,7 @@ between its own pair of top ports.
      - ``pb_clk``
      - 290
 
-The lengths are those of the release 1.2 run's scan shift check
+The lengths are those of the release 1.3 run's scan shift check
 (*Verification*, Scan shift). ``make scan-shift`` traces every chain in the routed netlists and
 writes its length and inversion to ``build/LEVEL/scan_shift/chains.txt``.
 The scan flops have only an inverted output, so a chain with an odd number
@@ -370,7 +370,7 @@ that the top uses, at the slews and loads that the top presents, and the
 top's models with the routed top at the constraints' own slews and loads
 and at 40 ps and 20 fF (``make model-compare``, ``make model-compare-eco``).
 Both levels are read on sign-off's extraction, from which the models are
-written. On the release 1.2 layouts every model is within 1.2 ps of its
+written. On the release 1.3 layouts every model is within 1.5 ps of its
 routed level at SS, TT and FF (``make model-compare`` in the release run;
 the method in ``runs/019_signoff_extraction_views.rst``).
 Note that the setup and hold arcs of the models include the level's 5%
@@ -383,11 +383,11 @@ The SRAMs have typical-only timing views, which every corner takes with a
 estimate, as are the power and drop figures above. The ports of both
 levels are registered next to their pins, so no arc of the timing models
 passes through an SRAM. At sign-off the worst setup slack at SS was
-+157.5 ps in the slice and +25.9 ps in the top, and the worst hold slack
-at FF +8.4 ps and +5.2 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
-timing across the levels on sign-off's extraction reads +15.1 ps of setup
-at SS and +5.2 ps of hold at FF at its worst, both on paths between the
-top's own registers and ports (``make flat-timing``). The top's route
++163.8 ps in the slice and +39.6 ps in the top, and the worst hold slack
+at FF +8.3 ps and +8.6 ps (``full_cqe_slice``, ``full_cqe_top``). Flat
+timing across the levels on sign-off's extraction reads +25.9 ps of setup
+at SS, on a path between the top's own registers and ports, and +8.3 ps of
+hold at FF, inside a slice, at its worst (``make flat-timing``). The top's route
 stage keeps 12 ps more hold on its ``clk`` input ports than its constraints
 ask, since read flat, the slices' registers pull the mean clock arrival
 that the ports' budgets count from about 12.6 ps earlier.
@@ -416,20 +416,20 @@ routed layout over the ECO slice's models.
      - as in the outline table
      - unchanged (``frozen`` in ``full_cqe_slice_eco``)
    * - slice cells, placed
-     - 15,575
+     - 15,829
      - 15,654 (80 added, 1 removed, none moved)
    * - slice scan chains
      - as under Scan
      - the chain that holds the bank arbiter's turn register has 12 more
        flops
    * - worst setup at SS, slice
-     - +157.5 ps
+     - +163.8 ps
      - +33.9 ps
    * - worst hold at FF, slice
-     - +8.4 ps
-     - +8.4 ps
+     - +8.3 ps
+     - @ECO_HOLD@
    * - engine power at TT, estimate
-     - 181.8 mW
+     - 182.7 mW
      - 181.9 mW
    * - park write against merges on one payload bank
      - the merge wins, so merges that keep a bank busy can hold a park

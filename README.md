@@ -23,22 +23,26 @@ and the M7 pass-through bus over the slices are left out.
 
 ## Status
 
-**Release 1.2 is commit b30f58e.** One run of `make THREADS=12 signoff` on
-a clean clone of that commit, with an empty build folder and the layout
-steps at 8 threads, built both levels and all three revisions from the RTL
-and gave **SIGNOFF PASS** at all five levels, with the project's own checks
-passing on every revision and the hand-off views of all five written
-(`runs/025_release_1_2.rst`).
+**Release 1.3 is commit @REL@.** Its release run built both levels and all
+three revisions from the RTL on a clean clone with an empty build folder
+(`make THREADS=12 signoff`, layout steps at 8 threads) and gave **SIGNOFF
+PASS** at all five levels, with the project's own checks passing on every
+revision and the hand-off views of all five written
+(`runs/026_release_1_3.rst`). The ECO slice's first run failed only its
+`record` check, since the mended RTL had moved its synthesized cell count
+2% past the figure recorded for 1.2; the three ECO levels were then signed
+off with `--record` on the same build, which renewed their rows of
+`runs/signoff.csv`.
 
 | Level | Run | Verdict |
 |---|---|---|
 | `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
 | `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
-| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 80 cells added, none moved |
+| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, @ECO_ADDED@ cells added, none moved |
 | `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 30 checks |
 | `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, no cell added, removed, resized or moved |
 
-Release 1.2 ships three revisions of the engine, all built from this
+Release 1.3 ships three revisions of the engine, all built from this
 repository:
 
 - the base, `cqe_slice` under `cqe_top`;
@@ -54,76 +58,65 @@ repository:
   from 249 of its spare cells, with every cell, the clock tree, the pins
   and the layers M6, V5, V6 and M7 as in the base (sign-off's `frozen`).
 
-What release 1.2 changed against 1.1:
+What release 1.3 changed against 1.2, in every revision
+(*Bestla-CQE design review*, R13-1 to R13-7):
 
-- Both levels carry spare cells in islands of a fixed mix (slice 270 cells,
-  top 810), placed by unit after global placement, their flops on the clock
-  tree and in the scan chains (*Bestla-CQE plan*, "Spare cells"). They cost
-  30.8 um2, 0.18 uW of leakage and 24.5 uW in all a slice, and 92.3 um2,
-  0.54 uW and 73.4 uW at the top, nearly all of it in the spare flops'
-  clock pins (`scripts/spare_cost.py`, release run).
-- No port takes a transfer while the logic behind it is in reset: the
-  readies fall an edge ahead of their logic's reset, by a bench check that
-  failed on the previous RTL.
-- The top's hold repair keeps 12 ps more hold on the clk input ports (port
-  hold guard), since flat timing had found them 6.3 ps short at FF.
-- The benches catch or prove every mutant that release 1.1's whole runs
-  left (`doc/verification.rst`).
+- A parked record waits for responses only from the cycle of its tag
+  return, so a stray response merged before that return is dropped.
+- A response port's skid entry passes a main entry for another slice that
+  cannot move, so a response no longer waits for another slice's queue and
+  the merge bound holds under any load; the RTL asserts the bound for every
+  response in every bench run.
+- A slice holds a core's park only in the cycle after it loads a dispatch
+  beat, so a beat waiting for another core no longer stalls the park.
+- The head-to-beat assertions follow every popped tag of a core.
+- The route stage repairs setup on the extracted wires before hold, and the
+  slice's core width is frozen at 100.224 um, so both outlines and every
+  pin are those of release 1.2.
 
-The base of 1.2 beside release 1.1, each from its release run (sign-off's
-figures, power at TT; hold and clock-tree cells from `make census`):
+Each fault has a bench phase that fails on the release 1.2 RTL
+(`doc/verification.rst`). The base of 1.3 beside release 1.2, each from its
+release run (sign-off's figures, power at TT; hold and clock-tree cells
+from `make census`):
 
-| Figure | Slice 1.1 | Slice 1.2 | Top 1.1 | Top 1.2 |
+| Figure | Slice 1.2 | Slice 1.3 | Top 1.2 | Top 1.3 |
 |---|---|---|---|---|
-| Setup at SS, hold at FF | +160.3 ps, +7.9 ps | +157.5 ps, +8.4 ps | +65.5 ps, +4.1 ps | +25.9 ps, +5.2 ps |
-| Placed cells | 15,270 | 15,575 | 40,889 | 44,162 |
-| Spare cells, hold cells | 0, 234 | 270, 268 | 0, 3,081 | 810, 4,829 |
-| Clock-tree cells | 442 | 299 | 608 | 781 |
-| Insertion delay at SS | 266.5 ps | 299.4 ps | 430.9 ps | 605.9 ps |
-| Clock, sequential, combinational power | 2.103, 1.499, 1.562 mW | 1.976, 1.492, 1.580 mW | 2.823, 4.027, 5.978 mW | 2.837, 4.092, 6.071 mW |
-| Power, with the slices at the top | 38.00 mW | 37.88 mW | 182.12 mW | 181.81 mW |
+| Setup at SS, hold at FF | +157.5 ps, +8.4 ps | +163.8 ps, +8.3 ps | +25.9 ps, +5.2 ps | +39.6 ps, +8.6 ps |
+| Placed cells | 15,575 | 15,829 | 44,162 | 43,347 |
+| Hold cells, clock-tree cells | 268, 299 | 548, 321 | 4,829, 781 | 3,934, 640 |
+| Insertion delay at SS | 299.4 ps | 301.9 ps | 605.9 ps | 552.6 ps |
+| Clock, sequential, combinational power | 1.976, 1.492, 1.580 mW | 1.984, 1.551, 1.683 mW | 2.837, 4.092, 6.071 mW | 3.159, 4.089, 5.939 mW |
+| Power, with the slices at the top | 37.88 mW | 38.06 mW | 181.81 mW | 182.71 mW |
 
-Open in release 1.2:
+Open in release 1.3:
 
-- The top's sequential power, 4.092 mW against release 1.0's 4.013 mW,
-  stays in `signoff/pending`: its 60 spare flops draw 72.9 uW of the
-  difference, the other flops 0.15% more than in 1.0. Release 1.1's other
-  three open power rows are met.
-- The top's hold cells rose by 1,748 to 4,829: 1,323 with the spares and
-  the root buffers, a cost that no run has isolated, and 425 with the port
-  hold guard. The top's setup margin fell from +65.5 to +25.9 ps.
-- The metal-only revision's hold at FF is +1.9 ps in sign-off and +1.8 ps
-  in flat timing, 3.3 ps below the base's, from the new wires' coupling
-  onto one clock branch near the decoder.
-- Mutant 27 of the metal-only revision's run (a stuck bit of slice 2's free
-  list) survives the top's bench, which allocates in another order in this
-  revision; the slice's bench catches it since its `free_list` run was
-  added after the release (`doc/verification.rst`).
+- The 12-cycle bound from ready-queue head to first dispatch beat holds only
+  while every core takes its beats (*Bestla-CQE interface*, Ready queue and
+  dispatch). With one core holding `core_disp_ready` low and its header
+  beat at its pins, cores 1 to 7 receive 6 of their 56 dispatches in 800
+  cycles (`make held-core-dispatch`, which fails). A wait queue of a whole
+  record at each core's pins met the bound in every bench run but was left
+  out, since its registers in the south strip cost the top its setup at the
+  park ports or the metal-only revision's timing in every layout tried
+  (`runs/026_release_1_3.rst`).
+- Power above release 1.0's figures, kept in `signoff/pending`: the slice's
+  sequential power (1.551 mW against 1.496 mW, 20.9 uW of it in the 18
+  registers that time the stray window) and combinational power (1.683
+  against 1.577 mW), the top's clock power (3.159 against 2.998 mW) and
+  sequential power (4.089 against 4.013 mW), and the engine's total
+  (182.71 against 181.91 mW).
+- Mutants that survive the top's bench: 28 lets a response port's skid
+  entry pass its main entry also when the main entry could move, which the
+  interface leaves free and which keeps per-slice order and the merge
+  bound; the others are in slice logic, caught by the slice's bench, or
+  proved equivalent (`doc/verification.rst`).
 
-Release 1.1 is commit 0cfd105 (`runs/022_release_1_1.rst`) and release 1.0
-commit 8343059 (`runs/017_release.rst`); both still build from their
-commits.
-
-Release 1.1 kept 1.0's RTL, floorplans and limits, and recovered area and
-power in the layouts: clock gates sized to their registers and trees of low
-threshold buffers, scan chains ordered by clock gate, hold repaired from
-global routes on with a smaller margin at the top
-(`runs/021_area_and_power.rst`). Its timing views, mode constraints and
-hand-off parasitics come from sign-off's own extraction
-(`runs/019_signoff_extraction_views.rst`).
-
-Release 1.1 beside release 1.0, each from its release run (sign-off's
-figures, and the cell kinds of `make census`):
-
-| Figure | Slice 1.0 | Slice 1.1 | Top 1.0 | Top 1.1 |
-|---|---|---|---|---|
-| Setup at SS, hold at FF | +169.1 ps, +5.7 ps | +160.3 ps, +7.9 ps | +47.2 ps, +7.4 ps | +65.5 ps, +4.1 ps |
-| Placed cells | 16,360 | 15,270 | 44,287 | 40,889 |
-| Hold cells | 835 | 234 | 6,211 | 3,081 |
-| Clock-tree cells | 809 | 442 | 691 | 608 |
-| Insertion delay at SS, FF | 313.0 ps, 171.4 ps | 266.5 ps, 152.1 ps | 543.1 ps, 289.6 ps | 430.9 ps, 262.4 ps |
-| Clock, sequential, combinational power at TT | 1.994, 1.496, 1.577 mW | 2.103, 1.499, 1.562 mW | 2.998, 4.013, 5.984 mW | 2.823, 4.027, 5.978 mW |
-| Power at TT, with the slices at the top | 37.91 mW | 38.00 mW | 181.91 mW | 182.12 mW |
+Release 1.2 is commit b30f58e (`runs/025_release_1_2.rst`), release 1.1
+commit 0cfd105 (`runs/022_release_1_1.rst`) and release 1.0 commit 8343059
+(`runs/017_release.rst`); each still builds from its commit. Release 1.2
+added spare cells at both levels and the metal-only revision, and release
+1.1 recovered area and power in the layouts of 1.0's RTL
+(`runs/021_area_and_power.rst`).
 
 The floorplan is a slice of 101.304 x 183.33 um with two payload banks in
 each column and the header SRAM at the north end of the channel, and a top
@@ -131,39 +124,39 @@ of 470.34 x 236.79 um, 1.99:1 (`runs/011_wide_slice.rst`). Every pin of
 both levels stands where its pin order file puts it
 (`flow/cqe_slice/pins.csv`, `flow/cqe_top/pins.csv`). SRAM timing and power
 rest on the kit's typical-only SRAM views and are estimates. `runs/excerpts/`
-holds the items of every check of release 1.2's five runs.
+holds the items of every check of release 1.3's five runs.
 
 ## Targets and results
 
 | Target | Specification | Slice | Top | Verdict |
 |---|---|---|---|---|
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +157.5 ps | +25.9 ps | met |
-| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +25.9 ps worst) | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +8.4 ps | +5.2 ps | met |
-| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +15.1 ps (SS) and hold +5.2 ps (FF), shift setup +461.9 ps and hold +5.2 ps | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +163.8 ps | +39.6 ps | met |
+| Packet-buffer clock | 1.2 GHz | n/a | met (in the top's +39.6 ps worst) | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +8.3 ps | +8.6 ps | met |
+| Flat timing across the hierarchy on sign-off's extraction (`make flat-timing`), SS, TT and FF | >= 0 | func setup +25.9 ps (SS) and hold +8.3 ps (FF), shift setup +600.2 ps and hold +8.3 ps | | met |
 | Port budgets (core 400 ps, response 550 ps, pass-through 350 ps) | as stated | in sdc check | in sdc check | met |
-| Port-register skew, insertion delay | 5% of period | 15.5 ps, 299.4 ps | 29.7 ps, 605.9 ps | met |
-| Clock-pin slew | 60 ps | 31.2 ps | 28.8 ps | met |
-| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.17% | 1.56% (1.73% with the slice's) | met |
+| Port-register skew, insertion delay | 5% of period | 17.6 ps, 301.9 ps | 17.5 ps, 552.6 ps | met |
+| Clock-pin slew | 60 ps | 33.8 ps | 34.0 ps | met |
+| Static IR drop per rail (1.0% slice, 2.0% top) | 3% together | 0.14% | 1.57% (1.71% with the slice's) | met |
 | SLVT share of cells | <= 28% | 0% | 0% | met |
-| Slice utilization (cells and macros over the core) | 53% | 52.7% (`make targets`) | | met |
+| Slice utilization (cells and macros over the core) | 53% | 52.9% (`make targets`) | | met |
 | Outline | about 2:1 | 101.3 x 183.3 um | 470.3 x 236.8 um (1.99:1) | met |
 | Channels between slices | <= 12 um | | 11.99 um | met |
 | Routing layers | slice M5, top M7 | M5 | M7 | met |
-| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in the workload (`make head-latency` on the release's RTL) | met |
-| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 486 a slice in the slice's own bench | 1,957 (1,944 with both response ports on one slice) | met |
+| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in every bench run while every core takes its beats; with one core holding `core_disp_ready` low, cores 1 to 7 receive 6 of 56 dispatches in 800 cycles (`make held-core-dispatch`) | **missed** |
+| Merges per 1,000 cycles (goal in the limits file) | >= 1,900 | 486 a slice in the slice's own bench | 1,957 (1,940 with both response ports on one slice) | met |
 | Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
 | No port takes a transfer while its logic is in reset | as stated | reset entry check in every bench run | reset entry check in every bench run | met |
-| Coverage (lines, branches) | 90% | 100%, 99.6% | 98.5%, 97.2% | met |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95% (survivors 29 and 105 proved equivalent by `make mutant-proofs`) | 96.7%, 85% (survivors 1, 97 and 106 in slice logic, caught by the slice's bench; 99 proved equivalent) | met |
+| Coverage (lines, branches) | 90% | 100%, 99.6% | 98.5%, 97.4% | met |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 90%, 85% (survivors 1 and 96 caught by the slice's bench, 27 by its `free_list` run, 98 proved equivalent; 28 and 105 listed in `doc/verification.rst`) | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
-| Power at TT (sign-off's estimate) | | 37.9 mW | 181.8 mW with the slices | |
-| Placed cells | about 118,000 in all | 15,575 each | 44,162 | 106,462 in all |
+| Power at TT (sign-off's estimate) | | 38.1 mW | 182.7 mW with the slices | |
+| Placed cells | about 118,000 in all | 15,829 each | 43,347 | 106,663 in all |
 
-Figures are from release 1.2's runs `full_cqe_slice` and `full_cqe_top`
+Figures are from release 1.3's runs `full_cqe_slice` and `full_cqe_top`
 and, for scan shift, the reset check, flat timing, the model comparison and
 the targets, from the project's scripts in the same run
-(`runs/025_release_1_2.rst`). `runs/` records each run that decided
+(`runs/026_release_1_3.rst`). `runs/` records each run that decided
 something.
 
 ## ECO revision
@@ -213,15 +206,14 @@ not held, M1 to M5 and the vias V1 to V4 (`doc/integration.rst`).
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit afeea6a ("Ports fall out of ready
-one edge before their logic enters reset"), whose reason was the failing
-reset entry test of both benches (design review R12-5); release 1.2's
-layouts were made from it. The change before it, 3fbb04c ("Dispatch within
-the specification's 12 cycles from the ready-queue head"), had the failing
-head-to-beat assertions as its reason (design review A-1). The two
-revisions' RTL changes stand as patches in `eco/`. A later RTL change needs
-a reason from a sign-off report, a review finding or a failing test, named
-in its commit.
+The RTL under `rtl/` is frozen at commit 5feedd8, from which release 1.3's
+layouts were made. Its changes since release 1.2 (commits 6b3581b and
+5feedd8) had the failing bench phases of design review R13-1 to R13-4 as
+their reasons. The wait queue of a whole record at each core's pins, which
+met the head-to-beat bound with a held core, is not part of any release;
+`runs/026_pin_queue.patch` holds it as a change to this RTL. The two revisions' RTL
+changes stand as patches in `eco/`. A later RTL change needs a reason from
+a sign-off report, a review finding or a failing test, named in its commit.
 
 The outlines that the specification's 53% slice utilization and the 2:1 top
 yield, with their derivation in [doc/plan.rst](doc/plan.rst) (Slice
@@ -256,6 +248,7 @@ routed level at each corner.
 | `make model-compare` | the slice's timing model against the routed slice, and the top's against the routed top, at SS, TT and FF on sign-off's extraction (`make model-compare-eco` for the ECO revision) |
 | `make extract` | sign-off's extraction of each level and revision, which the views, the hand-off and the checks read |
 | `make head-latency` | the workload's worst latency from ready-queue head to first dispatch beat (`REVISION=eco` for the ECO revision) |
+| `make held-core-dispatch` | the dispatch run with one core holding its header beat while the others take credits; it fails, since the design misses the 12-cycle bound there |
 | `make eco-cqe_slice`, `make gds-cqe_top_eco` | the ECO revision: the patched RTL synthesized, the ECO stage on the routed base slice, the top's GDS with the ECO slice |
 | `make eco-checks` | the project's checks on the ECO revision |
 | `make meco-cqe_top`, `make gds-cqe_top_meco`, `make eqcheck-cqe_top_meco` | the metal-only revision: the change made from the routed base top's spares in passes, its GDS, and its proof against the RTL with both patch sets |
