@@ -646,8 +646,11 @@ Runs
    * - ``+test=dispatch +seed=6``
      - Eager requests with ``disp_ready`` at 30 to 90 percent and
        ``ready_ready`` at 100 to 40 percent, six full records requested back
-       to back against a stalled port, and bursts of single-response records
-       with ``ready_ready`` at 40 percent.
+       to back against a stalled port, a ready burst with ``ready_ready``
+       high (40 single-response records answered back to back, at least 4
+       count-zero parks done between their merges, each record judged by its
+       bound of 8 cycles, case ``slice_bench_ready_load``), and bursts of
+       single-response records with ``ready_ready`` at 40 percent.
    * - ``+test=banks +seed=7``
      - 31 responses to one record (16 to one register) on bank 0 and 20 to a
        second record on bank 1, every response on registers 0 to 3 while

@@ -416,7 +416,7 @@
    localparam int READY_DELAY    = 8;     // last merge, or park done for a count of zero, to ready_valid
    localparam int FREE_FALL      = 2;     // park_has_free after the header that takes the last record
    localparam int RESET_LOW      = 4;     // shortest rst_n pulse
-@@ -26,6 +28,10 @@
+@@ -27,6 +29,10 @@
    localparam int FAILURE_LIMIT  = 40;
    localparam int SAFE_FREE_DEPTH = 24;   // stray targets stay this deep in the allocation order
    localparam int LOAD_CYCLES    = 600;   // merges kept on bank 0
@@ -427,7 +427,7 @@
  
    typedef enum int {
      PROFILE_FULL,
-@@ -53,6 +59,8 @@
+@@ -54,6 +60,8 @@
      int          generation;
      beat_queue_t beats;
      int          index;
@@ -436,7 +436,7 @@
    endclass
  
    // a park whose header has entered the slice
-@@ -226,6 +234,9 @@
+@@ -241,6 +249,9 @@
    int            readies_seen;
    int            beats_seen;
    int            deadlines_checked;
@@ -446,7 +446,7 @@
    int            eager_headers;
    int            waiting_headers;
    int            held_requests;
-@@ -677,6 +688,9 @@
+@@ -716,6 +727,9 @@
          fail("dispatch beat changed while disp_ready was low");
        end
      end
@@ -456,7 +456,7 @@
      if (disp_valid === 1'b1 && disp_ready === 1'b1) begin
        dispatch_record entry;
        bit             expected_last;
-@@ -685,6 +699,10 @@
+@@ -724,6 +738,10 @@
          fail($sformatf("dispatch beat %h with no request", disp_data));
        end else begin
          entry = dispatch_expected[0];
@@ -467,7 +467,7 @@
          if (disp_data !== entry.beats[entry.index]) begin
            fail($sformatf("tag %03h beat %0d is %h, expected %h", entry.tag, entry.index, disp_data, entry.beats[entry.index]));
          end
-@@ -693,6 +711,21 @@
+@@ -732,6 +750,21 @@
          if (disp_last !== expected_last) begin
            fail($sformatf("tag %03h beat %0d has last %b, expected %b", entry.tag, entry.index - 1, disp_last, expected_last));
          end
@@ -489,7 +489,7 @@
          if (expected_last || disp_last === 1'b1) begin
            model.dispatch_finished(entry.tag, entry.generation);
            void'(dispatch_expected.pop_front());
-@@ -1063,6 +1096,8 @@
+@@ -1105,6 +1138,8 @@
               slice, sample, parks_done, eager_headers, waiting_headers, responses_accepted, drops_expected, drops_seen);
      $display("bench: %0d ready records, %0d requests (%0d behind a request not yet streaming), %0d dispatches, %0d beats, %0d deadlines judged",
               readies_seen, requests_taken, held_requests, dispatches_done, beats_seen, deadlines_checked);
@@ -498,7 +498,7 @@
      $display("FIGURE cycles %0d", sample);
      if (failures == 0) begin
        $display("BENCH PASS");
-@@ -1303,10 +1338,20 @@
+@@ -1392,10 +1427,20 @@
    endtask
  
    // Merges that keep bank 0 busy, from records that take 31 responses on
@@ -521,7 +521,7 @@
      for (int i = 0; i < 14; i++) begin
        park(PROFILE_DEEP);
      end
-@@ -1315,20 +1360,44 @@
+@@ -1404,20 +1449,44 @@
      fabric_on = 1;
      request_percent = with_dispatch ? 100 : 0;
      cycles(40);
@@ -578,7 +578,7 @@
      end
      low_registers = 0;
      request_percent = 100;
-@@ -1464,6 +1533,9 @@
+@@ -1607,6 +1676,9 @@
      readies_seen = 0;
      beats_seen = 0;
      deadlines_checked = 0;

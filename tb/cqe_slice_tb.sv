@@ -1297,6 +1297,49 @@ module cqe_slice_tb;
     cycles(700);
   endtask
 
+  // Single-response records answered back to back, so that a merge completes
+  // a record every second cycle, and count-zero parks done between those
+  // merges, all with ready_ready held high. Records then become ready faster
+  // than one every second cycle, and each must still be offered within
+  // READY_DELAY of its last merge or its pulse.
+  task automatic ready_burst();
+    int records [$];
+    int parks_before;
+    int parks_between;
+    auto_park = 0;
+    fabric_on = 0;
+    request_percent = 0;
+    eager_percent = 100;
+    for (int i = 0; i < 40; i++) begin
+      park(PROFILE_ONE);
+    end
+    wait_parks_done(600);
+    foreach (model.open_tags[slice][i]) begin
+      records.push_back(model.open_tags[slice][i] % RECORDS);
+    end
+    cycles(SETTLED);
+
+    parks_before = parks_done;
+    foreach (records[i]) begin
+      answer_all(records[i]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      park(PROFILE_EMPTY);
+    end
+    wait_responses_sent(300);
+    parks_between = parks_done - parks_before;
+    wait_parks_done(200);
+    cycles(20);
+    $display("bench: ready burst, %0d records by merges, %0d count-zero parks done while they were answered",
+             records.size(), parks_between);
+    // With fewer parks between the merges the burst stays within half the port's rate.
+    if (parks_between < 4) begin
+      fail($sformatf("bench: %0d count-zero parks done during the ready burst, expected at least 4", parks_between));
+    end
+    request_percent = 100;
+    eager_percent = 0;
+  endtask
+
   // Requests sent back to back while the port is stalled, random record
   // fields between them, merges meeting dispatch reads, and ready records
   // held back so that completions queue up inside the slice.
@@ -1331,6 +1374,7 @@ module cqe_slice_tb;
     cycles(20);
     disp_ready_percent = 100;
     cycles(100);
+    ready_burst();
 
     // bursts of single-response records with ready_ready toggling
     for (int round = 0; round < 4; round++) begin
