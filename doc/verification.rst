@@ -892,6 +892,37 @@ after the RTL change are those of the release 1.2 run
 and 106 (107 in the ECO top's numbering) in slice logic and 99, proved
 above; 28 of 30 and 17 of 20 in ``full_cqe_top_meco``, with 27 as well.
 
+Release 1.3's runs (``runs/026_release_1_3.rst``) drew new mutants on the
+changed RTL. ``full_cqe_slice`` caught every mutant of both draws (100%,
+100%). ``full_cqe_top`` caught 27 of 30 and 17 of 20 control mutants (90%,
+85%), with these survivors:
+
+- 1 (all): ``u_slice1``'s free list marks its head register stale on a
+  cycle without a push. The slice's exhaustion run fails on it
+  (``tests/cases/slice_bench_free_list_push``).
+- 27 (all): a stuck bit of ``u_slice2``'s free-list entry 41. The slice's
+  ``free_list`` run fails on it
+  (``tests/cases/slice_bench_free_list_entry_bit``).
+- 28 (all): port 0 of the response steering offers its skid entry also
+  when its main entry could move. Per-slice acceptance order and the merge
+  bound still hold: in the top's bench and in 2,500 further random trials
+  of directed traffic on quiet slices (scratch runs, not kept), the main
+  entries that the mutant delays had at least 7 cycles to their bound, and
+  the interface leaves the order of responses for different slices free.
+  No test at the ports can see it, and it stays listed. With the same
+  change on both ports the two ports deadlock, which ``a_merge_bound``
+  catches (``tests/cases/assert_merge_bound``).
+- 96 (control): ``u_slice1``'s request skid register loads while it holds
+  a request. The slice's random run fails on it
+  (``tests/cases/slice_bench_request_skid_load``).
+- 98 (control): core 2's park port loads a zero header flag from its skid
+  register, proved equivalent as before
+  (``make case-mutant_proof_park_port_skid_header`` passes on this RTL).
+- 105 (control): ``u_slice0``'s ready register loads only when empty, so a
+  slice hands the top a ready record every second cycle. The ready burst
+  of the slice's dispatch run, added after the release run, fails on it
+  (``tests/cases/slice_bench_ready_load``).
+
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under
 ``tests/cases/mutant_proof_*`` patches a copy of the RTL, sets the original

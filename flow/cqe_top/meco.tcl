@@ -211,11 +211,13 @@ proc net_point {net} {
 
 # Spares within spare_reach of the decoder's centre serve; those within
 # spare_edge of the die's edge do not, since the ports' pins there shut in
-# their pins (no access point in a trial). KINDS lists the kinds in order of
+# their pins (no access point in a trial). The change takes 114 AO22. With
+# 45 um, release 1.3's layout left it 112: one of the 15 islands in reach
+# stands at the east edge, and the next lies 48 to 51 um away. KINDS lists the kinds in order of
 # preference: the first kind with a free spare in reach gives the nearest to
 # the anchor. Spares that an earlier pass of the change found in a router
 # violation are avoided (flow/common/meco.tcl).
-set spare_reach 45000
+set spare_reach 52000
 set spare_edge 6000
 set die [$block getDieArea]
 proc usable_spare {inst} {

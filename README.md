@@ -105,11 +105,13 @@ Open in release 1.3:
   against 1.577 mW), the top's clock power (3.159 against 2.998 mW) and
   sequential power (4.089 against 4.013 mW), and the engine's total
   (182.71 against 181.91 mW).
-- Mutants that survive the top's bench: 28 lets a response port's skid
-  entry pass its main entry also when the main entry could move, which the
-  interface leaves free and which keeps per-slice order and the merge
-  bound; the others are in slice logic, caught by the slice's bench, or
-  proved equivalent (`doc/verification.rst`).
+- Mutant 28 of the top's run, which lets a response port's skid entry pass
+  its main entry also when the main entry could move, survives every bench:
+  it keeps per-slice order and the merge bound, and the interface leaves
+  the order of different slices' responses free (`doc/verification.rst`).
+  The other survivors of the top's run are caught by the slice's bench or
+  proved equivalent; the slice bench's ready burst that catches 105 came
+  after the release run's slice sign-off.
 
 Release 1.2 is commit b30f58e (`runs/025_release_1_2.rst`), release 1.1
 commit 0cfd105 (`runs/022_release_1_1.rst`) and release 1.0 commit 8343059
@@ -148,7 +150,7 @@ holds the items of every check of release 1.3's five runs.
 | Router violations, DRC beyond a stock block, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
 | No port takes a transfer while its logic is in reset | as stated | reset entry check in every bench run | reset entry check in every bench run | met |
 | Coverage (lines, branches) | 90% | 100%, 99.6% | 98.5%, 97.4% | met |
-| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 90%, 85% (survivors 1 and 96 caught by the slice's bench, 27 by its `free_list` run, 98 proved equivalent; 28 and 105 listed in `doc/verification.rst`) | met |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 90%, 85% (survivors 1, 96 and 105 caught by the slice's bench, 27 by its `free_list` run, 98 proved equivalent; 28 listed in `doc/verification.rst`) | met |
 | Scan shift through every chain, reset X check | pass | 8 chains, pass | 42 chains, pass | met |
 | Power at TT (sign-off's estimate) | | 38.1 mW | 182.7 mW with the slices | |
 | Placed cells | about 118,000 in all | 15,829 each | 43,347 | 106,663 in all |
