@@ -417,20 +417,20 @@ routed layout over the ECO slice's models.
      - unchanged (``frozen`` in ``full_cqe_slice_eco``)
    * - slice cells, placed
      - 15,829
-     - 15,654 (80 added, 1 removed, none moved)
+     - 15,910 (83 added, 2 removed, none moved)
    * - slice scan chains
      - as under Scan
      - the chain that holds the bank arbiter's turn register has 12 more
        flops
    * - worst setup at SS, slice
      - +163.8 ps
-     - +33.9 ps
+     - +36.8 ps
    * - worst hold at FF, slice
      - +8.3 ps
-     - @ECO_HOLD@
+     - +8.3 ps
    * - engine power at TT, estimate
      - 182.7 mW
-     - 181.9 mW
+     - 182.6 mW
    * - park write against merges on one payload bank
      - the merge wins, so merges that keep a bank busy can hold a park
        until they stop

@@ -924,9 +924,11 @@ inverters that layout added (the kit's clock inverters among them), by the
 registers behind them. Each gate takes the nearest free spare of its kind to
 the mean of the points where its inputs are found: a new net at its driving
 spare, a net of the base where its branch will leave its wire, and for a
-mask bit's gates its register as well. Spares within 45 um of the decoder's
+mask bit's gates its register as well. Spares within 52 um of the decoder's
 centre serve, except those within 6 um of the die's edge, whose pins the
-east edge's port pins shut in.
+east edge's port pins shut in. In release 1.3's layout one of the islands
+nearest the decoder stands at the east edge, and the change takes 114 of
+the 120 ``AO22`` that serve.
 
 Routing
 ~~~~~~~

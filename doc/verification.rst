@@ -380,8 +380,9 @@ CASE_CONFIG_top_eco=signoff/cqe_slice_eco.toml``), the target fails with
 reported the ECO revision's bound as met from the slice bench.
 
 The table gives each run's worst judged latency, read from the last such
-line that the block printed in the bench logs of ``bench_top`` and
-``bench_top_eco``. No tag was over the bound.
+line that the block printed in the bench logs of release 1.3's runs
+``full_cqe_top`` and ``full_cqe_top_eco``. No judged tag was over the
+bound.
 
 .. list-table::
    :header-rows: 1
@@ -393,17 +394,17 @@ line that the block printed in the bench logs of ``bench_top`` and
      - 12
      - 12
    * - ``+test=random_targets``
-     - 12
+     - 11
      - 12
    * - ``+test=reset_engine +seed=11``
-     - 11
      - 7
-   * - ``+test=reset_pb +seed=12``
      - 10
+   * - ``+test=reset_pb +seed=12``
+     - 9
      - 11
    * - ``+test=reset_both +seed=13``
-     - 10
-     - 10
+     - 12
+     - 12
    * - ``+test=errors +seed=4``
      - 9
      - 9
@@ -414,17 +415,17 @@ line that the block printed in the bench logs of ``bench_top`` and
      - 12
      - 12
    * - ``+test=banks +seed=7``
-     - 11
+     - 12
      - 12
    * - ``+test=random +seed=1``
-     - 7
-     - 10
+     - 8
+     - 12
    * - ``+test=random +seed=2``
      - 6
-     - 7
+     - 6
    * - ``+test=random +seed=3``
-     - 6
-     - 6
+     - 12
+     - 10
 
 The park write rule held in every run of the ECO revision. Its covers were
 hit in the same runs: an urgent park write refused a dispatch read in 7 of
@@ -1171,7 +1172,7 @@ of its own, and then a single 1 in a cycle of its own. From the cycle equal to
 its length, ``scan_out`` must equal the bit shifted in that many cycles
 earlier, inverted where the chain inverts. An unknown value is a mismatch.
 
-The last run gave:
+Release 1.3's run gave:
 
 .. list-table::
    :header-rows: 1
@@ -1184,16 +1185,16 @@ The last run gave:
      - Mismatches
    * - ``cqe_slice``
      - 8 on ``clk``
-     - 720 (chains 0, 2, 5) and 721, chains of odd length invert
-     - 5,765
-     - 5,971
+     - 725 (chains 0, 1, 3, 4, 6) and 726, chains of odd length invert
+     - 5,803
+     - 6,013
      - 0
    * - ``cqe_top``
-     - 32 through the slices, 8 top chains on ``clk`` (1,016 or 1,017),
+     - 32 through the slices, 8 top chains on ``clk`` (1,024 or 1,025),
        2 on ``pb_clk`` (290 each)
      - as the slices' for chains 0 to 31
-     - 31,774
-     - 56,132
+     - 31,986
+     - 56,592
      - 0
 
 Reset check

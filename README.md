@@ -38,7 +38,7 @@ off with `--record` on the same build, which renewed their rows of
 |---|---|---|
 | `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
 | `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
-| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, @ECO_ADDED@ cells added, none moved |
+| `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 83 cells added, none moved |
 | `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 30 checks |
 | `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, no cell added, removed, resized or moved |
 
@@ -165,20 +165,20 @@ something.
 
 | Target | Specification | ECO slice | ECO top | Verdict |
 |---|---|---|---|---|
-| Cells added, cells moved (sign-off's `frozen` and goals) | <= 150, <= 400 | 80, 0 | top unchanged | met |
+| Cells added, cells moved (sign-off's `frozen` and goals) | <= 150, <= 400 | 83, 0 | top unchanged | met |
 | New flops on existing clock leaves and scan chains | as stated | 12 flops on the turn register's leaf, frozen tree passes; every scan flop on a chain | | met |
 | Clock tree and macros frozen | as stated | `frozen` passes: clock tree, pins, pin order, outline | | met |
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +33.9 ps | +25.9 ps | met |
-| Hold at FF | >= 0 | +8.4 ps | +5.2 ps | met |
-| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +14.5 ps (SS) and hold +5.2 ps (FF), shift setup +461.9 ps and hold +5.2 ps | | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +36.8 ps | +39.6 ps | met |
+| Hold at FF | >= 0 | +8.3 ps | +8.6 ps | met |
+| Flat timing on sign-off's extraction (`make eco-checks`), SS, TT and FF | >= 0 | func setup +25.2 ps (SS) and hold +8.3 ps (FF), shift setup +600.2 ps and hold +8.3 ps | | met |
 | Equivalence with the patched RTL | pass | pass | pass | met |
 | Park write refused four cycles running wins the next | <= 21 cycles over idle per 16-register park | assertion `a_park_fifth` holds in every bench run | | met |
-| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in the workload (`make head-latency REVISION=eco`) | met |
-| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 96.7%, 100% (survivor 29 proved equivalent by `make mutant-proofs`) | 98.5%, 97.3%; 96.7%, 85% | met |
-| Placed cells | | 15,654 each | 44,162 | 106,778 in all |
+| Ready-queue head to first dispatch beat | <= 12 cycles | | worst 12 in every bench run while every core takes its beats; not met with a core holding `core_disp_ready` low, as in the base | **missed** |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 100%, 99.6%; 100%, 100% | 98.6%, 97.4%; 90%, 85% (survivors as in the base top, 106 for its 105) | met |
+| Placed cells | | 15,910 each | 43,347 | 106,987 in all |
 
-Figures are from release 1.2's runs `full_cqe_slice_eco` and
-`full_cqe_top_eco` and from `make eco-checks` in the same run.
+Figures are from release 1.3's runs `full_cqe_slice_eco` and
+`full_cqe_top_eco` and from `make eco-checks` on the same build.
 `runs/010_eco.rst` records how the ECO was made, and
 `runs/015_head_latency.rst` how it was taken onto the 12-cycle dispatch
 path.
