@@ -117,12 +117,23 @@ def bridge(branch, spec, own, routed):
                          f"({len(landing)}, {len(tap)}) on {layer} at {column}")
     # The tap is no metal of the layout: the bridge runs on to the branch's
     # farthest point on it, so that it also joins pieces of the branch that
-    # only the tap joined in the routing session.
-    start = min(landing, key=lambda point: abs(along(point) - via))
-    end = max(tap, key=lambda point: abs(along(point) - along(start)))
-    if direction == "V":
-        return f"NEW {layer} ( {column} {along(start)} ) ( * {along(end)} )"
-    return f"NEW {layer} ( {along(start)} {column} ) ( {along(end)} * )"
+    # only the tap joined in the routing session. It ends a piece at every
+    # point of the branch on the way, since an extractor joins a via that
+    # lies inside a wire to nothing (one branch of release 1.3 read open).
+    start = along(min(landing, key=lambda point: abs(along(point) - via)))
+    end = along(max(tap, key=lambda point: abs(along(point) - start)))
+    low_end, high_end = min(start, end), max(start, end)
+    stops = sorted({along(point) for point in tap if low_end <= along(point) <= high_end} - {start},
+                   key=lambda value: abs(value - start))
+    pieces = []
+    previous = start
+    for following in stops:
+        if direction == "V":
+            pieces.append(f"NEW {layer} ( {column} {previous} ) ( * {following} )")
+        else:
+            pieces.append(f"NEW {layer} ( {previous} {column} ) ( {following} * )")
+        previous = following
+    return "\n      ".join(pieces)
 
 
 def main():
