@@ -50,6 +50,7 @@ def split_entry(text):
 
 
 VIA_NAME = re.compile(r"^VIA(\d)(\d)")
+SEGMENT = re.compile(r"(?:ROUTED|NEW) (\w+) \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)")
 NUMBER = re.compile(r"^-?\d+$")
 
 
@@ -99,7 +100,17 @@ def points(routes):
     return found
 
 
-def bridge(branch, spec, own, routed):
+
+def segments(routes):
+    """The straight wires of a net's wiring, as (layer, x1, y1, x2, y2)."""
+    found = []
+    for match in SEGMENT.finditer(routes):
+        layer, x1, y1, x2, y2 = match.groups()
+        x1, y1 = int(x1), int(y1)
+        found.append((layer, x1, y1, x1 if x2 == "*" else int(x2), y1 if y2 == "*" else int(y2)))
+    return found
+
+def bridge(branch, spec, own, routed, wires):
     """The wire that joins a landing's via to the branch's points on its tap,
     from one point of the wiring to another."""
     layer, direction, column, via, low, high = spec
@@ -118,8 +129,10 @@ def bridge(branch, spec, own, routed):
     # The tap is no metal of the layout: the bridge runs on to the branch's
     # farthest point on it, so that it also joins pieces of the branch that
     # only the tap joined in the routing session. It ends a piece at every
-    # point of the branch on the way, since an extractor joins a via that
-    # lies inside a wire to nothing (one branch of release 1.3 read open).
+    # point of the branch on the way and leaves out a piece that the branch's
+    # own wire already covers, since sign-off's extractor joined nothing to a
+    # via inside the bridge, nor to a bridge laid over the branch's wire (one
+    # branch of release 1.3 read open either way).
     start = along(min(landing, key=lambda point: abs(along(point) - via)))
     end = along(max(tap, key=lambda point: abs(along(point) - start)))
     low_end, high_end = min(start, end), max(start, end)
@@ -127,7 +140,22 @@ def bridge(branch, spec, own, routed):
                    key=lambda value: abs(value - start))
     pieces = []
     previous = start
+    def covered(first, second):
+        for layer_name, x1, y1, x2, y2 in wires:
+            if layer_name != layer:
+                continue
+            if direction == "V" and x1 == x2 == column and min(y1, y2) <= min(first, second) \
+                    and max(first, second) <= max(y1, y2):
+                return True
+            if direction == "H" and y1 == y2 == column and min(x1, x2) <= min(first, second) \
+                    and max(first, second) <= max(x1, x2):
+                return True
+        return False
+
     for following in stops:
+        if covered(previous, following):
+            previous = following
+            continue
         if direction == "V":
             pieces.append(f"NEW {layer} ( {column} {previous} ) ( * {following} )")
         else:
@@ -189,7 +217,8 @@ def main():
         routes = wiring.pop(branch)
         if branch in bridges:
             routes_points = points(routes)
-            additions.setdefault(net, []).append(bridge(branch, bridges[branch], points(own_wiring[net]), routes_points))
+            additions.setdefault(net, []).append(bridge(branch, bridges[branch], points(own_wiring[net]), routes_points,
+                                                         segments(routes)))
         routes = ROUTING.sub("NEW", routes, count=1)
         additions.setdefault(net, []).append(routes)
 
