@@ -921,8 +921,9 @@ changed RTL. ``full_cqe_slice`` caught every mutant of both draws (100%,
   (``make case-mutant_proof_park_port_skid_header`` passes on this RTL).
 - 105 (control): ``u_slice0``'s ready register loads only when empty, so a
   slice hands the top a ready record every second cycle. The ready burst
-  of the slice's dispatch run, added after the release run, fails on it
-  (``tests/cases/slice_bench_ready_load``).
+  of the slice's dispatch run fails on it
+  (``tests/cases/slice_bench_ready_load``); the slice's release runs
+  include it.
 
 The equivalent mutants are proved by ``make mutant-proofs``
 (``mk/mutant_proof.mk``, ``scripts/mutant_proof/``). Each case under

@@ -114,16 +114,89 @@ the ECO revision. The ECO slice's run then failed one check, ``record``:
    FAIL  record       15 of 16 items passed, 0 s
            fail synth_cells: 13566, recorded as 13298 (within 266)
 
-The mended RTL had moved the ECO slice's synthesized cell count 2% past
-the figure recorded for release 1.2 in ``runs/signoff.csv``. The make was
-stopped there, and the rest of its steps ran on the same build, with the
-three ECO levels signed off with ``--record``, which renews their rows of
-``runs/signoff.csv``: the ECO slice's pin order, its run and the ECO top's
-run, ``make eco-checks``, the metal-only layout, its eqcheck proof, its
-run, ``make meco-checks`` and ``make handoff``
-(``/var/cache`` script of the same commands, not kept). The base rows of
-``runs/signoff.csv`` stay those of release 1.2, within 2% of this run.
+The mended RTL had moved the ECO slice's synthesized cell count 2% past the
+figure recorded for release 1.2 in ``runs/signoff.csv``. The make was
+stopped there, and its remaining steps ran by hand on the same build: the
+ECO slice's pin order check, the ECO levels' runs with ``--record``, which
+renews their rows of ``runs/signoff.csv``, ``make eco-checks``, the
+metal-only stage, its eqcheck proof and run, ``make meco-checks`` and
+``make handoff``. Three things failed on the way and were mended at their
+cause:
+
+- The metal-only stage stopped with ``MECO no free spare of kind
+  AO22x1_ASAP7_75t_* within reach``. One of the 15 spare islands within
+  45 um of the decoder's centre stands within 6 um of the east edge, among
+  the response pins, which leaves the change 112 of the 114 ``AO22`` it
+  takes; the next island lies 48 to 51 um away. The reach is 52 um since
+  commit 3713786.
+- The script of those steps went on after that stop, and its metal-only run
+  and checks overlapped those of the second script on the same build; both
+  were stopped and the metal-only steps were run again alone.
+- The metal-only run failed ``parasitics``: sign-off's extraction read one
+  net, ``net38734``, in two pieces, the driver with the decoder's and the
+  park crossbar's pins and the branch to two spares. The branch's bridge
+  ran from the landing's via past the branch's via to the far end of the
+  branch's wire, and the extractor joined nothing to a via inside the
+  bridge; the same extraction on that DEF with the bridge ended at the
+  branch's via joined the net. The splice of commit c02608c ended a piece
+  of the bridge at each point of the branch on the tap, and the next run
+  read the same net open again, since one piece lay over the branch's own
+  wire. The splice of commit 247cc1c leaves such pieces out, an extraction
+  of its layout read all 45,058 nets in one piece each, and the metal-only
+  stage, its proof and its run were made again.
+
+Both slice levels were then signed off again at commit 3713786, whose slice
+bench adds the ready burst that catches mutant 105 of the top's run.
+Between 5feedd8 and 247cc1c only the metal-only stage's inputs among the
+layouts' inputs changed.
 
 .. code-block:: text
 
-@LINES@
+   feed_points: 3126 points at 9 rows, as configured          (cqe_top, cqe_top_eco, cqe_top_meco)
+   pin_order: PASS, 359 pins of build/cqe_slice/5_finish.def as in flow/cqe_slice/pins.csv (south 359)
+   pin_order: PASS, 2954 pins of build/cqe_top/5_finish.def as in flow/cqe_top/pins.csv (south 2481, east 97, north 376)
+   SIGNOFF PASS cqe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN SHIFT PASS                                             (cqe_slice, cqe_top)
+   RESET CHECK PASS                                            (cqe_slice, cqe_top)
+   FLAT func ss setup worst 25.9 ps tns 0.0 ps, 70101 endpoints
+   FLAT func ff hold worst 8.3 ps tns 0.0 ps, 70098 endpoints
+   FLAT shift ss setup worst 600.2 ps tns 0.0 ps, 70101 endpoints
+   TARGETS PASS: 15 of 15
+   MODEL_COMPARE ss PASS worst optimistic 1.00 ps at u_slice2/disp_data[102] max rise, tolerance 5.0 ps, 5696 arcs
+   MODEL_COMPARE_TOP ss PASS worst optimistic 1.44 ps at constraints/core_park_tag[58] max rise, tolerance 5.0 ps, 23608 arcs
+   pin_order: PASS, 359 pins of build/cqe_slice_eco/5_finish.def as in flow/cqe_slice/pins.csv (south 359)
+   SIGNOFF PASS cqe_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN SHIFT PASS                                             (cqe_slice_eco, cqe_top_eco)
+   RESET CHECK PASS                                            (cqe_slice_eco, cqe_top_eco)
+   FLAT func ss setup worst 25.2 ps tns 0.0 ps, 70197 endpoints
+   FLAT func ff hold worst 8.3 ps tns 0.0 ps, 70194 endpoints
+   TARGETS PASS: 15 of 15
+   MODEL_COMPARE and MODEL_COMPARE_TOP: PASS at ss, tt, ff (ECO revision)
+@MECO@
+   SIGNOFF PASS cqe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (at 3713786)
+   SIGNOFF PASS cqe_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (at 3713786)
+
+The base of 1.3 beside release 1.2 (sign-off's figures, power at TT; hold
+and clock-tree cells from ``make census``):
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 Slice 1.2        Slice 1.3        Top 1.2          Top 1.3
+=====================================  ===============  ===============  ===============  ===============
+Setup at SS                            +157.5 ps        +163.8 ps        +25.9 ps         +39.6 ps
+Hold at FF                             +8.4 ps          +8.3 ps          +5.2 ps          +8.6 ps
+Placed cells                           15,575           15,829           44,162           43,347
+Hold cells, clock-tree cells           268, 299         548, 321         4,829, 781       3,934, 640
+Power, with the slices at the top      37.88 mW         38.06 mW         181.81 mW        182.71 mW
+=====================================  ===============  ===============  ===============  ===============
+
+The slice's hold cells doubled, and its sequential and combinational power
+rose above release 1.0's (``signoff/pending``); 20.9 uW of the sequential
+power is in the 18 registers of the stray window (R13-1), which load in
+every cycle. The top lost 815 cells, most of them hold cells, and gained
+13.7 ps of setup. Flat timing and the model comparisons pass on every
+revision, the models within 1.5 ps of their routed levels.
+
+Not run or not judged: the top's whole runs did not run the slice bench's
+ready burst, which does not reach the top; ``make mutant-proofs`` ran only
+the park port's and the response port's and tag table's cases that the
+changed RTL touches; the census was read on the base alone.

@@ -767,3 +767,80 @@ the run. The present excerpts were written from release 1.2's run with
      - 15,575 / 44,162
      - 3,242 / 6,529
      - ``025_release_1_2.rst``
+   * - Q1
+     - top
+     - per-core wait queues at the core pins (4,128 registers); flow setup at finish, a setup round on the routed database then mended it
+     - -14.7, then +13.4
+     - -14.7
+     - +6.4 (FF)
+     - not read
+     - 0
+     - 50,023
+     - 8,095
+     - ``026_release_1_3.rst``
+   * - Q2
+     - top
+     - as Q1, with the route stage's setup round
+     - +8.7 (finish), -34.2 with the ECO reserve
+     - -384.0 with the reserve
+     - +6.1 (FF)
+     - not read
+     - 0
+     - 51,554
+     - 8,253
+     - ``026_release_1_3.rst``
+   * - Q3
+     - top
+     - as Q2 on the final queue RTL
+     - -20.6 (finish), -42.3 with the reserve
+     - -39.1
+     - +6.9 (FF)
+     - not read
+     - 0
+     - 50,096
+     - 8,123
+     - ``026_release_1_3.rst``
+   * - Q4
+     - top
+     - as Q3, park ports fenced over their pins
+     - -162.4
+     - -2,046.6
+     - +5.9 (FF)
+     - not read
+     - not read
+     - 58,298
+     - 8,846
+     - ``026_release_1_3.rst``
+   * - Q5
+     - top
+     - as Q3, wait queues fenced in the strip's upper half
+     - -101.3 (placement)
+     - -1,161.8
+     - +13.5 (SS, ideal)
+     - global routing failed
+     -
+     - 53,953
+     - 8,450
+     - ``026_release_1_3.rst``
+   * - Q6
+     - top
+     - as Q3 without the ECO reserve; the metal-only change on it missed setup by 114.1 ps
+     - +11.6
+     - 0
+     - +6.9 (FF)
+     - not read
+     - 0
+     - 49,529
+     - 8,109
+     - ``026_release_1_3.rst``
+   * - R4
+     - all five
+     - release run of ``make signoff`` on a clean clone of 5feedd8, then on the same build the ECO levels with ``--record``, the metal-only stage with the spare reach of 3713786 and the bridge splice of 247cc1c, and both slice levels again at 3713786; SIGNOFF PASS at every level, own checks passing on every revision, hand-off written
+     - +163.8 / +39.6 / @MECO_SETUP@ (sign-off; slice, top, metal-only)
+     - 0
+     - +8.3 / +8.6 / @MECO_HOLD@ (FF, sign-off)
+     - not read
+     - 0
+     - 15,829 / 43,347
+     - 3,283 / 6,493
+     - ``026_release_1_3.rst``

@@ -23,23 +23,29 @@ and the M7 pass-through bus over the slices are left out.
 
 ## Status
 
-**Release 1.3 is commit @REL@.** Its release run built both levels and all
-three revisions from the RTL on a clean clone with an empty build folder
-(`make THREADS=12 signoff`, layout steps at 8 threads) and gave **SIGNOFF
-PASS** at all five levels, with the project's own checks passing on every
-revision and the hand-off views of all five written
-(`runs/026_release_1_3.rst`). The ECO slice's first run failed only its
-`record` check, since the mended RTL had moved its synthesized cell count
-2% past the figure recorded for 1.2; the three ECO levels were then signed
-off with `--record` on the same build, which renewed their rows of
-`runs/signoff.csv`.
+**Release 1.3 is commit 247cc1c.** Its release run built both levels and
+all three revisions from the RTL on a clean clone of commit 5feedd8 with an
+empty build folder (`make THREADS=12 signoff`, layout steps at 8 threads)
+and gave **SIGNOFF PASS** at `cqe_slice` and `cqe_top`, with the project's
+own checks passing on the base and the ECO revision. Its remaining steps ran
+by hand on the same build (`runs/026_release_1_3.rst`): the ECO slice's
+`record` check had failed, since the mended RTL moved its synthesized cell
+count 2% past the figure recorded for 1.2, so the ECO levels were signed off
+with `--record`, which renewed their rows of `runs/signoff.csv`; the
+metal-only stage ran with the wider spare reach of commit 3713786 and the
+bridge splice of 247cc1c, after its first layouts lacked two `AO22` spares
+and then had one net read open by sign-off's extraction; and both slice
+levels were signed off again at 3713786, whose slice bench adds a ready
+burst. No other layout input differs between 5feedd8 and 247cc1c. All five
+levels give **SIGNOFF PASS**, the project's own checks pass on every
+revision, and the hand-off views of all five are written.
 
 | Level | Run | Verdict |
 |---|---|---|
 | `cqe_slice` | `full_cqe_slice` | **SIGNOFF PASS**, 29 checks |
 | `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
 | `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 83 cells added, none moved |
-| `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 30 checks |
+| `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 29 checks, `record` renewed with `--record` |
 | `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, no cell added, removed, resized or moved |
 
 Release 1.3 ships three revisions of the engine, all built from this
@@ -110,8 +116,7 @@ Open in release 1.3:
   it keeps per-slice order and the merge bound, and the interface leaves
   the order of different slices' responses free (`doc/verification.rst`).
   The other survivors of the top's run are caught by the slice's bench or
-  proved equivalent; the slice bench's ready burst that catches 105 came
-  after the release run's slice sign-off.
+  proved equivalent.
 
 Release 1.2 is commit b30f58e (`runs/025_release_1_2.rst`), release 1.1
 commit 0cfd105 (`runs/022_release_1_1.rst`) and release 1.0 commit 8343059
