@@ -955,8 +955,11 @@ the change's nets are regular there:
   of M2 to M5 near it, and the first layouts tapped them 60 to 140 um
   away. Such a net may now be tapped on M5 in line with a stack's landing,
   a landing gap (0.1 um) from it and clear of every other net's M5; the
-  splice draws a bridge from the landing's via to the branch's point on the
-  tap, so that the branch grows out of the landing.
+  splice draws a bridge from the landing's via to the branch's points on the
+  tap, so that the branch grows out of the landing. The bridge ends a piece
+  at each of those points and lays none over the branch's own wire, since
+  sign-off's extractor joins neither a via inside a wire nor two wires laid
+  over each other.
 
 The change is routed on M2 to M5. ``scripts/meco_splice.py`` then copies the
 new wiring into the edited base DEF: new and rerouted nets take the session's
