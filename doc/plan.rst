@@ -957,9 +957,9 @@ the change's nets are regular there:
   a landing gap (0.1 um) from it and clear of every other net's M5; the
   splice draws a bridge from the landing's via to the branch's points on the
   tap, so that the branch grows out of the landing. The bridge ends a piece
-  at each of those points and lays none over the branch's own wire, since
-  sign-off's extractor joins neither a via inside a wire nor two wires laid
-  over each other.
+  at each of those points and lays none over the branch's own wire: in
+  release 1.3's layout sign-off's extractor read a branch open where its
+  via lay inside the bridge, and again where the bridge lay over its wire.
 
 The change is routed on M2 to M5. ``scripts/meco_splice.py`` then copies the
 new wiring into the edited base DEF: new and rerouted nets take the session's
