@@ -479,16 +479,15 @@ refused when no enabled slice has a free record, as in the base. Software
 that relied on a zero field to stop parks or dispatches must use another
 nonzero mask instead.
 
-In the release 1.2 run (``runs/025_release_1_2.rst``) its netlist is
+In the release 1.3 run (``runs/026_release_1_3.rst``) its netlist is
 proved equal to its patched RTL (``make eqcheck-cqe_top_meco``), its setup
-at SS is +22.7 ps and its hold at FF +1.9 ps in sign-off, 3.3 ps below the
-base's, since the new wires couple onto one clock branch near the decoder;
-flat timing reads +11.3 ps of setup at SS and +1.8 ps of hold at FF. Its
-run ``full_cqe_top_meco`` ends SIGNOFF PASS (31 checks), its own checks
-pass (``make meco-checks``), and ``make handoff`` wrote its folder: GDS,
+at SS is +40.8 ps and its hold at FF +8.8 ps in sign-off, and flat timing
+reads +29.5 ps of setup at SS and +8.3 ps of hold at FF. Its run
+``full_cqe_top_meco`` ends SIGNOFF PASS (30 checks), its own checks pass
+(``make meco-checks``), and ``make handoff`` wrote its folder: GDS,
 abstract, netlist, Liberty and sign-off's SPEF at SS, TT and FF, the two
 mode constraints and the pin order file. Its engine power at TT is
-181.9 mW.
+182.7 mW.
 
 
 Limits

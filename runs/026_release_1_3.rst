@@ -172,7 +172,15 @@ layouts' inputs changed.
    FLAT func ff hold worst 8.3 ps tns 0.0 ps, 70194 endpoints
    TARGETS PASS: 15 of 15
    MODEL_COMPARE and MODEL_COMPARE_TOP: PASS at ss, tt, ff (ECO revision)
-@MECO@
+   MECO 249 spares taken ({114 AO22x1_ASAP7_75t_L}, {12 OA21x2_ASAP7_75t_L}, {14 INVx1_ASAP7_75t_L}, {15 AO21x1_ASAP7_75t_L}, {15 OA22x2_ASAP7_75t_L}, {31 NAND2x1_ASAP7_75t_L}, {48 NOR2x1_ASAP7_75t_L}), the farthest 49.528 um from the decoder's centre
+   meco_splice: 291 nets wired anew, 117 nets with a branch added
+   MECO router violations in the spliced layout: 0
+   Verdict: EQUIVALENT (exit 0)                                (eqcheck, cqe_top_meco against its patched RTL)
+   SIGNOFF PASS cqe_top_meco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SCAN SHIFT PASS, RESET CHECK PASS                           (cqe_top_meco)
+   FLAT func ss setup worst 29.5 ps tns 0.0 ps, 70197 endpoints
+   FLAT func ff hold worst 8.3 ps tns 0.0 ps, 70194 endpoints
+   TARGETS PASS: 15 of 15
    SIGNOFF PASS cqe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults       (at 3713786)
    SIGNOFF PASS cqe_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (at 3713786)
 

@@ -13,8 +13,11 @@ name them, and a figure marked (sign-off) in the table is sign-off's.
 status and items of every check, written from the run's ``report.json`` by
 ``scripts/signoff_excerpt.py`` (``make excerpts``). Paths in them are
 relative to the project, or start with ``build/`` for the build folder of
-the run. The present excerpts were written from release 1.2's run with
-``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=b30f58e``.
+the run. The present excerpts were written from release 1.3's build with
+``make excerpts EXCERPT_BUILD=<release build folder> EXCERPT_COMMIT=247cc1c``;
+the runs were made at 5feedd8 (base top, ECO top), 3713786 (both slices)
+and 247cc1c (metal-only top), whose layouts are those of 247cc1c
+(``026_release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -836,9 +839,9 @@ the run. The present excerpts were written from release 1.2's run with
    * - R4
      - all five
      - release run of ``make signoff`` on a clean clone of 5feedd8, then on the same build the ECO levels with ``--record``, the metal-only stage with the spare reach of 3713786 and the bridge splice of 247cc1c, and both slice levels again at 3713786; SIGNOFF PASS at every level, own checks passing on every revision, hand-off written
-     - +163.8 / +39.6 / @MECO_SETUP@ (sign-off; slice, top, metal-only)
+     - +163.8 / +39.6 / +40.8 (sign-off; slice, top, metal-only)
      - 0
-     - +8.3 / +8.6 / @MECO_HOLD@ (FF, sign-off)
+     - +8.3 / +8.6 / +8.8 (FF, sign-off)
      - not read
      - 0
      - 15,829 / 43,347

@@ -46,7 +46,7 @@ revision, and the hand-off views of all five are written.
 | `cqe_top` | `full_cqe_top` | **SIGNOFF PASS**, 30 checks |
 | `cqe_slice_eco` | `full_cqe_slice_eco` | **SIGNOFF PASS**, 30 checks, 83 cells added, none moved |
 | `cqe_top_eco` | `full_cqe_top_eco` | **SIGNOFF PASS**, 29 checks, `record` renewed with `--record` |
-| `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF PASS**, 31 checks, `frozen` 11 of 11, no cell added, removed, resized or moved |
+| `cqe_top_meco` | `full_cqe_top_meco` | **SIGNOFF PASS**, 30 checks, `frozen` 11 of 11, no cell added, removed, resized or moved, `record` renewed with `--record` |
 
 Release 1.3 ships three revisions of the engine, all built from this
 repository:
@@ -193,17 +193,17 @@ path.
 | Target | Specification | `cqe_top_meco` | Verdict |
 |---|---|---|---|
 | Base layers, placement, clock tree, ports, pins, pin order, outline, held layers M6, V5, V6, M7 (sign-off's `frozen` against the base top's routed DEF) | unchanged | 11 of 11 unchanged | met |
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 249 spares used, 409 nets routed | met |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 249 spares used, 291 nets wired anew and 117 given a branch | met |
 | Equivalence with the RTL with both patch sets | pass | eqcheck EQUIVALENT; sign-off's `equiv` passes | met |
-| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +22.7 ps | met |
-| Hold at FF | >= 0 | +1.9 ps | met |
-| Flat timing on sign-off's extraction (`make meco-checks`), SS, TT and FF | >= 0 | func setup +11.3 ps (SS) and hold +1.8 ps (FF), shift setup +461.9 ps and hold +1.8 ps | met |
+| Engine clock, setup at SS with 5% OCV | 1.0 GHz | +40.8 ps | met |
+| Hold at FF | >= 0 | +8.8 ps | met |
+| Flat timing on sign-off's extraction (`make meco-checks`), SS, TT and FF | >= 0 | func setup +29.5 ps (SS) and hold +8.3 ps (FF), shift setup +600.2 ps and hold +8.3 ps | met |
 | Scan shift, reset X check, targets | pass | 42 chains, pass; pass; 15 of 15 | met |
-| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 98.5%, 97.3%; 93.3%, 85% (27 survives, listed) | met |
-| Power at TT | | 181.90 mW | |
+| Coverage (lines, branches), mutants (all, control) | 90%; 85%, 70% | 98.6%, 97.5%; 90%, 85% (survivors as in the base top, 106 for its 105) | met |
+| Power at TT | | 182.65 mW | |
 
-Figures are from release 1.2's run `full_cqe_top_meco` and from `make
-meco-checks` in the same run. The change is a scripted stage with its own
+Figures are from release 1.3's run `full_cqe_top_meco` and from `make
+meco-checks` on the same build. The change is a scripted stage with its own
 driver (`flow/cqe_top/meco.tcl`, `flow/common/meco.tcl`): no placement,
 fill or repair, the changed nets routed alone with every other net held as
 special wiring from the base DEF, and the result spliced into the base, in
