@@ -119,7 +119,7 @@ figure recorded for release 1.2 in ``runs/signoff.csv``. The make was
 stopped there, and its remaining steps ran by hand on the same build: the
 ECO slice's pin order check, the ECO levels' runs with ``--record``, which
 renews their rows of ``runs/signoff.csv``, ``make eco-checks``, the
-metal-only stage, its eqcheck proof and run, ``make meco-checks`` and
+metal-only stage, its equivalence proof and run, ``make meco-checks`` and
 ``make handoff``. Three things failed on the way and were mended at their
 cause:
 
@@ -175,7 +175,7 @@ layouts' inputs changed.
    MECO 249 spares taken ({114 AO22x1_ASAP7_75t_L}, {12 OA21x2_ASAP7_75t_L}, {14 INVx1_ASAP7_75t_L}, {15 AO21x1_ASAP7_75t_L}, {15 OA22x2_ASAP7_75t_L}, {31 NAND2x1_ASAP7_75t_L}, {48 NOR2x1_ASAP7_75t_L}), the farthest 49.528 um from the decoder's centre
    meco_splice: 291 nets wired anew, 117 nets with a branch added
    MECO router violations in the spliced layout: 0
-   Verdict: EQUIVALENT (exit 0)                                (eqcheck, cqe_top_meco against its patched RTL)
+   Verdict: EQUIVALENT (exit 0)                                (equivalence check, cqe_top_meco against its patched RTL)
    SIGNOFF PASS cqe_top_meco: 30 passed; not applicable: antenna, rebuilt, faults, record
    SCAN SHIFT PASS, RESET CHECK PASS                           (cqe_top_meco)
    FLAT func ss setup worst 29.5 ps tns 0.0 ps, 70197 endpoints

@@ -194,7 +194,7 @@ path.
 |---|---|---|---|
 | Base layers, placement, clock tree, ports, pins, pin order, outline, held layers M6, V5, V6, M7 (sign-off's `frozen` against the base top's routed DEF) | unchanged | 11 of 11 unchanged | met |
 | Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 249 spares used, 291 nets wired anew and 117 given a branch | met |
-| Equivalence with the RTL with both patch sets | pass | eqcheck EQUIVALENT; sign-off's `equiv` passes | met |
+| Equivalence with the RTL with both patch sets | pass | the equivalence check (`make eqcheck-cqe_top_meco`) EQUIVALENT; sign-off's `equiv` passes | met |
 | Engine clock, setup at SS with 5% OCV | 1.0 GHz | +40.8 ps | met |
 | Hold at FF | >= 0 | +8.8 ps | met |
 | Flat timing on sign-off's extraction (`make meco-checks`), SS, TT and FF | >= 0 | func setup +29.5 ps (SS) and hold +8.3 ps (FF), shift setup +600.2 ps and hold +8.3 ps | met |
