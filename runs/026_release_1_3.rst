@@ -116,7 +116,8 @@ the ECO revision. The ECO slice's run then failed one check, ``record``:
 
 The mended RTL had moved the ECO slice's synthesized cell count 2% past the
 figure recorded for release 1.2 in ``runs/signoff.csv``. The make was
-stopped there, and its remaining steps ran by hand on the same build: the
+stopped there, and its remaining steps ran as separate commands on the
+same build: the
 ECO slice's pin order check, the ECO levels' runs with ``--record``, which
 renews their rows of ``runs/signoff.csv``, ``make eco-checks``, the
 metal-only stage, its equivalence proof and run, ``make meco-checks`` and

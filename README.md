@@ -28,7 +28,7 @@ all three revisions from the RTL on a clean clone of commit 5feedd8 with an
 empty build folder (`make THREADS=12 signoff`, layout steps at 8 threads)
 and gave **SIGNOFF PASS** at `cqe_slice` and `cqe_top`, with the project's
 own checks passing on the base and the ECO revision. Its remaining steps ran
-by hand on the same build (`runs/026_release_1_3.rst`): the ECO slice's
+as separate commands on the same build (`runs/026_release_1_3.rst`): the ECO slice's
 `record` check had failed, since the mended RTL moved its synthesized cell
 count 2% past the figure recorded for 1.2, so the ECO levels were signed off
 with `--record`, which renewed their rows of `runs/signoff.csv`; the
